@@ -1,0 +1,281 @@
+=======================
+Syrma-DPD design review
+=======================
+
+The plan of Syrma-DPD was reviewed against the requirements before design work,
+by reviewers who had no part in it. Each finding was shown with a failing case
+worked through the plan, and the plan was changed as stated. No requirement was
+eased. Section names refer to Syrma-DPD specification unless Syrma-DPD interface
+is named.
+
+Tests are testbench runs named by their plusargs, and layout findings name the
+run or check that covers them. The status column is updated as the runs land.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Taps {2, -1}, a step from 0 to 1000 and then 20 frames without a step.
+       The filter repeated its last word (2000) for the whole dwell, and the
+       history counted steps while the detector counts frames, so D no longer
+       matched.
+     - serious
+     - Frames run every 8 cycles with or without a step, and a frame without one
+       runs the FIR, model, history and LMS on the last corrected coordinates
+       and set (section Channels and conventions).
+     - idle_frames
+     - planned
+   * - R2
+     - D = 12, set 5 for steps 0 to 99 and set 9 after. Updates 100 to 114
+       carried errors made with set 5 into set 9, and with sets alternating
+       every step every update went to the wrong set.
+     - serious
+     - Set s(n) is updated only when every frame from n - D - TAPS - 3 to n
+       used it, through a run count (section Set-run rule).
+     - two_sets
+     - planned
+   * - R3
+     - Full step rate with adaptation on. Port 1 of T0 and T1 served the filter
+       and port 0 the write-back at every edge, so an AXI tap read waited for
+       ever and software could not reach the register that stops adaptation.
+     - serious
+     - A tap read takes port 0 and the write-back due at that edge is skipped
+       and counted. Tap writes are made only with adaptation stopped and
+       drained, else SLVERR (Syrma-DPD interface, section Requests that meet).
+     - workload, windows
+     - planned
+   * - R4
+     - Delay cells are 2.5 to 2.8 times faster at ff_n40C_1v95 than at
+       ss_100C_1v60, so an ADC capture insertion of 4.0 ns at ss gives about
+       1.55 ns at ff, against the 1.9 ns that setup needs there. Setup fails at
+       ff by about 0.3 ns.
+     - serious
+     - The capture window is derived at both corners and the delay line is
+       built for setup and hold at both, with the ss insertion as near 4.0 ns
+       as that allows. An ss insertion above 4.0 ns is listed as a miss with the
+       derivation (section ADC capture window).
+     - the ADC insertion and skew script, and STA of the capture paths at ss
+       and ff after the clock tree
+     - planned
+   * - R5
+     - The ADC multicycle pair of setup 0 and hold -1 moved the hold check onto
+       the launching edge, so data had to arrive both before and after the
+       capture, a hold slack of about -5.2 ns at ss.
+     - serious
+     - Setup multicycle 0 between like edges with hold left at its default,
+       which then checks the opposite half-bit. Setup between opposite edges is
+       cut and hold kept (Syrma-DPD interface, section Timing constraints).
+     - report_timing -hold on one capture flop of each edge at ss and ff
+     - planned
+   * - R6
+     - With one register for each named stage, an error word ending on a
+       falling-edge nibble reached the tap memory after 18.4 cycles and one
+       ending on a rising-edge nibble after 19.4, above the 18 allowed.
+     - serious
+     - A 17-cycle path listed stage by stage, with the FIFO written from the
+       deserializer, a two-flop synchronizer, the products formed while waiting
+       for the slot and the write-back registers beside port 0 (section Error
+       path budget).
+     - adc_phase
+     - planned
+   * - R7
+     - A 4-deep FIFO in steady traffic. On adc_rst_n the write side jumped to
+       its lagging copy of the read pointer, so the read side saw 6 words and
+       popped stale ones, some twice. With both resets together the pointers
+       swapped.
+     - serious
+     - Only adc_rst_n clears the write pointer, and the read side holds its
+       pointer equal to the synchronized write pointer during core reset and
+       the core's copy of adc_rst_n (section Resets).
+     - resets, reset_sweep
+     - planned
+   * - R8
+     - core_rst_n asserted 2 ns before an edge with step_valid and step_ready
+       high. The neighbor counted a step that the cleared input register
+       dropped, and a reset inside the SRAM's setup and hold window could latch
+       a write into word 0.
+     - serious
+     - Every reset takes effect and is released at an edge of its domain's
+       clock. Ready outputs and SRAM csb and web go inactive one edge before the
+       rest of the domain clears, and SRAM address and data registers carry no
+       reset (section Resets).
+     - reset_sweep
+     - planned
+   * - R9
+     - A step in every frame and cfg_rst_n alone. step_ready stayed high, and
+       every step during and after the reset left with reset coefficients until
+       software had reloaded about 40 registers.
+     - serious
+     - step_ready is gated by RUN, which cfg_rst_n clears (section Step input).
+     - cfg_reset
+     - planned
+   * - R10
+     - At ss with only the 6.9 fF pin load, a buf_8 gives about 44 ps and a
+       scan flop about 74 ps on the SRAM address and mask pins, against the
+       macro's 40 ps limit, on 160 pins.
+     - serious
+     - A strong buffer at every SRAM input pin, a limit of 0.08 ns on those pins
+       in the constraints, and the pins listed as macro pins whose Liberty limit
+       no cell meets. SRAM timing figures are marked as estimates (section
+       Memories).
+     - the slew report at ss on every macro pin, and sign-off's electrical
+       check
+     - planned
+   * - R11
+     - Rounding to nearest with 16-bit taps. At MU_SHIFT = 19 and a
+       quarter-scale reference, any error below 32 LSB changed no tap, so the
+       LMS stalled far above the taps' resolution.
+     - serious
+     - Dithered rounding from a 32-bit LFSR below the cut (section LMS update).
+     - converge
+     - planned
+   * - R12
+     - TAPS = 6 and odd values did not fit the tap layout.
+     - minor
+     - TAPS takes 4, 6 or 8, and tap pairs alternate between T0 and T1, so every
+       value uses both banks (section FIR).
+     - taps4
+     - planned
+   * - R13
+     - Taps {2, -1} on a step from -30000 to +30000 gave 90,000, and x = -32768
+       gave x^2 = +1.0, beyond Q1.15.
+     - minor
+     - The FIR output saturates, monomials are 17 bits, and the grid residual
+       uses nested linear interpolation with no 17-bit weight of 1 - f
+       (sections Number formats, Grid and FIR).
+     - fullscale
+     - planned
+   * - R14
+     - The shot pipe's reset dropped shots on a bus with no handshake.
+     - minor
+     - The shot pipe has no reset, and shots pass during core reset.
+     - resets
+     - planned
+   * - R15
+     - D = 0 read the history word being written, and a change of D during a
+       run paired errors with the wrong references.
+     - minor
+     - D is clamped to 1 to 255, and a write of DELAY restarts the wait before
+       updates (section Set-run rule).
+     - converge
+     - planned
+   * - R16
+     - The plan claimed that paths between cfg_clk and core_clk see no extra
+       skew, but the two trees share no buffer and get no common-path credit.
+     - minor
+     - The 12.5 ns budget of those paths takes the variation of both trees
+       (section Timing).
+     - the worst cfg_clk to core_clk paths in the placed and routed timing
+       reports
+     - planned
+   * - R17
+     - SRAM pins lie on three faces (addr1[7:4] on the port-0 face, addr1[3:1]
+       and csb1 on the east face, addr0, csb0 and web0 on the west face), so
+       channels on the port faces alone leave pins that no wire can reach, and
+       the tap and history row must fit its channels within the core width.
+     - minor
+     - Channels of at least 40 um on every face with pins, the center gap
+       narrowed to 400 um, and each macro row checked against the core width
+       (section Bands).
+     - the floorplan check in CI, and global route with no overflow at the
+       macro faces
+     - planned
+   * - R18
+     - Four bits on both edges carry exactly two words per frame with no frame
+       pin, so a lane cannot find word boundaries from its data.
+     - minor
+     - Alignment on a training pair under an ALIGN bit, with lock reported
+       (Syrma-DPD interface, section ADC lanes).
+     - adc_phase
+     - planned
+   * - R19
+     - The latency from the last ADC bit to the error register cannot be fixed
+       across an asynchronous crossing.
+     - minor
+     - The range is stated, and D aligns within one sample (section
+       ADC-to-error latency).
+     - adc_phase
+     - planned
+   * - R20
+     - Scan chain 7 crossed between the two asynchronous ADC clocks.
+     - minor
+     - One chain for each ADC clock (section Scan and clock gating).
+     - the scan shift simulation through every chain
+     - planned
+
+Second review
+=============
+
+A second review of the fixed plan worked four more cases through it. Each fix is
+in the specification and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - Both lanes aligned, ALIGN clear and adaptation on, then adc_rst_n alone.
+       The reset restarted the lane's nibble, word and channel phase while
+       ALIGN and ADAPT kept their values. With eight possible positions in a
+       pair, the restarted phase was right only by chance, and the lane went on
+       delivering words. Once the run count allowed updates, taps were trained
+       on shifted words or on one channel's errors applied to the other, and
+       the damaged taps stayed in memory through every later reset.
+     - serious
+     - adc_rst_n clears LOCK. A lane writes error words only while it is locked
+       and its ALIGN bit is clear, and software aligns it again after the reset
+       (Syrma-DPD interface, section ALIGN procedure).
+     - review_cases, resets
+     - planned
+   * - C2
+     - cfg_rst_n taking effect one edge after a step was accepted cleared RUN
+       and the coefficients together. The accepted step was computed with reset
+       or mixed coefficients and was then sent in every frame until RUN was set
+       again. ADAPT and MU_SHIFT also cleared while the LMS still had up to 8
+       cycles of updates in flight, so an update could be scaled by the reset
+       MU_SHIFT and written to tap memory, which survives the reset.
+     - serious
+     - At the early edge of cfg_rst_n, step_ready is held low and LMS write-back
+       stops. The registers clear 16 cfg_clk cycles later, after accepted steps
+       have left the correction units, and this drain is part of the reset's
+       minimum length (section Resets).
+     - cfg_reset, review_cases
+     - planned
+   * - C3
+     - With a skid buffer and free-running frames, a step accepted in frame
+       cycle 1 waited 7 cycles for the next frame and one accepted in cycle 6
+       waited 2, so the step-to-DAC latency was not fixed. A sustained run with
+       a step every 8 cycles always hit the same phase and passed.
+     - serious
+     - step_ready is high in frame cycle 7 only, with no queue, and the
+       accepted step starts in the next cycle (sections Step input and
+       Step-to-DAC latency).
+     - review_cases, idle_frames
+     - planned
+   * - C4
+     - D = 200 and set 3 in use for over 300 frames. Software cleared ADAPT,
+       rewrote set 3 through the tap window and set ADAPT again. Neither the set
+       nor D had changed, so updates started at once and applied about 200
+       frames of errors made with the old taps to the new ones. A rewrite of the
+       secondary-path coefficients had the same effect.
+     - serious
+     - Every tap-window write that is made and every SEC_M write restart the
+       run count (section Set-run rule).
+     - review_cases
+     - planned

@@ -1,0 +1,529 @@
+===================
+Syrma-DPD interface
+===================
+
+Syrma-DPD takes corrected-beam steps from the pattern data path on a valid/ready
+link, drives four serial DAC lanes to the deflection amplifiers, receives two
+detector ADC lanes and passes the shot bus from the pattern path to the blanker
+controller. Software reaches its registers and memories over AXI4-Lite. This
+document gives what is seen at the ports and registers. The arithmetic, the frame
+schedule, the latencies and the reset lengths are given in Syrma-DPD
+specification.
+
+Ports
+=====
+
+Budgets of the step link, AXI4-Lite and shot bus are input and output delays
+outside the block, counted from the mean clock arrival at the block's registers.
+Lane budgets are counted at the lane's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 13 13 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - core_clk
+     - in
+     - 1
+     -
+     -
+     - 12.5 ns period (80 MHz)
+   * - cfg_clk
+     - in
+     - 1
+     -
+     -
+     - 25 ns period, rising edges on every other core_clk rising edge
+   * - core_rst_n, cfg_rst_n, adc_rst_n
+     - in
+     - 1 each
+     - asynchronous
+     -
+     - active low, minimum lengths in Syrma-DPD specification, section Resets
+   * - step_valid
+     - in
+     - 1
+     - core_clk
+     - rising
+     - input 5.0 ns max, 0.0 ns min
+   * - step_data
+     - in
+     - 72
+     - core_clk
+     - rising
+     - input 5.0 ns max, 0.0 ns min
+   * - step_ready
+     - out
+     - 1
+     - core_clk
+     - rising
+     - output 5.6 ns max, 0.0 ns min
+   * - s_axi_awvalid, s_axi_awaddr[15:0], s_axi_wvalid, s_axi_wdata[31:0],
+       s_axi_wstrb[3:0], s_axi_bready, s_axi_arvalid, s_axi_araddr[15:0],
+       s_axi_rready
+     - in
+     - 1, 16, 1, 32, 4, 1, 1, 16, 1
+     - cfg_clk
+     - rising
+     - input 11 ns max, 0.0 ns min
+   * - s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp[1:0],
+       s_axi_arready, s_axi_rvalid, s_axi_rdata[31:0], s_axi_rresp[1:0]
+     - out
+     - 1, 1, 1, 2, 1, 1, 32, 2
+     - cfg_clk
+     - rising
+     - output 11 ns max, 0.0 ns min
+   * - shot_in
+     - in
+     - 144
+     - core_clk
+     - rising
+     - input 6.3 ns max, 0.0 ns min (west edge)
+   * - shot_out
+     - out
+     - 144
+     - core_clk
+     - rising
+     - output 6.8 ns max, 0.0 ns min (east edge)
+   * - dac0_clk to dac3_clk
+     - out
+     - 1 each
+     - dacN_clk
+     -
+     - forwarded 40 MHz clock of lane N
+   * - dac0_data to dac3_data
+     - out
+     - 2 each
+     - dacN_clk
+     - both
+     - stable from 5.0 ns before to 5.0 ns after each edge (output delay 5.0 ns
+       max, -5.0 ns min)
+   * - dac0_frame to dac3_frame
+     - out
+     - 1 each
+     - dacN_clk
+     - both
+     - as dacN_data
+   * - adc0_clk, adc1_clk
+     - in
+     - 1 each
+     -
+     -
+     - 25 ns period (40 MHz nominal), asynchronous to all other clocks
+   * - adc0_data, adc1_data
+     - in
+     - 4 each
+     - adcM_clk
+     - both
+     - changes within 1.2 ns of each edge (input delay 1.2 ns max, -1.2 ns min)
+   * - test_mode, scan_en
+     - in
+     - 1 each
+     -
+     -
+     - static in each mode
+   * - scan_in
+     - in
+     - 8
+     - chain clock
+     - rising
+     - half the shift period
+   * - scan_out
+     - out
+     - 8
+     - chain clock
+     - rising
+     - half the shift period
+
+scan_in[n] and scan_out[n] belong to chain n. Chains 0 to 4 run on core_clk,
+chain 5 on cfg_clk, chain 6 on adc0_clk and chain 7 on adc1_clk.
+
+Clocks and modes
+================
+
+core_clk and cfg_clk come from the same generator. Each cfg_clk rising edge
+coincides with a core_clk rising edge, and paths between them are timed as
+synchronous. dacN_clk is made in the block from the falling edge of core_clk and
+runs at 40 MHz. adc0_clk and adc1_clk come from the detector board at a nominal
+40 MHz and have no phase relation to the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk 12.5 ns, cfg_clk 25 ns, adcM_clk 25 ns, dacN_clk 25 ns
+   * - shift
+     - 1
+     - 1
+     - core_clk, cfg_clk and adcM_clk 40 ns (25 MHz), dacN_clk 80 ns
+
+In shift every clock gate is open and the reset synchronizers are bypassed, so
+core_rst_n, cfg_rst_n and adc_rst_n act directly on the flops and must be held
+high while shifting. test_mode and scan_en change only while the clocks are
+stopped.
+
+Step link
+=========
+
+A step is 72 bits. step_data[15:0] is main X, [31:16] main Y, [47:32] subfield
+X, [63:48] subfield Y and [71:64] the tap-set index, in the formats of Syrma-DPD
+specification, section Number formats.
+
+step_ready is high for exactly one core_clk cycle in every frame of 8 cycles,
+while RUN is set and the block is out of core reset and out of the
+configuration-reset drain. A step is accepted at the rising edge that ends that
+cycle if step_valid is high in it. At most one step is accepted in 8 cycles, and
+the step rate is 10 MS/s. A step with an index above 31 sets SET_ERR and uses
+the index modulo 32.
+
+The latency from acceptance to the first bit of each lane's word is fixed and is
+given in Syrma-DPD specification, section Step-to-DAC latency.
+
+DAC lanes
+=========
+
+Each lane sends one 16-bit word in every frame, the filter output of channel N,
+two bits per core_clk cycle (12.5 ns bit times b = 0 to 7):
+
+* dacN_data[1] carries w[15 - b],
+* dacN_data[0] carries w[7 - b], and
+* dacN_frame is 1 during b = 0 only.
+
+dacN_clk rises in the middle of bit times 0, 2, 4 and 6 and falls in the middle
+of bit times 1, 3, 5 and 7, so the receiver samples data and frame on both
+edges. Word starts of the four lanes are 2 cycles apart (lane 0, 1, 2, 3 in
+turn). In frames with no new step the lane repeats the filter output of the last
+coordinates, which changes as the samples pass through the filter. During core
+reset, and after it until the lane's first word, dacN_clk, dacN_data and
+dacN_frame are low.
+
+ADC lanes
+=========
+
+Each lane carries a nibble on every edge of adcM_clk, adcM_data[3] being the
+nibble's most significant bit. Nibbles follow each other in time as rising,
+falling, rising, and so on. A word is 4 nibbles, most significant first, and a
+pair is 8 nibbles, the word of channel 2m followed by the word of channel 2m + 1.
+The lane has no frame pin, so the pair boundary is found by alignment on a
+training pair held in TRAIN.
+
+While ALIGNm is set, the lane compares every window of 8 nibbles with TRAIN (the
+first word's top nibble first). At a match it takes the matched window as a pair
+boundary. LOCKm sets after two consecutive matches at that boundary, 8 nibbles
+apart, and clears on a mismatch at the locked boundary while ALIGNm is set. While
+ALIGNm is clear the boundary is frozen and no comparison is made. The lane writes
+error words into its FIFO only while LOCKm is set and ALIGNm is clear. adc_rst_n
+clears the boundary and LOCKm.
+
+ALIGN procedure
+---------------
+
+Alignment is needed after power-up and after every adc_rst_n. The lane delivers
+training words as error words between steps 6 and 7 below, so adaptation is
+stopped during the procedure.
+
+1. Clear ADAPT and wait until LMS_IDLE reads 1.
+2. If the board's pattern differs from TRAIN, write TRAIN with both ALIGN bits
+   clear.
+3. Make the detector board send the training pair continuously on lane m.
+4. Set ALIGNm.
+5. Poll STATUS until LOCKm reads 1.
+6. Clear ALIGNm. The lane is now locked and writes the words it receives.
+7. Make the board return to error data, keeping its word and pair framing.
+8. After at least one frame, set ADAPT again if adaptation was on.
+
+Clearing ALIGNm before the board leaves the training pair matters, because a
+mismatch while ALIGNm is set clears LOCKm and the lane would then deliver nothing.
+
+Shot bus
+========
+
+shot_out is shot_in delayed by exactly 2 core_clk cycles. The shot pipe has no
+reset, so shots pass unchanged through every reset of the block.
+
+AXI4-Lite
+=========
+
+The slave handles one transaction at a time. s_axi_awready and s_axi_wready rise
+together for one cycle when the slave is idle and s_axi_awvalid and s_axi_wvalid
+are both high. s_axi_arready rises when the slave is idle and s_axi_arvalid is
+high. With a read and a write both pending, the read is taken first. A response
+is held until s_axi_bready or s_axi_rready. Addresses are byte addresses with
+bits [1:0] ignored, and s_axi_wstrb is honored for each byte, in registers and
+memory windows alike.
+
+Registers respond at the cfg_clk edge after the handshake. Unused register bits
+read 0. An address outside the map completes with DECERR and has no side effect.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 18 36
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - CTRL
+     - RW
+     - 0
+     - [0] RUN, [1] ADAPT, [2] ALIGN0, [3] ALIGN1
+   * - 0x0004
+     - STATUS
+     - RO, W1C
+     - 0
+     - [0] LOCK0, [1] LOCK1, [2] SET_ERR (sticky, write 1 to clear), [3]
+       LMS_IDLE
+   * - 0x0008
+     - DELAY
+     - RW
+     - 1
+     - [7:0] D, 1 to 255 (a write of 0 stores 1)
+   * - 0x000C
+     - MU_SHIFT
+     - RW
+     - 16
+     - [4:0]
+   * - 0x0010
+     - TRAIN
+     - RW
+     - 0xC3A5_5A3C
+     - [15:0] first word (channel 2m), [31:16] second word
+   * - 0x0014
+     - OVERRUN
+     - RO, any write clears
+     - 0
+     - [15:0] error words replaced before use, saturating
+   * - 0x0018
+     - SKIPPED
+     - RO, any write clears
+     - 0
+     - [15:0] LMS write-backs skipped for AXI tap reads, saturating
+   * - 0x0040 + 4k
+     - POLY_A k (k = 0 to 9)
+     - RW
+     - 0x4000 for k = 1, else 0
+     - [15:0] a_k
+   * - 0x0080 + 4k
+     - POLY_B k (k = 0 to 9)
+     - RW
+     - 0x4000 for k = 2, else 0
+     - [15:0] b_k
+   * - 0x00C0, 0x00C4, 0x00C8, 0x00CC
+     - SUB_G00, SUB_G01, SUB_G10, SUB_G11
+     - RW
+     - 0x4000 for G00 and G11, else 0
+     - [15:0]
+   * - 0x0100 + 16c + 4j
+     - SEC_M c j (c, j = 0 to 3)
+     - RW
+     - 0x4000 for j = 0, else 0
+     - [15:0] m(c, j)
+
+The reset values make the polynomial, the subfield gains and the secondary-path
+model identities. LOCK0 and LOCK1 are the lanes' lock states passed through a
+synchronizer, so they follow the lane by a few cfg_clk cycles. LMS_IDLE reads 1
+when ADAPT is clear and no LMS write-back can follow.
+
+Memory windows
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Offset
+     - Window
+     - Access
+     - Location
+   * - 0x1000 + 4(32j + i)
+     - GRID point (i, j), i, j = 0 to 31
+     - RW
+     - bank {j[0], i[0]}, word {j[4:1], i[4:1]}
+   * - 0x2000 + 4{s[4:0], c[1:0], p[1:0]}
+     - TAP pair p of set s, channel c
+     - RW, writes only with adaptation stopped
+     - bank T(p mod 2), word {s, c, p div 2}
+   * - 0x3000 + 4w, w = 0 to 255
+     - HIST0 word w
+     - RO (a write gives SLVERR)
+     - H0, {r_1, r_0} of the frame whose history pointer was w
+   * - 0x3400 + 4w, w = 0 to 255
+     - HIST1 word w
+     - RO (a write gives SLVERR)
+     - H1, {r_3, r_2} of the frame whose history pointer was w
+
+A tap word holds tap 2p in bits [15:0] and tap 2p + 1 in bits [31:16]. Pairs p
+of TAPS/2 and above are stored but not used by the filter. The word layouts are
+given in Syrma-DPD specification, sections Grid, FIR and Secondary-path model and
+history.
+
+Every window is served on port 0 of its bank. The address (and data) handshake
+completes at a cfg_clk edge X, which is also a core_clk edge. The port-0
+registers load at the next core_clk edge, X + 1, and the SRAM makes the access at
+X + 2, the access edge, unless the access is moved by one of the rules in section
+Requests that meet. Read data is captured at the core_clk edge after the access
+edge, and s_axi_rvalid rises at the next cfg_clk edge after that. s_axi_bvalid
+rises at the first cfg_clk edge after the access edge. Every memory-window access
+therefore responds within 4 cfg_clk cycles of its handshake.
+
+Timing constraints
+==================
+
+The constraints are the same file for both modes, with the mode's periods and
+case analysis. Besides clocks and port budgets they hold these exceptions, each
+with its reason in the file.
+
+* In func, test_mode and scan_en are held at 0. In shift they are held at 1.
+* dacN_fclk is a generated clock on the divider's clock buffer, rising on the
+  second falling core_clk edge, and dacN_clk is its copy on the output port. Lane
+  data and frame are timed against dacN_clk on both edges.
+* ADC data is timed against adcM_clk at the pin on both edges. A half-bit is
+  captured by the delayed edge that launched it, so paths between like edges
+  have a setup multicycle of 0, and their hold check stays at its default, which
+  then checks against the half-bit of the opposite edge. Setup between opposite
+  edges is cut, and its hold check is kept.
+* Paths between the ADC clocks and core_clk or cfg_clk (FIFO pointers, LOCK,
+  ALIGN and TRAIN) have a maximum delay of one core_clk period, without clock
+  latency, and no hold check.
+* The three resets, test_mode and scan_en have a maximum delay of one core_clk
+  period and no hold check.
+* The SRAM's address and mask pins have a maximum transition of 0.08 ns in place
+  of the Liberty's 0.04 ns, which no kit cell meets.
+* The SRAM's own delays carry a derate of 10% either way, because it has a
+  typical view only.
+
+Paths between core_clk and cfg_clk carry no exception.
+
+Resets
+======
+
+Each reset is asynchronous at its port, takes effect and is released at edges of
+each domain's clock, and has the effect and minimum length given in Syrma-DPD
+specification, section Resets. No port accepts a transfer while the logic behind
+it is in reset.
+
+.. list-table:: What each reset does at the ports
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Seen at the ports
+   * - core_rst_n
+     - step_ready low. DAC lanes low. Register accesses are served as usual.
+       Memory-window accesses complete after 1 cfg_clk cycle with SLVERR and no
+       SRAM access. An access handed to the core whose access edge falls after
+       core reset has begun is not made and completes at its usual time with
+       SLVERR. Shots pass.
+   * - cfg_rst_n
+     - AXI ready outputs low from the early edge until release. A transaction in
+       progress gets no response. A memory access already handed to the core
+       completes in the SRAM. step_ready low from the early edge. Registers take
+       their reset values, so after release step_ready stays low until RUN is
+       set. DAC lanes keep sending the filter output of the last coordinates.
+   * - adc_rst_n
+     - The lanes lose their boundary, LOCK0 and LOCK1 read 0, and no error word
+       reaches the core until each lane is aligned again. AXI is served as
+       usual.
+
+After release, the step link can accept a step at the first frame cycle 7
+(frame 0 after core reset), and AXI accepts a transaction in the first cycle.
+The cfg domain sees the end of core reset three cfg_clk edges after the port
+rises, so memory-window accesses complete with SLVERR until then.
+
+Software after each reset
+-------------------------
+
+After core_rst_n nothing needs to be reloaded. Registers, memories and lane
+alignment are kept. The block restarts at frame 0 with coordinates 0 and set 0,
+and adaptation resumes by itself after the wait of Syrma-DPD specification,
+section Set-run rule.
+
+After cfg_rst_n, software writes every coefficient register (POLY_A, POLY_B,
+SUB_G, SEC_M), DELAY, MU_SHIFT and, if it is not the default, TRAIN. It then sets
+RUN, and sets ADAPT last. Writing DELAY and SEC_M restarts the wait before
+updates, so no update mixes references made before and after the reset. An
+alignment that was in progress is started again.
+
+After adc_rst_n, software aligns each lane again by the ALIGN procedure. Until
+then the channels of that lane make no update.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - Port-0 write and port-1 read of one SRAM word at one edge
+     - The write is held for one cycle and the read returns the old data. This
+       is the only case in which two ports meet on one word.
+   * - Grid write and the step read
+     - The rule above applies to each bank. Each grid word that a step reads is
+       either the old or the new word, never a mix. A step accepted after the
+       write's response sees the new word. Writes to several points while a step
+       is in correction can be seen in part, so the grid is written with RUN
+       clear.
+   * - Tap write and the filter read
+     - A tap write is made only with ADAPT clear and LMS_IDLE at 1. The rule
+       above applies, the filter uses the new word from the next read of that
+       word, and the write restarts the wait before updates.
+   * - Tap write with ADAPT set or LMS_IDLE at 0
+     - No access, SLVERR, and the wait before updates is not restarted.
+   * - Tap read with ADAPT set
+     - The read takes port 0 at its access edge. The LMS write-back due at that
+       edge in that bank is skipped and counted in SKIPPED, and the read returns
+       the word as stored at that edge. The response comes within the usual
+       bound.
+   * - ADAPT cleared while updates are in flight
+     - Write-back stops within 2 core_clk cycles. LMS_IDLE reads 1 from then on.
+   * - History read at the bank's history write edge
+     - The read is moved one core_clk cycle later and returns the word after the
+       write. The response still comes within the usual bound.
+   * - History read and the delayed read of one word
+     - Both are reads, and the order is free.
+   * - History write
+     - No access, SLVERR.
+   * - Memory-window access during each reset
+     - As in the table of section Resets.
+   * - Coefficient write while a step is in correction
+     - The step can use a mix in which each coefficient is old or new. Software
+       writes coefficients with RUN clear. A write of SEC_M or DELAY also
+       restarts the wait before updates.
+   * - MU_SHIFT write during adaptation
+     - Write-backs after the write use the new value, with no restart.
+   * - TRAIN write while ALIGN0 or ALIGN1 is set
+     - No write, SLVERR. TRAIN is read by the lanes without a synchronizer and
+       must be still while a lane compares.
+   * - RUN cleared while a step is in correction
+     - The accepted step completes. No step is accepted after the frame in which
+       RUN is seen clear.
+   * - Error word replaced before use
+     - The newer word is taken, and OVERRUN counts one.
+   * - Error word arriving at a full FIFO
+     - The word is dropped and not counted. While core_clk runs the FIFO cannot
+       fill, because the core pops a word in every cycle.
+   * - SET_ERR cleared at the edge at which a new set error occurs
+     - The bit stays set.
+   * - OVERRUN or SKIPPED cleared at the edge at which an event is counted
+     - The clear wins, and the event is not counted.
+   * - AXI read and write pending together
+     - The read is taken first.

@@ -1,0 +1,1030 @@
+=======================
+Syrma-DPD specification
+=======================
+
+Syrma-DPD corrects beam-deflection steps for the deflection-control chip of an
+ion-beam writer. A step of four 16-bit coordinates enters on the north edge, is
+corrected for field distortion, passes through an inverse-plant FIR filter for
+each channel and leaves as four serial DAC words on the south edge. Two detector
+ADC lanes return an error word for each channel, and the adaptation unit updates
+the FIR taps by filtered-x LMS. A 144-bit shot bus crosses the block from west to
+east through two register stages and does not interact with the datapath.
+
+The block is one flat level, syrma_dpd, in sky130 with the sky130_fd_sc_hd cells
+and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros, at 80 MHz. Ports, registers,
+memory windows and the order of requests that meet are given in Syrma-DPD
+interface. This document gives the design's arithmetic, schedule, latencies,
+resets, floorplan and clocking.
+
+Channels and conventions
+========================
+
+The four channels are main X (0), main Y (1), subfield X (2) and subfield Y (3).
+DAC lane n carries channel n. ADC lane 0 returns the errors of channels 0 and 1,
+and ADC lane 1 those of channels 2 and 3.
+
+Eight core_clk cycles (100 ns) form a frame, and every unit is scheduled on it.
+The frame counter numbers the cycles 0 to 7. E_q is the rising core_clk edge that
+ends frame cycle q, and a register that "loads at E_q" takes its new value on
+that edge. Indices of E are taken modulo 8, with the frame named where it
+matters. Frame n + 1 begins after E_7 of frame n. After the core domain leaves
+reset, the first cycle is cycle 0 of frame 0, and the sample index n counts
+frames from there.
+
+Frames run whether or not a step arrives. In a frame without a new step, the FIR,
+the secondary-path model, the history and the LMS run again on the last
+corrected coordinates and the last tap set.
+
+In the formulas below ``>>>`` is an arithmetic right shift (rounding toward minus
+infinity), ``sat16(v)`` clamps v to -32768 to 32767, and every product is exact.
+For latencies, the edge at which a transfer is accepted is edge 0 and the next
+rising core_clk edge is edge 1.
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Coordinates x, y, sx, sy, corrected coordinates, DAC words, error words
+       e, filtered references r
+     - 16
+     - two's complement integer in LSBs (read as Q1.15 where a product is
+       scaled)
+   * - Polynomial offsets a0, b0
+     - 16
+     - signed, in coordinate LSBs
+   * - Polynomial coefficients a1 to a9 and b1 to b9, subfield gains g00, g01,
+       g10, g11, secondary-path coefficients m(c, j)
+     - 16
+     - signed Q2.14 (16384 is 1.0)
+   * - FIR taps h
+     - 16
+     - signed Q3.13 (8192 is 1.0)
+   * - Monomials x2, xy, y2, x3, x2y, xy2, y3
+     - 17
+     - signed Q2.15 (-1.0 to +1.0 inclusive)
+   * - Grid residuals
+     - 2 x 16
+     - bits [15:0] X residual, bits [31:16] Y residual, signed LSBs
+   * - Grid fractions fx, fy
+     - 16
+     - unsigned, 65536 is 1.0
+   * - Polynomial results P_x, P_y
+     - 22
+     - signed, in coordinate LSBs
+
+Frame schedule
+==============
+
+Step correction takes 11 cycles and spans two frames, while the FIR, model and
+LMS repeat every frame. Because a step is accepted only at E_7 (section Step
+input), relative cycle r of a step's correction is frame cycle r of the frame
+after acceptance (frame A) for r below 8 and frame cycle r - 8 of frame A + 1
+above. The tables show which operation each multiplier and each SRAM port serves
+in each frame cycle at TAPS = 8. A multiplier's product is registered at the edge
+that ends its cycle.
+
+.. list-table:: Multipliers by frame cycle
+   :header-rows: 1
+   :widths: 6 22 12 10 16 12 22
+
+   * - Cycle
+     - Polynomial PM0, PM1, PM2, PM3
+     - Grid GM0, GM1
+     - Subfield SM0
+     - FIR (4)
+     - Model MM0, MM1
+     - LMS LM0 to LM3
+   * - 0
+     - x*x, x*y, y*y, a1*x
+     - fy*eX, fy*eY (previous step)
+     - g00*sx
+     - channel 0, taps 0 to 3
+     - channel 0, j = 0, 1
+     - channel 0, taps 4 to 7
+   * - 1
+     - x2*x, x2*y, x*y2, y2*y
+     -
+     - g01*sy
+     - channel 0, taps 4 to 7
+     - channel 0, j = 2, 3
+     - channel 1, taps 0 to 3
+   * - 2
+     - a2*y, b1*x, b2*y, a3*x2
+     -
+     - g10*sx
+     - channel 1, taps 0 to 3
+     - channel 1, j = 0, 1
+     - channel 1, taps 4 to 7
+   * - 3
+     - a4*xy, a5*y2, b3*x2, b4*xy
+     -
+     - g11*sy
+     - channel 1, taps 4 to 7
+     - channel 1, j = 2, 3
+     - channel 2, taps 0 to 3
+   * - 4
+     - b5*y2, a6*x3, a7*x2y, a8*xy2
+     -
+     -
+     - channel 2, taps 0 to 3
+     - channel 2, j = 0, 1
+     - channel 2, taps 4 to 7
+   * - 5
+     - a9*y3, b6*x3, b7*x2y, b8*xy2
+     - fx*dX0, fx*dX1
+     -
+     - channel 2, taps 4 to 7
+     - channel 2, j = 2, 3
+     - channel 3, taps 0 to 3
+   * - 6
+     - b9*y3
+     - fx*dY0, fx*dY1
+     -
+     - channel 3, taps 0 to 3
+     - channel 3, j = 0, 1
+     - channel 3, taps 4 to 7
+   * - 7
+     -
+     -
+     -
+     - channel 3, taps 4 to 7
+     - channel 3, j = 2, 3
+     - channel 0, taps 0 to 3 (for the next frame)
+
+.. list-table:: SRAM ports and register loads by edge
+   :header-rows: 1
+   :widths: 6 12 14 14 14 14 26
+
+   * - Edge
+     - G0 to G3 port 1
+     - T0, T1 port 1 samples
+     - T0, T1 port 0 write-back
+     - H0 ports
+     - H1 ports
+     - Other loads
+   * - E_0
+     -
+     - channel 1, word 0
+     - channel 3, word 1 (previous frame's update)
+     -
+     - data of the port-1 read captured
+     - error sample S_1, references of channels 2 and 3 shift
+   * - E_1
+     -
+     - channel 1, word 1
+     - channel 0, word 0
+     -
+     - port 0 writes the previous frame's word
+     - DAC lane 2 loads (previous frame's sample)
+   * - E_2
+     - step's four addresses sampled
+     - channel 2, word 0
+     - channel 0, word 1
+     -
+     -
+     - error sample S_2
+   * - E_3
+     - data captured beside the banks
+     - channel 2, word 1
+     - channel 1, word 0
+     - port 1 samples word (n - D) mod 256
+     -
+     - DAC lane 3 loads (previous frame's sample)
+   * - E_4
+     -
+     - channel 3, word 0
+     - channel 1, word 1
+     - data captured
+     -
+     - error sample S_3, references of channels 0 and 1 shift
+   * - E_5
+     -
+     - channel 3, word 1
+     - channel 2, word 0
+     - port 0 writes word n mod 256
+     -
+     - DAC lane 0 loads, update enable of the next frame decided
+   * - E_6
+     -
+     - channel 0, word 0 (next frame)
+     - channel 2, word 1
+     -
+     -
+     - error sample S_0 (for the next frame)
+   * - E_7
+     -
+     - channel 0, word 1 (next frame)
+     - channel 3, word 0
+     -
+     - port 1 samples word (n - D) mod 256
+     - DAC lane 1 loads, step accepted, corrected coordinates and set load
+
+Port 0 of every bank also serves the AXI memory windows at the edges given in
+Syrma-DPD interface, section Memory windows. Port 0 of G0 to G3 serves nothing
+else. With adaptation on, port 0 of T0 and T1 is busy at every edge.
+
+Step input
+==========
+
+step_ready is a registered output, high during frame cycle 7 only, and only
+while RUN is set, the core domain is out of reset and not in its early reset
+cycle, and the configuration-reset drain is not active. A step is accepted at E_7
+when step_valid and step_ready are both high. There is no queue, so the accepted
+step always starts its correction in cycle 0 of the next frame and the latency to
+the DAC is fixed. At most one step is accepted in a frame.
+
+The set index s is step_data[68:64]. When step_data[71:69] is not zero the
+sticky SET_ERR bit is set and the step uses s, which is the index modulo 32. The
+step register holds the coordinates and set index for at least the 8 cycles
+after acceptance.
+
+Field correction
+================
+
+Polynomial
+----------
+
+The polynomial unit (syrma_field_poly) has four multipliers. With x and y the
+main-field coordinates::
+
+   x2  = (x*x)  >>> 15      xy  = (x*y)  >>> 15      y2  = (y*y) >>> 15
+   x3  = (x2*x) >>> 15      x2y = (x2*y) >>> 15      xy2 = (x*y2) >>> 15
+   y3  = (y2*y) >>> 15
+
+   S_x = a0*2^14 + a1*x + a2*y + a3*x2 + a4*xy + a5*y2
+         + a6*x3 + a7*x2y + a8*xy2 + a9*y3                 (36 bits, exact)
+   P_x = S_x >>> 14                                        (22 bits)
+
+P_y is formed alike with b0 to b9. The monomials are 17 bits wide because
+x = -32768 gives x2 = +32768. P_x and P_y are registered at relative edge E_7 and
+held until the next step's E_7. Each of the nine products is at most 2 x 32768
+in magnitude after scaling, so P fits 22 bits with room to spare.
+
+Grid
+----
+
+The grid unit (syrma_field_grid) has two multipliers and reads port 1 of G0 to
+G3. For the X coordinate::
+
+   u  = x + 32768          (offset binary, {~x[15], x[14:0]})
+   t  = 31*u               (21 bits)
+   i  = t[20:16]           (0 to 30)
+   fx = t[15:0]
+
+j and fy are formed from y alike. Because i is at most 30, the upper neighbor
+i + 1 always exists. Point (i, j) of the 32 x 32 grid lies in bank b = 2 j[0] +
+i[0] at word {j[4:1], i[4:1]}. The four neighbors g00 = G(i, j), g10 = G(i + 1,
+j), g01 = G(i, j + 1) and g11 = G(i + 1, j + 1) therefore lie in four different
+banks. Bank b reads the neighbor whose i parity is b[0] and whose j parity is
+b[1], at its own address. Each residual component (X from bits [15:0], Y from
+bits [31:16]) is interpolated with no weight of 1 - f::
+
+   q0  = g00 + ((fx*(g10 - g00)) >>> 16)
+   q1  = g01 + ((fx*(g11 - g01)) >>> 16)
+   res = q0  + ((fy*(q1 - q0))   >>> 16)
+
+The fractions are zero-extended to 17 bits and the differences are 17-bit
+signed. The main results are main X = sat16(P_x + res_X) and main Y = sat16(P_y
++ res_Y).
+
+.. list-table:: Grid schedule (relative edges)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Loads
+   * - E_0
+     - t, i, j, fx, fy
+   * - E_1
+     - the four bank address registers beside the banks
+   * - E_2
+     - port 1 of G0 to G3 samples the addresses (csb1 is low in this cycle only)
+   * - E_3
+     - the 128 data bits, into registers beside the banks with no logic between
+   * - E_4
+     - the four differences g10 - g00 and g11 - g01 of X and Y (dX0, dX1, dY0,
+       dY1)
+   * - E_5
+     - GM0 = fx*dX0, GM1 = fx*dX1
+   * - E_6
+     - GM0 = fx*dY0, GM1 = fx*dY1, and q0 and q1 of X
+   * - E_7
+     - q0 and q1 of Y, and the two differences q1 - q0
+   * - E_8
+     - GM0 = fy*eX, GM1 = fy*eY
+   * - E_9
+     - res_X, res_Y
+   * - E_10
+     - main X and main Y, held until the next step's E_10
+
+The SRAM returns data half a cycle after the sampling edge, so the data capture at
+E_3 has about half a period. Its slack rests on the macro's typical-only view
+derated by 10% and is an estimate.
+
+Subfield
+--------
+
+The subfield unit (syrma_subfield) has one multiplier::
+
+   sx' = sat16((g00*sx + g01*sy) >>> 14)
+   sy' = sat16((g10*sx + g11*sy) >>> 14)
+
+SM0 forms g00*sx, g01*sy, g10*sx and g11*sy at relative E_0 to E_3. The results
+are registered at E_10, with the main results, and held until the next step's
+E_10.
+
+Corrected coordinates and set
+-----------------------------
+
+At relative E_15 (E_7 of frame A + 1) the corrected-coordinate registers x_c and
+the frame set register s load the step's four results and its set index. Frame
+A + 2 is the first frame whose sample uses them. In frames without a new step
+they keep their values. Core reset clears them to 0 and set 0. In the formulas
+below x_c(n) and s(n) are the values of these registers during frame n.
+
+Coefficient registers are read by the units when they are used. A coefficient
+written while a step is in correction can give that step a mix of old and new
+values, so software writes coefficients with RUN clear.
+
+FIR
+===
+
+The FIR (syrma_fir) has TAPS/2 multipliers shared by the four channels::
+
+   y_c(n) = sat16( (sum over k = 0 .. TAPS-1 of h(s(n), c, k) * x_c(n-k)) >>> 13 )
+
+with x_c(m) = 0 for m before frame 0. The sample delay lines are flops (4
+channels x (TAPS - 1) x 16 bits), shift at each frame boundary and are cleared by
+core reset.
+
+Tap pair p (tap 2p in bits [15:0], tap 2p + 1 in bits [31:16]) of set s and
+channel c lies in bank T(p mod 2) at word {s[4:0], c[1:0], p div 2}, so word j (0
+or 1) of T0 holds pair 2j and word j of T1 holds pair 2j + 1. Every TAPS value
+uses both banks. In every cycle port 1 of T0 and T1 samples word {s(n), c, j} at
+E_(2c+j-2), and the word is captured into the tap register at E_(2c+j-1). The tap
+register therefore holds word j of channel c during cycle 2c + j of frame n. For
+channel 0 the reads are made at E_6 and E_7 of frame n - 1. The products of taps
+0 to TAPS/2 - 1 are formed in cycle 2c and the rest in cycle 2c + 1. Words that
+hold no tap of the chosen TAPS are not read (csb1 stays high), and the tap
+register keeps word 0 in their cycle.
+
+y_c(n) loads DAC lane c's output register at E_(2c+5) of frame n, which is E_1
+and E_3 of frame n + 1 for channels 2 and 3.
+
+Step-to-DAC latency
+-------------------
+
+For a step accepted at edge 0, the first bit of lane c's word (frame bit high)
+appears right after edge 22 + 2c. The step's results load at edge 16 (relative
+E_15), frame A + 2 begins after it, and E_(2c+5) of that frame is edge 22 + 2c.
+The latency is the same for every step because acceptance happens only at E_7.
+
+DAC lanes
+=========
+
+A DAC lane (syrma_dac_lane) sends the word that it loads at edge L during the 8
+cycles after L, two bits per cycle, in the format of Syrma-DPD interface, section
+DAC lanes. Data and frame leave flops clocked on the rising edge of core_clk. The
+forwarded clock dacN_clk comes from a flop on the falling edge of core_clk
+(syrma_clock_divider) through the clock buffer u_divider/u_clock_buffer, on whose
+output dacN_fclk is defined, and then through buffers only. It rises at the
+falling core_clk edge in the middle of bits 0, 2, 4 and 6 and falls at the one in
+the middle of bits 1, 3, 5 and 7. Each lane sends one word in every frame. After
+core reset the lane's clock, data and frame stay low until its first word loads,
+which is y_c(0) at E_(2c+5) of frame 0.
+
+DAC window
+----------
+
+The lane must keep data and frame stable from 5.0 ns before to 5.0 ns after each
+dacN_clk edge at the ports (Syrma-DPD interface, section Ports). Data changes at
+a rising core_clk edge and the forwarded clock edge follows at the falling edge,
+6.25 ns later, in the middle of the 12.5 ns bit. Let t_d be the delay from the
+rising core_clk edge at the block's clock port to a data or frame port, and t_c
+the delay from the falling edge to the dacN_clk port. Then
+
+* the setup margin is 6.25 + (t_c - t_d) - 5.0 = 1.25 + (t_c - t_d) ns, and
+* the hold margin is 6.25 - (t_c - t_d) - 5.0 = 1.25 - (t_c - t_d) ns.
+
+With the lane target of 0.5 ns between the clock, data and frame delays of one
+lane, setup keeps 1.25 - 0.5 - 0.4 = 0.35 ns after the setup uncertainty for
+duty-cycle error of core_clk at the lane's leaf, and hold keeps 1.25 - 0.5 -
+0.05 = 0.7 ns. The target must hold at both corners, so the clock and data paths
+of a lane are built from the same kinds of cells on one clock leaf (section Clock
+trees), to make them scale alike from ss to ff.
+
+Secondary-path model and history
+================================
+
+The model (syrma_adapt) has two multipliers::
+
+   r_c(n) = sat16( (sum over j = 0..3 of m(c, j) * x_c(n-j)) >>> 14 )
+
+MM0 and MM1 form channel c's four products in cycles 2c (j = 0, 1) and 2c + 1 (j
+= 2, 3) of frame n. The history pointer is p(n) = n mod 256 and is cleared with
+the frame counter.
+
+History bank H0 holds channels 0 and 1, and H1 channels 2 and 3, one sample in
+each 16-bit half (channel 2m in bits [15:0]). Port 0 of H0 writes word p(n) with
+{r_1(n), r_0(n)} at E_5 of frame n, and port 0 of H1 writes word p(n) with
+{r_3(n), r_2(n)} at E_1 of frame n + 1. In frame m, port 1 of H0 samples word (m -
+D) mod 256 at E_3, and the reference shift registers of channels 0 and 1 shift at
+E_4 (ref_c[k] takes ref_c[k - 1], ref_c[0] takes r_c(m - D)). Port 1 of H1
+samples word (m - D) mod 256 at E_7, and channels 2 and 3 shift at E_0 of frame m
++ 1. During the LMS product cycles of frame n's update, ref_c[k] = r_c(n - 1 - D -
+k) for k = 0 to TAPS - 1. Because D is at least 1, a history write and read of
+the same word never fall on one edge. The reference registers are cleared by
+core reset. Samples from before frame 0 and history words not written since the
+last core reset read as whatever the memory holds, and the set-run rule keeps
+them out of every update.
+
+LMS update
+==========
+
+The update of channel c in frame n changes the tap words that the FIR reads for
+channel c in frame n::
+
+   h'(k) = sat16( h(k) + ((e*ref_c[k] + dither_k) >>> MU_SHIFT) ),  k = 0 .. TAPS-1
+   dither_k = rotr32(L, 4k) & (2^MU_SHIFT - 1)
+
+e is the error word taken for channel c, e*ref_c[k] is an exact 32-bit product,
+and the sum is formed in 34 bits. The dither is 0 when MU_SHIFT is 0. L is the
+dither LFSR's state during cycle 2c of frame n. Dithered rounding lets updates
+smaller than one tap LSB still act on average.
+
+Dither LFSR
+-----------
+
+The LFSR is a 32-bit Galois register::
+
+   L_next = (L >> 1) ^ (L[0] ? 32'h80200003 : 32'h0)
+
+Core reset sets L to 32'h00000001, which is its state during cycle 0 of frame 0.
+It advances at every core_clk edge after that, so its state during absolute
+cycle t = 8n + q is the t-th successor of 1.
+
+Error sample and products
+-------------------------
+
+Channel c's error sample edge is S_c = E_((2c-2) mod 8), which is E_6 of frame n -
+1 for channel 0 and E_0, E_2 and E_4 of frame n for channels 1, 2 and 3. At S_c
+the LMS operand register takes the newest error word of channel c. That is a word
+popped from the error FIFO at S_c itself (bypass), else the unused word in the
+channel's error register, else none. A word is taken once. A word that is
+replaced before it is taken is counted in OVERRUN. Words are taken at S_c also
+when no update is made, and are then discarded without a count.
+
+LM0 to LM(TAPS/2 - 1) form the products of taps 0 to TAPS/2 - 1 in cycle 2c - 1
+and those of the other taps in cycle 2c.
+
+Write-back
+----------
+
+A tap word whose two taps are both below TAPS/2 is added, saturated and
+registered at E_(2c) and written by port 0 of its bank at E_(2c+1). Every other
+word is registered at E_(2c+1) and written at E_(2c+2).
+
+.. list-table:: Port 0 write edges of channel c
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - TAPS
+     - Written at E_(2c+1)
+     - Written at E_(2c+2)
+   * - 8
+     - word 0 of T0 and of T1
+     - word 1 of T0 and of T1
+   * - 6
+     - word 0 of T0
+     - word 0 of T1, word 1 of T0
+   * - 4
+     - word 0 of T0
+     - word 0 of T1
+
+The FIR reads the same word again 8 cycles after its previous read, which is
+after the write-back, so frame n + 1's output uses frame n's update. A word of a
+channel that makes no update is not written (csb0 stays high).
+
+Set-run rule
+------------
+
+An error measured in frame n comes from outputs made D frames earlier, and the
+oldest reference sample in the update, r_c(n - D - TAPS), depends on x_c back to
+frame n - D - TAPS - 3. An update is therefore made only if every frame from n -
+D - TAPS - 3 to n used set s(n). The enable of frame n, for all channels, is
+decided at E_5 of frame n - 1::
+
+   en(n)  = ADAPT and run(n) >= D + TAPS + 3
+   run(n) = 0                             for n = 0 or s(n) != s(n-1)
+            min(run(n-1) + 1, 511)        otherwise
+
+A restart event sets the running count to 0 at once, so events at or before E_5
+of frame n - 1 give run(n) of at most 1. The restart events are core reset, a
+write of DELAY, a write of any SEC_M register and a write to the tap window that
+is made. A change of set restarts the count through s(n) differing from s(n -
+1). Restarting on coefficient and tap writes keeps errors caused by the old
+values from updating the new ones.
+
+A word is written back only if en(n) holds, a word was taken at S_c, ADAPT is
+still set and the configuration-reset drain is not active at the write edge, and
+no AXI tap read takes that port at that edge. Clearing ADAPT therefore stops
+write-back within 2 cycles, and LMS_IDLE reads 1 once ADAPT is clear and no
+write-back can follow.
+
+Error path
+==========
+
+ADC lane and error FIFO
+-----------------------
+
+An ADC lane (syrma_adc_lane) captures its four data bits on both edges of the
+delayed capture clock, which is adcM_clk through the delay line
+(syrma_clock_delay) and a small local tree. A rising-edge register takes the
+nibble launched at the rising edge, and a falling-edge register the nibble
+launched at the falling edge. At rising capture edge k + 1 the deserializer
+shifts in the rising-edge nibble R_k and the falling-edge nibble F_k that
+followed it. The nibble and word phase comes from alignment (Syrma-DPD interface,
+section ADC lanes) and is frozen while ALIGN is clear.
+
+A word is written into the error FIFO at the rising capture edge at which its
+last nibble enters the deserializer, only while the lane is locked and its ALIGN
+bit is clear. That edge comes 12.5 ns after the capture of a word that ends on a
+falling-edge nibble and 25 ns after one that ends on a rising-edge nibble. An
+entry is 17 bits, the channel bit (0 for the pair's first word) and the word.
+
+The error FIFO (syrma_error_fifo) has 4 entries, 3-bit Gray pointers and a
+two-flop synchronizer in each direction, with no reset on the pointer
+synchronizers. The core pops one entry in every cycle in which the synchronized
+write pointer differs from the read pointer and the read side is not holding,
+and the popped word goes to the error register of channel 2m plus the channel
+bit. A lane delivers two words per frame, so the FIFO cannot fill while the core
+runs. A word that finds it full is dropped.
+
+ADC-to-error latency
+--------------------
+
+From the last nibble at the port to the error register the latency lies between
+about 39 ns (ff, word ending on a falling-edge nibble, pointer caught at once)
+and 79 ns (ss, word ending on a rising-edge nibble, with one metastability
+cycle), which is 3 to 7 core cycles. The range is less than a frame, so software
+sets D to the detector's delay in frames within one sample. The error word then
+waits for its channel's sample edge S_c, at most 7 cycles.
+
+Error path budget
+-----------------
+
+An error word must reach the tap memory within 18 core cycles of its last bit at
+the port. The design allows 17 cycles, leaving one for synchronizer
+metastability. The table gives the worst case at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Stage
+     - Adds (ns)
+     - Total (ns)
+   * - last nibble launched at the port
+     -
+     - 0
+   * - delay line to the capture register (insertion target at ss)
+     - 4.0
+     - 4.0
+   * - FIFO write at the next rising capture edge (word ending on a rising-edge
+       nibble)
+     - 25.0
+     - 29.0
+   * - write pointer taken by the first synchronizer flop (next core edge)
+     - 12.5
+     - 41.5
+   * - second synchronizer flop
+     - 12.5
+     - 54.0
+   * - pop into the error register
+     - 12.5
+     - 66.5
+   * - wait for the channel's sample edge S_c (bypass, at most 7 cycles)
+     - 87.5
+     - 154.0
+   * - first-half and second-half products
+     - 25.0
+     - 179.0
+   * - add, saturate, write-back register
+     - 12.5
+     - 191.5
+   * - port 0 samples the write
+     - 12.5
+     - 204.0
+
+204 ns is 16.3 cycles. The 8.5 ns left inside 17 cycles covers the pointer's own
+path to the first synchronizer flop and a capture insertion longer than 4.0 ns,
+such as the one that the capture window requires below.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 28 32
+
+   * - Banks
+     - Contents
+     - Port 1 (read only)
+     - Port 0 (read and write)
+   * - G0 to G3
+     - calibration grid, 1,024 points
+     - step read, one per accepted step
+     - AXI reads and writes
+   * - T0, T1
+     - 32 tap sets x 4 channels x TAPS taps
+     - FIR read, every cycle
+     - LMS write-back at every edge with adaptation on, AXI
+   * - H0, H1
+     - filtered-reference history, the last 256 frames of each channel
+     - delayed read, one per frame
+     - history write, one per frame, and AXI reads
+
+Every SRAM address, mask and control pin is driven straight from a register
+through one strong buffer at the pin. The macro's Liberty limits the slew on its
+address and mask pins to 0.04 ns, which no kit cell meets at ss (a buf_8 with
+only the pin's load gives about 0.044 ns). The constraints set 0.08 ns on those
+pins instead, and they are listed as macro pins whose Liberty limit no cell
+meets. SRAM address and data registers carry no reset. Memory contents survive
+every reset.
+
+Resets
+======
+
+Each reset port passes through its own syrma_reset_sync in every domain that it
+reaches. The synchronizer is three flops s1, s2 and s3 on the domain clock,
+sampling the port, with no asynchronous action of their own. early_n is the AND
+of s2 and s3, and the domain reset is s3. A reset therefore takes effect at the third edge
+after the port falls, the ready outputs and every SRAM csb0, csb1 and web0 are
+forced inactive one edge earlier, and the reset is released at the third edge
+after the port rises. The domain logic uses asynchronous-reset flops driven by
+s3, which changes only just after a clock edge. test_mode bypasses the
+synchronizers, and early_n and the domain reset then follow the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 44 22
+
+   * - Reset
+     - Reaches
+     - Effect
+     - Minimum assertion
+   * - core_rst_n
+     - core_clk, cfg_clk (memory-window responses)
+     - step_ready low. Frame counter, history pointer, every core pipeline, FIR
+       delay lines, corrected and set registers, error, operand and reference
+       registers, LFSR and run count cleared. DAC lanes stopped with clock, data
+       and frame low. Error FIFO read sides hold their pointers equal to the
+       synchronized write pointers. Memory-window accesses complete with SLVERR.
+       Shot pipe and memory contents unaffected.
+     - 16 core_clk cycles
+   * - cfg_rst_n
+     - cfg_clk, core_clk (drain)
+     - AXI ready outputs fall at the early edge, and from the same edge
+       step_ready is held low and LMS write-back stops (the drain). A
+       transaction in progress gets no response. A memory access already handed
+       to the core completes in the SRAM. 16 cfg_clk cycles after the early edge
+       the registers take their reset values, with RUN and ADAPT clear. Steps
+       accepted before step_ready fell finish with the old coefficients.
+     - 24 cfg_clk cycles
+   * - adc_rst_n
+     - each lane's capture clock, core_clk (FIFO read hold)
+     - Lane capture, deserializer, nibble and word phase and LOCK cleared. FIFO
+       write pointer cleared (by this reset only). The read side holds its
+       pointer equal to the synchronized write pointer while this reset, in
+       core_clk, or core reset is asserted, so the FIFO is empty at release. No
+       error word enters the FIFO until the lane has been aligned again.
+     - 8 cycles of each ADC clock and 8 core_clk cycles, with the ADC clocks
+       running
+
+A reset of one domain alone clears that domain's logic only. After core reset the
+adaptation waits for D + TAPS + 3 new frames through the run count.
+
+Minimum lengths
+---------------
+
+Each minimum counts from the port's fall, which can come just after a sampling
+edge and so costs up to one cycle before s1 sees it.
+
+core_rst_n must be seen by the cfg domain, which samples it on cfg_clk, and must
+outlast any memory-window access handed to the core before the cfg domain sees
+it. That is 1 cfg_clk cycle to sample, 3 to pass the synchronizer and 4 for the
+longest memory-window access, 8 cfg_clk cycles or 16 core_clk cycles. The core
+domain itself needs only 4 of them (sample, early edge, reset edge, one cycle in
+reset), because its flops clear asynchronously.
+
+cfg_rst_n must keep the domain in reset until the registers have been cleared at
+the end of the drain. That is 1 cycle to sample, 2 to the early edge, 16 of
+drain and 1 in which the clear is made, 20 cfg_clk cycles, and the minimum is
+rounded up to 24 to cover a memory access handed to the core just before the
+early edge. The drain of 16 cfg_clk cycles (32 core_clk cycles) is twice the 16
+core_clk cycles in which a step accepted at the early edge reaches the corrected
+registers, and it also covers the 8 cycles in which LMS products in flight are
+dropped.
+
+adc_rst_n must clear the write pointer, and the cleared pointer must reach the
+core through the pointer synchronizer before the read side stops holding. In
+each lane that is 1 ADC cycle to sample, 3 to pass the synchronizer and about 2
+for the delay line, the pointer register and the two core_clk synchronizer
+flops, with margin to 8 ADC cycles. On the core side it is 1 cycle to sample, 3
+to pass the synchronizer, 2 for the pointer synchronizer and 1 for the read
+pointer to follow, 7 core_clk cycles, taken as 8. The ADC clocks must run during
+the reset, because the lane's synchronizer and its flops clear on them.
+
+Timing
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Clock
+     - Source
+     - func period
+     - shift period
+   * - core_clk
+     - port, from the chip clock generator
+     - 12.5 ns
+     - 40 ns
+   * - cfg_clk
+     - port, edge-aligned with core_clk, timed as synchronous
+     - 25 ns
+     - 40 ns
+   * - dacN_fclk
+     - divider on the falling edge of core_clk, defined on
+       u_dacN/u_divider/u_clock_buffer/X
+     - 25 ns
+     - 80 ns
+   * - dacN_clk
+     - generated on the output port from dacN_fclk
+     - 25 ns
+     - 80 ns
+   * - adcM_clk
+     - port, from the detector board, asynchronous to all others
+     - 25 ns
+     - 40 ns
+
+Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in both modes. Timing
+is closed at ss_100C_1v60 with 5% OCV derates, and hold is checked at
+ff_n40C_1v95 as well. The SRAM has a typical timing view only, and its delays
+carry a derate of 10% either way, so every slack on an SRAM pin is an estimate.
+
+Paths between cfg_clk and core_clk are timed as synchronous, with 12.5 ns
+between a launching edge of one and the next capturing edge of the other. The
+two trees share no buffer, so such paths get no common-path credit. With both
+insertions at 3.5 ns, the 5% derates take about 0.35 ns and the tree mismatch at
+most the 0.6 ns skew target, about 1 ns of the 12.5 ns.
+
+ADC capture window
+------------------
+
+A nibble is stable at the port from 1.2 ns after its launching edge to 1.2 ns
+before the next edge, 1.2 to 11.3 ns in the 12.5 ns half-period. It is captured
+by the same edge after the insertion delay I of the delay line and local tree.
+With d the data wire from the pin to the capture flop,
+
+* setup needs I >= 1.2 + d + t_setup + 0.4 ns, and
+* hold, checked against the half-bit of the opposite edge, needs I + t_hold +
+  0.05 <= 11.3 + d ns.
+
+The flops stand beside their pins, and d + t_setup is about 0.3 ns at ff, so
+setup at ff needs I >= 1.9 ns. At ss the setup bound is lower than the one that
+ff imposes through the cell ratio, and hold allows I up to about 11.2 ns at
+either corner.
+
+The delay cells and clock buffers of the kit are 2.5 to 2.8 times faster at
+ff_n40C_1v95 than at ss_100C_1v60. A line of 4.0 ns at ss, the requirement's
+insertion target, gives about 1.55 ns at ff and fails setup there by about 0.3 ns.
+To give 1.9 ns at ff the line needs 1.9 x 2.5 = 4.75 ns to 1.9 x 2.8 = 5.3 ns at
+ss, about 5.0 ns for the cells in use.
+
+.. list-table:: Capture window for the insertion I
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Lower bound
+     - Upper bound
+   * - ss_100C_1v60
+     - about 5.0 ns (ff setup scaled by the cell ratio)
+     - about 11.2 ns (hold)
+   * - ff_n40C_1v95
+     - 1.9 ns (setup)
+     - about 11.2 ns (hold)
+
+The delay line must give at least 1.9 ns at ff to the earliest capture flop and
+at most 11.2 ns at ss to the latest, with 0.5 ns of skew among the capture flops
+of a lane. Within that, its ss insertion is made as short as ff setup allows. The
+ss insertion is reported against the 4.0 ns target, and if it stays above it, it
+is listed as a miss with this derivation.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The block has 17 multipliers of about 16 x 16 bits at TAPS = 8.
+
+.. list-table:: Multipliers
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - At TAPS = 8
+     - In general
+   * - polynomial
+     - 4
+     - 4
+   * - grid
+     - 2
+     - 2
+   * - subfield
+     - 1
+     - 1
+   * - FIR
+     - 4
+     - TAPS/2
+   * - adaptation (model and LMS)
+     - 6
+     - 2 + TAPS/2
+   * - total
+     - 17
+     - 9 + TAPS
+
+Before the first synthesis the cell count is estimated at about 1,000 cells for a
+multiplier with its product register, about 17,000 for the seventeen, and about
+4,800 scan flops. Adders, saturation, multiplexers, clock gates and control make
+up the rest of the 38,000. Each step of TAPS by 2 adds or removes 2 multipliers,
+128 FIR delay-line flops, 128 reference flops, 64 LMS product flops and two
+saturating 16-bit adders, about 2,500 cells. TAPS takes 4, 6 or 8 and is set
+once, after the first synthesis, to bring the cell count nearest 38,000.
+
+Each macro is 479.78 x 397.5 um (0.191 mm2), 1.53 mm2 for the eight. At 38,000
+cells of about 12 um2 the cells take 0.456 mm2, so the core must hold 1.98 mm2 at
+46% utilization, 4.31 mm2. A 3:2 rectangle of that area, long side east-west, is
+about 2,540 x 1,700 um.
+
+Bands
+-----
+
+From north to south the core has five bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Band
+     - Height
+     - Contents
+   * - north
+     - 180 um
+     - step input, AXI slave and register file, grid write path with the
+       port-0 registers of G0 to G3, the channel in front of their port-0 faces
+   * - grid row
+     - 398 um
+     - G0 to G3 side by side, centered, 40 um apart, mirrored so that port 1
+       faces south
+   * - middle
+     - 420 um
+     - polynomial, grid interpolation, subfield, FIR, model and LMS arithmetic,
+       with the shot bus crossing on met3
+   * - tap and history row
+     - 398 um
+     - T0 and T1 west of center, H0 and H1 east of center, port 1 facing north,
+       400 um gap at the center
+   * - south
+     - 300 um
+     - four DAC lanes and two ADC lanes against their pins at the center, tap
+       and history write-back registers under port 0 of each macro, error
+       FIFOs
+
+The macro rows take their height from the macro, 397.5 um. The remaining 904 um
+are divided among the other three bands by what they hold. The middle band holds the 17
+multipliers and the datapath between the two macro rows, with the 144 shot-bus
+wires on met3 (about 100 um of tracks). The south band holds the lanes, the
+write-back registers and the wires from the center gap to the lane pins. The
+north band holds the register file, whose 640 coefficient bits run south to the
+middle band, and the step input. 180 + 398 + 420 + 398 + 300 um gives 1,696 um.
+
+SRAM pins lie on three faces. Port 1's addr1[7:4] lies on the port-0 face,
+addr1[3:1] and csb1 on the east face, and addr0[7:1], csb0 and web0 on the west
+face. Every macro keeps a channel of at least 40 um on each face that carries
+pins, and each macro row is checked against the core width.
+
+.. list-table:: Macro rows against the 2,540 um core width
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Row
+     - Macros and channels
+     - Width
+     - Left at each end
+   * - grid
+     - 4 x 479.78 um + 3 x 40 um
+     - 2,039 um
+     - 250 um
+   * - tap and history
+     - 4 x 479.78 um + 40 um + 400 um + 40 um
+     - 2,399 um
+     - 70 um
+
+Both rows leave at least 40 um at the outer faces. The tap and history row is
+the tight one, and its center gap was narrowed to 400 um to keep 30 um beyond
+its end channels.
+
+Pins
+----
+
+The step link, AXI4-Lite, core_clk, cfg_clk, core_rst_n and cfg_rst_n are on the
+north edge. shot_in is on the west edge and shot_out on the east edge, within the
+middle band's height. The DAC and ADC lanes, adc_rst_n, test_mode, scan_en,
+scan_in and scan_out are on the south edge, with the lanes at the center. Shot
+stage 1 stands beside the west pins and stage 2 beside the east pins, so that
+each port budget sees one register and one buffer and the long wire between the
+stages has a full period. Each DAC lane's divider flop, data and frame flops and
+output buffers stand within 20 um of each other and of their pins. Each ADC
+lane's capture flops stand beside their pins.
+
+Power grid and IR drop
+----------------------
+
+Signals and the block grid use met1 to met4, and met5 is left to the chip grid.
+The grid has met1 rails and met4 straps, which are the block's supply pins. Each
+SRAM's vccd1 and vssd1 rings (met3 and met4) are joined by met4 straps over the
+macro's side columns, which its LEF leaves free of met4.
+
+The block's share of the static drop is 3% of the supply on each rail, 54 mV at
+the 1.80 V of the typical corner at which the drop is judged, with the supply fed
+at the met4 straps. The power counts 5 mW for each SRAM, 40 mW for the eight.
+The logic is estimated at about 35 mW before the workload's activity is known,
+about 75 mW or 42 mA in all. A met1 rail between two straps a distance P apart,
+fed at both ends, drops i r P^2 / 8, with r = 0.26 ohm/um for the 0.48 um rail
+and i the current per um of rail. In the middle band, with 60% of the logic
+current on about 200 mm of VPWR rail, i is about 60 nA/um, so half the budget
+would allow P of more than 3 mm. The drop therefore does not set the strap
+pitch, which follows the macro side columns and the met4 tracks that signals
+need. The measured drop comes from sign-off at the workload's power.
+
+Clock trees
+===========
+
+core_clk enters at the north center and is driven to a root buffer at the core's
+center. Its tree reaches the flops, the clock gates and the sixteen SRAM clock
+pins within 0.6 ns of skew and 3.5 ns of insertion delay at ss. cfg_clk's tree is
+built to the same insertion delay and shares no buffer with core_clk's.
+
+Each DAC lane hangs on one core_clk leaf that drives its divider flop (on the
+falling edge) and its data and frame flops (on the rising edge). The lane's clock,
+data and frame leave within 0.5 ns of one another at both corners.
+
+Each adcM_clk drives its lane's delay line, and a small local tree after it
+reaches the capture flops, the deserializer and the FIFO write side with 0.5 ns
+of skew. The insertion is set by section ADC capture window.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop in one of eight chains, each on one clock, so no chain
+crosses between asynchronous clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chains
+     - Clock
+   * - 0 to 4
+     - core_clk
+   * - 5
+     - cfg_clk
+   * - 6
+     - adc0_clk
+   * - 7
+     - adc1_clk
+
+Falling-edge flops stand at the head of their chain, so that every shift moves
+each bit by exactly one place. No chain ends on the first stage of a
+synchronizer. Flops are swapped to scan flops after the floorplan and stitched by
+location after the first global placement. Every register group with an enable
+is clocked through syrma_clock_gate (sky130_fd_sc_hd__sdlclkp_4), whose test
+enable is scan_en, so every gate is open in shift. test_mode bypasses the reset
+synchronizers in shift.
+
+Measured figures
+================
+
+This document gives design values and estimates only. Insertion, skew, the DAC
+lane skew table, the ADC insertion at ss, slacks, power and IR drop are measured
+on the routed layout and recorded in the run records, and the README's table of
+targets against results quotes them.
