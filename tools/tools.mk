@@ -1,0 +1,23 @@
+# synthesis, layout, simulation and equivalence tools
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# synthesis: script, output folder, mode SDC, then the sources
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# reference for the equivalence check: the RTL as word-level cells, scan outputs taken off
+SYNTH_REF = $(SYNTH) ref --top $(DESIGN) --threads 4 -I rtl --remove-port scan_out
+
+# layout: one Tcl stage per call, four threads
+PNR_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
+
+# equivalence: a job file in its own real folder
+EQUIV_RUN = $(EQUIV) --config
+
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
+
+# messages by which the layout tool tells that a constraint names nothing or does nothing
+PNR_SDC_MISSES := STA-[0-9]+\] .*(not found|does nothing)
