@@ -1,0 +1,2 @@
+set syrma_mode func
+source constraints/syrma_dpd.sdc

@@ -1,0 +1,2 @@
+set syrma_mode shift
+source constraints/syrma_dpd.sdc
