@@ -1,0 +1,140 @@
+DESIGN := syrma_dpd
+BUILD  := build/flow
+DB     := $(BUILD)/db
+REPORT := $(BUILD)/reports
+LOG    := $(BUILD)/logs
+KEYS   := $(BUILD)/keys
+
+RTL       ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES := constraints/syrma_dpd.sdc constraints/func.sdc constraints/shift.sdc
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+include tools/tools.mk
+
+# kit
+export PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+export LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export LIB_SRAM := $(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export SRAM_LEF := $(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+# run-time macro views
+export SRAM_LIB_RUN := $(BUILD)/kit/sram_typical.lib
+export SRAM_LEF_RUN := $(BUILD)/kit/sram.lef
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_DESIGN := $(DESIGN)
+
+# stage keys: a stage is redone when the content of its own inputs changes
+hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
+SYNTH_KEY     := $(call hash,$(RTL) $(wildcard rtl/*.svh) tools/synth.tcl $(SDC_FILES))
+KIT_KEY       := $(call hash,$(LIB_SRAM) $(SRAM_LEF) Makefile)
+FLOORPLAN_KEY := $(call hash,flow/settings.tcl flow/common.tcl flow/floorplan.tcl flow/power.tcl $(SDC_FILES))
+SCAN_KEY      := $(call hash,flow/settings.tcl flow/common.tcl flow/scan.tcl)
+PLACE_KEY     := $(call hash,flow/settings.tcl flow/common.tcl flow/place.tcl $(SDC_FILES))
+EQUIV_KEY     := $(call hash,tools/equiv.yaml)
+
+.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-cases tool-versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+$(KEYS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@echo '$($(shell echo $* | tr a-z A-Z)_KEY)' | cmp -s - $@ || echo '$($(shell echo $* | tr a-z A-Z)_KEY)' > $@
+
+# macro views
+# The Liberty copy replaces the 0.04 ns slew limit on address and mask pins, which no kit cell meets at
+# ss, by 0.075 ns: a buf_8 at ss_100C_1v60 gives 0.055 ns into the 6.9 fF pin and a short wire.
+# OpenSTA takes no slew limit on a pin from the SDC, so the limit travels with the view.
+# The LEF copy gives every input pin a gate area, so that antenna repair sees the macro's inputs.
+SRAM_PIN_SLEW := 0.075
+
+$(SRAM_LIB_RUN): $(KEYS)/kit.key
+	@mkdir -p $(@D)
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : $(SRAM_PIN_SLEW) ;/' $(LIB_SRAM) > $@
+
+$(SRAM_LEF_RUN): $(KEYS)/kit.key
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(SRAM_LEF) > $@
+
+# synthesis
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/synth/$(DESIGN).v: $(KEYS)/synth.key
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	@mkdir -p $(LOG)
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTH_RUN) $(BUILD)/synth constraints/func.sdc $(RTL) > $(LOG)/synth.log 2>&1 || { tail -20 $(LOG)/synth.log; exit 1; }
+	@grep -h '^cells\|^registers\|^area' $(BUILD)/synth/results.rpt
+
+# layout stages
+floorplan: $(DB)/1_floorplan.odb
+
+# A stage fails on its own checks, and on any constraint that names nothing.
+define run_stage
+	@mkdir -p $(DB) $(REPORT) $(LOG)
+	$(PNR_RUN) flow/$(1).tcl > $(LOG)/$(2).log 2>&1 || { tail -30 $(LOG)/$(2).log; exit 1; }
+	@! grep -E '$(PNR_SDC_MISSES)' $(LOG)/$(2).log || { echo "$(2): a constraint names nothing"; rm -f $@; exit 1; }
+endef
+
+$(DB)/1_floorplan.odb: $(KEYS)/floorplan.key $(BUILD)/synth/$(DESIGN).v $(SRAM_LIB_RUN) $(SRAM_LEF_RUN)
+	$(call run_stage,floorplan,1_floorplan)
+	@cat $(REPORT)/1_floorplan.rpt
+
+$(DB)/2_scan.odb: $(KEYS)/scan.key $(DB)/1_floorplan.odb
+	$(call run_stage,scan,2_scan)
+
+place: $(DB)/3_place.odb
+
+$(DB)/3_place.odb: $(KEYS)/place.key $(DB)/2_scan.odb
+	$(call run_stage,place,3_place)
+	@cat $(REPORT)/3_place_summary.rpt
+
+# equivalence of the placed netlist with the RTL
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+equiv: $(BUILD)/equiv/pass
+
+$(BUILD)/equiv/pass: $(KEYS)/equiv.key $(DB)/3_place.odb
+	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
+	$(SYNTH_REF) --lib $(LIB_SLOW) --lib $(LIB_SRAM) -o $(BUILD)/equiv/in/ref.v $(RTL) > $(LOG)/equiv_ref.log 2>&1
+	cp $(DB)/3_place_equiv.v $(BUILD)/equiv/in/placed.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
+	sed -e 's|@LIB_SLOW@|$(LIB_SLOW)|; s|@LIB_SRAM@|$(LIB_SRAM)|' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > $(realpath $(LOG))/equiv.log 2>&1 || { tail -20 $(realpath $(LOG))/equiv.log; exit 1; }
+	@tail -3 $(LOG)/equiv.log
+	touch $@
+
+# early sign-off on the placed layout
+early: $(DB)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(BUILD)/early
+
+# floorplan and scan targets held on the placed layout
+CHECK_DEF ?= $(DB)/3_place.def
+
+check-floorplan: $(DB)/3_place.odb
+	CHECK_DEF=$(CHECK_DEF) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOG)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(MISS|utilization|scan chains|FLOORPLAN)' $(LOG)/check_floorplan.log; exit $$status
+
+# each case spoils a copy of the placed DEF, and the check must fail on it
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.sed)
+
+check-floorplan-cases: $(DB)/3_place.odb
+	@mkdir -p $(BUILD)/cases
+	@for case in $(FLOORPLAN_CASES); do \
+	    spoiled=$(BUILD)/cases/$$(basename $$case .sed).def; \
+	    sed -f $$case $(DB)/3_place.def > $$spoiled; \
+	    cmp -s $$spoiled $(DB)/3_place.def && { echo "$$case changes nothing"; exit 1; }; \
+	    if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$$spoiled; then echo "$$case: check passed"; exit 1; fi; \
+	    echo "$$case: check failed as it must"; \
+	done
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,69 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+proc read_kit {} {
+    foreach lef [list $::tech_lef $::cell_lef $::macro_lef] { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty $lib }
+}
+
+proc read_stage {name} {
+    read_kit
+    read_db $::db_dir/$name.odb
+}
+
+proc write_stage {name} {
+    write_db $::db_dir/$name.odb
+    write_def $::db_dir/$name.def
+}
+
+proc fail {message} {
+    puts stderr "FLOW FAIL: $message"
+    exit 1
+}
+
+proc set_layer_values {} {
+    set_wire_rc -signal -layers $::signal_layers
+    set_wire_rc -clock -layers $::clock_layers
+}
+
+# every supply pin of every instance is on a supply net
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                incr open
+                if {$open <= 10} { puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+            }
+        }
+    }
+    if {$open} { fail "$open supply pins are not on a supply net" }
+}
+
+# every macro is placed, fixed, inside the core, on the manufacturing grid and clear of the others
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            fail "macro $name is not fixed"
+        }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            fail "macro $name lies outside the core"
+        }
+        if {$x0 % $grid || $y0 % $grid} { fail "macro $name is off the manufacturing grid" }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} { fail "macros $name and $other overlap" }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+}

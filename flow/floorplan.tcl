@@ -1,0 +1,194 @@
+source flow/common.tcl
+
+read_kit
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} { expr {$value / double($::dbu)} }
+proc snap_down {value pitch {origin 0.0}} { expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch} }
+
+# site
+foreach lib [[ord::get_db] getLibs] {
+    set site_object [$lib findSite $site]
+    if {$site_object ne "NULL"} break
+}
+set site_width [microns [$site_object getWidth]]
+set row_height [microns [$site_object getHeight]]
+
+# macros by query
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    if {![regexp {^(u_[a-z]+_bank[0-9]+)\\?/u_macro$} [$inst getName] -> bank]} {
+        fail "macro [$inst getName] is not in a bank wrapper"
+    }
+    dict set macros $bank $inst
+}
+foreach bank [concat $grid_banks $tap_row_west $tap_row_east] {
+    if {![dict exists $macros $bank]} { fail "no $sram_master under $bank" }
+}
+if {[dict size $macros] != 8} { fail "expected 8 macros of $sram_master, found [dict size $macros]" }
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_width [microns [$sram getWidth]]
+set macro_height [microns [$sram getHeight]]
+
+# core size from the netlist, with each flop counted as the scan twin that replaces it
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^sky130_fd_sc_hd__df} [$master getName]]} {
+        set master [[ord::get_db] findMaster [regsub {__df} [$master getName] {__sdf}]]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect_width / $aspect_height)}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+# rows of macros against the core
+set grid_row_width [expr {4 * $macro_width + 5 * $macro_channel}]
+set tap_row_width [expr {4 * $macro_width + 4 * $macro_channel + $tap_row_center_gap}]
+foreach {row width} [list grid $grid_row_width "tap and history" $tap_row_width] {
+    if {$width > $core_width} { fail [format "the %s row needs %.1f um with its channels, the core is %.1f um wide" $row $width $core_width] }
+}
+set middle_band [expr {$core_height - $north_band - $south_band - 2 * $macro_height}]
+if {$middle_band < 2 * $macro_channel} {
+    fail [format "the middle band is %.1f um, less than two channels" $middle_band]
+}
+
+# outline
+set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+make_tracks
+set center_x [expr {($core_x0 + $core_x1) / 2.0}]
+
+# Macro tops sit 0.8 um above a line of the router's 6.9 um grid; other offsets overflowed at the macro faces.
+proc macro_bottom {top_limit} {
+    set top [expr {floor(($top_limit - $::macro_top_offset) / $::gcell_pitch) * $::gcell_pitch + $::macro_top_offset}]
+    expr {$top - $::macro_height}
+}
+
+proc place_bank {bank x y orientation} {
+    set inst [dict get $::macros $bank]
+    set x [snap_down $x $::site_width $::core_x0]
+    set y [expr {round($y * $::dbu) / double($::dbu)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# grid row: G0 to G3 centred under the north band, port 0 facing north
+set grid_y [macro_bottom [expr {$core_y1 - $north_band}]]
+set grid_x [expr {$center_x - (4 * $macro_width + 3 * $macro_channel) / 2.0}]
+foreach bank $grid_banks {
+    place_bank $bank $grid_x $grid_y $grid_orientation
+    set grid_x [expr {$grid_x + $macro_width + $macro_channel}]
+}
+
+# tap and history row: T0 and T1 west, H0 and H1 east of the centre gap, port 1 facing north
+set tap_y [macro_bottom [expr {$core_y0 + $south_band + $macro_height + $gcell_pitch}]]
+if {$tap_y < $core_y0 + $south_band} {
+    set tap_y [expr {$tap_y + $gcell_pitch}]
+}
+set west_x [expr {$center_x - $tap_row_center_gap / 2.0 - 2 * $macro_width - $macro_channel}]
+set east_x [expr {$center_x + $tap_row_center_gap / 2.0}]
+foreach bank $tap_row_west {
+    place_bank $bank $west_x $tap_y $tap_row_orientation
+    set west_x [expr {$west_x + $macro_width + $macro_channel}]
+}
+foreach bank $tap_row_east {
+    place_bank $bank $east_x $tap_y $tap_row_orientation
+    set east_x [expr {$east_x + $macro_width + $macro_channel}]
+}
+check_macros
+
+# channels on every face, all of which carry pins
+foreach {bank inst} $macros {
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]; set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]; set y1 [microns [$box yMax]]
+    set gaps [list [expr {$x0 - $core_x0}] [expr {$core_x1 - $x1}] [expr {$y0 - $core_y0}] [expr {$core_y1 - $y1}]]
+    foreach {other other_inst} $macros {
+        if {$other eq $bank} continue
+        set other_box [$other_inst getBBox]
+        set ox0 [microns [$other_box xMin]]; set oy0 [microns [$other_box yMin]]
+        set ox1 [microns [$other_box xMax]]; set oy1 [microns [$other_box yMax]]
+        if {$oy0 < $y1 && $y0 < $oy1} {
+            lappend gaps [expr {$ox0 >= $x1 ? $ox0 - $x1 : $x0 - $ox1}]
+        }
+        if {$ox0 < $x1 && $x0 < $ox1} {
+            lappend gaps [expr {$oy0 >= $y1 ? $oy0 - $y1 : $y0 - $oy1}]
+        }
+    }
+    set narrowest [tcl::mathfunc::min {*}$gaps]
+    if {$narrowest < $macro_channel - 0.5} {
+        fail [format "%s has a channel of %.1f um" $bank $narrowest]
+    }
+}
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell \
+    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# The placer fills the channels between neighbouring macros, and global routing then overflows at
+# their mouths, so those channels get soft blockages that leave room for the pin buffers.
+foreach row [list $grid_banks $tap_row_west $tap_row_east] {
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+        set west_box [[dict get $macros $west] getBBox]
+        set east_box [[dict get $macros $east] getBBox]
+        create_blockage -soft -region [list [microns [$west_box xMax]] [microns [$west_box yMin]] \
+            [microns [$east_box xMin]] [microns [$west_box yMax]]]
+    }
+}
+
+# pins
+# The step link, AXI, clocks and core resets face north, the shot bus crosses the middle band from west to
+# east, and the converter lanes sit at the south centre against the I/O ring.
+set middle_y0 [expr {$tap_y + $macro_height + $macro_channel}]
+set middle_y1 [expr {$grid_y - $macro_channel}]
+set lanes_x0 [expr {$center_x - $center_lanes_width / 2.0}]
+set lanes_x1 [expr {$center_x + $center_lanes_width / 2.0}]
+set die_x1 [expr {$core_x1 + $core_x0}]
+set die_y1 [expr {$core_y1 + $core_y0}]
+
+place_pin -pin_name core_clk -layer met2 -location [list $center_x $die_y1] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {step_* s_axi_* cfg_clk core_rst_n cfg_rst_n}] -region top:*
+set_io_pin_constraint -pin_names [get_ports shot_in*] -region left:$middle_y0-$middle_y1
+set_io_pin_constraint -pin_names [get_ports shot_out*] -region right:$middle_y0-$middle_y1
+set_io_pin_constraint -pin_names [get_ports {dac* adc0_* adc1_*}] -region bottom:$lanes_x0-$lanes_x1
+set_io_pin_constraint -pin_names [get_ports {adc_rst_n test_mode scan_en scan_in* scan_out*}] \
+    -region bottom:[expr {$lanes_x1 + 20}]-[expr {$lanes_x1 + 400}]
+place_pins -hor_layers met3 -ver_layers met2
+
+# power grid
+source flow/power.tcl
+check_supplies
+
+write_stage 1_floorplan
+
+set report [open $report_dir/1_floorplan.rpt w]
+puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_x1 $die_y1]
+puts $report [format "cells %.0f um2, macros %.0f um2, utilization %.2f%%" $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "bands: north %.1f, grid row %.1f to %.1f, middle %.1f, tap row %.1f to %.1f, south %.1f um" \
+    $north_band $grid_y [expr {$grid_y + $macro_height}] [expr {$grid_y - $tap_y - $macro_height}] \
+    $tap_y [expr {$tap_y + $macro_height}] [expr {$tap_y - $core_y0}]]
+foreach {bank inst} $macros {
+    puts $report [format "%-14s %-4s %.2f %.2f" $bank [$inst getOrient] [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]]]
+}
+close $report

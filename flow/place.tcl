@@ -1,0 +1,50 @@
+source flow/common.tcl
+read_stage 2_scan
+read_sdc $sdc_func
+set_layer_values
+set block [ord::get_db_block]
+
+# The ADC capture clocks reach their flops through the placed delay line, whose latency is real before any
+# tree is built; they are timed propagated so that the same-edge capture sees it.
+set_propagated_clock [get_clocks {adc0_clk adc1_clk}]
+
+# timing-driven global placement
+global_placement -timing_driven -density $placement_density
+
+# scan data ties and electrical repair
+repair_tie_fanout $tie_cell/LO
+estimate_parasitics -placement
+repair_design
+check_supplies
+check_macros
+
+write_stage 3_place
+
+# timing at ss_100C_1v60, func mode
+estimate_parasitics -placement
+check_setup -verbose -unconstrained_endpoints > $report_dir/3_place_unconstrained.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 > $report_dir/3_place_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/3_place_ends.rpt
+report_clock_min_period > $report_dir/3_place_periods.rpt
+
+set worst [sta::worst_slack -max]
+set total [sta::total_negative_slack -max]
+set summary [open $report_dir/3_place_summary.rpt w]
+puts $summary [format "wns %.3f ns, tns %.3f ns at ss_100C_1v60 in func mode" [expr {min($worst, 0)}] $total]
+puts $summary [format "instances %d, design area %s" [llength [$block getInsts]] [sta::format_area [rsz::design_area] 0]]
+close $summary
+
+write_verilog $db_dir/3_place.v
+
+set unconstrained [open $report_dir/3_place_unconstrained.rpt]
+set text [read $unconstrained]
+close $unconstrained
+if {[regexp {[Uu]nconstrained} $text]} { fail "unconstrained endpoints, see $report_dir/3_place_unconstrained.rpt" }
+
+# placed netlist for the equivalence check, with the scan outputs taken off after the database is saved
+foreach bit [$block getBTerms] {
+    if {[string match {scan_out*} [$bit getName]]} { odb::dbBTerm_destroy $bit }
+}
+write_verilog $db_dir/3_place_equiv.v
+

@@ -1,0 +1,55 @@
+# design
+set design $::env(FLOW_DESIGN)
+set build $::env(FLOW_BUILD)
+set db_dir $build/db
+set report_dir $build/reports
+set netlist $build/synth/$design.v
+set sdc_func constraints/func.sdc
+set thread_count 4
+
+# kit
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(CELL_LEF)
+set macro_lef $::env(SRAM_LEF_RUN)
+set slow_libs [list $::env(LIB_SLOW) $::env(SRAM_LIB_RUN)]
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set tap_distance 14
+set routing_layers met1-met4
+set signal_layers {met2 met3}
+set clock_layers {met3 met4}
+
+# floorplan
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set utilization 0.46
+set aspect_width 3.0
+set aspect_height 2.0
+set core_margin 10.0
+set north_band 180.0
+set south_band 300.0
+set macro_channel 40.0
+set tap_row_center_gap 400.0
+set grid_banks {u_grid_bank0 u_grid_bank1 u_grid_bank2 u_grid_bank3}
+set tap_row_west {u_tap_bank0 u_tap_bank1}
+set tap_row_east {u_hist_bank0 u_hist_bank1}
+set grid_orientation MX
+set tap_row_orientation R0
+set gcell_pitch 6.9
+set macro_top_offset 0.8
+set macro_row_halo 1.0
+set center_lanes_width 400.0
+
+# power grid
+set power_net vccd1
+set ground_net vssd1
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch 60.0
+set strap_offset 15.0
+set macro_strap_pitch 20.0
+set macro_west_column 20.0
+set macro_east_column 420.0
+
+# placement
+set placement_density 0.60

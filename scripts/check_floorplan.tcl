@@ -1,0 +1,178 @@
+source flow/settings.tcl
+set def_file $::env(CHECK_DEF)
+foreach lef [list $tech_lef $cell_lef $macro_lef] { read_lef $lef }
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set misses 0
+proc miss {text} {
+    puts "MISS: $text"
+    incr ::misses
+}
+proc microns {value} { expr {$value / double($::dbu)} }
+
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]; set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]; set core_y1 [microns [$core yMax]]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# utilization: cells and macros over the core, without well taps and the ties that stand in for unstitched scan data
+set cell_area 0.0
+set macro_area 0.0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {$name eq $tap_cell || [$master getType] eq "CORE_WELLTAP"} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[regexp {^sky130_fd_sc_hd__(df|edf)} $name]} { incr plain_flops }
+}
+set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization %.2f%% (target %.0f%% +-1)" $used [expr {100 * $utilization}]]
+if {abs($used - 100 * $utilization) > 1.0} { miss [format "utilization %.2f%% is off the target" $used] }
+
+# macros: orientation per band and channels at every face that carries pins
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    if {[regexp {^(u_[a-z]+_bank[0-9]+)\\?/u_macro$} [$inst getName] -> bank]} { dict set macros $bank $inst }
+}
+foreach bank [concat $grid_banks $tap_row_west $tap_row_east] {
+    if {![dict exists $macros $bank]} { miss "$bank holds no placed $sram_master"; continue }
+    set want [expr {$bank in $grid_banks ? $grid_orientation : $tap_row_orientation}]
+    set orientation [[dict get $macros $bank] getOrient]
+    if {$orientation ne $want} { miss "$bank is $orientation, its band wants $want" }
+}
+if {[dict exists $macros [lindex $grid_banks 0]] && [dict exists $macros [lindex $tap_row_west 0]]} {
+    set grid_y [[[dict get $macros [lindex $grid_banks 0]] getBBox] yMin]
+    set tap_y [[[dict get $macros [lindex $tap_row_west 0]] getBBox] yMin]
+    if {$grid_y <= $tap_y} { miss "the grid row is not north of the tap and history row" }
+}
+foreach {bank inst} $macros {
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]; set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]; set y1 [microns [$box yMax]]
+    set faces {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set px [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        set py [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        set nearest [lindex [lsort -real -index 1 [list [list west [expr {$px - $x0}]] [list east [expr {$x1 - $px}]] \
+            [list south [expr {$py - $y0}]] [list north [expr {$y1 - $py}]]]] 0 0]
+        dict set faces $nearest 1
+    }
+    foreach face [dict keys $faces] {
+        switch $face {
+            west  { set gap [expr {$x0 - $core_x0}] }
+            east  { set gap [expr {$core_x1 - $x1}] }
+            south { set gap [expr {$y0 - $core_y0}] }
+            north { set gap [expr {$core_y1 - $y1}] }
+        }
+        foreach {other other_inst} $macros {
+            if {$other eq $bank} continue
+            set other_box [$other_inst getBBox]
+            set ox0 [microns [$other_box xMin]]; set oy0 [microns [$other_box yMin]]
+            set ox1 [microns [$other_box xMax]]; set oy1 [microns [$other_box yMax]]
+            set beside [expr {$oy0 < $y1 && $y0 < $oy1}]
+            set above [expr {$ox0 < $x1 && $x0 < $ox1}]
+            if {$face eq "west" && $beside && $ox1 <= $x0} { set gap [expr {min($gap, $x0 - $ox1)}] }
+            if {$face eq "east" && $beside && $ox0 >= $x1} { set gap [expr {min($gap, $ox0 - $x1)}] }
+            if {$face eq "south" && $above && $oy1 <= $y0} { set gap [expr {min($gap, $y0 - $oy1)}] }
+            if {$face eq "north" && $above && $oy0 >= $y1} { set gap [expr {min($gap, $oy0 - $y1)}] }
+        }
+        if {$gap < $macro_channel - 0.5} { miss [format "%s has a %s channel of %.1f um" $bank $face $gap] }
+    }
+}
+
+set allowed_layers {li1 met1 met2 met3 met4}
+
+# pin sides, with the converter lanes at the south centre
+set die [$block getDieArea]
+set center_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set sides {
+    north {step_* s_axi_* core_clk cfg_clk core_rst_n cfg_rst_n}
+    west  {shot_in*}
+    east  {shot_out*}
+    south {dac* adc* test_mode scan_en scan_in* scan_out*}
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set want ""
+    dict for {side patterns} $sides {
+        foreach pattern $patterns { if {[string match $pattern $name]} { set want $side } }
+    }
+    if {$want eq ""} { miss "port $name has no side"; continue }
+    set pin [$bterm getBBox]
+    set px [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set py [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set side [lindex [lsort -real -index 1 [list [list west [expr {$px - [microns [$die xMin]]}]] \
+        [list east [expr {[microns [$die xMax]] - $px}]] [list south [expr {$py - [microns [$die yMin]]}]] \
+        [list north [expr {[microns [$die yMax]] - $py}]]]] 0 0]
+    if {$side ne $want} { miss "port $name is on the $side edge, not the $want edge" }
+    if {[regexp {^(dac[0-9]|adc[0-9])_} $name] && abs($px - $center_x) > $center_lanes_width / 2.0} {
+        miss [format "lane port %s is %.0f um from the centre" $name [expr {abs($px - $center_x)}]]
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni $allowed_layers} { miss "port $name has a shape on $layer" }
+        }
+    }
+}
+
+# routing layers: met1 to met4 in the settings and in the supply wires
+if {$routing_layers ne "met1-met4"} { miss "the settings route on $routing_layers" }
+foreach layer [concat $signal_layers $clock_layers] {
+    if {$layer ni $allowed_layers} { miss "the settings estimate wires on $layer" }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            set layer [$shape getTechLayer]
+            if {[$shape isVia]} continue
+            if {[$layer getName] ni $allowed_layers} { miss "supply net [$net getName] has a wire on [$layer getName]"; break }
+        }
+    }
+}
+
+# scan: every flop swapped, and each stitched chain from its scan_in to its scan_out
+if {$plain_flops} { miss "$plain_flops flops have no scan twin in place" }
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+    set net [$port getNet]
+    set length 0
+    set seen {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+        }
+        if {$next eq "" || [dict exists $seen [$next getName]]} break
+        dict set seen [$next getName] 1
+        incr length
+        set net [[$next findITerm Q] getNet]
+        if {$net eq "NULL"} break
+    }
+    if {$length == 0} continue
+    incr stitched
+    set ends [lmap bterm [$net getBTerms] { $bterm getName }]
+    if {"scan_out\[$chain\]" ni $ends} { miss "chain $chain of $length flops does not end at scan_out\[$chain\]" }
+}
+puts "scan chains stitched: $stitched of 8"
+
+if {$misses} {
+    puts "FLOORPLAN CHECK FAIL: $misses misses"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
