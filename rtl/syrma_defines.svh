@@ -1,0 +1,3 @@
+`ifndef SYRMA_TAPS
+`define SYRMA_TAPS 8
+`endif
