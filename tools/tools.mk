@@ -21,3 +21,7 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV)
 
 # messages by which the layout tool tells that a constraint names nothing or does nothing
 PNR_SDC_MISSES := STA-[0-9]+\] .*(not found|does nothing)
+
+# scan shift simulation: the simulator's Verilator interface, building a binary of the placed netlist
+SCAN_SIM_COMPILE = $(SIM) verilate --binary --timing -j 4 --x-initial unique --x-assign unique \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ns/1ps
