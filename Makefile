@@ -20,6 +20,8 @@ export LIB_SRAM := $(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256
 export TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 export CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 export SRAM_LEF := $(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+SRAM_GDS := $(KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+PYTHON ?= python3
 
 # run-time macro views
 export SRAM_LIB_RUN := $(BUILD)/kit/sram_typical.lib
@@ -31,13 +33,15 @@ export FLOW_DESIGN := $(DESIGN)
 # stage keys: a stage is redone when the content of its own inputs changes
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY     := $(call hash,$(RTL) $(wildcard rtl/*.svh) tools/synth.tcl $(SDC_FILES))
-KIT_KEY       := $(call hash,$(LIB_SRAM) $(SRAM_LEF) Makefile)
+KIT_KEY       := $(call hash,$(LIB_SRAM) $(SRAM_LEF) $(SRAM_GDS) Makefile scripts/sram_ring_access.py)
 FLOORPLAN_KEY := $(call hash,flow/settings.tcl flow/common.tcl flow/floorplan.tcl flow/power.tcl $(SDC_FILES))
 SCAN_KEY      := $(call hash,flow/settings.tcl flow/common.tcl flow/scan.tcl)
+STITCH_KEY    := $(call hash,flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl)
 PLACE_KEY     := $(call hash,flow/settings.tcl flow/common.tcl flow/place.tcl $(SDC_FILES))
 EQUIV_KEY     := $(call hash,tools/equiv.yaml)
 
-.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-cases tool-versions clean FORCE
+.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-cases scan-shift scan-shift-cases \
+    sram-lef-cases tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -50,7 +54,9 @@ $(KEYS)/%.key: FORCE
 # The Liberty copy replaces the 0.04 ns slew limit on address and mask pins, which no kit cell meets at
 # ss, by 0.075 ns: a buf_8 at ss_100C_1v60 gives 0.055 ns into the 6.9 fF pin and a short wire.
 # OpenSTA takes no slew limit on a pin from the SDC, so the limit travels with the view.
-# The LEF copy gives every input pin a gate area, so that antenna repair sees the macro's inputs.
+# The LEF copy gives every input pin a gate area, so that antenna repair sees the macro's inputs. It also
+# opens the met4 obstruction between each supply ring strip and the macro's top and bottom edges, where the
+# GDS holds no met4, so that the block's straps can land on the strips.
 SRAM_PIN_SLEW := 0.075
 
 $(SRAM_LIB_RUN): $(KEYS)/kit.key
@@ -59,7 +65,9 @@ $(SRAM_LIB_RUN): $(KEYS)/kit.key
 
 $(SRAM_LEF_RUN): $(KEYS)/kit.key
 	@mkdir -p $(@D)
-	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(SRAM_LEF) > $@
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(SRAM_LEF) > $@.antenna
+	$(PYTHON) scripts/sram_ring_access.py $@.antenna $(SRAM_GDS) $@
+	rm -f $@.antenna
 
 # synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -83,14 +91,18 @@ endef
 
 $(DB)/1_floorplan.odb: $(KEYS)/floorplan.key $(BUILD)/synth/$(DESIGN).v $(SRAM_LIB_RUN) $(SRAM_LEF_RUN)
 	$(call run_stage,floorplan,1_floorplan)
-	@cat $(REPORT)/1_floorplan.rpt
+	@cat $(REPORT)/1_floorplan.rpt $(REPORT)/1_floorplan_supply.rpt
 
 $(DB)/2_scan.odb: $(KEYS)/scan.key $(DB)/1_floorplan.odb
 	$(call run_stage,scan,2_scan)
 
 place: $(DB)/3_place.odb
 
-$(DB)/3_place.odb: $(KEYS)/place.key $(DB)/2_scan.odb
+$(DB)/2_stitch.odb: $(KEYS)/stitch.key $(DB)/2_scan.odb
+	$(call run_stage,scan_stitch,2_stitch)
+	@cat $(REPORT)/2_stitch.rpt
+
+$(DB)/3_place.odb: $(KEYS)/place.key $(DB)/2_stitch.odb
 	$(call run_stage,place,3_place)
 	@cat $(REPORT)/3_place_summary.rpt
 
@@ -118,7 +130,7 @@ CHECK_DEF ?= $(DB)/3_place.def
 
 check-floorplan: $(DB)/3_place.odb
 	CHECK_DEF=$(CHECK_DEF) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOG)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(MISS|utilization|scan chains|FLOORPLAN)' $(LOG)/check_floorplan.log; exit $$status
+	    status=$$?; grep -E '^(MISS|utilization|scan chains|scan enable|FLOORPLAN)' $(LOG)/check_floorplan.log; exit $$status
 
 # each case spoils a copy of the placed DEF, and the check must fail on it
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.sed)
@@ -131,6 +143,39 @@ check-floorplan-cases: $(DB)/3_place.odb
 	    cmp -s $$spoiled $(DB)/3_place.def && { echo "$$case changes nothing"; exit 1; }; \
 	    if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$$spoiled; then echo "$$case: check passed"; exit 1; fi; \
 	    echo "$$case: check failed as it must"; \
+	done
+
+# scan shift through every chain of the placed netlist, from a random start state
+scan-shift: $(DB)/3_place.odb
+	SCAN_SIM_COMPILE='$(SCAN_SIM_COMPILE)' tclsh scripts/scan_shift.tcl $(DB)/3_place.v $(REPORT)/2_stitch.rpt \
+	    $(BUILD)/scan_shift
+
+# each case breaks a copy of the placed netlist, and the shift must fail on it
+SCAN_SHIFT_CASES := $(wildcard tests/cases/scan_shift_*.sed)
+
+scan-shift-cases: $(DB)/3_place.odb
+	@mkdir -p $(BUILD)/cases
+	@for case in $(SCAN_SHIFT_CASES); do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case $(DB)/3_place.v > $(BUILD)/cases/$$name.v; \
+	    cmp -s $(BUILD)/cases/$$name.v $(DB)/3_place.v && { echo "$$case changes nothing"; exit 1; }; \
+	    if SCAN_SIM_COMPILE='$(SCAN_SIM_COMPILE)' tclsh scripts/scan_shift.tcl $(BUILD)/cases/$$name.v \
+	        $(REPORT)/2_stitch.rpt $(BUILD)/cases/$$name; then echo "$$case: shift passed"; exit 1; fi; \
+	    echo "$$case: shift failed as it must"; \
+	done
+
+# each case spoils a copy of the kit's SRAM LEF, and opening its rings must fail on it
+SRAM_LEF_CASES := $(wildcard tests/cases/sram_lef_*.sed)
+
+sram-lef-cases:
+	@mkdir -p $(BUILD)/cases
+	@for case in $(SRAM_LEF_CASES); do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case $(SRAM_LEF) > $(BUILD)/cases/$$name.lef; \
+	    cmp -s $(BUILD)/cases/$$name.lef $(SRAM_LEF) && { echo "$$case changes nothing"; exit 1; }; \
+	    if $(PYTHON) scripts/sram_ring_access.py $(BUILD)/cases/$$name.lef $(SRAM_GDS) $(BUILD)/cases/$$name.out.lef; \
+	    then echo "$$case: openings accepted"; exit 1; fi; \
+	    echo "$$case: openings refused as they must be"; \
 	done
 
 tool-versions:

@@ -154,11 +154,14 @@ set_false_path -hold -from $async_inputs
 
 # scan ports
 # Chains 0 to 4 run on core_clk, 5 on cfg_clk, 6 and 7 on the ADC clocks.
+# A chain that holds falling-edge flops starts on one, which takes scan_in half a period after the
+# rising edge, so scan_in changes a quarter period after that edge.
 set shift_half [expr {$core_period / 2.0}]
-set_input_delay -clock core_clk $shift_half [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_input_delay -clock cfg_clk $shift_half [get_ports {scan_in[5]}]
-set_input_delay -clock adc0_clk $shift_half [get_ports {scan_in[6]}]
-set_input_delay -clock adc1_clk $shift_half [get_ports {scan_in[7]}]
+set shift_quarter [expr {$core_period / 4.0}]
+set_input_delay -clock core_clk $shift_quarter [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay -clock cfg_clk $shift_quarter [get_ports {scan_in[5]}]
+set_input_delay -clock adc0_clk $shift_quarter [get_ports {scan_in[6]}]
+set_input_delay -clock adc1_clk $shift_quarter [get_ports {scan_in[7]}]
 set_output_delay -clock core_clk $shift_half [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay -clock cfg_clk $shift_half [get_ports {scan_out[5]}]
 set_output_delay -clock adc0_clk $shift_half [get_ports {scan_out[6]}]

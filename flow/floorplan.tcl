@@ -52,13 +52,16 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect_width / $aspect_height)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 # rows of macros against the core
+# Where the widest macro row does not fit the 3:2 outline, the core takes that row's width at the same
+# area, so that utilization stays on target and the outline grows a little wider than 3:2.
 set grid_row_width [expr {4 * $macro_width + 5 * $macro_channel}]
 set tap_row_width [expr {4 * $macro_width + 4 * $macro_channel + $tap_row_center_gap}]
+set core_width [tcl::mathfunc::max $core_width $grid_row_width $tap_row_width]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 foreach {row width} [list grid $grid_row_width "tap and history" $tap_row_width] {
     if {$width > $core_width} { fail [format "the %s row needs %.1f um with its channels, the core is %.1f um wide" $row $width $core_width] }
 }

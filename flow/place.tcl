@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage 2_scan
+read_stage 2_stitch
 read_sdc $sdc_func
 set_layer_values
 set block [ord::get_db_block]
@@ -11,10 +11,12 @@ set_propagated_clock [get_clocks {adc0_clk adc1_clk}]
 # timing-driven global placement
 global_placement -timing_driven -density $placement_density
 
-# scan data ties and electrical repair
+# ties and electrical repair
 repair_tie_fanout $tie_cell/LO
 estimate_parasitics -placement
-repair_design
+# scan_en is held by case analysis here, and repair leaves such ports alone unless told to
+set_max_fanout $scan_enable_fanout [get_ports scan_en]
+repair_design -case_ports
 check_supplies
 check_macros
 

@@ -47,9 +47,14 @@ set rail_width 0.48
 set strap_width 1.6
 set strap_pitch 60.0
 set strap_offset 15.0
-set macro_strap_pitch 20.0
-set macro_west_column 20.0
-set macro_east_column 420.0
+set macro_strap_reach 12.0
+
+# scan: chain k is clocked from element k, and a chain never ends on a synchronizer's first stage
+set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk cfg_clk adc0_clk adc1_clk}
+set sync_first_stage_pattern {(_sync|_reset)\\?/stage1_q}
+set scan_band_height 20.0
+set scan_out_buffer_cell sky130_fd_sc_hd__buf_2
+set scan_enable_fanout 64
 
 # placement
 set placement_density 0.60

@@ -144,32 +144,178 @@ foreach net [$block getNets] {
     }
 }
 
-# scan: every flop swapped, and each stitched chain from its scan_in to its scan_out
+# scan: every flop swapped and in exactly one chain, each chain on its own clock
 if {$plain_flops} { miss "$plain_flops flops have no scan twin in place" }
-set stitched 0
-for {set chain 0} {$chain < 8} {incr chain} {
+
+proc clock_pin {inst} {
+    foreach pin {CLK CLK_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    return NULL
+}
+
+# the clock port of a flop and whether it takes that port's falling edge
+proc trace_clock {inst} {
+    set iterm [clock_pin $inst]
+    set inverted [expr {[[$iterm getMTerm] getName] eq "CLK_N"}]
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return [list none 0] }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inverted] }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return [list none 0] }
+        set master [[$driver getMaster] getName]
+        switch -regexp -- $master {
+            {__sdlclkp_} { set iterm [$driver findITerm CLK] }
+            {__(clk)?inv_} { set iterm [$driver findITerm A]; set inverted [expr {!$inverted}] }
+            {__(clk)?buf_|__clkdlybuf4s|__dlygate|__dlymetal} { set iterm [$driver findITerm A] }
+            {__s?df} { set iterm [clock_pin $driver] }
+            default { return [list "$master [$driver getName]" 0] }
+        }
+    }
+    return [list loop 0]
+}
+
+# scan data pins that a net reaches through buffers and inverters, with the inversion on the way
+proc scan_loads {net {inverted 0} {depth 0}} {
+    set loads {}
+    if {$depth > 20} { return $loads }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SCD"} {
+            lappend loads [list $inst $inverted]
+        } elseif {[regexp {__(clk)?(buf|inv)_} $master -> - kind]} {
+            set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+            if {[$out getNet] ne "NULL"} {
+                lappend loads {*}[scan_loads [$out getNet] [expr {$inverted ^ ($kind eq "inv")}] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $loads
+}
+
+proc port_loads {net {inverted 0} {depth 0}} {
+    set ports [lmap bterm [$net getBTerms] { list [$bterm getName] $inverted }]
+    if {$depth > 20} { return $ports }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv)_} $master -> - kind]} {
+            set out [[$iterm getInst] findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+            if {[$out getNet] ne "NULL"} {
+                lappend ports {*}[port_loads [$out getNet] [expr {$inverted ^ ($kind eq "inv")}] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $ports
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && [clock_pin $inst] ne "NULL"} { dict set scan_flops [$inst getName] 0 }
+}
+set chain_count [llength $scan_chain_clocks]
+set chain_lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set want_clock [lindex $scan_chain_clocks $chain]
     set port [$block findBTerm "scan_in\[$chain\]"]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { miss "chain $chain: scan_in\[$chain\] drives nothing"; continue }
     set net [$port getNet]
     set length 0
-    set seen {}
+    set rising_seen 0
+    set last ""
+    set strangers {}
+    set late_falling {}
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
-        }
-        if {$next eq "" || [dict exists $seen [$next getName]]} break
-        dict set seen [$next getName] 1
+        set loads [scan_loads $net]
+        if {[llength $loads] == 0} break
+        if {[llength $loads] > 1} { miss "chain $chain forks after $length flops into [llength $loads] scan data pins"; break }
+        lassign [lindex $loads 0] inst inverted
+        set name [$inst getName]
+        if {$inverted} { miss "chain $chain inverts ahead of $name" }
+        if {![dict exists $scan_flops $name]} { miss "chain $chain reaches $name, which is no scan flop"; break }
+        if {[dict get $scan_flops $name]} { miss "$name lies in more than one chain, or its chain loops"; break }
+        dict set scan_flops $name [expr {$chain + 1}]
+        lassign [trace_clock $inst] clock falling
+        if {$clock ne $want_clock} { lappend strangers "$name ($clock)" }
+        if {$falling && $rising_seen} { lappend late_falling $name }
+        if {!$falling} { set rising_seen 1 }
         incr length
-        set net [[$next findITerm Q] getNet]
+        set last $inst
+        set net [[$inst findITerm Q] getNet]
         if {$net eq "NULL"} break
     }
-    if {$length == 0} continue
-    incr stitched
-    set ends [lmap bterm [$net getBTerms] { $bterm getName }]
-    if {"scan_out\[$chain\]" ni $ends} { miss "chain $chain of $length flops does not end at scan_out\[$chain\]" }
+    if {$length == 0} { miss "chain $chain is not stitched"; continue }
+    if {[llength $strangers]} {
+        miss "chain $chain holds [llength $strangers] flops not clocked from $want_clock, such as [lindex $strangers 0]"
+    }
+    if {[llength $late_falling]} {
+        miss "chain $chain holds [llength $late_falling] falling-edge flops behind rising-edge ones, such as [lindex $late_falling 0]"
+    }
+    if {[regexp -- $sync_first_stage_pattern [$last getName]]} {
+        miss "chain $chain ends on the synchronizer first stage [$last getName]"
+    }
+    set ends [port_loads $net]
+    if {$ends ne [list [list "scan_out\[$chain\]" 0]]} {
+        miss "chain $chain of $length flops ends at [join [lmap end $ends { lindex $end 0 }] {, }], not at scan_out\[$chain\]"
+    }
+    lappend chain_lengths $length
 }
-puts "scan chains stitched: $stitched of 8"
+set unchained [llength [lsearch -all -exact [dict values $scan_flops] 0]]
+if {$unchained} {
+    set first [lindex [dict keys [dict filter $scan_flops value 0]] 0]
+    miss "$unchained scan flops lie in no chain, such as $first"
+}
+puts "scan chains: [llength $chain_lengths] of $chain_count, lengths $chain_lengths, [dict size $scan_flops] scan flops"
+
+# scan_en reaches every scan enable, true, through buffers and inverters alone
+proc enable_tree {net level inverted} {
+    global enable_sinks enable_buffers enable_depth enable_fanout
+    set enable_depth [expr {max($enable_depth, $level)}]
+    set enable_fanout [expr {max($enable_fanout, [llength [$net getITerms]] - 1)}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCE"} {
+            lappend enable_sinks [$inst getName]
+            if {$inverted} { miss "scan_en reaches [$inst getName]/SCE inverted" }
+        } elseif {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName] -> - kind]} {
+            incr enable_buffers
+            set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+            enable_tree [$out getNet] [expr {$level + 1}] [expr {$inverted ^ ($kind eq "inv")}]
+        } else {
+            miss "scan_en reaches [$inst getName]/$pin"
+        }
+    }
+}
+set enable_sinks {}
+set enable_buffers 0
+set enable_depth 0
+set enable_fanout 0
+set enable_port [$block findBTerm scan_en]
+if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
+    set enable_fanout [llength [[$enable_port getNet] getITerms]]
+    enable_tree [$enable_port getNet] 0 0
+}
+set enable_pins 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL"} { incr enable_pins }
+}
+if {[llength $enable_sinks] != $enable_pins} {
+    miss "scan_en reaches [llength $enable_sinks] of $enable_pins scan enable pins"
+}
+if {$enable_fanout > $scan_enable_fanout} { miss "a scan_en net has $enable_fanout loads, above $scan_enable_fanout" }
+puts "scan enable tree: $enable_buffers buffers and inverters in $enable_depth levels, at most $enable_fanout loads a net, [llength $enable_sinks] pins"
 
 if {$misses} {
     puts "FLOORPLAN CHECK FAIL: $misses misses"

@@ -1,0 +1,224 @@
+source flow/common.tcl
+read_stage 2_scan
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# first placement, which only gives the flops the places the chains are ordered by
+global_placement -density $placement_density
+
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [list pin $iterm] }
+    }
+    return {}
+}
+
+proc clock_pin {inst} {
+    foreach pin {CLK CLK_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    return NULL
+}
+
+# A flop's clock is traced back to its port through clock gates, buffers, inverters and the delay
+# line, and through a divider flop to the divider's own clock. The result is the port and whether the
+# flop takes the port's falling edge.
+proc trace_clock {inst} {
+    set iterm [clock_pin $inst]
+    set inverted [expr {[[$iterm getMTerm] getName] eq "CLK_N"}]
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { fail "clock pin of [$inst getName] is unconnected" }
+        set driver [driver_of $net]
+        if {$driver eq ""} { fail "clock net [$net getName] of [$inst getName] has no driver" }
+        lassign $driver kind source
+        if {$kind eq "port"} { return [list $source $inverted] }
+        set cell [$source getInst]
+        set master [[$cell getMaster] getName]
+        switch -regexp -- $master {
+            {__sdlclkp_} { set iterm [$cell findITerm CLK] }
+            {__(clk)?inv_} { set iterm [$cell findITerm A]; set inverted [expr {!$inverted}] }
+            {__(clk)?buf_|__clkdlybuf4s|__dlygate|__dlymetal} { set iterm [$cell findITerm A] }
+            {__s?df} { set iterm [clock_pin $cell] }
+            default { fail "clock of [$inst getName] passes $master ([$cell getName])" }
+        }
+    }
+}
+
+# flops by clock
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+    if {[clock_pin $inst] eq "NULL"} continue
+    lassign [trace_clock $inst] clock falling
+    if {$clock ni $scan_chain_clocks} { fail "[$inst getName] is clocked from $clock, which has no chain" }
+    dict lappend scan_flops $clock [list $inst $falling]
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list $x $y
+}
+
+# Serpentine through bands of rows: north along the west half, then south along the east half, so
+# that a chain starts and ends near the south edge, where the scan ports are.
+proc order_by_location {entries} {
+    if {[llength $entries] < 2} { return $entries }
+    set band [expr {round($::scan_band_height * $::dbu)}]
+    set sorted [lsort -integer -index 1 [lmap entry $entries { list $entry [lindex [location [lindex $entry 0]] 0] }]]
+    set middle [expr {[llength $sorted] / 2}]
+    set order {}
+    foreach half [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]] direction {increasing decreasing} {
+        set bands {}
+        foreach item $half {
+            lassign [location [lindex $item 0 0]] x y
+            dict lappend bands [expr {$y / $band}] [list [lindex $item 0] $x]
+        }
+        set band_keys [lsort -integer -$direction [dict keys $bands]]
+        set flip 0
+        foreach key $band_keys {
+            set row [lsort -integer -index 1 [expr {$flip ? "-decreasing" : "-increasing"}] [dict get $bands $key]]
+            foreach item $row { lappend order [lindex $item 0] }
+            set flip [expr {!$flip}]
+        }
+    }
+    return $order
+}
+
+proc first_stage {inst} {
+    regexp -- $::sync_first_stage_pattern [$inst getName]
+}
+
+# chains by clock: core_clk split into vertical strips of equal count, one chain per strip
+set chains {}
+set clocks {}
+foreach clock $scan_chain_clocks {
+    if {$clock ni $clocks} { lappend clocks $clock }
+}
+foreach clock $clocks {
+    if {![dict exists $scan_flops $clock]} { fail "no scan flop is clocked from $clock" }
+    set entries [dict get $scan_flops $clock]
+    set count [llength [lsearch -all $scan_chain_clocks $clock]]
+    set entries [lsort -integer -index 1 [lmap entry $entries { list $entry [lindex [location [lindex $entry 0]] 0] }]]
+    set entries [lmap item $entries { lindex $item 0 }]
+    set total [llength $entries]
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * $total / $count}]
+        set last [expr {($part + 1) * $total / $count - 1}]
+        lappend chains $clock [lrange $entries $first $last]
+    }
+}
+
+# falling-edge flops first, and a tail that is no synchronizer's first stage
+set ordered {}
+foreach {clock entries} $chains {
+    set falling [order_by_location [lsearch -all -inline -index 1 $entries 1]]
+    set rising [order_by_location [lsearch -all -inline -index 1 $entries 0]]
+    set order [lmap entry [concat $falling $rising] { lindex $entry 0 }]
+    set tail [expr {[llength $order] - 1}]
+    if {[first_stage [lindex $order $tail]]} {
+        for {set index [expr {$tail - 1}]} {$index >= [llength $falling]} {incr index -1} {
+            if {![first_stage [lindex $order $index]]} break
+        }
+        if {$index < [llength $falling]} { fail "chain on $clock has no flop to end on" }
+        set swap [lindex $order $index]
+        lset order $index [lindex $order $tail]
+        lset order $tail $swap
+    }
+    lappend ordered [list $clock [llength $falling] $order]
+}
+if {[llength $ordered] != [llength $scan_chain_clocks]} { fail "[llength $ordered] chains for [llength $scan_chain_clocks] ports" }
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Removes a cell whose output feeds nothing, and then its drivers in turn.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { return }
+        }
+        if {$driver eq ""} { odb::dbNet_destroy $net; return }
+        set next "NULL"
+        set shared 0
+        foreach iterm [$driver getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || $other eq $net} continue
+            if {[$iterm isOutputSignal]} { set shared 1 }
+            if {[$iterm isInputSignal]} { set next $other }
+        }
+        if {$shared} {
+            odb::dbNet_destroy $net
+            return
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# stitching
+set scan_out_master [$db findMaster $scan_out_buffer_cell]
+set report [open $report_dir/2_stitch.rpt w]
+puts $report [format "%-6s %-9s %7s %8s  %-40s %s" chain clock flops falling head tail]
+set index 0
+foreach chain $ordered {
+    lassign $chain clock falling order
+    if {$clock ne [lindex $scan_chain_clocks $index]} { fail "chain $index is on $clock" }
+
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $port connect $net
+    }
+    foreach inst $order {
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $net
+        set net [output_net $inst]
+    }
+
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+        $port disconnect
+        remove_unloaded $old
+    }
+    set buffer [odb::dbInst_create $block $scan_out_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block "scan_out_$index"]
+    [$buffer findITerm X] connect $out
+    $port connect $out
+
+    puts $report [format "%-6d %-9s %7d %8d  %-40s %s" $index $clock [llength $order] $falling \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]
+    incr index
+}
+close $report
+
+# the tie that held scan data until now
+set tie_net [$block findNet scan_tie_lo]
+if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { fail "[[$iterm getInst] getName] keeps its scan data tied" }
+    }
+    remove_unloaded $tie_net
+}
+
+global_connect
+check_supplies
+write_stage 2_stitch
