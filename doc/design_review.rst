@@ -279,3 +279,35 @@ in the specification and the interface.
        run count (section Set-run rule).
      - review_cases
      - planned
+
+Implementation findings
+=======================
+
+Work after the plan found one more fault in it, which was reviewed in the same
+way before the flow was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - I1
+     - The plan joined each SRAM's vccd1 and vssd1 rings by met4 straps over
+       the macro's side columns, taken to be free of met4. The kit's abstract
+       marks almost all of the macro's met4 as obstruction, and thin strips at
+       its top and bottom edges seal the four met4 ring strips. No strap could
+       reach a ring without met5, which belongs to the chip grid, and
+       check_power_grid found all eight macros cut off.
+     - serious
+     - The run-time copy of the abstract opens the column of each ring strip
+       between the strip's end and the macro edge, after checking that the
+       macro's layout holds no met4 there. A met4 strap on each ring strip
+       crosses both edges and joins the core rails in the channel.
+     - check_power_grid in the floorplan stage, the opening script's failing
+       case, routing DRC and sign-off's drc, lvs and ir checks
+     - floorplan checks pass (run 003); routing and sign-off open

@@ -1,0 +1,49 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at
+ss_100C_1v60 in func mode (hold at ff_n40C_1v95), with 5% OCV and 0.4 ns
+setup uncertainty; before the clock tree the clocks are ideal. Figures that
+involve the SRAM rest on its typical-only timing view and are estimates.
+The record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001_first_synthesis
+     - 4edbc84
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,812,271 (cells and macros)
+   * - 002_placement
+     - f82d301
+     - global placement
+     - 0.000 (period 12.15 ns reached)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 1,896,798
+   * - 003_sram_supply
+     - f82d301
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
