@@ -25,3 +25,9 @@ PNR_SDC_MISSES := STA-[0-9]+\] .*(not found|does nothing)
 # scan shift simulation: the simulator's Verilator interface, building a binary of the placed netlist
 SCAN_SIM_COMPILE = $(SIM) verilate --binary --timing -j 4 --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ns/1ps
+
+# the layout tool's routine lines, left out of the check logs' summaries
+PNR_NOISE := ^\[(INFO|WARNING) |generated-by
+
+# four-state reset simulation: the simulator compiles and runs the RTL testbench in one call
+RESET_SIM_RUN = $(SIM) sim --top reset_x_tb --seed 1 --threads 1 --build-threads 4
