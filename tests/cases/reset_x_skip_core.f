@@ -1,0 +1,2 @@
+# expect: MISS: RESET X FAIL
+-DSKIP_CORE_RESET
