@@ -183,3 +183,137 @@ tool-versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# clock trees, routing and the final layout
+CTS_KEY          := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/cts.tcl $(SDC_FILES))
+GLOBAL_ROUTE_KEY := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/global_route.tcl $(SDC_FILES))
+ROUTE_KEY        := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/route.tcl $(SDC_FILES))
+FINISH_KEY       := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/finish.tcl $(SDC_FILES))
+GDS_KEY          := $(call hash,flow/stream_gds.py)
+
+SRAM_GDS  ?= $(KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+CELL_GDS  := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+GDS       := $(DB)/$(DESIGN).gds
+IMAGE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
+
+.PHONY: cts global_route route finish gds images
+
+cts: $(DB)/4_cts.odb
+
+$(DB)/4_cts.odb: $(KEYS)/cts.key $(DB)/3_place.odb
+	$(call run_stage,cts,4_cts)
+	@cat $(REPORT)/4_cts_summary.rpt
+
+global_route: $(DB)/5_global_route.odb
+
+$(DB)/5_global_route.odb: $(KEYS)/global_route.key $(DB)/4_cts.odb
+	$(call run_stage,global_route,5_global_route)
+	@cat $(REPORT)/5_global_route_summary.rpt
+
+route: $(DB)/6_route.odb
+
+$(DB)/6_route.odb: $(KEYS)/route.key $(DB)/5_global_route.odb
+	$(call run_stage,route,6_route)
+	@cat $(REPORT)/6_route_checks.rpt
+
+finish: $(DB)/7_final.odb gds images
+
+$(DB)/7_final.odb: $(KEYS)/finish.key $(DB)/6_route.odb
+	$(call run_stage,finish,7_final)
+	@cat $(REPORT)/7_final_summary.rpt
+
+# The GDS takes the kit's cell and macro layouts in place of their LEF views. LEF paths are absolute,
+# since the reader takes relative ones from the DEF's folder.
+gds: $(GDS)
+
+$(GDS): $(KEYS)/gds.key $(DB)/7_final.odb
+	$(PYTHON) flow/stream_gds.py --def $(DB)/7_final.def --top $(DESIGN) --map $(LAYER_MAP) \
+	    --lef $(abspath $(TECH_LEF)) --lef $(abspath $(CELL_LEF)) --lef $(abspath $(SRAM_LEF_RUN)) \
+	    --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ > $(LOG)/gds.log 2>&1 || { tail -5 $(LOG)/gds.log; exit 1; }
+	@tail -1 $(LOG)/gds.log
+
+images: $(REPORT)/3_place.png $(REPORT)/7_final.png
+
+$(REPORT)/%.png: $(DB)/%.odb flow/image.tcl
+	IMAGE_DEF=$(DB)/$*.def IMAGE_PNG=$@ $(IMAGE_RUN) > $(LOG)/image_$*.log 2>&1 || { tail -5 $(LOG)/image_$*.log; exit 1; }
+
+# clock and reset checks, on the routed layout unless CHECK_DB names another
+CHECKS          ?= build/clock_checks
+CHECK_DB        ?= $(DB)/7_final.def
+CHECK_MODES     ?= constraints/func.sdc constraints/shift.sdc
+RESET_X_OPTIONS ?=
+
+.PHONY: checks check-clock-trees check-dac-skew check-clock-slew check-reset-x checks-cases
+
+checks:
+	@status=0; for target in check-clock-trees check-dac-skew check-clock-slew check-reset-x; do \
+	    $(MAKE) --no-print-directory $$target CHECK_DB=$(CHECK_DB) || status=1; \
+	done; exit $$status
+
+# one layout session: script, log, then the session's own variables; it passes only on its pass line
+define clock_session
+	CHECK_DB=$(CHECK_DB) $(3) $(PNR_RUN) scripts/$(1).tcl > $(2) 2>&1; result=$$?; \
+	    grep -vE '$(PNR_NOISE)' $(2); [ $$result -eq 0 ] && grep -qE '^[a-z_]+: pass$$' $(2)
+endef
+
+check-clock-trees:
+	@mkdir -p $(CHECKS)
+	@$(call clock_session,check_clock_trees,$(CHECKS)/clock_trees.log,CHECK_SDC=constraints/func.sdc CHECK_CORNER=slow)
+
+# The table holds both corners, each timed in a session of its own.
+check-dac-skew:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/dac_skew*.csv $(CHECKS)/dac_skew.txt
+	@status=0; for corner in slow fast; do \
+	    $(call clock_session,check_dac_skew,$(CHECKS)/dac_skew_$$corner.log,CHECK_SDC=constraints/func.sdc \
+	        CHECK_CORNER=$$corner CHECK_TABLE=$(CHECKS)/dac_skew_$$corner.csv) || status=1; \
+	    grep -E '^(clock-to-port|  )' $(CHECKS)/dac_skew_$$corner.log >> $(CHECKS)/dac_skew.txt; \
+	done; \
+	cat $(CHECKS)/dac_skew_slow.csv > $(CHECKS)/dac_skew.csv && \
+	    tail -n +2 $(CHECKS)/dac_skew_fast.csv >> $(CHECKS)/dac_skew.csv || status=1; \
+	exit $$status
+
+check-clock-slew:
+	@mkdir -p $(CHECKS)
+	@status=0; for sdc in $(CHECK_MODES); do for corner in slow fast; do \
+	    $(call clock_session,check_clock_slew,$(CHECKS)/clock_slew_$$(basename $$sdc .sdc)_$$corner.log,\
+	        CHECK_SDC=$$sdc CHECK_CORNER=$$corner) || status=1; \
+	done; done; exit $$status
+
+check-reset-x:
+	@mkdir -p $(CHECKS)
+	@RESET_SIM_RUN='$(RESET_SIM_RUN)' tclsh scripts/check_reset_x.tcl $(CHECKS)/reset_x $(RESET_X_OPTIONS)
+
+# Each case spoils one input (a copy of the layout, the SDC or the testbench's defines), and names in
+# its first line the miss that the check must then report. Cases spoil the layout before routing, where
+# a moved or resized cell is timed without wires that no longer reach it.
+CASES_DB ?= $(DB)/4_cts.def
+CHECK_CASES := $(wildcard tests/cases/clock_trees_*.sed tests/cases/dac_skew_*.sed tests/cases/clock_slew_*.sdc \
+    tests/cases/reset_x_*.f)
+
+checks-cases:
+	@test -f $(CASES_DB) || { echo "MISS: no layout $(CASES_DB)"; exit 1; }
+	@for file in $(CHECK_CASES); do \
+	    name=$$(basename $$file); name=$${name%.*}; folder=$(CHECKS)/cases/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    layout=$(CASES_DB); modes='$(CHECK_MODES)'; options=; \
+	    case $$file in \
+	        *.sed) layout=$$folder/layout.def; sed -f $$file $(CASES_DB) > $$layout; \
+	            cmp -s $$layout $(CASES_DB) && { echo "$$file changes nothing"; exit 1; } ;; \
+	        *.sdc) modes=$$file ;; \
+	        *.f) options=$$file ;; \
+	    esac; \
+	    case $$name in \
+	        clock_trees_*) target=check-clock-trees ;; \
+	        dac_skew_*) target=check-dac-skew ;; \
+	        clock_slew_*) target=check-clock-slew ;; \
+	        reset_x_*) target=check-reset-x ;; \
+	    esac; \
+	    expected=$$(sed -n '1s/^# expect: //p' $$file); \
+	    test -n "$$expected" || { echo "$$file names no expected miss"; exit 1; }; \
+	    if $(MAKE) --no-print-directory $$target CHECK_DB=$$layout CHECK_MODES="$$modes" RESET_X_OPTIONS=$$options \
+	        CHECKS=$$folder > $$folder/check.log 2>&1; then echo "$$file: check passed"; exit 1; fi; \
+	    grep -qE "$$expected" $$folder/check.log || { echo "$$file: failed without '$$expected'"; exit 1; }; \
+	    echo "$$file: $$(grep -m1 -E "$$expected" $$folder/check.log)"; \
+	done

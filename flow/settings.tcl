@@ -58,3 +58,36 @@ set scan_enable_fanout 64
 
 # placement
 set placement_density 0.60
+
+# corners
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set fast_libs [list $::env(LIB_FAST) $::env(SRAM_LIB_RUN)]
+set rc_rules_slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# clock trees
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.4
+set lane_buffer_cell sky130_fd_sc_hd__clkbuf_4
+set lane_scan_cell sky130_fd_sc_hd__buf_1
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set cfg_delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set adc_delay_stages 6
+set adc_capture_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set setup_margin 0.05
+set hold_margin 0.1
+
+# global route
+set global_route_adjustments {met1 0 met2 0 met3 0 met4 0}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# detailed route
+set route_threads 4
+set route_time_limit 3000
+set antenna_rounds 3
+
+# finish
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

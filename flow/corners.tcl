@@ -1,0 +1,157 @@
+source flow/common.tcl
+
+# Both corners in one session. The SRAM has only a typical view, which serves both.
+proc read_corners {name} {
+    define_corners $::slow_corner $::fast_corner
+    foreach lef [list $::tech_lef $::cell_lef $::macro_lef] { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty -corner $::slow_corner $lib }
+    foreach lib $::fast_libs { read_liberty -corner $::fast_corner $lib }
+    read_db $::db_dir/$name.odb
+}
+
+# Estimates follow the kit's extraction rules, so that placement and global routing see the wire loads
+# that the routed layout will have.
+proc read_constraints {} {
+    read_sdc $::sdc_func
+    set_propagated_clock [all_clocks]
+    set_layer_values
+    set_extraction_rules_file $::rc_rules_slow
+}
+
+# {early late} latency of a register clock pin's active edge at one corner
+proc pin_latency {pin corner} {
+    set active [expr {[string match *CLK_N [get_full_name $pin]] ? "f" : "r"}]
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    foreach line [split $text \n] {
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} continue
+        set early [expr {$active eq "r" ? $rise_early : $fall_early}]
+        set late [expr {$active eq "r" ? $rise_late : $fall_late}]
+        if {$early eq "---"} continue
+        set waveform [[sta::find_clock $clock] waveform]
+        set source [sta::time_sta_ui [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]]
+        return [list [expr {$early - $source}] [expr {$late - $source}]]
+    }
+    return {}
+}
+
+# {early late} arrival at an output port against the clock edge that launched it
+proc port_arrival {port corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_ports $port] }
+    set early 1e9
+    set late -1e9
+    foreach line [split $text \n] {
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} continue
+        set waveform [[sta::find_clock $clock] waveform]
+        set source [sta::time_sta_ui [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]]
+        foreach value [list $rise_early $fall_early] { if {$value ne "---"} { set early [expr {min($early, $value - $source)}] } }
+        foreach value [list $rise_late $fall_late] { if {$value ne "---"} { set late [expr {max($late, $value - $source)}] } }
+    }
+    return [list $early $late]
+}
+
+# registers that an input port reaches through buffers alone
+proc port_registers {port} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm CLK_N] ne "NULL"} {
+                lappend found $inst
+            } elseif {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# register and macro clock pins of a clock
+proc clock_sinks {clock} {
+    set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    if {$clock eq "core_clk"} {
+        set pins [concat $pins [get_pins -quiet */u_macro/clk*]]
+    }
+    return [lsort -unique $pins]
+}
+
+proc stage_report {stage} {
+    set file [open $::report_dir/${stage}_summary.rpt w]
+    foreach {corner side label} [list $::slow_corner max setup $::fast_corner min hold] {
+        set scene [sta::find_scene $corner]
+        set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+        puts $file [format "%-5s %-14s wns %7.3f ns  tns %9.3f ns" $label $corner [expr {min($worst, 0)}] $total]
+    }
+    foreach {corner side label} [list $::fast_corner max setup $::slow_corner min hold] {
+        set scene [sta::find_scene $corner]
+        set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+        puts $file [format "%-5s %-14s worst slack %7.3f ns" $label $corner $worst]
+    }
+
+    # clock trees
+    puts $file "\nclock          corner          sinks  insertion mean  max     skew (ns)"
+    foreach clock {core_clk cfg_clk adc0_clk adc1_clk} {
+        set pins [clock_sinks $clock]
+        foreach corner [list $::slow_corner $::fast_corner] {
+            set middles {}
+            set lates {}
+            foreach pin $pins {
+                set latency [pin_latency $pin $corner]
+                if {![llength $latency]} continue
+                lappend middles [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+                lappend lates [lindex $latency 1]
+            }
+            set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+            puts $file [format "%-14s %-14s %6d %8.3f %8.3f %8.3f" $clock $corner [llength $middles] $mean \
+                [tcl::mathfunc::max {*}$lates] [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]]
+        }
+    }
+
+    # adc capture: latency at the lane's input registers
+    puts $file "\nadc lane  corner          capture insertion, early  late  mean (ns)"
+    foreach lane {0 1} {
+        set ends {}
+        foreach bit {0 1 2 3} {
+            foreach register [port_registers adc${lane}_data\[$bit\]] {
+                foreach iterm [$register getITerms] {
+                    if {[[$iterm getMTerm] getName] in {CLK CLK_N}} { lappend ends [sta::find_pin [$iterm getName]] }
+                }
+            }
+        }
+        foreach corner [list $::slow_corner $::fast_corner] {
+            set early {}
+            set late {}
+            foreach pin $ends {
+                lassign [pin_latency $pin $corner] pin_early pin_late
+                lappend early $pin_early
+                lappend late $pin_late
+            }
+            set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $early])}]
+            puts $file [format "adc%d      %-14s %8.3f %8.3f %8.3f" $lane $corner \
+                [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $mean]
+        }
+    }
+
+    # dac lanes: clock-to-port of the forwarded clock, data and frame
+    puts $file "\ndac lane  corner          clk            data0          data1          frame          spread (ns, early:late)"
+    foreach lane {0 1 2 3} {
+        foreach corner [list $::slow_corner $::fast_corner] {
+            set line [format "dac%d      %-14s" $lane $corner]
+            set early {}
+            set late {}
+            foreach port [list dac${lane}_clk dac${lane}_data\[0\] dac${lane}_data\[1\] dac${lane}_frame] {
+                lassign [port_arrival $port $corner] port_early port_late
+                append line [format " %6.3f:%6.3f" $port_early $port_late]
+                lappend early $port_early
+                lappend late $port_late
+            }
+            set spread [expr {max([tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early], \
+                [tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late])}]
+            puts $file [format "%s %6.3f" $line $spread]
+        }
+    }
+    close $file
+}

@@ -1,0 +1,275 @@
+source flow/corners.tcl
+read_corners 3_place
+read_sdc $sdc_func
+set_layer_values
+set_extraction_rules_file $rc_rules_slow
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on either side in every legalisation
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+proc port_net {name} { [$::block findBTerm $name] getNet }
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return NULL
+}
+proc place_near {inst x y} {
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# dac lanes
+# Scan data taken from a lane flop goes through a buffer of its own, so that the chain's wire loads
+# neither the forwarded clock nor the data.
+# Placement may have buffered the divider's output for the scan load; the clock buffer then takes the
+# flop's own net again, and the repair buffer stays on the scan side, behind the local scan buffer.
+proc flop_behind {input} {
+    set net [$input getNet]
+    set driver [driver_of $net]
+    while {[$driver findITerm Q] eq "NULL"} {
+        if {![regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} { fail "[$driver getName] stands between a lane flop and its pin" }
+        set net [[$driver findITerm A] getNet]
+        set driver [driver_of $net]
+    }
+    if {$net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+    }
+    return $driver
+}
+proc split_scan_loads {flop lane_input lane} {
+    set loads {}
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $lane_input} { lappend loads $iterm }
+    }
+    if {![llength $loads]} return
+    set loads [lmap iterm $loads { sta::find_pin [$iterm getName] }]
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $::lane_scan_cell -buffer_name dac${lane}_scan_buffer \
+        -net_name dac${lane}_scan_data]
+    return [$::block findInst [get_full_name $buffer]]
+}
+# The divider flop, the data and frame flops and one clkbuf_4 per output stand together at the lane's pins,
+# so that the forwarded clock and the data leave through the same cells and the same short wires.
+set lane_flops {}
+foreach lane {0 1 2 3} {
+    set ports [list dac${lane}_clk dac${lane}_data\[0\] dac${lane}_data\[1\] dac${lane}_frame]
+    set x 0.0
+    foreach port $ports { set x [expr {$x + [[[$block findBTerm $port] getBBox] xCenter] / double($dbu) / 4.0}] }
+    set y [expr {[$core yMin] / double($dbu)}]
+
+    set clock_buffer [driver_of [port_net dac${lane}_clk]]
+    set divider [flop_behind [$clock_buffer findITerm A]]
+    set cells [list $clock_buffer $divider {*}[split_scan_loads $divider [$clock_buffer findITerm A] $lane]]
+    set flops [list $divider]
+    foreach port [lrange $ports 1 end] {
+        set net [port_net $port]
+        set flop [driver_of $net]
+        if {[$flop findITerm Q] eq "NULL"} { fail "$port is not driven by its lane flop" }
+        lappend flops $flop
+        lappend cells $flop {*}[split_scan_loads $flop NULL $lane]
+        set name [string map {[ _ ] {}} $port]
+        lappend cells [$block findInst [get_full_name [insert_buffer -net [$net getName] -buffer_cell $lane_buffer_cell \
+            -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_out]]]
+    }
+    foreach inst $cells { place_near $inst $x $y }
+    dict set lane_flops $lane $flops
+}
+
+# port buffers
+# Sign-off wants a buffer at every port that switches; clock inputs are left to the trees.
+buffer_ports -buffer_cell $port_buffer_cell
+detailed_placement
+
+# core_clk root
+# core_clk enters at the north edge; its tree starts from one buffer at the core's centre.
+set center_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set center_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set root [insert_buffer -net [[port_net core_clk] getName] -buffer_cell $clock_root_cell \
+    -location [list $center_x $center_y] -buffer_name core_clock_root -net_name core_clock_center]
+
+# The port's own driver is weak, so a second buffer at the pin drives the wire down to the root.
+set clock_pin [[$block findBTerm core_clk] getBBox]
+set entry [insert_buffer -net [[port_net core_clk] getName] -buffer_cell $clock_root_cell \
+    -location [list [expr {[$clock_pin xCenter] / double($dbu)}] [expr {[$core yMax] / double($dbu) - 5.0}]] \
+    -buffer_name core_clock_entry -net_name core_clock_trunk]
+detailed_placement
+set_dont_touch [list $root $entry]
+set_dont_touch [get_nets core_clock_trunk*]
+
+clock_tree_synthesis -max_skew $clock_max_skew
+report_cts -out_file $report_dir/4_cts_tree.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_net_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK CLK_N}} { return [$iterm getNet] }
+    }
+    return NULL
+}
+proc move_clock_pin {inst net} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK CLK_N}} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+
+# one leaf for each dac lane
+# The tree builder spreads a lane's four flops over neighbouring leaves; all four move onto the leaf of
+# the first data flop, so that the forwarded clock and the data start from one clock edge.
+set lane_leaves {}
+dict for {lane flops} $lane_flops {
+    set leaf [clock_net_of [lindex $flops 1]]
+    foreach flop $flops { move_clock_pin $flop $leaf }
+    lappend lane_leaves [$leaf getName]
+}
+set_dont_touch [get_nets [lsort -unique $lane_leaves]]
+# Repairs keep off the lane's cells and wires, so that the four outputs stay alike.
+foreach lane {0 1 2 3} {
+    foreach port [list dac${lane}_clk dac${lane}_data\[0\] dac${lane}_data\[1\] dac${lane}_frame] {
+        set net [port_net $port]
+        while {$net ne "NULL"} {
+            set driver [driver_of $net]
+            $net setDoNotTouch 1
+            $driver setDoNotTouch 1
+            set input [$driver findITerm A]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+    }
+}
+
+# adc capture leaves
+set capture_buffers {}
+set capture_pins {}
+# The capture registers take the delay line's output through one buffer at the pins of their lane, apart
+# from the tree of the rest of the lane, whose gated branches would otherwise set their insertion delay.
+foreach lane {0 1} {
+    set registers {}
+    foreach bit {0 1 2 3} { lappend registers {*}[port_registers adc${lane}_data\[$bit\]] }
+    set line_net [port_net adc${lane}_clk]
+    set stages 0
+    while {1} {
+        set next NULL
+        foreach iterm [$line_net getITerms] {
+            if {[string match *clkdlybuf* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+                set next [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+        if {$next eq "NULL"} break
+        set line_net $next
+        incr stages
+    }
+    if {$stages != $adc_delay_stages} { fail "adc$lane has $stages delay stages, the settings ask for $adc_delay_stages" }
+    set x 0.0
+    set y 0.0
+    foreach register $registers {
+        set x [expr {$x + [[$register getBBox] xCenter] / double($dbu) / [llength $registers]}]
+        set y [expr {$y + [[$register getBBox] yCenter] / double($dbu) / [llength $registers]}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lane_buffer_cell] adc${lane}_capture_buffer]
+    set capture [odb::dbNet_create $block adc${lane}_capture_clock]
+    [$buffer findITerm A] connect $line_net
+    [$buffer findITerm X] connect $capture
+    place_near $buffer $x $y
+    foreach register $registers { move_clock_pin $register $capture }
+    set_dont_touch [get_nets adc${lane}_capture_clock]
+    dict set capture_buffers $lane $buffer
+    dict set capture_pins $lane [lmap register $registers { sta::find_pin [[$register findITerm D] getName] }]
+}
+estimate_parasitics -placement
+
+# The capture buffer is sized up in delay until setup at the fast corner holds, which sets the insertion
+# delay at the slow corner. A line that needs more than the last cell has too few stages.
+proc capture_slack {pins} {
+    with_output_to_variable text {
+        report_checks -to $pins -path_delay max -scenes $::fast_corner -format slack_only -digits 4
+    }
+    set slack [lindex [lindex [split [string trim $text] \n] end] end]
+    if {![string is double -strict $slack]} { fail "no capture slack in: $text" }
+    return $slack
+}
+dict for {lane buffer} $capture_buffers {
+    foreach cell $adc_capture_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set slack [capture_slack [dict get $capture_pins $lane]]
+        puts [format "adc%d capture buffer %s: setup slack %.3f ns at %s" $lane $cell $slack $fast_corner]
+        if {$slack >= $setup_margin} break
+    }
+    if {$slack < $setup_margin} { fail "adc$lane capture misses setup at $fast_corner with $adc_delay_stages delay stages" }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# cfg_clk insertion
+# cfg_clk's tree is smaller than core_clk's, so delay cells after its port bring its mean insertion up to
+# core_clk's at the slow corner.
+proc mean_latency {clock} {
+    set values {}
+    foreach pin [clock_sinks $clock] {
+        set latency [pin_latency $pin $::slow_corner]
+        if {[llength $latency]} { lappend values [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}] }
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set core_mean [mean_latency core_clk]
+set cfg_net [port_net cfg_clk]
+set cfg_port [[$block findBTerm cfg_clk] getBBox]
+set cfg_x [expr {[$cfg_port xCenter] / double($dbu)}]
+set cfg_y [expr {[$core yMax] / double($dbu) - 5.0}]
+set count 0
+while {1} {
+    set gap [expr {$core_mean - [mean_latency cfg_clk]}]
+    set best ""
+    foreach cell $cfg_delay_cells {
+        begin_trial
+        insert_buffer -net [$cfg_net getName] -buffer_cell $cell -location [list $cfg_x $cfg_y] \
+            -buffer_name cfg_clock_delay -net_name cfg_clock_delayed
+        estimate_parasitics -placement
+        set trial_gap [expr {$core_mean - [mean_latency cfg_clk]}]
+        end_trial -undo
+        if {abs($trial_gap) < abs($gap) && ($best eq "" || abs($trial_gap) < abs($best_gap))} {
+            set best $cell
+            set best_gap $trial_gap
+        }
+    }
+    if {$best eq ""} break
+    insert_buffer -net [$cfg_net getName] -buffer_cell $best -location [list $cfg_x $cfg_y] \
+        -buffer_name cfg_clock_delay -net_name cfg_clock_delayed
+    estimate_parasitics -placement
+    incr count
+}
+puts [format "cfg_clk: %d delay cells, mean insertion %.3f ns against core_clk's %.3f ns at %s" \
+    $count [mean_latency cfg_clk] $core_mean $slow_corner]
+detailed_placement
+
+# constraints again, now with the port budgets against the built trees
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies
+check_macros
+estimate_parasitics -placement
+
+write_stage 4_cts
+
+stage_report 4_cts
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/4_cts_hold.rpt
+report_clock_skew -scenes $slow_corner -digits 3 > $report_dir/4_cts_skew.rpt
+report_clock_latency -scenes $slow_corner -digits 3 >> $report_dir/4_cts_skew.rpt

@@ -1,0 +1,66 @@
+source flow/corners.tcl
+read_corners 4_cts
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set_routing_layers -signal $routing_layers -clock [join $clock_layers -]
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router writes its congestion report only where some gcell edge is over capacity, and leaves an
+# older one in place otherwise, so the report is removed first and its absence means no overflow.
+# A route with overflow is kept for its report and pictures, and the stage then fails, so that detailed
+# routing never starts on it.
+proc overflow_edges {} {
+    if {![file exists $::report_dir/5_global_route_congestion.rpt]} { return 0 }
+    set file [open $::report_dir/5_global_route_congestion.rpt]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+file delete -force $report_dir/5_global_route_congestion.rpt
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/5_global_route_congestion.rpt -verbose
+if {[overflow_edges]} {
+    write_db $db_dir/5_global_route_congested.odb
+    write_def $db_dir/5_global_route_congested.def
+    fail "global route ends with overflow on [overflow_edges] gcell edges, see $report_dir/5_global_route_congestion.rpt"
+}
+
+# antennas on the global routes, then the trees and timing on their parasitics
+# Branches that cross the grid row through its channels come out late on their routes, so the trees are
+# evened out again before the data paths are repaired.
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+estimate_parasitics -global_routing
+repair_clock_tree -max_skew $clock_max_skew
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# The repairs move and add cells, so the whole design is routed again on the legal placement; an
+# incremental route of the changed nets left a few gcell edges over capacity.
+detailed_placement
+file delete -force $report_dir/5_global_route_congestion.rpt
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/5_global_route_congestion.rpt
+check_placement
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+if {[overflow_edges]} { fail "the second global route ends with overflow on [overflow_edges] gcell edges" }
+
+# sizing only, on the final routes; the few cells that it widens move a little, which the router follows
+repair_timing -setup -setup_margin $setup_margin -sequence size
+detailed_placement
+check_placement
+
+write_stage 5_global_route
+
+stage_report 5_global_route
+check_antennas -report_file $report_dir/5_global_route_antennas.rpt
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/5_global_route_setup.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/5_global_route_hold.rpt
