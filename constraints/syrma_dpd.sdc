@@ -92,9 +92,11 @@ set_output_delay {*}$outside -min 0.0 $axi_outputs
 
 # dac lanes
 foreach lane $dac_lanes {
-    # The forwarded clock port is a clock source and has no data check of its own; this keeps it a timed
-    # endpoint. Its skew against lane data and frame is measured from the layout.
-    set_output_delay -clock dac${lane}_fclk 0.0 [get_ports dac${lane}_clk]
+    # The forwarded clock port is a clock source with no data check of its own; this keeps it a timed
+    # endpoint. Its check compares the port with its own source under early and late derates, so the
+    # hold side is given the lane's 0.5 ns skew window, which the DAC skew table measures.
+    set_output_delay -clock dac${lane}_fclk -max 0.5 [get_ports dac${lane}_clk]
+    set_output_delay -clock dac${lane}_fclk -min 0.5 [get_ports dac${lane}_clk]
     set lane_outputs [get_ports "dac${lane}_data[*] dac${lane}_frame"]
     set_output_delay -clock dac${lane}_clk -max 5.0 $lane_outputs
     set_output_delay -clock dac${lane}_clk -min -5.0 $lane_outputs
