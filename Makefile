@@ -233,10 +233,15 @@ $(GDS): $(KEYS)/gds.key $(DB)/7_final.odb
 	    --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ > $(LOG)/gds.log 2>&1 || { tail -5 $(LOG)/gds.log; exit 1; }
 	@tail -1 $(LOG)/gds.log
 
-images: $(REPORT)/3_place.png $(REPORT)/7_final.png
+images: $(REPORT)/3_place.png $(REPORT)/7_final.png $(REPORT)/layout.png
 
 $(REPORT)/%.png: $(DB)/%.odb flow/image.tcl
 	IMAGE_DEF=$(DB)/$*.def IMAGE_PNG=$@ $(IMAGE_RUN) > $(LOG)/image_$*.log 2>&1 || { tail -5 $(LOG)/image_$*.log; exit 1; }
+
+# the README's picture of the routed layout, narrow enough to stay under 300 KB
+$(REPORT)/layout.png: $(DB)/7_final.odb flow/image.tcl
+	IMAGE_WIDTH=720 IMAGE_DEF=$(DB)/7_final.def IMAGE_PNG=$@ $(IMAGE_RUN) > $(LOG)/image_layout.log 2>&1 || \
+	    { tail -5 $(LOG)/image_layout.log; exit 1; }
 
 # clock and reset checks, on the routed layout unless CHECK_DB names another
 CHECKS          ?= build/clock_checks
@@ -317,3 +322,25 @@ checks-cases:
 	    grep -qE "$$expected" $$folder/check.log || { echo "$$file: failed without '$$expected'"; exit 1; }; \
 	    echo "$$file: $$(grep -m1 -E "$$expected" $$folder/check.log)"; \
 	done
+
+# sign-off
+# Each run of the sign-off command empties its own folder, so every call has one of its own.
+SIGNOFF_OUT := build/signoff-runs
+
+.PHONY: ci signoff signoff-function
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# landing checks: the function sign-off, the flow through global placement with equivalence and the
+# floorplan, scan and early sign-off checks on its placed layout
+ci: signoff-function
+	$(MAKE) --no-print-directory place equiv check-floorplan check-floorplan-cases scan-shift
+	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# the whole sign-off on the final layout, then the project's own checks
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift || status=1; \
+	exit $$status

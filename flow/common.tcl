@@ -4,6 +4,7 @@ set_thread_count $thread_count
 proc read_kit {} {
     foreach lef [list $::tech_lef $::cell_lef $::macro_lef] { read_lef $lef }
     foreach lib $::slow_libs { read_liberty $lib }
+    set_dont_use $::dont_use_cells
 }
 
 proc read_stage {name} {
@@ -66,4 +67,45 @@ proc check_macros {} {
         }
         lappend boxes $name $x0 $y0 $x1 $y1
     }
+}
+
+# delay stages of an adc clock line, in order from its port
+proc delay_line_stages {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set stages {}
+    while {1} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match *__clkdlybuf4s* [[$inst getMaster] getName]]} { set next $inst }
+        }
+        if {$next eq "NULL"} break
+        lappend stages $next
+        set net [[$next findITerm X] getNet]
+    }
+    if {[llength $stages] != $::adc_delay_stages} {
+        fail "$port has [llength $stages] delay stages, the settings ask for $::adc_delay_stages"
+    }
+    return $stages
+}
+
+# registers that an input port reaches through buffers, inverters and hold delay cells alone
+proc port_registers {port} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm CLK_N] ne "NULL"} {
+                lappend found $inst
+            } elseif {[regexp {__(clk)?(buf|inv)_|__bufbuf_|__dlygate4sd|__dlymetal6s|__clkdlybuf4s} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
 }

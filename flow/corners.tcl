@@ -6,6 +6,7 @@ proc read_corners {name} {
     foreach lef [list $::tech_lef $::cell_lef $::macro_lef] { read_lef $lef }
     foreach lib $::slow_libs { read_liberty -corner $::slow_corner $lib }
     foreach lib $::fast_libs { read_liberty -corner $::fast_corner $lib }
+    set_dont_use $::dont_use_cells
     read_db $::db_dir/$name.odb
 }
 
@@ -47,25 +48,6 @@ proc port_arrival {port corner} {
         foreach value [list $rise_late $fall_late] { if {$value ne "---"} { set late [expr {max($late, $value - $source)}] } }
     }
     return [list $early $late]
-}
-
-# registers that an input port reaches through buffers alone
-proc port_registers {port} {
-    set found {}
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm CLK_N] ne "NULL"} {
-                lappend found $inst
-            } elseif {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm X] getNet]
-            }
-        }
-    }
-    return $found
 }
 
 # register and macro clock pins of a clock

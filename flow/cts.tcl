@@ -82,6 +82,77 @@ foreach lane {0 1 2 3} {
 buffer_ports -buffer_cell $port_buffer_cell
 detailed_placement
 
+# clock gates of spread registers
+# A gate whose registers spread over much of the die, such as the SRAM read capture beside all eight
+# banks, needs a deep branch of its own, which can set the insertion delay of the whole tree. Such a gate
+# gets a copy for each tile of the core that holds some of its registers, placed among them.
+proc split_spread_gates {} {
+    set block $::block
+    set core [$block getCoreArea]
+    set tile [expr {round($::clock_gate_tile * $::dbu)}]
+    foreach gate [$block getInsts] {
+        if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} continue
+        set groups {}
+        set x0 [$core xMax]
+        set y0 [$core yMax]
+        set x1 [$core xMin]
+        set y1 [$core yMin]
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            set x0 [expr {min($x0, [$box xCenter])}]
+            set y0 [expr {min($y0, [$box yCenter])}]
+            set x1 [expr {max($x1, [$box xCenter])}]
+            set y1 [expr {max($y1, [$box yCenter])}]
+            dict lappend groups [list [expr {([$box xCenter] - [$core xMin]) / $tile}] \
+                [expr {([$box yCenter] - [$core yMin]) / $tile}]] $iterm
+        }
+        if {($x1 - $x0) + ($y1 - $y0) < $::clock_gate_spread * $::dbu} continue
+        set copy_index 0
+        dict for {key iterms} $groups {
+            if {$copy_index == 0} {
+                set copy $gate
+            } else {
+                set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy_index"]
+                foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+                set clock [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_copy$copy_index"]
+                [$copy findITerm GCLK] connect $clock
+                foreach iterm $iterms {
+                    $iterm disconnect
+                    $iterm connect $clock
+                }
+            }
+            set x 0.0
+            set y 0.0
+            foreach iterm $iterms {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {$x + [$box xCenter] / double($::dbu) / [llength $iterms]}]
+                set y [expr {$y + [$box yCenter] / double($::dbu) / [llength $iterms]}]
+            }
+            place_near $copy $x $y
+            incr copy_index
+        }
+    }
+    global_connect
+    detailed_placement
+}
+
+proc build_tree {slew split} {
+    if {$split} { split_spread_gates }
+    clock_tree_synthesis -max_skew $::clock_max_skew -clone_clock_gates -max_slew $slew
+}
+
+proc core_insertion {} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set late 0.0
+    foreach pin [clock_sinks core_clk] {
+        set latency [pin_latency $pin $::slow_corner]
+        if {[llength $latency]} { set late [expr {max($late, [lindex $latency 1])}] }
+    }
+    return $late
+}
+
 # core_clk root
 # core_clk enters at the north edge; its tree starts from one buffer at the core's centre.
 set center_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
@@ -98,7 +169,24 @@ detailed_placement
 set_dont_touch [list $root $entry]
 set_dont_touch [get_nets core_clock_trunk*]
 
-clock_tree_synthesis -max_skew $clock_max_skew
+# The delay lines are found before the tree builder buffers their ports.
+set delay_lines {}
+foreach lane {0 1} { dict set delay_lines $lane [delay_line_stages adc${lane}_clk] }
+
+# The tree builder's result moves by 0.2 ns or more with small changes of the placement, so the tree is
+# built for each of a few slew aims, with and without splitting the spread gates, and the one with the
+# least insertion delay of core_clk at the slow corner is kept.
+set best {}
+foreach trial $clock_tree_trials {
+    begin_trial
+    build_tree {*}$trial
+    set insertion [core_insertion]
+    end_trial -undo
+    puts [format "clock tree trial: slew %s, split gates %s, core_clk insertion %.3f ns at %s" {*}$trial $insertion $slow_corner]
+    if {![llength $best] || $insertion < [lindex $best 1]} { set best [list $trial $insertion] }
+}
+build_tree {*}[lindex $best 0]
+puts [format "clock tree kept: slew %s, split gates %s, core_clk insertion %.3f ns" {*}[lindex $best 0] [core_insertion]]
 report_cts -out_file $report_dir/4_cts_tree.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -150,20 +238,7 @@ set capture_pins {}
 foreach lane {0 1} {
     set registers {}
     foreach bit {0 1 2 3} { lappend registers {*}[port_registers adc${lane}_data\[$bit\]] }
-    set line_net [port_net adc${lane}_clk]
-    set stages 0
-    while {1} {
-        set next NULL
-        foreach iterm [$line_net getITerms] {
-            if {[string match *clkdlybuf* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
-                set next [[[$iterm getInst] findITerm X] getNet]
-            }
-        }
-        if {$next eq "NULL"} break
-        set line_net $next
-        incr stages
-    }
-    if {$stages != $adc_delay_stages} { fail "adc$lane has $stages delay stages, the settings ask for $adc_delay_stages" }
+    set line_net [[[lindex [dict get $delay_lines $lane] end] findITerm X] getNet]
     set x 0.0
     set y 0.0
     foreach register $registers {

@@ -95,13 +95,19 @@ proc place_bank {bank x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# grid row: G0 to G3 centred under the north band, port 0 facing north
+# grid row: G0 to G3 under the north band at equal gaps, port 0 facing north
+# The north band's nets reach the middle band only between and beside the banks, so the row is spread
+# over the core's width, which gives each of its five gaps the same share of the crossing nets.
 set grid_y [macro_bottom [expr {$core_y1 - $north_band}]]
-set grid_x [expr {$center_x - (4 * $macro_width + 3 * $macro_channel) / 2.0}]
+set grid_gap [expr {($core_width - 4 * $macro_width) / 5.0}]
+set grid_x [expr {$core_x0 + $grid_gap}]
+set grid_gaps {}
 foreach bank $grid_banks {
+    lappend grid_gaps [expr {$grid_x - $grid_gap}] $grid_x
     place_bank $bank $grid_x $grid_y $grid_orientation
-    set grid_x [expr {$grid_x + $macro_width + $macro_channel}]
+    set grid_x [expr {$grid_x + $macro_width + $grid_gap}]
 }
+lappend grid_gaps [expr {$grid_x - $grid_gap}] $core_x1
 
 # tap and history row: T0 and T1 west, H0 and H1 east of the centre gap, port 1 facing north
 set tap_y [macro_bottom [expr {$core_y0 + $south_band + $macro_height + $gcell_pitch}]]
@@ -145,8 +151,9 @@ foreach {bank inst} $macros {
 }
 
 # rows and taps
+# Rows stop short of the macros' top and bottom faces, where the core straps are trimmed back too.
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
-    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+    -halo_width_x $macro_row_halo -halo_width_y $macro_face_clearance
 
 # The placer fills the channels between neighbouring macros, and global routing then overflows at
 # their mouths, so those channels get soft blockages that leave room for the pin buffers.
@@ -170,7 +177,23 @@ set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]
 
 place_pin -pin_name core_clk -layer met2 -location [list $center_x $die_y1] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {step_* s_axi_* cfg_clk core_rst_n cfg_rst_n}] -region top:*
+lassign [lrange $grid_gaps 4 5] gap_x0 gap_x1
+set_io_pin_constraint -pin_names [get_ports {cfg_clk core_rst_n cfg_rst_n}] \
+    -region top:[expr {$gap_x0 + $north_pin_inset}]-[expr {$gap_x1 - $north_pin_inset}]
+
+# The step link and AXI ports are dealt out in order over the grid row's five gaps, so that their nets
+# come down through every gap rather than through the centre channel alone.
+set north_ports {}
+foreach pattern {step_valid step_ready step_data* s_axi_*} {
+    foreach port [get_ports $pattern] { lappend north_ports [get_full_name $port] }
+}
+set share [expr {int(ceil([llength $north_ports] / 5.0))}]
+foreach {gap_x0 gap_x1} $grid_gaps {
+    set group [lrange $north_ports 0 [expr {$share - 1}]]
+    set north_ports [lrange $north_ports $share end]
+    set_io_pin_constraint -pin_names $group \
+        -region top:[expr {$gap_x0 + $north_pin_inset}]-[expr {$gap_x1 - $north_pin_inset}]
+}
 set_io_pin_constraint -pin_names [get_ports shot_in*] -region left:$middle_y0-$middle_y1
 set_io_pin_constraint -pin_names [get_ports shot_out*] -region right:$middle_y0-$middle_y1
 set_io_pin_constraint -pin_names [get_ports {dac* adc0_* adc1_*}] -region bottom:$lanes_x0-$lanes_x1

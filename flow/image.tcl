@@ -6,4 +6,4 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-save_image -width 1000 $::env(IMAGE_PNG)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}] $::env(IMAGE_PNG)

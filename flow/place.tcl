@@ -11,6 +11,35 @@ set_propagated_clock [get_clocks {adc0_clk adc1_clk}]
 # timing-driven global placement
 global_placement -timing_driven -density $placement_density
 
+# adc delay lines
+# The placer strings a line's stages out toward the lane's far registers, and the wires then add to its
+# delay; the stages stand in one column at their clock pin instead, one row apart.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach lane {0 1} {
+    set pin [[$block findBTerm adc${lane}_clk] getBBox]
+    set y [[$block getCoreArea] yMin]
+    foreach stage [delay_line_stages adc${lane}_clk] {
+        $stage setLocation [$pin xCenter] $y
+        $stage setPlacementStatus PLACED
+        set y [expr {$y + $row_height}]
+    }
+}
+
+# adc capture registers
+# A lane's capture registers stand in a column above its delay line, so that the line's weak last stage
+# drives a short net to their clock buffer.
+foreach lane {0 1} {
+    set pin [[$block findBTerm adc${lane}_clk] getBBox]
+    set y [expr {[[$block getCoreArea] yMin] + ($adc_delay_stages + 1) * $row_height}]
+    foreach bit {0 1 2 3} {
+        foreach register [port_registers adc${lane}_data\[$bit\]] {
+            $register setLocation [$pin xCenter] $y
+            $register setPlacementStatus PLACED
+            set y [expr {$y + $row_height}]
+        }
+    }
+}
+
 # ties and electrical repair
 repair_tie_fanout $tie_cell/LO
 estimate_parasitics -placement

@@ -79,7 +79,19 @@ add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core_grid -layers {met1 met4}
 
+# The core straps stop short of the macros' pin faces, so that the router can leave the met4 pins there
+# straight out; temporary obstructions over the faces trim them.
+set face_blocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set gap [expr {round($macro_face_clearance * $dbu)}]
+    foreach {y0 y1} [list [expr {[$box yMin] - $gap}] [$box yMin] [$box yMax] [expr {[$box yMax] + $gap}]] {
+        lappend face_blocks [odb::dbObstruction_create $block $met4 [$box xMin] $y0 [$box xMax] $y1]
+    }
+}
 pdngen
+foreach obstruction $face_blocks { odb::dbObstruction_destroy $obstruction }
 
 # every macro supply pin on the grid
 foreach net_name [list $power_net $ground_net] {

@@ -94,6 +94,24 @@ proc first_stage {inst} {
     regexp -- $::sync_first_stage_pattern [$inst getName]
 }
 
+# A chain's tail feeds its scan output port, so it is neither a synchronizer's first stage nor a flop
+# whose output already reaches a port, such as a converter lane's data flop.
+proc unfit_tail {inst} {
+    if {[first_stage $inst]} { return 1 }
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return 0
+}
+
 # chains by clock: core_clk split into vertical strips of equal count, one chain per strip
 set chains {}
 set clocks {}
@@ -114,16 +132,16 @@ foreach clock $clocks {
     }
 }
 
-# falling-edge flops first, and a tail that is no synchronizer's first stage
+# falling-edge flops first, and a tail fit to drive the scan output
 set ordered {}
 foreach {clock entries} $chains {
     set falling [order_by_location [lsearch -all -inline -index 1 $entries 1]]
     set rising [order_by_location [lsearch -all -inline -index 1 $entries 0]]
     set order [lmap entry [concat $falling $rising] { lindex $entry 0 }]
     set tail [expr {[llength $order] - 1}]
-    if {[first_stage [lindex $order $tail]]} {
+    if {[unfit_tail [lindex $order $tail]]} {
         for {set index [expr {$tail - 1}]} {$index >= [llength $falling]} {incr index -1} {
-            if {![first_stage [lindex $order $index]]} break
+            if {![unfit_tail [lindex $order $index]]} break
         }
         if {$index < [llength $falling]} { fail "chain on $clock has no flop to end on" }
         set swap [lindex $order $index]

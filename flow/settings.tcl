@@ -15,6 +15,7 @@ set slow_libs [list $::env(LIB_SLOW) $::env(SRAM_LIB_RUN)]
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set tap_distance 14
 set routing_layers met1-met4
 set signal_layers {met2 met3}
@@ -39,6 +40,7 @@ set gcell_pitch 6.9
 set macro_top_offset 0.8
 set macro_row_halo 1.0
 set center_lanes_width 400.0
+set north_pin_inset 8.0
 
 # power grid
 set power_net vccd1
@@ -48,6 +50,7 @@ set strap_width 1.6
 set strap_pitch 60.0
 set strap_offset 15.0
 set macro_strap_reach 12.0
+set macro_face_clearance 5.0
 
 # scan: chain k is clocked from element k, and a chain never ends on a synchronizer's first stage
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk cfg_clk adc0_clk adc1_clk}
@@ -57,7 +60,7 @@ set scan_out_buffer_cell sky130_fd_sc_hd__buf_2
 set scan_enable_fanout 64
 
 # placement
-set placement_density 0.60
+set placement_density 0.45
 
 # corners
 set slow_corner ss_100C_1v60
@@ -69,6 +72,9 @@ set rc_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 # clock trees
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.4
+set clock_gate_tile 600.0
+set clock_gate_spread 1000.0
+set clock_tree_trials {{0.15 0} {0.15 1} {0.2 0} {0.2 1}}
 set lane_buffer_cell sky130_fd_sc_hd__clkbuf_4
 set lane_scan_cell sky130_fd_sc_hd__buf_1
 set port_buffer_cell sky130_fd_sc_hd__buf_4

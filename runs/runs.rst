@@ -47,3 +47,21 @@ The record of each run is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - 004_routing_closure
+     - uncommitted
+     - GDS
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0
+     - 0
+     - not taken
+   * - 005_clock_tree
+     - uncommitted
+     - GDS
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0
+     - 0
+     - 1,949,727
