@@ -48,7 +48,7 @@ The record of each run is in the file named in the first column.
      - n/a
      - n/a
    * - 004_routing_closure
-     - uncommitted
+     - 8af21dc
      - GDS
      - 0.000
      - 0.000
@@ -57,7 +57,7 @@ The record of each run is in the file named in the first column.
      - 0
      - not taken
    * - 005_clock_tree
-     - uncommitted
+     - 8af21dc
      - GDS
      - 0.000
      - 0.000

@@ -93,7 +93,7 @@ if {[dict size $leaves]} {
     miss "no core_clk leaves found"
 }
 
-# adc capture registers: those that a lane's data ports reach through buffers alone
+# adc capture registers: those that a lane's data ports reach through buffers, inverters and delay cells alone
 set adc_insertion_limit 4.0
 set adc_skew_limit 0.5
 
@@ -109,8 +109,11 @@ proc capture_clock_pins {port} {
             if {$clock_term eq "NULL"} { set clock_term [$inst findITerm CLK_N] }
             if {$clock_term ne "NULL"} {
                 lappend found [sta::find_pin [$clock_term getName]]
-            } elseif {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} [[$inst getMaster] getName]]} {
+                # buffers, inverters and hold delay cells that repair puts on the data inputs
+                set output [$inst findITerm X]
+                if {$output eq "NULL"} { set output [$inst findITerm Y] }
+                lappend nets [$output getNet]
             }
         }
     }

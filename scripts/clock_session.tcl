@@ -80,6 +80,8 @@ proc arrivals {object} {
     set found {}
     foreach line [split $text \n] {
         if {[string trim $line] eq ""} continue
+        # the timer's own messages can land in the captured report
+        if {[regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} [string trim $line]]} continue
         if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> \
                 clock edge rise_early rise_late fall_early fall_late]} {
             miss "unread arrival line for [get_full_name $object]: $line"
