@@ -155,7 +155,7 @@ package syrma_model_pkg;
     int a = address & 'hFFFC;
     if (a >= WIN_GRID && a < WIN_GRID + 'h1000)
       return KIND_GRID;
-    if (a >= WIN_TAP && a < WIN_TAP + 'h400)
+    if (a >= WIN_TAP && a < WIN_TAP + 'h800)
       return KIND_TAP;
     if (a >= WIN_HIST0 && a < WIN_HIST1 + 'h400)
       return KIND_HIST;
@@ -709,13 +709,14 @@ package syrma_model_pkg;
             op.expect_response = RESP_SLVERR;
             op.done = 1;
           end else if (write && op.kind == KIND_TAP) begin
+            // a refused tap write changes no tap, so it does not restart the set-run count
             if (adapt || !lms_idle(e)) begin
               op.expect_response = RESP_SLVERR;
               op.done = 1;
               if (!lms_idle_certain(e))
                 op.any_response = 1;
-            end
-            restart_event(e);
+            end else
+              restart_event(e);
           end
           if (!op.done && (in_reset || core_reset_seen == 2)) begin
             // the access may be cut by reset: either outcome is allowed
@@ -1150,12 +1151,13 @@ package syrma_model_pkg;
       // LMS write-backs
       for (int i = 0; i < writebacks.size(); i++) begin
         writeback_t w = writebacks[i];
+        bit draining = drain && e >= drain_edge - 1;
         if (w.at != e)
           continue;
         if (w.epoch != epoch)
           continue;
         if (steal_edge[w.bank - BANK_T0] == e) begin
-          if (adapt && !drain)
+          if (adapt && !draining)
             skipped = skipped < 65535 ? skipped + 1 : skipped;
           continue;
         end
@@ -1163,11 +1165,11 @@ package syrma_model_pkg;
           mem_write_maybe(w.bank, w.address, w.value);
           continue;
         end
-        if (drain && e >= drain_edge - 1 && e <= drain_edge + 2) begin
+        if (draining && e <= drain_edge + 2) begin
           mem_write_maybe(w.bank, w.address, w.value);
           continue;
         end
-        if (!adapt || drain)
+        if (!adapt || draining)
           continue;
         if (w.ambiguous)
           memory[w.bank][w.address].known = 0;
@@ -1183,6 +1185,7 @@ package syrma_model_pkg;
         if (!ops[i].done && ops[i].at == e && ops[i].write) begin
           ops[i].done = 1;
           ops[i].accessed = 1;
+          ops[i].result = memory[ops[i].bank][ops[i].address].value;
           if (memory[ops[i].bank][ops[i].address].known && !memory[ops[i].bank][ops[i].address].two)
             mem_write(ops[i].bank, ops[i].address,
                       strobe_merge(memory[ops[i].bank][ops[i].address].value, ops[i].data, ops[i].strobe));
