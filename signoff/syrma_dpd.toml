@@ -1,0 +1,106 @@
+include = "signoff/syrma_dpd.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/synth/syrma_dpd.v"
+def = "build/flow/db/7_final.def"
+gds = "build/flow/db/syrma_dpd.gds"
+
+# The run-time abstract opens the obstruction over the ring strips (checked against the macro's GDS)
+# and gives each input pin a gate area for antenna repair.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sram.lef"
+model = ["models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["u_*_bank*/u_macro/addr0*", "u_*_bank*/u_macro/addr1*", "u_*_bank*/u_macro/wmask0*"]
+reason = "the macro's Liberty limits its address and mask pins to 0.04 ns, which no kit cell meets at ss_100C_1v60; the flow holds them to 0.075 ns through its run-time copy of the Liberty"
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# shift mode keeps the functional port budgets
+[[timing.port]]
+name = ["step_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = ["shot_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.3]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = ["dac*_data*", "dac*_frame"]
+modes = ["shift"]
+output_ns = [-5.0, 5.0]
+
+[[timing.port]]
+name = ["adc*_data*"]
+modes = ["shift"]
+input_ns = [-1.2, 1.2]
+
+# scan ports: a quarter of the period in, half out, in both modes
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [3.125, 3.125]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [6.25, 6.25]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [10.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [20.0, 20.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement, and scan_en = 0 selects every flop's functional data"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "adc_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each sampled by syrma_reset_sync in every domain it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "adc_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode, where the resets are held static"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers and memory windows are 32-bit words, so the byte address bits below a word are ignored, as the interface specifies"
