@@ -31,3 +31,7 @@ PNR_NOISE := ^\[(INFO|WARNING) |generated-by
 
 # four-state reset simulation: the simulator compiles and runs the RTL testbench in one call
 RESET_SIM_RUN = $(SIM) sim --top reset_x_tb --seed 1 --threads 1 --build-threads 4
+
+# testbench builds at another tap count: the simulator's Verilator interface
+BENCH_COMPILE = $(SIM) verilate --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL -DUNIT_DELAY=
