@@ -511,8 +511,8 @@ Requests that meet
    * - MU_SHIFT write during adaptation
      - Write-backs after the write use the new value, with no restart.
    * - TRAIN write while ALIGN0 or ALIGN1 is set
-     - No write, SLVERR. TRAIN is read by the lanes without a synchronizer and
-       must be still while a lane compares.
+     - The write is not made and completes with OKAY. TRAIN is read by the
+       lanes without a synchronizer and must be still while a lane compares.
    * - RUN cleared while a step is in correction
      - The accepted step completes. No step is accepted after the frame in which
        RUN is seen clear.
@@ -523,6 +523,9 @@ Requests that meet
        fill, because the core pops a word in every cycle.
    * - SET_ERR cleared at the edge at which a new set error occurs
      - The bit stays set.
+   * - A step with an index above 31 accepted in the cycle before core reset
+       takes effect
+     - Core reset discards the step, and its set error may go unreported.
    * - OVERRUN or SKIPPED cleared at the edge at which an event is counted
      - The clear wins, and the event is not counted.
    * - AXI read and write pending together

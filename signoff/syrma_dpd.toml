@@ -104,3 +104,23 @@ reason = "test_mode bypasses the reset synchronizers in shift mode, where the re
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers and memory windows are 32-bit words, so the byte address bits below a word are ignored, as the interface specifies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc0.lock", "u_adc1.lock", "u_fifo0.read_gray_q", "u_fifo0.write_gray_q", "u_fifo1.read_gray_q", "u_fifo1.write_gray_q", "u_regs.control_q"]
+reason = "LOCK to the register file, the error FIFOs' Gray pointers each way, and the ALIGN bits of CTRL to the lanes pass two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo0.g_entry[*].entry_q", "u_fifo1.g_entry[*].entry_q"]
+reason = "an error FIFO entry is read only once the synchronized write pointer shows it, and it is written four entries before it can be read again"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.train_q"]
+reason = "TRAIN is written only while both ALIGN bits are clear, and the lanes compare it only while ALIGN is set"
+
+[[extra_bench]]
+top = "syrma_dpd_directed_tb"
+files = ["tb/syrma_dpd_directed_tb.sv"]
+plusargs = ["+test=decode", "+test=windows", "+test=grid_memory", "+test=set_error", "+test=cfg_drain", "+test=grid_write_edge", "+test=poly"]

@@ -297,9 +297,6 @@ module syrma_dpd_tb;
       model.core_release(e);
     else
       model.tick(e);
-    if (model.failures > 0 && model.failures != reported_model_failures) begin
-      reported_model_failures = model.failures;
-    end
     // DAC lanes are low through core reset
     if (!core_running(e) && e > core_reset_edge) begin
       if ({dac0_clk, dac1_clk, dac2_clk, dac3_clk, dac0_data, dac1_data, dac2_data, dac3_data,
@@ -317,7 +314,6 @@ module syrma_dpd_tb;
     step_drive(e);
   end
 
-  int reported_model_failures = 0;
   bit stopping = 0;
   int max_failures = 10;
 
@@ -404,7 +400,6 @@ module syrma_dpd_tb;
     int bit_index = 8;
     int word = 0;
     longint start = 0;
-    logic last_level = 0;
 
     always @(dac_clk_w[g]) begin
       logic level;
@@ -1559,6 +1554,8 @@ module syrma_dpd_tb;
         adc_reset_pulse();
       join
       reconfigure(4, 14);
+      read_all_taps(0);
+      read_all_taps(1);
       align_lanes();
       adc_mode[0] = ADC_DATA;
       adc_mode[1] = ADC_DATA;
