@@ -23,9 +23,10 @@ export SRAM_LEF := $(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256
 SRAM_GDS := $(KIT)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 PYTHON ?= python3
 
-# run-time macro views
+# run-time macro and cell views
 export SRAM_LIB_RUN := $(BUILD)/kit/sram_typical.lib
 export SRAM_LEF_RUN := $(BUILD)/kit/sram.lef
+export CELL_LEF_RUN := $(BUILD)/kit/cells.lef
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_DESIGN := $(DESIGN)
@@ -33,7 +34,7 @@ export FLOW_DESIGN := $(DESIGN)
 # stage keys: a stage is redone when the content of its own inputs changes
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY     := $(call hash,$(RTL) $(wildcard rtl/*.svh) tools/synth.tcl $(SDC_FILES))
-KIT_KEY       := $(call hash,$(LIB_SRAM) $(SRAM_LEF) $(SRAM_GDS) Makefile scripts/sram_ring_access.py)
+KIT_KEY       := $(call hash,$(LIB_SRAM) $(SRAM_LEF) $(SRAM_GDS) $(CELL_LEF) Makefile scripts/sram_ring_access.py)
 FLOORPLAN_KEY := $(call hash,flow/settings.tcl flow/common.tcl flow/floorplan.tcl flow/power.tcl $(SDC_FILES))
 SCAN_KEY      := $(call hash,flow/settings.tcl flow/common.tcl flow/scan.tcl)
 STITCH_KEY    := $(call hash,flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl)
@@ -63,6 +64,15 @@ $(SRAM_LIB_RUN): $(KEYS)/kit.key
 	@mkdir -p $(@D)
 	sed -e 's/max_transition *: *0\.04 *;/max_transition : $(SRAM_PIN_SLEW) ;/' $(LIB_SRAM) > $@
 
+# The kit's cell LEF gives the diode's DIODE pin a gate area as large as its diffusion area. Antenna checks
+# and repair then count every diode as a gate, which cuts a net's ratio by up to three times, while sign-off
+# reads the diode as diffusion alone. The layout takes a copy without that gate area.
+$(CELL_LEF_RUN): $(KEYS)/kit.key
+	@mkdir -p $(@D)
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/ { diode = 1 } /^END sky130_fd_sc_hd__diode_2$$/ { diode = 0 } \
+	    !(diode && /ANTENNAGATEAREA/)' $(CELL_LEF) > $@
+	@grep -q 'MACRO sky130_fd_sc_hd__diode_2' $@ && ! cmp -s $@ $(CELL_LEF) || { echo "no diode gate area in $(CELL_LEF)"; rm -f $@; exit 1; }
+
 $(SRAM_LEF_RUN): $(KEYS)/kit.key
 	@mkdir -p $(@D)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(SRAM_LEF) > $@.antenna
@@ -89,7 +99,7 @@ define run_stage
 	@! grep -E '$(PNR_SDC_MISSES)' $(LOG)/$(2).log || { echo "$(2): a constraint names nothing"; rm -f $@; exit 1; }
 endef
 
-$(DB)/1_floorplan.odb: $(KEYS)/floorplan.key $(BUILD)/synth/$(DESIGN).v $(SRAM_LIB_RUN) $(SRAM_LEF_RUN)
+$(DB)/1_floorplan.odb: $(KEYS)/floorplan.key $(BUILD)/synth/$(DESIGN).v $(SRAM_LIB_RUN) $(SRAM_LEF_RUN) $(CELL_LEF_RUN)
 	$(call run_stage,floorplan,1_floorplan)
 	@cat $(REPORT)/1_floorplan.rpt $(REPORT)/1_floorplan_supply.rpt
 
@@ -229,7 +239,7 @@ gds: $(GDS)
 
 $(GDS): $(KEYS)/gds.key $(DB)/7_final.odb
 	$(PYTHON) flow/stream_gds.py --def $(DB)/7_final.def --top $(DESIGN) --map $(LAYER_MAP) \
-	    --lef $(abspath $(TECH_LEF)) --lef $(abspath $(CELL_LEF)) --lef $(abspath $(SRAM_LEF_RUN)) \
+	    --lef $(abspath $(TECH_LEF)) --lef $(abspath $(CELL_LEF_RUN)) --lef $(abspath $(SRAM_LEF_RUN)) \
 	    --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ > $(LOG)/gds.log 2>&1 || { tail -5 $(LOG)/gds.log; exit 1; }
 	@tail -1 $(LOG)/gds.log
 
@@ -249,10 +259,10 @@ CHECK_DB        ?= $(DB)/7_final.def
 CHECK_MODES     ?= constraints/func.sdc constraints/shift.sdc
 RESET_X_OPTIONS ?=
 
-.PHONY: checks check-clock-trees check-dac-skew check-clock-slew check-reset-x checks-cases
+.PHONY: checks check-clock-trees check-dac-skew check-clock-slew check-sram-pin-slew check-reset-x checks-cases
 
 checks:
-	@status=0; for target in check-clock-trees check-dac-skew check-clock-slew check-reset-x; do \
+	@status=0; for target in check-clock-trees check-dac-skew check-clock-slew check-sram-pin-slew check-reset-x; do \
 	    $(MAKE) --no-print-directory $$target CHECK_DB=$(CHECK_DB) || status=1; \
 	done; exit $$status
 
@@ -286,6 +296,14 @@ check-clock-slew:
 	        CHECK_SDC=$$sdc CHECK_CORNER=$$corner) || status=1; \
 	done; done; exit $$status
 
+# SRAM input pin slew at both corners, in func mode
+check-sram-pin-slew:
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in slow fast; do \
+	    $(call clock_session,check_sram_pin_slew,$(CHECKS)/sram_pin_slew_$$corner.log,\
+	        CHECK_SDC=constraints/func.sdc CHECK_CORNER=$$corner) || status=1; \
+	done; exit $$status
+
 check-reset-x:
 	@mkdir -p $(CHECKS)
 	@RESET_SIM_RUN='$(RESET_SIM_RUN)' tclsh scripts/check_reset_x.tcl $(CHECKS)/reset_x $(RESET_X_OPTIONS)
@@ -295,6 +313,7 @@ check-reset-x:
 # a moved or resized cell is timed without wires that no longer reach it.
 CASES_DB ?= $(DB)/4_cts.def
 CHECK_CASES := $(wildcard tests/cases/clock_trees_*.sed tests/cases/dac_skew_*.sed tests/cases/clock_slew_*.sdc \
+    tests/cases/sram_pin_slew_*.sed \
     tests/cases/reset_x_*.f)
 
 checks-cases:
@@ -313,6 +332,7 @@ checks-cases:
 	        clock_trees_*) target=check-clock-trees ;; \
 	        dac_skew_*) target=check-dac-skew ;; \
 	        clock_slew_*) target=check-clock-slew ;; \
+        sram_pin_slew_*) target=check-sram-pin-slew ;; \
 	        reset_x_*) target=check-reset-x ;; \
 	    esac; \
 	    expected=$$(sed -n '1s/^# expect: //p' $$file); \
@@ -330,12 +350,12 @@ SIGNOFF_OUT := build/signoff-runs
 .PHONY: ci signoff signoff-function
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # landing checks: the function sign-off, the flow through global placement with equivalence and the
 # floorplan, scan and early sign-off checks on its placed layout
 ci: signoff-function
-	$(MAKE) --no-print-directory place equiv check-floorplan check-floorplan-cases scan-shift
+	$(MAKE) --no-print-directory bench-taps4 place equiv check-floorplan check-floorplan-cases scan-shift
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off on the final layout, then the project's own checks
@@ -344,3 +364,33 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift || status=1; \
 	exit $$status
+
+# design review R12: both testbenches at TAPS = 4, a build of their own
+KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TAPS4 := build/taps4
+TAPS4_RUNS := syrma_dpd_tb:idle_delay syrma_dpd_tb:converge syrma_dpd_tb:two_sets \
+    syrma_dpd_directed_tb:windows syrma_dpd_directed_tb:grid_memory syrma_dpd_directed_tb:poly
+
+.PHONY: bench-taps4
+
+bench-taps4:
+	@rm -rf $(TAPS4) && mkdir -p $(TAPS4)
+	$(BENCH_COMPILE) -DSYRMA_TAPS=4 -Irtl -Itb --top-module syrma_dpd_tb -Mdir $(TAPS4)/syrma_dpd_tb \
+	    $(KIT_MODELS) models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DESIGN_FILES) \
+	    tb/syrma_model_pkg.sv tb/syrma_dpd_tb.sv > $(TAPS4)/build_main.log 2>&1 || { tail -20 $(TAPS4)/build_main.log; exit 1; }
+	$(BENCH_COMPILE) -DSYRMA_TAPS=4 -Irtl --top-module syrma_dpd_directed_tb -Mdir $(TAPS4)/syrma_dpd_directed_tb \
+	    $(KIT_MODELS) models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DESIGN_FILES) \
+	    tb/syrma_dpd_directed_tb.sv > $(TAPS4)/build_directed.log 2>&1 || { tail -20 $(TAPS4)/build_directed.log; exit 1; }
+	@status=0; for run in $(TAPS4_RUNS); do \
+	    top=$${run%%:*}; test=$${run#*:}; log=$(TAPS4)/$$top.$$test.log; \
+	    $(TAPS4)/$$top/V$$top +test=$$test +period_ns=12.5 > $$log 2>&1; \
+	    if grep -q 'BENCH FAIL' $$log || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ]; then \
+	        grep -m3 FAIL $$log; \
+	        if grep -q "^taps4_$${test} " tb/pending 2>/dev/null; then echo "TAPS=4 $$top $$test: FAIL, listed in tb/pending"; \
+	        else echo "TAPS=4 $$top $$test: FAIL"; status=1; fi; \
+	    else \
+	        grep -q "^taps4_$${test} " tb/pending 2>/dev/null && { echo "TAPS=4 $$top $$test: passes but is listed in tb/pending"; status=1; }; \
+	        echo "TAPS=4 $$top $$test: pass"; \
+	    fi; \
+	done; exit $$status

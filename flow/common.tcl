@@ -89,6 +89,61 @@ proc delay_line_stages {port} {
     return $stages
 }
 
+# The tree builder gives each SRAM clock pin a leaf of its own and sizes some down to buf_1 for delay, and
+# tree repair does so again. Behind a buf_1 the pin saw 123 ps at tt_025C_1v80, against about 61 ps behind
+# a buf_2, so leaves of the weakest drive are taken to the next size.
+proc strengthen_macro_clock_leaves {} {
+    set count 0
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set leaf [$driver getInst]
+                if {![regexp {^(.*__(clk)?buf_)1$} [[$leaf getMaster] getName] -> stem]} continue
+                $leaf swapMaster [[ord::get_db] findMaster ${stem}2]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+proc sram_buffered_pin {iterm} {
+    if {[$iterm getNet] eq "NULL"} { return 0 }
+    set name [[$iterm getMTerm] getName]
+    foreach pattern $::sram_buffered_pins { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
+# Timing and slew repair put inv_1 and clkbuf_1 cells in front of the SRAM pin buffers, whose long wires
+# gave the buffers up to 1.1 ns of input slew and the SRAM pins 0.088 ns at ss on sign-off's extraction.
+# Such feeds are taken to drive 4 and kept from being sized down again.
+proc strengthen_sram_pin_feeds {} {
+    set count 0
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {[[$macro getMaster] getName] ne $::sram_master} continue
+        foreach iterm [$macro getITerms] {
+            if {![sram_buffered_pin $iterm]} continue
+            foreach output [[$iterm getNet] getITerms] {
+                if {![$output isOutputSignal]} continue
+                set input [[$output getInst] findITerm A]
+                if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+                foreach feed [[$input getNet] getITerms] {
+                    if {![$feed isOutputSignal]} continue
+                    set cell [$feed getInst]
+                    if {![regexp {^(.*__(clk)?(buf|inv)_)[12]$} [[$cell getMaster] getName] -> stem]} continue
+                    $cell swapMaster [[ord::get_db] findMaster ${stem}4]
+                    $cell setDoNotTouch 1
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
 # registers that an input port reaches through buffers, inverters and hold delay cells alone
 proc port_registers {port} {
     set found {}

@@ -233,8 +233,10 @@ foreach lane {0 1 2 3} {
 # adc capture leaves
 set capture_buffers {}
 set capture_pins {}
-# The capture registers take the delay line's output through one buffer at the pins of their lane, apart
-# from the tree of the rest of the lane, whose gated branches would otherwise set their insertion delay.
+# The capture registers take the delay line's output through one delay cell and one buffer at the pins of
+# their lane, apart from the tree of the rest of the lane, whose gated branches would otherwise set their
+# insertion delay. The delay cells are weak, and one driving the eight registers alone gave them 151 ps of
+# clock slew at tt_025C_1v80, so the buffer drives them.
 foreach lane {0 1} {
     set registers {}
     foreach bit {0 1 2 3} { lappend registers {*}[port_registers adc${lane}_data\[$bit\]] }
@@ -245,19 +247,24 @@ foreach lane {0 1} {
         set x [expr {$x + [[$register getBBox] xCenter] / double($dbu) / [llength $registers]}]
         set y [expr {$y + [[$register getBBox] yCenter] / double($dbu) / [llength $registers]}]
     }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $adc_capture_cells 0]] adc${lane}_capture_delay]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lane_buffer_cell] adc${lane}_capture_buffer]
+    set delayed [odb::dbNet_create $block adc${lane}_capture_line]
     set capture [odb::dbNet_create $block adc${lane}_capture_clock]
-    [$buffer findITerm A] connect $line_net
+    [$delay findITerm A] connect $line_net
+    [$delay findITerm X] connect $delayed
+    [$buffer findITerm A] connect $delayed
     [$buffer findITerm X] connect $capture
+    place_near $delay $x $y
     place_near $buffer $x $y
     foreach register $registers { move_clock_pin $register $capture }
-    set_dont_touch [get_nets adc${lane}_capture_clock]
-    dict set capture_buffers $lane $buffer
+    set_dont_touch [get_nets [list adc${lane}_capture_line adc${lane}_capture_clock]]
+    dict set capture_buffers $lane $delay
     dict set capture_pins $lane [lmap register $registers { sta::find_pin [[$register findITerm D] getName] }]
 }
 estimate_parasitics -placement
 
-# The capture buffer is sized up in delay until setup at the fast corner holds, which sets the insertion
+# The capture delay cell is sized up in delay until setup at the fast corner holds, which sets the insertion
 # delay at the slow corner. A line that needs more than the last cell has too few stages.
 proc capture_slack {pins} {
     with_output_to_variable text {
@@ -272,12 +279,17 @@ dict for {lane buffer} $capture_buffers {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
         set slack [capture_slack [dict get $capture_pins $lane]]
-        puts [format "adc%d capture buffer %s: setup slack %.3f ns at %s" $lane $cell $slack $fast_corner]
+        puts [format "adc%d capture delay %s: setup slack %.3f ns at %s" $lane $cell $slack $fast_corner]
         if {$slack >= $setup_margin} break
     }
     if {$slack < $setup_margin} { fail "adc$lane capture misses setup at $fast_corner with $adc_delay_stages delay stages" }
 }
 global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# sram clock leaves
+puts "sram clock leaves: [strengthen_macro_clock_leaves] taken from drive 1 to 2"
 detailed_placement
 estimate_parasitics -placement
 
@@ -323,6 +335,46 @@ puts [format "cfg_clk: %d delay cells, mean insertion %.3f ns against core_clk's
     $count [mean_latency cfg_clk] $core_mean $slow_corner]
 detailed_placement
 
+# sram address, mask and control pins
+# Each pin gets a strong buffer of its own just outside the macro face that holds it, so that its edge is
+# set by that buffer and a few microns of wire. Timing repair put inverter pairs and long wires there
+# before, up to 0.137 ns at ss. Repairs keep off the buffer and its net.
+proc face_location {macro pin_box master} {
+    set box [$macro getBBox]
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+    set reach [expr {round($::sram_pin_buffer_reach * $::dbu)}]
+    set faces [list \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set face [lindex [lsort -stride 2 -index 1 -integer $faces] 0]
+    switch $face {
+        west { set x [expr {[$box xMin] - $reach - [$master getWidth]}] }
+        east { set x [expr {[$box xMax] + $reach}] }
+        south { set y [expr {[$box yMin] - $reach - [$master getHeight]}] }
+        north { set y [expr {[$box yMax] + $reach}] }
+    }
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+set sram_buffer_master [[ord::get_db] findMaster $sram_pin_buffer_cell]
+set sram_buffers 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram_master} continue
+    foreach iterm [$macro getITerms] {
+        if {![sram_buffered_pin $iterm]} continue
+        set name [string map {\\ {} / _ [ _ ] {}} "[$macro getName]_[[$iterm getMTerm] getName]"]
+        set buffer [insert_buffer -load_pins [sta::find_pin [$iterm getName]] -buffer_cell $sram_pin_buffer_cell \
+            -location [face_location $macro [$iterm getBBox] $sram_buffer_master] \
+            -buffer_name ${name}_buffer -net_name ${name}_drive]
+        set buffer [$block findInst [get_full_name $buffer]]
+        $buffer setDoNotTouch 1
+        [[$buffer findITerm X] getNet] setDoNotTouch 1
+        incr sram_buffers
+    }
+}
+puts "sram pins: $sram_buffers buffers of $sram_pin_buffer_cell"
+detailed_placement
+
 # constraints again, now with the port budgets against the built trees
 set ::clock_tree_built 1
 read_constraints
@@ -332,6 +384,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+puts "sram pin feeds: [strengthen_sram_pin_feeds] taken to drive 4"
 detailed_placement
 check_placement
 global_connect

@@ -35,21 +35,27 @@ if {[overflow_edges]} {
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 estimate_parasitics -global_routing
 repair_clock_tree -max_skew $clock_max_skew
+puts "sram clock leaves: [strengthen_macro_clock_leaves] taken from drive 1 to 2"
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+puts "sram pin feeds: [strengthen_sram_pin_feeds] taken to drive 4"
 
 # The repairs move and add cells, so the whole design is routed again on the legal placement; an
 # incremental route of the changed nets left a few gcell edges over capacity.
 detailed_placement
 file delete -force $report_dir/5_global_route_congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/5_global_route_congestion.rpt
+if {[overflow_edges]} { fail "the second global route ends with overflow on [overflow_edges] gcell edges" }
+
+# The first repair's diodes stand on routes that are gone now, so the new routes are repaired again.
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
 check_placement
 global_connect
 check_supplies
 estimate_parasitics -global_routing
-if {[overflow_edges]} { fail "the second global route ends with overflow on [overflow_edges] gcell edges" }
 
 # sizing only, on the final routes; the few cells that it widens move a little, which the router follows
 repair_timing -setup -setup_margin $setup_margin -sequence size

@@ -9,7 +9,7 @@ set thread_count 4
 
 # kit
 set tech_lef $::env(TECH_LEF)
-set cell_lef $::env(CELL_LEF)
+set cell_lef $::env(CELL_LEF_RUN)
 set macro_lef $::env(SRAM_LEF_RUN)
 set slow_libs [list $::env(LIB_SLOW) $::env(SRAM_LIB_RUN)]
 set site unithd
@@ -82,6 +82,9 @@ set cfg_delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_1 
 set adc_delay_stages 6
 set adc_capture_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set sram_buffered_pins {{addr0\[*} {addr1\[*} {wmask0\[*} csb0 csb1 web0}
+set sram_pin_buffer_cell sky130_fd_sc_hd__buf_8
+set sram_pin_buffer_reach 2.0
 set setup_margin 0.05
 set hold_margin 0.1
 

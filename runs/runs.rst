@@ -65,3 +65,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,949,727
+   * - 006_layout_fixes
+     - (see text)
+     - GDS
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0
+     - 0
+     - not taken
