@@ -2,6 +2,7 @@ module syrma_axi_regs (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         reset_early_n,
+  input  logic         sampled_early_n,
   input  logic         test_mode,
   input  logic         scan_enable,
   input  logic         s_axi_awvalid,
@@ -72,9 +73,11 @@ module syrma_axi_regs (
   logic        registers_reset_q;
   logic        registers_reset_n;
 
+  // The drain counts from the synchronized reset, never from the test bypass, so the port reaches no
+  // register here except through the synchronizer.
   always_ff @(posedge clock) begin
-    drain_q <= {drain_q[13:0], reset_early_n};
-    registers_reset_q <= reset_early_n || drain_q[14];
+    drain_q <= {drain_q[13:0], sampled_early_n};
+    registers_reset_q <= sampled_early_n || drain_q[14];
   end
 
   assign registers_reset_n = test_mode ? reset_early_n : registers_reset_q;

@@ -66,6 +66,7 @@ module syrma_dpd #(
   logic core_early_n;
   logic core_reset_n;
   logic cfg_early_n;
+  logic cfg_sampled_early_n;
   logic cfg_reset_n;
   logic adc_core_reset_n;
   logic fifo_hold;
@@ -83,6 +84,7 @@ module syrma_dpd #(
     .test_mode     (test_mode),
     .reset_in_n    (cfg_rst_n),
     .reset_early_n (cfg_early_n),
+    .sampled_early_n (cfg_sampled_early_n),
     .reset_n       (cfg_reset_n)
   );
 
@@ -128,6 +130,7 @@ module syrma_dpd #(
     .clock          (cfg_clk),
     .reset_n        (cfg_reset_n),
     .reset_early_n  (cfg_early_n),
+    .sampled_early_n (cfg_sampled_early_n),
     .test_mode      (test_mode),
     .scan_enable    (scan_en),
     .s_axi_awvalid  (s_axi_awvalid),

@@ -3,6 +3,7 @@ module syrma_reset_sync (
   input  logic test_mode,
   input  logic reset_in_n,
   output logic reset_early_n,
+  output logic sampled_early_n,
   output logic reset_n
 );
 
@@ -17,7 +18,8 @@ module syrma_reset_sync (
     stage3_q <= stage2_q;
   end
 
-  assign reset_early_n = test_mode ? reset_in_n : (stage2_q & stage3_q);
+  assign sampled_early_n = stage2_q & stage3_q;
+  assign reset_early_n = test_mode ? reset_in_n : sampled_early_n;
   assign reset_n = test_mode ? reset_in_n : stage3_q;
 
 endmodule
