@@ -107,10 +107,17 @@ foreach lane $dac_lanes {
 # adc lanes
 foreach lane $adc_lanes {
     set lane_inputs [get_ports "adc${lane}_data[*]"]
-    set_input_delay -clock adc${lane}_clk -max 1.2 $lane_inputs
-    set_input_delay -clock adc${lane}_clk -min -1.2 $lane_inputs
-    set_input_delay -clock adc${lane}_clk -clock_fall -max 1.2 -add_delay $lane_inputs
-    set_input_delay -clock adc${lane}_clk -clock_fall -min -1.2 -add_delay $lane_inputs
+    # Shift mode only shifts the chains, so there the lane's window counts from the mean capture
+    # arrival like every other port budget; func mode times it against the clock pin.
+    if {$syrma_mode eq "func"} {
+        set lane_clock [list -clock adc${lane}_clk]
+    } else {
+        set lane_clock [at_mean_arrival adc${lane}_clk]
+    }
+    set_input_delay {*}$lane_clock -max 1.2 $lane_inputs
+    set_input_delay {*}$lane_clock -min -1.2 $lane_inputs
+    set_input_delay {*}$lane_clock -clock_fall -max 1.2 -add_delay $lane_inputs
+    set_input_delay {*}$lane_clock -clock_fall -min -1.2 -add_delay $lane_inputs
 
     # Each half-bit is captured by the delayed edge that launched it, so setup moves onto the launching edge.
     # Hold keeps its default, which then checks against the half-bit of the opposite edge.
@@ -160,11 +167,16 @@ set_false_path -hold -from $async_inputs
 # rising edge, so scan_in changes a quarter period after that edge.
 set shift_half [expr {$core_period / 2.0}]
 set shift_quarter [expr {$core_period / 4.0}]
-set_input_delay -clock core_clk $shift_quarter [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_input_delay -clock cfg_clk $shift_quarter [get_ports {scan_in[5]}]
-set_input_delay -clock adc0_clk $shift_quarter [get_ports {scan_in[6]}]
-set_input_delay -clock adc1_clk $shift_quarter [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk $shift_half [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_output_delay -clock cfg_clk $shift_half [get_ports {scan_out[5]}]
-set_output_delay -clock adc0_clk $shift_half [get_ports {scan_out[6]}]
-set_output_delay -clock adc1_clk $shift_half [get_ports {scan_out[7]}]
+set scan_groups {
+    core_clk {0 1 2 3 4}
+    cfg_clk {5}
+    adc0_clk {6}
+    adc1_clk {7}
+}
+foreach {clock chains} $scan_groups {
+    set outside [at_mean_arrival $clock]
+    set inputs [get_ports [lmap chain $chains { string cat "scan_in\[$chain\]" }]]
+    set outputs [get_ports [lmap chain $chains { string cat "scan_out\[$chain\]" }]]
+    set_input_delay {*}$outside $shift_quarter $inputs
+    set_output_delay {*}$outside $shift_half $outputs
+}
