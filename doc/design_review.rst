@@ -9,7 +9,7 @@ eased. Section names refer to Syrma-DPD specification unless Syrma-DPD interface
 is named.
 
 Tests are testbench runs named by their plusargs, and layout findings name the
-run or check that covers them. The status column is updated as the runs land.
+run or check that covers them. The status column gives the state at the commit that changes this table. Runs are those of the testbench (syrma_dpd_tb) and of the directed testbench (syrma_dpd_directed_tb).
 
 First review
 ============
@@ -33,8 +33,8 @@ First review
      - Frames run every 8 cycles with or without a step, and a frame without one
        runs the FIR, model, history and LMS on the last corrected coordinates
        and set (section Channels and conventions).
-     - idle_frames
-     - planned
+     - idle_delay, workload
+     - passes
    * - R2
      - D = 12, set 5 for steps 0 to 99 and set 9 after. Updates 100 to 114
        carried errors made with set 5 into set 9, and with sets alternating
@@ -43,7 +43,7 @@ First review
      - Set s(n) is updated only when every frame from n - D - TAPS - 3 to n
        used it, through a run count (section Set-run rule).
      - two_sets
-     - planned
+     - passes
    * - R3
      - Full step rate with adaptation on. Port 1 of T0 and T1 served the filter
        and port 0 the write-back at every edge, so an AXI tap read waited for
@@ -52,8 +52,8 @@ First review
      - A tap read takes port 0 and the write-back due at that edge is skipped
        and counted. Tap writes are made only with adaptation stopped and
        drained, else SLVERR (Syrma-DPD interface, section Requests that meet).
-     - workload, windows
-     - planned
+     - workload (a tap read every 100 cycles with its bound), interface
+     - passes
    * - R4
      - Delay cells are 2.5 to 2.8 times faster at ff_n40C_1v95 than at
        ss_100C_1v60, so an ADC capture insertion of 4.0 ns at ss gives about
@@ -64,9 +64,8 @@ First review
        built for setup and hold at both, with the ss insertion as near 4.0 ns
        as that allows. An ss insertion above 4.0 ns is listed as a miss with the
        derivation (section ADC capture window).
-     - the ADC insertion and skew script, and STA of the capture paths at ss
-       and ff after the clock tree
-     - planned
+     - the ADC insertion and skew check after the tree, and STA at ss and ff
+     - open: insertion 6.2 ns at ss, setup and hold met at both corners
    * - R5
      - The ADC multicycle pair of setup 0 and hold -1 moved the hold check onto
        the launching edge, so data had to arrive both before and after the
@@ -75,8 +74,8 @@ First review
      - Setup multicycle 0 between like edges with hold left at its default,
        which then checks the opposite half-bit. Setup between opposite edges is
        cut and hold kept (Syrma-DPD interface, section Timing constraints).
-     - report_timing -hold on one capture flop of each edge at ss and ff
-     - planned
+     - sign-off slack, hold at ss and ff in both modes
+     - passes; single-flop reports not kept
    * - R6
      - With one register for each named stage, an error word ending on a
        falling-edge nibble reached the tap memory after 18.4 cycles and one
@@ -86,8 +85,8 @@ First review
        deserializer, a two-flop synchronizer, the products formed while waiting
        for the slot and the write-back registers beside port 0 (section Error
        path budget).
-     - adc_phase
-     - planned
+     - adc_phase (worst 15.4 cycles to the port-0 write)
+     - passes
    * - R7
      - A 4-deep FIFO in steady traffic. On adc_rst_n the write side jumped to
        its lagging copy of the read pointer, so the read side saw 6 words and
@@ -97,8 +96,8 @@ First review
      - Only adc_rst_n clears the write pointer, and the read side holds its
        pointer equal to the synchronized write pointer during core reset and
        the core's copy of adc_rst_n (section Resets).
-     - resets, reset_sweep
-     - planned
+     - core_reset, cfg_reset, adc_phase
+     - passes
    * - R8
      - core_rst_n asserted 2 ns before an edge with step_valid and step_ready
        high. The neighbor counted a step that the cleared input register
@@ -109,16 +108,16 @@ First review
        clock. Ready outputs and SRAM csb and web go inactive one edge before the
        rest of the domain clears, and SRAM address and data registers carry no
        reset (section Resets).
-     - reset_sweep
-     - planned
+     - core_reset, cfg_reset (every cycle of a memory access, memory checksums)
+     - passes
    * - R9
      - A step in every frame and cfg_rst_n alone. step_ready stayed high, and
        every step during and after the reset left with reset coefficients until
        software had reloaded about 40 registers.
      - serious
      - step_ready is gated by RUN, which cfg_rst_n clears (section Step input).
-     - cfg_reset
-     - planned
+     - cfg_reset, cfg_drain
+     - passes
    * - R10
      - At ss with only the 6.9 fF pin load, a buf_8 gives about 44 ps and a
        scan flop about 74 ps on the SRAM address and mask pins, against the
@@ -128,24 +127,23 @@ First review
        in the constraints, and the pins listed as macro pins whose Liberty limit
        no cell meets. SRAM timing figures are marked as estimates (section
        Memories).
-     - the slew report at ss on every macro pin, and sign-off's electrical
-       check
-     - planned
+     - the SRAM pin slew check, sign-off electrical
+     - open: worst 0.069 ns at ss against 0.075 ns; sign-off holds the pins to 0.04 ns
    * - R11
      - Rounding to nearest with 16-bit taps. At MU_SHIFT = 19 and a
        quarter-scale reference, any error below 32 LSB changed no tap, so the
        LMS stalled far above the taps' resolution.
      - serious
      - Dithered rounding from a 32-bit LFSR below the cut (section LMS update).
-     - converge
-     - planned
+     - converge (1 to 2 LSB)
+     - passes
    * - R12
      - TAPS = 6 and odd values did not fit the tap layout.
      - minor
      - TAPS takes 4, 6 or 8, and tap pairs alternate between T0 and T1, so every
        value uses both banks (section FIR).
-     - taps4
-     - planned
+     - make bench-taps4
+     - open: directed runs pass, three main-bench runs fail at TAPS = 4
    * - R13
      - Taps {2, -1} on a step from -30000 to +30000 gave 90,000, and x = -32768
        gave x^2 = +1.0, beyond Q1.15.
@@ -153,31 +151,30 @@ First review
      - The FIR output saturates, monomials are 17 bits, and the grid residual
        uses nested linear interpolation with no 17-bit weight of 1 - f
        (sections Number formats, Grid and FIR).
-     - fullscale
-     - planned
+     - converge, poly
+     - passes
    * - R14
      - The shot pipe's reset dropped shots on a bus with no handshake.
      - minor
      - The shot pipe has no reset, and shots pass during core reset.
-     - resets
-     - planned
+     - shot_out checked at every edge of every run, core resets included
+     - passes
    * - R15
      - D = 0 read the history word being written, and a change of D during a
        run paired errors with the wrong references.
      - minor
      - D is clamped to 1 to 255, and a write of DELAY restarts the wait before
        updates (section Set-run rule).
-     - converge
-     - planned
+     - idle_delay (D = 1, changed, 255)
+     - passes
    * - R16
      - The plan claimed that paths between cfg_clk and core_clk see no extra
        skew, but the two trees share no buffer and get no common-path credit.
      - minor
      - The 12.5 ns budget of those paths takes the variation of both trees
        (section Timing).
-     - the worst cfg_clk to core_clk paths in the placed and routed timing
-       reports
-     - planned
+     - sign-off slack on the routed layout
+     - passes
    * - R17
      - SRAM pins lie on three faces (addr1[7:4] on the port-0 face, addr1[3:1]
        and csb1 on the east face, addr0, csb0 and web0 on the west face), so
@@ -187,31 +184,30 @@ First review
      - Channels of at least 40 um on every face with pins, the center gap
        narrowed to 400 um, and each macro row checked against the core width
        (section Bands).
-     - the floorplan check in CI, and global route with no overflow at the
-       macro faces
-     - planned
+     - the floorplan check in CI, global route
+     - passes, no overflow
    * - R18
      - Four bits on both edges carry exactly two words per frame with no frame
        pin, so a lane cannot find word boundaries from its data.
      - minor
      - Alignment on a training pair under an ALIGN bit, with lock reported
        (Syrma-DPD interface, section ADC lanes).
-     - adc_phase
-     - planned
+     - adc_phase (every nibble and word phase)
+     - passes
    * - R19
      - The latency from the last ADC bit to the error register cannot be fixed
        across an asynchronous crossing.
      - minor
      - The range is stated, and D aligns within one sample (section
        ADC-to-error latency).
-     - adc_phase
-     - planned
+     - adc_phase (3.1 to 4.4 cycles to the error register)
+     - passes
    * - R20
      - Scan chain 7 crossed between the two asynchronous ADC clocks.
      - minor
      - One chain for each ADC clock (section Scan and clock gating).
-     - the scan shift simulation through every chain
-     - planned
+     - the scan shift simulation
+     - passes
 
 Second review
 =============
@@ -241,8 +237,8 @@ in the specification and the interface.
      - adc_rst_n clears LOCK. A lane writes error words only while it is locked
        and its ALIGN bit is clear, and software aligns it again after the reset
        (Syrma-DPD interface, section ALIGN procedure).
-     - review_cases, resets
-     - planned
+     - adc_phase (lanes after ADC reset)
+     - passes
    * - C2
      - cfg_rst_n taking effect one edge after a step was accepted cleared RUN
        and the coefficients together. The accepted step was computed with reset
@@ -255,8 +251,8 @@ in the specification and the interface.
        stops. The registers clear 16 cfg_clk cycles later, after accepted steps
        have left the correction units, and this drain is part of the reset's
        minimum length (section Resets).
-     - cfg_reset, review_cases
-     - planned
+     - cfg_reset, cfg_drain
+     - passes
    * - C3
      - With a skid buffer and free-running frames, a step accepted in frame
        cycle 1 waited 7 cycles for the next frame and one accepted in cycle 6
@@ -266,8 +262,8 @@ in the specification and the interface.
      - step_ready is high in frame cycle 7 only, with no queue, and the
        accepted step starts in the next cycle (sections Step input and
        Step-to-DAC latency).
-     - review_cases, idle_frames
-     - planned
+     - interface (a step offered in every frame cycle)
+     - passes
    * - C4
      - D = 200 and set 3 in use for over 300 frames. Software cleared ADAPT,
        rewrote set 3 through the tap window and set ADAPT again. Neither the set
@@ -277,8 +273,8 @@ in the specification and the interface.
      - serious
      - Every tap-window write that is made and every SEC_M write restart the
        run count (section Set-run rule).
-     - review_cases
-     - planned
+     - interface
+     - passes
 
 Implementation findings
 =======================

@@ -232,7 +232,6 @@ module syrma_dpd_tb;
     cfg_release_edge = k + 4;
   endtask
 
-  // ------------------------------------------------------------------
   // sampling at the core edge
 
   logic [143:0] shot_history[4];
@@ -317,7 +316,6 @@ module syrma_dpd_tb;
   bit stopping = 0;
   int max_failures = 10;
 
-  // ------------------------------------------------------------------
   // step driver
 
   typedef struct {
@@ -377,7 +375,6 @@ module syrma_dpd_tb;
     repeat (8 * n) @(posedge core_clk);
   endtask
 
-  // ------------------------------------------------------------------
   // DAC lane monitors (both edges of dacN_clk)
 
   wire [3:0] dac_clk_w = {dac3_clk, dac2_clk, dac1_clk, dac0_clk};
@@ -440,7 +437,6 @@ module syrma_dpd_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // AXI4-Lite master
 
   int axi_latency = 2;
@@ -636,7 +632,6 @@ module syrma_dpd_tb;
     return int'(model.run) | (int'(model.adapt) << 1) | (int'(model.align[0]) << 2) | (int'(model.align[1]) << 3);
   endfunction
 
-  // ------------------------------------------------------------------
   // ADC lanes: clock, nibbles one nanosecond ahead of each edge
 
   localparam int ADC_ZERO = 0;
@@ -791,7 +786,6 @@ module syrma_dpd_tb;
     model.lock[1] = 0;
   endtask
 
-  // ------------------------------------------------------------------
   // configuration helpers
 
   int grid_x[32][32];
@@ -858,8 +852,9 @@ module syrma_dpd_tb;
   endtask
 
   int identity[TAPS];
-  int plant_a[4] = '{12288, 3277, -819, 0};
-  int plant_b[4] = '{15360, 4096, -1024, 0};
+  // plants whose inverse has decayed below an LSB within four taps, so every TAPS value converges
+  int plant_a[4] = '{14336, 1434, -287, 0};
+  int plant_b[4] = '{17920, 1792, -359, 0};
 
   // resets, then the registers and memories that every run needs
   task automatic bring_up(int delay, int mu, int grid_amplitude);
@@ -915,7 +910,6 @@ module syrma_dpd_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // runs
 
   task automatic test_workload();
@@ -969,7 +963,6 @@ module syrma_dpd_tb;
   endtask
 
 
-  // ------------------------------------------------------------------
   // timing helpers
 
   function automatic longint next_phase_edge(longint from, int q);
@@ -1044,7 +1037,6 @@ module syrma_dpd_tb;
     read_all_taps(model.set_now);
   endtask
 
-  // ------------------------------------------------------------------
   // idle frames, random gaps, and the detector delay D
 
   task automatic test_idle_delay();
@@ -1105,7 +1097,7 @@ module syrma_dpd_tb;
     random_steps(200, 4000, 0, 0, 2, 2, 0);
     wait_frames(2);
     u = model.updates;
-    wait_frames(11);
+    wait_frames(3 + TAPS + 3 - 3);
     if (model.updates != u)
       fail("updates within D + TAPS + 3 frames of a write of DELAY");
     wait_steps_done(300);
@@ -1744,7 +1736,6 @@ module syrma_dpd_tb;
     dac_start_count = 0;
   endtask
 
-  // ------------------------------------------------------------------
 
   initial begin
     int unsigned s;
