@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on either side in every legalisation
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# conb_1 and o21ai_0 beside some cells break npc.2, so they keep a site free on either side in every legalisation
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 proc port_net {name} { [$::block findBTerm $name] getNet }
 proc driver_of {net} {

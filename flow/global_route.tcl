@@ -3,7 +3,7 @@ read_corners 4_cts
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 set_routing_layers -signal $routing_layers -clock [join $clock_layers -]
 foreach {layer adjustment} $global_route_adjustments {

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_constraints
 set_thread_count $route_threads
 set block [ord::get_db_block]
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # The router stops at its time limit with the markers that are left, and the stage then fails on them.
 detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \

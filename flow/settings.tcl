@@ -15,6 +15,8 @@ set slow_libs [list $::env(LIB_SLOW) $::env(SRAM_LIB_RUN)]
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+# cells whose npc layer breaks npc.2 beside some neighbours (seen in sign-off's DRC): a free site each side
+set padded_cells [list $tie_cell sky130_fd_sc_hd__o21ai_0]
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set tap_distance 14
 set routing_layers met1-met4

@@ -66,7 +66,7 @@ The record of each run is in the file named in the first column.
      - 0
      - 1,949,727
    * - 006_layout_fixes
-     - (see text)
+     - 383f8a9
      - GDS
      - 0.000
      - 0.000
