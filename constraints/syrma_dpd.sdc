@@ -118,6 +118,11 @@ foreach lane $adc_lanes {
     set_input_delay {*}$lane_clock -min -1.2 $lane_inputs
     set_input_delay {*}$lane_clock -clock_fall -max 1.2 -add_delay $lane_inputs
     set_input_delay {*}$lane_clock -clock_fall -min -1.2 -add_delay $lane_inputs
+    if {$syrma_mode eq "shift"} {
+        # In shift mode every capture flop takes its scan input, so the lane's data pins reach no
+        # capture and their setup is cut; their hold check stays.
+        set_false_path -setup -from $lane_inputs
+    }
 
     # Each half-bit is captured by the delayed edge that launched it, so setup moves onto the launching edge.
     # Hold keeps its default, which then checks against the half-bit of the opposite edge.
