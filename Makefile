@@ -387,10 +387,10 @@ bench-taps4:
 	    $(TAPS4)/$$top/V$$top +test=$$test +period_ns=12.5 > $$log 2>&1; \
 	    if grep -q 'BENCH FAIL' $$log || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ]; then \
 	        grep -m3 FAIL $$log; \
-	        if grep -q "^taps4_$${test} " tb/pending 2>/dev/null; then echo "TAPS=4 $$top $$test: FAIL, listed in tb/pending"; \
+	        if grep -q "^taps4_$${test} " signoff/pending 2>/dev/null; then echo "TAPS=4 $$top $$test: FAIL, listed in signoff/pending"; \
 	        else echo "TAPS=4 $$top $$test: FAIL"; status=1; fi; \
 	    else \
-	        grep -q "^taps4_$${test} " tb/pending 2>/dev/null && { echo "TAPS=4 $$top $$test: passes but is listed in tb/pending"; status=1; }; \
+	        grep -q "^taps4_$${test} " signoff/pending 2>/dev/null && { echo "TAPS=4 $$top $$test: passes but is listed in signoff/pending"; status=1; }; \
 	        echo "TAPS=4 $$top $$test: pass"; \
 	    fi; \
 	done; exit $$status

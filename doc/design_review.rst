@@ -65,7 +65,7 @@ First review
        as that allows. An ss insertion above 4.0 ns is listed as a miss with the
        derivation (section ADC capture window).
      - the ADC insertion and skew check after the tree, and STA at ss and ff
-     - open: insertion 6.2 ns at ss, setup and hold met at both corners
+     - open: insertion 6.4 to 6.6 ns at ss, skew 0.54 ns; setup and hold met at both corners
    * - R5
      - The ADC multicycle pair of setup 0 and hold -1 moved the hold check onto
        the launching edge, so data had to arrive both before and after the
@@ -128,7 +128,7 @@ First review
        no cell meets. SRAM timing figures are marked as estimates (section
        Memories).
      - the SRAM pin slew check, sign-off electrical
-     - open: worst 0.069 ns at ss against 0.075 ns; sign-off holds the pins to 0.04 ns
+     - open: address and mask worst 0.070 ns at ss against 0.075 ns, six control pins up to 0.083 ns; sign-off holds the pins to 0.04 ns
    * - R11
      - Rounding to nearest with 16-bit taps. At MU_SHIFT = 19 and a
        quarter-scale reference, any error below 32 LSB changed no tap, so the
@@ -306,4 +306,4 @@ way before the flow was changed.
        crosses both edges and joins the core rails in the channel.
      - check_power_grid in the floorplan stage, the opening script's failing
        case, routing DRC and sign-off's drc, lvs and ir checks
-     - floorplan checks pass (run 003); routing and sign-off open
+     - passes: grid, routing, drc, lvs and ir in the whole sign-off (run 007)

@@ -1,6 +1,6 @@
-===================================
+====================================
 003 SRAM supply through a sealed LEF
-===================================
+====================================
 
 The plan joined each SRAM's vccd1 and vssd1 rings by met4 straps over the
 macro's side columns, taken to be free of met4 in the LEF. The kit's LEF

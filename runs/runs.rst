@@ -74,3 +74,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - not taken
+   * - 007_first_signoff
+     - f8c9735
+     - whole sign-off
+     - +0.119
+     - 0.000
+     - +0.133
+     - 0
+     - 0
+     - about 1,897,300 (cells about 371,600 and macros)
