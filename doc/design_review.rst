@@ -143,7 +143,7 @@ First review
      - TAPS takes 4, 6 or 8, and tap pairs alternate between T0 and T1, so every
        value uses both banks (section FIR).
      - make bench-taps4
-     - open: directed runs pass, three main-bench runs fail at TAPS = 4
+     - passes
    * - R13
      - Taps {2, -1} on a step from -30000 to +30000 gave 90,000, and x = -32768
        gave x^2 = +1.0, beyond Q1.15.
