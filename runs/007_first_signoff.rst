@@ -73,6 +73,13 @@ Macro area                         1,525,700 um2 (eight SRAMs)
 Core outline                       2,479.4 x 1,618.4 um (46.0% at floorplan)
 =================================  =======================================
 
+``make signoff`` on a clean checkout of commit b76a6d5 rebuilt the layout
+from the RTL to the GDS and repeated the run: the record check passed
+(26 figures within 2% of runs/signoff.csv), the run ended SIGNOFF OPEN with
+electrical as its only open item, and the project's checks gave the
+misses listed in signoff/pending (ADC insertion and skew, six SRAM
+control pins) and passed the rest.
+
 Not run or not checked: metal density (the sign-off's drc notes it), the
 inside of the SRAM macros (black boxes), and the typical-only SRAM timing,
 which makes every SRAM figure an estimate.
