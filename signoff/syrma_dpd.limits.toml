@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 55000
 
 [limits]
 ir_drop_pct = 3
@@ -97,3 +97,12 @@ max = 8.0
 [[goal]]
 figure = "bench_dac_word_interval_cycles"
 max = 2.0
+
+[[goal]]
+figure = "bench_error_to_tap_max_cycles"
+max = 18.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 4000000
+max = 4180000
