@@ -266,6 +266,11 @@ memory windows alike.
 
 Registers respond at the cfg_clk edge after the handshake. Unused register bits
 read 0. An address outside the map completes with DECERR and has no side effect.
+A register write whose handshake completes at the cfg_clk edge X loads the
+register at X, which is also a core_clk edge. The core uses the new value from
+the cycle after X, so the write takes effect in the core at the core_clk edge
+X + 1. ALIGN0 and ALIGN1 reach the lanes through a synchronizer on their ADC
+clock.
 
 Registers
 =========
@@ -442,8 +447,13 @@ it is in reset.
        reaches the core until each lane is aligned again. AXI is served as
        usual.
 
-After release, the step link can accept a step at the first frame cycle 7
-(frame 0 after core reset), and AXI accepts a transaction in the first cycle.
+After core reset, the step link can accept a step at the first frame cycle 7
+(frame 0). After cfg_rst_n rises at the port, let C1 be the first rising
+cfg_clk edge that samples it high. The cfg domain is released at C3, the ready
+outputs can rise at C4, and the first AXI handshake completes at C5 at the
+earliest. A request held valid from the release is accepted at C5, two cfg_clk
+edges (four core_clk edges) after the release and at most 125 ns after the port
+rises.
 The cfg domain sees the end of core reset three cfg_clk edges after the port
 rises, so memory-window accesses complete with SLVERR until then.
 

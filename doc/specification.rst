@@ -442,7 +442,9 @@ k) for k = 0 to TAPS - 1. Because D is at least 1, a history write and read of
 the same word never fall on one edge. The reference registers are cleared by
 core reset. Samples from before frame 0 and history words not written since the
 last core reset read as whatever the memory holds, and the set-run rule keeps
-them out of every update.
+them out of every update. No H1 word is written for frame -1 after core reset.
+The first H1 write after core reset is word 0 with {r_3(0), r_2(0)} at E_1 of
+frame 1, and word 255 keeps what it held before the reset.
 
 LMS update
 ==========
@@ -527,7 +529,10 @@ decided at E_5 of frame n - 1::
 A restart event sets the running count to 0 at once, so events at or before E_5
 of frame n - 1 give run(n) of at most 1. The restart events are core reset, a
 write of DELAY, a write of any SEC_M register and a write to the tap window that
-is made. A change of set restarts the count through s(n) differing from s(n -
+is made. For a write whose AXI handshake completes at edge X, the count is held
+at 0 at the core_clk edges X + 1 and X + 2, and an enable decided at either of
+them is false. The count then advances from the first E_5 after X + 2, which
+gives run = 1. A change of set restarts the count through s(n) differing from s(n -
 1). Restarting on coefficient and tap writes keeps errors caused by the old
 values from updating the new ones.
 
