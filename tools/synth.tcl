@@ -32,6 +32,12 @@ set_keep_registers
 read_rtl -top syrma_dpd -include rtl {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# The synthesis estimate keeps one arrival and one required time per pin, so on the ADC data pins it pairs
+# the falling-edge launch with the rising-to-falling capture and misses by half a period, which relaxes the
+# whole netlist. These pins reach only the instantiated data delay lines, which synthesis does not change,
+# so their setup is left to layout and sign-off.
+set_false_path -setup -from [get_ports {adc0_data[*] adc1_data[*]}]
+
 # the RTL's clock gates stay even where their enable is constant
 set clock_gates [get_cells -hierarchical * -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp*}]
 if {[llength $clock_gates]} {
