@@ -5,7 +5,7 @@
     "rtl/syrma_reset_sync.sv",
     "rtl/syrma_clock_gate.sv",
     "rtl/syrma_clock_divider.sv",
-    "rtl/syrma_clock_delay.sv",
+    "rtl/syrma_data_delay.sv",
     "rtl/syrma_sram.sv",
     "rtl/syrma_field_poly.sv",
     "rtl/syrma_field_grid.sv",

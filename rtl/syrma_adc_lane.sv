@@ -6,21 +6,15 @@ module syrma_adc_lane (
   input  logic        scan_enable,
   input  logic        align,
   input  logic [31:0] train,
-  output logic        capture_clock,
   output logic        capture_reset_n,
   output logic        word_write,
   output logic [16:0] word_entry,
   output logic        lock
 );
 
-  // capture clock and lane reset
-  syrma_clock_delay u_delay (
-    .clock_in  (adc_clk),
-    .clock_out (capture_clock)
-  );
-
+  // lane reset
   syrma_reset_sync u_reset_sync (
-    .clock         (capture_clock),
+    .clock         (adc_clk),
     .test_mode     (test_mode),
     .reset_in_n    (adc_reset_in_n),
     .reset_early_n (),
@@ -30,29 +24,41 @@ module syrma_adc_lane (
   logic align_sync;
 
   syrma_sync u_align_sync (
-    .clock    (capture_clock),
+    .clock    (adc_clk),
     .reset_n  (capture_reset_n),
     .data_in  (align),
     .data_out (align_sync)
   );
 
-  // ddr capture, each nibble on the delayed edge that launched it
+  // data delay lines, one beside each pin
+  logic [3:0] data_delayed;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_line
+    syrma_data_delay u_delay (
+      .data_in  (adc_data[bit_index]),
+      .data_out (data_delayed[bit_index])
+    );
+  end
+
+  // ddr capture
+  // The lines hold each nibble past the edge that launched it, so the next, opposite edge takes it. rise_q
+  // holds the nibble launched on the falling edge before, and fall_q the one launched on the rising edge.
   logic [3:0] rise_q;
   logic [3:0] fall_q;
 
-  always_ff @(posedge capture_clock or negedge capture_reset_n) begin
+  always_ff @(posedge adc_clk or negedge capture_reset_n) begin
     if (!capture_reset_n) begin
       rise_q <= '0;
     end else begin
-      rise_q <= adc_data;
+      rise_q <= data_delayed;
     end
   end
 
-  always_ff @(negedge capture_clock or negedge capture_reset_n) begin
+  always_ff @(negedge adc_clk or negedge capture_reset_n) begin
     if (!capture_reset_n) begin
       fall_q <= '0;
     end else begin
-      fall_q <= adc_data;
+      fall_q <= data_delayed;
     end
   end
 
@@ -60,7 +66,7 @@ module syrma_adc_lane (
   logic [35:0] window_q;
   logic [1:0]  edge_count_q;
 
-  always_ff @(posedge capture_clock or negedge capture_reset_n) begin
+  always_ff @(posedge adc_clk or negedge capture_reset_n) begin
     if (!capture_reset_n) begin
       window_q <= '0;
       edge_count_q <= '0;
@@ -71,8 +77,8 @@ module syrma_adc_lane (
   end
 
   // alignment
-  // window_q[31:0] is a pair that starts on a rising-edge nibble and window_q[35:4] one that starts on a
-  // falling-edge nibble. A match sets the pair end to the count of the edge before, and LOCK needs a
+  // window_q[31:0] is a pair that starts on a nibble taken by rise_q and window_q[35:4] one that starts on
+  // a nibble taken by fall_q. A match sets the pair end to the count of the edge before, and LOCK needs a
   // second match at that same phase four edges later.
   logic [31:0] pattern;
   logic        match_rising_start;
@@ -92,7 +98,7 @@ module syrma_adc_lane (
   assign match_here = falling_start_q ? match_falling_start : match_rising_start;
 
   syrma_clock_gate u_align_gate (
-    .clock       (capture_clock),
+    .clock       (adc_clk),
     .enable      (align_sync),
     .scan_enable (scan_enable),
     .gated_clock (align_clock)

@@ -350,7 +350,6 @@ module syrma_dpd #(
   );
 
   // adc lanes and error fifos
-  logic        capture_clock [2];
   logic        capture_reset_n [2];
   logic        word_write [2];
   logic [16:0] word_entry [2];
@@ -365,7 +364,6 @@ module syrma_dpd #(
     .scan_enable     (scan_en),
     .align           (align0),
     .train           (train),
-    .capture_clock   (capture_clock[0]),
     .capture_reset_n (capture_reset_n[0]),
     .word_write      (word_write[0]),
     .word_entry      (word_entry[0]),
@@ -380,7 +378,6 @@ module syrma_dpd #(
     .scan_enable     (scan_en),
     .align           (align1),
     .train           (train),
-    .capture_clock   (capture_clock[1]),
     .capture_reset_n (capture_reset_n[1]),
     .word_write      (word_write[1]),
     .word_entry      (word_entry[1]),
@@ -388,7 +385,7 @@ module syrma_dpd #(
   );
 
   syrma_error_fifo u_fifo0 (
-    .write_clock   (capture_clock[0]),
+    .write_clock   (adc0_clk),
     .write_reset_n (capture_reset_n[0]),
     .write_enable  (word_write[0]),
     .write_data    (word_entry[0]),
@@ -401,7 +398,7 @@ module syrma_dpd #(
   );
 
   syrma_error_fifo u_fifo1 (
-    .write_clock   (capture_clock[1]),
+    .write_clock   (adc1_clk),
     .write_reset_n (capture_reset_n[1]),
     .write_enable  (word_write[1]),
     .write_data    (word_entry[1]),
