@@ -114,6 +114,8 @@ foreach lane $adc_lanes {
     } else {
         set lane_clock [at_mean_arrival adc${lane}_clk]
     }
+    # The data delay lines hold each half-bit past the edge that launched it, so the default relations
+    # are the capture's own: setup at the next opposite edge, hold against the launching edge.
     set_input_delay {*}$lane_clock -max 1.2 $lane_inputs
     set_input_delay {*}$lane_clock -min -1.2 $lane_inputs
     set_input_delay {*}$lane_clock -clock_fall -max 1.2 -add_delay $lane_inputs
@@ -123,20 +125,6 @@ foreach lane $adc_lanes {
         # capture and their setup is cut; their hold check stays.
         set_false_path -setup -from $lane_inputs
     }
-
-    # Each half-bit is captured by the delayed edge that launched it, so setup moves onto the launching edge.
-    # Hold keeps its default, which then checks against the half-bit of the opposite edge.
-    set_multicycle_path 0 -setup -rise_from [get_clocks adc${lane}_clk] -rise_to [get_clocks adc${lane}_clk] \
-        -through $lane_inputs
-    # Each half-bit is captured by the delayed edge that launched it, so setup moves onto the launching edge.
-    set_multicycle_path 0 -setup -fall_from [get_clocks adc${lane}_clk] -fall_to [get_clocks adc${lane}_clk] \
-        -through $lane_inputs
-    # A half-bit is never captured on the opposite edge, so that setup is cut; its hold check stays.
-    set_false_path -setup -rise_from [get_clocks adc${lane}_clk] -fall_to [get_clocks adc${lane}_clk] \
-        -through $lane_inputs
-    # A half-bit is never captured on the opposite edge, so that setup is cut; its hold check stays.
-    set_false_path -setup -fall_from [get_clocks adc${lane}_clk] -rise_to [get_clocks adc${lane}_clk] \
-        -through $lane_inputs
 }
 
 # crossings
