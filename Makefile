@@ -289,11 +289,14 @@ check-dac-skew:
 	    tail -n +2 $(CHECKS)/dac_skew_fast.csv >> $(CHECKS)/dac_skew.csv || status=1; \
 	exit $$status
 
+# clock-path slew at every corner in every mode
+LIB_TYPICAL := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
 check-clock-slew:
 	@mkdir -p $(CHECKS)
-	@status=0; for sdc in $(CHECK_MODES); do for corner in slow fast; do \
+	@status=0; for sdc in $(CHECK_MODES); do for corner in slow typical fast; do \
 	    $(call clock_session,check_clock_slew,$(CHECKS)/clock_slew_$$(basename $$sdc .sdc)_$$corner.log,\
-	        CHECK_SDC=$$sdc CHECK_CORNER=$$corner) || status=1; \
+	        CHECK_SDC=$$sdc CHECK_CORNER=$$corner CHECK_LIB_TYPICAL=$(LIB_TYPICAL)) || status=1; \
 	done; done; exit $$status
 
 # SRAM input pin slew at both corners, in func mode
@@ -313,6 +316,7 @@ check-reset-x:
 # a moved or resized cell is timed without wires that no longer reach it.
 CASES_DB ?= $(DB)/4_cts.def
 CHECK_CASES := $(wildcard tests/cases/clock_trees_*.sed tests/cases/dac_skew_*.sed tests/cases/clock_slew_*.sdc \
+    tests/cases/clock_slew_*.sed \
     tests/cases/sram_pin_slew_*.sed \
     tests/cases/reset_x_*.f)
 

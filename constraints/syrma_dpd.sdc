@@ -47,6 +47,10 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
+# design rules
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.2 [all_clocks]
+
 # mode
 if {$syrma_mode eq "func"} {
     # Functional mode holds the scan muxes, clock gate test enables and reset bypasses off.

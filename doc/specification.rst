@@ -790,6 +790,65 @@ two trees share no buffer, so such paths get no common-path credit. With both
 insertions at 3.5 ns, the 5% derates take about 0.35 ns and the tree mismatch at
 most the 0.6 ns skew target, about 1 ns of the 12.5 ns.
 
+Slew limits
+-----------
+
+The SDC limits the transition on every data net to 1.0 ns (set_max_transition on
+the design) and on every clock path to 0.2 ns (set_max_transition -clock_path on
+every clock). The SDC is the same at every corner, so both limits bind at
+ss_100C_1v60. The timer refuses a limit on a single pin (STA-0100), so no pin can
+be given a limit of its own, and the SRAM pins keep the limits of the macro's
+Liberty.
+
+.. list-table:: Slew limits
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Paths
+     - Limit
+     - Measured by
+   * - data, on the design
+     - 1.0 ns
+     - sign-off's electrical check, at every corner and mode
+   * - clock, on every clock
+     - 0.2 ns
+     - the project's clock slew check, at every pin of every clock tree, at
+       every corner and mode
+
+The kit's cells allow 1.5 ns at every corner, which is what the flow repaired
+to while the SDC set no limit. In the slow tables a slow edge costs a path time
+twice. The cell that it drives slows by about 0.3 ns for each ns of input
+transition (nand2_1 into 12.6 fF takes 0.26 ns at 0.22 ns, 0.45 ns at 0.63 ns
+and 0.79 ns at 1.77 ns), and a flop's setup grows by about 0.4 ns for each ns
+of data transition (sdfxtp_1, falling data, 0.45 ns at 0.01 ns and 1.41 ns at
+2.5 ns). The setup tables have points at 0.01, 2.5 and 5 ns of data transition
+only, so every setup figure between them is a straight-line estimate. Against a
+0.22 ns edge, a net at 1.5 ns costs its path about 0.5 ns of the 12.5 ns
+period, and a net at 1.0 ns about 0.3 ns. The flow repairs transitions at
+ss_100C_1v60 after placement, after the clock tree and after global routing,
+against the tighter of Liberty's and the SDC's limits, on estimated wires, while
+sign-off judges them on extracted ones. On the layout of run 007, repaired to
+Liberty's limit alone, sign-off's electrical check finds 277 pins above 1.0 ns
+at ss_100C_1v60 (worst 1.49 ns) and none at tt_025C_1v80 or ff_n40C_1v95, so
+the limit asks the repair for a few hundred pins.
+
+Sign-off holds every register clock pin to 150 ps at tt_025C_1v80. The kit's
+clock buffers and inverters switch 1.4 to 2.5 times as slowly at ss_100C_1v60 as
+at tt_025C_1v80 for the same input transition and load. The least ratio is that
+of a large inverter with a light load (clkinv_16), the largest that of a loaded
+buffer (clkbuf_8 into 0.13 pF). A limit of 0.2 ns at ss_100C_1v60 therefore
+holds every clock edge to 0.2 / 1.4 = 0.143 ns or less at tt_025C_1v80, inside
+sign-off's 150 ps at the least ratio. On the layout of run 007 the clock slew
+check reads 0.227 ns at ss_100C_1v60 and 0.140 ns at tt_025C_1v80 at the slowest
+register clock pin, a ratio of 1.6. The limit also covers the pins that
+sign-off's 150 ps does not reach, which are the tree's own buffers and inverters,
+the clock gates, delay cells, the SRAM clock pins and the forwarded clock ports.
+The tree builder's trials aim at 0.15 and 0.2 ns, so the limit is the looser of
+its aims, judged on the extracted layout. The tree of run 007 was built without
+the limit and reaches 0.454 ns at ss_100C_1v60 inside the tree (at an ADC clock
+delay line) and 0.438 ns on the core_clk tree, so the tree must be built again
+to meet it.
+
 ADC capture window
 ------------------
 
