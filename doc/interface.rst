@@ -114,7 +114,7 @@ Lane budgets are counted at the lane's clock pin.
      - 1 each
      -
      -
-     - 25 ns period (40 MHz nominal), asynchronous to all other clocks
+     - 25 ns period (40 MHz within 1%), asynchronous to all other clocks
    * - adc0_data, adc1_data
      - in
      - 4 each
@@ -149,8 +149,10 @@ Clocks and modes
 core_clk and cfg_clk come from the same generator. Each cfg_clk rising edge
 coincides with a core_clk rising edge, and paths between them are timed as
 synchronous. dacN_clk is made in the block from the falling edge of core_clk and
-runs at 40 MHz. adc0_clk and adc1_clk come from the detector board at a nominal
-40 MHz and have no phase relation to the others.
+runs at 40 MHz. adc0_clk and adc1_clk come from the detector board at 40 MHz
+within 1% and have no phase relation to the others. What the block does at
+either end of that range is given in Syrma-DPD specification, section ADC clock
+tolerance.
 
 .. list-table::
    :header-rows: 1
@@ -399,11 +401,12 @@ with its reason in the file.
 * dacN_fclk is a generated clock on the divider's clock buffer, rising on the
   second falling core_clk edge, and dacN_clk is its copy on the output port. Lane
   data and frame are timed against dacN_clk on both edges.
-* ADC data is timed against adcM_clk at the pin on both edges. A half-bit is
-  captured by the delayed edge that launched it, so paths between like edges
-  have a setup multicycle of 0, and their hold check stays at its default, which
-  then checks against the half-bit of the opposite edge. Setup between opposite
-  edges is cut, and its hold check is kept.
+* ADC data is timed against adcM_clk at the pin on both edges, with no
+  exception inside an ADC clock. The data delay lines hold each half-bit past
+  the edge that launched it, so the default relations are the true ones: setup
+  at the next, opposite edge and hold against the launching edge. In shift the
+  setup from the ADC data pins is cut, because every capture register then takes
+  its scan input, and their hold check stays.
 * Paths between the ADC clocks and core_clk or cfg_clk (FIFO pointers, LOCK,
   ALIGN and TRAIN) have a maximum delay of one core_clk period, without clock
   latency, and no hold check.

@@ -548,49 +548,106 @@ Error path
 ADC lane and error FIFO
 -----------------------
 
-An ADC lane (syrma_adc_lane) captures its four data bits on both edges of the
-delayed capture clock, which is adcM_clk through the delay line
-(syrma_clock_delay) and a small local tree. A rising-edge register takes the
-nibble launched at the rising edge, and a falling-edge register the nibble
-launched at the falling edge. At rising capture edge k + 1 the deserializer
-shifts in the rising-edge nibble R_k and the falling-edge nibble F_k that
-followed it. The nibble and word phase comes from alignment (Syrma-DPD interface,
-section ADC lanes) and is frozen while ALIGN is clear.
+An ADC lane (syrma_adc_lane) clocks every one of its registers from adcM_clk
+through the input buffer and a small local tree, with no delay on the clock.
+Each of the four data bits passes a delay line of its own (syrma_data_delay,
+seven sky130_fd_sc_hd__clkdlybuf4s50_1 cells) placed beside its pin. The line
+holds each nibble past the edge that launched it, so the nibble is captured by
+the next, opposite edge. The rising-edge register rise_q therefore takes the
+nibble launched on the falling edge before, and the falling-edge register fall_q
+the nibble launched on the rising edge before. At each rising edge the
+deserializer shifts in the nibble in rise_q and then the one in fall_q, which
+follow each other at the port. The nibble and word phase comes from alignment
+(Syrma-DPD interface, section ADC lanes) and is frozen while ALIGN is clear.
+Alignment searches pairs that start in either register, so it finds a pair that
+the board starts on either edge.
 
-A word is written into the error FIFO at the rising capture edge at which its
-last nibble enters the deserializer, only while the lane is locked and its ALIGN
-bit is clear. That edge comes 12.5 ns after the capture of a word that ends on a
-falling-edge nibble and 25 ns after one that ends on a rising-edge nibble. An
-entry is 17 bits, the channel bit (0 for the pair's first word) and the word.
+A word is written into the error FIFO at the rising edge at which its last
+nibble enters the deserializer, only while the lane is locked and its ALIGN bit
+is clear. An entry is 17 bits, the channel bit (0 for the pair's first word) and
+the word. The table counts from the port edge that launches the word's last
+nibble. Each edge reaches the lane's registers I later (section ADC capture
+window).
 
-The error FIFO (syrma_error_fifo) has 4 entries, 3-bit Gray pointers and a
-two-flop synchronizer in each direction, with no reset on the pointer
-synchronizers. The core pops one entry in every cycle in which the synchronized
-write pointer differs from the read pointer and the read side is not holding,
-and the popped word goes to the error register of channel 2m plus the channel
-bit. A lane delivers two words per frame, so the FIFO cannot fill while the core
-runs. A word that finds it full is dropped.
+.. list-table:: FIFO write of a word
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Last nibble launched on
+     - Captured by
+     - Capture edge
+     - FIFO write
+   * - a rising edge (pairs that start on a falling edge)
+     - fall_q
+     - 12.5 ns
+     - 25.0 ns
+   * - a falling edge (pairs that start on a rising edge)
+     - rise_q
+     - 12.5 ns
+     - 37.5 ns
+
+The kit's simulation models give the line's cells no delay. In RTL and netlist
+simulation the cell takes its delay from the project's own model of it, 0.25 ns,
+the least that the cell's ff_n40C_1v95 Liberty gives, so the line is 1.75 ns. A
+nibble that changes up to 1.2 ns before or after its edge is then captured by
+the next, opposite edge, as in silicon, and one that changes more than 1.75 ns
+before its edge is taken by that edge itself.
+
+The error FIFO (syrma_error_fifo) has 4 entries, its write side on adcM_clk,
+3-bit Gray pointers and a two-flop synchronizer in each direction, with no reset
+on the pointer synchronizers. The core pops one entry in every cycle in which
+the synchronized write pointer differs from the read pointer and the read side
+is not holding, and the popped word goes to the error register of channel 2m
+plus the channel bit. A lane delivers two words per frame, so the FIFO cannot
+fill while the core runs (section ADC clock tolerance). A word that finds it
+full is dropped.
 
 ADC-to-error latency
 --------------------
 
-From the last nibble at the port to the error register the latency lies between
-about 39 ns (ff, word ending on a falling-edge nibble, pointer caught at once)
-and 79 ns (ss, word ending on a rising-edge nibble, with one metastability
-cycle), which is 3 to 7 core cycles. The range is less than a frame, so software
-sets D to the detector's delay in frames within one sample. The error word then
-waits for its channel's sample edge S_c, at most 7 cycles.
+The latency from the port edge that launches a word's last nibble to the load of
+its error register is the FIFO write of the table above, then I, then t_p, the
+write pointer's clock-to-output and path and the setup of the first synchronizer
+flop. Up to one core cycle follows to the core edge that samples the pointer,
+one more for the second synchronizer flop and one for the pop. I is 1.0 to 1.5
+ns at ss and 0.4 to 0.6 ns at ff (section ADC capture window). t_p is about 1.6
+ns at ss and 0.5 ns at ff (sdfrtp_1 clock-to-output, a short wire and sdfxtp_1
+setup, from the kit's Liberty).
+
+.. list-table:: ADC-to-error latency
+   :header-rows: 1
+   :widths: 50 26 24
+
+   * - Case
+     - Latency
+     - Figure
+   * - least: last nibble launched on a rising edge, pointer sampled at once, ff
+     - 25 + I + t_p + 25 ns
+     - 50.8 ns, 4.1 cycles
+   * - most: last nibble launched on a falling edge, pointer just missed, ss
+     - 37.5 + I + t_p + 12.5 + 25 ns
+     - 78.1 ns, 6.2 cycles
+
+In RTL simulation I and t_p are 0, and the range is 50 to 75 ns, 4.0 to 6.0
+cycles. A first synchronizer flop that goes metastable resolves to the old or
+the new pointer, and the old one is taken at the next core edge, which the most
+already counts. For one board framing the latency varies by one cycle across the
+crossing. The whole range is less than a frame, so software sets D to the
+detector's delay in frames within one sample. The error word then waits for its
+channel's sample edge S_c, at most 7 cycles.
 
 Error path budget
 -----------------
 
 An error word must reach the tap memory within 18 core cycles of its last bit at
-the port. The design allows 17 cycles, leaving one for synchronizer
-metastability. The table gives the worst case at ss.
+the port, counted from the port edge that launches its last nibble. The design's
+budget is 17 cycles, leaving one for synchronizer metastability. The table gives
+the worst case: a pair that starts on a rising edge, the write pointer just
+missing a core edge and the word just missing its channel's sample edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 18 18
+   :widths: 58 18 24
 
    * - Stage
      - Adds (ns)
@@ -598,38 +655,104 @@ metastability. The table gives the worst case at ss.
    * - last nibble launched at the port
      -
      - 0
-   * - delay line to the capture register (insertion target at ss)
-     - 4.0
-     - 4.0
-   * - FIFO write at the next rising capture edge (word ending on a rising-edge
-       nibble)
+   * - captured by rise_q at the next, opposite edge
+     - 12.5 + I
+     - 12.5 + I
+   * - FIFO write at the next rising edge
      - 25.0
-     - 29.0
-   * - write pointer taken by the first synchronizer flop (next core edge)
-     - 12.5
-     - 41.5
+     - 37.5 + I
+   * - write pointer taken by the first synchronizer flop (t_p, then the next
+       core edge)
+     - 12.5 + t_p
+     - 50.0 + I + t_p
    * - second synchronizer flop
      - 12.5
-     - 54.0
+     - 62.5 + I + t_p
    * - pop into the error register
      - 12.5
-     - 66.5
+     - 75.0 + I + t_p
    * - wait for the channel's sample edge S_c (bypass, at most 7 cycles)
      - 87.5
-     - 154.0
+     - 162.5 + I + t_p
    * - first-half and second-half products
      - 25.0
-     - 179.0
+     - 187.5 + I + t_p
    * - add, saturate, write-back register
      - 12.5
-     - 191.5
+     - 200.0 + I + t_p
    * - port 0 samples the write
      - 12.5
-     - 204.0
+     - 212.5 + I + t_p
 
-204 ns is 16.3 cycles. The 8.5 ns left inside 17 cycles covers the pointer's own
-path to the first synchronizer flop and a capture insertion longer than 4.0 ns,
-such as the one that the capture window requires below.
+The clock edges alone take 212.5 ns, 17.0 cycles, and I + t_p comes on top.
+
+.. list-table:: Worst case of the error path
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - I + t_p (ns)
+     - Worst case
+     - Left of 18 cycles
+   * - ss_100C_1v60
+     - 3.1
+     - 215.6 ns, 17.25 cycles
+     - 9.4 ns
+   * - ff_n40C_1v95
+     - 1.1
+     - 213.6 ns, 17.09 cycles
+     - 11.4 ns
+   * - RTL simulation
+     - 0
+     - 212.5 ns, 17.0 cycles
+     - 12.5 ns
+
+The capture at the next, opposite edge costs the extra half-bit, so the worst
+case exceeds the 17-cycle budget by I + t_p, at most 0.25 cycles, and stays
+within the requirement's 18 cycles at both corners. A metastable first
+synchronizer flop adds nothing beyond the table, which already takes the latest
+core edge that can sample the pointer. A pair that starts on a falling edge is
+written 12.5 ns earlier and takes at most 16.25 cycles at ss.
+
+ADC clock tolerance
+-------------------
+
+The design supports adcM_clk within 1% of 40 MHz, 24.75 to 25.25 ns. A lane
+writes one word for each of its two channels in every four adcM_clk cycles, and
+each channel takes at most one word per frame, at its sample edge S_c. When the
+two rates differ by one part in N, the words slide against the frame by one
+frame in every N frames, 100 frames at 1%.
+
+* At the fast end a channel finds a second word before its sample edge once in
+  N frames. The newer word replaces the older one, and OVERRUN counts one. With
+  both lanes 1% fast, OVERRUN grows by 4 in every 100 frames and saturates at
+  65,535 after about 1.6 million frames. No frame goes without a word.
+* At the slow end a channel finds no new word at its sample edge once in N
+  frames. That frame makes no update for the channel, and nothing is counted.
+* Near the nominal frequency, a word that pops within one core cycle of its
+  sample edge can be taken at that edge or at the next one, so a frame with no
+  update can be followed by one with an overrun.
+
+The slide changes by one the frame in which a word is used, as the latency range
+of section ADC-to-error latency does, so D aligns the reference with the error
+within one sample at either end.
+
+The core pops a word in the first cycle in which the synchronized write pointer
+shows it, at most 37.5 ns + t_p after its write, and the moved read pointer
+reaches the write side through two adcM_clk flops, at most 50 ns later. An entry
+is therefore seen in use for at most about 90 ns, while words are written 49.5
+to 50.5 ns apart. When a word is written at most one earlier entry is still in
+use, so the FIFO cannot fill while core_clk runs. It stays empty through a
+core reset, because the read side then holds its pointer equal to the
+synchronized write pointer. It fills only if core_clk stops while a lane writes.
+Four words are then kept and later ones are dropped without a count. When
+core_clk runs again the four are popped as new words, unless a core reset comes
+first.
+
+The ADC domains are timed at 25 ns. At the fast end their paths have 0.25 ns
+less in a full cycle and 0.125 ns less in a half cycle, which the setup slack of
+every adcM_clk path at ss_100C_1v60 must cover. The capture paths keep more than
+5 ns (section ADC capture window).
 
 Memories
 ========
@@ -852,45 +975,81 @@ to meet it.
 ADC capture window
 ------------------
 
-A nibble is stable at the port from 1.2 ns after its launching edge to 1.2 ns
-before the next edge, 1.2 to 11.3 ns in the 12.5 ns half-period. It is captured
-by the same edge after the insertion delay I of the delay line and local tree.
-With d the data wire from the pin to the capture flop,
+The lane clock reaches the capture registers with the insertion I, from the
+adcM_clk pin to a register's clock pin, through the input buffer and the lane's
+own tree. Each data bit reaches its capture register through its delay line,
+with the delay L from the data pin. A nibble changes at the pin within 1.2 ns of
+its launching edge and is captured by the next, opposite edge, 12.5 ns later.
+Hold is checked against the nibble launched at the capturing edge itself, which
+can change 1.2 ns before that edge. With the early and late values of L and I
+under the 5% derates, the uncertainties of 0.05 ns for hold and 0.4 ns for
+setup, and the capture register's t_hold and t_setup,
 
-* setup needs I >= 1.2 + d + t_setup + 0.4 ns, and
-* hold, checked against the half-bit of the opposite edge, needs I + t_hold +
-  0.05 <= 11.3 + d ns.
+* hold needs L_min >= 1.2 + I_max + t_hold + 0.05 ns, and
+* setup needs 1.2 + L_max + t_setup + 0.4 <= 12.5 + I_min ns.
 
-The flops stand beside their pins, and d + t_setup is about 0.3 ns at ff, so
-setup at ff needs I >= 1.9 ns. At ss the setup bound is lower than the one that
-ff imposes through the cell ratio, and hold allows I up to about 11.2 ns at
-either corner.
+The line is seven sky130_fd_sc_hd__clkdlybuf4s50_1 cells, each driving the next
+one's input or the capture register beside it. The table takes its delay from
+the kit's Liberty at that load, the early delay with 0.5 fF of wire at each
+stage and the late one with 2 fF, both derated. t_hold and t_setup are the worse
+of sdfrtp_1 and sdfrtn_1, which the capture registers are after the scan swap:
+t_hold is 0.008 ns for rising and -0.365 ns for falling data at ss and 0.028 and
+-0.093 ns at ff, t_setup 0.274 and 0.691 ns at ss and 0.072 and 0.176 ns at ff.
+I is estimated for the input buffer and a tree of two levels, 1.0 to 1.5 ns at
+ss and 0.4 to 0.6 ns at ff. The cell's rising and falling delays differ, so each
+data edge has a row of its own.
 
-The delay cells and clock buffers of the kit are 2.5 to 2.8 times faster at
-ff_n40C_1v95 than at ss_100C_1v60. A line of 4.0 ns at ss, the requirement's
-insertion target, gives about 1.55 ns at ff and fails setup there by about 0.3 ns.
-To give 1.9 ns at ff the line needs 1.9 x 2.5 = 4.75 ns to 1.9 x 2.8 = 5.3 ns at
-ss, about 5.0 ns for the cells in use.
-
-.. list-table:: Capture window for the insertion I
+.. list-table:: Capture window for the line delay L (ns)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 12 18 18 18 9 9
 
    * - Corner
-     - Lower bound
-     - Upper bound
+     - Data
+     - L, early to late
+     - Lower bound (hold)
+     - Upper bound (setup)
+     - Hold slack
+     - Setup slack
    * - ss_100C_1v60
-     - about 5.0 ns (ff setup scaled by the cell ratio)
-     - about 11.2 ns (hold)
+     - rising
+     - 5.25 to 6.01
+     - 2.76
+     - 11.63
+     - 2.49
+     - 5.62
+   * - ss_100C_1v60
+     - falling
+     - 4.69 to 5.43
+     - 2.38
+     - 11.21
+     - 2.30
+     - 5.78
    * - ff_n40C_1v95
-     - 1.9 ns (setup)
-     - about 11.2 ns (hold)
+     - rising
+     - 2.07 to 2.38
+     - 1.88
+     - 11.23
+     - 0.19
+     - 8.85
+   * - ff_n40C_1v95
+     - falling
+     - 1.83 to 2.11
+     - 1.76
+     - 11.12
+     - 0.07
+     - 9.02
 
-The delay line must give at least 1.9 ns at ff to the earliest capture flop and
-at most 11.2 ns at ss to the latest, with 0.5 ns of skew among the capture flops
-of a lane. Within that, its ss insertion is made as short as ff setup allows. The
-ss insertion is reported against the 4.0 ns target, and if it stays above it, it
-is listed as a miss with this derivation.
+Hold at ff binds. It holds while the late insertion at ff stays below 0.67 ns,
+which at the kit's ratio of 2.5 to 2.8 between the corners is about 1.7 to 1.9
+ns at ss. The lane's tree must therefore stay well below the requirement's 4.0 ns
+insertion target, and the 0.5 ns skew target among the eight capture registers
+of a lane applies as well. Setup leaves more than 5 ns at both corners. A line of
+eight cells would add about 0.26 ns of hold slack at ff and take about 0.9 ns of
+setup slack at ss.
+
+These figures come from the kit's Liberty tables and an estimated tree, not
+from a timing run. The measured insertion, skew and capture slacks come from
+sign-off on the routed layout and are recorded in the run records.
 
 Floorplan
 =========
@@ -1052,9 +1211,10 @@ Each DAC lane hangs on one core_clk leaf that drives its divider flop (on the
 falling edge) and its data and frame flops (on the rising edge). The lane's clock,
 data and frame leave within 0.5 ns of one another at both corners.
 
-Each adcM_clk drives its lane's delay line, and a small local tree after it
-reaches the capture flops, the deserializer and the FIFO write side with 0.5 ns
-of skew. The insertion is set by section ADC capture window.
+Each adcM_clk reaches its lane's capture flops, deserializer and FIFO write side
+through its input buffer and a small local tree, with no delay line, within 0.5
+ns of skew and 4.0 ns of insertion at ss. Hold at ff bounds the insertion
+further (section ADC capture window).
 
 Scan and clock gating
 =====================
