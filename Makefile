@@ -377,6 +377,8 @@ signoff: finish
 
 # design review R12: both testbenches at TAPS = 4, a build of their own
 KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+# The data delay line's cell model comes first, so that the kit's model of that cell is skipped.
+SIM_MODELS := models/sky130_fd_sc_hd__clkdlybuf4s50_1.v
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TAPS4 := build/taps4
 TAPS4_RUNS := syrma_dpd_tb:idle_delay syrma_dpd_tb:converge syrma_dpd_tb:two_sets \
@@ -387,10 +389,10 @@ TAPS4_RUNS := syrma_dpd_tb:idle_delay syrma_dpd_tb:converge syrma_dpd_tb:two_set
 bench-taps4:
 	@rm -rf $(TAPS4) && mkdir -p $(TAPS4)
 	$(BENCH_COMPILE) -DSYRMA_TAPS=4 -Irtl -Itb --top-module syrma_dpd_tb -Mdir $(TAPS4)/syrma_dpd_tb \
-	    $(KIT_MODELS) models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DESIGN_FILES) \
+	    $(SIM_MODELS) $(KIT_MODELS) models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DESIGN_FILES) \
 	    tb/syrma_model_pkg.sv tb/syrma_dpd_tb.sv > $(TAPS4)/build_main.log 2>&1 || { tail -20 $(TAPS4)/build_main.log; exit 1; }
 	$(BENCH_COMPILE) -DSYRMA_TAPS=4 -Irtl --top-module syrma_dpd_directed_tb -Mdir $(TAPS4)/syrma_dpd_directed_tb \
-	    $(KIT_MODELS) models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DESIGN_FILES) \
+	    $(SIM_MODELS) $(KIT_MODELS) models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DESIGN_FILES) \
 	    tb/syrma_dpd_directed_tb.sv > $(TAPS4)/build_directed.log 2>&1 || { tail -20 $(TAPS4)/build_directed.log; exit 1; }
 	@status=0; for run in $(TAPS4_RUNS); do \
 	    top=$${run%%:*}; test=$${run#*:}; log=$(TAPS4)/$$top.$$test.log; \

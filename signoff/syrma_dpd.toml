@@ -15,6 +15,11 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/kit/sram.lef"
 model = ["models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# The ADC data delay lines are the only users of this cell, and its model gives them their delay in RTL and
+# netlist runs.
+[sim]
+models = ["models/sky130_fd_sc_hd__clkdlybuf4s50_1.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
