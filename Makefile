@@ -353,6 +353,15 @@ checks-cases:
 	    echo "$$file: $$(grep -m1 -E "$$expected" $$folder/check.log)"; \
 	done
 
+# sign-off's power sources, where the chip grid's met5 straps cross the final layout's met4 supply pins
+POWER_SOURCES := signoff/$(DESIGN).power_sources.toml
+
+.PHONY: power-sources
+
+power-sources:
+	@test -f $(DB)/7_final.def || { echo "MISS: no layout $(DB)/7_final.def"; exit 1; }
+	tclsh scripts/power_sources.tcl $(DB)/7_final.def $(POWER_SOURCES)
+
 # sign-off
 # Each run of the sign-off command empties its own folder, so every call has one of its own.
 SIGNOFF_OUT := build/signoff-runs

@@ -1183,13 +1183,30 @@ Power grid and IR drop
 ----------------------
 
 Signals and the block grid use met1 to met4, and met5 is left to the chip grid.
-The grid has met1 rails and met4 straps, which are the block's supply pins. Each
-SRAM's vccd1 and vssd1 rings (met3 and met4) are joined by met4 straps over the
-macro's side columns, which its LEF leaves free of met4.
+The grid has met1 rails and met4 straps, which are the block's supply pins. The
+met4 straps run north-south, 1.6 um wide, every 60 um for each rail, with each
+vssd1 strap 30 um east of a vccd1 strap. Each SRAM's vccd1 and vssd1 rings (met3
+and met4) are joined by met4 straps over the macro's side columns, which its LEF
+leaves free of met4. Across the two macro rows only the straps beside and between
+the macros continue.
+
+The chip grid crosses the block on met5 in straps that run east-west, 3.2 um
+wide. vccd1 and vssd1 straps alternate 90 um apart, so that each rail repeats
+every 180 um, and the first vccd1 strap lies 45 um and the first vssd1 strap 135
+um above the block's south edge. The block is placed on the chip at that
+alignment, and each strap is joined by vias to every met4 supply pin of its own
+rail that it crosses wholly. The supply enters the block only at these
+crossings. Sign-off is fed at the same points, which scripts/power_sources.tcl
+finds in the final DEF and writes to the generated file
+signoff/syrma_dpd.power_sources.toml (make power-sources). The layout of run 007
+has 250 crossings on vccd1 and 213 on vssd1. The drop hardly depends on the
+alignment. With the chip grid 90 um further north, which swaps the rails'
+straps, sign-off's worst drop on that layout moves by less than 0.02% of the
+supply on either rail.
 
 The block's share of the static drop is 3% of the supply on each rail, 54 mV at
 the 1.80 V of the typical corner at which the drop is judged, with the supply fed
-at the met4 straps. The power counts 5 mW for each SRAM, 40 mW for the eight.
+at the crossings. The power counts 5 mW for each SRAM, 40 mW for the eight.
 The logic is estimated at about 35 mW before the workload's activity is known,
 about 75 mW or 42 mA in all. A met1 rail between two straps a distance P apart,
 fed at both ends, drops i r P^2 / 8, with r = 0.26 ohm/um for the 0.48 um rail

@@ -1,4 +1,4 @@
-include = "signoff/syrma_dpd.limits.toml"
+include = ["signoff/syrma_dpd.limits.toml", "signoff/syrma_dpd.power_sources.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "cfg_clk"]]
