@@ -919,9 +919,11 @@ Slew limits
 The SDC limits the transition on every data net to 1.0 ns (set_max_transition on
 the design) and on every clock path to 0.2 ns (set_max_transition -clock_path on
 every clock). The SDC is the same at every corner, so both limits bind at
-ss_100C_1v60. The timer refuses a limit on a single pin (STA-0100), so no pin can
-be given a limit of its own, and the SRAM pins keep the limits of the macro's
-Liberty.
+ss_100C_1v60. The timer refuses a limit on a single pin (STA-0100), so the SDC
+cannot give any pin, such as an SRAM input, a limit of its own. Sign-off's
+electrical check holds the data limit but not the clock-path limit. On the layout
+of run 007 it passes at tt_025C_1v80, where the project's clock slew check finds
+92 clock pins above 0.2 ns, so that check alone measures the clock-path limit.
 
 .. list-table:: Slew limits
    :header-rows: 1
