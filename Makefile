@@ -415,3 +415,134 @@ bench-taps4:
 	        echo "TAPS=4 $$top $$test: pass"; \
 	    fi; \
 	done; exit $$status
+
+# hand-off views of the final layout, each checked once it is built
+# FINAL_DB names the database that the last layout stage writes, without its extension.
+FINAL_DB     := $(DB)/7_final
+VIEWS        := build/views
+VIEW_WORK    := $(VIEWS)/work
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES   := func shift
+export VIEW_LIB_TYPICAL := $(LIB_TYPICAL)
+
+VIEW_LAYOUT := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _max.spef _min.spef)
+VIEW_FILES  := $(VIEWS)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
+    $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEWS)/dac_skew.csv
+
+.PHONY: views views-build check-views check-view-lef check-view-liberty check-view-spef views-cases
+
+views: views-build
+	@$(MAKE) --no-print-directory check-views
+
+views-build: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_LAYOUT) &: $(FINAL_DB).odb flow/views.tcl
+	@mkdir -p $(VIEW_WORK)
+	VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/layout.log 2>&1 || \
+	    { tail -20 $(VIEW_WORK)/layout.log; exit 1; }
+	@echo "views of $(FINAL_DB).odb ($$(sha256sum < $(FINAL_DB).odb | cut -c1-16)) at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" \
+	    > $(VIEWS)/source.txt
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(FINAL_DB).odb flow/views_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(VIEW_WORK)
+	VIEW_DB=$(FINAL_DB) VIEW_MODE=$* VIEW_SDC=$@ $(PNR_RUN) flow/views_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || \
+	    { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
+
+# The timing models are written from the functional SDC without its driving cells, which the model
+# would otherwise count into every arc.
+$(VIEW_WORK)/model.sdc: $(VIEWS)/$(DESIGN)_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_WORK)/model.sdc $(FINAL_DB).odb flow/views_model.tcl flow/views_corners.tcl
+	VIEW_DB=$(FINAL_DB) VIEW_CORNER=$* VIEW_SDC=$< VIEW_LIB=$@ VIEW_REPORT=$(VIEW_WORK)/crossing_$*.rpt \
+	    $(PNR_RUN) flow/views_model.tcl \
+	    > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }
+
+# the lane skew table as the DAC skew check writes it; a lane over its target shows in the table
+$(VIEWS)/dac_skew.csv: $(FINAL_DB).odb scripts/check_dac_skew.tcl
+	@mkdir -p $(VIEW_WORK)
+	@$(MAKE) --no-print-directory check-dac-skew CHECK_DB=$(FINAL_DB).def CHECKS=$(VIEW_WORK)/dac_skew \
+	    > $(VIEW_WORK)/dac_skew.log 2>&1 || echo "dac skew: a lane misses its target, see $(VIEWS)/dac_skew.txt"
+	cp $(VIEW_WORK)/dac_skew/dac_skew.txt $(VIEWS)/dac_skew.txt
+	cp $(VIEW_WORK)/dac_skew/dac_skew.csv $@
+
+# view checks, each passing only on its pass line
+VIEW_CHECKS      ?= $(VIEW_WORK)/checks
+VIEW_CHECK_LEF   ?= $(VIEWS)/$(DESIGN).lef
+
+define view_session
+	{ env $(2) $(PNR_RUN) scripts/$(1).tcl > $(3) 2>&1; result=$$?; \
+	    grep -vE '$(PNR_NOISE)|^read ' $(3); [ $$result -eq 0 ] && grep -qE '^[a-z_]+: pass$$' $(3); }
+endef
+
+check-views:
+	@status=0; for target in check-view-lef check-view-liberty check-view-spef; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+check-view-lef:
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call view_session,check_view_lef,VIEW_DB=$(FINAL_DB) VIEW_LEF=$(VIEW_CHECK_LEF),$(VIEW_CHECKS)/lef.log)
+
+# The flat layout's port slacks are taken in a session of their own; the model is then timed against
+# them in a top that holds it alone.
+VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
+VIEW_CHECK_LIB     ?= $(VIEWS)/$(DESIGN)_CORNER.lib
+
+check-view-liberty:
+	@mkdir -p $(VIEW_CHECKS)
+	@status=0; for corner in $(VIEW_CHECK_CORNERS); do \
+	    settings="VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_TABLE=$(VIEW_CHECKS)/liberty_$$corner.csv \
+	        VIEW_WRAPPER=$(VIEW_CHECKS)/model_top.v"; \
+	    $(call view_session,check_view_liberty,$$settings VIEW_SIDE=layout VIEW_DB=$(FINAL_DB),\
+	        $(VIEW_CHECKS)/liberty_layout_$$corner.log) && \
+	    $(call view_session,check_view_liberty,$$settings VIEW_SIDE=model VIEW_LIB=$(subst CORNER,$$corner,$(VIEW_CHECK_LIB)),\
+	        $(VIEW_CHECKS)/liberty_$$corner.log) || status=1; \
+	done; exit $$status
+
+# the netlist with each extraction corner's SPEF, against the flat layout extracted at the same corner
+VIEW_CHECK_RC      ?= max:ss_100C_1v60 min:ff_n40C_1v95
+VIEW_CHECK_SPEF    ?= $(VIEWS)/$(DESIGN)_RC.spef
+VIEW_CHECK_NETLIST ?= $(VIEWS)/$(DESIGN).v
+
+check-view-spef:
+	@mkdir -p $(VIEW_CHECKS)
+	@status=0; for pair in $(VIEW_CHECK_RC); do \
+	    rc=$${pair%%:*}; corner=$${pair#*:}; \
+	    settings="VIEW_CORNER=$$corner VIEW_TABLE=$(VIEW_CHECKS)/spef_$$rc.csv"; \
+	    $(call view_session,check_view_spef,$$settings VIEW_SIDE=layout VIEW_DB=$(FINAL_DB),\
+	        $(VIEW_CHECKS)/spef_layout_$$rc.log) && \
+	    $(call view_session,check_view_spef,$$settings VIEW_SIDE=netlist VIEW_NETLIST=$(VIEW_CHECK_NETLIST) \
+	        VIEW_SPEF=$(subst RC,$$rc,$(VIEW_CHECK_SPEF)),$(VIEW_CHECKS)/spef_$$rc.log) || status=1; \
+	done; exit $$status
+
+# Each case spoils one view, names in its first line the miss that the check must then report, and
+# passes only when the check fails with it.
+VIEW_CASES := $(wildcard tests/cases/view_lef_*.sed tests/cases/view_liberty_*.sed tests/cases/view_spef_*.sed)
+
+views-cases: views-build
+	@for file in $(VIEW_CASES); do \
+	    name=$$(basename $$file .sed); folder=$(VIEW_WORK)/cases/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    case $$name in \
+	        view_lef_*) view=$(VIEWS)/$(DESIGN).lef; target=check-view-lef; \
+	            settings="VIEW_CHECK_LEF=$$folder/view.lef" ;; \
+	        view_liberty_*) view=$(VIEWS)/$(DESIGN)_ss_100C_1v60.lib; target=check-view-liberty; \
+	            settings="VIEW_CHECK_LIB=$$folder/view.lib VIEW_CHECK_CORNERS=ss_100C_1v60" ;; \
+	        view_spef_*) view=$(VIEWS)/$(DESIGN)_max.spef; target=check-view-spef; \
+	            settings="VIEW_CHECK_SPEF=$$folder/view.spef VIEW_CHECK_RC=max:ss_100C_1v60" ;; \
+	    esac; \
+	    test -f $$view || { echo "$$file: no view $$view"; exit 1; }; \
+	    sed -f $$file $$view > $$folder/view.$${view##*.}; \
+	    cmp -s $$folder/view.$${view##*.} $$view && { echo "$$file changes nothing"; exit 1; }; \
+	    expected=$$(sed -n '1s/^# expect: //p' $$file); \
+	    test -n "$$expected" || { echo "$$file names no expected miss"; exit 1; }; \
+	    if $(MAKE) --no-print-directory $$target $$settings VIEW_CHECKS=$$folder > $$folder/check.log 2>&1; then \
+	        echo "$$file: check passed"; exit 1; fi; \
+	    grep -qE "$$expected" $$folder/check.log || { echo "$$file: failed without '$$expected'"; exit 1; }; \
+	    echo "$$file: $$(grep -m1 -E "$$expected" $$folder/check.log)"; \
+	done

@@ -1,0 +1,2 @@
+# expect: MISS: port dac2_frame is no pin of the model
+/^    pin("dac2_frame") {$/,/^    }$/d

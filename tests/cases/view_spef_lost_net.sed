@@ -1,0 +1,2 @@
+# expect: MISS: unannotated_drivers is
+/^\*D_NET \*1 /,/^\*END$/d
