@@ -1,0 +1,551 @@
+===========================
+Syrma-DPD integration notes
+===========================
+
+Syrma-DPD is a hard block of the deflection-control chip. It sits between the
+pattern data path on its west side and the blanker controller on its east side,
+with the I/O ring to the south, and it is delivered as one flat level in sky130
+(sky130_fd_sc_hd) with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros. The block
+owns met1 to met4 over its whole outline, and met5 is left to the chip grid.
+This document gives what the chip team needs to place, supply, time and test
+the block. Its ports and registers are given in Syrma-DPD interface and its
+function, resets and clocking in Syrma-DPD specification.
+
+Layout figures are from the final layout of run 007, whose record is in runs/.
+Figures of the views and their checks come from ``make views`` on that layout
+with the constraints of that run. The design is not signed off (section Listed
+misses).
+
+Outline and pins
+================
+
+The outline is 2,499.64 x 1,640.16 um with its origin at the lower left corner,
+and the core is inset by about 10 um on every side. Every signal pin is one
+shape on the outline, 0.14 x 0.485 um on met2 on the north and south edges and
+0.8 x 0.3 um on met3 on the west and east edges. Positions are the pin's center
+along its edge, in um from the lower left corner.
+
+.. list-table:: Pins by edge and layer
+   :header-rows: 1
+   :widths: 10 8 46 12 24
+
+   * - Edge
+     - Layer
+     - Ports
+     - Count
+     - Position (um)
+   * - north
+     - met2
+     - step_valid, step_ready, step_data[71:0]
+     - 74
+     - x 79.3 to 704.0
+   * - north
+     - met2
+     - s_axi_* (AXI4-Lite)
+     - 114
+     - x 705.0 to 2,418.0
+   * - north
+     - met2
+     - core_clk, cfg_clk, core_rst_n, cfg_rst_n
+     - 4
+     - x 1,250.0 to 1,297.4
+   * - west
+     - met3
+     - shot_in[143:0]
+     - 144
+     - y 752.4 to 961.9
+   * - east
+     - met3
+     - shot_out[143:0]
+     - 144
+     - y 752.4 to 961.9
+   * - south
+     - met2
+     - dac0 to dac3 (clk, data[1:0], frame)
+     - 16
+     - x 1,050.0 to 1,072.0
+   * - south
+     - met2
+     - adc0 and adc1 (clk, data[3:0])
+     - 10
+     - x 1,263.4 to 1,359.1
+   * - south
+     - met2
+     - adc_rst_n, test_mode, scan_en, scan_out[7:0]
+     - 11
+     - x 1,470.4 to 1,488.8
+   * - south
+     - met2
+     - scan_in[7:0]
+     - 8
+     - x 1,841.2 to 1,849.4
+   * - whole area
+     - met4
+     - vccd1, vssd1
+     - 2
+     - north-south straps (section Supplies)
+
+Both shot buses lie in the same band of the west and east edges, but the pin
+placer ordered their bits by the registers behind them, so the bits are not in
+index order and shot_in[n] and shot_out[n] stand at different heights. The
+abstract gives the place of every bit. The sixteen DAC lane pins lie within
+22 um of each other, and the lane pins of both converters sit at the south
+center, where the I/O ring is nearest.
+
+Supplies
+========
+
+The block has one supply, vccd1 at 1.80 V nominal, and its ground vssd1. The
+block grid has met1 rails and met4 straps that run north-south, 1.6 um wide,
+every 60 um for each rail, and the straps are the block's supply pins. The
+centers of the vccd1 straps lie at x = 25.12 + 60k um and those of the vssd1
+straps at x = 55.12 + 60k um, with two further vssd1 straps at x = 28.98 and
+1,949.02 um. The straps stop short of the macros' pin faces, so a strap is
+pinned as up to three pieces along its column.
+
+The block assumes the chip grid of Syrma-DPD specification, section Power grid
+and IR drop. It crosses the block on met5 in straps that run east-west, 3.2 um
+wide, with vccd1 and vssd1 alternating 90 um apart, so that each rail repeats
+every 180 um. The first vccd1 strap lies 45 um and the first vssd1 strap 135 um
+above the block's south edge, and the block is placed on the chip at that
+alignment. Each strap is joined by vias to every met4 supply pin of its own rail
+that it crosses wholly, and these crossings are the block's only feed points.
+The layout of run 007 has 250 of them on vccd1 and 213 on vssd1.
+
+.. list-table:: Chip grid over the block
+   :header-rows: 1
+   :widths: 14 12 12 22 40
+
+   * - Rail
+     - Layer
+     - Width
+     - Pitch of the rail
+     - First strap above the south edge
+   * - vccd1
+     - met5
+     - 3.2 um
+     - 180 um
+     - 45 um
+   * - vssd1
+     - met5
+     - 3.2 um
+     - 180 um
+     - 135 um
+
+The block's share of the static drop is 3% of the supply on each rail, judged at
+tt_025C_1v80 with 5 mW for each SRAM, and the chip's own drop to the met5 straps
+comes on top of it. The whole sign-off of run 007 measured 94.2 mW at the
+testbench workload, 64.6 mW of it in the SRAMs, and 0.75% (13.4 mV) of static
+drop with the grid fed over every met4 supply pin.
+
+Clocks
+======
+
+.. list-table:: Clocks at the block's pins
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - func period
+     - shift period
+     - Source and timing at the chip level
+   * - core_clk
+     - 12.5 ns
+     - 40 ns
+     - chip clock generator; the block's datapath, SRAMs and shot bus
+   * - cfg_clk
+     - 25 ns
+     - 40 ns
+     - the same generator, rising edges on every other core_clk rising edge,
+       timed as synchronous with core_clk
+   * - dac0_clk to dac3_clk
+     - 25 ns
+     - 80 ns
+     - made in the block from the falling edge of core_clk and forwarded at
+       the lane's pin
+   * - adc0_clk, adc1_clk
+     - 25 ns
+     - 40 ns
+     - detector board, 40 MHz within 1%, asynchronous to every other clock
+
+core_clk and cfg_clk must reach the block's pins from one generator with their
+rising edges aligned. Paths between them are timed with both clocks ideal at
+the pins, and their worst slacks set how far the chip may skew one pin against
+the other. Timed on the layout of run 007 in the model sessions of the views,
+with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the tightest are
+the hold of core_clk to cfg_clk paths, 0.165 ns at ff_n40C_1v95, and the hold
+of cfg_clk to core_clk paths, 0.253 ns at ff_n40C_1v95. cfg_clk may therefore
+arrive at most 0.16 ns after core_clk and at most 0.25 ns before it. The
+insertion delay inside the block is about 2.96 ns at ss_100C_1v60 and 1.09 ns
+at ff_n40C_1v95 for core_clk, and 2.97 ns and 1.11 ns for cfg_clk (mean of the
+registers, final report of run 007).
+
+Each forwarded DAC clock is a generated clock on its dacN_clk pin, with core_clk
+at the block's pin as its source and edges 2, 4 and 6, so it rises on the second
+falling edge of core_clk and runs at half its rate. The chip defines it so on the
+instance pin. Its latency then follows the path through the block, which the
+netlist and the Liberty model both carry. Lane data and frame change on rising
+core_clk edges and the forwarded clock edge comes 6.25 ns later, in the middle of
+each bit. The receiving DAC samples on both edges.
+
+The ADC clocks are asynchronous. Each lane's data must change within 1.2 ns of
+each edge of its clock at the block's pins, so the chip must route a lane's
+clock and four data pins from their pads with matched delays. Each data bit
+passes a delay line beside its pin inside the block, and the lane's clock
+reaches its capture registers through its own small tree. The layout of run
+007 still delayed the lane clock instead (section Listed misses). The crossings
+from the ADC clocks into core_clk and cfg_clk pass synchronizers and carry only
+a bound of one core_clk period inside the block, so they add nothing to the
+chip's constraints.
+
+Resets
+======
+
+The three resets are active low and asynchronous at the pins. Each is taken
+into every domain that it reaches through its own synchronizer, so it takes
+effect and is released at edges of that domain's clock, and its clocks must run
+while it is asserted. A reset of one domain alone clears that domain's logic
+only, so the resets can be asserted and released in any order. At power-up the
+three are held low together, with the clocks running, for at least their
+minimum lengths.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Reset
+     - Minimum assertion
+     - Effect at the ports
+   * - core_rst_n
+     - 16 core_clk cycles
+     - step_ready low, DAC lanes held low, memory-window accesses answered
+       with SLVERR, shots pass
+   * - cfg_rst_n
+     - 24 cfg_clk cycles
+     - AXI ready outputs and step_ready low, registers to their reset values
+       with RUN and ADAPT clear
+   * - adc_rst_n
+     - 8 cycles of each ADC clock and 8 core_clk cycles, with the ADC clocks
+       running
+     - lanes lose alignment and LOCK0 and LOCK1 clear, no error word reaches
+       the core until each lane is aligned again
+
+The lengths are derived in Syrma-DPD specification, section Resets. In shift the
+synchronizers are bypassed, so the resets act directly on the flops and must be
+held high while the chains shift.
+
+Port budgets
+============
+
+The sign-off of run 007 met these budgets in func mode at ss_100C_1v60 with 5%
+OCV, and the minimum delays at ff_n40C_1v95 too. The budgets of the step link,
+AXI4-Lite, shot bus and scan ports are delays outside the block counted from
+the mean clock arrival at the block's registers, which is later than the clock
+edge at the block's pin by the insertion delay of section Clocks. Lane budgets
+count from the lane clock at its pin, on both edges.
+
+.. list-table:: Port budgets (ns)
+   :header-rows: 1
+   :widths: 20 34 16 15 15
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input max / min
+     - Output max / min
+   * - step link
+     - step_valid, step_data[71:0], step_ready
+     - core_clk
+     - 5.0 / 0.0
+     - 5.6 / 0.0
+   * - AXI4-Lite
+     - s_axi_*
+     - cfg_clk
+     - 11.0 / 0.0
+     - 11.0 / 0.0
+   * - shot bus
+     - shot_in[143:0], shot_out[143:0]
+     - core_clk
+     - 6.3 / 0.0
+     - 6.8 / 0.0
+   * - DAC lane N
+     - dacN_data[1:0], dacN_frame
+     - dacN_clk, both edges
+     -
+     - 5.0 / -5.0
+   * - ADC lane M
+     - adcM_data[3:0]
+     - adcM_clk, both edges
+     - 1.2 / -1.2
+     -
+   * - scan, func
+     - scan_in[7:0], scan_out[7:0]
+     - chain clock
+     - 3.125
+     - 6.25
+   * - scan, shift
+     - scan_in[7:0], scan_out[7:0]
+     - chain clock
+     - 10.0
+     - 20.0
+
+A DAC lane's output budget holds data and frame from 5.0 ns before to 5.0 ns
+after each forwarded clock edge at the block's pins, and the pads and board take
+the rest of the DAC's window. The clock-to-pin delays of a lane's clock, data
+and frame must lie within 0.5 ns of one another at both corners. The table of
+each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
+(dac_skew.txt). It gives two figures for each lane, the spread among early and
+among late arrivals, and the latest arrival of one pin against the earliest of
+another with the shared clock path credited. On run 007 the widest lane reads
+0.159 and 0.278 ns at ss_100C_1v60 and 0.055 and 0.092 ns at ff_n40C_1v95.
+
+core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
+core_clk period from the pin and have no hold check. test_mode and scan_en
+change only while the clocks are stopped.
+
+Scan
+====
+
+Every flop is a scan flop in one of eight chains, each on one clock, so no chain
+crosses between asynchronous clocks. The chains are stitched by location, and
+falling-edge flops stand at the head of their chains.
+
+.. list-table:: Scan chains (run 007)
+   :header-rows: 1
+   :widths: 16 20 16 48
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 4
+     - core_clk
+     - 864, 865, 864, 865, 865
+     - scan_in[0] to scan_in[4], scan_out[0] to scan_out[4]
+   * - 5
+     - cfg_clk
+     - 841
+     - scan_in[5], scan_out[5]
+   * - 6
+     - adc0_clk
+     - 136
+     - scan_in[6], scan_out[6]
+   * - 7
+     - adc1_clk
+     - 136
+     - scan_in[7], scan_out[7]
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk 12.5 ns, cfg_clk and ADC clocks 25 ns
+   * - shift
+     - 1
+     - 1
+     - core_clk, cfg_clk and the ADC clocks 40 ns (25 MHz), DAC clocks 80 ns
+
+The chains shift at 25 MHz, with every clock of the block driven by the tester
+at 40 ns. In shift every clock gate is open and the reset synchronizers are
+bypassed. scan_in must change a quarter period (10 ns) after the chain clock's
+rising edge, because a chain that starts on a falling-edge flop takes its first
+bit half a period after that edge. scan_out settles within half a period
+(20 ns) of the rising edge. The longest chain has 865 flops, so a full load
+takes 865 shift cycles (34.6 us). Capture with test_mode at 1 and scan_en at 0
+is not a timed mode of the block.
+
+Views
+=====
+
+``make views`` builds every view from the final layout into build/views and
+then runs the view checks. The views are built, not kept in the repository.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - View
+     - File
+     - Content
+   * - layout
+     - syrma_dpd.gds
+     - the merged layout that sign-off reads, with the kit's cell and SRAM
+       layouts, pin shapes on the drawing and pin datatypes and pin labels
+   * - abstract
+     - syrma_dpd.lef
+     - outline, every pin with its shapes on its layer, met1 to met4
+       obstructions, vccd1 and vssd1 on met4, antenna gate and diffusion areas
+   * - timing models
+     - syrma_dpd_ss_100C_1v60.lib, syrma_dpd_tt_025C_1v80.lib,
+       syrma_dpd_ff_n40C_1v95.lib
+     - one cell syrma_dpd for each corner in func mode, each written in a
+       session of its own corner
+   * - netlists
+     - syrma_dpd.v, syrma_dpd_physical.v
+     - the final Verilog without and with fill and tap cells, the second with
+       its supply connections
+   * - parasitics
+     - syrma_dpd_max.spef, syrma_dpd_min.spef
+     - the kit's max and min extraction rules
+   * - constraints
+     - syrma_dpd_func.sdc, syrma_dpd_shift.sdc
+     - one file for each mode, written by the timer from the project's
+       constraints
+   * - lane skew table
+     - dac_skew.txt, dac_skew.csv
+     - clock-to-pin delays of each DAC lane at ss_100C_1v60 and ff_n40C_1v95
+
+source.txt names the database that the views were built from.
+
+Abstract and layout
+-------------------
+
+The abstract places the block for the chip's router. Within 10 um of the
+outline the obstructions keep the layout's detail, so that the router reaches
+each pin from outside, and further in every layer that the block uses (nwell,
+pwell, li1 and met1 to met4) is closed. Every input that reaches a gate carries
+ANTENNAGATEAREA and every output
+ANTENNADIFFAREA, so the chip's antenna repair counts the block's side of each
+net. Four byte-address inputs (s_axi_awaddr[1:0], s_axi_araddr[1:0]) drive
+nothing and carry no gate area. The chip stream takes syrma_dpd.gds in place of
+the abstract. Metal fill is the chip's.
+
+Timing models
+-------------
+
+Each model gives setup and hold of every input against its clock pin,
+clock-to-output arcs of every output, and pin loads and limits. The forwarded
+clocks dac0_clk to dac3_clk have arcs from the falling edge of core_clk, so a
+generated clock on the instance pin (section Clocks) takes its latency through
+the model. Three rules apply when the chip reads a model.
+
+* The delay arcs carry no derate, while the setup and hold arcs already include
+  the block's own derated paths. The chip's 5% OCV derates must therefore apply
+  to the block instance as to any cell, and no further derate is added for it.
+* A model has no common clock path inside it. Each DAC lane's data and
+  forwarded clock share the core_clk tree up to the lane's leaf, and the flat
+  layout credits that shared path, so the model's DAC lane slacks are smaller
+  than the flat layout's by 0.29 ns at ss_100C_1v60, 0.16 ns at tt_025C_1v80 and
+  0.11 ns at ff_n40C_1v95. The model is pessimistic there and never optimistic.
+* The resets, test_mode and scan_en are bounded inside the block without clock
+  latency, which a model cannot hold because the latency lies inside its arcs.
+  Their setup arcs include the block's clock insertion and read between 1.0 and
+  2.8 ns more slack than the flat layout. At the chip level they are
+  asynchronous inputs of the block and are treated as such.
+
+Netlists and parasitics
+-----------------------
+
+For flat timing of the chip, syrma_dpd.v is read with syrma_dpd_max.spef at
+ss_100C_1v60 and syrma_dpd_min.spef at ff_n40C_1v95. syrma_dpd.v leaves out the
+fill and tap cells, which have no function. Seventeen drivers have no
+parasitics because nothing is wired to them. They are five unused carry outputs
+of full adders, three tie outputs, five buffers and inverters named antload and
+four clock leaf buffers that drive no load. syrma_dpd_physical.v holds every
+instance with its supply connections and serves the chip's LVS and physical
+netlist.
+
+Constraints
+-----------
+
+The SDC files are written by the timer from the project's constraints of each
+mode, and name only the block's ports and library cells. Each forwarded clock is
+stated on its own pin, and the divided clock inside the block that the project's
+constraints name is left out, with the same timing at the lanes. The port
+budgets in these files count from the clock edge at the block's pin, which is
+how the project's constraints read before the clock tree is built. Timed alone
+against these files, the block therefore shows its clock insertion as a hold
+shortfall on inputs and a setup shortfall on outputs, which the mean-arrival
+budgets of section Port budgets do not have.
+
+At the chip level the chip's own clocks replace the create_clock lines, and the
+chip's paths to and from the block replace the input and output delays. The
+generated DAC clocks, the case analysis of test_mode and scan_en, the clock
+uncertainty and every exception carry over, restated on the instance's pins
+where they name the block's ports.
+
+Checks of the views
+-------------------
+
+``make views`` runs three checks on the views, and ``make views-cases`` shows
+each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
+
+.. list-table:: View checks
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Check
+     - What it compares
+     - Tolerance and result on run 007
+   * - abstract
+     - outline, every pin's direction, use, layers and shapes against the
+       layout, supplies on met4 alone, obstructions on met1 to met4 and none
+       above, antenna areas
+     - exact; 527 pins with 738 shapes agree
+   * - timing models
+     - setup and hold slack of every data port in the model, read back in a
+       top of its own, against the flat layout at the same corner, for each
+       port group (step\_, s_axi\_, shot\_, dacN\_, adcM\_, scan\_)
+     - 20 ps or 1% of the flat slack, whichever is larger, against the flat
+       slack without the common path credit; largest difference 10 ps at
+       ss_100C_1v60 (shot_out), 5 ps at tt_025C_1v80 and 3 ps at
+       ff_n40C_1v95
+   * - parasitics
+     - worst slack, total negative slack and each port group's worst slack of
+       the netlist with each SPEF, against the flat layout extracted in the
+       session
+     - 5 ps, and the same drivers without parasitics; largest difference
+       0.1 ps at ss_100C_1v60 and ff_n40C_1v95
+
+The model check times every data port, and the port groups are held to the
+tolerance. Resets and test controls are reported and not held, for the reason
+given in section Timing models. The SPEF check reads the project's functional
+constraints as sign-off does, with the clock tree built.
+
+Not checked by the block
+========================
+
+* Metal fill and density, which the chip's fill sets. Sign-off's DRC notes the
+  density rules and does not judge them.
+* The SRAM timing, which rests on the macro's typical view alone at every
+  corner, derated by 10% either way. Every slack on an SRAM pin is an estimate.
+* The inside of the SRAM macros, which sign-off reads as black boxes.
+* Pin access of the abstract from a chip-level router and the models in a
+  chip-level timer. The views were checked against the block's own layout and
+  timing only.
+
+Listed misses
+=============
+
+The design is not signed off. Each miss stands in signoff/pending with its
+figure from run 007. The specification now delays the ADC data in place of the
+lane clock (section ADC capture window), and the two ADC entries stand until a
+layout with that capture has been measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Miss
+     - Figure and cause
+   * - ADC capture insertion
+     - 6.62 ns (lane 0) and 6.35 ns (lane 1) at ss_100C_1v60 against the
+       specification's 4.0 ns, with the lane clock delayed to meet setup at
+       ff_n40C_1v95.
+   * - ADC capture skew
+     - 0.544 ns (lane 0) and 0.539 ns (lane 1) against 0.5 ns, because the
+       clock delay line's rise and fall delays differ.
+   * - SRAM pin slew
+     - 6 of the 184 SRAM address, mask and control pins are over the flow's
+       0.075 ns at ss_100C_1v60, worst 0.083 ns at u_hist_bank0/u_macro/csb0.
+   * - SRAM pin slew in sign-off
+     - Sign-off holds the address and mask pins to the macro Liberty's
+       0.04 ns (worst 0.070 ns at ss_100C_1v60), because the timer refuses a
+       slew limit on a single pin. This stands as a fault of the timer.
