@@ -102,8 +102,10 @@ dict for {name fields} $flat {
     set side [expr {$direction eq "input" ? "in" : "out"}]
     foreach check {setup hold} flat_slack [list $flat_setup $flat_hold] plain_slack [list $plain_setup $plain_hold] \
             model_slack [list $model_setup $model_hold] {
-        if {$plain_slack eq "none" || $model_slack eq "none"} {
-            if {$plain_slack ne $model_slack} { miss "$name $check slack is $model_slack in the model, $plain_slack in the layout" }
+        if {"none" in [list $flat_slack $plain_slack $model_slack]} {
+            if {$flat_slack ne "none" || $plain_slack ne "none" || $model_slack ne "none"} {
+                miss "$name $check slack is $model_slack in the model, $flat_slack in the layout"
+            }
             continue
         }
         set difference [expr {$model_slack - $plain_slack}]
