@@ -640,8 +640,7 @@ Error path budget
 -----------------
 
 An error word must reach the tap memory within 18 core cycles of its last bit at
-the port, counted from the port edge that launches its last nibble. The design's
-budget is 17 cycles, leaving one for synchronizer metastability. The table gives
+the port, counted from the port edge that launches its last nibble. The table gives
 the worst case: a pair that starts on a rising edge, the write pointer just
 missing a core edge and the word just missing its channel's sample edge.
 
@@ -708,10 +707,10 @@ The clock edges alone take 212.5 ns, 17.0 cycles, and I + t_p comes on top.
      - 12.5 ns
 
 The capture at the next, opposite edge costs the extra half-bit, so the worst
-case exceeds the 17-cycle budget by I + t_p, at most 0.25 cycles, and stays
-within the requirement's 18 cycles at both corners. A metastable first
-synchronizer flop adds nothing beyond the table, which already takes the latest
-core edge that can sample the pointer. A pair that starts on a falling edge is
+case exceeds 17 cycles by I + t_p, at most 0.25 cycles, and stays within the
+requirement's 18 cycles at both corners. A metastable first synchronizer flop
+adds nothing beyond the table, which already takes the latest core edge that can
+sample the pointer,, so no cycle is kept in reserve for it. A pair that starts on a falling edge is
 written 12.5 ns earlier and takes at most 16.25 cycles at ss.
 
 ADC clock tolerance
@@ -863,8 +862,8 @@ dropped.
 adc_rst_n must clear the write pointer, and the cleared pointer must reach the
 core through the pointer synchronizer before the read side stops holding. In
 each lane that is 1 ADC cycle to sample, 3 to pass the synchronizer and about 2
-for the delay line, the pointer register and the two core_clk synchronizer
-flops, with margin to 8 ADC cycles. On the core side it is 1 cycle to sample, 3
+for the pointer register and the two core_clk synchronizer flops, with margin to
+8 ADC cycles. On the core side it is 1 cycle to sample, 3
 to pass the synchronizer, 2 for the pointer synchronizer and 1 for the read
 pointer to follow, 7 core_clk cycles, taken as 8. The ADC clocks must run during
 the reset, because the lane's synchronizer and its flops clear on them.
