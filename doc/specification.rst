@@ -710,8 +710,8 @@ The capture at the next, opposite edge costs the extra half-bit, so the worst
 case exceeds 17 cycles by I + t_p, at most 0.25 cycles, and stays within the
 requirement's 18 cycles at both corners. A metastable first synchronizer flop
 adds nothing beyond the table, which already takes the latest core edge that can
-sample the pointer,, so no cycle is kept in reserve for it. A pair that starts on a falling edge is
-written 12.5 ns earlier and takes at most 16.25 cycles at ss.
+sample the pointer, so no cycle is kept in reserve for it. A pair that starts on
+a falling edge is written 12.5 ns earlier and takes at most 16.25 cycles at ss.
 
 ADC clock tolerance
 -------------------
