@@ -52,9 +52,9 @@ $(KEYS)/%.key: FORCE
 	@echo '$($(shell echo $* | tr a-z A-Z)_KEY)' | cmp -s - $@ || echo '$($(shell echo $* | tr a-z A-Z)_KEY)' > $@
 
 # macro views
-# The Liberty copy replaces the 0.04 ns slew limit on address and mask pins, which no kit cell meets at
-# ss, by 0.075 ns: a buf_8 at ss_100C_1v60 gives 0.055 ns into the 6.9 fF pin and a short wire.
-# OpenSTA takes no slew limit on a pin from the SDC, so the limit travels with the view.
+# The Liberty copy replaces the 0.04 ns slew limit on address and mask pins by 0.075 ns for the layout
+# stages alone, whose repairs stop at a pin they may not touch (RSZ-0090). The inverter pairs at the pins
+# hold the kit's 0.04 ns, which sign-off reads from the kit's own view and the stages report.
 # The LEF copy gives every input pin a gate area, so that antenna repair sees the macro's inputs. It also
 # opens the met4 obstruction between each supply ring strip and the macro's top and bottom edges, where the
 # GDS holds no met4, so that the block's straps can land on the strips.
@@ -198,6 +198,7 @@ clean:
 CTS_KEY          := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/cts.tcl $(SDC_FILES))
 GLOBAL_ROUTE_KEY := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/global_route.tcl $(SDC_FILES))
 ROUTE_KEY        := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/route.tcl $(SDC_FILES))
+ECO_KEY          := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/eco.tcl $(SDC_FILES))
 FINISH_KEY       := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/finish.tcl $(SDC_FILES))
 GDS_KEY          := $(call hash,flow/stream_gds.py)
 
@@ -207,7 +208,7 @@ LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 GDS       := $(DB)/$(DESIGN).gds
 IMAGE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
 
-.PHONY: cts global_route route finish gds images
+.PHONY: cts global_route route eco finish gds images
 
 cts: $(DB)/4_cts.odb
 
@@ -227,9 +228,16 @@ $(DB)/6_route.odb: $(KEYS)/route.key $(DB)/5_global_route.odb
 	$(call run_stage,route,6_route)
 	@cat $(REPORT)/6_route_checks.rpt
 
+# the last setup, hold, slew and SRAM pin feed repairs on the routed layout, rerouting what they change
+eco: $(DB)/7_eco.odb
+
+$(DB)/7_eco.odb: $(KEYS)/eco.key $(DB)/6_route.odb
+	$(call run_stage,eco,7_eco)
+	@cat $(REPORT)/7_eco.rpt
+
 finish: $(DB)/7_final.odb gds images
 
-$(DB)/7_final.odb: $(KEYS)/finish.key $(DB)/6_route.odb
+$(DB)/7_final.odb: $(KEYS)/finish.key $(DB)/7_eco.odb
 	$(call run_stage,finish,7_final)
 	@cat $(REPORT)/7_final_summary.rpt
 

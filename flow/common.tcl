@@ -69,24 +69,49 @@ proc check_macros {} {
     }
 }
 
-# delay stages of an adc clock line, in order from its port
-proc delay_line_stages {port} {
+# cells of an adc data line in order from its port, past any port buffer
+proc data_line_stages {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set stages {}
-    while {1} {
+    for {set hops 0} {$hops < 2 * $::data_delay_stages} {incr hops} {
         set next NULL
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match *__clkdlybuf4s* [[$inst getMaster] getName]]} { set next $inst }
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {$master eq $::data_delay_cell || (![llength $stages] && [regexp {__(clk)?buf_[0-9]+$} $master])} {
+                set next [$iterm getInst]
+            }
         }
         if {$next eq "NULL"} break
-        lappend stages $next
+        if {[[$next getMaster] getName] eq $::data_delay_cell} {
+            lappend stages $next
+        } elseif {[llength $stages]} {
+            break
+        }
         set net [[$next findITerm X] getNet]
     }
-    if {[llength $stages] != $::adc_delay_stages} {
-        fail "$port has [llength $stages] delay stages, the settings ask for $::adc_delay_stages"
+    if {[llength $stages] != $::data_delay_stages} {
+        fail "$port has [llength $stages] data delay cells, the settings ask for $::data_delay_stages"
     }
     return $stages
+}
+
+# The lines keep their cells and inner nets through every repair.
+proc keep_data_lines {} {
+    set lines 0
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {![regexp {^adc[01]_data\[[0-3]\]$} [$port getName]]} continue
+        set stages [data_line_stages [$port getName]]
+        foreach stage $stages { $stage setDoNotTouch 1 }
+        foreach stage [lrange $stages 0 end-1] { [[$stage findITerm X] getNet] setDoNotTouch 1 }
+        incr lines
+    }
+    if {$lines != 8} { fail "$lines adc data lines found, 8 expected" }
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::data_delay_cell} { incr count }
+    }
+    if {$count != 8 * $::data_delay_stages} { fail "$count cells of $::data_delay_cell, only the data lines may use it" }
 }
 
 # The tree builder gives each SRAM clock pin a leaf of its own and sizes some down to buf_1 for delay, and
@@ -110,38 +135,96 @@ proc strengthen_macro_clock_leaves {} {
     return $count
 }
 
-proc sram_buffered_pin {iterm} {
+# Drivers of clock nets that break the clock-path slew limit (the pins held to no more than it) are taken one size up, where the tree's own
+# cells allow it. Returns the number resized.
+proc sharpen_clock_nets {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set resized 0
+    set done {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} continue
+        if {$limit > $::clock_slew_limit} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [[ord::get_db_block] findInst [get_full_name [$driver instance]]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst getName] in $done} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*__(clkbuf|buf|clkinv|inv|sdlclkp)_)([0-9]+)$} $master -> stem kind size]} continue
+            set sizes [dict get {clkbuf {1 2 4 8 16} buf {1 2 4 6 8 12 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16} sdlclkp {1 2 4}} $kind]
+            set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+            if {$next eq ""} continue
+            $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
+            lappend done [$inst getName]
+            incr resized
+        }
+    }
+    return $resized
+}
+
+proc sram_driven_pin {iterm} {
     if {[$iterm getNet] eq "NULL"} { return 0 }
     set name [[$iterm getMTerm] getName]
-    foreach pattern $::sram_buffered_pins { if {[string match $pattern $name]} { return 1 } }
+    foreach pattern $::sram_driven_pins { if {[string match $pattern $name]} { return 1 } }
     return 0
 }
 
-# Timing and slew repair put inv_1 and clkbuf_1 cells in front of the SRAM pin buffers, whose long wires
-# gave the buffers up to 1.1 ns of input slew and the SRAM pins 0.088 ns at ss on sign-off's extraction.
-# Such feeds are taken to drive 4 and kept from being sized down again.
-proc strengthen_sram_pin_feeds {} {
-    set count 0
-    foreach macro [[ord::get_db_block] getInsts] {
-        if {[[$macro getMaster] getName] ne $::sram_master} continue
-        foreach iterm [$macro getITerms] {
-            if {![sram_buffered_pin $iterm]} continue
-            foreach output [[$iterm getNet] getITerms] {
-                if {![$output isOutputSignal]} continue
-                set input [[$output getInst] findITerm A]
-                if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-                foreach feed [[$input getNet] getITerms] {
-                    if {![$feed isOutputSignal]} continue
-                    set cell [$feed getInst]
-                    if {![regexp {^(.*__(clk)?(buf|inv)_)[12]$} [[$cell getMaster] getName] -> stem]} continue
-                    $cell swapMaster [[ord::get_db] findMaster ${stem}4]
-                    $cell setDoNotTouch 1
-                    incr count
-                }
-            }
+# The pin pair's first inverter needs an input edge under about 0.15 ns at ss for the pin to stay under the
+# macro's 0.04 ns. A feed that is slower has its driver taken to drive 8 where that is a buffer or inverter,
+# and where that is not enough, a buffer of its own beside the pair. estimate names the parasitics to
+# estimate after each step, none keeps those that are loaded.
+proc slow_sram_pin_feeds {} {
+    set slow {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *_pin_feed [$inst getName]]} continue
+        set pin [sta::find_pin [[$inst findITerm A] getName]]
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::sram_feed_slew} { lappend slow $inst }
+    }
+    return $slow
+}
+proc sharpen_sram_pin_feeds {estimate} {
+    set resized 0
+    foreach inst [slow_sram_pin_feeds] {
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[$driver isDoNotTouch] || ![regexp {^(.*__(clk)?(buf|inv)_)[124]$} [[$driver getMaster] getName] -> stem]} continue
+            $driver swapMaster [[ord::get_db] findMaster ${stem}8]
+            incr resized
         }
     }
-    return $count
+    if {$estimate ne "none"} { estimate_parasitics $estimate }
+    set buffered 0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [slow_sram_pin_feeds] {
+        lassign [$inst getLocation] x y
+        $inst setDoNotTouch 0
+        set buffer [insert_buffer -load_pins [sta::find_pin [[$inst findITerm A] getName]] -buffer_cell $::sram_feed_buffer \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name [$inst getName]_buffer -net_name [$inst getName]_input]
+        [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+        $inst setDoNotTouch 1
+        incr buffered
+    }
+    if {$estimate ne "none"} { estimate_parasitics $estimate }
+    return [list $resized $buffered [llength [slow_sram_pin_feeds]]]
+}
+
+# worst slew at the SRAM's driven pins, {pin slew}
+proc worst_sram_pin_slew {} {
+    set worst {"" 0.0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        foreach iterm [$inst getITerms] {
+            if {![sram_driven_pin $iterm]} continue
+            set pin [sta::find_pin [$iterm getName]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > [lindex $worst 1]} { set worst [list [$iterm getName] $slew] }
+        }
+    }
+    return $worst
 }
 
 # registers that an input port reaches through buffers, inverters and hold delay cells alone

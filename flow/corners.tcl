@@ -59,6 +59,75 @@ proc clock_sinks {clock} {
     return [lsort -unique $pins]
 }
 
+proc mean_latency {clock} {
+    set values {}
+    foreach pin [clock_sinks $clock] {
+        set latency [pin_latency $pin $::slow_corner]
+        if {[llength $latency]} { lappend values [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}] }
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# The cfg_clk delay cells between its port and its entry buffer are taken out and chosen again, one at a
+# time, while each brings cfg_clk's mean insertion nearer core_clk's. Returns {cells cfg_mean core_mean}.
+proc match_cfg_insertion {estimate} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm cfg_clk] getNet]
+    set entry [$block findInst [get_full_name [get_cells cfg_clock_entry*]]]
+    $entry setDoNotTouch 0
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {![string match cfg_clock_delay* [$inst getName]]} continue
+        $inst setDoNotTouch 0
+        [[$inst findITerm X] getNet] setDoNotTouch 0
+        lappend delays $inst
+    }
+    foreach inst $delays {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    if {[[[$entry findITerm A] getNet] getName] ne [$port_net getName]} { fail "cfg_clk delay cells were not removed" }
+    set location [$entry getLocation]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[lindex $location 0] / double($dbu)}]
+    set y [expr {[lindex $location 1] / double($dbu)}]
+    estimate_parasitics $estimate
+    set core_mean [mean_latency core_clk]
+    set count 0
+    while {1} {
+        set gap [expr {$core_mean - [mean_latency cfg_clk]}]
+        set best ""
+        foreach cell $::cfg_delay_cells {
+            begin_trial
+            insert_buffer -net [$port_net getName] -buffer_cell $cell -location [list $x $y] \
+                -buffer_name cfg_clock_delay -net_name cfg_clock_delayed
+            estimate_parasitics $estimate
+            set trial_gap [expr {$core_mean - [mean_latency cfg_clk]}]
+            end_trial -undo
+            if {abs($trial_gap) < abs($gap) && ($best eq "" || abs($trial_gap) < abs($best_gap))} {
+                set best $cell
+                set best_gap $trial_gap
+            }
+        }
+        if {$best eq ""} break
+        insert_buffer -net [$port_net getName] -buffer_cell $best -location [list $x $y] \
+            -buffer_name cfg_clock_delay -net_name cfg_clock_delayed
+        estimate_parasitics $estimate
+        incr count
+    }
+    set_dont_touch [get_cells -quiet cfg_clock_delay*]
+    set_dont_touch [get_nets -quiet cfg_clock_delayed*]
+    $entry setDoNotTouch 1
+    list $count [mean_latency cfg_clk] $core_mean
+}
+
 proc stage_report {stage} {
     set file [open $::report_dir/${stage}_summary.rpt w]
     foreach {corner side label} [list $::slow_corner max setup $::fast_corner min hold] {
@@ -72,6 +141,8 @@ proc stage_report {stage} {
         set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
         puts $file [format "%-5s %-14s worst slack %7.3f ns" $label $corner $worst]
     }
+    lassign [worst_sram_pin_slew] pin slew
+    puts $file [format "sram driven pins worst slew %.4f ns at %s (macro limit %.2f ns)" $slew $pin $::sram_pin_slew]
 
     # clock trees
     puts $file "\nclock          corner          sinks  insertion mean  max     skew (ns)"

@@ -169,10 +169,6 @@ detailed_placement
 set_dont_touch [list $root $entry]
 set_dont_touch [get_nets core_clock_trunk*]
 
-# The delay lines are found before the tree builder buffers their ports.
-set delay_lines {}
-foreach lane {0 1} { dict set delay_lines $lane [delay_line_stages adc${lane}_clk] }
-
 # The tree builder's result moves by 0.2 ns or more with small changes of the placement, so the tree is
 # built for each of a few slew aims, with and without splitting the spread gates, and the one with the
 # least insertion delay of core_clk at the slow corner is kept.
@@ -230,64 +226,6 @@ foreach lane {0 1 2 3} {
     }
 }
 
-# adc capture leaves
-set capture_buffers {}
-set capture_pins {}
-# The capture registers take the delay line's output through one delay cell and one buffer at the pins of
-# their lane, apart from the tree of the rest of the lane, whose gated branches would otherwise set their
-# insertion delay. The delay cells are weak, and one driving the eight registers alone gave them 151 ps of
-# clock slew at tt_025C_1v80, so the buffer drives them.
-foreach lane {0 1} {
-    set registers {}
-    foreach bit {0 1 2 3} { lappend registers {*}[port_registers adc${lane}_data\[$bit\]] }
-    set line_net [[[lindex [dict get $delay_lines $lane] end] findITerm X] getNet]
-    set x 0.0
-    set y 0.0
-    foreach register $registers {
-        set x [expr {$x + [[$register getBBox] xCenter] / double($dbu) / [llength $registers]}]
-        set y [expr {$y + [[$register getBBox] yCenter] / double($dbu) / [llength $registers]}]
-    }
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $adc_capture_cells 0]] adc${lane}_capture_delay]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lane_buffer_cell] adc${lane}_capture_buffer]
-    set delayed [odb::dbNet_create $block adc${lane}_capture_line]
-    set capture [odb::dbNet_create $block adc${lane}_capture_clock]
-    [$delay findITerm A] connect $line_net
-    [$delay findITerm X] connect $delayed
-    [$buffer findITerm A] connect $delayed
-    [$buffer findITerm X] connect $capture
-    place_near $delay $x $y
-    place_near $buffer $x $y
-    foreach register $registers { move_clock_pin $register $capture }
-    set_dont_touch [get_nets [list adc${lane}_capture_line adc${lane}_capture_clock]]
-    dict set capture_buffers $lane $delay
-    dict set capture_pins $lane [lmap register $registers { sta::find_pin [[$register findITerm D] getName] }]
-}
-estimate_parasitics -placement
-
-# The capture delay cell is sized up in delay until setup at the fast corner holds, which sets the insertion
-# delay at the slow corner. A line that needs more than the last cell has too few stages.
-proc capture_slack {pins} {
-    with_output_to_variable text {
-        report_checks -to $pins -path_delay max -scenes $::fast_corner -format slack_only -digits 4
-    }
-    set slack [lindex [lindex [split [string trim $text] \n] end] end]
-    if {![string is double -strict $slack]} { fail "no capture slack in: $text" }
-    return $slack
-}
-dict for {lane buffer} $capture_buffers {
-    foreach cell $adc_capture_cells {
-        $buffer swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
-        set slack [capture_slack [dict get $capture_pins $lane]]
-        puts [format "adc%d capture delay %s: setup slack %.3f ns at %s" $lane $cell $slack $fast_corner]
-        if {$slack >= $setup_margin} break
-    }
-    if {$slack < $setup_margin} { fail "adc$lane capture misses setup at $fast_corner with $adc_delay_stages delay stages" }
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
 # sram clock leaves
 puts "sram clock leaves: [strengthen_macro_clock_leaves] taken from drive 1 to 2"
 detailed_placement
@@ -295,85 +233,119 @@ estimate_parasitics -placement
 
 # cfg_clk insertion
 # cfg_clk's tree is smaller than core_clk's, so delay cells after its port bring its mean insertion up to
-# core_clk's at the slow corner.
-proc mean_latency {clock} {
-    set values {}
-    foreach pin [clock_sinks $clock] {
-        set latency [pin_latency $pin $::slow_corner]
-        if {[llength $latency]} { lappend values [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}] }
-    }
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-set core_mean [mean_latency core_clk]
-set cfg_net [port_net cfg_clk]
+# core_clk's at the slow corner. The delay cells stand at the pin in front of a strong buffer, which drives
+# the wire to the tree. A delay cell that drove that wire itself broke the clock-path slew limit, and the
+# repair of it moved the insertion.
 set cfg_port [[$block findBTerm cfg_clk] getBBox]
-set cfg_x [expr {[$cfg_port xCenter] / double($dbu)}]
-set cfg_y [expr {[$core yMax] / double($dbu) - 5.0}]
-set count 0
-while {1} {
-    set gap [expr {$core_mean - [mean_latency cfg_clk]}]
-    set best ""
-    foreach cell $cfg_delay_cells {
-        begin_trial
-        insert_buffer -net [$cfg_net getName] -buffer_cell $cell -location [list $cfg_x $cfg_y] \
-            -buffer_name cfg_clock_delay -net_name cfg_clock_delayed
-        estimate_parasitics -placement
-        set trial_gap [expr {$core_mean - [mean_latency cfg_clk]}]
-        end_trial -undo
-        if {abs($trial_gap) < abs($gap) && ($best eq "" || abs($trial_gap) < abs($best_gap))} {
-            set best $cell
-            set best_gap $trial_gap
-        }
-    }
-    if {$best eq ""} break
-    insert_buffer -net [$cfg_net getName] -buffer_cell $best -location [list $cfg_x $cfg_y] \
-        -buffer_name cfg_clock_delay -net_name cfg_clock_delayed
-    estimate_parasitics -placement
-    incr count
-}
+insert_buffer -net [[port_net cfg_clk] getName] -buffer_cell $clock_root_cell \
+    -location [list [expr {[$cfg_port xCenter] / double($dbu)}] [expr {[$core yMax] / double($dbu) - 5.0}]] \
+    -buffer_name cfg_clock_entry -net_name cfg_clock_entry_in
+estimate_parasitics -placement
+lassign [match_cfg_insertion -placement] count cfg_mean core_mean
 puts [format "cfg_clk: %d delay cells, mean insertion %.3f ns against core_clk's %.3f ns at %s" \
-    $count [mean_latency cfg_clk] $core_mean $slow_corner]
+    $count $cfg_mean $core_mean $slow_corner]
 detailed_placement
 
 # sram address, mask and control pins
-# Each pin gets a strong buffer of its own just outside the macro face that holds it, so that its edge is
-# set by that buffer and a few microns of wire. Timing repair put inverter pairs and long wires there
-# before, up to 0.137 ns at ss. Repairs keep off the buffer and its net.
-proc face_location {macro pin_box master} {
-    set box [$macro getBBox]
-    set x [$pin_box xCenter]
-    set y [$pin_box yCenter]
-    set reach [expr {round($::sram_pin_buffer_reach * $::dbu)}]
-    set faces [list \
-        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
-        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
-    set face [lindex [lsort -stride 2 -index 1 -integer $faces] 0]
-    switch $face {
-        west { set x [expr {[$box xMin] - $reach - [$master getWidth]}] }
-        east { set x [expr {[$box xMax] + $reach}] }
-        south { set y [expr {[$box yMin] - $reach - [$master getHeight]}] }
-        north { set y [expr {[$box yMax] + $reach}] }
-    }
-    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+# Each pin is driven by a clkinv_16 right outside the macro face that holds it, fed by a clkinv_8 beside
+# it, so that the pin's edge comes from a strong inverter with a sharp input over a few microns of wire.
+# A buffer's weak first stage cannot meet the macro's 0.04 ns at ss. Repairs keep off the pair and its nets.
+# Pairs are placed in free sites of the rows nearest their pin, since several pins of one face lie within
+# a few microns and the legaliser would push some pairs far out. Taps, macros and placed pairs are kept clear.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
 }
-set sram_buffer_master [[ord::get_db] findMaster $sram_pin_buffer_cell]
-set sram_buffers 0
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell && ![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc free_site {master x y reach} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set near {}
+    foreach box $::taken {
+        lassign $box x0 y0 x1 y1
+        if {$x1 > $x - $reach && $x0 < $x + $reach && $y1 > $y - $reach && $y0 < $y + $reach} { lappend near $box }
+    }
+    set best {}
+    foreach row $::rows {
+        lassign $row rx0 ry0 rx1 ry1 orient
+        if {$ry1 < $y - $reach || $ry0 > $y + $reach} continue
+        set first [expr {max($rx0, $rx0 + (($x - $reach - $rx0) / $::site_width) * $::site_width)}]
+        for {set cx $first} {$cx + $width <= min($rx1, $x + $reach)} {incr cx $::site_width} {
+            set distance [expr {hypot($cx + $width / 2 - $x, $ry0 + $height / 2 - $y)}]
+            if {[llength $best] && $distance >= [lindex $best 2]} continue
+            set clear 1
+            foreach box $near {
+                lassign $box x0 y0 x1 y1
+                if {$cx < $x1 && $x0 < $cx + $width && $ry0 < $y1 && $y0 < $ry0 + $height} { set clear 0; break }
+            }
+            if {$clear} { set best [list $cx $ry0 $distance $orient] }
+        }
+    }
+    if {![llength $best]} { fail "no free site for [$master getName] near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])" }
+    lassign $best cx cy distance orient
+    lappend ::taken [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
+    return [list $cx $cy $orient]
+}
+proc place_fixed {inst site} {
+    lassign $site x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+set pin_inverter [[ord::get_db] findMaster $sram_pin_inverter]
+set feed_inverter [[ord::get_db] findMaster $sram_pin_feed_inverter]
+set sram_pairs {}
 foreach macro [$block getInsts] {
     if {[[$macro getMaster] getName] ne $sram_master} continue
     foreach iterm [$macro getITerms] {
-        if {![sram_buffered_pin $iterm]} continue
+        if {![sram_driven_pin $iterm]} continue
         set name [string map {\\ {} / _ [ _ ] {}} "[$macro getName]_[[$iterm getMTerm] getName]"]
-        set buffer [insert_buffer -load_pins [sta::find_pin [$iterm getName]] -buffer_cell $sram_pin_buffer_cell \
-            -location [face_location $macro [$iterm getBBox] $sram_buffer_master] \
-            -buffer_name ${name}_buffer -net_name ${name}_drive]
-        set buffer [$block findInst [get_full_name $buffer]]
-        $buffer setDoNotTouch 1
-        [[$buffer findITerm X] getNet] setDoNotTouch 1
-        incr sram_buffers
+        set source [$iterm getNet]
+        set inverter [odb::dbInst_create $block $pin_inverter ${name}_pin_inverter]
+        set feed [odb::dbInst_create $block $feed_inverter ${name}_pin_feed]
+        set middle [odb::dbNet_create $block ${name}_pin_middle]
+        set drive [odb::dbNet_create $block ${name}_pin_drive]
+        $iterm disconnect
+        [$feed findITerm A] connect $source
+        [$feed findITerm Y] connect $middle
+        [$inverter findITerm A] connect $middle
+        [$inverter findITerm Y] connect $drive
+        $iterm connect $drive
+        foreach object [list $inverter $feed $middle $drive] { $object setDoNotTouch 1 }
+        lappend sram_pairs $iterm $inverter $feed
     }
 }
-puts "sram pins: $sram_buffers buffers of $sram_pin_buffer_cell"
+# the inverters at the pins first, then their feeds beside them
+set search [expr {round(30 * $dbu)}]
+foreach {iterm inverter feed} $sram_pairs {
+    set pin [$iterm getBBox]
+    place_fixed $inverter [free_site $pin_inverter [$pin xCenter] [$pin yCenter] $search]
+}
+foreach {iterm inverter feed} $sram_pairs {
+    set box [$inverter getBBox]
+    place_fixed $feed [free_site $feed_inverter [$box xCenter] [$box yCenter] $search]
+}
+global_connect
 detailed_placement
+
+# every pair stands at its pin
+set farthest 0.0
+foreach {iterm inverter feed} $sram_pairs {
+    set pin [$iterm getBBox]
+    set output [[$inverter findITerm Y] getBBox]
+    set distance [expr {hypot([$pin xCenter] - [$output xCenter], [$pin yCenter] - [$output yCenter]) / double($dbu)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $sram_pin_distance} { fail [format "%s stands %.1f um from %s" [$inverter getName] $distance [$iterm getName]] }
+}
+puts [format "sram pins: %d inverter pairs of %s and %s, farthest %.1f um from its pin" \
+    [expr {[llength $sram_pairs] / 3}] $sram_pin_feed_inverter $sram_pin_inverter $farthest]
 
 # constraints again, now with the port budgets against the built trees
 set ::clock_tree_built 1
@@ -381,10 +353,12 @@ read_constraints
 estimate_parasitics -placement
 
 # setup at the slow corner and hold at the fast one
-repair_design
+# scan_en is held by case analysis in func mode, and its tree would otherwise be left over the slew limit
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-puts "sram pin feeds: [strengthen_sram_pin_feeds] taken to drive 4"
+estimate_parasitics -placement
+puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" {*}[sharpen_sram_pin_feeds -placement] $sram_feed_slew]
 detailed_placement
 check_placement
 global_connect

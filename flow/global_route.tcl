@@ -37,10 +37,16 @@ estimate_parasitics -global_routing
 repair_clock_tree -max_skew $clock_max_skew
 puts "sram clock leaves: [strengthen_macro_clock_leaves] taken from drive 1 to 2"
 estimate_parasitics -global_routing
-repair_design
+# the tree repair tunes each clock alone, so cfg_clk is matched to core_clk again
+puts [format "cfg_clk: %d delay cells, mean insertion %.3f ns against core_clk's %.3f ns at %s" \
+    {*}[match_cfg_insertion -global_routing] $slow_corner]
+# scan_en is held by case analysis in func mode, and its tree would otherwise be left over the slew limit
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-puts "sram pin feeds: [strengthen_sram_pin_feeds] taken to drive 4"
+estimate_parasitics -global_routing
+puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" {*}[sharpen_sram_pin_feeds -global_routing] $sram_feed_slew]
+puts "clock nets: [sharpen_clock_nets] drivers taken one size up for the clock-path slew limit"
 
 # The repairs move and add cells, so the whole design is routed again on the legal placement; an
 # incremental route of the changed nets left a few gcell edges over capacity.

@@ -4,36 +4,28 @@ read_sdc $sdc_func
 set_layer_values
 set block [ord::get_db_block]
 
-# The ADC capture clocks reach their flops through the placed delay line, whose latency is real before any
-# tree is built; they are timed propagated so that the same-edge capture sees it.
-set_propagated_clock [get_clocks {adc0_clk adc1_clk}]
+keep_data_lines
 
 # timing-driven global placement
 global_placement -timing_driven -density $placement_density
 
-# adc delay lines
-# The placer strings a line's stages out toward the lane's far registers, and the wires then add to its
-# delay; the stages stand in one column at their clock pin instead, one row apart.
+# adc data lines and capture registers
+# The placer strings a line out toward the lane's far registers, and its wires then add to the delay.
+# Each line stands in a column above its pin, one row a cell, and the bit's capture registers above it,
+# so that the pin, the line and the capture share one spot and the lane's clock reaches them on one leaf.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach lane {0 1} {
-    set pin [[$block findBTerm adc${lane}_clk] getBBox]
-    set y [[$block getCoreArea] yMin]
-    foreach stage [delay_line_stages adc${lane}_clk] {
-        $stage setLocation [$pin xCenter] $y
-        $stage setPlacementStatus PLACED
-        set y [expr {$y + $row_height}]
-    }
-}
-
-# adc capture registers
-# A lane's capture registers stand in a column above its delay line, so that the line's weak last stage
-# drives a short net to their clock buffer.
-foreach lane {0 1} {
-    set pin [[$block findBTerm adc${lane}_clk] getBBox]
-    set y [expr {[[$block getCoreArea] yMin] + ($adc_delay_stages + 1) * $row_height}]
     foreach bit {0 1 2 3} {
-        foreach register [port_registers adc${lane}_data\[$bit\]] {
-            $register setLocation [$pin xCenter] $y
+        set port adc${lane}_data\[$bit\]
+        set x [[[$block findBTerm $port] getBBox] xCenter]
+        set y [[$block getCoreArea] yMin]
+        foreach stage [data_line_stages $port] {
+            $stage setLocation $x $y
+            $stage setPlacementStatus PLACED
+            set y [expr {$y + $row_height}]
+        }
+        foreach register [port_registers $port] {
+            $register setLocation $x $y
             $register setPlacementStatus PLACED
             set y [expr {$y + $row_height}]
         }

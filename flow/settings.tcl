@@ -18,6 +18,11 @@ set tie_cell sky130_fd_sc_hd__conb_1
 # cells whose npc layer breaks npc.2 beside some neighbours (seen in sign-off's DRC): a free site each side
 set padded_cells [list $tie_cell sky130_fd_sc_hd__o21ai_0]
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# The ADC data lines are the only users of this delay cell, whose simulation model carries its delay, so
+# no stage may add one. The lines' own cells stay, since a dont_use cell is only never chosen anew.
+set data_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set data_delay_stages 7
+lappend dont_use_cells $data_delay_cell
 set tap_distance 14
 set routing_layers met1-met4
 set signal_layers {met2 met3}
@@ -74,19 +79,24 @@ set rc_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 # clock trees
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.4
+set clock_slew_limit 0.2
 set clock_gate_tile 600.0
 set clock_gate_spread 1000.0
 set clock_tree_trials {{0.15 0} {0.15 1} {0.2 0} {0.2 1}}
 set lane_buffer_cell sky130_fd_sc_hd__clkbuf_4
 set lane_scan_cell sky130_fd_sc_hd__buf_1
 set port_buffer_cell sky130_fd_sc_hd__buf_4
-set cfg_delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
-set adc_delay_stages 6
-set adc_capture_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
-    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
-set sram_buffered_pins {{addr0\[*} {addr1\[*} {wmask0\[*} csb0 csb1 web0}
-set sram_pin_buffer_cell sky130_fd_sc_hd__buf_8
-set sram_pin_buffer_reach 2.0
+set cfg_delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set sram_driven_pins {{addr0\[*} {addr1\[*} {wmask0\[*} csb0 csb1 web0}
+set sram_pin_inverter sky130_fd_sc_hd__clkinv_16
+# The macro's Liberty measures slew from 10 to 90%, the cells' from 20 to 80%, so its 0.04 ns is 0.030 ns
+# in the cells' terms. A clkinv_8 in front gives the pin about 0.041 ns at ss, a clkinv_16 about 0.037.
+set sram_pin_feed_inverter sky130_fd_sc_hd__clkinv_16
+# rows start 5 um from a macro's top and bottom faces, so pins there get their inverter 9 to 15 um away
+set sram_pin_distance 15.0
+set sram_pin_slew 0.04
+set sram_feed_slew 0.15
+set sram_feed_buffer sky130_fd_sc_hd__buf_8
 set setup_margin 0.05
 set hold_margin 0.1
 
@@ -99,6 +109,10 @@ set antenna_margin 30
 set route_threads 4
 set route_time_limit 3000
 set antenna_rounds 3
+
+# eco: only what still fails on the extracted wires is repaired
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
 
 # finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

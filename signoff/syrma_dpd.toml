@@ -28,10 +28,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-[[timing.macro_pin]]
-name = ["u_*_bank*/u_macro/addr0*", "u_*_bank*/u_macro/addr1*", "u_*_bank*/u_macro/wmask0*"]
-reason = "the macro's Liberty limits its address and mask pins to 0.04 ns, which no kit cell meets at ss_100C_1v60; the flow holds them to 0.075 ns through its run-time copy of the Liberty"
-
 [[timing.port]]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
