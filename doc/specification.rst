@@ -1205,9 +1205,14 @@ alignment. With the chip grid 90 um further north, which swaps the rails'
 straps, sign-off's worst drop on that layout moves by less than 0.02% of the
 supply on either rail.
 
-The block's share of the static drop is 3% of the supply on each rail, 54 mV at
-the 1.80 V of the typical corner at which the drop is judged, with the supply fed
-at the crossings. The power counts 5 mW for each SRAM, 40 mW for the eight.
+The static drop limit is 3% of the supply on each rail, 54 mV at the 1.80 V of
+the typical corner at which the drop is judged. The drop inside the block adds to
+that of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV),
+from the crossings to its cells, and leaves the other half to the chip. A met5
+strap across the block alone is about 23 ohm end to end (0.0285 ohm per square,
+3.2 um wide), and the SRAM current that one strap carries drops about 6 mV at its
+middle, so the chip's half is not spare. Sign-off holds the block to the whole
+3% and reports each rail's figure, which the run record holds to 1.5%. The power counts 5 mW for each SRAM, 40 mW for the eight.
 The logic is estimated at about 35 mW before the workload's activity is known,
 about 75 mW or 42 mA in all. A met1 rail between two straps a distance P apart,
 fed at both ends, drops i r P^2 / 8, with r = 0.26 ohm/um for the 0.48 um rail
