@@ -530,7 +530,13 @@ Requests that meet
      - The accepted step completes. No step is accepted after the frame in which
        RUN is seen clear.
    * - Error word replaced before use
-     - The newer word is taken, and OVERRUN counts one.
+     - The newer word is taken, and OVERRUN counts one. Where a lane's words
+       pop within one core cycle of their channel's sample edge, the crossing
+       can put one word after its edge and the next before the following one,
+       so a frame without an update and an overrun come as a pair. This can
+       happen at any adcM_clk frequency while the phase stays there, in up to
+       about one frame in four, so OVERRUN counts words replaced and not the
+       difference between the two clock rates.
    * - Error word arriving at a full FIFO
      - The word is dropped and not counted. While core_clk runs the FIFO cannot
        fill, because the core pops a word in every cycle.
