@@ -132,11 +132,14 @@ The layout of run 007 has 250 of them on vccd1 and 213 on vssd1.
      - 180 um
      - 135 um
 
-The block's share of the static drop is 3% of the supply on each rail, judged at
-tt_025C_1v80 with 5 mW for each SRAM, and the chip's own drop to the met5 straps
-comes on top of it. The whole sign-off of run 007 measured 94.2 mW at the
-testbench workload, 64.6 mW of it in the SRAMs, and 0.75% (13.4 mV) of static
-drop with the grid fed over every met4 supply pin.
+The static drop limit is 3% of the supply on each rail, 54 mV at the 1.80 V of
+tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to that
+of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
+the crossings to its cells, and the chip grid must keep its own drop to the
+crossings within the other 1.5%. The whole sign-off of run 007 measured 94.2 mW
+at the testbench workload, 64.6 mW of it in the SRAMs, and 0.75% (13.4 mV) of
+static drop with the grid fed over every met4 supply pin. No run record yet
+gives the drop with the block fed at the crossings alone.
 
 Clocks
 ======
