@@ -412,8 +412,9 @@ with its reason in the file.
   latency, and no hold check.
 * The three resets, test_mode and scan_en have a maximum delay of one core_clk
   period and no hold check.
-* The SRAM's address and mask pins have a maximum transition of 0.08 ns in place
-  of the Liberty's 0.04 ns, which no kit cell meets.
+* Transitions are limited to 1.0 ns on every data net and 0.2 ns on every clock
+  path. The SRAM's pins keep the macro Liberty's own limits (0.04 ns on the
+  address and mask pins).
 * The SRAM's own delays carry a derate of 10% either way, because it has a
   typical view only.
 

@@ -777,12 +777,16 @@ Memories
      - delayed read, one per frame
      - history write, one per frame, and AXI reads
 
-Every SRAM address, mask and control pin is driven straight from a register
-through one strong buffer at the pin. The macro's Liberty limits the slew on its
-address and mask pins to 0.04 ns, which no kit cell meets at ss (a buf_8 with
-only the pin's load gives about 0.044 ns). The constraints set 0.08 ns on those
-pins instead, and they are listed as macro pins whose Liberty limit no cell
-meets. SRAM address and data registers carry no reset. Memory contents survive
+Every SRAM address, mask, chip-select and write-enable pin is driven from its
+register through a pair of inverters at the pin, a sky130_fd_sc_hd__clkinv_16
+within about 15 um of the pin and another clkinv_16 beside it. The macro's
+Liberty limits the slew on its address and mask pins to 0.04 ns at 10 to 90%,
+which is about 0.030 ns in the cells' 20 to 80% terms. A buffer cannot meet it at
+ss, because its weak first stage sets its output edge (buf_8 and clkbuf_16 give
+0.049 to 0.054 ns into 8.9 fF at ss_100C_1v60), while a clkinv_16 fed by a sharp
+edge gives about 0.037 ns. A clkinv_8 in front leaves the pin at about 0.041
+ns, so the first stage is a clkinv_16 as well. Sign-off holds the pins to the
+Liberty's own limit. SRAM address and data registers carry no reset. Memory contents survive
 every reset.
 
 Resets
