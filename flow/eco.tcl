@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 read_constraints
 set_thread_count $route_threads
 set block [ord::get_db_block]
-set_placement_padding -masters $padded_cells -left 1 -right 1
+set_placement_padding -masters $eco_padded_cells -left 1 -right 1
 
 # parasitics extracted from the routed wires, max rules at the slow corner and min rules at the fast one
 proc extract_corners {} {

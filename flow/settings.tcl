@@ -113,6 +113,8 @@ set antenna_rounds 3
 # eco: only what still fails on the extracted wires is repaired
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
+# and2_0 beside a buf_1 that the eco's repair put there broke npc.2 in run 008
+set eco_padded_cells [concat $padded_cells sky130_fd_sc_hd__and2_0]
 
 # finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -83,3 +83,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - about 1,897,300 (cells about 371,600 and macros)
+   * - 008_sram_pins_adc_lines_eco
+     - 5be397d and its ECO padding
+     - GDS, sign-off slack, electrical, DRC, LVS, antenna
+     - +0.402
+     - 0.000
+     - +0.082
+     - 0
+     - 0
+     - 1,905,495 (placed, cells and macros)
