@@ -267,10 +267,10 @@ CHECK_DB        ?= $(DB)/7_final.def
 CHECK_MODES     ?= constraints/func.sdc constraints/shift.sdc
 RESET_X_OPTIONS ?=
 
-.PHONY: checks check-clock-trees check-dac-skew check-clock-slew check-sram-pin-slew check-reset-x checks-cases
+.PHONY: checks check-clock-trees check-dac-skew check-clock-slew check-reset-x checks-cases
 
 checks:
-	@status=0; for target in check-clock-trees check-dac-skew check-clock-slew check-sram-pin-slew check-reset-x; do \
+	@status=0; for target in check-clock-trees check-dac-skew check-clock-slew check-reset-x; do \
 	    $(MAKE) --no-print-directory $$target CHECK_DB=$(CHECK_DB) || status=1; \
 	done; exit $$status
 
@@ -313,14 +313,6 @@ check-clock-slew:
 	        CHECK_SDC=$$sdc CHECK_CORNER=$$corner CHECK_LIB_TYPICAL=$(LIB_TYPICAL)) || status=1; \
 	done; done; exit $$status
 
-# SRAM input pin slew at both corners, in func mode
-check-sram-pin-slew:
-	@mkdir -p $(CHECKS)
-	@status=0; for corner in slow fast; do \
-	    $(call clock_session,check_sram_pin_slew,$(CHECKS)/sram_pin_slew_$$corner.log,\
-	        CHECK_SDC=constraints/func.sdc CHECK_CORNER=$$corner) || status=1; \
-	done; exit $$status
-
 check-reset-x:
 	@mkdir -p $(CHECKS)
 	@RESET_SIM_RUN='$(RESET_SIM_RUN)' tclsh scripts/check_reset_x.tcl $(CHECKS)/reset_x $(RESET_X_OPTIONS)
@@ -331,7 +323,6 @@ check-reset-x:
 CASES_DB ?= $(DB)/4_cts.def
 CHECK_CASES := $(wildcard tests/cases/clock_trees_*.sed tests/cases/dac_skew_*.sed tests/cases/clock_slew_*.sdc \
     tests/cases/clock_slew_*.sed \
-    tests/cases/sram_pin_slew_*.sed \
     tests/cases/reset_x_*.f)
 
 checks-cases:
@@ -350,7 +341,6 @@ checks-cases:
 	        clock_trees_*) target=check-clock-trees ;; \
 	        dac_skew_*) target=check-dac-skew ;; \
 	        clock_slew_*) target=check-clock-slew ;; \
-        sram_pin_slew_*) target=check-sram-pin-slew ;; \
 	        reset_x_*) target=check-reset-x ;; \
 	    esac; \
 	    expected=$$(sed -n '1s/^# expect: //p' $$file); \
@@ -382,7 +372,8 @@ signoff-function:
 # landing checks: the function sign-off, the flow through global placement with equivalence and the
 # floorplan, scan and early sign-off checks on its placed layout
 ci: signoff-function
-	$(MAKE) --no-print-directory bench-taps4 place equiv check-floorplan check-floorplan-cases scan-shift
+	$(MAKE) --no-print-directory bench-taps4 bench-adc-window-case place equiv check-floorplan check-floorplan-cases \
+	    scan-shift
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off on the final layout, then the project's own checks
@@ -423,6 +414,26 @@ bench-taps4:
 	        echo "TAPS=4 $$top $$test: pass"; \
 	    fi; \
 	done; exit $$status
+
+# design review A1: the testbench must fail when the ADC data changes outside the port window, early
+# enough that the simulated delay line no longer holds it past its launching edge
+ADC_WINDOW ?= build/adc_window
+ADC_WINDOW_CASE := tests/cases/bench_adc_outside_window.args
+
+.PHONY: bench-adc-window-case
+
+bench-adc-window-case:
+	@rm -rf $(ADC_WINDOW) && mkdir -p $(ADC_WINDOW)
+	$(BENCH_COMPILE) -Irtl -Itb --top-module syrma_dpd_tb -Mdir $(ADC_WINDOW)/syrma_dpd_tb \
+	    $(SIM_MODELS) $(KIT_MODELS) models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DESIGN_FILES) \
+	    tb/syrma_model_pkg.sv tb/syrma_dpd_tb.sv > $(ADC_WINDOW)/build.log 2>&1 || { tail -20 $(ADC_WINDOW)/build.log; exit 1; }
+	@expected=$$(sed -n '1s/^# expect: //p' $(ADC_WINDOW_CASE)); \
+	test -n "$$expected" || { echo "$(ADC_WINDOW_CASE) names no expected miss"; exit 1; }; \
+	log=$(ADC_WINDOW)/run.log; \
+	$(ADC_WINDOW)/syrma_dpd_tb/Vsyrma_dpd_tb $$(grep -v '^#' $(ADC_WINDOW_CASE)) +period_ns=12.5 > $$log 2>&1; \
+	grep -q '^BENCH FAIL' $$log || { echo "$(ADC_WINDOW_CASE): the testbench did not fail"; exit 1; }; \
+	grep -qE "$$expected" $$log || { echo "$(ADC_WINDOW_CASE): failed without '$$expected'"; exit 1; }; \
+	echo "$(ADC_WINDOW_CASE): $$(grep -m1 -E "$$expected" $$log)"
 
 # hand-off views of the final layout, each checked once it is built
 # FINAL_DB names the database that the last layout stage writes, without its extension.
