@@ -124,4 +124,5 @@ reason = "TRAIN is written only while both ALIGN bits are clear, and the lanes c
 [[extra_bench]]
 top = "syrma_dpd_directed_tb"
 files = ["tb/syrma_dpd_directed_tb.sv"]
-plusargs = ["+test=decode", "+test=windows", "+test=grid_memory", "+test=set_error", "+test=cfg_drain", "+test=grid_write_edge", "+test=poly"]
+plusargs = ["+test=decode", "+test=windows", "+test=grid_memory", "+test=set_error", "+test=cfg_drain", "+test=grid_write_edge", "+test=poly",
+    "+test=backpressure", "+test=strobes", "+test=cfg_release"]

@@ -309,6 +309,56 @@ module syrma_dpd_directed_tb;
     end
   end
 
+  // one transaction at a time, and each response held until it is taken
+  // The checks rest while cfg_rst_n is low, because a transaction in progress then gets no response.
+  int outstanding = 0;
+  bit outstanding_write = 0;
+  bit b_held = 0;
+  bit r_held = 0;
+  logic [1:0] b_held_resp;
+  logic [1:0] r_held_resp;
+  logic [31:0] r_held_data;
+
+  always @(posedge cfg_clk) begin
+    bit write_taken;
+    bit read_taken;
+    write_taken = s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1;
+    read_taken = s_axi_arvalid && s_axi_arready === 1'b1;
+    if (cfg_rst_n !== 1'b1) begin
+      outstanding = 0;
+      b_held = 0;
+      r_held = 0;
+    end else begin
+      if (s_axi_awvalid && !s_axi_wvalid && s_axi_awready === 1'b1)
+        fail("AWREADY with AWVALID alone");
+      if (s_axi_wvalid && !s_axi_awvalid && s_axi_wready === 1'b1)
+        fail("WREADY with WVALID alone");
+      if (b_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_held_resp))
+        fail("write response changed before BREADY");
+      if (r_held && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== r_held_resp || s_axi_rdata !== r_held_data))
+        fail("read response changed before RREADY");
+      if (s_axi_bvalid === 1'b1 && !(outstanding == 1 && outstanding_write))
+        fail("write response with no write outstanding");
+      if (s_axi_rvalid === 1'b1 && !(outstanding == 1 && !outstanding_write))
+        fail("read response with no read outstanding");
+      if ((write_taken || read_taken) && outstanding != 0)
+        fail("request taken while a response is outstanding");
+      if (write_taken && read_taken)
+        fail("read and write taken at one edge");
+      b_held = s_axi_bvalid === 1'b1 && !s_axi_bready;
+      r_held = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      b_held_resp = s_axi_bresp;
+      r_held_resp = s_axi_rresp;
+      r_held_data = s_axi_rdata;
+      if ((s_axi_bvalid === 1'b1 && s_axi_bready) || (s_axi_rvalid === 1'b1 && s_axi_rready))
+        outstanding--;
+      if (write_taken || read_taken) begin
+        outstanding++;
+        outstanding_write = write_taken;
+      end
+    end
+  end
+
   // cfg cycles from the handshake to the edge that takes the response (bready and rready stay high)
   int response_cycles;
   longint handshake_edge;
@@ -972,6 +1022,288 @@ module syrma_dpd_directed_tb;
   endtask
 
 
+  // backpressure: responses held against BREADY and RREADY, requests waiting on a busy slave, and
+  // valid without ready on the address and write channels
+
+  task automatic wait_cfg(int n);
+    repeat (n) @(posedge cfg_clk);
+    #1;
+  endtask
+
+  // hold the pending response for many cycles, then take it at one edge
+  task automatic take_write_response(int hold, logic [1:0] wanted);
+    int responses;
+    responses = b_count;
+    s_axi_bready = 0;
+    wait_cfg(hold);
+    checks++;
+    if (s_axi_bvalid !== 1'b1 || b_count != responses)
+      fail("write response not pending while BREADY is low");
+    s_axi_bready = 1;
+    wait_cfg(1);
+    s_axi_bready = 0;
+    expect_equal("write responses taken", b_count, responses + 1);
+    expect_equal("held BRESP", b_resp, wanted);
+  endtask
+
+  task automatic take_read_response(int hold, logic [1:0] wanted, logic [31:0] data);
+    int responses;
+    responses = r_count;
+    s_axi_rready = 0;
+    wait_cfg(hold);
+    checks++;
+    if (s_axi_rvalid !== 1'b1 || r_count != responses)
+      fail("read response not pending while RREADY is low");
+    s_axi_rready = 1;
+    wait_cfg(1);
+    s_axi_rready = 0;
+    expect_equal("read responses taken", r_count, responses + 1);
+    expect_equal("held RRESP", r_resp, wanted);
+    if (wanted == OKAY)
+      expect_equal("held RDATA", r_data, data);
+  endtask
+
+  task automatic wait_taken(ref int count, input int count_before, input string what);
+    for (int n = 0; n < 20 && count == count_before; n++)
+      @(posedge cfg_clk);
+    #1;
+    checks++;
+    if (count == count_before)
+      fail($sformatf("%s: not taken", what));
+  endtask
+
+  task automatic test_backpressure();
+    int writes, reads;
+    bring_up();
+    write_expect(tap_address(4, 1, 2), 32'h1122_3344, OKAY);
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+
+    // register write held, with a read and a write waiting behind it: the read goes first
+    writes = write_count;
+    reads = read_count;
+    @(posedge cfg_clk);
+    #1;
+    raise_write(TRAIN, 32'h1357_9BDF, 4'hF);
+    wait_taken(write_count, writes, "TRAIN write");
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    wait_cfg(3);
+    s_axi_araddr = DELAY;
+    s_axi_arvalid = 1;
+    raise_write(MU_SHIFT, 32'h0000_0007, 4'hF);
+    take_write_response(40, OKAY);
+    expect_equal("writes taken while the response was held", write_count, writes + 1);
+    expect_equal("reads taken while the response was held", read_count, reads);
+    wait_taken(read_count, reads, "DELAY read behind a held response");
+    s_axi_arvalid = 0;
+    expect_equal("write taken before the read", write_count, writes + 1);
+    take_read_response(40, OKAY, 1);
+    expect_equal("writes taken while the read response was held", write_count, writes + 1);
+    wait_taken(write_count, writes + 1, "MU_SHIFT write behind a held read response");
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    take_write_response(25, OKAY);
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+    read_expect(TRAIN, 32'h1357_9BDF);
+    read_expect(MU_SHIFT, 7);
+
+    // memory windows: grid write, tap read, history write and an unmapped read, each response held
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    begin
+      int address[4];
+      bit write[4] = '{1, 0, 1, 0};
+      logic [1:0] wanted[4] = '{OKAY, OKAY, SLVERR, DECERR};
+      logic [31:0] held[4] = '{0, 32'h1122_3344, 0, 0};
+      address[0] = grid_address(3, 5);
+      address[1] = tap_address(4, 1, 2);
+      address[2] = HIST0 + 4 * 17;
+      address[3] = 'h0800;
+      for (int k = 0; k < 4; k++) begin
+        @(posedge cfg_clk);
+        #1;
+        writes = write_count;
+        reads = read_count;
+        if (write[k]) begin
+          raise_write(address[k], 32'h2468_0000 + k, 4'hF);
+          wait_taken(write_count, writes, "window write");
+          s_axi_awvalid = 0;
+          s_axi_wvalid = 0;
+        end else begin
+          s_axi_araddr = 16'(address[k]);
+          s_axi_arvalid = 1;
+          wait_taken(read_count, reads, "window read");
+          s_axi_arvalid = 0;
+        end
+        // a read waits behind every held response
+        wait_cfg(2);
+        s_axi_araddr = 16'(grid_address(3, 5));
+        s_axi_arvalid = 1;
+        if (write[k])
+          take_write_response(30 + 7 * k, wanted[k]);
+        else
+          take_read_response(30 + 7 * k, wanted[k], held[k]);
+        expect_equal("reads taken while a window response was held", read_count, reads + (write[k] ? 0 : 1));
+        wait_taken(read_count, reads + (write[k] ? 0 : 1), "grid read behind a held response");
+        s_axi_arvalid = 0;
+        take_read_response(12, OKAY, 32'h2468_0000);
+      end
+    end
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+
+    // AWVALID without WVALID, then WVALID without AWVALID, each for many cycles
+    writes = write_count;
+    @(posedge cfg_clk);
+    #1;
+    s_axi_awaddr = 16'(grid_address(30, 2));
+    s_axi_awvalid = 1;
+    wait_cfg(50);
+    expect_equal("writes taken on AWVALID alone", write_count, writes);
+    s_axi_wdata = 32'h0F1E_2D3C;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1;
+    wait_taken(write_count, writes, "write once WVALID rose");
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    wait_cfg(6);
+    writes = write_count;
+    s_axi_wdata = 32'h4B5A_6978;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1;
+    wait_cfg(50);
+    expect_equal("writes taken on WVALID alone", write_count, writes);
+    s_axi_awaddr = 16'(grid_address(29, 2));
+    s_axi_awvalid = 1;
+    wait_taken(write_count, writes, "write once AWVALID rose");
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    wait_cfg(6);
+    read_expect(grid_address(30, 2), 32'h0F1E_2D3C);
+    read_expect(grid_address(29, 2), 32'h4B5A_6978);
+    expect_equal("write responses", b_count, write_count);
+    expect_equal("read responses", r_count, read_count);
+  endtask
+
+  // byte strobes on the grid, tap and history windows and on registers
+
+  function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        old_value[8 * b +: 8] = data[8 * b +: 8];
+    return old_value;
+  endfunction
+
+  task automatic test_strobes();
+    int windows[2];
+    logic [31:0] value[2];
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [1:0] resp;
+    bring_up();
+    windows[0] = grid_address(7, 9);
+    windows[1] = tap_address(3, 2, 1);
+
+    foreach (windows[w]) begin
+      value[w] = 32'h0123_4567 + 32'(w);
+      write_expect(windows[w], value[w], OKAY);
+      for (int strobe = 0; strobe < 16; strobe++) begin
+        data = rand32();
+        write_expect(windows[w], data, OKAY, 4'(strobe));
+        value[w] = merge(value[w], data, 4'(strobe));
+        read_expect(windows[w], value[w]);
+      end
+    end
+
+    // tap writes with ADAPT set are refused under every strobe
+    reg_write(CTRL, 32'h2);
+    for (int strobe = 0; strobe < 16; strobe++)
+      write_expect(windows[1], rand32(), SLVERR, 4'(strobe));
+    read_expect(windows[1], value[1]);
+    reg_write(CTRL, 32'h0);
+    wait_cycles(8);
+
+    // history writes are refused under every strobe; the core may rewrite the word only with 0
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      int address = (strobe % 2 == 0 ? HIST0 : HIST1) + 4 * (16 * strobe + 5);
+      axi_read(address, previous, resp);
+      write_expect(address, 32'hA5C3_965A, SLVERR, 4'(strobe));
+      axi_read(address, data, resp);
+      checks++;
+      if (resp != OKAY || (data !== previous && data !== 0))
+        fail($sformatf("history word 0x%04h reads 0x%08h after a refused write, 0x%08h before", address, data,
+                       previous));
+    end
+
+    // registers: 16-bit coefficients, DELAY with its clamp, and MU_SHIFT
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      logic [31:0] coefficient;
+      axi_read(SUB_G + 4, coefficient, resp);
+      data = rand32();
+      write_expect(SUB_G + 4, data, OKAY, 4'(strobe));
+      read_expect(SUB_G + 4, merge(coefficient, data, 4'(strobe)) & 32'hFFFF);
+      axi_read(DELAY, previous, resp);
+      write_expect(DELAY, data, OKAY, 4'(strobe));
+      previous = merge(previous, data, 4'(strobe)) & 32'hFF;
+      read_expect(DELAY, previous == 0 ? 1 : previous);
+      axi_read(MU_SHIFT, previous, resp);
+      write_expect(MU_SHIFT, data, OKAY, 4'(strobe));
+      read_expect(MU_SHIFT, merge(previous, data, 4'(strobe)) & 32'h1F);
+    end
+  endtask
+
+  // the first AXI handshake after cfg_rst_n: a request held valid from the port's rise is taken at C5,
+  // the third cfg edge after C1, which is the first to sample the port high
+  task automatic test_cfg_release();
+    bring_up();
+    for (int k = 0; k < 16; k++) begin
+      realtime rise;
+      longint first;
+      int writes, reads;
+      bit write;
+      write = k % 2 == 1;
+      @(negedge core_clk);
+      cfg_rst_n = 0;
+      wait_cycles(60);
+      @(posedge cfg_clk);
+      #(real'(k % 8) * core_period / 4.0 + 0.5);
+      rise = $realtime;
+      cfg_rst_n = 1;
+      writes = write_count;
+      reads = read_count;
+      #0.1;
+      if (write)
+        raise_write(k % 4 == 1 ? TRAIN : grid_address(k, 1), 32'h5A00_0000 + k, 4'hF);
+      else begin
+        s_axi_araddr = 16'(k % 4 == 0 ? DELAY : grid_address(k, 1));
+        s_axi_arvalid = 1;
+      end
+      @(posedge cfg_clk);
+      first = core_edge;
+      for (int n = 0; n < 8 && write_count == writes && read_count == reads; n++)
+        @(posedge cfg_clk);
+      #1;
+      checks++;
+      if (write_count == writes && read_count == reads)
+        fail("no handshake after cfg_rst_n");
+      else begin
+        longint taken = write ? write_edge : read_edge;
+        realtime taken_time = (real'(taken) - 0.5) * core_period;
+        expect_equal($sformatf("core edges from C1 to the first handshake (release %0d)", k), taken - first, 8);
+        checks++;
+        if (taken_time - rise > 125.0)
+          fail($sformatf("first handshake %0.2f ns after cfg_rst_n rose", taken_time - rise));
+      end
+      #1;
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_arvalid = 0;
+      wait_cfg(6);
+    end
+  endtask
+
   task automatic finish();
     $display("run %s: %0d checks, %0d failures, %0d core edges, TAPS %0d", test_name, checks, failures,
              core_edge, TAPS);
@@ -993,6 +1325,9 @@ module syrma_dpd_directed_tb;
       "cfg_drain": test_cfg_drain();
       "grid_write_edge": test_grid_write_edge();
       "poly": test_poly();
+      "backpressure": test_backpressure();
+      "strobes": test_strobes();
+      "cfg_release": test_cfg_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
