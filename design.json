@@ -84,7 +84,9 @@
       "+test=adc_phase",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=interface"
+      "+test=interface",
+      "+test=register_edge",
+      "+test=adc_clock"
     ]
   },
   "spec": "doc/specification.rst",

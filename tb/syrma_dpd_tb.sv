@@ -129,9 +129,15 @@ module syrma_dpd_tb;
     return longint'(t * 1000.0);
   endfunction
 
-  // core edge k rises at (k - 1/2) periods
+  // core edge k rises at (k - 1/2) periods, later by the pause for edges after a pause of the clocks
+  longint pause_edge = -1;
+  longint pause_edges = 0;
+
   function automatic longint edge_at(longint t_ps);
-    return (t_ps + period_ps / 2) / period_ps;
+    longint k = (t_ps + period_ps / 2) / period_ps;
+    if (pause_edge >= 0 && k > pause_edge)
+      k = k <= pause_edge + pause_edges ? pause_edge : k - pause_edges;
+    return k;
   endfunction
 
   function automatic longint first_edge_after(longint t_ps);
@@ -139,21 +145,26 @@ module syrma_dpd_tb;
   endfunction
 
   function automatic longint edge_time_ps(longint e);
-    return e * period_ps - period_ps / 2;
+    return e * period_ps - period_ps / 2 + (pause_edge >= 0 && e > pause_edge ? pause_edges * period_ps : 0);
   endfunction
 
   function automatic longint edge_now();
     return edge_at(now_ps());
   endfunction
 
-  // clocks: cfg_clk rises with every odd core edge
+  // clocks: cfg_clk rises with every odd core edge; both stop for pause_edges periods after edge pause_edge
+  longint clock_edges = 0;
+
   initial begin
     forever begin
       #(core_period / 2.0);
       core_clk = 1;
       cfg_clk = ~cfg_clk;
+      clock_edges++;
       #(core_period / 2.0);
       core_clk = 0;
+      if (clock_edges == pause_edge)
+        #(real'(pause_edges) * core_period);
     end
   end
 
@@ -240,7 +251,8 @@ module syrma_dpd_tb;
   int steps_accepted = 0;
   longint first_accept_edge = -1;
   longint last_accept_edge = -1;
-  longint ready_free_until = 0;
+  // RUN as the core used it at each edge: a write at cfg edge X acts from core edge X + 1
+  bit run_used[4] = '{0, 0, 0, 0};
   longint shot_checks = 0;
   longint edge_count_seen = 0;
 
@@ -269,13 +281,13 @@ module syrma_dpd_tb;
     if (e > 8) begin
       bit expect_ready;
       bit check;
-      check = e > ready_free_until && !(core_running(e) && e < core_release_edge + 2);
+      check = !(core_running(e) && e < core_release_edge + 2);
       if (core_port_low && e >= core_fall_edge && e <= core_fall_edge + 1)
         check = 0;
       if (e == cfg_early_edge)
         check = 0;
       expect_ready = core_running(e) && !(core_port_low && e >= core_fall_edge + 2) && !cfg_in_early(e) &&
-                     model.phase_of(e) == 7 && model.run;
+                     model.phase_of(e) == 7 && run_used[(e - 2) & 3];
       if (check && step_ready !== expect_ready)
         fail($sformatf("step_ready %b at edge %0d (frame cycle %0d), expected %b", step_ready, e,
                        model.phase_of(e), expect_ready));
@@ -296,6 +308,7 @@ module syrma_dpd_tb;
       model.core_release(e);
     else
       model.tick(e);
+    run_used[e & 3] = model.run;
     // DAC lanes are low through core reset
     if (!core_running(e) && e > core_reset_edge) begin
       if ({dac0_clk, dac1_clk, dac2_clk, dac3_clk, dac0_data, dac1_data, dac2_data, dac3_data,
@@ -498,8 +511,6 @@ module syrma_dpd_tb;
     if (debug)
       $display("debug: AXI %s 0x%04h handshake at edge %0d (frame cycle %0d)", write ? "write" : "read", address, x,
                model.phase_of(x));
-    if (write && (address & 'hFFFC) == REG_CTRL)
-      ready_free_until = x + 4;
     #1;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
@@ -566,8 +577,8 @@ module syrma_dpd_tb;
       void'(model.mem_check(op.bank, op.address, rdata));
   endtask
 
-  // writes that restart the set-run count are placed away from the decision at E_5, because the note
-  // leaves open whether the count restarts at the handshake or at the access
+  // writes that restart the set-run count land at E_7 or E_0 in most runs, away from the enable at E_5;
+  // the run register_edge places them at every cycle
   function automatic bit restarts_count(int address);
     int a = address & 'hFFFC;
     return a == REG_DELAY || (a >= REG_SEC_M && a < REG_SEC_M + 64) || address_kind(a) == KIND_TAP;
@@ -598,8 +609,8 @@ module syrma_dpd_tb;
     axi_access(0, address, 0, 0, resp, data);
   endtask
 
-  // a write whose handshake falls at E_7 or E_0: whether the core sees it one or three edges later, no
-  // decision of the frame (history reads at E_3 and E_7, update enable at E_5, step_ready at E_6) changes
+  // a write whose handshake falls at E_7 or E_0, clear of every decision of the frame (history reads at
+  // E_3 and E_7, update enable at E_5, step_ready at E_6)
   task automatic reg_write_safe(int address, int data);
     int resp;
     reg_write_safe_resp(address, data, resp);
@@ -632,14 +643,22 @@ module syrma_dpd_tb;
     return int'(model.run) | (int'(model.adapt) << 1) | (int'(model.align[0]) << 2) | (int'(model.align[1]) << 3);
   endfunction
 
-  // ADC lanes: clock, nibbles one nanosecond ahead of each edge
+  // ADC lanes: each nibble changes within the port's window around the edge that launches it
 
   localparam int ADC_ZERO = 0;
   localparam int ADC_TRAIN = 1;
   localparam int ADC_DATA = 2;
   localparam int ADC_RANDOM = 3;
+  localparam int ADC_CONSTANT = 4;
+  localparam int ADC_NOISE = 5;
+
+  // where a nibble changes against its edge: anywhere in the window, or pinned to one of its ends
+  localparam int WINDOW_RANDOM = 0;
+  localparam int WINDOW_EARLY = 1;
+  localparam int WINDOW_LATE = 2;
 
   int adc_mode[2] = '{ADC_ZERO, ADC_ZERO};
+  int adc_constant[2] = '{0, 0};
   bit adc_deliver[2] = '{0, 0};
   int adc_slip[2] = '{0, 0};
   int adc_index[2] = '{0, 0};
@@ -647,6 +666,11 @@ module syrma_dpd_tb;
   longint adc_half_ps[2] = '{12500, 12500};
   longint adc_shift_ps[2] = '{0, 0};
   bit adc_level[2] = '{0, 0};
+  longint adc_edge_ps[2] = '{13537, 19213};
+  longint adc_clock_rise_ps[2] = '{-1, -1};
+  int adc_window = WINDOW_RANDOM;
+  longint adc_early_ps = 1200;
+  int adc_noise = 2000;
   int plant_delay = 6;
   int plant[32][4];
   int probe_value[4];
@@ -670,18 +694,53 @@ module syrma_dpd_tb;
     return sat16(longint'(model.log_x[c][int'(n % 1024)]) - sat16(z >>> 14));
   endfunction
 
+  // the second rising edge of lane m after time t, which ends the read pointer's passage to the write side
+  function automatic longint adc_second_rise_after(int m, longint t);
+    longint period = 2 * adc_half_ps[m];
+    longint k = adc_clock_rise_ps[m] > t ? 0 : (t - adc_clock_rise_ps[m]) / period + 1;
+    return adc_clock_rise_ps[m] + (k + 1) * period;
+  endfunction
+
+  // error FIFO of each lane: the core pops one word per cycle once the synchronized write pointer shows
+  // it, and a word that finds four entries whose pops the write side has not yet seen is dropped
+  longint fifo_seen_ps[2][$];
+  longint fifo_last_pop[2] = '{-1, -1};
+  longint words_dropped = 0;
+
+  function automatic longint fifo_write(int m, longint write_ps);
+    longint pop;
+    while (fifo_seen_ps[m].size() > 0 && fifo_seen_ps[m][0] < write_ps)
+      void'(fifo_seen_ps[m].pop_front());
+    if (fifo_seen_ps[m].size() >= 4) begin
+      words_dropped++;
+      return -1;
+    end
+    pop = first_edge_after(write_ps) + 2;
+    if (pop <= fifo_last_pop[m] && core_running(pop))
+      pop = fifo_last_pop[m] + 1;
+    fifo_last_pop[m] = pop;
+    fifo_seen_ps[m].push_back(adc_second_rise_after(m, edge_time_ps(pop)));
+    return pop;
+  endfunction
+
+  // a word's last nibble is launched three half-bits after its first, and the word is written at the
+  // rising edge after the capture of that nibble at the next, opposite edge
   function automatic int adc_choose(int m, int second, longint edge_ps, bit rising);
     int c = 2 * m + second;
     longint half = adc_half_ps[m];
     longint last_ps = edge_ps + 3 * half;
-    longint write_ps = rising ? last_ps + half : last_ps + 2 * half;
-    longint pop = first_edge_after(write_ps) + 2;
+    longint write_ps = rising ? last_ps + 3 * half : last_ps + 2 * half;
+    longint pop = -1;
     int value = 0;
+    if (adc_mode[m] != ADC_TRAIN && adc_mode[m] != ADC_RANDOM)
+      pop = fifo_write(m, write_ps);
     case (adc_mode[m])
       ADC_TRAIN: value = second ? int'(model.train >> 16) & 'hFFFF : int'(model.train) & 'hFFFF;
       ADC_RANDOM: value = int'(rand32()) & 'hFFFF;
-      ADC_DATA, ADC_ZERO: begin
-        if (core_running(pop)) begin
+      ADC_DATA, ADC_ZERO, ADC_CONSTANT, ADC_NOISE: begin
+        if (pop < 0)
+          value = int'(rand32()) & 'hFFFF;
+        else if (core_running(pop)) begin
           int q = model.phase_of(pop);
           int wait_edges = ((2 * c + 6) - q + 16) % 8;
           longint slot = pop + wait_edges;
@@ -698,7 +757,10 @@ module syrma_dpd_tb;
             if (source >= 0 && !model.output_known(c, source) && model.frame_known(source))
               words_late++;
             value = plant_error(c, source);
-          end
+          end else if (adc_mode[m] == ADC_CONSTANT)
+            value = adc_constant[m] + 300 * second;
+          else if (adc_mode[m] == ADC_NOISE)
+            value = rand_range(-adc_noise, adc_noise);
           if (adc_deliver[m]) begin
             model.push_error(pop, c, sx16(value));
             words_pushed++;
@@ -709,33 +771,64 @@ module syrma_dpd_tb;
     return value & 'hFFFF;
   endfunction
 
+  task automatic wait_until_ps(longint t);
+    if (t > now_ps())
+      #(real'(t - now_ps()) / 1000.0);
+  endtask
+
+  function automatic longint adc_change_offset_ps();
+    case (adc_window)
+      WINDOW_EARLY: return -1200;
+      WINDOW_LATE: return 1200;
+      default: return longint'(rand_range(-int'(adc_early_ps), 1200));
+    endcase
+  endfunction
+
+  task automatic adc_toggle(int m);
+    adc_level[m] = !adc_level[m];
+    if (adc_level[m])
+      adc_clock_rise_ps[m] = now_ps();
+    if (m == 0)
+      adc0_clk = adc_level[m];
+    else
+      adc1_clk = adc_level[m];
+  endtask
+
+  task automatic adc_nibble(int m, longint edge_ps, bit rising);
+    logic [3:0] nibble;
+    if (adc_index[m] == 0 && adc_slip[m] > 0) begin
+      nibble = 4'(rand32());
+      adc_slip[m]--;
+    end else begin
+      if (adc_index[m] == 0 || adc_index[m] == 4)
+        adc_word[m] = adc_choose(m, adc_index[m] / 4, edge_ps, rising);
+      nibble = 4'(adc_word[m] >> (4 * (3 - adc_index[m] % 4)));
+      adc_index[m] = (adc_index[m] + 1) % 8;
+    end
+    if (m == 0)
+      adc0_data = nibble;
+    else
+      adc1_data = nibble;
+  endtask
+
   task automatic adc_lane(int m);
     forever begin
-      longint half = adc_half_ps[m] + adc_shift_ps[m];
-      longint edge_ps;
-      logic [3:0] nibble;
-      adc_shift_ps[m] = 0;
-      #(real'(half - 1000) / 1000.0);
-      edge_ps = now_ps() + 1000;
-      if (adc_index[m] == 0 && adc_slip[m] > 0) begin
-        nibble = 4'(rand32());
-        adc_slip[m]--;
+      longint edge_ps = adc_edge_ps[m];
+      longint change_ps = edge_ps + adc_change_offset_ps();
+      bit rising = !adc_level[m];
+      if (change_ps < edge_ps) begin
+        wait_until_ps(change_ps);
+        adc_nibble(m, edge_ps, rising);
+        wait_until_ps(edge_ps);
+        adc_toggle(m);
       end else begin
-        if (adc_index[m] == 0 || adc_index[m] == 4)
-          adc_word[m] = adc_choose(m, adc_index[m] / 4, edge_ps, !adc_level[m]);
-        nibble = 4'(adc_word[m] >> (4 * (3 - adc_index[m] % 4)));
-        adc_index[m] = (adc_index[m] + 1) % 8;
+        wait_until_ps(edge_ps);
+        adc_toggle(m);
+        wait_until_ps(change_ps);
+        adc_nibble(m, edge_ps, rising);
       end
-      if (m == 0)
-        adc0_data = nibble;
-      else
-        adc1_data = nibble;
-      #1;
-      adc_level[m] = !adc_level[m];
-      if (m == 0)
-        adc0_clk = adc_level[m];
-      else
-        adc1_clk = adc_level[m];
+      adc_edge_ps[m] = edge_ps + adc_half_ps[m] + adc_shift_ps[m];
+      adc_shift_ps[m] = 0;
     end
   endtask
 
@@ -978,12 +1071,13 @@ module syrma_dpd_tb;
   endtask
 
   // an access whose handshake should fall at core edge target
-  task automatic axi_at(longint target, bit write, int address, int data, output int resp, output int rdata);
+  task automatic axi_at(longint target, bit write, int address, int data, output int resp, output int rdata,
+                        input int strobe = 'hF);
     longint p = target - axi_latency;
     if (p % 2 == 0)
       p--;
     wait_edge(p - 1);
-    axi_access(write, address, data, 'hF, resp, rdata);
+    axi_access(write, address, data, strobe, resp, rdata);
   endtask
 
   function automatic void dac_log_clear();
@@ -1282,6 +1376,7 @@ module syrma_dpd_tb;
     wait_frames(20);
     for (int it = 0; it < 16; it++) begin
       adapt_off();
+      adc_window = it % 3;
       wait (adc_index[0] == (it * 5) % 8);
       adc_reset_pulse();
       if (it == 8) begin
@@ -1332,11 +1427,12 @@ module syrma_dpd_tb;
       end
       dac_log_on = 0;
     end
+    adc_window = WINDOW_RANDOM;
     $display("FIGURE error_to_tap_max_cycles %0.2f", worst);
     $display("FIGURE error_register_latency_min_cycles %0.2f", pop_min);
     $display("FIGURE error_register_latency_max_cycles %0.2f", pop_max);
-    if (pop_min < 3.0 || pop_max > 7.0)
-      fail("error register latency outside 3 to 7 cycles");
+    if (pop_min < 4.0 || pop_max > 6.0)
+      fail("error register latency outside 4 to 6 cycles");
 
     // ADC reset alone with ALIGN = 0 and adaptation on: no update until the lanes are aligned again
     adapt_off();
@@ -1375,6 +1471,61 @@ module syrma_dpd_tb;
     if (model.updates - u < 100)
       fail("no updates after the lanes were aligned again");
     adapt_off();
+
+    // LOCK clears on a mismatch at the locked boundary while ALIGN is set, and sets again on the pair
+    adc_deliver[0] = 0;
+    adc_deliver[1] = 0;
+    adc_mode[0] = ADC_TRAIN;
+    adc_mode[1] = ADC_TRAIN;
+    wait_frames(1);
+    set_ctrl(model.run, 0, 1, 1);
+    wait_lock(3, "training with both ALIGN bits set");
+    adc_mode[0] = ADC_RANDOM;
+    wait_frames(4);
+    reg_read(REG_STATUS, status);
+    if ((status & 3) != 2)
+      fail($sformatf("STATUS 0x%0h with other data than the pair on lane 0 and ALIGN set", status));
+    adc_mode[0] = ADC_TRAIN;
+    wait_lock(3, "the pair again on lane 0");
+
+    // a slip of one nibble on lane 1 moves its boundary; the lane locks at the new one
+    adc_slip[1] = 1;
+    adc_mode[1] = ADC_RANDOM;
+    wait_frames(4);
+    reg_read(REG_STATUS, status);
+    if ((status & 3) != 1)
+      fail($sformatf("STATUS 0x%0h after lane 1 slipped a nibble with ALIGN set", status));
+    adc_mode[1] = ADC_TRAIN;
+    wait_lock(3, "the pair on lane 1 at its new boundary");
+    set_ctrl(model.run, 0, 0, 0);
+    wait_frames(2);
+    adc_mode[0] = ADC_DATA;
+    adc_mode[1] = ADC_DATA;
+    wait_frames(2);
+    adc_deliver[0] = 1;
+    adc_deliver[1] = 1;
+    wait_frames(2);
+    adapt_on();
+    u = model.updates;
+    wait_frames(40);
+    if (model.updates - u < 100)
+      fail("no updates after lane 1 locked at its new boundary");
+    reg_read(REG_STATUS, status);
+    if ((status & 3) != 3)
+      fail($sformatf("STATUS 0x%0h after error data with ALIGN clear", status));
+    adapt_off();
+  endtask
+
+  task automatic wait_lock(int mask, string what);
+    int status = 0;
+    int polls = 0;
+    do begin
+      wait_frames(1);
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while ((status & mask) != mask && polls < 40);
+    if ((status & mask) != mask)
+      fail($sformatf("%s: STATUS 0x%0h, no lock", what, status));
   endtask
 
 
@@ -1650,7 +1801,7 @@ module syrma_dpd_tb;
           step_push(step_word(x, y, 0, 0, 0), 0, -1);
         end
         axi_at(a + 1 + (n % 8) - 3, 1, grid_point_address(i + (n & 1), j + ((n >> 1) & 1)),
-               pack2(rand_range(-3000, 3000), rand_range(-3000, 3000)), resp, data);
+               pack2(rand_range(-3000, 3000), rand_range(-3000, 3000)), resp, data, n < 8 ? 'hF : rand_range(0, 15));
       join
       wait_steps_done(4);
       wait_frames(3);
@@ -1665,7 +1816,7 @@ module syrma_dpd_tb;
       int p = rand_range(0, PAIRS - 1);
       longint read_edge = next_phase_edge(edge_now() + 12, (2 * c + (p >> 1) + 6) % 8);
       axi_at(read_edge - 2 + (n % 4) - 1, 1, tap_axi_address(1, c, p),
-             pack2(rand_range(-9000, 9000), rand_range(-3000, 3000)), resp, data);
+             pack2(rand_range(-9000, 9000), rand_range(-3000, 3000)), resp, data, n < 8 ? 'hF : rand_range(0, 15));
       wait_frames(2);
     end
     load_taps(1, identity);
@@ -1695,7 +1846,11 @@ module syrma_dpd_tb;
     end
     mem_write(WIN_HIST0 + 4 * 3, 'h5555_AAAA, resp);
     mem_write(WIN_HIST1 + 4 * 200, 'h5555_AAAA, resp);
+    for (int strobe = 1; strobe < 15; strobe += 3)
+      axi_access(1, WIN_HIST1 + 4 * (strobe + 40), 'h3C3C_C3C3, strobe, resp, data);
     mem_read(WIN_HIST0 + 4 * 3, data, resp);
+    for (int strobe = 1; strobe < 15; strobe += 3)
+      mem_read(WIN_HIST1 + 4 * (strobe + 40), data, resp);
 
     // clearing ADAPT drains the LMS within two cycles; a tap write then restarts the set-run count [case 4]
     set_ctrl(1, 0, 0, 0);
@@ -1729,6 +1884,176 @@ module syrma_dpd_tb;
     wait_steps_done(4);
   endtask
 
+  // core reset whose release edge has the given parity: even puts E_0, E_2, E_4 and E_6 on cfg edges
+  task automatic core_reset_parity(int parity);
+    core_reset_assert();
+    repeat (16) @(posedge core_clk);
+    do
+      @(posedge core_clk);
+    while ((edge_now() + 3) % 2 != parity);
+    core_reset_release();
+    if (core_release_edge % 2 != parity)
+      fail($sformatf("bench: core released at edge %0d, not of parity %0d", core_release_edge, parity));
+  endtask
+
+  // a write whose handshake must fall at frame cycle q of the next frame or later
+  task automatic write_at_cycle(int q, int address, int data);
+    int resp, rdata;
+    longint target = next_phase_edge(edge_now() + 12, q);
+    axi_at(target, 1, address, data, resp, rdata);
+    if (axi_last_edge != target || resp != RESP_OKAY)
+      fail($sformatf("bench: write 0x%04h at edge %0d (response %0d), meant for edge %0d", address,
+                     axi_last_edge, resp, target));
+  endtask
+
+  // register writes in every frame cycle: RUN against step_ready, DELAY and SEC_M against the update
+  // enable, and the history word of frame -1 after core reset
+  task automatic test_register_edge();
+    bring_up(4, 16, 0);
+    load_taps(0, identity);
+    load_plant_model(plant_a);
+    align_lanes();
+    adc_constant[0] = 1500;
+    adc_constant[1] = -1700;
+    adc_mode[0] = ADC_CONSTANT;
+    adc_mode[1] = ADC_CONSTANT;
+    random_steps(4000, 4000, 0, 0, 0, 0, 0);
+    for (int parity = 0; parity < 2; parity++) begin
+      int u;
+      core_reset_parity(parity);
+      wait_frames(3);
+
+      // RUN set and cleared at each frame cycle that is a cfg edge
+      for (int q = 0; q < 8; q++)
+        if ((core_release_edge + q + 1) % 2 == 1) begin
+          write_at_cycle(q, REG_CTRL, 1);
+          wait_frames(2);
+          write_at_cycle(q, REG_CTRL, 0);
+          wait_frames(1);
+        end
+
+      // restarts of the set-run count at each frame cycle
+      set_ctrl(1, 1, 0, 0);
+      wait_frames(20);
+      u = model.updates;
+      for (int q = 0; q < 8; q++)
+        if ((core_release_edge + q + 1) % 2 == 1) begin
+          write_at_cycle(q, REG_DELAY, 4);
+          wait_frames(18);
+          write_at_cycle(q, REG_SEC_M + 16 * (q / 2) + 4 * (q % 4), plant_a[q % 4] & 'hFFFF);
+          wait_frames(18);
+        end
+      if (model.updates - u < 64)
+        fail($sformatf("only %0d updates around the restarts", model.updates - u));
+      adapt_off();
+    end
+
+    // H1 word 255 after core reset keeps the word of frame 255
+    wait_frames(300 - int'(model.frame));
+    if (!model.memory[BANK_H0 + 1][255].known || model.memory[BANK_H0 + 1][255].two ||
+        model.memory[BANK_H0 + 1][255].value == 0)
+      fail("bench: H1 word 255 is not a known non-zero word before the core reset");
+    core_reset_pulse();
+    wait_frames(3);
+    begin
+      int data, resp;
+      mem_read(WIN_HIST1 + 4 * 255, data, resp);
+      mem_read(WIN_HIST1, data, resp);
+      mem_read(WIN_HIST0 + 4 * 255, data, resp);
+    end
+    set_ctrl(1, 0, 0, 0);
+    step_queue = step_queue[0:0];
+    wait_steps_done(4);
+  endtask
+
+  // frames of channel c from first to last that made no update
+  function automatic int frames_without_update(int c, longint first, longint last);
+    int count = 0;
+    for (longint n = first; n <= last; n++)
+      if (model.frame_known(n) && !model.log_update[c][int'(n % 1024)])
+        count++;
+    return count;
+  endfunction
+
+  // ADC clocks at the ends of their tolerance, one lane 1% fast and the other 1% slow and then the other
+  // way round, with both lanes' FIFOs filled while the core clock stops
+  task automatic test_adc_clock();
+    int data;
+    adc_half_ps[0] = 12375;
+    adc_half_ps[1] = 12625;
+    bring_up(4, 15, 0);
+    load_taps(0, identity);
+    load_plant_model(plant_a);
+    align_lanes();
+    adc_mode[0] = ADC_DATA;
+    adc_mode[1] = ADC_DATA;
+    random_steps(3000, 4000, 0, 0, 0, 0, 0);
+    adapt_on();
+    wait_frames(20);
+    for (int round = 0; round < 2; round++) begin
+      int fast = round;
+      int slow = 1 - round;
+      longint first;
+      reg_write(REG_OVERRUN, 0);
+      first = model.frame + 2;
+      wait_frames(400);
+      reg_read(REG_OVERRUN, data);
+      if (data != model.overrun)
+        fail($sformatf("OVERRUN %0d, expected %0d", data, model.overrun));
+      if (data < 6 || data > 10)
+        fail($sformatf("OVERRUN %0d after 400 frames with one lane 1%% fast, expected 8", data));
+      for (int k = 0; k < 2; k++) begin
+        int missing_fast = frames_without_update(2 * fast + k, first, model.frame - 2);
+        int missing_slow = frames_without_update(2 * slow + k, first, model.frame - 2);
+        $display("round %0d: channel %0d (fast lane) %0d frames without an update, channel %0d (slow lane) %0d",
+                 round, 2 * fast + k, missing_fast, 2 * slow + k, missing_slow);
+        if (missing_fast != 0)
+          fail($sformatf("channel %0d on the fast lane went %0d frames without a word", 2 * fast + k,
+                         missing_fast));
+        if (missing_slow < 3 || missing_slow > 5)
+          fail($sformatf("channel %0d on the slow lane went %0d frames without a word, expected 4",
+                         2 * slow + k, missing_slow));
+      end
+
+      if (round == 0) begin
+        // the core clock stops for 800 ns: each FIFO keeps four words, drops the rest, and the four are
+        // popped as new words once the clock runs again
+        longint dropped = words_dropped;
+        adc_mode[0] = ADC_NOISE;
+        adc_mode[1] = ADC_NOISE;
+        wait_frames(2);
+        pause_edges = 64;
+        pause_edge = edge_now() + 20;
+        wait_frames(12);
+        adc_mode[0] = ADC_DATA;
+        adc_mode[1] = ADC_DATA;
+        $display("clocks stopped after edge %0d for %0d periods: %0d words dropped", pause_edge, pause_edges,
+                 words_dropped - dropped);
+        if (words_dropped - dropped < 20)
+          fail("bench: the error FIFOs did not fill while the core clock stopped");
+        reg_read(REG_OVERRUN, data);
+        if (data != model.overrun)
+          fail($sformatf("OVERRUN %0d after the clock stop, expected %0d", data, model.overrun));
+
+        // the lanes change ends while their words reach neither the model nor the taps
+        adapt_off();
+        adc_deliver[0] = 0;
+        adc_deliver[1] = 0;
+        adc_half_ps[0] = 12625;
+        adc_half_ps[1] = 12375;
+        wait_frames(4);
+        adc_deliver[0] = 1;
+        adc_deliver[1] = 1;
+        wait_frames(3);
+        adapt_on();
+        wait_frames(4);
+      end
+    end
+    adapt_off();
+    step_queue = step_queue[0:0];
+    wait_steps_done(4);
+  endtask
+
   task automatic dac_starts_reset();
     steps_accepted = 0;
     first_accept_edge = -1;
@@ -1739,6 +2064,7 @@ module syrma_dpd_tb;
 
   initial begin
     int unsigned s;
+    real early_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     debug = $test$plusargs("debug");
@@ -1747,6 +2073,9 @@ module syrma_dpd_tb;
       seed = s;
     if ($value$plusargs("period_ns=%f", core_period))
       period_ps = longint'(core_period * 1000.0);
+    // changes of the ADC data from this many ns before each edge, outside the window beyond 1.2
+    if ($value$plusargs("adc_early_ns=%f", early_ns))
+      adc_early_ps = longint'(early_ns * 1000.0);
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'h1234_5678;
     if (random_state == 0)
       random_state = 1;
@@ -1768,20 +2097,18 @@ module syrma_dpd_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "interface": test_interface();
+      "register_edge": test_register_edge();
+      "adc_clock": test_adc_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
 
-  initial begin
-    #1;
+  initial
     adc_lane(0);
-  end
 
-  initial begin
-    #1;
+  initial
     adc_lane(1);
-  end
 
   initial begin
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));

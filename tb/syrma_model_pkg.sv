@@ -538,6 +538,7 @@ package syrma_model_pkg;
         end
       end
       epoch++;
+      apply_registers(e);
     endfunction
 
     // first cycle of frame 0 begins after edge e
@@ -571,14 +572,13 @@ package syrma_model_pkg;
       end
       hist_read_known[0] = 0;
       hist_read_known[1] = 0;
-      // the history word of frame -1 in H1 may take the cleared references
-      mem_write_maybe(BANK_H0 + 1, 255, 0);
       log_frame(0);
       dac_push(0, e + 6, 0);
       log_y[0][0] = 0;
       log_y_frame[0][0] = 0;
       for (int c = 1; c < 4; c++)
         log_y_frame[c][0] = -1;
+      apply_registers(e);
     endfunction
 
     function void log_frame(longint n);
@@ -634,8 +634,10 @@ package syrma_model_pkg;
       errors.push_back(p);
     endfunction
 
+    // a write whose handshake completes at edge e holds the count at 0 at edges e + 1 and e + 2
     function void restart_event(longint e);
-      restarts.push_back(e);
+      restarts.push_back(e + 1);
+      restarts.push_back(e + 2);
     endfunction
 
     function void register_write(longint e, int address, int data, int strobe);
