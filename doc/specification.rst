@@ -1272,6 +1272,23 @@ is clocked through syrma_clock_gate (sky130_fd_sc_hd__sdlclkp_4), whose test
 enable is scan_en, so every gate is open in shift. test_mode bypasses the reset
 synchronizers in shift.
 
+Changes that no port shows
+==========================
+
+Two changes of the RTL, each a mutant that the testbenches do not catch, leave
+every port and every register read unchanged.
+
+* u_step_in's set error register without its reset. Its only input is a step
+  accepted with an index above 31, and step_ready falls at the early edge of
+  core reset, one edge before the domain clears. The register is therefore 0 at
+  every edge at which the reset acts, in func mode, and a difference can appear
+  only before the first reset or with test_mode = 1 and scan_en = 0, which is
+  not a mode of the block.
+* The polynomial's sum clock gate held enabled. The extra edges load the sums
+  with no addend, so they keep their values, and the held operand register is
+  loaded again at the end of frame cycles 5 and 6 before it is used in cycles 6
+  and 7. Only the power changes.
+
 Measured figures
 ================
 
