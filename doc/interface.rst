@@ -19,129 +19,130 @@ Lane budgets are counted at the lane's clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 7 13 13 38
+   :widths: 22 6 8 12 26 26
 
    * - Port
      - Dir
      - Width
      - Clock
-     - Edge
+     - Meaning
      - Budget
    * - core_clk
      - in
      - 1
      -
-     -
+     - core clock of the datapath, SRAMs and shot bus
      - 12.5 ns period (80 MHz)
    * - cfg_clk
      - in
      - 1
      -
-     -
+     - register and AXI4-Lite clock
      - 25 ns period, rising edges on every other core_clk rising edge
    * - core_rst_n, cfg_rst_n, adc_rst_n
      - in
      - 1 each
      - asynchronous
-     -
-     - active low, minimum lengths in Syrma-DPD specification, section Resets
+     - resets of the core, configuration and ADC domains, active low
+     - minimum lengths in Syrma-DPD specification, section Resets
    * - step_valid
      - in
      - 1
-     - core_clk
-     - rising
+     - core_clk rising
+     - a step is offered on step_data
      - input 5.0 ns max, 0.0 ns min
    * - step_data
      - in
      - 72
-     - core_clk
-     - rising
+     - core_clk rising
+     - the step (section Step link)
      - input 5.0 ns max, 0.0 ns min
    * - step_ready
      - out
      - 1
-     - core_clk
-     - rising
+     - core_clk rising
+     - a step offered in this cycle is taken at its closing edge
      - output 5.6 ns max, 0.0 ns min
    * - s_axi_awvalid, s_axi_awaddr[15:0], s_axi_wvalid, s_axi_wdata[31:0],
        s_axi_wstrb[3:0], s_axi_bready, s_axi_arvalid, s_axi_araddr[15:0],
        s_axi_rready
      - in
      - 1, 16, 1, 32, 4, 1, 1, 16, 1
-     - cfg_clk
-     - rising
+     - cfg_clk rising
+     - AXI4-Lite slave, master side of the five channels
      - input 11 ns max, 0.0 ns min
    * - s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp[1:0],
        s_axi_arready, s_axi_rvalid, s_axi_rdata[31:0], s_axi_rresp[1:0]
      - out
      - 1, 1, 1, 2, 1, 1, 32, 2
-     - cfg_clk
-     - rising
+     - cfg_clk rising
+     - AXI4-Lite slave, slave side of the five channels
      - output 11 ns max, 0.0 ns min
    * - shot_in
      - in
      - 144
-     - core_clk
-     - rising
+     - core_clk rising
+     - shot bus from the pattern data path
      - input 6.3 ns max, 0.0 ns min (west edge)
    * - shot_out
      - out
      - 144
-     - core_clk
-     - rising
+     - core_clk rising
+     - shot bus to the blanker controller
      - output 6.8 ns max, 0.0 ns min (east edge)
    * - dac0_clk to dac3_clk
      - out
      - 1 each
      - dacN_clk
-     -
-     - forwarded 40 MHz clock of lane N
+     - forwarded clock of DAC lane N
+     - 40 MHz
    * - dac0_data to dac3_data
      - out
      - 2 each
-     - dacN_clk
-     - both
+     - dacN_clk both
+     - two bits of the lane's word per bit time
      - stable from 5.0 ns before to 5.0 ns after each edge (output delay 5.0 ns
        max, -5.0 ns min)
    * - dac0_frame to dac3_frame
      - out
      - 1 each
-     - dacN_clk
-     - both
+     - dacN_clk both
+     - high in the first bit time of each word
      - as dacN_data
    * - adc0_clk, adc1_clk
      - in
      - 1 each
      -
-     -
+     - clock of detector ADC lane M
      - 25 ns period (40 MHz within 1%), asynchronous to all other clocks
    * - adc0_data, adc1_data
      - in
      - 4 each
-     - adcM_clk
-     - both
+     - adcM_clk both
+     - one nibble of the lane's words per edge
      - changes within 1.2 ns of each edge (input delay 1.2 ns max, -1.2 ns min)
    * - test_mode, scan_en
      - in
      - 1 each
      -
-     -
+     - mode select (section Clocks and modes)
      - static in each mode
    * - scan_in
      - in
      - 8
-     - chain clock
-     - rising
+     - chain clock rising
+     - scan chain inputs
      - half the shift period
    * - scan_out
      - out
      - 8
-     - chain clock
-     - rising
+     - chain clock rising
+     - scan chain outputs
      - half the shift period
 
 scan_in[n] and scan_out[n] belong to chain n. Chains 0 to 4 run on core_clk,
-chain 5 on cfg_clk, chain 6 on adc0_clk and chain 7 on adc1_clk.
+chain 5 on cfg_clk, chain 6 on adc0_clk and chain 7 on adc1_clk. The chains are
+stitched in layout, so in the RTL scan_in is unused and scan_out is tied to 0.
 
 Clocks and modes
 ================
@@ -261,18 +262,32 @@ AXI4-Lite
 The slave handles one transaction at a time. s_axi_awready and s_axi_wready rise
 together for one cycle when the slave is idle and s_axi_awvalid and s_axi_wvalid
 are both high. s_axi_arready rises when the slave is idle and s_axi_arvalid is
-high. With a read and a write both pending, the read is taken first. A response
-is held until s_axi_bready or s_axi_rready. Addresses are byte addresses with
-bits [1:0] ignored, and s_axi_wstrb is honored for each byte, in registers and
-memory windows alike.
+high. With a read and a write both pending, the read is taken first, so reads
+held back to back keep a write waiting. A response is held until s_axi_bready or
+s_axi_rready, and the ready outputs stay low until the cfg_clk edge after it is
+taken. Addresses are byte addresses with bits [1:0] ignored, and s_axi_wstrb is
+honored for each byte, in registers and memory windows alike.
 
-Registers respond at the cfg_clk edge after the handshake. Unused register bits
-read 0. An address outside the map completes with DECERR and has no side effect.
-A register write whose handshake completes at the cfg_clk edge X loads the
-register at X, which is also a core_clk edge. The core uses the new value from
-the cycle after X, so the write takes effect in the core at the core_clk edge
-X + 1. ALIGN0 and ALIGN1 reach the lanes through a synchronizer on their ADC
-clock.
+A register access responds at the cfg_clk edge X that completes its handshake,
+where s_axi_bvalid or s_axi_rvalid rises. So does every access that ends in an
+error without reaching the core. Unused register bits read 0, and writes to them
+are ignored. Within the register range (0x0000 to 0x01FC) an offset that the
+table of section Registers does not list completes with DECERR, as does every
+address from 0x0200 to 0x0FFC, 0x2800 to 0x2FFC and 0x3800 to 0xFFFC. Such an
+access has no side effect, and a read returns 0 with every error response. A
+register write loads the register at X, which is also a core_clk edge. The core
+uses the new value from the cycle after X, so the write takes effect in the core
+at the core_clk edge X + 1. ALIGN0 and ALIGN1 reach the lanes through a
+synchronizer on their ADC clock. The synchronized value changes at the lane's
+second adcM_clk rising edge after X, or its third if the first flop resolves
+late, and the lane compares and writes by the new value from the next rising
+edge.
+
+Byte 0 alone writes CTRL, STATUS, DELAY and MU_SHIFT, bytes 0 and 1 write the
+coefficient registers, and TRAIN takes every byte. A write whose strobes miss
+those bytes changes nothing, except that a write to OVERRUN or SKIPPED clears it
+whatever its data and strobes, and a write to DELAY or to any SEC_M register
+restarts the wait before updates whatever its strobes.
 
 Registers
 =========
@@ -293,8 +308,8 @@ Registers
      - [0] RUN, [1] ADAPT, [2] ALIGN0, [3] ALIGN1
    * - 0x0004
      - STATUS
-     - RO, W1C
-     - 0
+     - RO, bit 2 W1C
+     - 0x8 with both lanes unlocked
      - [0] LOCK0, [1] LOCK1, [2] SET_ERR (sticky, write 1 to clear), [3]
        LMS_IDLE
    * - 0x0008
@@ -306,7 +321,7 @@ Registers
      - MU_SHIFT
      - RW
      - 16
-     - [4:0]
+     - [4:0], 0 to 31
    * - 0x0010
      - TRAIN
      - RW
@@ -316,12 +331,12 @@ Registers
      - OVERRUN
      - RO, any write clears
      - 0
-     - [15:0] error words replaced before use, saturating
+     - [15:0] error words replaced before use, saturating at 0xFFFF
    * - 0x0018
      - SKIPPED
      - RO, any write clears
      - 0
-     - [15:0] LMS write-backs skipped for AXI tap reads, saturating
+     - [15:0] LMS write-backs skipped for AXI tap reads, saturating at 0xFFFF
    * - 0x0040 + 4k
      - POLY_A k (k = 0 to 9)
      - RW
@@ -345,8 +360,10 @@ Registers
 
 The reset values make the polynomial, the subfield gains and the secondary-path
 model identities. LOCK0 and LOCK1 are the lanes' lock states passed through a
-synchronizer, so they follow the lane by a few cfg_clk cycles. LMS_IDLE reads 1
-when ADAPT is clear and no LMS write-back can follow.
+synchronizer, so they follow the lane by a few cfg_clk cycles. Neither cfg_rst_n
+nor core_rst_n changes a lane's lock, so after those resets LOCK0 and LOCK1 read
+the lanes' state. LMS_IDLE reads 1 when ADAPT is clear and no LMS write-back can
+follow.
 
 Memory windows
 ==============
@@ -365,15 +382,15 @@ Memory windows
      - bank {j[0], i[0]}, word {j[4:1], i[4:1]}
    * - 0x2000 + 4{s[4:0], c[1:0], p[1:0]}
      - TAP pair p of set s, channel c
-     - RW, writes only with adaptation stopped
+     - RW, writes only with ADAPT clear and LMS_IDLE at 1 (else SLVERR)
      - bank T(p mod 2), word {s, c, p div 2}
    * - 0x3000 + 4w, w = 0 to 255
      - HIST0 word w
-     - RO (a write gives SLVERR)
+     - RO, a write gives SLVERR
      - H0, {r_1, r_0} of the frame whose history pointer was w
    * - 0x3400 + 4w, w = 0 to 255
      - HIST1 word w
-     - RO (a write gives SLVERR)
+     - RO, a write gives SLVERR
      - H1, {r_3, r_2} of the frame whose history pointer was w
 
 A tap word holds tap 2p in bits [15:0] and tap 2p + 1 in bits [31:16]. Pairs p
@@ -387,8 +404,33 @@ registers load at the next core_clk edge, X + 1, and the SRAM makes the access a
 X + 2, the access edge, unless the access is moved by one of the rules in section
 Requests that meet. Read data is captured at the core_clk edge after the access
 edge, and s_axi_rvalid rises at the next cfg_clk edge after that. s_axi_bvalid
-rises at the first cfg_clk edge after the access edge. Every memory-window access
-therefore responds within 4 cfg_clk cycles of its handshake.
+rises at the first cfg_clk edge after the access edge. A response therefore
+comes 2 cfg_clk cycles after X (at core_clk edge X + 4), and 3 cycles after X
+for a history read that was moved. A write that was held still responds at X + 4,
+after its access. Every response is OKAY, except in the cases of the table below.
+Each SRAM byte is written only where s_axi_wstrb is set, so a write with no
+strobe makes an access that changes nothing, and on the tap window it still
+restarts the wait before updates.
+
+.. list-table:: Error responses of the memory windows
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Case
+     - Response
+     - When
+   * - write to HIST0 or HIST1
+     - SLVERR
+     - at X, no access
+   * - write to TAP with ADAPT set or LMS_IDLE at 0
+     - SLVERR
+     - at X, no access, no restart
+   * - any access while the cfg domain sees core reset at X
+     - SLVERR
+     - at X, no access
+   * - access handed to the core, core reset seen before its response
+     - SLVERR
+     - at the first cfg_clk edge that sees core reset (section Resets)
 
 Timing constraints
 ==================
@@ -435,17 +477,26 @@ it is in reset.
    * - Reset
      - Seen at the ports
    * - core_rst_n
-     - step_ready low. DAC lanes low. Register accesses are served as usual.
-       Memory-window accesses complete after 1 cfg_clk cycle with SLVERR and no
-       SRAM access. An access handed to the core whose access edge falls after
-       core reset has begun is not made and completes at its usual time with
-       SLVERR. Shots pass.
+     - step_ready low from the early edge, and a step taken at that edge is
+       discarded. DAC lanes low from the reset edge, cutting the word in
+       progress. Error words that the lanes write during the reset are
+       discarded. Register accesses are served as usual. A memory-window
+       access whose handshake edge sees core reset completes there with SLVERR
+       and no SRAM access. An access handed to the core before the cfg domain
+       sees core reset completes at the first cfg_clk edge that sees it, if
+       that comes before its usual response, with SLVERR and read data 0. Its
+       SRAM access is made if its access edge is no later than the early edge,
+       so such a write may or may not have been made. Shots pass.
    * - cfg_rst_n
-     - AXI ready outputs low from the early edge until release. A transaction in
-       progress gets no response. A memory access already handed to the core
-       completes in the SRAM. step_ready low from the early edge. Registers take
-       their reset values, so after release step_ready stays low until RUN is
-       set. DAC lanes keep sending the filter output of the last coordinates.
+     - AXI ready outputs low from the early edge until release. A handshake
+       can still complete at the early edge. A transaction in progress gets no
+       response, and a response being offered is withdrawn at the reset edge. A
+       memory access already handed to the core completes in the SRAM, and a
+       register write at the early edge is made. step_ready low and LMS
+       write-back stopped from the early edge. Registers take their reset
+       values 16 cfg_clk cycles after the early edge, so after release
+       step_ready stays low until RUN is set. DAC lanes keep sending the filter
+       output of the last coordinates.
    * - adc_rst_n
      - The lanes lose their boundary, LOCK0 and LOCK1 read 0, and no error word
        reaches the core until each lane is aligned again. AXI is served as
@@ -458,8 +509,9 @@ outputs can rise at C4, and the first AXI handshake completes at C5 at the
 earliest. A request held valid from the release is accepted at C5, two cfg_clk
 edges (four core_clk edges) after the release and at most 125 ns after the port
 rises.
-The cfg domain sees the end of core reset three cfg_clk edges after the port
-rises, so memory-window accesses complete with SLVERR until then.
+The cfg domain sees the end of core reset at the second or third cfg_clk edge
+after core_rst_n rises, and memory-window accesses complete with SLVERR until
+then.
 
 Software after each reset
 -------------------------
@@ -481,55 +533,96 @@ then the channels of that lane make no update.
 Requests that meet
 ==================
 
+Edges are named as in Syrma-DPD specification, section Frame schedule (E_k ends
+frame cycle k). X is the cfg_clk edge that completes an AXI handshake.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Requests
      - Outcome
-   * - Port-0 write and port-1 read of one SRAM word at one edge
-     - The write is held for one cycle and the read returns the old data. This
-       is the only case in which two ports meet on one word.
-   * - Grid write and the step read
-     - The rule above applies to each bank. Each grid word that a step reads is
-       either the old or the new word, never a mix. A step accepted after the
-       write's response sees the new word. Writes to several points while a step
-       is in correction can be seen in part, so the grid is written with RUN
-       clear.
-   * - Tap write and the filter read
-     - A tap write is made only with ADAPT clear and LMS_IDLE at 1. The rule
-       above applies, the filter uses the new word from the next read of that
-       word, and the write restarts the wait before updates.
-   * - Tap write with ADAPT set or LMS_IDLE at 0
+   * - AXI read and write pending together
+     - The read is taken first, so where both address one register or word it
+       returns the value before the write. The write is taken at the next idle
+       edge with no read pending.
+   * - AXI grid write and the step's grid read at one edge
+     - The write is held for one core_clk cycle whatever the word, and the step
+       reads the old words. Each grid word that a step reads is either the old
+       or the new word, never a mix. A step accepted after the write's response
+       sees the new word. Writes to several points while a step is in
+       correction can be seen in part, so the grid is written with RUN clear.
+   * - AXI tap write and the FIR read of the same word at one edge
+     - The write is held for one core_clk cycle and the FIR reads the old word.
+       The filter uses the new word from its next read of that word. A write to
+       any other word is not held. The write is made only with ADAPT clear and
+       LMS_IDLE at 1, and it restarts the wait before updates.
+   * - AXI tap write with ADAPT set or LMS_IDLE at 0
      - No access, SLVERR, and the wait before updates is not restarted.
-   * - Tap read with ADAPT set
-     - The read takes port 0 at its access edge. The LMS write-back due at that
-       edge in that bank is skipped and counted in SKIPPED, and the read returns
-       the word as stored at that edge. The response comes within the usual
-       bound.
-   * - ADAPT cleared while updates are in flight
-     - Write-back stops within 2 core_clk cycles. LMS_IDLE reads 1 from then on.
-   * - History read at the bank's history write edge
-     - The read is moved one core_clk cycle later and returns the word after the
-       write. The response still comes within the usual bound.
-   * - History read and the delayed read of one word
-     - Both are reads, and the order is free.
-   * - History write
+   * - AXI tap read and an LMS write-back on the same bank at one edge
+     - The read takes port 0 at its access edge. The write-back due at that
+       edge in that bank is skipped whatever its word and counted in SKIPPED,
+       so that update of one tap pair is lost. The read returns the word as
+       stored at that edge, within the usual response time.
+   * - LMS write-back and the FIR read of one tap word
+     - They never fall on one edge. Channel c is written at E_(2c+1) and
+       E_(2c+2) and read at E_(2c-2) and E_(2c-1), counted modulo 8, so the
+       next read of a word follows its write-back.
+   * - AXI history read and the history write on the same bank at one edge
+     - The read is moved one core_clk cycle later whatever the word, and
+       returns the word as it is after the write. The response comes 3 cfg_clk
+       cycles after X.
+   * - History write and the delayed read of one word
+     - They never fall on one edge, because D is at least 1.
+   * - AXI write to a history window
      - No access, SLVERR.
-   * - Memory-window access during each reset
-     - As in the table of section Resets.
-   * - Coefficient write while a step is in correction
+   * - AXI read and a port-1 read of the same bank (grid, tap or history)
+     - Both are reads, and the order is free.
+   * - POLY_A, POLY_B or SUB_G write while a step is in correction
      - The step can use a mix in which each coefficient is old or new. Software
-       writes coefficients with RUN clear. A write of SEC_M or DELAY also
-       restarts the wait before updates.
+       writes these registers with RUN clear.
+   * - SEC_M write during adaptation
+     - The model uses the new value from X + 1, so the history words of the
+       frame in progress can mix old and new coefficients. The write restarts
+       the wait before updates, and the updates already enabled are made with
+       references from before the write, which are at least D + 1 frames old.
+   * - DELAY write during adaptation
+     - The delayed reads use the new D from X + 1. The write restarts the wait
+       before updates, so an enable decided at X + 1 or later is false, and the
+       updates of the frame in progress are still made. Where X is E_5, the
+       enable of the next frame has already been decided, and that frame's
+       updates of channels 2 and 3 use a newest reference read with the new D
+       and older ones read with the old D. Software changes DELAY with ADAPT
+       clear.
    * - MU_SHIFT write during adaptation
-     - Write-backs after the write use the new value, with no restart.
+     - The products registered at X + 1 carry a dither masked by the old value
+       and are shifted by the new one. With a smaller new value those taps can
+       move by up to 2^(old - new) LSB more than the update rule gives. Every
+       later product uses the new value throughout, and nothing restarts.
+       Software changes MU_SHIFT with ADAPT clear.
+   * - RUN written and the step offer of a frame
+     - step_ready in cycle 7 is RUN as held in cycle 6. A CTRL write at or
+       before E_5 decides that frame's offer, and one at E_6 or E_7 acts from
+       the next frame. A step already accepted completes whatever RUN does.
+   * - ADAPT cleared while updates are in flight
+     - The last write-back is made at the SRAM at X + 1. LMS_IDLE reads 1 in
+       every later read of STATUS.
+   * - ADAPT set
+     - Updates start in the first frame whose enable, decided at E_5, sees
+       ADAPT set and the run count at D + TAPS + 3 (Syrma-DPD specification,
+       section Set-run rule).
    * - TRAIN write while ALIGN0 or ALIGN1 is set
      - The write is not made and completes with OKAY. TRAIN is read by the
        lanes without a synchronizer and must be still while a lane compares.
-   * - RUN cleared while a step is in correction
-     - The accepted step completes. No step is accepted after the frame in which
-       RUN is seen clear.
+   * - ALIGNm set while lane m delivers error words
+     - From the edge at which the lane sees ALIGNm (section AXI4-Lite), no word
+       is written and every pair end is compared with TRAIN. If the board still
+       sends error data, the first pair end that does not match clears LOCKm
+       and the lane searches again.
+   * - ALIGNm cleared while the training pair arrives
+     - The boundary is frozen. With LOCKm set the lane writes every word that
+       ends after the edge at which it sees ALIGNm clear, complete, because
+       the deserializer runs throughout. With LOCKm clear it writes nothing.
    * - Error word replaced before use
      - The newer word is taken, and OVERRUN counts one. Where a lane's words
        pop within one core cycle of their channel's sample edge, the crossing
@@ -543,10 +636,10 @@ Requests that meet
        fill, because the core pops a word in every cycle.
    * - SET_ERR cleared at the edge at which a new set error occurs
      - The bit stays set.
-   * - A step with an index above 31 accepted in the cycle before core reset
-       takes effect
-     - Core reset discards the step, and its set error may go unreported.
    * - OVERRUN or SKIPPED cleared at the edge at which an event is counted
      - The clear wins, and the event is not counted.
-   * - AXI read and write pending together
-     - The read is taken first.
+   * - A step with an index above 31 accepted at the early edge of core reset
+     - Core reset discards the step, and its set error may go unreported.
+   * - A reset and a transfer in progress on any interface
+     - As in the table of section Resets. The shot bus has no reset and is
+       never affected.
