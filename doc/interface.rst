@@ -589,17 +589,16 @@ frame cycle k). X is the cfg_clk edge that completes an AXI handshake.
    * - DELAY write during adaptation
      - The delayed reads use the new D from X + 1. The write restarts the wait
        before updates, so an enable decided at X + 1 or later is false, and the
-       updates of the frame in progress are still made. Where X is E_5, the
-       enable of the next frame has already been decided, and that frame's
-       updates of channels 2 and 3 use a newest reference read with the new D
-       and older ones read with the old D. Software changes DELAY with ADAPT
-       clear.
+       updates of the frame in progress are still made. Where X + 1 or X + 2
+       falls on E_6 or E_7, the enable already decided at E_5 for the next frame
+       is cancelled too, so no update uses a reference read with the new D
+       beside ones read with the old D (Syrma-DPD specification, section
+       Set-run rule).
    * - MU_SHIFT write during adaptation
-     - The products registered at X + 1 carry a dither masked by the old value
-       and are shifted by the new one. With a smaller new value those taps can
-       move by up to 2^(old - new) LSB more than the update rule gives. Every
-       later product uses the new value throughout, and nothing restarts.
-       Software changes MU_SHIFT with ADAPT clear.
+     - A product registered at X + 1 or earlier takes its dither mask and its
+       shift from the old value, and one registered at X + 2 or later from the
+       new value, so every tap update uses one MU_SHIFT throughout. Nothing
+       restarts.
    * - RUN written and the step offer of a frame
      - step_ready in cycle 7 is RUN as held in cycle 6. A CTRL write at or
        before E_5 decides that frame's offer, and one at E_6 or E_7 acts from

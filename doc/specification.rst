@@ -531,8 +531,10 @@ of frame n - 1 give run(n) of at most 1. The restart events are core reset, a
 write of DELAY, a write of any SEC_M register and a write to the tap window that
 is made. For a write whose AXI handshake completes at edge X, the count is held
 at 0 at the core_clk edges X + 1 and X + 2, and an enable decided at either of
-them is false. The count then advances from the first E_5 after X + 2, which
-gives run = 1. A change of set restarts the count through s(n) differing from s(n -
+them is false. An enable decided at E_5 is also cancelled when the count is held
+at 0 at E_6 or E_7 of the same frame, before the enable is applied, because the
+delayed reads of that frame may already use a new D. The count then advances from
+the first E_5 after X + 2, which gives run = 1. A change of set restarts the count through s(n) differing from s(n -
 1). Restarting on coefficient and tap writes keeps errors caused by the old
 values from updating the new ones.
 

@@ -334,11 +334,16 @@ module syrma_adapt #(
       end else if (frame_cycle == 3'd5) begin
         run_count <= run_next;
       end
+
+      // a restart between the decision and its use cancels the next frame's updates, whose references
+      // may already have been read with the new delay
       if (frame_cycle == 3'd5) begin
         enable_decided_q <= adapt_enable && !restart && run_next >= threshold;
+      end else if (restart) begin
+        enable_decided_q <= 1'b0;
       end
       if (frame_cycle == 3'd7) begin
-        enable_frame_q <= enable_decided_q;
+        enable_frame_q <= enable_decided_q && !restart;
       end
     end
   end
@@ -348,6 +353,7 @@ module syrma_adapt #(
   logic [31:0] lfsr_next;
   logic [31:0] dither_mask;
   logic [4:0]  shift_q;
+  logic [4:0]  product_shift_q;
 
   assign lfsr_next = {1'b0, lfsr[31:1]} ^ (lfsr[0] ? 32'h8020_0003 : 32'h0);
 
@@ -364,6 +370,11 @@ module syrma_adapt #(
   always_ff @(posedge clock) begin
     shift_q <= mu_shift;
     dither_mask <= (32'h1 << mu_shift) - 32'h1;
+  end
+
+  // the shift acts one stage after the dither, so it follows the mask one edge later
+  always_ff @(posedge clock) begin
+    product_shift_q <= shift_q;
   end
 
   // lms products with the dither added in the same tree, first half of channel c in cycle 2c-1 (with the
@@ -400,7 +411,7 @@ module syrma_adapt #(
     logic signed [33:0] shifted;
     logic signed [15:0] old_tap;
 
-    assign shifted = lms_product_q[i] >>> shift_q;
+    assign shifted = lms_product_q[i] >>> product_shift_q;
     assign old_tap = update_half ? tap_word[16*tap_slot(i + HALF) +: 16]
                                  : tap_word[16*tap_slot(i) +: 16];
     assign new_tap[i] = add_saturate(old_tap, shifted);
