@@ -1906,9 +1906,10 @@ module syrma_dpd_tb;
                      axi_last_edge, resp, target));
   endtask
 
-  // register writes in every frame cycle: RUN against step_ready, DELAY and SEC_M against the update
-  // enable, and the history word of frame -1 after core reset
+  // register writes in every frame cycle: RUN against step_ready, DELAY, SEC_M and tap writes against the
+  // update enable, MU_SHIFT against the LMS products, and the history word of frame -1 after core reset
   task automatic test_register_edge();
+    int noise = adc_noise;
     bring_up(4, 16, 0);
     load_taps(0, identity);
     load_plant_model(plant_a);
@@ -1932,21 +1933,59 @@ module syrma_dpd_tb;
           wait_frames(1);
         end
 
-      // restarts of the set-run count at each frame cycle
+      // restarts of the set-run count at each frame cycle, with D moving between 4 and 5 so that an update
+      // left enabled would mix references read with both
       set_ctrl(1, 1, 0, 0);
       wait_frames(20);
       u = model.updates;
       for (int q = 0; q < 8; q++)
         if ((core_release_edge + q + 1) % 2 == 1) begin
-          write_at_cycle(q, REG_DELAY, 4);
-          wait_frames(18);
+          write_at_cycle(q, REG_DELAY, model.delay == 4 ? 5 : 4);
+          wait_frames(19);
           write_at_cycle(q, REG_SEC_M + 16 * (q / 2) + 4 * (q % 4), plant_a[q % 4] & 'hFFFF);
-          wait_frames(18);
+          wait_frames(19);
         end
       if (model.updates - u < 64)
         fail($sformatf("only %0d updates around the restarts", model.updates - u));
+
+      // MU_SHIFT from 12 to 4 and back at each frame cycle. Small error words keep the taps clear of
+      // saturation, so a product with a 12-bit dither and a shift of 4 would move its tap by up to 255.
+      adc_noise = 4;
+      adc_mode[0] = ADC_NOISE;
+      adc_mode[1] = ADC_NOISE;
+      reg_write(REG_MU, 12);
+      wait_frames(2);
+      u = model.updates;
+      for (int q = 0; q < 8; q++)
+        if ((core_release_edge + q + 1) % 2 == 1) begin
+          write_at_cycle(q, REG_MU, 4);
+          write_at_cycle(q, REG_MU, 12);
+        end
+      if (model.updates - u < 32)
+        fail($sformatf("only %0d updates around the MU_SHIFT writes", model.updates - u));
       adapt_off();
+      reg_write(REG_MU, 16);
+      adc_noise = noise;
+      adc_mode[0] = ADC_CONSTANT;
+      adc_mode[1] = ADC_CONSTANT;
+
+      // tap writes at each frame cycle restart the count too, but are made only with ADAPT clear
+      for (int q = 0; q < 8; q++)
+        if ((core_release_edge + q + 1) % 2 == 1) begin
+          u = model.updates;
+          write_at_cycle(q, tap_axi_address(0, q % 4, 0), pack2(8192, 0));
+          adapt_on();
+          wait_frames(20);
+          if (model.updates - u < 4)
+            fail($sformatf("only %0d updates after the tap write at frame cycle %0d", model.updates - u, q));
+          adapt_off();
+        end
     end
+
+    $display("register_edge: %0d enables cancelled by a restart at E_6 or E_7", model.cancelled);
+    if (model.cancelled < 4)
+      fail($sformatf("bench: %0d enables cancelled, expected a DELAY and a SEC_M write in each parity",
+                     model.cancelled));
 
     // H1 word 255 after core reset keeps the word of frame 255
     wait_frames(300 - int'(model.frame));

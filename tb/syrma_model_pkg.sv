@@ -257,6 +257,8 @@ package syrma_model_pkg;
     bit align[2];
     int delay;
     int mu;
+    // MU_SHIFT at this edge and the two before, so the core holds mu_during[1] in the cycle ending here
+    int mu_during[3];
     int unsigned train;
     int poly_a[10];
     int poly_b[10];
@@ -324,6 +326,7 @@ package syrma_model_pkg;
     int failures;
     int debug_channel = -1;
     int updates;
+    int cancelled;
     int writes_made;
     int unchecked;
     longint last_edge;
@@ -338,6 +341,7 @@ package syrma_model_pkg;
         end
       failures = 0;
       updates = 0;
+      cancelled = 0;
       writes_made = 0;
       unchecked = 0;
       next_id = 1;
@@ -579,6 +583,8 @@ package syrma_model_pkg;
       for (int c = 1; c < 4; c++)
         log_y_frame[c][0] = -1;
       apply_registers(e);
+      for (int i = 0; i < 3; i++)
+        mu_during[i] = mu;
     endfunction
 
     function void log_frame(longint n);
@@ -904,10 +910,13 @@ package syrma_model_pkg;
         if (!tap_known[c][j][b] || tap_two[c][j][b])
           bad = 1;
       end
+      // the products of the low taps were registered one edge earlier, and each keeps the MU_SHIFT of its own
+      // cycle for both the dither mask and the shift
       for (int k = 0; k < TAPS; k++) begin
+        int shift = k < TAPS / 2 ? mu_during[2] : mu_during[1];
         if (!ref_known[c][k])
           fail($sformatf("update of channel %0d would use a history word not written since reset", c));
-        hn[k] = lms_tap(h[k], operand_value[c], ref_line[c][k], lfsr, k, mu);
+        hn[k] = lms_tap(h[k], operand_value[c], ref_line[c][k], lfsr, k, shift);
       end
       for (longint m = frame - delay - TAPS - 3; m <= frame; m++)
         if (frame_known(m) && log_set[int'(m % 1024)] != set_now)
@@ -916,8 +925,8 @@ package syrma_model_pkg;
       updates++;
       log_update[c][int'(frame % 1024)] = 1;
       if (debug_channel == c)
-        $display("model: frame %0d ch %0d set %0d e %0d mu %0d lfsr %08h ref %p taps %p -> %p bad %0d", frame, c,
-                 set_now, operand_value[c], mu, lfsr, ref_line[c], h, hn, bad);
+        $display("model: frame %0d ch %0d set %0d e %0d mu %0d %0d lfsr %08h ref %p taps %p -> %p bad %0d", frame,
+                 c, set_now, operand_value[c], mu_during[2], mu_during[1], lfsr, ref_line[c], h, hn, bad);
       for (int p = 0; p < PAIRS; p++) begin
         writeback_t w;
         w.bank = BANK_T0 + (p & 1);
@@ -934,6 +943,7 @@ package syrma_model_pkg;
 
     function void tick(longint e);
       int q;
+      bit restart_now;
       int grid_address[4];
       int tap_address[2];
       last_edge = e;
@@ -944,11 +954,17 @@ package syrma_model_pkg;
         return;
       end
       q = cycle;
+      mu_during[2] = mu_during[1];
+      mu_during[1] = mu_during[0];
+      mu_during[0] = mu;
 
       // restart events
+      restart_now = 0;
       foreach (restarts[i])
         if (restarts[i] == e)
-          run_count = 0;
+          restart_now = 1;
+      if (restart_now)
+        run_count = 0;
 
       // error words popped at this edge
       for (int i = 0; i < errors.size(); i++) begin
@@ -1057,14 +1073,16 @@ package syrma_model_pkg;
 
       // set-run count and update enable of the next frame
       if (q == 5) begin
-        bit restart_now = 0;
         int s = next_set();
-        foreach (restarts[i])
-          if (restarts[i] == e)
-            restart_now = 1;
         if (!restart_now)
           run_count = (s != set_now) ? 0 : (run_count < RUN_MAX ? run_count + 1 : RUN_MAX);
         enable_next = adapt && (run_count >= delay + TAPS + 3);
+      end
+
+      // a restart after the decision and before E_7 cancels it, because the delayed reads may use a new D
+      if ((q == 6 || q == 7) && restart_now && enable_next) begin
+        enable_next = 0;
+        cancelled++;
       end
       while (restarts.size() > 0 && restarts[0] <= e)
         void'(restarts.pop_front());
