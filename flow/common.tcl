@@ -135,33 +135,84 @@ proc strengthen_macro_clock_leaves {} {
     return $count
 }
 
-# Drivers of clock nets that break the clock-path slew limit (the pins held to no more than it) are taken one size up, where the tree's own
-# cells allow it. Returns the number resized.
+# pins of the clock network whose slew is over the clock-path limit less the slew margin
+proc slow_clock_pins {} {
+    set aim [expr {$::clock_slew_limit * (1.0 - $::slew_margin / 100.0)}]
+    set slow {}
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} continue
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {[string is double -strict $rise] && [string is double -strict $fall] && max($rise, $fall) > $aim} { lappend slow $pin }
+    }
+    return $slow
+}
+
+# Drivers of slow clock pins are taken one size up, where the tree's own cells allow it, for a few
+# rounds, since a driver two sizes short stays slow after one. Returns the number resized.
 proc sharpen_clock_nets {} {
-    with_output_to_variable text { report_check_types -max_slew -violators }
     set resized 0
-    set done {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} continue
-        if {$limit > $::clock_slew_limit} continue
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net]} continue
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set inst [[ord::get_db_block] findInst [get_full_name [$driver instance]]]
-            if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst getName] in $done} continue
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(.*__(clkbuf|buf|clkinv|inv|sdlclkp)_)([0-9]+)$} $master -> stem kind size]} continue
-            set sizes [dict get {clkbuf {1 2 4 8 16} buf {1 2 4 6 8 12 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16} sdlclkp {1 2 4}} $kind]
-            set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-            if {$next eq ""} continue
-            $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
-            lappend done [$inst getName]
-            incr resized
+    for {set round 0} {$round < 4} {incr round} {
+        set done {}
+        foreach pin [slow_clock_pins] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set inst [[ord::get_db_block] findInst [get_full_name [$driver instance]]]
+                if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst getName] in $done} continue
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.*__(clkbuf|buf|clkinv|inv|sdlclkp)_)([0-9]+)$} $master -> stem kind size]} continue
+                set sizes [dict get {clkbuf {1 2 4 8 16} buf {1 2 4 6 8 12 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16} sdlclkp {1 2 4}} $kind]
+                set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+                if {$next eq ""} continue
+                $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
+                lappend done [$inst getName]
+            }
         }
+        if {![llength $done]} break
+        incr resized [llength $done]
     }
     return $resized
+}
+
+# Buffers and inverters whose output reaches no cell or port serve nothing. They go with their output
+# nets and any antenna diodes on them, again while a removal leaves another driver so. Returns the count.
+proc remove_unloaded_buffers {} {
+    set block [ord::get_db_block]
+    set kinds {}
+    foreach cell [get_lib_cells */*] {
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} { dict set kinds [get_name $cell] 1 }
+    }
+    set removed 0
+    while {1} {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $kinds [[$inst getMaster] getName]]} continue
+            set net NULL
+            foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
+            set loads 0
+            if {$net ne "NULL"} {
+                set loads [llength [$net getBTerms]]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr loads }
+                }
+            }
+            if {!$loads} { lappend idle [list $inst $net] }
+        }
+        if {![llength $idle]} break
+        foreach entry $idle {
+            lassign $entry inst net
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getInst] ne $inst} { odb::dbInst_destroy [$iterm getInst] }
+                }
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+        }
+    }
+    return $removed
 }
 
 proc sram_driven_pin {iterm} {

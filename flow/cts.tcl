@@ -153,21 +153,41 @@ proc core_insertion {} {
     return $late
 }
 
-# core_clk root
-# core_clk enters at the north edge; its tree starts from one buffer at the core's centre.
+# core_clk trunk
+# core_clk enters at the north edge and its tree starts from a clkbuf_16 at the core's centre, 800 um
+# away. At the pin a clkinv_8, which loads the port little, feeds a clkinv_16 that drives the trunk. A
+# clkbuf_16 into the whole extracted trunk gave 0.235 ns at ss at the root, and a clkinv_16 alone at the
+# pin gave the port 0.203 ns. Below an inverter root the tree builder used no inverters, and came later.
+set pin_x [expr {[[[$block findBTerm core_clk] getBBox] xCenter] / double($dbu)}]
+set pin_y [expr {[$core yMax] / double($dbu) - 5.0}]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set root [insert_buffer -net [[port_net core_clk] getName] -buffer_cell $clock_root_cell \
-    -location [list $center_x $center_y] -buffer_name core_clock_root -net_name core_clock_center]
-
-# The port's own driver is weak, so a second buffer at the pin drives the wire down to the root.
-set clock_pin [[$block findBTerm core_clk] getBBox]
-set entry [insert_buffer -net [[port_net core_clk] getName] -buffer_cell $clock_root_cell \
-    -location [list [expr {[$clock_pin xCenter] / double($dbu)}] [expr {[$core yMax] / double($dbu) - 5.0}]] \
-    -buffer_name core_clock_entry -net_name core_clock_trunk]
+set trunk_stages [list \
+    core_clock_entry $clock_entry_inverter $pin_x $pin_y \
+    core_clock_driver $clock_trunk_inverter $pin_x $pin_y \
+    core_clock_root $clock_root_cell $center_x $center_y]
+set port_net [port_net core_clk]
+set center [odb::dbNet_create $block core_clock_center]
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $center
+}
+set input $port_net
+set trunk_objects {}
+foreach {name master x y} $trunk_stages {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [expr {$name eq "core_clock_root" ? $center : [odb::dbNet_create $block ${name}_out]}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $input }
+        if {[$iterm isOutputSignal]} { $iterm connect $output }
+    }
+    place_near $inst $x $y
+    lappend trunk_objects $inst $input
+    set input $output
+}
+global_connect
 detailed_placement
-set_dont_touch [list $root $entry]
-set_dont_touch [get_nets core_clock_trunk*]
+foreach object $trunk_objects { $object setDoNotTouch 1 }
 
 # The tree builder's result moves by 0.2 ns or more with small changes of the placement, so the tree is
 # built for each of a few slew aims, with and without splitting the spread gates, and the one with the
@@ -354,11 +374,12 @@ estimate_parasitics -placement
 
 # setup at the slow corner and hold at the fast one
 # scan_en is held by case analysis in func mode, and its tree would otherwise be left over the slew limit
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
 puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" {*}[sharpen_sram_pin_feeds -placement] $sram_feed_slew]
+puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
 detailed_placement
 check_placement
 global_connect

@@ -27,7 +27,7 @@ proc violations {} {
     set setup [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene $::slow_corner] max] * 1e9)}]
     set hold [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene $::fast_corner] min] * 1e9)}]
     set sram_feeds [llength [slow_sram_pin_feeds]]
-    list $setup $hold $electrical $sram_feeds
+    list $setup $hold $electrical $sram_feeds [llength [slow_clock_pins]]
 }
 
 # each net's pins and their cells' places, to find the nets that the repairs change
@@ -46,11 +46,11 @@ proc net_signatures {} {
 
 extract_corners
 set before [violations]
-puts [format "eco before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds" {*}$before]
+puts [format "eco before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" {*}$before]
 
 set changed 0
 set markers 0
-if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0 || [lindex $before 3] > 0} {
+if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0 || [lindex $before 3] > 0 || [lindex $before 4] > 0} {
     set old [net_signatures]
 
     # repairs on the extracted parasitics
@@ -58,13 +58,14 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0 |
     # whose nets are then routed again with the rest.
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design -slew_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     puts "clock nets: [sharpen_clock_nets] drivers taken one size up for the clock-path slew limit"
     puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" \
         {*}[sharpen_sram_pin_feeds none] $sram_feed_slew]
+    puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
     detailed_placement
     check_placement
 
@@ -97,8 +98,8 @@ set after [violations]
 write_stage 7_eco
 
 set summary [open $report_dir/7_eco.rpt w]
-puts $summary [format "before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds" {*}$before]
-puts $summary [format "after:  setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds" {*}$after]
+puts $summary [format "before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" {*}$before]
+puts $summary [format "after:  setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" {*}$after]
 puts $summary "nets rerouted $changed\nrouter markers $markers\nantenna violations $antennas"
 close $summary
 unset_case_analysis [get_ports scan_en]

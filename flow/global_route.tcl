@@ -41,12 +41,13 @@ estimate_parasitics -global_routing
 puts [format "cfg_clk: %d delay cells, mean insertion %.3f ns against core_clk's %.3f ns at %s" \
     {*}[match_cfg_insertion -global_routing] $slow_corner]
 # scan_en is held by case analysis in func mode, and its tree would otherwise be left over the slew limit
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -global_routing
 puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" {*}[sharpen_sram_pin_feeds -global_routing] $sram_feed_slew]
 puts "clock nets: [sharpen_clock_nets] drivers taken one size up for the clock-path slew limit"
+puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
 
 # The repairs move and add cells, so the whole design is routed again on the legal placement; an
 # incremental route of the changed nets left a few gcell edges over capacity.
@@ -57,6 +58,7 @@ if {[overflow_edges]} { fail "the second global route ends with overflow on [ove
 
 # The first repair's diodes stand on routes that are gone now, so the new routes are repaired again.
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+puts "unloaded buffers and inverters after antenna repair: [remove_unloaded_buffers] removed"
 detailed_placement
 check_placement
 global_connect

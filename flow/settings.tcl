@@ -78,11 +78,17 @@ set rc_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 
 # clock trees
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_entry_inverter sky130_fd_sc_hd__clkinv_8
+set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_max_skew 0.4
 set clock_slew_limit 0.2
+# On the run 008 layout, sign-off's extraction gave nine in ten clock pins above 0.17 ns at most 5%
+# more slew than the flow's own, so the tree and the repairs aim 5% under every slew limit. Repaired to
+# the data limit itself, three scan_en pins read 1.084 ns against 1.0 ns in sign-off.
+set slew_margin 5
 set clock_gate_tile 600.0
 set clock_gate_spread 1000.0
-set clock_tree_trials {{0.15 0} {0.15 1} {0.2 0} {0.2 1}}
+set clock_tree_trials {{0.17 0} {0.17 1} {0.19 0} {0.19 1}}
 set lane_buffer_cell sky130_fd_sc_hd__clkbuf_4
 set lane_scan_cell sky130_fd_sc_hd__buf_1
 set port_buffer_cell sky130_fd_sc_hd__buf_4
