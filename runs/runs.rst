@@ -92,3 +92,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,905,495 (placed, cells and macros)
+   * - 009_core_clock_trunk
+     - 723937c
+     - GDS, sign-off slack, electrical, clocks
+     - +0.563
+     - 0.000
+     - +0.103
+     - 0
+     - not run
+     - 1,905,495 (placed, as run 008)
