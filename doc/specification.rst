@@ -1231,10 +1231,15 @@ need. The measured drop comes from sign-off at the workload's power.
 Clock trees
 ===========
 
-core_clk enters at the north center and is driven to a root buffer at the core's
-center. Its tree reaches the flops, the clock gates and the sixteen SRAM clock
-pins within 0.6 ns of skew and 3.5 ns of insertion delay at ss. cfg_clk's tree is
-built to the same insertion delay and shares no buffer with core_clk's.
+core_clk enters at the north center. A clkinv_8 at the pin feeds a clkinv_16,
+which drives the 800 um met4 trunk to a clkbuf_16 root at the core's center, so
+that the trunk's edge stays under the clock-path slew limit and the port sees a
+small load. The tree below the root reaches the flops, the clock gates and the
+sixteen SRAM clock pins within 0.6 ns of skew and 3.5 ns of insertion delay at
+ss. The latest sinks are flops behind the copies of the clock gates in the
+middle band, whose gate adds about 0.4 ns to their branch. cfg_clk's tree is
+built to the same mean insertion delay, with delay cells at its pin, and shares
+no buffer with core_clk's.
 
 Each DAC lane hangs on one core_clk leaf that drives its divider flop (on the
 falling edge) and its data and frame flops (on the rising edge). The lane's clock,
