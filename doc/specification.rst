@@ -1236,8 +1236,8 @@ which drives the 800 um met4 trunk to a clkbuf_16 root at the core's center, so
 that the trunk's edge stays under the clock-path slew limit and the port sees a
 small load. The tree below the root reaches the flops, the clock gates and the
 sixteen SRAM clock pins within 0.6 ns of skew and 3.5 ns of insertion delay at
-ss. The latest sinks are flops behind the copies of the clock gates in the
-middle band, whose gate adds about 0.4 ns to their branch. cfg_clk's tree is
+ss. The latest sinks are flops behind the copies of the grid unit's clock
+gate, whose branches carry the gate's delay on top of the tree. cfg_clk's tree is
 built to the same mean insertion delay, with delay cells at its pin, and shares
 no buffer with core_clk's.
 
