@@ -973,11 +973,13 @@ check reads 0.227 ns at ss_100C_1v60 and 0.140 ns at tt_025C_1v80 at the slowest
 register clock pin, a ratio of 1.6. The limit also covers the pins that
 sign-off's 150 ps does not reach, which are the tree's own buffers and inverters,
 the clock gates, delay cells, the SRAM clock pins and the forwarded clock ports.
-The tree builder's trials aim at 0.15 and 0.2 ns, so the limit is the looser of
-its aims, judged on the extracted layout. The tree of run 007 was built without
-the limit and reaches 0.454 ns at ss_100C_1v60 inside the tree (at an ADC clock
-delay line) and 0.438 ns on the core_clk tree, so the tree must be built again
-to meet it.
+The tree builder's trials aim at 0.17 and 0.19 ns, and the clock net sizing
+after global routing and in the ECO at 0.19 ns, 5% under the limit, because on
+the layout of run 008 sign-off's extraction gave nine in ten clock pins above
+0.17 ns at most 5% more slew than the flow's own. The limit is judged on the
+extracted layout. The tree of run 007 was built without the limit and reaches
+0.454 ns at ss_100C_1v60 inside the tree (at an ADC clock delay line) and
+0.438 ns on the core_clk tree, so the tree must be built again to meet it.
 
 ADC capture window
 ------------------

@@ -23,16 +23,21 @@ proc place_near {inst x y} {
 # dac lanes
 # Scan data taken from a lane flop goes through a buffer of its own, so that the chain's wire loads
 # neither the forwarded clock nor the data.
-# Placement may have buffered the divider's output for the scan load; the clock buffer then takes the
-# flop's own net again, and the repair buffer stays on the scan side, behind the local scan buffer.
+# Placement may have buffered the divider's output for the scan load, with a buffer or an inverter pair;
+# the clock buffer then takes the flop's own net again, and the repair cells stay on the scan side,
+# behind the local scan buffer.
 proc flop_behind {input} {
     set net [$input getNet]
     set driver [driver_of $net]
+    set inversions 0
     while {[$driver findITerm Q] eq "NULL"} {
-        if {![regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} { fail "[$driver getName] stands between a lane flop and its pin" }
+        set master [[$driver getMaster] getName]
+        if {![regexp {__(clk)?(buf|inv)_[0-9]+$} $master -> clock kind]} { fail "[$driver getName] stands between a lane flop and its pin" }
+        if {$kind eq "inv"} { incr inversions }
         set net [[$driver findITerm A] getNet]
         set driver [driver_of $net]
     }
+    if {$inversions % 2} { fail "an odd number of inverters stands between [$driver getName] and its lane pin" }
     if {$net ne [$input getNet]} {
         $input disconnect
         $input connect $net

@@ -101,3 +101,12 @@ The record of each run is in the file named in the first column.
      - 0
      - not run
      - 1,905,495 (placed, as run 008)
+   * - 010_clock_slew_repeaters
+     - the commit that adds this record
+     - GDS, sign-off slack, electrical, clocks (clock insertion and slew missed)
+     - +0.634
+     - 0.000
+     - +0.093
+     - 0
+     - not run
+     - 1,905,323 (placed, cells and macros)
