@@ -363,6 +363,8 @@ power-sources:
 # sign-off
 # Each run of the sign-off command empties its own folder, so every call has one of its own.
 SIGNOFF_OUT := build/signoff-runs
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci signoff signoff-function
 
@@ -379,7 +381,7 @@ ci: signoff-function
 # the whole sign-off on the final layout, then the project's own checks
 signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift || status=1; \
 	exit $$status
 

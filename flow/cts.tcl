@@ -144,7 +144,7 @@ proc split_spread_gates {} {
 
 proc build_tree {slew split} {
     if {$split} { split_spread_gates }
-    clock_tree_synthesis -max_skew $::clock_max_skew -clone_clock_gates -max_slew $slew
+    clock_tree_synthesis -max_skew $::clock_max_skew -clone_clock_gates -max_slew $slew -buf_list $::clock_tree_cells
 }
 
 proc core_insertion {} {

@@ -78,6 +78,9 @@ set rc_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 
 # clock trees
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+# The tree builder picks from the strong clock cells only. With the library's other buffers (clkbuf_4 and
+# buf_2 to buf_12) core_clk came 0.2 to 0.8 ns later at ss on the same placement (run 011).
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
 set clock_entry_inverter sky130_fd_sc_hd__clkinv_8
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_max_skew 0.4
