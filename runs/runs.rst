@@ -110,3 +110,12 @@ The record of each run is in the file named in the first column.
      - 0
      - not run
      - 1,905,323 (placed, cells and macros)
+   * - 011_strong_clock_cells
+     - 40dd66e with the tree cells of 2fe9a73
+     - GDS and the project's checks (scratch checkouts)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 1,905,323 (placed, as run 010)
