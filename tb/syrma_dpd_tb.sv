@@ -414,6 +414,10 @@ module syrma_dpd_tb;
     always @(dac_clk_w[g]) begin
       logic level;
       level = dac_clk_w[g];
+      // a netlist starts from random flops, so nothing is judged before the first core reset ends
+      if (core_release_edge < 0) begin
+        bit_index = 8;
+      end else
       // an edge between core falling edges comes from a reset clearing the divider
       if (now_ps() % period_ps != 0) begin
         if (core_running(edge_now()) && !(core_port_low && edge_now() >= core_fall_edge))
