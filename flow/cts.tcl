@@ -379,7 +379,7 @@ estimate_parasitics -placement
 
 # setup at the slow corner and hold at the fast one
 # scan_en is held by case analysis in func mode, and its tree would otherwise be left over the slew limit
-repair_design -case_ports -slew_margin $slew_margin
+repair_design -case_ports -slew_margin $data_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement

@@ -58,7 +58,7 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0 |
     # whose nets are then routed again with the rest.
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $data_slew_margin
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin

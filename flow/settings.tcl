@@ -89,6 +89,9 @@ set clock_slew_limit 0.2
 # more slew than the flow's own, so the tree and the repairs aim 5% under every slew limit. Repaired to
 # the data limit itself, three scan_en pins read 1.084 ns against 1.0 ns in sign-off.
 set slew_margin 5
+# Sign-off's extraction read over 1.0 ns on data pins that the flow had repaired 5% and 10% under it,
+# and the ECO's repair with its own parasitics left them so (run 012), so data nets are repaired 20% under it.
+set data_slew_margin 20
 set clock_gate_tile 600.0
 set clock_gate_spread 1000.0
 set clock_tree_trials {{0.17 0} {0.17 1} {0.19 0} {0.19 1}}
