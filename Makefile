@@ -382,7 +382,7 @@ ci: signoff-function
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory checks check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift || status=1; \
 	exit $$status
 
 # design review R12: both testbenches at TAPS = 4, a build of their own

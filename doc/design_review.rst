@@ -56,26 +56,31 @@ First review
      - passes
    * - R4
      - Delay cells are 2.5 to 2.8 times faster at ff_n40C_1v95 than at
-       ss_100C_1v60, so an ADC capture insertion of 4.0 ns at ss gives about
-       1.55 ns at ff, against the 1.9 ns that setup needs there. Setup fails at
-       ff by about 0.3 ns.
+       ss_100C_1v60. A delay line on the ADC lane clock that meets setup at ff
+       puts the capture insertion at about 5 ns at ss or more, against the
+       4.0 ns target, and its rise and fall delays differ, which spreads the
+       capture edges by more than 0.5 ns. The first implementation measured 6.4
+       to 6.6 ns and 0.54 ns.
      - serious
-     - The capture window is derived at both corners and the delay line is
-       built for setup and hold at both, with the ss insertion as near 4.0 ns
-       as that allows. An ss insertion above 4.0 ns is listed as a miss with the
-       derivation (section ADC capture window).
-     - the ADC insertion and skew check after the tree, and STA at ss and ff
-     - open: insertion 6.4 to 6.6 ns at ss, skew 0.54 ns; setup and hold met at both corners
+     - The delay moves onto the data. Each data bit passes its own delay line
+       beside its pin, a half-bit is captured by the next, opposite edge, and
+       the lane clock reaches its registers through its input buffer and a
+       small tree. The line is bounded at both corners (section ADC capture
+       window).
+     - sign-off slack at ss, tt and ff, and the ADC insertion and skew check
+       after the tree
+     - passes: lane clock insertion 1.949 and 1.792 ns, skew 0.092 and 0.007 ns at ss; setup and hold met at ss, tt and ff (run 012)
    * - R5
-     - The ADC multicycle pair of setup 0 and hold -1 moved the hold check onto
-       the launching edge, so data had to arrive both before and after the
-       capture, a hold slack of about -5.2 ns at ss.
+     - With the data delayed, the first implementation's exceptions (setup
+       multicycle 0 between like edges, setup cut between opposite edges)
+       would cut the only setup check that binds, from each edge to the next
+       opposite one.
      - serious
-     - Setup multicycle 0 between like edges with hold left at its default,
-       which then checks the opposite half-bit. Setup between opposite edges is
-       cut and hold kept (Syrma-DPD interface, section Timing constraints).
-     - sign-off slack, hold at ss and ff in both modes
-     - passes; single-flop reports not kept
+     - No exception inside an ADC clock. The default relations are the true
+       ones: setup from each edge to the next opposite edge, hold against the
+       same edge (Syrma-DPD interface, section Timing constraints).
+     - sign-off slack and sdc checks, hold at ss and ff in func mode
+     - passes (run 012)
    * - R6
      - With one register for each named stage, an error word ending on a
        falling-edge nibble reached the tap memory after 18.4 cycles and one
@@ -85,7 +90,7 @@ First review
        deserializer, a two-flop synchronizer, the products formed while waiting
        for the slot and the write-back registers beside port 0 (section Error
        path budget).
-     - adc_phase (worst 15.4 cycles to the port-0 write)
+     - adc_phase (worst 16.64 cycles to the port-0 write, run 012)
      - passes
    * - R7
      - A 4-deep FIFO in steady traffic. On adc_rst_n the write side jumped to
@@ -123,12 +128,12 @@ First review
        scan flop about 74 ps on the SRAM address and mask pins, against the
        macro's 40 ps limit, on 160 pins.
      - serious
-     - A strong buffer at every SRAM input pin, a limit of 0.08 ns on those pins
-       in the constraints, and the pins listed as macro pins whose Liberty limit
-       no cell meets. SRAM timing figures are marked as estimates (section
+     - An inverter pair at every SRAM address, mask, chip-select and
+       write-enable pin, ending in a clkinv_16 within about 10 um of the pin
+       (review A2). SRAM timing figures are marked as estimates (section
        Memories).
-     - the SRAM pin slew check, sign-off electrical
-     - open: address and mask worst 0.070 ns at ss against 0.075 ns, six control pins up to 0.083 ns; sign-off holds the pins to 0.04 ns
+     - sign-off electrical at every corner
+     - passes: worst 0.039 ns at ss, 0.026 ns at tt, 0.020 ns at ff against 0.04 ns (run 012)
    * - R11
      - Rounding to nearest with 16-bit taps. At MU_SHIFT = 19 and a
        quarter-scale reference, any error below 32 LSB changed no tap, so the
@@ -200,7 +205,7 @@ First review
      - minor
      - The range is stated, and D aligns within one sample (section
        ADC-to-error latency).
-     - adc_phase (3.1 to 4.4 cycles to the error register)
+     - adc_phase (4.1 to 5.96 cycles to the error register, run 012)
      - passes
    * - R20
      - Scan chain 7 crossed between the two asynchronous ADC clocks.
@@ -307,3 +312,146 @@ way before the flow was changed.
      - check_power_grid in the floorplan stage, the opening script's failing
        case, routing DRC and sign-off's drc, lvs and ir checks
      - passes: grid, routing, drc, lvs and ir in the whole sign-off (run 007)
+
+Amendment review
+================
+
+The first whole sign-off missed the ADC insertion and skew targets and left the
+SRAM address and mask pins over the macro Liberty's 0.04 ns. The plan was
+amended in its ADC capture and SRAM pin paragraphs, and the amendment was
+reviewed in the same way as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - A1
+     - Kit cells carry no delay in RTL or netlist runs. A board model that
+       changes the data to half-bit B 0.8 ns before the falling edge F0 makes
+       the falling register take B where it should take A, the rising register
+       at R1 take B again, and C is never sampled, so alignment fails or drops
+       lock.
+     - serious
+     - The data lines use a delay cell that nothing else in the netlist uses,
+       and the sign-off's simulation models give it its delay in RTL and
+       netlist runs.
+     - adc_phase (changes anywhere within 1.2 ns of each edge, both extremes pinned), make bench-adc-window-case (changes 3.5 ns early must fail)
+     - passes; the case fails as it must
+   * - A2
+     - At ss_100C_1v60 into 8.9 fF, buf_8 gives 0.049/0.041 ns and clkbuf_16
+       0.054/0.048 ns on an SRAM address pin, because their first stage is
+       weak, while clkinv_16 with a 0.08 ns input edge gives 0.030/0.028 ns.
+       Listing the pins as ones that no cell meets was wrong, and held them to a
+       design-wide limit near 0.3 ns.
+     - serious
+     - An inverter pair ending in clkinv_16 within about 10 um of every
+       address, mask, chip-select and write-enable pin. Sign-off holds the pins
+       to the Liberty's 0.04 ns, with no listing and no own SRAM pin check.
+     - sign-off electrical at every corner
+     - passes (run 012, see R10)
+   * - A3
+     - With the port budget counted from the mean arrival, hold at ff needs
+       only 1.35 ns of line, and five cells pass at +0.17 ns while the port
+       sees -0.36 ns.
+     - minor
+     - The limits give the adcM_data budgets against the pin on both edges in
+       func mode, and the constraints time them against adcM_clk itself.
+     - sign-off sdc and slack checks
+     - passes (run 012)
+   * - A4
+     - Capture moves by 12.5 ns plus the new insertion less the old 6.5 ns,
+       about 7 ns at ss and 11 ns at ff, not the 6 ns that the plan gave. The
+       worst error path is about 16.3 cycles.
+     - minor
+     - The error path is recounted stage by stage (section Error path budget).
+     - adc_phase (worst 16.64 cycles in simulation), goal bench_error_to_tap_max_cycles
+     - passes: 17.25 cycles at ss by count, 16.64 in simulation, against 18
+   * - A5
+     - R4 and R5 described the first implementation, and R5's exceptions would
+       cut the only setup check that binds.
+     - minor
+     - R4 and R5 above are rewritten for the data lines.
+     - this table
+     - done
+
+Review of the implementation's departures
+=========================================
+
+Where the implementation of the amendment departs from the amended plan, or adds
+to it, the departures were reviewed by one reviewer who had no part in them, with
+the requirements, the amended plan and a statement of each departure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - The error path recounted for the capture at the next, opposite edge is
+       17.25 cycles at ss, beyond the plan's 17-cycle budget. Counted with a
+       wait of up to 8 cycles for the channel's sample edge, a word popped at
+       that edge itself, it is 18.25 cycles, beyond the requirement's 18.
+     - serious
+     - No change. A word popped at its channel's sample edge is taken at that
+       edge (bypass, section Error sample and products), so the wait is at most
+       7 cycles and the worst case is 17.25 cycles at ss and 17.09 at ff. A
+       metastable pointer flop adds nothing beyond the worst phase, so no cycle
+       is kept in reserve (section Error path budget).
+     - adc_phase (sweep over frame phases and both launch edges, bound 17.0 in
+       simulation), goal bench_error_to_tap_max_cycles
+     - passes: 16.64 cycles in simulation (run 012)
+   * - D2
+     - Seven delay cells give 1.91 ns at ff on a falling edge. With a lane clock
+       insertion of 0.6 ns at ff, hold on the ADC data has only +0.02 ns.
+     - minor
+     - No change while the lane clock's insertion at ff stays near 0.4 ns.
+       Eight cells would add about 0.28 ns.
+     - sign-off slack, hold at ff
+     - passes: hold met at ff in sign-off (run 012)
+   * - D3
+     - Synthesis times the ADC data pins with one arrival per pin and misses by
+       6.4 ns on a relation that does not exist.
+     - minor
+     - The synthesis script alone cuts setup from the ADC data pins. The paths
+       are the instantiated delay lines into a flop, and the true setup slack
+       at ss is about 5.8 ns.
+     - sign-off slack
+     - holds
+   * - D4
+     - A clkinv_4 or clkinv_8 in front of the clkinv_16 leaves the SRAM pin at
+       0.041 to 0.046 ns at ss, because the macro's Liberty measures slew from
+       10 to 90%, and 0.04 ns is about 0.030 ns in the cells' terms.
+     - serious
+     - The first stage is a clkinv_16 as well (section Memories).
+     - sign-off electrical at every corner
+     - passes (run 012, see R10)
+   * - D5
+     - The block took the whole 3% of static drop, while the drop of the chip's
+       met5 straps over the block adds to it (one strap is about 23 ohm across
+       the block, about 6 mV for the SRAM current alone).
+     - minor
+     - The block takes 1.5% per rail and leaves 1.5% to the chip (section Power
+       grid and IR drop). Sign-off holds the block to the locked 3%, and the run
+       record holds its figure to 1.5%.
+     - sign-off ir, fed at the met5 crossings
+     - passes: 0.79% on vccd1 and 0.76% on vssd1 (run 012)
+   * - D6
+     - Near the phase at which a word pops within one core cycle of its sample
+       edge, a missed update and an overrun come in pairs at any ADC clock
+       frequency, up to about one frame in four, so OVERRUN does not measure the
+       difference of the clock rates.
+     - minor
+     - The interface says so (Syrma-DPD interface, section Requests that meet).
+     - adc_clock (both ends of the tolerance); no run holds the boundary phase
+     - open: no run at the boundary phase

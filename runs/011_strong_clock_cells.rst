@@ -1,6 +1,6 @@
-=========================================
+==========================================
 011 Clock trees from the strong cells only
-=========================================
+==========================================
 
 Trials of the tree stage and, where named, the flow to the GDS with the
 project's checks, each in a scratch checkout of commit 40dd66e on the

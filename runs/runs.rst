@@ -119,3 +119,12 @@ The record of each run is in the file named in the first column.
      - 0
      - not run
      - 1,905,323 (placed, as run 010)
+   * - 012_closure_signoff
+     - 7b6fce2
+     - whole sign-off (SIGNOFF PASS), project checks, views
+     - +0.460
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 1,934,750 (cells 409,050 and macros)

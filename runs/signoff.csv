@@ -1,25 +1,24 @@
 name,figure,value
 syrma_dpd,bench_cycles,23691
 syrma_dpd,bench_dac_word_interval_cycles,2
-syrma_dpd,bench_error_register_latency_max_cycles,4.42
-syrma_dpd,bench_error_register_latency_min_cycles,3.1
-syrma_dpd,bench_error_to_tap_max_cycles,15.42
+syrma_dpd,bench_error_register_latency_max_cycles,5.96
+syrma_dpd,bench_error_register_latency_min_cycles,4.1
+syrma_dpd,bench_error_to_tap_max_cycles,16.64
 syrma_dpd,bench_residual_error_lsb_channel0,1
 syrma_dpd,bench_residual_error_lsb_channel1,1
-syrma_dpd,bench_residual_error_lsb_channel2,1
+syrma_dpd,bench_residual_error_lsb_channel2,0
 syrma_dpd,bench_residual_error_lsb_channel3,1
 syrma_dpd,bench_step_interval_cycles,8
-syrma_dpd,cell_area_um2,371560
+syrma_dpd,cell_area_um2,409050
 syrma_dpd,core_area_um2,4.01266e+06
 syrma_dpd,die_area_um2,4.09981e+06
-syrma_dpd,excepted_endpoints,5794
-syrma_dpd,exceptions,15
-syrma_dpd,hold_slack_ns,0.132722
+syrma_dpd,excepted_endpoints,5942
+syrma_dpd,exceptions,11
+syrma_dpd,hold_slack_ns,0.099873
 syrma_dpd,max_delays_ns,52.5
-syrma_dpd,multicycles,0
 syrma_dpd,period_ns,12.5
-syrma_dpd,power_mw,94.1504
-syrma_dpd,setup_slack_ns,0.11896
-syrma_dpd,synth_cells,27353
-syrma_dpd,timed_endpoints,27947
-syrma_dpd,wire_length_um,3.04546e+06
+syrma_dpd,power_mw,97.6671
+syrma_dpd,setup_slack_ns,0.459822
+syrma_dpd,synth_cells,27354
+syrma_dpd,timed_endpoints,28299
+syrma_dpd,wire_length_um,3.05147e+06
