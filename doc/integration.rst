@@ -11,10 +11,12 @@ This document gives what the chip team needs to place, supply, time and test
 the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
-Layout figures are from the final layout of run 007, whose record is in runs/.
+Layout figures are from the final layout of run 012, whose record is in runs/.
 Figures of the views and their checks come from ``make views`` on that layout
-with the constraints of that run. The design is not signed off (section Listed
-misses).
+with the constraints of that run. The whole sign-off of run 012 ended SIGNOFF
+PASS, in a run without sign-off's release bars. The project's own clock slew
+check still has one listed miss, so ``make signoff`` ends with an error
+(section Listed misses).
 
 Outline and pins
 ================
@@ -53,22 +55,22 @@ along its edge, in um from the lower left corner.
      - met3
      - shot_in[143:0]
      - 144
-     - y 752.4 to 961.9
+     - y 768.7 to 963.2
    * - east
      - met3
      - shot_out[143:0]
      - 144
-     - y 752.4 to 961.9
+     - y 767.4 to 961.9
    * - south
      - met2
      - dac0 to dac3 (clk, data[1:0], frame)
      - 16
-     - x 1,050.0 to 1,072.0
+     - x 1,050.0 to 1,063.8
    * - south
      - met2
      - adc0 and adc1 (clk, data[3:0])
      - 10
-     - x 1,263.4 to 1,359.1
+     - x 1,352.6 to 1,418.0
    * - south
      - met2
      - adc_rst_n, test_mode, scan_en, scan_out[7:0]
@@ -89,7 +91,7 @@ Both shot buses lie in the same band of the west and east edges, but the pin
 placer ordered their bits by the registers behind them, so the bits are not in
 index order and shot_in[n] and shot_out[n] stand at different heights. The
 abstract gives the place of every bit. The sixteen DAC lane pins lie within
-22 um of each other, and the lane pins of both converters sit at the south
+14 um of each other, and the lane pins of both converters sit at the south
 center, where the I/O ring is nearest.
 
 Supplies
@@ -110,7 +112,7 @@ every 180 um. The first vccd1 strap lies 45 um and the first vssd1 strap 135 um
 above the block's south edge, and the block is placed on the chip at that
 alignment. Each strap is joined by vias to every met4 supply pin of its own rail
 that it crosses wholly, and these crossings are the block's only feed points.
-The layout of run 007 has 250 of them on vccd1 and 213 on vssd1.
+The layout of run 012 has 250 of them on vccd1 and 213 on vssd1.
 
 .. list-table:: Chip grid over the block
    :header-rows: 1
@@ -136,10 +138,11 @@ The static drop limit is 3% of the supply on each rail, 54 mV at the 1.80 V of
 tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to that
 of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
 the crossings to its cells, and the chip grid must keep its own drop to the
-crossings within the other 1.5%. The whole sign-off of run 007 measured 94.2 mW
-at the testbench workload, 64.6 mW of it in the SRAMs, and 0.75% (13.4 mV) of
-static drop with the grid fed over every met4 supply pin. No run record yet
-gives the drop with the block fed at the crossings alone.
+crossings within the other 1.5%. The whole sign-off of run 012 measured
+97.7 mW at the testbench workload, 64.6 mW of it in the SRAMs. Fed at the
+crossings alone, it gave a static drop of 0.79% (14.3 mV) on vccd1 and 0.76%
+(13.7 mV) on vssd1, both worst at u_tap_bank1/u_macro and within the block's
+1.5%.
 
 Clocks
 ======
@@ -174,14 +177,17 @@ Clocks
 core_clk and cfg_clk must reach the block's pins from one generator with their
 rising edges aligned. Paths between them are timed with both clocks ideal at
 the pins, and their worst slacks set how far the chip may skew one pin against
-the other. Timed on the layout of run 007 in the model sessions of the views,
+the other. Timed on the layout of run 012 in the model sessions of the views,
 with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the tightest are
-the hold of core_clk to cfg_clk paths, 0.165 ns at ff_n40C_1v95, and the hold
-of cfg_clk to core_clk paths, 0.253 ns at ff_n40C_1v95. cfg_clk may therefore
-arrive at most 0.16 ns after core_clk and at most 0.25 ns before it. The
-insertion delay inside the block is about 2.96 ns at ss_100C_1v60 and 1.09 ns
-at ff_n40C_1v95 for core_clk, and 2.97 ns and 1.11 ns for cfg_clk (mean of the
-registers, final report of run 007).
+the hold of core_clk to cfg_clk paths, 0.113 ns at ff_n40C_1v95, and the hold
+of cfg_clk to core_clk paths, 0.220 ns at ff_n40C_1v95. cfg_clk may therefore
+arrive at most 0.11 ns after core_clk and at most 0.22 ns before it. The
+insertion delay inside the block is about 3.02 ns at ss_100C_1v60 and 1.16 ns
+at ff_n40C_1v95 for core_clk, and 3.08 ns and 1.15 ns for cfg_clk (mean of the
+registers at the ports, sign-off report of run 012). The core_clk pin drives
+one clkinv_8, which feeds a clkinv_16 that drives the trunk to a clkbuf_16
+root at the core's center. The cfg_clk pin drives one delay cell, so each pin
+presents the load of one small cell to the chip's clock tree.
 
 Each forwarded DAC clock is a generated clock on its dacN_clk pin, with core_clk
 at the block's pin as its source and edges 2, 4 and 6, so it rises on the second
@@ -195,11 +201,14 @@ The ADC clocks are asynchronous. Each lane's data must change within 1.2 ns of
 each edge of its clock at the block's pins, so the chip must route a lane's
 clock and four data pins from their pads with matched delays. Each data bit
 passes a delay line beside its pin inside the block, and the lane's clock
-reaches its capture registers through its own small tree. The layout of run
-007 still delayed the lane clock instead (section Listed misses). The crossings
-from the ADC clocks into core_clk and cfg_clk pass synchronizers and carry only
-a bound of one core_clk period inside the block, so they add nothing to the
-chip's constraints.
+reaches its capture registers through its own small tree with no delay on it.
+On the layout of run 012 the lane clock reaches its capture registers 1.858 to
+1.949 ns after its pin on lane 0 and 1.785 to 1.792 ns on lane 1 at
+ss_100C_1v60, against the specification's 4.0 ns, with 0.092 and 0.007 ns of
+skew against 0.5 ns (project's clock tree check). The crossings from the ADC
+clocks into core_clk and cfg_clk pass synchronizers and carry only a bound of
+one core_clk period inside the block, so they add nothing to the chip's
+constraints.
 
 Resets
 ======
@@ -240,7 +249,7 @@ held high while the chains shift.
 Port budgets
 ============
 
-The sign-off of run 007 met these budgets in func mode at ss_100C_1v60 with 5%
+The sign-off of run 012 met these budgets in func mode at ss_100C_1v60 with 5%
 OCV, and the minimum delays at ff_n40C_1v95 too. The budgets of the step link,
 AXI4-Lite, shot bus and scan ports are delays outside the block counted from
 the mean clock arrival at the block's registers, which is later than the clock
@@ -299,8 +308,9 @@ and frame must lie within 0.5 ns of one another at both corners. The table of
 each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
 (dac_skew.txt). It gives two figures for each lane, the spread among early and
 among late arrivals, and the latest arrival of one pin against the earliest of
-another with the shared clock path credited. On run 007 the widest lane reads
-0.159 and 0.278 ns at ss_100C_1v60 and 0.055 and 0.092 ns at ff_n40C_1v95.
+another with the shared clock path credited. On run 012 the widest lane
+(dac0) reads 0.202 and 0.313 ns at ss_100C_1v60 and 0.086 and 0.122 ns at
+ff_n40C_1v95.
 
 core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
 core_clk period from the pin and have no hold check. test_mode and scan_en
@@ -313,7 +323,7 @@ Every flop is a scan flop in one of eight chains, each on one clock, so no chain
 crosses between asynchronous clocks. The chains are stitched by location, and
 falling-edge flops stand at the head of their chains.
 
-.. list-table:: Scan chains (run 007)
+.. list-table:: Scan chains (run 012)
    :header-rows: 1
    :widths: 16 20 16 48
 
@@ -323,7 +333,7 @@ falling-edge flops stand at the head of their chains.
      - Ports
    * - 0 to 4
      - core_clk
-     - 864, 865, 864, 865, 865
+     - 865, 866, 865, 866, 866
      - scan_in[0] to scan_in[4], scan_out[0] to scan_out[4]
    * - 5
      - cfg_clk
@@ -360,8 +370,8 @@ at 40 ns. In shift every clock gate is open and the reset synchronizers are
 bypassed. scan_in must change a quarter period (10 ns) after the chain clock's
 rising edge, because a chain that starts on a falling-edge flop takes its first
 bit half a period after that edge. scan_out settles within half a period
-(20 ns) of the rising edge. The longest chain has 865 flops, so a full load
-takes 865 shift cycles (34.6 us). Capture with test_mode at 1 and scan_en at 0
+(20 ns) of the rising edge. The longest chain has 866 flops, so a full load
+takes 866 shift cycles (34.64 us). Capture with test_mode at 1 and scan_en at 0
 is not a timed mode of the block.
 
 Views
@@ -435,12 +445,13 @@ the model. Three rules apply when the chip reads a model.
 * A model has no common clock path inside it. Each DAC lane's data and
   forwarded clock share the core_clk tree up to the lane's leaf, and the flat
   layout credits that shared path, so the model's DAC lane slacks are smaller
-  than the flat layout's by 0.29 ns at ss_100C_1v60, 0.16 ns at tt_025C_1v80 and
-  0.11 ns at ff_n40C_1v95. The model is pessimistic there and never optimistic.
+  than the flat layout's by 0.28 ns at ss_100C_1v60, 0.16 ns at tt_025C_1v80 and
+  0.11 ns at ff_n40C_1v95 (run 012). The model is pessimistic there and never
+  optimistic.
 * The resets, test_mode and scan_en are bounded inside the block without clock
   latency, which a model cannot hold because the latency lies inside its arcs.
-  Their setup arcs include the block's clock insertion and read between 1.0 and
-  2.8 ns more slack than the flat layout. At the chip level they are
+  Their setup arcs include the block's clock insertion and read between 1.1 and
+  2.8 ns more slack than the flat layout (run 012). At the chip level they are
   asynchronous inputs of the block and are treated as such.
 
 Netlists and parasitics
@@ -448,10 +459,9 @@ Netlists and parasitics
 
 For flat timing of the chip, syrma_dpd.v is read with syrma_dpd_max.spef at
 ss_100C_1v60 and syrma_dpd_min.spef at ff_n40C_1v95. syrma_dpd.v leaves out the
-fill and tap cells, which have no function. Seventeen drivers have no
+fill and tap cells, which have no function. On run 012 eight drivers have no
 parasitics because nothing is wired to them. They are five unused carry outputs
-of full adders, three tie outputs, five buffers and inverters named antload and
-four clock leaf buffers that drive no load. syrma_dpd_physical.v holds every
+of full adders and three tie outputs. syrma_dpd_physical.v holds every
 instance with its supply connections and serves the chip's LVS and physical
 netlist.
 
@@ -486,7 +496,7 @@ each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
 
    * - Check
      - What it compares
-     - Tolerance and result on run 007
+     - Tolerance and result on run 012
    * - abstract
      - outline, every pin's direction, use, layers and shapes against the
        layout, supplies on met4 alone, obstructions on met1 to met4 and none
@@ -497,7 +507,7 @@ each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
        top of its own, against the flat layout at the same corner, for each
        port group (step\_, s_axi\_, shot\_, dacN\_, adcM\_, scan\_)
      - 20 ps or 1% of the flat slack, whichever is larger, against the flat
-       slack without the common path credit; largest difference 10 ps at
+       slack without the common path credit; largest difference 11 ps at
        ss_100C_1v60 (shot_out), 5 ps at tt_025C_1v80 and 3 ps at
        ff_n40C_1v95
    * - parasitics
@@ -505,7 +515,8 @@ each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
        the netlist with each SPEF, against the flat layout extracted in the
        session
      - 5 ps, and the same drivers without parasitics; largest difference
-       0.1 ps at ss_100C_1v60 and ff_n40C_1v95
+       0.1 ps at ss_100C_1v60 and none at the check's 0.1 ps resolution at
+       ff_n40C_1v95
 
 The model check times every data port, and the port groups are held to the
 tolerance. Resets and test controls are reported and not held, for the reason
@@ -519,6 +530,9 @@ Not checked by the block
   density rules and does not judge them.
 * The SRAM timing, which rests on the macro's typical view alone at every
   corner, derated by 10% either way. Every slack on an SRAM pin is an estimate.
+  The slew at the address and mask pins is held to the macro Liberty's own
+  0.04 ns. Each of these pins is driven by a pair of clkinv_16, and the worst
+  reads 0.039 ns at ss_100C_1v60 (run 012).
 * The inside of the SRAM macros, which sign-off reads as black boxes.
 * Pin access of the abstract from a chip-level router and the models in a
   chip-level timer. The views were checked against the block's own layout and
@@ -527,10 +541,9 @@ Not checked by the block
 Listed misses
 =============
 
-The design is not signed off. Each miss stands in signoff/pending with its
-figure from run 007. The specification now delays the ADC data in place of the
-lane clock (section ADC capture window), and the two ADC entries stand until a
-layout with that capture has been measured.
+One miss stands in signoff/pending with its figure from run 012. It is a miss
+of the project's own clock slew check. Sign-off's own clocks and electrical
+checks pass on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -538,17 +551,13 @@ layout with that capture has been measured.
 
    * - Miss
      - Figure and cause
-   * - ADC capture insertion
-     - 6.62 ns (lane 0) and 6.35 ns (lane 1) at ss_100C_1v60 against the
-       specification's 4.0 ns, with the lane clock delayed to meet setup at
-       ff_n40C_1v95.
-   * - ADC capture skew
-     - 0.544 ns (lane 0) and 0.539 ns (lane 1) against 0.5 ns, because the
-       clock delay line's rise and fall delays differ.
-   * - SRAM pin slew
-     - 6 of the 184 SRAM address, mask and control pins are over the flow's
-       0.075 ns at ss_100C_1v60, worst 0.083 ns at u_hist_bank0/u_macro/csb0.
-   * - SRAM pin slew in sign-off
-     - Sign-off holds the address and mask pins to the macro Liberty's
-       0.04 ns (worst 0.070 ns at ss_100C_1v60), because the timer refuses a
-       slew limit on a single pin. This stands as a fault of the timer.
+   * - Clock pin slew
+     - 8 of the 7,639 clock pins are over the constraints' 0.2 ns clock-path
+       limit at ss_100C_1v60 in both modes, worst 0.232 ns (0.142 ns at
+       tt_025C_1v80 and 0.103 ns at ff_n40C_1v95). They lie on four nets. Two
+       are the outputs of clock gates, the adaptation unit's copy of its shift
+       gate (0.232 ns) and the memory access unit's capture gate (0.219 ns).
+       Both gates are sdlclkp_4, the largest in the library, and each drives
+       the large input of the first cell of its branch. The other two are
+       core_clk tree nets (0.206 to 0.207 ns). Runs 009, 010 and 011 each
+       left nets of this kind over the limit.
