@@ -1220,11 +1220,14 @@ from the crossings to its cells, and leaves the other half to the chip. A met5
 strap across the block alone is about 23 ohm end to end (0.0285 ohm per square,
 3.2 um wide), and the SRAM current that one strap carries drops about 6 mV at its
 middle, so the chip's half is not spare. Sign-off holds the block to the whole
-3% and reports each rail's figure, which the run record holds to 1.5%. The power counts 5 mW for each SRAM, 40 mW for the eight.
-The logic is estimated at about 35 mW before the workload's activity is known,
-about 75 mW or 42 mA in all. A met1 rail between two straps a distance P apart,
-fed at both ends, drops i r P^2 / 8, with r = 0.26 ohm/um for the 0.48 um rail
-and i the current per um of rail. In the middle band, with 60% of the logic
+3% and reports each rail's figure, which the run record holds to 1.5%.
+
+The power counts 5 mW for each SRAM, 40 mW for the eight. The logic is
+estimated at about 35 mW before the workload's activity is known, about 75 mW
+or 42 mA in all. Sign-off counts 64.6 mW in the eight macros and 97.7 mW in all
+at the workload (run 012), and measures the drop at that power. A met1 rail
+between two straps a distance P apart, fed at both ends, drops i r P^2 / 8, with
+r = 0.26 ohm/um for the 0.48 um rail and i the current per um of rail. In the middle band, with 60% of the logic
 current on about 200 mm of VPWR rail, i is about 60 nA/um, so half the budget
 would allow P of more than 3 mm. The drop therefore does not set the strap
 pitch, which follows the macro side columns and the met4 tracks that signals
