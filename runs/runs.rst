@@ -128,3 +128,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,934,750 (cells 409,050 and macros)
+   * - 013_release_1_0
+     - 534fc97
+     - whole sign-off and release bars (both SIGNOFF PASS), project checks, views
+     - +0.460
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 1,934,750 (cells 409,050 and macros)
