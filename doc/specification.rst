@@ -977,9 +977,11 @@ The tree builder's trials aim at 0.17 and 0.19 ns, and the clock net sizing
 after global routing and in the ECO at 0.19 ns, 5% under the limit, because on
 the layout of run 008 sign-off's extraction gave nine in ten clock pins above
 0.17 ns at most 5% more slew than the flow's own. The limit is judged on the
-extracted layout. The tree of run 007 was built without the limit and reaches
-0.454 ns at ss_100C_1v60 inside the tree (at an ADC clock delay line) and
-0.438 ns on the core_clk tree, so the tree must be built again to meet it.
+extracted layout. Data nets are repaired 20% under their 1.0 ns limit, because
+sign-off's extraction read up to 1.036 ns on a select net that the flow had
+repaired 5% under it, and 1.007 ns at 10% (run 012). On the layout of run 012
+eight clock pins stay over 0.2 ns at ss_100C_1v60, worst 0.232 ns at the output
+of an sdlclkp_4 clock gate (runs 009 to 011).
 
 ADC capture window
 ------------------
