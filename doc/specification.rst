@@ -973,15 +973,15 @@ check reads 0.227 ns at ss_100C_1v60 and 0.140 ns at tt_025C_1v80 at the slowest
 register clock pin, a ratio of 1.6. The limit also covers the pins that
 sign-off's 150 ps does not reach, which are the tree's own buffers and inverters,
 the clock gates, delay cells, the SRAM clock pins and the forwarded clock ports.
-The tree builder's trials aim at 0.17 and 0.19 ns, and the clock net sizing
-after global routing and in the ECO at 0.19 ns, 5% under the limit, because on
-the layout of run 008 sign-off's extraction gave nine in ten clock pins above
-0.17 ns at most 5% more slew than the flow's own. The limit is judged on the
-extracted layout. Data nets are repaired 20% under their 1.0 ns limit, because
+The tree builder's trials aim at 0.17 and 0.19 ns, and the clock net repairs
+after the tree, after global routing and in the ECO at 0.19 ns, 5% under the
+limit, because on the layout of run 008 sign-off's extraction gave nine in ten
+clock pins above 0.17 ns at most 5% more slew than the flow's own. The limit is
+judged on the extracted layout, and the ECO stage fails while a clock pin is
+over 0.2 ns at ss_100C_1v60 on its own extraction, which the clock slew check
+reads too. Data nets are repaired 20% under their 1.0 ns limit, because
 sign-off's extraction read up to 1.036 ns on a select net that the flow had
-repaired 5% under it, and 1.007 ns at 10% (run 012). On the layout of run 012
-eight clock pins stay over 0.2 ns at ss_100C_1v60, worst 0.232 ns at the output
-of an sdlclkp_4 clock gate (runs 009 to 011).
+repaired 5% under it, and 1.007 ns at 10% (run 012).
 
 ADC capture window
 ------------------
@@ -1243,10 +1243,37 @@ which drives the 800 um met4 trunk to a clkbuf_16 root at the core's center, so
 that the trunk's edge stays under the clock-path slew limit and the port sees a
 small load. The tree below the root reaches the flops, the clock gates and the
 sixteen SRAM clock pins within 0.6 ns of skew and 3.5 ns of insertion delay at
-ss. The latest sinks are flops behind the copies of the grid unit's clock
-gate, whose branches carry the gate's delay on top of the tree. cfg_clk's tree is
+ss. The latest sinks are flops behind clock gates, whose branches carry the
+gate's delay on top of the tree. On the layout of run 014 the latest is an SRAM
+read capture flop behind a copy of the memory access unit's capture gate, at
+3.298 ns, 0.202 ns inside the target. cfg_clk's tree is
 built to the same mean insertion delay, with delay cells at its pin, and shares
 no buffer with core_clk's.
+
+Every clock gate is an sdlclkp_4, the library's largest. At ss_100C_1v60 its
+output rises in 0.152 ns into 23.8 fF and in 0.413 ns into 86.5 fF, so it stays
+under 0.19 ns, the clock-path limit less its 5% margin (section Slew limits),
+up to about 33 fF of pins and wire. A clkinv_16 has 38.3 fF at its input, so no
+branch below a gate starts with one. A clkinv_8 (20.4 fF) takes its place, and
+meets 0.19 ns itself up to about 107 fF. A clkbuf_8 or clkbuf_16 (3.9 and 7.5
+fF) may start a branch as the tree builder chooses. The tree builder sizes gates
+down to balance its branches, and the flow takes every gate back to sdlclkp_4
+after each tree build and tree repair, so the balance is that of the sized
+gates.
+
+After the repairs that follow the tree, after global routing, and in each round
+of the ECO on the extracted layout, every clock net over 0.19 ns at
+ss_100C_1v60 is mended at its driver. A buffer or inverter is taken one size
+up. A gate, a cell already at its largest size, or an inverter below a gate that
+would then load the gate beyond 33 fF, gets a copy beside it instead, and the
+copy takes the half of the loads that lie on the far side along the longer side
+of their bounding box. The copy stands beside the driver so that the input net
+changes little, and each of the two drives the wire on its own side. A copy
+placed at the middle of its loads moved the long wire onto the input net, and
+in run 014 it left nine pins at up to 0.42 ns. Cells marked do-not-touch (the
+DAC lanes, the SRAM pin pairs, the core_clk trunk and the ADC data lines) are
+never resized or copied, and the ECO holds them in place while it legalizes the
+others.
 
 Each DAC lane hangs on one core_clk leaf that drives its divider flop (on the
 falling edge) and its data and frame flops (on the rising edge). The lane's clock,

@@ -135,44 +135,149 @@ proc strengthen_macro_clock_leaves {} {
     return $count
 }
 
-# pins of the clock network whose slew is over the clock-path limit less the slew margin
-proc slow_clock_pins {} {
-    set aim [expr {$::clock_slew_limit * (1.0 - $::slew_margin / 100.0)}]
+# pins of the clock network whose slew is over a limit, by default the clock-path limit less the slew margin
+proc slow_clock_pins {{limit ""}} {
+    if {$limit eq ""} { set limit [expr {$::clock_slew_limit * (1.0 - $::slew_margin / 100.0)}] }
     set slow {}
     foreach pin [get_pins -hierarchical *] {
         if {![sta::is_clock $pin]} continue
         set rise [get_property $pin slew_max_rise]
         set fall [get_property $pin slew_max_fall]
-        if {[string is double -strict $rise] && [string is double -strict $fall] && max($rise, $fall) > $aim} { lappend slow $pin }
+        if {[string is double -strict $rise] && [string is double -strict $fall] && max($rise, $fall) > $limit} { lappend slow $pin }
     }
     return $slow
 }
 
-# Drivers of slow clock pins are taken one size up, where the tree's own cells allow it, for a few
-# rounds, since a driver two sizes short stays slow after one. Returns the number resized.
-proc sharpen_clock_nets {} {
+# clock gate branches
+# Every clock gate is the library's largest, sdlclkp_4. At ss_100C_1v60 its output rises in 0.152 ns into
+# 23.8 fF and in 0.413 ns into 86.5 fF, so it stays under 0.19 ns (the clock-path limit less the margin) up
+# to about 33 fF of pins and wire. A clkinv_16 has 38.3 fF at its input, more than a gate can drive, so a
+# clkinv_8 (20.4 fF) takes its place wherever it stands behind a gate; the clkinv_8 itself meets 0.19 ns up
+# to about 107 fF. The tree builder sizes gates down to balance its branches, and the rule is applied again
+# after it. Returns {gates resized, inverters swapped}.
+proc size_clock_gates {} {
+    set gate_master [[ord::get_db] findMaster $::clock_gate_cell]
+    set inverter_master [[ord::get_db] findMaster $::gate_branch_inverter]
+    set gates 0
+    set inverters 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        if {[$inst getMaster] ne $gate_master} {
+            $inst swapMaster $gate_master
+            incr gates
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || [$load isDoNotTouch]} continue
+            if {[[$load getMaster] getName] in $::gate_branch_excluded} {
+                $load swapMaster $inverter_master
+                incr inverters
+            }
+        }
+    }
+    return [list $gates $inverters]
+}
+
+proc driven_by_gate {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match *__sdlclkp_* [[[$other getInst] getMaster] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# A copy of a driver takes over the half of its loads that lie farther along the longer side of their
+# bounding box. The copy stands beside the driver, so that the input net grows by one pin and a short wire,
+# and each of the two drives the loads and the wire on its own side.
+proc split_clock_driver {inst} {
+    set block [ord::get_db_block]
+    set output NULL
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+
+    set index 1
+    while {[$block findInst "[$inst getName]_split$index"] ne "NULL"} { incr index }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet] }
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+    $copy_net setSigType [$net getSigType]
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach load [lrange $loads $half end] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setOrient [$inst getOrient]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    return 1
+}
+
+# Clock nets over the aim at the slow corner are mended at their driver: a buffer or inverter is taken one
+# size up among its kind, and a driver already at its largest size, a clock gate, or an inverter behind a
+# gate that the larger input would overload shares its loads with a copy instead. Cells marked do-not-touch
+# stay as they are. With estimate none the parasitics that are loaded serve a single round; otherwise the
+# nets are estimated again after each of a few rounds. Returns {resized copied left}.
+proc repair_clock_nets {estimate} {
+    set sizes {clkbuf {1 2 4 8 16} buf {1 2 4 6 8 12 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16}}
     set resized 0
-    for {set round 0} {$round < 4} {incr round} {
+    set copied 0
+    set left {}
+    set rounds [expr {$estimate eq "none" ? 1 : 6}]
+    for {set round 0} {$round < $rounds} {incr round} {
         set done {}
         foreach pin [slow_clock_pins] {
             set net [get_nets -quiet -of_objects $pin]
-            if {![llength $net]} continue
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                set inst [[ord::get_db_block] findInst [get_full_name [$driver instance]]]
-                if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst getName] in $done} continue
-                set master [[$inst getMaster] getName]
-                if {![regexp {^(.*__(clkbuf|buf|clkinv|inv|sdlclkp)_)([0-9]+)$} $master -> stem kind size]} continue
-                set sizes [dict get {clkbuf {1 2 4 8 16} buf {1 2 4 6 8 12 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16} sdlclkp {1 2 4}} $kind]
-                set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-                if {$next eq ""} continue
+            if {![llength $net] || [get_full_name $net] in $done} continue
+            lappend done [get_full_name $net]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {![llength $driver]} { lappend left [get_full_name $net]; continue }
+            set inst [[ord::get_db_block] findInst [get_full_name [[lindex $driver 0] instance]]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} { lappend left [get_full_name $net]; continue }
+            set master [[$inst getMaster] getName]
+            if {[string match *__sdlclkp_* $master]} {
+                if {$master ne $::clock_gate_cell} {
+                    $inst swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
+                    incr resized
+                } else {
+                    incr copied [split_clock_driver $inst]
+                }
+                continue
+            }
+            if {![regexp {^(.*__(clkbuf|buf|clkinv|inv)_)([0-9]+)$} $master -> stem kind size]} { lappend left [get_full_name $net]; continue }
+            set list [dict get $sizes $kind]
+            set next [lindex $list [expr {[lsearch $list $size] + 1}]]
+            if {$next ne "" && [string match *inv $kind] && [driven_by_gate $inst] && "${stem}$next" in $::gate_branch_excluded} { set next "" }
+            if {$next ne ""} {
                 $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
-                lappend done [$inst getName]
+                incr resized
+            } else {
+                incr copied [split_clock_driver $inst]
             }
         }
         if {![llength $done]} break
-        incr resized [llength $done]
+        global_connect
+        if {$estimate ne "none"} { estimate_parasitics $estimate }
     }
-    return $resized
+    return [list $resized $copied [llength [lsort -unique $left]]]
 }
 
 # Buffers and inverters whose output reaches no cell or port serve nothing. They go with their output

@@ -145,6 +145,7 @@ proc split_spread_gates {} {
 proc build_tree {slew split} {
     if {$split} { split_spread_gates }
     clock_tree_synthesis -max_skew $::clock_max_skew -clone_clock_gates -max_slew $slew -buf_list $::clock_tree_cells
+    size_clock_gates
 }
 
 proc core_insertion {} {
@@ -385,12 +386,15 @@ repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
 puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" {*}[sharpen_sram_pin_feeds -placement] $sram_feed_slew]
 puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
+puts [format "clock gates: %d taken to the largest size, %d inverters behind them taken down" {*}[size_clock_gates]]
+puts [format "clock nets: %d drivers resized, %d copied, %d nets left to cells marked do-not-touch" {*}[repair_clock_nets -placement]]
 detailed_placement
 check_placement
 global_connect
 check_supplies
 check_macros
 estimate_parasitics -placement
+puts "clock pins over [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}] ns at $slow_corner: [llength [slow_clock_pins]]"
 
 write_stage 4_cts
 

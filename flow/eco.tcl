@@ -44,13 +44,41 @@ proc net_signatures {} {
     return $signatures
 }
 
+# Cells marked do-not-touch (the dac lanes, the sram pin pairs, the clock trunks and the data delay
+# lines) are held in place while the others are legalised, and none may have moved at the end.
+proc marked_cells {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {[$inst isDoNotTouch]} { dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getPlacementStatus]] }
+    }
+    return $cells
+}
+set marked [marked_cells]
+
+proc legalise_around_marked {} {
+    dict for {name place} $::marked {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [lindex $place 2] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    dict for {name place} $::marked {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $place 2] }
+    }
+}
+
 extract_corners
 set before [violations]
 puts [format "eco before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" {*}$before]
 
+# A round repairs on the extracted parasitics, routes what it changed and extracts again. The clock nets
+# are judged on the extracted wires alone, so a net that a round copies or resizes is judged again in the next.
 set changed 0
 set markers 0
-if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0 || [lindex $before 3] > 0 || [lindex $before 4] > 0} {
+set rounds 0
+set now $before
+while {$rounds < $eco_rounds && ([lindex $now 0] < 0 || [lindex $now 1] < 0 || [lindex $now 2] > 0 || [lindex $now 3] > 0 || [lindex $now 4] > 0)} {
+    incr rounds
     set old [net_signatures]
 
     # repairs on the extracted parasitics
@@ -62,11 +90,12 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0 |
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
-    puts "clock nets: [sharpen_clock_nets] drivers taken one size up for the clock-path slew limit"
+    puts [format "clock gates: %d taken to the largest size, %d inverters behind them taken down" {*}[size_clock_gates]]
+    puts [format "clock nets: %d drivers resized, %d copied, %d nets left to cells marked do-not-touch" {*}[repair_clock_nets none]]
     puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" \
         {*}[sharpen_sram_pin_feeds none] $sram_feed_slew]
     puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
-    detailed_placement
+    legalise_around_marked
     check_placement
 
     # new, removed and moved pins lose their wires, and the router joins them again
@@ -91,6 +120,8 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0 |
     global_connect
     check_supplies
     extract_corners
+    set now [violations]
+    puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" $rounds {*}$now]
 }
 set antennas [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
 set after [violations]
@@ -100,9 +131,22 @@ write_stage 7_eco
 set summary [open $report_dir/7_eco.rpt w]
 puts $summary [format "before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" {*}$before]
 puts $summary [format "after:  setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" {*}$after]
-puts $summary "nets rerouted $changed\nrouter markers $markers\nantenna violations $antennas"
+puts $summary "rounds $rounds\nnets rerouted $changed\nrouter markers $markers\nantenna violations $antennas"
+set over [slow_clock_pins $clock_slew_limit]
+puts $summary "clock pins over $clock_slew_limit ns at $slow_corner [llength $over]"
+foreach pin [lrange $over 0 19] {
+    puts $summary [format "  %-60s %.3f" [get_full_name $pin] [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+}
+set moved {}
+dict for {name place} $marked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getLocation] ne [lrange $place 0 1]} { lappend moved $name }
+}
+puts $summary "cells marked do-not-touch moved or removed [llength $moved]"
 close $summary
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $report_dir/7_eco_electrical.rpt
 if {$markers > 0} { fail "$markers router markers after the eco, see $report_dir/7_eco_drc.rpt" }
 if {$antennas > 0} { fail "$antennas antenna violations after the eco" }
+if {[llength $over]} { fail "[llength $over] clock pins over $clock_slew_limit ns at $slow_corner after the eco, see $report_dir/7_eco.rpt" }
+if {[llength $moved]} { fail "cells marked do-not-touch moved or removed by the eco: [lrange $moved 0 9]" }

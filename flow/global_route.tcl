@@ -35,6 +35,7 @@ if {[overflow_edges]} {
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 estimate_parasitics -global_routing
 repair_clock_tree -max_skew $clock_max_skew
+puts [format "clock gates: %d taken to the largest size, %d inverters behind them taken down" {*}[size_clock_gates]]
 puts "sram clock leaves: [strengthen_macro_clock_leaves] taken from drive 1 to 2"
 estimate_parasitics -global_routing
 # the tree repair tunes each clock alone, so cfg_clk is matched to core_clk again
@@ -46,7 +47,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -global_routing
 puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" {*}[sharpen_sram_pin_feeds -global_routing] $sram_feed_slew]
-puts "clock nets: [sharpen_clock_nets] drivers taken one size up for the clock-path slew limit"
+puts [format "clock nets: %d drivers resized, %d copied, %d nets left to cells marked do-not-touch" {*}[repair_clock_nets -global_routing]]
 puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
 
 # The repairs move and add cells, so the whole design is routed again on the legal placement; an
@@ -69,6 +70,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence size
 detailed_placement
 check_placement
+estimate_parasitics -global_routing
+puts "clock pins over [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}] ns at $slow_corner: [llength [slow_clock_pins]]"
 
 write_stage 5_global_route
 

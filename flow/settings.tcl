@@ -92,6 +92,9 @@ set slew_margin 5
 # Sign-off's extraction read over 1.0 ns on data pins that the flow had repaired 5% and 10% under it,
 # and the ECO's repair with its own parasitics left them so (run 012), so data nets are repaired 20% under it.
 set data_slew_margin 20
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set gate_branch_inverter sky130_fd_sc_hd__clkinv_8
+set gate_branch_excluded {sky130_fd_sc_hd__clkinv_16}
 set clock_gate_tile 600.0
 set clock_gate_spread 1000.0
 set clock_tree_trials {{0.17 0} {0.17 1} {0.19 0} {0.19 1}}
@@ -124,6 +127,7 @@ set antenna_rounds 3
 
 # eco: only what still fails on the extracted wires is repaired
 set eco_setup_margin 0.0
+set eco_rounds 3
 set eco_hold_margin 0.02
 # and2_0 beside a buf_1 that the eco's repair put there broke npc.2 in run 008
 set eco_padded_cells [concat $padded_cells sky130_fd_sc_hd__and2_0]
