@@ -137,3 +137,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,934,750 (cells 409,050 and macros)
+   * - 014_clock_gate_branches
+     - 3944bbf with the flow of a799b66
+     - GDS, the project's checks, sign-off slack and electrical (scratch checkout)
+     - +0.564
+     - 0.000
+     - +0.110
+     - 0
+     - 0
+     - not read
