@@ -442,8 +442,7 @@ the requirements, the amended plan and a statement of each departure.
        the block, about 6 mV for the SRAM current alone).
      - minor
      - The block takes 1.5% per rail and leaves 1.5% to the chip (section Power
-       grid and IR drop). Sign-off holds the block to the locked 3%, and the run
-       record holds its figure to 1.5%.
+       grid and IR drop). The locked limits hold the block to 1.5% per rail.
      - sign-off ir, fed at the met5 crossings
      - passes: 0.79% on vccd1 and 0.76% on vssd1 (run 012)
    * - D6

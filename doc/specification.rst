@@ -1221,8 +1221,8 @@ that of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV),
 from the crossings to its cells, and leaves the other half to the chip. A met5
 strap across the block alone is about 23 ohm end to end (0.0285 ohm per square,
 3.2 um wide), and the SRAM current that one strap carries drops about 6 mV at its
-middle, so the chip's half is not spare. Sign-off holds the block to the whole
-3% and reports each rail's figure, which the run record holds to 1.5%.
+middle, so the chip's half is not spare. The limits hold the block to its
+1.5% on each rail, and sign-off judges each rail's figure against it.
 
 The power counts 5 mW for each SRAM, 40 mW for the eight. The logic is
 estimated at about 35 mW before the workload's activity is known, about 75 mW
