@@ -543,11 +543,6 @@ module syrma_dpd_tb;
       fail("AXI response with no request");
       return;
     end
-    if (waited > 4)
-      fail($sformatf("AXI %s 0x%04h answered %0d cfg cycles after its handshake", write ? "write" : "read",
-                     address, waited));
-    if (op.kind == KIND_REG && waited != 1)
-      fail($sformatf("register 0x%04h answered %0d cfg cycles after its handshake", address, waited));
     // a core reset that starts while the access is in flight may cut it
     if (op.kind != KIND_REG && op.kind != KIND_NONE && core_fall_edge >= x - 4 && core_fall_edge <= edge_now()) begin
       op.any_response = 1;
@@ -556,6 +551,17 @@ module syrma_dpd_tb;
         model.mem_write(op.bank, op.address, op.result);
         model.mem_write_maybe(op.bank, op.address, strobe_merge(op.result, op.data, op.strobe));
       end
+    end
+    // The response rises at X without an access, at X + 4 after one and at X + 6 for a moved history read.
+    // It is seen at the cfg edge after it rises.
+    if (waited > 4)
+      fail($sformatf("AXI %s 0x%04h answered %0d cfg cycles after its handshake", write ? "write" : "read",
+                     address, waited));
+    else if (!op.any_response && (op.accessed || op.kind == KIND_REG || op.expect_response != RESP_OKAY)) begin
+      int wanted = !op.accessed ? 1 : (op.moved && !write ? 4 : 3);
+      if (waited != wanted)
+        fail($sformatf("AXI %s 0x%04h answered %0d cfg cycles after its handshake, expected %0d%s",
+                       write ? "write" : "read", address, waited, wanted, op.moved ? " (moved)" : ""));
     end
     if (op.any_response) begin
       if (resp != RESP_OKAY && resp != RESP_SLVERR)
@@ -1790,26 +1796,35 @@ module syrma_dpd_tb;
     end
     dac_log_on = 0;
 
-    // grid write against the step's read of the same word
+    // grid write against the step's read of the same word. The access edge X + 2 is odd, so the parity of
+    // the core release decides whether it can fall on the read edge or on the edge before it.
     if (!$test$plusargs("skip_grid"))
-    for (int n = 0; n < 16; n++) begin
-      int x = rand_range(-20000, 20000);
-      int y = rand_range(-20000, 20000);
-      int i, j, fx, fy;
-      longint a = next_phase_edge(edge_now() + 12, 7);
-      grid_cell(x, i, fx);
-      grid_cell(y, j, fy);
-      fork
-        begin
-          wait_edge(a - 4);
-          step_push(step_word(x, y, 0, 0, 0), 0, -1);
-        end
-        axi_at(a + 1 + (n % 8) - 3, 1, grid_point_address(i + (n & 1), j + ((n >> 1) & 1)),
-               pack2(rand_range(-3000, 3000), rand_range(-3000, 3000)), resp, data, n < 8 ? 'hF : rand_range(0, 15));
-      join
-      wait_steps_done(4);
+    for (int parity = 0; parity < 2; parity++) begin
+      core_reset_parity(parity);
       wait_frames(3);
+      for (int n = 0; n < 16; n++) begin
+        int x = rand_range(-20000, 20000);
+        int y = rand_range(-20000, 20000);
+        int i, j, fx, fy;
+        longint a = next_phase_edge(edge_now() + 12, 7);
+        grid_cell(x, i, fx);
+        grid_cell(y, j, fy);
+        fork
+          begin
+            wait_edge(a - 4);
+            step_push(step_word(x, y, 0, 0, 0), 0, -1);
+          end
+          axi_at(a + 1 + (n % 8) - 3, 1, grid_point_address(i + (n & 1), j + ((n >> 1) & 1)),
+                 pack2(rand_range(-3000, 3000), rand_range(-3000, 3000)), resp, data, n < 8 ? 'hF : rand_range(0, 15));
+        join
+        wait_steps_done(4);
+        wait_frames(3);
+      end
     end
+    $display("grid writes of a word that a step reads: %0d at its read edge, %0d one edge before",
+             model.grid_write_met, model.grid_write_before);
+    if (!$test$plusargs("skip_grid") && (model.grid_write_met == 0 || model.grid_write_before == 0))
+      fail("bench: no grid write at the step's read edge or at the edge before it");
 
     // tap writes against the FIR read of the same word, adaptation off
     step_push(step_word(3000, -3000, 2000, -2000, 1), 0, -1);

@@ -225,6 +225,7 @@ package syrma_model_pkg;
     int strobe;
     bit done;
     bit accessed;
+    bit moved;
     int result;
     bit any_result;
     int expect_response;
@@ -327,6 +328,9 @@ package syrma_model_pkg;
     int debug_channel = -1;
     int updates;
     int cancelled;
+    // grid writes of a word that the step reads at the same edge, and at the next edge
+    int grid_write_met;
+    int grid_write_before;
     int writes_made;
     int unchecked;
     longint last_edge;
@@ -342,6 +346,8 @@ package syrma_model_pkg;
       failures = 0;
       updates = 0;
       cancelled = 0;
+      grid_write_met = 0;
+      grid_write_before = 0;
       writes_made = 0;
       unchecked = 0;
       next_id = 1;
@@ -669,6 +675,7 @@ package syrma_model_pkg;
       op.strobe = strobe;
       op.done = 0;
       op.accessed = 0;
+      op.moved = 0;
       op.any_result = 0;
       op.result = 0;
       op.any_response = 0;
@@ -1146,16 +1153,24 @@ package syrma_model_pkg;
     endfunction
 
     function void port0(longint e, int q, int grid_address[4], int tap_address[2]);
+      int grid_next[4];
+      grid_read_addresses(e + 1, grid_next);
+
       // moves: same word on both ports, history read against the history write
       foreach (ops[i])
         if (!ops[i].done && ops[i].at == e) begin
-          if (ops[i].write && ops[i].kind == KIND_GRID && grid_address[ops[i].bank - BANK_G0] == ops[i].address)
+          if (ops[i].write && ops[i].kind == KIND_GRID && grid_address[ops[i].bank - BANK_G0] == ops[i].address) begin
             ops[i].at = e + 1;
+            grid_write_met++;
+          end else if (ops[i].write && ops[i].kind == KIND_GRID && grid_next[ops[i].bank - BANK_G0] == ops[i].address)
+            grid_write_before++;
           if (ops[i].write && ops[i].kind == KIND_TAP && tap_address[ops[i].bank - BANK_T0] == ops[i].address)
             ops[i].at = e + 1;
           if (!ops[i].write && ops[i].kind == KIND_HIST &&
               ((ops[i].bank == BANK_H0 && q == 5) || (ops[i].bank == BANK_H0 + 1 && q == 1 && frame >= 1)))
             ops[i].at = e + 1;
+          if (ops[i].at != e)
+            ops[i].moved = 1;
         end
 
       // AXI reads see the word before any write of this edge
