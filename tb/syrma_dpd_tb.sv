@@ -1649,6 +1649,16 @@ module syrma_dpd_tb;
     bring_up(4, 14, 16);
     load_taps(1, identity);
     load_plant_model(plant_a);
+    // Coefficients away from their reset values show when the registers clear. Until 16 cfg cycles after
+    // the early edge, a step in correction and the history words of the drain use the old ones.
+    for (int k = 0; k < 10; k++) begin
+      reg_write(REG_POLY_A + 4 * k, k == 1 ? 'h3F00 : rand_range(-64, 64));
+      reg_write(REG_POLY_B + 4 * k, k == 2 ? 'h4100 : rand_range(-64, 64));
+    end
+    reg_write(REG_SUB_G + 0, 'h3E80);
+    reg_write(REG_SUB_G + 4, 'h0200);
+    reg_write(REG_SUB_G + 8, -'h0180 & 'hFFFF);
+    reg_write(REG_SUB_G + 12, 'h4180);
     align_lanes();
     adc_mode[0] = ADC_DATA;
     adc_mode[1] = ADC_DATA;
@@ -1658,6 +1668,14 @@ module syrma_dpd_tb;
 
     repeat (rand_range(0, 7)) @(posedge core_clk);
     cfg_reset_pulse();
+    begin
+      longint first = model.frame_of(cfg_early_edge) - 1;
+      longint last = model.frame_of(cfg_early_edge + 32) + 1;
+      for (longint n = first; n <= last; n++) begin
+        mem_read(WIN_HIST0 + 4 * int'(n % 256), data, resp);
+        mem_read(WIN_HIST1 + 4 * int'(n % 256), data, resp);
+      end
+    end
     count = steps_accepted;
     for (int a = 0; a < 'h140; a += 4)
       if (address_kind(a) == KIND_REG)

@@ -265,6 +265,7 @@ package syrma_model_pkg;
     int poly_b[10];
     int sub_g[4];
     int sec_m[4][4];
+    int sec_m_used[4][4];
     int overrun;
     int skipped;
     bit set_error;
@@ -591,6 +592,7 @@ package syrma_model_pkg;
       apply_registers(e);
       for (int i = 0; i < 3; i++)
         mu_during[i] = mu;
+      sec_m_used = sec_m;
     endfunction
 
     function void log_frame(longint n);
@@ -1046,10 +1048,18 @@ package syrma_model_pkg;
         if (q == 2 * c)
           lms_compute(c, e);
 
-      // model outputs and history writes
-      for (int c = 0; c < 4; c++)
+      // model outputs and history writes. The operands of products j = 0, 1 load at the edge before cycle 2c
+      // and those of j = 2, 3 at the edge before cycle 2c + 1, so a register change between them gives a mix.
+      for (int c = 0; c < 4; c++) begin
+        if (q == (2 * c + 7) % 8)
+          for (int j = 0; j < 2; j++)
+            sec_m_used[c][j] = sec_m[c][j];
+        if (q == 2 * c)
+          for (int j = 2; j < 4; j++)
+            sec_m_used[c][j] = sec_m[c][j];
         if (q == 2 * c + 1)
-          r_now[c] = model_eval(sec_m[c], x_line[c]);
+          r_now[c] = model_eval(sec_m_used[c], x_line[c]);
+      end
       if (q == 5)
         mem_write(BANK_H0, int'(frame % 256), pack2(r_now[0], r_now[1]));
       if (q == 1 && frame >= 1)
