@@ -121,7 +121,8 @@ module syrma_dpd_directed_tb;
   real core_period = 12.5;
   int failures = 0;
   int checks = 0;
-  int unsigned random_state = 32'h2545_F491;
+  int unsigned seed = 1;
+  int unsigned random_state;
 
   function automatic int unsigned rand32();
     random_state ^= random_state << 13;
@@ -1305,8 +1306,8 @@ module syrma_dpd_directed_tb;
   endtask
 
   task automatic finish();
-    $display("run %s: %0d checks, %0d failures, %0d core edges, TAPS %0d", test_name, checks, failures,
-             core_edge, TAPS);
+    $display("run %s seed %0d: %0d checks, %0d failures, %0d core edges, TAPS %0d", test_name, seed, checks,
+             failures, core_edge, TAPS);
     if (failures == 0 && checks > 0)
       $display("BENCH PASS");
     else
@@ -1317,6 +1318,12 @@ module syrma_dpd_directed_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "decode";
+    void'($value$plusargs("seed=%d", seed));
+    $display("seed %0d", seed);
+    // seed 1 keeps the sequence of earlier runs
+    random_state = 32'h2545_F491 ^ ((seed - 1) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
     case (test_name)
       "decode": test_decode();
       "windows": test_windows();

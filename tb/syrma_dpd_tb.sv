@@ -2147,6 +2147,7 @@ module syrma_dpd_tb;
     void'($value$plusargs("max_failures=%d", max_failures));
     if ($value$plusargs("seed=%d", s))
       seed = s;
+    $display("seed %0d", seed);
     if ($value$plusargs("period_ns=%f", core_period))
       period_ps = longint'(core_period * 1000.0);
     // changes of the ADC data from this many ns before each edge, outside the window beyond 1.2
@@ -2155,6 +2156,9 @@ module syrma_dpd_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'h1234_5678;
     if (random_state == 0)
       random_state = 1;
+    // the lanes' phases against core_clk move with the seed, and seed 1 keeps those of earlier runs
+    adc_edge_ps[0] += longint'((seed - 1) * 7919 % 25000);
+    adc_edge_ps[1] += longint'((seed - 1) * 15733 % 25000);
     model = new();
     void'($value$plusargs("debug_channel=%d", model.debug_channel));
     for (int m = 0; m < 4; m++) begin
