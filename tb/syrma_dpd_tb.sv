@@ -677,6 +677,11 @@ module syrma_dpd_tb;
   longint adc_shift_ps[2] = '{0, 0};
   bit adc_level[2] = '{0, 0};
   longint adc_edge_ps[2] = '{13537, 19213};
+  // Each edge may leave its ideal time by an offset drawn ahead, so that a word's write edge is known when
+  // its first nibble goes out. Offsets are odd picoseconds and never put an edge on a core edge.
+  int adc_jitter_ps[2] = '{0, 0};
+  longint adc_jitter[2][$];
+  longint adc_write_ps[4] = '{-1, -1, -1, -1};
   longint adc_clock_rise_ps[2] = '{-1, -1};
   int adc_window = WINDOW_RANDOM;
   longint adc_early_ps = 1200;
@@ -735,13 +740,21 @@ module syrma_dpd_tb;
 
   // a word's last nibble is launched three half-bits after its first, and the word is written at the
   // rising edge after the capture of that nibble at the next, opposite edge
-  function automatic int adc_choose(int m, int second, longint edge_ps, bit rising);
+  function automatic longint adc_jitter_at(int m, int k);
+    while (adc_jitter[m].size() <= k)
+      adc_jitter[m].push_back(adc_jitter_ps[m] == 0 ? 0 :
+                              2 * rand_range(-adc_jitter_ps[m] / 2, adc_jitter_ps[m] / 2 - 1) + 1);
+    return adc_jitter[m][k];
+  endfunction
+
+  function automatic int adc_choose(int m, int second, bit rising);
     int c = 2 * m + second;
     longint half = adc_half_ps[m];
-    longint last_ps = edge_ps + 3 * half;
-    longint write_ps = rising ? last_ps + 3 * half : last_ps + 2 * half;
+    longint last_ps = adc_edge_ps[m] + 3 * half + adc_jitter_at(m, 3);
+    longint write_ps = adc_edge_ps[m] + (rising ? 6 : 5) * half + adc_jitter_at(m, rising ? 6 : 5);
     longint pop = -1;
     int value = 0;
+    adc_write_ps[c] = write_ps;
     if (adc_mode[m] != ADC_TRAIN && adc_mode[m] != ADC_RANDOM)
       pop = fifo_write(m, write_ps);
     case (adc_mode[m])
@@ -804,14 +817,14 @@ module syrma_dpd_tb;
       adc1_clk = adc_level[m];
   endtask
 
-  task automatic adc_nibble(int m, longint edge_ps, bit rising);
+  task automatic adc_nibble(int m, bit rising);
     logic [3:0] nibble;
     if (adc_index[m] == 0 && adc_slip[m] > 0) begin
       nibble = 4'(rand32());
       adc_slip[m]--;
     end else begin
       if (adc_index[m] == 0 || adc_index[m] == 4)
-        adc_word[m] = adc_choose(m, adc_index[m] / 4, edge_ps, rising);
+        adc_word[m] = adc_choose(m, adc_index[m] / 4, rising);
       nibble = 4'(adc_word[m] >> (4 * (3 - adc_index[m] % 4)));
       adc_index[m] = (adc_index[m] + 1) % 8;
     end
@@ -823,22 +836,23 @@ module syrma_dpd_tb;
 
   task automatic adc_lane(int m);
     forever begin
-      longint edge_ps = adc_edge_ps[m];
+      longint edge_ps = adc_edge_ps[m] + adc_jitter_at(m, 0);
       longint change_ps = edge_ps + adc_change_offset_ps();
       bit rising = !adc_level[m];
       if (change_ps < edge_ps) begin
         wait_until_ps(change_ps);
-        adc_nibble(m, edge_ps, rising);
+        adc_nibble(m, rising);
         wait_until_ps(edge_ps);
         adc_toggle(m);
       end else begin
         wait_until_ps(edge_ps);
         adc_toggle(m);
         wait_until_ps(change_ps);
-        adc_nibble(m, edge_ps, rising);
+        adc_nibble(m, rising);
       end
-      adc_edge_ps[m] = edge_ps + adc_half_ps[m] + adc_shift_ps[m];
+      adc_edge_ps[m] += adc_half_ps[m] + adc_shift_ps[m];
       adc_shift_ps[m] = 0;
+      void'(adc_jitter[m].pop_front());
     end
   endtask
 
@@ -1058,8 +1072,8 @@ module syrma_dpd_tb;
     if (data != model.skipped)
       fail($sformatf("SKIPPED %0d, expected %0d", data, model.skipped));
     reg_read(REG_OVERRUN, data);
-    if (data != model.overrun)
-      fail($sformatf("OVERRUN %0d, expected %0d", data, model.overrun));
+    if (data != model.overrun_seen(axi_last_edge))
+      fail($sformatf("OVERRUN %0d, expected %0d", data, model.overrun_seen(axi_last_edge)));
     if (model.updates < frames)
       fail($sformatf("only %0d updates", model.updates));
     $display("FIGURE cycles %0d", edge_now());
@@ -2074,8 +2088,8 @@ module syrma_dpd_tb;
       first = model.frame + 2;
       wait_frames(400);
       reg_read(REG_OVERRUN, data);
-      if (data != model.overrun)
-        fail($sformatf("OVERRUN %0d, expected %0d", data, model.overrun));
+      if (data != model.overrun_seen(axi_last_edge))
+        fail($sformatf("OVERRUN %0d, expected %0d", data, model.overrun_seen(axi_last_edge)));
       if (data < 6 || data > 10)
         fail($sformatf("OVERRUN %0d after 400 frames with one lane 1%% fast, expected 8", data));
       for (int k = 0; k < 2; k++) begin
@@ -2108,8 +2122,8 @@ module syrma_dpd_tb;
         if (words_dropped - dropped < 20)
           fail("bench: the error FIFOs did not fill while the core clock stopped");
         reg_read(REG_OVERRUN, data);
-        if (data != model.overrun)
-          fail($sformatf("OVERRUN %0d after the clock stop, expected %0d", data, model.overrun));
+        if (data != model.overrun_seen(axi_last_edge))
+          fail($sformatf("OVERRUN %0d after the clock stop, expected %0d", data, model.overrun_seen(axi_last_edge)));
 
         // the lanes change ends while their words reach neither the model nor the taps
         adapt_off();
@@ -2124,6 +2138,96 @@ module syrma_dpd_tb;
         adapt_on();
         wait_frames(4);
       end
+    end
+    adapt_off();
+    step_queue = step_queue[0:0];
+    wait_steps_done(4);
+  endtask
+
+  // ADC lanes held at the phase where a word pops within one core cycle of its sample edge (review D6).
+  // Channel 0 on lane 0 and channel 3 on lane 1 are moved so that their words are written at the core edge
+  // two before their sample edge S_c, and the lane edges wander up to 0.1 ns either side of it, which keeps
+  // every period within 1% of 25 ns. Each word then pops at S_c or one edge after it.
+  task automatic test_adc_boundary();
+    int frames = 400;
+    int boundary[2] = '{0, 3};
+    int data;
+    longint first;
+    longint last;
+    bit expect_rates = $test$plusargs("expect_overrun_from_rates");
+    void'($value$plusargs("frames=%d", frames));
+    bring_up(4, 16, 0);
+    load_taps(0, identity);
+    load_plant_model(plant_a);
+    align_lanes();
+    adc_mode[0] = ADC_DATA;
+    adc_mode[1] = ADC_DATA;
+    random_steps(frames + 100, 4000, 0, 0, 0, 0, 0);
+    set_ctrl(1, 0, 0, 0);
+    wait_frames(4);
+
+    // move the lanes with their words kept from the model
+    adc_deliver[0] = 0;
+    adc_deliver[1] = 0;
+    for (int m = 0; m < 2; m++) begin
+      int c = boundary[m];
+      longint target = next_phase_edge(first_edge_after(adc_write_ps[c]), (2 * c + 4) % 8);
+      adc_shift_ps[m] = (edge_time_ps(target) - adc_write_ps[c]) % (8 * period_ps);
+      adc_jitter_ps[m] = 100;
+    end
+    wait_frames(4);
+    adc_deliver[0] = 1;
+    adc_deliver[1] = 1;
+    wait_frames(2);
+    reg_write(REG_OVERRUN, 0);
+    adapt_on();
+    wait_frames(2);
+
+    model.log_samples = 1;
+    first = model.frame + 1;
+    wait_frames(frames);
+    last = model.frame - 1;
+    model.log_samples = 0;
+    reg_read(REG_OVERRUN, data);
+
+    // OVERRUN counts every word replaced. The clock rates are equal here, so a count of their difference
+    // would stay at 0.
+    begin
+      int wanted = expect_rates ? 0 : model.overrun_seen(axi_last_edge);
+      $display("adc_boundary: OVERRUN %0d over %0d frames", data, last - first + 1);
+      if (data != wanted)
+        fail($sformatf("OVERRUN %0d at the boundary phase, expected %0d", data, wanted));
+    end
+
+    // At the boundary a frame without an update and an overrun come in turn, in up to about one frame in four.
+    // Every other channel takes one word in every frame.
+    for (int c = 0; c < 4; c++) begin
+      int missed = frames_without_update(c, first, last);
+      int overruns = 0;
+      int previous = -1;
+      foreach (model.sample_events[c][i]) begin
+        sample_event_t entry = model.sample_events[c][i];
+        if (entry.frame < first || entry.frame > last)
+          continue;
+        if (entry.overrun)
+          overruns++;
+        if (int'(entry.overrun) == previous)
+          fail($sformatf("channel %0d: two %s in a row at frame %0d", c, entry.overrun ? "overruns" :
+                         "frames without a word", entry.frame));
+        previous = int'(entry.overrun);
+      end
+      $display("adc_boundary: channel %0d, %0d frames without an update, %0d overruns", c, missed, overruns);
+      if (c == boundary[0] || c == boundary[1]) begin
+        if (overruns == 0 || missed == 0)
+          fail($sformatf("bench: channel %0d never crossed its sample edge", c));
+        if (overruns > (last - first + 1) * 5 / 16)
+          fail($sformatf("channel %0d: %0d overruns in %0d frames, more than about one in four", c, overruns,
+                         last - first + 1));
+        if (missed - overruns > 1 || overruns - missed > 1)
+          fail($sformatf("channel %0d: %0d frames without an update against %0d overruns", c, missed, overruns));
+      end else if (missed != 0 || overruns != 0)
+        fail($sformatf("channel %0d away from the boundary: %0d frames without an update, %0d overruns", c,
+                       missed, overruns));
     end
     adapt_off();
     step_queue = step_queue[0:0];
@@ -2179,6 +2283,7 @@ module syrma_dpd_tb;
       "interface": test_interface();
       "register_edge": test_register_edge();
       "adc_clock": test_adc_clock();
+      "adc_boundary": test_adc_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -203,6 +203,12 @@ package syrma_model_pkg;
     int value;
   } error_push_t;
 
+  // a sample edge that took no word, or a word that replaced an unused one
+  typedef struct {
+    longint frame;
+    bit overrun;
+  } sample_event_t;
+
   typedef struct {
     longint at;
     int bank;
@@ -267,6 +273,8 @@ package syrma_model_pkg;
     int sec_m[4][4];
     int sec_m_used[4][4];
     int overrun;
+    // core edges of the words replaced since OVERRUN was last cleared
+    longint overrun_edges[$];
     int skipped;
     bit set_error;
     bit lock[2];
@@ -323,6 +331,10 @@ package syrma_model_pkg;
 
     // expected DAC words
     dac_expect_t dac_queue[4][$];
+
+    // sample edges without a word and replaced words of each channel, while logging is on
+    bit log_samples;
+    sample_event_t sample_events[4][$];
 
     // counters and failure report
     int failures;
@@ -394,6 +406,7 @@ package syrma_model_pkg;
         for (int j = 0; j < 4; j++)
           sec_m[c][j] = j == 0 ? 'h4000 : 0;
       overrun = 0;
+      overrun_edges.delete();
       skipped = 0;
       set_error = 0;
       adapt_clear_edge = -100;
@@ -424,7 +437,7 @@ package syrma_model_pkg;
         REG_DELAY: v = delay;
         REG_MU: v = mu;
         REG_TRAIN: v = train;
-        REG_OVERRUN: v = overrun;
+        REG_OVERRUN: v = overrun_seen(e);
         REG_SKIPPED: v = skipped;
         default: begin
           if (a >= REG_POLY_A && a < REG_POLY_A + 40)
@@ -466,7 +479,11 @@ package syrma_model_pkg;
           if (!align[0] && !align[1])
             train = strobe_merge(train, w.data, w.strobe);
         end
-        REG_OVERRUN: overrun = 0;
+        REG_OVERRUN: begin
+          while (overrun_edges.size() > 0 && overrun_edges[0] < w.at)
+            void'(overrun_edges.pop_front());
+          overrun = overrun_edges.size();
+        end
         REG_SKIPPED: skipped = 0;
         default: begin
           if (a >= REG_POLY_A && a < REG_POLY_A + 40)
@@ -979,16 +996,17 @@ package syrma_model_pkg;
       for (int i = 0; i < errors.size(); i++) begin
         if (errors[i].at == e) begin
           int c = errors[i].channel;
+          if (error_valid[c]) begin
+            overrun = overrun < 65535 ? overrun + 1 : overrun;
+            overrun_edges.push_back(e);
+            log_sample(c, 1);
+          end
           if (q == ((2 * c + 6) % 8)) begin
-            if (error_valid[c])
-              overrun = overrun < 65535 ? overrun + 1 : overrun;
             error_valid[c] = 0;
             operand_valid[c] = 1;
             operand_value[c] = errors[i].value;
             errors[i].at = -1;
           end else begin
-            if (error_valid[c])
-              overrun = overrun < 65535 ? overrun + 1 : overrun;
             error_valid[c] = 1;
             error_value[c] = errors[i].value;
           end
@@ -1004,7 +1022,8 @@ package syrma_model_pkg;
             operand_valid[c] = 1;
             operand_value[c] = error_value[c];
             error_valid[c] = 0;
-          end
+          end else
+            log_sample(c, 0);
         end
 
       // port 1 reads of the tap banks
@@ -1275,6 +1294,26 @@ package syrma_model_pkg;
             fail($sformatf("lane %0d: expected word %0d after edge %0d (frame %0d) never started", c,
                            d.value, d.at, d.frame));
         end
+    endfunction
+
+    // OVERRUN as a register read at cfg edge x returns it. A word replaced at core edge e reaches the
+    // register at the first cfg edge after e, and a read at x returns what the register held before x.
+    // A clear at x therefore drops the words replaced up to x - 1 and keeps one replaced at x.
+    function int overrun_seen(longint x);
+      int count = 0;
+      foreach (overrun_edges[i])
+        if (overrun_edges[i] <= x - 3)
+          count++;
+      return count < 65535 ? count : 65535;
+    endfunction
+
+    function void log_sample(int c, bit overrun);
+      sample_event_t event_entry;
+      if (!log_samples)
+        return;
+      event_entry.frame = frame;
+      event_entry.overrun = overrun;
+      sample_events[c].push_back(event_entry);
     endfunction
 
     // per-frame values for the plant model
