@@ -86,7 +86,8 @@
       "+test=cfg_reset",
       "+test=interface",
       "+test=register_edge",
-      "+test=adc_clock"
+      "+test=adc_clock",
+      "+test=adc_boundary"
     ]
   },
   "spec": "doc/specification.rst",
