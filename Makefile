@@ -374,8 +374,8 @@ signoff-function:
 # landing checks: the function sign-off, the flow through global placement with equivalence and the
 # floorplan, scan and early sign-off checks on its placed layout
 ci: signoff-function
-	$(MAKE) --no-print-directory bench-taps4 bench-adc-window-case place equiv check-floorplan check-floorplan-cases \
-	    scan-shift
+	$(MAKE) --no-print-directory bench-taps4 bench-adc-window-case bench-adc-boundary-case bench-seeds \
+	    SEEDS='$(CI_SEEDS)' place equiv check-floorplan check-floorplan-cases scan-shift
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off on the final layout, then the project's own checks
@@ -383,6 +383,7 @@ signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift || status=1; \
+	$(MAKE) --no-print-directory bench-seeds SEEDS='$(SIGNOFF_SEEDS)' || status=1; \
 	exit $$status
 
 # design review R12: both testbenches at TAPS = 4, a build of their own
@@ -417,25 +418,75 @@ bench-taps4:
 	    fi; \
 	done; exit $$status
 
+# both testbenches at the design's TAPS, built once for the targets below
+BENCH := build/bench
+BENCH_SOURCES = $(SIM_MODELS) $(KIT_MODELS) models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DESIGN_FILES)
+BENCH_MAIN := $(BENCH)/syrma_dpd_tb/Vsyrma_dpd_tb
+BENCH_DIRECTED := $(BENCH)/syrma_dpd_directed_tb/Vsyrma_dpd_directed_tb
+
+$(BENCH_MAIN): $(BENCH_SOURCES) tb/syrma_model_pkg.sv tb/syrma_dpd_tb.sv tools/tools.mk
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(BENCH_COMPILE) -Irtl -Itb --top-module syrma_dpd_tb -Mdir $(@D) $(BENCH_SOURCES) tb/syrma_model_pkg.sv \
+	    tb/syrma_dpd_tb.sv > $(BENCH)/build_main.log 2>&1 || { tail -20 $(BENCH)/build_main.log; exit 1; }
+
+$(BENCH_DIRECTED): $(BENCH_SOURCES) tb/syrma_dpd_directed_tb.sv tools/tools.mk
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(BENCH_COMPILE) -Irtl --top-module syrma_dpd_directed_tb -Mdir $(@D) $(BENCH_SOURCES) \
+	    tb/syrma_dpd_directed_tb.sv > $(BENCH)/build_directed.log 2>&1 || { tail -20 $(BENCH)/build_directed.log; exit 1; }
+
+# A case runs the main testbench with the plusargs of its file, whose first line names the failure that
+# the testbench must then report.
+define bench_case
+	@expected=$$(sed -n '1s/^# expect: //p' $(1)); \
+	test -n "$$expected" || { echo "$(1) names no expected miss"; exit 1; }; \
+	log=$(BENCH)/$$(basename $(1) .args).log; \
+	$(BENCH_MAIN) $$(grep -v '^#' $(1)) +period_ns=12.5 > $$log 2>&1; \
+	grep -q '^BENCH FAIL' $$log || { echo "$(1): the testbench did not fail"; exit 1; }; \
+	grep -qE "$$expected" $$log || { echo "$(1): failed without '$$expected'"; exit 1; }; \
+	echo "$(1): $$(grep -m1 -E "$$expected" $$log)"
+endef
+
+.PHONY: bench-adc-window-case bench-adc-boundary-case bench-seeds
+
 # design review A1: the testbench must fail when the ADC data changes outside the port window, early
 # enough that the simulated delay line no longer holds it past its launching edge
-ADC_WINDOW ?= build/adc_window
-ADC_WINDOW_CASE := tests/cases/bench_adc_outside_window.args
+bench-adc-window-case: $(BENCH_MAIN)
+	$(call bench_case,tests/cases/bench_adc_outside_window.args)
 
-.PHONY: bench-adc-window-case
+# design review D6: at the boundary phase OVERRUN counts words replaced, not the difference of the rates
+bench-adc-boundary-case: $(BENCH_MAIN)
+	$(call bench_case,tests/cases/bench_adc_boundary_rates.args)
 
-bench-adc-window-case:
-	@rm -rf $(ADC_WINDOW) && mkdir -p $(ADC_WINDOW)
-	$(BENCH_COMPILE) -Irtl -Itb --top-module syrma_dpd_tb -Mdir $(ADC_WINDOW)/syrma_dpd_tb \
-	    $(SIM_MODELS) $(KIT_MODELS) models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DESIGN_FILES) \
-	    tb/syrma_model_pkg.sv tb/syrma_dpd_tb.sv > $(ADC_WINDOW)/build.log 2>&1 || { tail -20 $(ADC_WINDOW)/build.log; exit 1; }
-	@expected=$$(sed -n '1s/^# expect: //p' $(ADC_WINDOW_CASE)); \
-	test -n "$$expected" || { echo "$(ADC_WINDOW_CASE) names no expected miss"; exit 1; }; \
-	log=$(ADC_WINDOW)/run.log; \
-	$(ADC_WINDOW)/syrma_dpd_tb/Vsyrma_dpd_tb $$(grep -v '^#' $(ADC_WINDOW_CASE)) +period_ns=12.5 > $$log 2>&1; \
-	grep -q '^BENCH FAIL' $$log || { echo "$(ADC_WINDOW_CASE): the testbench did not fail"; exit 1; }; \
-	grep -qE "$$expected" $$log || { echo "$(ADC_WINDOW_CASE): failed without '$$expected'"; exit 1; }; \
-	echo "$(ADC_WINDOW_CASE): $$(grep -m1 -E "$$expected" $$log)"
+# Every run of both testbenches at each seed in SEEDS, each to a log of its own. A failing run is known
+# when signoff/pending lists it as bench_seed_SEED_TEST, and a listed run that passes fails the target.
+SEEDS ?= 1
+CI_SEEDS := 2 3 4
+SIGNOFF_SEEDS := $(shell seq 2 21)
+BENCH_SEEDS := build/bench_seeds
+BENCH_RUNS = $(shell python3 -c 'import json, tomllib; \
+    main = json.load(open("design.json"))["bench"]; \
+    extra = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("extra_bench", []); \
+    runs = [(main["top"], p) for p in main["plusargs"]] + [(b["top"], p) for b in extra for p in b["plusargs"]]; \
+    assert all(p.startswith("+test=") and " " not in p for _, p in runs); \
+    print(" ".join(top + ":" + p[6:] for top, p in runs))')
+
+bench-seeds: $(BENCH_MAIN) $(BENCH_DIRECTED)
+	@test -n "$(BENCH_RUNS)" || { echo "no testbench runs in design.json and $(SIGNOFF_CONFIG)"; exit 1; }
+	@mkdir -p $(BENCH_SEEDS)
+	@status=0; runs=0; failed=0; listed=0; stale=0; for seed in $(SEEDS); do for run in $(BENCH_RUNS); do \
+	    top=$${run%%:*}; test=$${run#*:}; log=$(BENCH_SEEDS)/$$top.$$test.seed$$seed.log; runs=$$((runs + 1)); \
+	    command="$(BENCH)/$$top/V$$top +test=$$test +seed=$$seed +period_ns=12.5"; \
+	    if timeout 600 $$command > $$log 2>&1 && ! grep -q '^BENCH FAIL' $$log && \
+	        [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then result=pass; else result=FAIL; fi; \
+	    if grep -q "^bench_seed_$${seed}_$${test} " signoff/pending 2>/dev/null; then \
+	        if [ $$result = pass ]; then echo "seed $$seed $$top $$test: passes but is listed in signoff/pending"; \
+	            stale=$$((stale + 1)); status=1; \
+	        else echo "seed $$seed $$top $$test: FAIL, listed in signoff/pending, rerun: $$command"; listed=$$((listed + 1)); fi; \
+	    elif [ $$result = pass ]; then echo "seed $$seed $$top $$test: pass"; \
+	    else echo "seed $$seed $$top $$test: FAIL, rerun: $$command"; failed=$$((failed + 1)); status=1; fi; \
+	done; done; \
+	echo "bench seeds $(SEEDS): $$runs runs, $$failed failed, $$listed failed as listed in signoff/pending," \
+	    "$$stale listed that pass"; exit $$status
 
 # hand-off views of the final layout, each checked once it is built
 # FINAL_DB names the database that the last layout stage writes, without its extension.
