@@ -272,7 +272,6 @@ package syrma_model_pkg;
     int sub_g[4];
     int sec_m[4][4];
     int sec_m_used[4][4];
-    int overrun;
     // core edges of the words replaced since OVERRUN was last cleared
     longint overrun_edges[$];
     int skipped;
@@ -405,7 +404,6 @@ package syrma_model_pkg;
       for (int c = 0; c < 4; c++)
         for (int j = 0; j < 4; j++)
           sec_m[c][j] = j == 0 ? 'h4000 : 0;
-      overrun = 0;
       overrun_edges.delete();
       skipped = 0;
       set_error = 0;
@@ -482,7 +480,6 @@ package syrma_model_pkg;
         REG_OVERRUN: begin
           while (overrun_edges.size() > 0 && overrun_edges[0] < w.at)
             void'(overrun_edges.pop_front());
-          overrun = overrun_edges.size();
         end
         REG_SKIPPED: skipped = 0;
         default: begin
@@ -997,7 +994,6 @@ package syrma_model_pkg;
         if (errors[i].at == e) begin
           int c = errors[i].channel;
           if (error_valid[c]) begin
-            overrun = overrun < 65535 ? overrun + 1 : overrun;
             overrun_edges.push_back(e);
             log_sample(c, 1);
           end
