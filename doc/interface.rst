@@ -582,8 +582,10 @@ frame cycle k). X is the cfg_clk edge that completes an AXI handshake.
      - The step can use a mix in which each coefficient is old or new. Software
        writes these registers with RUN clear.
    * - SEC_M write during adaptation
-     - The model uses the new value from X + 1, so the history words of the
-       frame in progress can mix old and new coefficients. The write restarts
+     - The model takes channel c's coefficients m(c, 0) and m(c, 1) at
+       E_(2c-1) and m(c, 2) and m(c, 3) at E_(2c), each the new value from
+       X + 1. A write whose X + 1 is E_(2c) therefore gives that frame's r_c
+       the old m(c, 0) and m(c, 1) with the new m(c, 2) and m(c, 3). The write restarts
        the wait before updates, and the updates already enabled are made with
        references from before the write, which are at least D + 1 frames old.
    * - DELAY write during adaptation
@@ -635,6 +637,12 @@ frame cycle k). X is the cfg_clk edge that completes an AXI handshake.
        fill, because the core pops a word in every cycle.
    * - SET_ERR cleared at the edge at which a new set error occurs
      - The bit stays set.
+   * - OVERRUN read or cleared while words are replaced
+     - A word replaced at core_clk edge e (the edge at which the newer word
+       pops while the older one is unused) is counted at the first cfg_clk
+       edge after e. A read completing at X includes it where e is at or
+       before X - 3. A clear at X removes the words counted at X, those
+       replaced at X - 2 and X - 1, and keeps those replaced from X on.
    * - OVERRUN or SKIPPED cleared at the edge at which an event is counted
      - The clear wins, and the event is not counted.
    * - A step with an index above 31 accepted at the early edge of core reset
