@@ -452,5 +452,8 @@ the requirements, the amended plan and a statement of each departure.
        difference of the clock rates.
      - minor
      - The interface says so (Syrma-DPD interface, section Requests that meet).
-     - adc_clock (both ends of the tolerance); no run holds the boundary phase
-     - open: no run at the boundary phase
+     - adc_boundary (channels 0 and 3 held where their words pop within one
+       core cycle of the sample edge, OVERRUN checked exactly and the missed
+       updates in turn with it); make bench-adc-boundary-case fails on an
+       OVERRUN held to the clock rates; adc_clock (both ends of the tolerance)
+     - passes at seeds 1 to 21
