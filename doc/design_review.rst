@@ -457,3 +457,86 @@ the requirements, the amended plan and a statement of each departure.
        updates in turn with it); make bench-adc-boundary-case fails on an
        OVERRUN held to the clock rates; adc_clock (both ends of the tolerance)
      - passes at seeds 1 to 21
+
+Review of the clock gate rule
+=============================
+
+The rule for clock gate branches and the clock net repair after the tree
+(section Clock trees) were reviewed by one reviewer who had no part in them,
+with the requirements and the changed sections Slew limits and Clock trees
+alone. The runs named are those of the release 1.1 layout unless another is
+given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - K1
+     - A clkinv_8 below an sdlclkp_4 is over 0.19 ns. It cannot become a
+       clkinv_16, so the repair copies it, and the gate's net then carries
+       2 x 21.6 fF and the gate rises in about 0.23 ns, over the limit, which
+       only a further round can mend.
+     - serious
+     - A cell right below a gate is copied together with a copy of the gate,
+       so that each gate drives one cell.
+     - ECO report (clock pins over 0.2 ns at ss), clock slew check
+     - passes: no clock pin over 0.2 ns at any corner
+   * - K2
+     - Clock nets of cells marked do-not-touch (the trunk and root, the DAC
+       lanes' leaf) have no repair, so a net built to 0.19 ns on the flow's
+       estimate that extraction reads 6% higher leaves the ECO nothing to do
+       but fail. The repair could also load such a net from below.
+     - serious
+     - The repair never changes a marked net, and the tree stage fails unless
+       every marked clock net is under 0.17 ns at ss on its estimate. The ECO
+       fails on any clock pin over 0.2 ns.
+     - tree stage check, ECO report
+     - passes: worst marked clock net 0.153 ns at the tree stage (run 014)
+   * - K3
+     - The clkinv_8 figure of 107 fF is its rising edge at a sharp input; its
+       falling edge is over 0.19 ns from about 96 fF, and its rising input is
+       21.6 fF, not 20.4 fF.
+     - minor
+     - The figures are corrected to 95 fF and 21.6 fF (section Clock trees).
+     - this table
+     - done
+   * - K4
+     - The ss to tt ratio of 1.4 to 2.5 compared table entries by position;
+       at equal input and load it is 1.1 to 1.9, so 0.2 / 1.4 bounds nothing.
+     - minor
+     - The bound is stated cell by cell (about 0.145 ns at tt for 0.2 ns at
+       ss), and the clock slew check measures tt itself (section Slew limits).
+     - clock slew check at tt_025C_1v80
+     - passes: worst 0.118 ns at tt
+   * - K5
+     - Taking gates back to sdlclkp_4 after the tree moves each gated branch
+       by up to about 30 ps against the builder's balance, which the
+       builder's skew does not show, and hold at ff has 50 ps of uncertainty.
+     - minor
+     - No change to the flow. The specification no longer claims the balance
+       of the sized gates, and skew and hold are judged on the routed layout.
+     - clock tree check, sign-off slack (hold at ff)
+     - passes: skew and hold met
+   * - K6
+     - A driver at its largest size with a single load cannot share it with a
+       copy.
+     - minor
+     - A single buffer, inverter or gate load is moved beside its driver, so
+       that it drives the wire.
+     - ECO report
+     - passes: no clock pin over 0.2 ns
+   * - K7
+     - The DAC window rests on core_clk's falling edge, whose place (the
+       clock's duty cycle) is bounded nowhere. With a 0.5 ns lane mismatch, a
+       falling edge 0.8 ns early leaves 4.95 ns against 5.0 ns.
+     - minor
+     - The integration notes bound the falling edge to 0.35 ns of the middle
+       of the period at the block's pin (47.2% to 52.8%), jitter included.
+     - integration notes, section Clocks
+     - done

@@ -197,6 +197,13 @@ netlist and the Liberty model both carry. Lane data and frame change on rising
 core_clk edges and the forwarded clock edge comes 6.25 ns later, in the middle of
 each bit. The receiving DAC samples on both edges.
 
+The DAC window rests on core_clk's falling edge at the middle of its period.
+Each lane keeps 1.25 ns on either side of its data window (Syrma-DPD
+specification, section DAC window), of which the 0.5 ns matching target and
+the 0.4 ns setup uncertainty leave 0.35 ns. The chip's clock must therefore
+keep core_clk's falling edge within 0.35 ns of the middle of the period at the
+block's pin, a duty cycle of 47.2% to 52.8%, jitter included.
+
 The ADC clocks are asynchronous. Each lane's data must change within 1.2 ns of
 each edge of its clock at the block's pins, so the chip must route a lane's
 clock and four data pins from their pads with matched delays. Each data bit

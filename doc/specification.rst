@@ -962,15 +962,15 @@ Liberty's limit alone, sign-off's electrical check finds 277 pins above 1.0 ns
 at ss_100C_1v60 (worst 1.49 ns) and none at tt_025C_1v80 or ff_n40C_1v95, so
 the limit asks the repair for a few hundred pins.
 
-Sign-off holds every register clock pin to 150 ps at tt_025C_1v80. The kit's
-clock buffers and inverters switch 1.4 to 2.5 times as slowly at ss_100C_1v60 as
-at tt_025C_1v80 for the same input transition and load. The least ratio is that
-of a large inverter with a light load (clkinv_16), the largest that of a loaded
-buffer (clkbuf_8 into 0.13 pF). A limit of 0.2 ns at ss_100C_1v60 therefore
-holds every clock edge to 0.2 / 1.4 = 0.143 ns or less at tt_025C_1v80, inside
-sign-off's 150 ps at the least ratio. On the layout of run 007 the clock slew
-check reads 0.227 ns at ss_100C_1v60 and 0.140 ns at tt_025C_1v80 at the slowest
-register clock pin, a ratio of 1.6. The limit also covers the pins that
+Sign-off holds every register clock pin to 150 ps at tt_025C_1v80. Compared at
+equal input transition and load, the kit's clock buffers and inverters switch
+1.1 to 1.9 times as slowly at ss_100C_1v60 as at tt_025C_1v80, so the ratio
+alone does not bound the typical edge. Read cell by cell, an output edge of
+0.2 ns at ss_100C_1v60 from any clkbuf, clkinv or the sdlclkp_4 is at most
+about 0.145 ns at tt_025C_1v80 (a clkinv_16 rising into 190 fF), inside
+sign-off's 150 ps by little, and the clock slew check measures tt_025C_1v80
+itself. On the layout of run 007 that check read 0.227 ns at ss_100C_1v60 and
+0.140 ns at tt_025C_1v80 at the slowest register clock pin. The limit also covers the pins that
 sign-off's 150 ps does not reach, which are the tree's own buffers and inverters,
 the clock gates, delay cells, the SRAM clock pins and the forwarded clock ports.
 The tree builder's trials aim at 0.17 and 0.19 ns, and the clock net repairs
@@ -1253,13 +1253,17 @@ no buffer with core_clk's.
 Every clock gate is an sdlclkp_4, the library's largest. At ss_100C_1v60 its
 output rises in 0.152 ns into 23.8 fF and in 0.413 ns into 86.5 fF, so it stays
 under 0.19 ns, the clock-path limit less its 5% margin (section Slew limits),
-up to about 33 fF of pins and wire. A clkinv_16 has 38.3 fF at its input, so no
-branch below a gate starts with one. A clkinv_8 (20.4 fF) takes its place, and
-meets 0.19 ns itself up to about 107 fF. A clkbuf_8 or clkbuf_16 (3.9 and 7.5
-fF) may start a branch as the tree builder chooses. The tree builder sizes gates
-down to balance its branches, and the flow takes every gate back to sdlclkp_4
-after each tree build and tree repair, so the balance is that of the sized
-gates.
+up to about 33 fF of pins and wire. A clkinv_16 has 38.3 fF at its input (40.8
+fF rising), so no branch below a gate starts with one. A clkinv_8 (21.6 fF
+rising) takes its place, which leaves about 11 fF for the gate's wire, and its
+falling edge meets 0.19 ns up to about 95 fF of its own load. A clkbuf_8 or
+clkbuf_16 (3.9 and 7.5 fF) may start a branch as the tree builder chooses.
+
+The tree builder sizes gates down to balance its branches, and the flow takes
+every gate back to sdlclkp_4 after each tree build and tree repair. That moves
+each gated branch by up to about 30 ps at ss (faster into a heavy load, slower
+into a light one) against the balance that the builder computed, so the skew
+and hold that count are those measured on the routed layout, not the builder's.
 
 After the repairs that follow the tree, after global routing, and in each round
 of the ECO on the extracted layout, every clock net over 0.19 ns at
@@ -1270,10 +1274,19 @@ copy takes the half of the loads that lie on the far side along the longer side
 of their bounding box. The copy stands beside the driver so that the input net
 changes little, and each of the two drives the wire on its own side. A copy
 placed at the middle of its loads moved the long wire onto the input net, and
-in run 014 it left nine pins at up to 0.42 ns. Cells marked do-not-touch (the
-DAC lanes, the SRAM pin pairs, the core_clk trunk and the ADC data lines) are
-never resized or copied, and the ECO holds them in place while it legalizes the
-others.
+in run 014 it left nine pins at up to 0.42 ns. A cell right below a gate is
+copied together with a copy of the gate, since a second inverter on the gate's
+output would take it to about 43 fF. A driver with one load moves that load
+beside itself, where the load is a buffer, inverter or gate, so that the load
+drives the wire.
+
+Cells and nets marked do-not-touch (the DAC lanes and their leaf, the SRAM pin
+pairs, the core_clk trunk and root, and the ADC data lines) are never resized
+or copied, and the ECO holds them in place while it legalizes the others. No
+repair can then mend their clock nets, so the tree stage fails unless each is
+under 0.17 ns at ss_100C_1v60 on the flow's estimate, 15% under the limit,
+because sign-off's extraction read up to 12% above the flow's repair aim on
+data nets (run 012).
 
 Each DAC lane hangs on one core_clk leaf that drives its divider flop (on the
 falling edge) and its data and frame flops (on the rising edge). The lane's clock,

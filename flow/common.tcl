@@ -180,37 +180,26 @@ proc size_clock_gates {} {
     return [list $gates $inverters]
 }
 
-proc driven_by_gate {inst} {
+# the clock gate that drives a cell's input, or NULL
+proc gate_ahead_of {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal] && [string match *__sdlclkp_* [[[$other getInst] getMaster] getName]]} { return 1 }
+            if {[$other isOutputSignal] && [string match *__sdlclkp_* [[[$other getInst] getMaster] getName]]} { return [$other getInst] }
         }
     }
-    return 0
+    return NULL
 }
 
-# A copy of a driver takes over the half of its loads that lie farther along the longer side of their
-# bounding box. The copy stands beside the driver, so that the input net grows by one pin and a short wire,
-# and each of the two drives the loads and the wire on its own side.
-proc split_clock_driver {inst} {
-    set block [ord::get_db_block]
-    set output NULL
-    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
-    set net [$output getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        lappend loads [list $iterm [$box xCenter] [$box yCenter]]
-    }
-    if {[llength $loads] < 2} { return 0 }
-    set xs [lmap load $loads { lindex $load 1 }]
-    set ys [lmap load $loads { lindex $load 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set half [expr {[llength $loads] / 2}]
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
 
+# a copy of a cell beside it, on the same input nets, driving a new net of its own
+proc copy_beside {inst} {
+    set block [ord::get_db_block]
+    set net [[output_of $inst] getNet]
     set index 1
     while {[$block findInst "[$inst getName]_split$index"] ne "NULL"} { incr index }
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
@@ -219,25 +208,67 @@ proc split_clock_driver {inst} {
     }
     set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
     $copy_net setSigType [$net getSigType]
-    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-    foreach load [lrange $loads $half end] {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $copy_net
-    }
+    [output_of $copy] connect $copy_net
     $copy setOrient [$inst getOrient]
     $copy setLocation {*}[$inst getLocation]
     $copy setPlacementStatus PLACED
+    return $copy
+}
+
+# A copy of a driver takes over the half of its loads that lie farther along the longer side of their
+# bounding box. The copy stands beside the driver, so that the input net grows by one pin and a short wire,
+# and each of the two drives the loads and the wire on its own side. A cell right behind a clock gate is
+# copied with a copy of the gate, so that each gate still drives one cell. A driver with a single load,
+# where that load is a buffer, inverter or gate, has the load moved beside it instead, so that the load
+# drives the wire. Returns 1 where the net was changed.
+proc split_clock_driver {inst} {
+    set net [[output_of $inst] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+    }
+    if {[llength $loads] == 1} {
+        set load [[lindex $loads 0 0] getInst]
+        if {[$load isDoNotTouch] || [$load getPlacementStatus] ne "PLACED" || ![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp)_} [[$load getMaster] getName]]} { return 0 }
+        $load setLocation {*}[$inst getLocation]
+        return 1
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+
+    set gate [gate_ahead_of $inst]
+    set copy [copy_beside $inst]
+    foreach load [lrange $loads $half end] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect [[output_of $copy] getNet]
+    }
+    if {$gate ne "NULL" && ![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        set gate_copy [copy_beside $gate]
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq [[output_of $gate] getNet]} {
+                $iterm disconnect
+                $iterm connect [[output_of $gate_copy] getNet]
+            }
+        }
+    }
     return 1
 }
 
 # Clock nets over the aim at the slow corner are mended at their driver: a buffer or inverter is taken one
 # size up among its kind, and a driver already at its largest size, a clock gate, or an inverter behind a
-# gate that the larger input would overload shares its loads with a copy instead. Cells marked do-not-touch
-# stay as they are. With estimate none the parasitics that are loaded serve a single round; otherwise the
-# nets are estimated again after each of a few rounds. Returns {resized copied left}.
+# gate that the larger input would overload shares its loads with a copy instead. Nets and cells marked
+# do-not-touch stay as they are. With estimate none the parasitics that are loaded serve a single round;
+# otherwise the nets are estimated again after each of a few rounds. Returns {resized copied left}.
 proc repair_clock_nets {estimate} {
     set sizes {clkbuf {1 2 4 8 16} buf {1 2 4 6 8 12 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16}}
+    set block [ord::get_db_block]
     set resized 0
     set copied 0
     set left {}
@@ -249,8 +280,9 @@ proc repair_clock_nets {estimate} {
             if {![llength $net] || [get_full_name $net] in $done} continue
             lappend done [get_full_name $net]
             set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            if {![llength $driver]} { lappend left [get_full_name $net]; continue }
-            set inst [[ord::get_db_block] findInst [get_full_name [[lindex $driver 0] instance]]]
+            set db_net [$block findNet [get_full_name $net]]
+            if {![llength $driver] || $db_net eq "NULL" || [$db_net isDoNotTouch]} { lappend left [get_full_name $net]; continue }
+            set inst [$block findInst [get_full_name [[lindex $driver 0] instance]]]
             if {$inst eq "NULL" || [$inst isDoNotTouch]} { lappend left [get_full_name $net]; continue }
             set master [[$inst getMaster] getName]
             if {[string match *__sdlclkp_* $master]} {
@@ -265,7 +297,7 @@ proc repair_clock_nets {estimate} {
             if {![regexp {^(.*__(clkbuf|buf|clkinv|inv)_)([0-9]+)$} $master -> stem kind size]} { lappend left [get_full_name $net]; continue }
             set list [dict get $sizes $kind]
             set next [lindex $list [expr {[lsearch $list $size] + 1}]]
-            if {$next ne "" && [string match *inv $kind] && [driven_by_gate $inst] && "${stem}$next" in $::gate_branch_excluded} { set next "" }
+            if {$next ne "" && [gate_ahead_of $inst] ne "NULL" && "${stem}$next" in $::gate_branch_excluded} { set next "" }
             if {$next ne ""} {
                 $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
                 incr resized
@@ -278,6 +310,30 @@ proc repair_clock_nets {estimate} {
         if {$estimate ne "none"} { estimate_parasitics $estimate }
     }
     return [list $resized $copied [llength [lsort -unique $left]]]
+}
+
+# Clock nets that no repair may change, those of cells or nets marked do-not-touch, are held to a tighter
+# aim where the tree is built, since extraction can read more than the flow's estimate. Returns the nets
+# over it with their worst slew.
+proc slow_marked_clock_nets {aim} {
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {![$net isDoNotTouch] && ($driver eq "NULL" || ![$driver isDoNotTouch])} continue
+        set worst 0.0
+        set clock 0
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+            set clock 1
+            set rise [get_property $pin slew_max_rise]
+            set fall [get_property $pin slew_max_fall]
+            if {[string is double -strict $rise] && [string is double -strict $fall]} { set worst [expr {max($worst, $rise, $fall)}] }
+        }
+        if {$clock && $worst > $aim} { lappend slow [list [$net getName] $worst] }
+    }
+    return $slow
 }
 
 # Buffers and inverters whose output reaches no cell or port serve nothing. They go with their output

@@ -380,7 +380,7 @@ estimate_parasitics -placement
 
 # setup at the slow corner and hold at the fast one
 # scan_en is held by case analysis in func mode, and its tree would otherwise be left over the slew limit
-repair_design -case_ports -slew_margin $data_slew_margin
+repair_design -case_ports -slew_margin $data_slew_margin -cap_margin $data_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
@@ -395,6 +395,8 @@ check_supplies
 check_macros
 estimate_parasitics -placement
 puts "clock pins over [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}] ns at $slow_corner: [llength [slow_clock_pins]]"
+set slow_marked [slow_marked_clock_nets $marked_clock_net_aim]
+if {[llength $slow_marked]} { fail "clock nets marked do-not-touch over $marked_clock_net_aim ns at $slow_corner: $slow_marked" }
 
 write_stage 4_cts
 

@@ -18,11 +18,16 @@ proc extract_corners {} {
 }
 
 # violations left by routing: setup at ss, hold at ff, slew and capacitance at every corner
+# Data slew is counted against the repair's aim, 20% under the SDC's limit, since sign-off's extraction
+# read up to 1.02 ns on nets that this stage's own had under 1.0 ns (run 016).
 proc violations {} {
-    # scan_en is free here, since sign-off measures its tree's slew in func mode too
-    unset_case_analysis [get_ports scan_en]
+    # scan_en and test_mode are free here, since sign-off measures the slew of the nets they hold in func
+    # mode too: an inverter of test_mode read 1.02 ns in sign-off and a constant's 0.007 ns here (run 016)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_max_transition [expr {$::data_slew_limit * (1.0 - $::data_slew_margin / 100.0)}] [current_design]
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
-    set_case_analysis 0 [get_ports scan_en]
+    set_max_transition $::data_slew_limit [current_design]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     set electrical [regexp -all -line {\(VIOLATED\)} $text]
     set setup [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene $::slow_corner] max] * 1e9)}]
     set hold [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene $::fast_corner] min] * 1e9)}]
@@ -85,9 +90,9 @@ while {$rounds < $eco_rounds && ([lindex $now 0] < 0 || [lindex $now 1] < 0 || [
     # Holding the other cells LOCKED left new buffers no legal site, so legalisation may move neighbours,
     # whose nets are then routed again with the rest.
     global_route -start_incremental
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $data_slew_margin
-    set_case_analysis 0 [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $data_slew_margin -cap_margin $data_cap_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     puts [format "clock gates: %d taken to the largest size, %d inverters behind them taken down" {*}[size_clock_gates]]
@@ -144,7 +149,7 @@ dict for {name place} $marked {
 }
 puts $summary "cells marked do-not-touch moved or removed [llength $moved]"
 close $summary
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $report_dir/7_eco_electrical.rpt
 if {$markers > 0} { fail "$markers router markers after the eco, see $report_dir/7_eco_drc.rpt" }
 if {$antennas > 0} { fail "$antennas antenna violations after the eco" }

@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 puts [format "cfg_clk: %d delay cells, mean insertion %.3f ns against core_clk's %.3f ns at %s" \
     {*}[match_cfg_insertion -global_routing] $slow_corner]
 # scan_en is held by case analysis in func mode, and its tree would otherwise be left over the slew limit
-repair_design -case_ports -slew_margin $data_slew_margin
+repair_design -case_ports -slew_margin $data_slew_margin -cap_margin $data_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -global_routing

@@ -91,10 +91,17 @@ set clock_slew_limit 0.2
 set slew_margin 5
 # Sign-off's extraction read over 1.0 ns on data pins that the flow had repaired 5% and 10% under it,
 # and the ECO's repair with its own parasitics left them so (run 012), so data nets are repaired 20% under it.
+set data_slew_limit 1.0
 set data_slew_margin 20
+# Sign-off's extraction read 28.6 fF on an SRAM read data pin whose limit is 27.56 fF, where the flow's
+# own extraction had it within the limit (run 016), so data nets keep 10% of capacitance in hand.
+set data_cap_margin 10
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set gate_branch_inverter sky130_fd_sc_hd__clkinv_8
 set gate_branch_excluded {sky130_fd_sc_hd__clkinv_16}
+# Clock nets that no repair may change are built 15% under the limit, since sign-off's extraction read up
+# to 12% more than the flow's estimate on data nets (run 012).
+set marked_clock_net_aim 0.17
 set clock_gate_tile 600.0
 set clock_gate_spread 1000.0
 set clock_tree_trials {{0.17 0} {0.17 1} {0.19 0} {0.19 1}}
