@@ -10,6 +10,8 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # reference for the equivalence check: the RTL as word-level cells, scan outputs taken off
 SYNTH_REF = $(SYNTH) ref --top $(DESIGN) --threads 4 -I rtl --remove-port scan_out
+# the same for the synthesized netlist, whose scan outputs are still the RTL's constant
+SYNTH_REF_WHOLE = $(SYNTH) ref --top $(DESIGN) --threads 4 -I rtl
 
 # layout: one Tcl stage per call, four threads
 PNR_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
