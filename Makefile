@@ -41,7 +41,7 @@ STITCH_KEY    := $(call hash,flow/settings.tcl flow/common.tcl flow/scan_stitch.
 PLACE_KEY     := $(call hash,flow/settings.tcl flow/common.tcl flow/place.tcl $(SDC_FILES))
 EQUIV_KEY     := $(call hash,tools/equiv.yaml)
 
-.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-cases scan-shift scan-shift-cases \
+.PHONY: all synth floorplan place equiv equiv-synth early check-floorplan check-floorplan-cases scan-shift scan-shift-cases \
     sram-lef-cases tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -124,11 +124,30 @@ equiv: $(BUILD)/equiv/pass
 $(BUILD)/equiv/pass: $(KEYS)/equiv.key $(DB)/3_place.odb
 	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
 	$(SYNTH_REF) --lib $(LIB_SLOW) --lib $(LIB_SRAM) -o $(BUILD)/equiv/in/ref.v $(RTL) > $(LOG)/equiv_ref.log 2>&1
-	cp $(DB)/3_place_equiv.v $(BUILD)/equiv/in/placed.v
+	cp $(DB)/3_place_equiv.v $(BUILD)/equiv/in/netlist.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
 	sed -e 's|@LIB_SLOW@|$(LIB_SLOW)|; s|@LIB_SRAM@|$(LIB_SRAM)|' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > $(realpath $(LOG))/equiv.log 2>&1 || { tail -20 $(realpath $(LOG))/equiv.log; exit 1; }
 	@tail -3 $(LOG)/equiv.log
+	touch $@
+
+# equivalence of the synthesized netlist with the RTL at every output and SRAM pin. Sign-off's equiv
+# check proves the final netlist against the synthesized one register by register, so the two carry the
+# proof from the RTL to the final netlist.
+EQUIV_SYNTH_DIR = $(realpath $(BUILD))/equiv_synth
+
+equiv-synth: $(BUILD)/equiv_synth/pass
+
+$(BUILD)/equiv_synth/pass: $(KEYS)/equiv.key $(BUILD)/synth/$(DESIGN).v
+	rm -rf $(BUILD)/equiv_synth && mkdir -p $(BUILD)/equiv_synth/in $(LOG)
+	$(SYNTH_REF_WHOLE) --lib $(LIB_SLOW) --lib $(LIB_SRAM) -o $(BUILD)/equiv_synth/in/ref.v $(RTL) \
+	    > $(LOG)/equiv_synth_ref.log 2>&1
+	cp $(BUILD)/synth/$(DESIGN).v $(BUILD)/equiv_synth/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv_synth/in/stages
+	sed -e 's|@LIB_SLOW@|$(LIB_SLOW)|; s|@LIB_SRAM@|$(LIB_SRAM)|' tools/equiv.yaml > $(BUILD)/equiv_synth/job.yaml
+	cd $(EQUIV_SYNTH_DIR) && $(EQUIV_RUN) job.yaml > $(realpath $(LOG))/equiv_synth.log 2>&1 || \
+	    { tail -20 $(realpath $(LOG))/equiv_synth.log; exit 1; }
+	@tail -3 $(LOG)/equiv_synth.log
 	touch $@
 
 # early sign-off on the placed layout
@@ -371,18 +390,19 @@ SIGNOFF_FLAGS ?=
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
-# landing checks: the function sign-off, the flow through global placement with equivalence and the
-# floorplan, scan and early sign-off checks on its placed layout
+# landing checks: the function sign-off, the flow through global placement with equivalence of the placed
+# and synthesized netlists and the floorplan, scan and early sign-off checks on its placed layout
 ci: signoff-function
 	$(MAKE) --no-print-directory bench-taps4 bench-adc-window-case bench-adc-boundary-case bench-seeds \
-	    SEEDS='$(CI_SEEDS)' place equiv check-floorplan check-floorplan-cases scan-shift
+	    SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # the whole sign-off on the final layout, then the project's own checks
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory -k checks check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift equiv equiv-synth \
+	    || status=1; \
 	$(MAKE) --no-print-directory bench-seeds SEEDS='$(SIGNOFF_SEEDS)' || status=1; \
 	exit $$status
 
