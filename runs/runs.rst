@@ -146,3 +146,21 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - not read
+   * - 015_clean_rebuild
+     - a799b66
+     - whole sign-off (record check failed on the old record), project checks
+     - +0.564
+     - 0.000
+     - +0.110
+     - 0
+     - 0
+     - 1,931,289 (cells 405,589 and macros)
+   * - 016_review_fixes
+     - e2f654e (three scratch layouts)
+     - GDS, the project's checks, sign-off slack and electrical
+     - +0.516
+     - 0.000
+     - +0.083
+     - 0
+     - not run
+     - not read
