@@ -164,3 +164,12 @@ The record of each run is in the file named in the first column.
      - 0
      - not run
      - not read
+   * - 017_record_signoff
+     - 5ae1c53
+     - whole sign-off (SIGNOFF PASS), every project check, record renewed
+     - +0.516
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - 1,939,247 (cells 413,547 and macros)
