@@ -1244,9 +1244,9 @@ that the trunk's edge stays under the clock-path slew limit and the port sees a
 small load. The tree below the root reaches the flops, the clock gates and the
 sixteen SRAM clock pins within 0.6 ns of skew and 3.5 ns of insertion delay at
 ss. The latest sinks are flops behind clock gates, whose branches carry the
-gate's delay on top of the tree. On the layout of run 014 the latest is an SRAM
-read capture flop behind a copy of the memory access unit's capture gate, at
-3.298 ns, 0.202 ns inside the target. cfg_clk's tree is
+gate's delay on top of the tree. On the layout of run 017 the latest is a grid
+bank address register behind the grid unit's address gate, at 3.305 ns, 0.195
+ns inside the target. cfg_clk's tree is
 built to the same mean insertion delay, with delay cells at its pin, and shares
 no buffer with core_clk's.
 
