@@ -173,3 +173,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,939,247 (cells 413,547 and macros)
+   * - 018_release_1_1
+     - 7d72c8e
+     - whole sign-off and release bars (both SIGNOFF PASS), every project check, views
+     - +0.516
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - 1,939,247 (cells 413,547 and macros)
