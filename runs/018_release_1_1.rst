@@ -60,6 +60,25 @@ The figures are those of run 017 (runs/017_record_signoff.rst): setup
 0.76% against 1.5%, and the main testbench alone catching 29 of 30 and 19 of
 20 mutants.
 
+Equivalence
+-----------
+
+Sign-off's rtl check proves 16,427 of its 16,981 compare points between the
+final netlist and the RTL::
+
+   note: not a full proof: 554 of 16981 compare points rest on 20000 random cycles (u_adapt.lms_product_q[0][10], u_adapt.lms_product_q[0][11], u_adapt.lms_product_q[0][12] and 551 more)
+
+The 554 are next states of the multiplier product registers of u_poly,
+u_grid, u_subfield, u_fir and u_adapt. The project's own steps prove the
+synthesized and the placed netlists equal to the RTL at every output and SRAM
+input pin, without pairing registers, and sign-off's equiv check proves every
+register of the final netlist equal to the synthesized netlist's. The outputs
+and SRAM pins of the final netlist are therefore proved against the RTL
+through the synthesized netlist, while the 554 register next states are proved
+by no step. The same job on the final netlist directly gave no answer within
+its 900 s budget, because the clock tree's copies of the clock gates have no
+partner in the RTL (a trial at commit 3944bbf, not a step of the project).
+
 Not checked
 -----------
 
