@@ -106,3 +106,7 @@ max = 18.0
 figure = "die_area_um2"
 min = 4000000
 max = 4180000
+
+[[goal]]
+figure = "power_mw"
+max = 85.0
