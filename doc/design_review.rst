@@ -527,8 +527,10 @@ given.
      - A driver at its largest size with a single load cannot share it with a
        copy.
      - minor
-     - A single buffer, inverter or gate load is moved beside its driver, so
-       that it drives the wire.
+     - A single buffer, inverter or gate load is moved toward its driver, so
+       that it drives part of the wire (beside the driver until run 019, and
+       halfway since, because a leaf moved beside its driver left its flops
+       200 um away).
      - ECO report
      - passes: no clock pin over 0.2 ns
    * - K7
@@ -540,3 +542,117 @@ given.
        of the period at the block's pin (47.2% to 52.8%), jitter included.
      - integration notes, section Clocks
      - done
+
+Review of the SRAM clock gates
+==============================
+
+The clock gates in front of the SRAM clock pins (specification, sections Power
+and SRAM clock gates) change the clocking plan and the SRAM timing. Before the
+RTL change, the changed plan was reviewed by one reviewer who had no part in it,
+with the requirements and the changed plan alone. The plan then had one gate per
+pin enabled by that port's select alone. The runs named are those of run 020.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - The macro's control logic latches the select at the rising edge and
+       keeps the row's word line and its read or write enable on while the
+       clock is low, so an access ends only at the next rising edge. With that
+       edge gated off, the last row stays open until the port's next access.
+       History bank H0 at D = 1: port 1 opens word m - 1 at E_3 and port 0
+       writes word m, in the same row whenever m is odd, at E_5, against
+       port 1's discharged bit lines. Grid loads with RUN clear and a grid
+       write held behind a step read meet the same open row.
+     - serious
+     - Each gate also passes the edge after every access (enable !csb or a
+       register of !csb from the edge before), so the macro samples its select
+       high and closes the access as it did ungated. The SRAM simulation model
+       stops a run in which one port reaches a row that the other port opened
+       at an earlier edge and has not closed.
+     - every testbench run (the model's check); make bench-sram-row-case, in
+       which the gates pass no closing edge and the model stops the main
+       testbench
+     - passes
+   * - P2
+     - The gate's delay is 0.30 to 0.37 ns at ss, not 0.2 to 0.3 ns, and it
+       adds to the macro pins' insertion unless the tree reaches the gate
+       earlier.
+     - minor
+     - The gate stands within 15 um of its pin, and the tree builder balances
+       the macro pin through the gate. The clock tree check reports the
+       sixteen pins against the insertion and skew targets.
+     - clock tree check
+     - passes: the sixteen pins at 2.75 to 3.14 ns at ss, insertion 3.14 ns
+       (set by u_grid_bank1 clk0), skew 0.44 ns
+   * - P3
+     - The saving exists in the macro's Liberty, which charges 9.59 pJ at every
+       edge whatever the port does. In the macro's netlist a deselected edge
+       only clocks its input flops and clock driver, so silicon saves less than
+       the figure.
+     - minor
+     - The specification marks the SRAM power and the saving as estimates on
+       the typical-only, state-independent view (section Power).
+     - sign-off power
+     - done
+   * - P4
+     - Grid read at the half cycle: data from the falling edge after the gate,
+       captured at E_3 beside the banks, at ss with the derates and 0.4 ns of
+       uncertainty.
+     - none
+     - The gate takes 0.385 ns of a slack of about 3.9 ns, and the same comes off
+       every SRAM read.
+     - sign-off slack at ss
+     - passes: +3.64 ns at the grid capture, +2.67 ns on the worst SRAM read
+       (port 0 data into u_mem)
+   * - P5
+     - A gated macro's first access after a long idle, on either port.
+     - none
+     - The gate passes a clean edge (high for 6.26 ns against the macro's
+       0.8955 ns minimum pulse), the macro samples its inputs at it, and every
+       read is captured at the next edge.
+     - workload, grid_memory, windows (grid banks idle between steps and
+       accesses)
+     - passes
+   * - P6
+     - An AXI access to a gated bank at the edge at which a unit's access is
+       due (a tap read with adaptation on, a history read against the history
+       write, a grid write held behind a step read).
+     - none
+     - csb0 comes from the same register at every due edge, so each gate
+       passes the edge. The open row of the held grid write is P1.
+     - interface, windows, grid_write_edge
+     - passes
+   * - P7
+     - Each reset alone around an SRAM access (core_rst_n, cfg_rst_n,
+       adc_rst_n).
+     - none
+     - The selects go inactive one cycle before the domain clears, at least
+       0.45 ns after the early edge at ff, after the gate's latch has closed,
+       so no partial or extra edge passes and no access is cut.
+     - core_reset, cfg_reset, cfg_drain, adc_phase
+     - passes
+   * - P8
+     - Scan shift and capture.
+     - none
+     - scan_en opens every gate in shift, and the macros see the same edges
+       as before. In capture each gate follows its scan-loaded select.
+     - scan shift simulation, sign-off in shift mode
+     - passes
+   * - P9
+     - Hold at ff at the macro's input pins and at each gate's enable pin, with
+       the gate between the tree and the pin.
+     - none
+     - About 0.16 ns at equal clock arrival and about 0.03 ns with the skew of
+       run 017 scaled to ff. Hold repair may add cells between the register and
+       the pin pair, whose nets are not marked.
+     - sign-off slack at ff
+     - passes: +0.143 ns at the macro inputs, +0.290 ns at the gates' enable
+       pins, +0.094 ns worst hold of the design

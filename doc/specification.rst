@@ -1243,10 +1243,15 @@ which drives the 800 um met4 trunk to a clkbuf_16 root at the core's center, so
 that the trunk's edge stays under the clock-path slew limit and the port sees a
 small load. The tree below the root reaches the flops, the clock gates and the
 sixteen SRAM clock pins within 0.6 ns of skew and 3.5 ns of insertion delay at
-ss. The latest sinks are flops behind clock gates, whose branches carry the
-gate's delay on top of the tree. On the layout of run 017 the latest is a grid
-bank address register behind the grid unit's address gate, at 3.305 ns, 0.195
-ns inside the target. cfg_clk's tree is
+ss. The latest sinks are flops and SRAM clock pins behind clock gates, whose
+branches carry the gate's delay. On the layout of run 020 the latest is the clk0
+pin of grid bank G1, at 3.135 ns, 0.365 ns inside the target, and the skew is
+0.436 ns, 0.164 ns inside its target, from 2.700 ns at a register of the memory
+access unit's write data. The tree builder puts its first cell at the middle of
+its sinks, or starts two branches right at the root, and either leaves the
+root's net (which no repair may change) long. A single first cell is therefore
+moved beside the root, and two or more branches get a copy of the root beside it
+that takes half of them. cfg_clk's tree is
 built to the same mean insertion delay, with delay cells at its pin, and shares
 no buffer with core_clk's.
 
@@ -1277,8 +1282,14 @@ placed at the middle of its loads moved the long wire onto the input net, and
 in run 014 it left nine pins at up to 0.42 ns. A cell right below a gate is
 copied together with a copy of the gate, since a second inverter on the gate's
 output would take it to about 43 fF. A driver with one load moves that load
-beside itself, where the load is a buffer, inverter or gate, so that the load
-drives the wire.
+halfway toward itself, where the load is a buffer, inverter or gate, so that the
+two nets share the wire. Moved right beside its driver, a leaf took the whole
+wire onto its own net and left its flops 200 um away (run 019). An inverter fed
+straight from a clock port is never taken to clkinv_16, whose 38 fF at the
+port's buf_4 put adc1_clk at 0.229 ns (run 019). A driver whose own input pin is
+over the aim waits a round for the net above it, because a copy or a larger size
+would load that net further, and copies below one slow cfg_clk net piled four
+clkinv_16 inputs onto it (run 019). The ECO therefore runs up to five rounds.
 
 Cells and nets marked do-not-touch (the DAC lanes and their leaf, the SRAM pin
 pairs, the core_clk trunk and root, and the ADC data lines) are never resized
@@ -1288,6 +1299,14 @@ under 0.17 ns at ss_100C_1v60 on the flow's estimate, 15% under the limit,
 because sign-off's extraction read up to 12% above the flow's repair aim on
 data nets (run 012).
 
+Each SRAM clock pin is driven by its own clock gate (section SRAM clock gates),
+which stands in a free site within 15 um of the pin, so that the gate drives the
+pin's 6.9 fF and a few microns of wire and nothing else. The tree reaches the
+gate's clock input as one of its sinks. The tree builder balances the gated
+branches, so the gate's delay is taken out of the depth of the tree above it
+rather than added to it, and the macro's clock pin is balanced against the flops
+that capture its read data.
+
 Each DAC lane hangs on one core_clk leaf that drives its divider flop (on the
 falling edge) and its data and frame flops (on the rising edge). The lane's clock,
 data and frame leave within 0.5 ns of one another at both corners.
@@ -1296,6 +1315,36 @@ Each adcM_clk reaches its lane's capture flops, deserializer and FIFO write side
 through its input buffer and a small local tree, with no delay line, within 0.5
 ns of skew and 4.0 ns of insertion at ss. Hold at ff bounds the insertion
 further (section ADC capture window).
+
+SRAM clock gates
+----------------
+
+The macro draws the same power at every edge of each clock pin, whatever csb0,
+web0 and csb1 are (section Power), so each pin runs only at the edges at which
+its port is selected. syrma_sram holds two syrma_clock_gate instances:
+u_port0_gate drives clk0 and is enabled by !csb0, and u_port1_gate drives clk1
+and is enabled by !csb1. Every csb0 and csb1 is a register output with no logic
+after it (csb0 in syrma_mem_access, csb1 in syrma_field_grid, syrma_fir and
+syrma_adapt). The register that selects a port for edge E is loaded at E - 1,
+the gate's latch is open while core_clk is low and closes at its rising edge, so
+the gate passes exactly the edges at which the macro samples its select low. It
+passes the whole cycle, so the read that the macro makes after the falling edge
+completes as before. At every other edge the pin stays low.
+
+The macro samples its inputs at the rising edge of its clock pin and reads or
+writes at the falling edge only if the select that it sampled was low, and its
+read data holds otherwise. An edge with the port deselected changes nothing in
+the macro or at dout, so removing it changes no function. Every read is captured
+at the edge right after the read, and no logic reads dout at a later edge, so
+nothing relies on dout across an edge that the gate removes.
+
+The two pins lie at opposite corners of the macro, about 600 um apart (clk0 at
+the south-west corner, clk1 at the north-east one), so one gate for both would
+drive that wire, where an sdlclkp_4 meets the clock-path limit only up to about
+33 fF. A gate for each pin stands at its pin instead, and then each pin can
+follow its own port. The gates' test enable is scan_en, as for every other gate,
+so the macros are clocked at every shift edge and follow their selects in
+capture.
 
 Scan and clock gating
 =====================
@@ -1321,15 +1370,286 @@ crosses between asynchronous clocks.
 Falling-edge flops stand at the head of their chain, so that every shift moves
 each bit by exactly one place. No chain ends on the first stage of a
 synchronizer. Flops are swapped to scan flops after the floorplan and stitched by
-location after the first global placement. Every register group with an enable
-is clocked through syrma_clock_gate (sky130_fd_sc_hd__sdlclkp_4), whose test
-enable is scan_en, so every gate is open in shift. test_mode bypasses the reset
+location after the first global placement. Every register group with an enable,
+and every SRAM clock pin, is clocked through syrma_clock_gate
+(sky130_fd_sc_hd__sdlclkp_4), whose test enable is scan_en, so every gate is open
+in shift. test_mode bypasses the reset
 synchronizers in shift.
+
+Power
+=====
+
+Sign-off computes the power of the final netlist with its extracted parasitics
+at tt_025C_1v80, on the activity of the testbench's workload run. The run brings
+the block up over AXI (tap sets, coefficients, grid and plant model), aligns the
+ADC lanes, and then offers a step in every frame for 1,200 frames with
+adaptation on, with a tap read over AXI every 100 cycles. Its window is
+296,131 ns, or 23,690 core_clk cycles, of which the frames with steps are about
+two fifths. The limits add 5 mW for each SRAM to the figure, 40.0 mW that no
+change of the design moves. The specification's bar is 85.0 mW, and the design
+aims at 80 mW.
+
+Budget of release 1.1
+---------------------
+
+Release 1.1 (run 018) drew 97.9 mW, of which 57.9 mW is the design's own. The
+tables come from that run's instance power table, sorted by
+scripts/power_table.py (make power-table), which charges each instance to its unit by name. Cells on a clock path from a clock port are charged to that clock's tree, and
+the shot pipe's flops and the buffers that it drives form the shot bus. A
+combinational cell or buffer is charged to the nearest unit that it feeds.
+
+.. list-table:: Power by kind, release 1.1 (mW)
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Kind
+     - Power
+     - Contents
+   * - SRAM clocks
+     - 24.63
+     - eight macros, internal power charged at every edge of clk0 and clk1
+   * - clock tree cells
+     - 9.15
+     - core_clk 7.83, cfg_clk 0.69, adc0_clk 0.38, adc1_clk 0.25, with the wires
+       and clock pins that they drive
+   * - clock gates
+     - 0.70
+     - 307 sdlclkp_4 gates, 93 from the RTL and 214 copies that the tree builder and the flow made
+   * - flops
+     - 7.62
+     - 5,153 flops outside the shot pipe
+   * - buffers
+     - 4.57
+     - repair and port buffers on data nets, with their wires
+   * - logic
+     - 4.61
+     - every other cell, with its output wires
+   * - shot bus
+     - 6.61
+     - 288 flops of the shot pipe and the buffers that carry the bus
+   * - limits' SRAM allowance
+     - 40.00
+     - 5 mW for each macro
+   * - total
+     - 97.90
+     -
+
+.. list-table:: Power by unit, release 1.1 (mW)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Flops and gates
+     - Buffers
+     - Logic
+     - Total
+   * - syrma_adapt (u_adapt)
+     - 2.76
+     - 1.23
+     - 1.66
+     - 5.64
+   * - syrma_fir (u_fir)
+     - 1.98
+     - 1.02
+     - 1.00
+     - 4.00
+   * - syrma_field_poly (u_poly)
+     - 1.01
+     - 0.69
+     - 0.99
+     - 2.70
+   * - syrma_mem_access (u_mem)
+     - 0.59
+     - 0.66
+     - 0.37
+     - 1.62
+   * - syrma_field_grid (u_grid)
+     - 0.41
+     - 0.33
+     - 0.36
+     - 1.11
+   * - syrma_subfield (u_subfield)
+     - 0.31
+     - 0.20
+     - 0.12
+     - 0.62
+   * - syrma_axi_regs (u_regs)
+     - 0.35
+     - 0.07
+     - 0.03
+     - 0.44
+   * - lanes, FIFOs, step input and reset synchronizers
+     - 0.92
+     - 0.33
+     - 0.08
+     - 1.32
+   * - shot pipe (u_shot), flops and bus buffers
+     -
+     -
+     -
+     - 6.61
+   * - clock trees
+     -
+     -
+     -
+     - 9.15
+   * - SRAM macros, with their pin inverters
+     -
+     -
+     -
+     - 24.69
+
+Every macro clock pin runs on core_clk at every edge, and each pin's edges cost
+1.53 mW at 80 MHz whatever its port does, because the macro's Liberty charges
+9.59 pJ at each rise and fall of clk0 and clk1 for every state of csb0, web0 and
+csb1. The ports are used far less often. The table gives the share of edges at
+which each port is selected on the workload, read from its select register's
+activity, and the edges per frame that follow.
+
+.. list-table:: SRAM port use on the workload
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Banks
+     - Port 0 edges
+     - Port 1 edges
+     - Use
+   * - G0 to G3
+     - 1.1% (0.09 a frame)
+     - 5.1% (0.41 a frame)
+     - port 1 at E_2 of a frame with a step, port 0 for AXI grid writes
+   * - T0, T1
+     - 34.7% (2.8 a frame)
+     - 99.7% (8 a frame)
+     - port 1 every edge, port 0 every edge with adaptation on
+   * - H0, H1
+     - 12.5% (1 a frame)
+     - 12.5% (1 a frame)
+     - one history write and one delayed read a frame
+
+Changes
+-------
+
+The SRAM clocks are a quarter of the total and almost all of it is spent on
+edges at which the port is not selected, so each macro clock pin gets its own
+clock gate in syrma_sram (section SRAM clock gates). The gate passes the edges at
+which its port is selected and the edge after each of them, which the macro needs
+to close the access. At the workload's port use that is about twice the share of
+selected edges for a port used in single edges (grid and history) and a little
+more than it for the tap banks, so the pins would draw 1.53 mW times that share.
+The plan's figure was a saving of 18.0 mW (10.9 mW in the grid banks, 4.6 mW in
+the history banks and 2.0 mW in the tap banks, whose port 0 idles while
+adaptation is off), less about 0.1 mW for the sixteen gates and their closing
+registers, or about 80 mW in all. The SRAM figures rest on the macro's
+typical-only view, which charges every edge alike, and a deselected edge in the
+macro itself only clocks its input registers and clock driver, so the saving in
+silicon is smaller than the figure. Every SRAM power figure is an estimate.
+
+The other kinds were read for savings of their own.
+
+* Clock tree cells. The core_clk tree has 524 cells. The 153 clkbuf_16 cells
+  draw 2.2 mW of internal power against 0.26 mW for the 185 clkinv cells, and
+  the rest of the tree's figure is the switching of the wires and the 5,441 clock
+  pins that it drives, which no choice of cells removes. A tree with fewer
+  levels was not tried. The sizes are larger than the slew limit alone needs,
+  because the tree builder also sizes for balance: on the layout of run 020, 113 of the 270
+  clkbuf_16 cells and 49 of the 95 clkinv_16 cells in all trees would still meet
+  0.19 ns at ss one size down, with no other change. At about 5 uW of internal
+  power a cell, that would save well under 1 mW and move the skew and the hold
+  balance of the routed trees, so the trees are left as built.
+* Flops. 3,677 of the 5,441 flops (67.6%) are behind a clock gate, and 3,677
+  of 5,457 (67.4%) in release 1.2, whose sixteen closing registers run at every
+  edge. Of the 1,764
+  that are not, the ones that draw most are loaded at every edge: the product
+  registers of the time-shared multipliers (u_adapt, u_fir, u_poly, 1.75 mW),
+  the FIR operands, the model's samples and the dither LFSR, and the shot pipe.
+  A gate saves nothing on a register that is loaded at every edge.
+* Logic activity. The multipliers that idle for part of the frame are the grid's
+  two (busy in three cycles of eight) and the subfield's one (four of eight).
+  The whole logic of those units draws 0.36 and 0.11 mW, so isolating their
+  operands can save a few tenths of a milliwatt at most.
+* The shot bus carries the pattern path's traffic at every edge through two
+  register stages across the die, and its power follows that traffic.
+
+Release 1.2
+-----------
+
+The layout with the SRAM clock gates (run 020) draws 79.5 mW on the same
+workload, with the same run, window and power settings.
+
+.. list-table:: Power by kind, release 1.1 and release 1.2 (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - SRAM clocks
+     - 24.63
+     - 6.57
+     - -18.06
+   * - clock tree cells
+     - 9.15
+     - 8.99
+     - -0.16
+   * - clock gates
+     - 0.70
+     - 0.90
+     - +0.19
+   * - flops
+     - 7.62
+     - 7.75
+     - +0.13
+   * - buffers
+     - 4.57
+     - 4.02
+     - -0.56
+   * - logic
+     - 4.61
+     - 4.57
+     - -0.04
+   * - shot bus
+     - 6.61
+     - 6.73
+     - +0.12
+   * - limits' SRAM allowance
+     - 40.00
+     - 40.00
+     -
+   * - total
+     - 97.90
+     - 79.52
+     - -18.37
+
+.. list-table:: SRAM clock edges passed on the workload, release 1.2
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Banks
+     - clk0
+     - clk1
+     - SRAM clock power
+   * - G0 to G3
+     - 2.5%
+     - 10.4%
+     - 0.21 mW each
+   * - T0, T1
+     - 35.2%
+     - 100%
+     - 2.08 mW each
+   * - H0, H1
+     - 25.2%
+     - 25.2%
+     - 0.78 mW each
+
+The changes other than the SRAM clocks come from the new layout, whose trees,
+repairs and buffering differ in detail.
 
 Changes that no port shows
 ==========================
 
-Two changes of the RTL, each a mutant that the testbenches do not catch, leave
+Three changes of the RTL, each a mutant that the testbenches do not catch, leave
 every port and every register read unchanged.
 
 * u_step_in's set error register without its reset. Its only input is a step
@@ -1342,6 +1662,12 @@ every port and every register read unchanged.
   with no addend, so they keep their values, and the held operand register is
   loaded again at the end of frame cycles 5 and 6 before it is used in cycles 6
   and 7. Only the power changes.
+* An SRAM clock gate held enabled (in the mutant drawn, the closing-edge
+  register of grid bank 0's port 0 stuck at 1 in the gate's enable). The macro
+  then sees every edge, as it did with no gate, and an edge with its select high
+  changes nothing that the model or a port shows. Only the power changes, by
+  about 1.5 mW for each pin that runs free, which sign-off's power figure shows
+  but no bar catches.
 
 Measured figures
 ================
