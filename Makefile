@@ -393,7 +393,7 @@ signoff-function:
 # landing checks: the function sign-off, the flow through global placement with equivalence of the placed
 # and synthesized netlists and the floorplan, scan and early sign-off checks on its placed layout
 ci: signoff-function
-	$(MAKE) --no-print-directory bench-taps4 bench-adc-window-case bench-adc-boundary-case bench-seeds \
+	$(MAKE) --no-print-directory bench-taps4 bench-adc-window-case bench-adc-boundary-case bench-sram-row-case bench-seeds \
 	    SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
 
@@ -405,6 +405,12 @@ signoff: finish
 	    || status=1; \
 	$(MAKE) --no-print-directory bench-seeds SEEDS='$(SIGNOFF_SEEDS)' || status=1; \
 	exit $$status
+
+# power by unit and kind, from the netlist and instance power of the last whole sign-off
+.PHONY: power-table
+
+power-table:
+	$(PYTHON) scripts/power_table.py $(SIGNOFF_OUT)/full/layout/final.v $(SIGNOFF_OUT)/full/power/instances.tsv
 
 # design review R12: both testbenches at TAPS = 4, a build of their own
 KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
@@ -466,7 +472,7 @@ define bench_case
 	echo "$(1): $$(grep -m1 -E "$$expected" $$log)"
 endef
 
-.PHONY: bench-adc-window-case bench-adc-boundary-case bench-seeds
+.PHONY: bench-adc-window-case bench-adc-boundary-case bench-sram-row-case bench-seeds
 
 # design review A1: the testbench must fail when the ADC data changes outside the port window, early
 # enough that the simulated delay line no longer holds it past its launching edge
@@ -476,6 +482,27 @@ bench-adc-window-case: $(BENCH_MAIN)
 # design review D6: at the boundary phase OVERRUN counts words replaced, not the difference of the rates
 bench-adc-boundary-case: $(BENCH_MAIN)
 	$(call bench_case,tests/cases/bench_adc_boundary_rates.args)
+
+# design review P1: with the closing edge taken out of the SRAM clock gates, the SRAM model must stop the
+# main testbench, since a port's access then stays open while the other port reaches its row
+SRAM_CASE := build/bench_sram_case
+
+bench-sram-row-case:
+	@rm -rf $(SRAM_CASE) && mkdir -p $(SRAM_CASE)
+	@cp -r rtl $(SRAM_CASE)/rtl
+	@patch -s -d $(SRAM_CASE) -p1 < tests/cases/sram_gate_no_closing_edge.patch
+	@cmp -s rtl/syrma_sram.sv $(SRAM_CASE)/rtl/syrma_sram.sv && { echo "the case patch changes nothing"; exit 1; } || true
+	$(BENCH_COMPILE) -I$(SRAM_CASE)/rtl -Itb --top-module syrma_dpd_tb -Mdir $(SRAM_CASE)/obj $(SIM_MODELS) $(KIT_MODELS) \
+	    models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(patsubst rtl/%,$(SRAM_CASE)/rtl/%,$(DESIGN_FILES)) \
+	    tb/syrma_model_pkg.sv tb/syrma_dpd_tb.sv > $(SRAM_CASE)/build.log 2>&1 || { tail -20 $(SRAM_CASE)/build.log; exit 1; }
+	@expected=$$(sed -n '1s/^# expect: //p' tests/cases/sram_gate_no_closing_edge.patch); \
+	test -n "$$expected" || { echo "the case patch names no expected miss"; exit 1; }; \
+	log=$(SRAM_CASE)/idle_delay.log; \
+	if $(SRAM_CASE)/obj/Vsyrma_dpd_tb +test=idle_delay +period_ns=12.5 > $$log 2>&1 && \
+	    [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "tests/cases/sram_gate_no_closing_edge.patch: the testbench passed"; exit 1; fi; \
+	grep -qE "$$expected" $$log || { echo "tests/cases/sram_gate_no_closing_edge.patch: failed without '$$expected'"; exit 1; }; \
+	echo "tests/cases/sram_gate_no_closing_edge.patch: $$(grep -m1 -E "$$expected" $$log)"
 
 # Every run of both testbenches at each seed in SEEDS, each to a log of its own. A failing run is known
 # when signoff/pending lists it as bench_seed_SEED_TEST, and a listed run that passes fails the target.

@@ -39,6 +39,44 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
   integer index;
 
+  // An access stays open, with its row's word line on, from the rising edge that samples the select low
+  // until the next rising edge of the same pin. An access on one port to a row that the other port opened
+  // at an earlier edge and has not closed makes the two ports' bit lines fight in the macro, which no
+  // timing view shows, so the model stops there.
+  // A port is watched from its first edge with the select high, since before the design's reset its
+  // selects, like the macro's own state at power-up, can be anything.
+  realtime open0_time;
+  realtime open1_time;
+  reg      watched0;
+  reg      watched1;
+
+  initial begin
+    watched0 = 1'b0;
+    watched1 = 1'b0;
+  end
+
+  always @(posedge clk0) begin
+    open0_time = $realtime;
+    if (csb0 === 1'b1) watched0 = 1'b1;
+  end
+
+  always @(posedge clk1) begin
+    open1_time = $realtime;
+    if (csb1 === 1'b1) watched1 = 1'b1;
+  end
+
+  always @(negedge clk0) begin
+    if (watched0 && watched1 && !csb0_q && !csb1_q && open1_time < open0_time && addr0_q[7:1] == addr1_q[7:1]) begin
+      $error("sram %m: port 0 access to row %0d while port 1 holds it open since %0t", addr0_q[7:1], open1_time);
+    end
+  end
+
+  always @(negedge clk1) begin
+    if (watched0 && watched1 && !csb1_q && !csb0_q && open0_time < open1_time && addr0_q[7:1] == addr1_q[7:1]) begin
+      $error("sram %m: port 1 access to row %0d while port 0 holds it open since %0t", addr1_q[7:1], open0_time);
+    end
+  end
+
   // inputs sampled on the rising edge
   always @(posedge clk0) begin
     csb0_q <= csb0;

@@ -500,107 +500,123 @@ module syrma_dpd #(
 
   // memories, port 0 in bank order G0 to G3, T0, T1, H0, H1
   syrma_sram u_grid_bank0 (
-    .clock  (core_clk),
-    .csb0   (csb0[0]),
-    .web0   (web0[0]),
-    .wmask0 (wmask0[3:0]),
-    .addr0  (addr0[7:0]),
-    .din0   (din0[31:0]),
-    .dout0  (dout0[31:0]),
-    .csb1   (grid_csb1),
-    .addr1  (grid_addr1[7:0]),
-    .dout1  (grid_dout1[31:0])
+    .clock       (core_clk),
+    .reset_n     (core_reset_n),
+    .scan_enable (scan_en),
+    .csb0        (csb0[0]),
+    .web0        (web0[0]),
+    .wmask0      (wmask0[3:0]),
+    .addr0       (addr0[7:0]),
+    .din0        (din0[31:0]),
+    .dout0       (dout0[31:0]),
+    .csb1        (grid_csb1),
+    .addr1       (grid_addr1[7:0]),
+    .dout1       (grid_dout1[31:0])
   );
 
   syrma_sram u_grid_bank1 (
-    .clock  (core_clk),
-    .csb0   (csb0[1]),
-    .web0   (web0[1]),
-    .wmask0 (wmask0[7:4]),
-    .addr0  (addr0[15:8]),
-    .din0   (din0[63:32]),
-    .dout0  (dout0[63:32]),
-    .csb1   (grid_csb1),
-    .addr1  (grid_addr1[15:8]),
-    .dout1  (grid_dout1[63:32])
+    .clock       (core_clk),
+    .reset_n     (core_reset_n),
+    .scan_enable (scan_en),
+    .csb0        (csb0[1]),
+    .web0        (web0[1]),
+    .wmask0      (wmask0[7:4]),
+    .addr0       (addr0[15:8]),
+    .din0        (din0[63:32]),
+    .dout0       (dout0[63:32]),
+    .csb1        (grid_csb1),
+    .addr1       (grid_addr1[15:8]),
+    .dout1       (grid_dout1[63:32])
   );
 
   syrma_sram u_grid_bank2 (
-    .clock  (core_clk),
-    .csb0   (csb0[2]),
-    .web0   (web0[2]),
-    .wmask0 (wmask0[11:8]),
-    .addr0  (addr0[23:16]),
-    .din0   (din0[95:64]),
-    .dout0  (dout0[95:64]),
-    .csb1   (grid_csb1),
-    .addr1  (grid_addr1[23:16]),
-    .dout1  (grid_dout1[95:64])
+    .clock       (core_clk),
+    .reset_n     (core_reset_n),
+    .scan_enable (scan_en),
+    .csb0        (csb0[2]),
+    .web0        (web0[2]),
+    .wmask0      (wmask0[11:8]),
+    .addr0       (addr0[23:16]),
+    .din0        (din0[95:64]),
+    .dout0       (dout0[95:64]),
+    .csb1        (grid_csb1),
+    .addr1       (grid_addr1[23:16]),
+    .dout1       (grid_dout1[95:64])
   );
 
   syrma_sram u_grid_bank3 (
-    .clock  (core_clk),
-    .csb0   (csb0[3]),
-    .web0   (web0[3]),
-    .wmask0 (wmask0[15:12]),
-    .addr0  (addr0[31:24]),
-    .din0   (din0[127:96]),
-    .dout0  (dout0[127:96]),
-    .csb1   (grid_csb1),
-    .addr1  (grid_addr1[31:24]),
-    .dout1  (grid_dout1[127:96])
+    .clock       (core_clk),
+    .reset_n     (core_reset_n),
+    .scan_enable (scan_en),
+    .csb0        (csb0[3]),
+    .web0        (web0[3]),
+    .wmask0      (wmask0[15:12]),
+    .addr0       (addr0[31:24]),
+    .din0        (din0[127:96]),
+    .dout0       (dout0[127:96]),
+    .csb1        (grid_csb1),
+    .addr1       (grid_addr1[31:24]),
+    .dout1       (grid_dout1[127:96])
   );
 
   syrma_sram u_tap_bank0 (
-    .clock  (core_clk),
-    .csb0   (csb0[4]),
-    .web0   (web0[4]),
-    .wmask0 (wmask0[19:16]),
-    .addr0  (addr0[39:32]),
-    .din0   (din0[159:128]),
-    .dout0  (dout0[159:128]),
-    .csb1   (tap_csb1[0]),
-    .addr1  (tap_addr1[7:0]),
-    .dout1  (tap_dout1[31:0])
+    .clock       (core_clk),
+    .reset_n     (core_reset_n),
+    .scan_enable (scan_en),
+    .csb0        (csb0[4]),
+    .web0        (web0[4]),
+    .wmask0      (wmask0[19:16]),
+    .addr0       (addr0[39:32]),
+    .din0        (din0[159:128]),
+    .dout0       (dout0[159:128]),
+    .csb1        (tap_csb1[0]),
+    .addr1       (tap_addr1[7:0]),
+    .dout1       (tap_dout1[31:0])
   );
 
   syrma_sram u_tap_bank1 (
-    .clock  (core_clk),
-    .csb0   (csb0[5]),
-    .web0   (web0[5]),
-    .wmask0 (wmask0[23:20]),
-    .addr0  (addr0[47:40]),
-    .din0   (din0[191:160]),
-    .dout0  (dout0[191:160]),
-    .csb1   (tap_csb1[1]),
-    .addr1  (tap_addr1[15:8]),
-    .dout1  (tap_dout1[63:32])
+    .clock       (core_clk),
+    .reset_n     (core_reset_n),
+    .scan_enable (scan_en),
+    .csb0        (csb0[5]),
+    .web0        (web0[5]),
+    .wmask0      (wmask0[23:20]),
+    .addr0       (addr0[47:40]),
+    .din0        (din0[191:160]),
+    .dout0       (dout0[191:160]),
+    .csb1        (tap_csb1[1]),
+    .addr1       (tap_addr1[15:8]),
+    .dout1       (tap_dout1[63:32])
   );
 
   syrma_sram u_hist_bank0 (
-    .clock  (core_clk),
-    .csb0   (csb0[6]),
-    .web0   (web0[6]),
-    .wmask0 (wmask0[27:24]),
-    .addr0  (addr0[55:48]),
-    .din0   (din0[223:192]),
-    .dout0  (dout0[223:192]),
-    .csb1   (hist_csb1[0]),
-    .addr1  (hist_addr1[7:0]),
-    .dout1  (hist_dout1[31:0])
+    .clock       (core_clk),
+    .reset_n     (core_reset_n),
+    .scan_enable (scan_en),
+    .csb0        (csb0[6]),
+    .web0        (web0[6]),
+    .wmask0      (wmask0[27:24]),
+    .addr0       (addr0[55:48]),
+    .din0        (din0[223:192]),
+    .dout0       (dout0[223:192]),
+    .csb1        (hist_csb1[0]),
+    .addr1       (hist_addr1[7:0]),
+    .dout1       (hist_dout1[31:0])
   );
 
   syrma_sram u_hist_bank1 (
-    .clock  (core_clk),
-    .csb0   (csb0[7]),
-    .web0   (web0[7]),
-    .wmask0 (wmask0[31:28]),
-    .addr0  (addr0[63:56]),
-    .din0   (din0[255:224]),
-    .dout0  (dout0[255:224]),
-    .csb1   (hist_csb1[1]),
-    .addr1  (hist_addr1[15:8]),
-    .dout1  (hist_dout1[63:32])
+    .clock       (core_clk),
+    .reset_n     (core_reset_n),
+    .scan_enable (scan_en),
+    .csb0        (csb0[7]),
+    .web0        (web0[7]),
+    .wmask0      (wmask0[31:28]),
+    .addr0       (addr0[63:56]),
+    .din0        (din0[255:224]),
+    .dout0       (dout0[255:224]),
+    .csb1        (hist_csb1[1]),
+    .addr1       (hist_addr1[15:8]),
+    .dout1       (hist_dout1[63:32])
   );
 
 endmodule
