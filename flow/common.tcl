@@ -191,6 +191,14 @@ proc gate_ahead_of {inst} {
     return NULL
 }
 
+# 1 where an input port drives the cell, through the buf_4 that the constraints give every input
+proc port_ahead_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { return 1 }
+    }
+    return 0
+}
+
 proc output_of {inst} {
     foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
     return NULL
@@ -219,8 +227,9 @@ proc copy_beside {inst} {
 # bounding box. The copy stands beside the driver, so that the input net grows by one pin and a short wire,
 # and each of the two drives the loads and the wire on its own side. A cell right behind a clock gate is
 # copied with a copy of the gate, so that each gate still drives one cell. A driver with a single load,
-# where that load is a buffer, inverter or gate, has the load moved beside it instead, so that the load
-# drives the wire. Returns 1 where the net was changed.
+# where that load is a buffer, inverter or gate, has the load moved halfway toward it instead, so that
+# the two nets share the wire. Moved right beside its driver, a leaf took the whole wire onto its own net
+# and left its flops 200 um away (run 019). Returns 1 where the net was changed.
 proc split_clock_driver {inst} {
     set net [[output_of $inst] getNet]
     set loads {}
@@ -232,7 +241,9 @@ proc split_clock_driver {inst} {
     if {[llength $loads] == 1} {
         set load [[lindex $loads 0 0] getInst]
         if {[$load isDoNotTouch] || [$load getPlacementStatus] ne "PLACED" || ![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp)_} [[$load getMaster] getName]]} { return 0 }
-        $load setLocation {*}[$inst getLocation]
+        lassign [$inst getLocation] driver_x driver_y
+        lassign [$load getLocation] load_x load_y
+        $load setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
         return 1
     }
     if {[llength $loads] < 2} { return 0 }
@@ -263,7 +274,8 @@ proc split_clock_driver {inst} {
 
 # Clock nets over the aim at the slow corner are mended at their driver: a buffer or inverter is taken one
 # size up among its kind, and a driver already at its largest size, a clock gate, or an inverter behind a
-# gate that the larger input would overload shares its loads with a copy instead. Nets and cells marked
+# gate or an input port that the larger input would overload shares its loads with a copy instead. A
+# clkinv_16 on the adc1_clk port took it to 0.229 ns at ss (run 019). Nets and cells marked
 # do-not-touch stay as they are. With estimate none the parasitics that are loaded serve a single round;
 # otherwise the nets are estimated again after each of a few rounds. Returns {resized copied left}.
 proc repair_clock_nets {estimate} {
@@ -275,7 +287,9 @@ proc repair_clock_nets {estimate} {
     set rounds [expr {$estimate eq "none" ? 1 : 6}]
     for {set round 0} {$round < $rounds} {incr round} {
         set done {}
-        foreach pin [slow_clock_pins] {
+        set slow [slow_clock_pins]
+        set slow_names [lmap pin $slow { get_full_name $pin }]
+        foreach pin $slow {
             set net [get_nets -quiet -of_objects $pin]
             if {![llength $net] || [get_full_name $net] in $done} continue
             lappend done [get_full_name $net]
@@ -284,6 +298,13 @@ proc repair_clock_nets {estimate} {
             if {![llength $driver] || $db_net eq "NULL" || [$db_net isDoNotTouch]} { lappend left [get_full_name $net]; continue }
             set inst [$block findInst [get_full_name [[lindex $driver 0] instance]]]
             if {$inst eq "NULL" || [$inst isDoNotTouch]} { lappend left [get_full_name $net]; continue }
+            # A driver whose own input is slow waits for the net above it, since a copy or a larger size
+            # would load that net further. Copies below a slow net piled onto it in run 019.
+            set input_slow 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && "[$inst getName]/[[$iterm getMTerm] getName]" in $slow_names} { set input_slow 1 }
+            }
+            if {$input_slow} continue
             set master [[$inst getMaster] getName]
             if {[string match *__sdlclkp_* $master]} {
                 if {$master ne $::clock_gate_cell} {
@@ -297,7 +318,9 @@ proc repair_clock_nets {estimate} {
             if {![regexp {^(.*__(clkbuf|buf|clkinv|inv)_)([0-9]+)$} $master -> stem kind size]} { lappend left [get_full_name $net]; continue }
             set list [dict get $sizes $kind]
             set next [lindex $list [expr {[lsearch $list $size] + 1}]]
-            if {$next ne "" && [gate_ahead_of $inst] ne "NULL" && "${stem}$next" in $::gate_branch_excluded} { set next "" }
+            if {$next ne "" && ([gate_ahead_of $inst] ne "NULL" || [port_ahead_of $inst]) && "${stem}$next" in $::gate_branch_excluded} {
+                set next ""
+            }
             if {$next ne ""} {
                 $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
                 incr resized

@@ -87,6 +87,78 @@ foreach lane {0 1 2 3} {
 buffer_ports -buffer_cell $port_buffer_cell
 detailed_placement
 
+# free sites beside the macros
+# Cells that must stand at an SRAM pin are placed in free sites of the rows nearest it, since several pins
+# of one face lie within a few microns and the legaliser would push some cells far out. Taps, macros and
+# cells placed so are kept clear.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell && ![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc free_site {master x y reach} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set near {}
+    foreach box $::taken {
+        lassign $box x0 y0 x1 y1
+        if {$x1 > $x - $reach && $x0 < $x + $reach && $y1 > $y - $reach && $y0 < $y + $reach} { lappend near $box }
+    }
+    set best {}
+    foreach row $::rows {
+        lassign $row rx0 ry0 rx1 ry1 orient
+        if {$ry1 < $y - $reach || $ry0 > $y + $reach} continue
+        set first [expr {max($rx0, $rx0 + (($x - $reach - $rx0) / $::site_width) * $::site_width)}]
+        for {set cx $first} {$cx + $width <= min($rx1, $x + $reach)} {incr cx $::site_width} {
+            set distance [expr {hypot($cx + $width / 2 - $x, $ry0 + $height / 2 - $y)}]
+            if {[llength $best] && $distance >= [lindex $best 2]} continue
+            set clear 1
+            foreach box $near {
+                lassign $box x0 y0 x1 y1
+                if {$cx < $x1 && $x0 < $cx + $width && $ry0 < $y1 && $y0 < $ry0 + $height} { set clear 0; break }
+            }
+            if {$clear} { set best [list $cx $ry0 $distance $orient] }
+        }
+    }
+    if {![llength $best]} { fail "no free site for [$master getName] near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])" }
+    lassign $best cx cy distance orient
+    lappend ::taken [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
+    return [list $cx $cy $orient]
+}
+proc place_fixed {inst site} {
+    lassign $site x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+# sram clock gates
+# Each macro clock pin has its own gate in the SRAM wrapper, which stands right outside the macro at the
+# pin, so that the tree reaches the gate and the gate drives only the pin and a few microns of wire.
+set sram_gates {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram_master} continue
+    foreach pin {clk0 clk1} {
+        set iterm [$macro findITerm $pin]
+        set gate [driver_of [$iterm getNet]]
+        if {$gate eq "NULL" || ![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
+            fail "[$macro getName]/$pin is not driven by a clock gate"
+        }
+        set box [$iterm getBBox]
+        place_fixed $gate [free_site [$gate getMaster] [$box xCenter] [$box yCenter] [expr {round(30 * $dbu)}]]
+        lappend sram_gates $iterm $gate
+    }
+}
+global_connect
+detailed_placement
+
 # clock gates of spread registers
 # A gate whose registers spread over much of the die, such as the SRAM read capture beside all eight
 # banks, needs a deep branch of its own, which can set the insertion delay of the whole tree. Such a gate
@@ -142,10 +214,34 @@ proc split_spread_gates {} {
     detailed_placement
 }
 
+# The tree builder puts its first cell at the middle of the sinks, up to 300 um from the root, or starts
+# two branches right at the root, and the root's net, which no repair may change, then came over its aim
+# (run 019). A single first cell is moved beside the root, so that the nets below it, which repairs can
+# mend, take the distance. Two or more branches get a copy of the root beside it, which takes half of them.
 proc build_tree {slew split} {
     if {$split} { split_spread_gates }
     clock_tree_synthesis -max_skew $::clock_max_skew -clone_clock_gates -max_slew $slew -buf_list $::clock_tree_cells
     size_clock_gates
+    set root [$::block findInst core_clock_root]
+    set first [driver_loads [[$root findITerm X] getNet]]
+    if {[llength $first] == 1 && ![[lindex $first 0] isDoNotTouch]} {
+        [lindex $first 0] setLocation {*}[$root getLocation]
+    } elseif {[llength $first] > 1} {
+        set trunk [[$root findITerm A] getNet]
+        $trunk setDoNotTouch 0
+        split_clock_driver $root
+        $trunk setDoNotTouch 1
+        foreach inst [$::block getInsts] {
+            if {[string match core_clock_root_split* [$inst getName]]} { $inst setDoNotTouch 1 }
+        }
+        global_connect
+    }
+    detailed_placement
+}
+proc driver_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] } }
+    return $loads
 }
 
 proc core_insertion {} {
@@ -278,53 +374,6 @@ detailed_placement
 # A buffer's weak first stage cannot meet the macro's 0.04 ns at ss. Repairs keep off the pair and its nets.
 # Pairs are placed in free sites of the rows nearest their pin, since several pins of one face lie within
 # a few microns and the legaliser would push some pairs far out. Taps, macros and placed pairs are kept clear.
-set rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set taken {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_cell && ![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc free_site {master x y reach} {
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set near {}
-    foreach box $::taken {
-        lassign $box x0 y0 x1 y1
-        if {$x1 > $x - $reach && $x0 < $x + $reach && $y1 > $y - $reach && $y0 < $y + $reach} { lappend near $box }
-    }
-    set best {}
-    foreach row $::rows {
-        lassign $row rx0 ry0 rx1 ry1 orient
-        if {$ry1 < $y - $reach || $ry0 > $y + $reach} continue
-        set first [expr {max($rx0, $rx0 + (($x - $reach - $rx0) / $::site_width) * $::site_width)}]
-        for {set cx $first} {$cx + $width <= min($rx1, $x + $reach)} {incr cx $::site_width} {
-            set distance [expr {hypot($cx + $width / 2 - $x, $ry0 + $height / 2 - $y)}]
-            if {[llength $best] && $distance >= [lindex $best 2]} continue
-            set clear 1
-            foreach box $near {
-                lassign $box x0 y0 x1 y1
-                if {$cx < $x1 && $x0 < $cx + $width && $ry0 < $y1 && $y0 < $ry0 + $height} { set clear 0; break }
-            }
-            if {$clear} { set best [list $cx $ry0 $distance $orient] }
-        }
-    }
-    if {![llength $best]} { fail "no free site for [$master getName] near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])" }
-    lassign $best cx cy distance orient
-    lappend ::taken [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
-    return [list $cx $cy $orient]
-}
-proc place_fixed {inst site} {
-    lassign $site x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-}
 set pin_inverter [[ord::get_db] findMaster $sram_pin_inverter]
 set feed_inverter [[ord::get_db] findMaster $sram_pin_feed_inverter]
 set sram_pairs {}
@@ -372,6 +421,15 @@ foreach {iterm inverter feed} $sram_pairs {
 }
 puts [format "sram pins: %d inverter pairs of %s and %s, farthest %.1f um from its pin" \
     [expr {[llength $sram_pairs] / 3}] $sram_pin_feed_inverter $sram_pin_inverter $farthest]
+set farthest 0.0
+foreach {iterm gate} $sram_gates {
+    set pin [$iterm getBBox]
+    set output [[$gate findITerm GCLK] getBBox]
+    set distance [expr {hypot([$pin xCenter] - [$output xCenter], [$pin yCenter] - [$output yCenter]) / double($dbu)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $sram_pin_distance} { fail [format "%s stands %.1f um from %s" [$gate getName] $distance [$iterm getName]] }
+}
+puts [format "sram clock pins: %d gates, farthest %.1f um from its pin" [expr {[llength $sram_gates] / 2}] $farthest]
 
 # constraints again, now with the port budgets against the built trees
 set ::clock_tree_built 1

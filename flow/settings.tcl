@@ -132,9 +132,10 @@ set route_threads 4
 set route_time_limit 3000
 set antenna_rounds 3
 
-# eco: only what still fails on the extracted wires is repaired
+# eco: only what still fails on the extracted wires is repaired; a clock net below a slow one waits a round
+# for it, so a chain of slow nets takes a round for each
 set eco_setup_margin 0.0
-set eco_rounds 3
+set eco_rounds 5
 set eco_hold_margin 0.02
 # and2_0 beside a buf_1 that the eco's repair put there broke npc.2 in run 008
 set eco_padded_cells [concat $padded_cells sky130_fd_sc_hd__and2_0]
