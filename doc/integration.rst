@@ -11,11 +11,11 @@ This document gives what the chip team needs to place, supply, time and test
 the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
-Layout figures are from the final layout of run 017, whose record is in runs/.
+Layout figures are from the final layout of run 020, whose record is in runs/.
 Figures of the views and their checks come from ``make views`` on that layout
-with the constraints of that run. The whole sign-off of run 017 ended SIGNOFF
+with the constraints of that run. The whole sign-off of run 020 ended SIGNOFF
 PASS, in a run without sign-off's release bars, and every check of the project
-passed, so ``make signoff`` now exits 0 (section Listed misses).
+passed, so ``make signoff`` exits 0 (section Listed misses).
 
 Outline and pins
 ================
@@ -111,7 +111,7 @@ every 180 um. The first vccd1 strap lies 45 um and the first vssd1 strap 135 um
 above the block's south edge, and the block is placed on the chip at that
 alignment. Each strap is joined by vias to every met4 supply pin of its own rail
 that it crosses wholly, and these crossings are the block's only feed points.
-The layout of run 017 has 250 of them on vccd1 and 213 on vssd1.
+The layout of run 020 has 250 of them on vccd1 and 213 on vssd1.
 
 .. list-table:: Chip grid over the block
    :header-rows: 1
@@ -138,10 +138,12 @@ tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to tha
 of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
 the crossings to its cells, and the chip grid must keep its own drop to the
 crossings within the other 1.5%. The locked limits hold the block to its
-1.5% on each rail. The whole sign-off of run 017 measured 97.9 mW at the
-testbench workload, 64.6 mW of it in the SRAMs. Fed at the crossings alone, it
-gave a static drop of 0.79% (14.3 mV) on vccd1 and 0.76% (13.7 mV) on vssd1,
-both worst at u_tap_bank1/u_macro and within that limit.
+1.5% on each rail. The whole sign-off of run 020 measured 79.5 mW at the
+testbench workload, 46.6 mW of it in the SRAMs (40.0 mW of that the limits'
+allowance). Fed at the crossings alone, it gave a static drop of 0.70% (12.6 mV)
+on vccd1 and 0.67% (12.1 mV) on vssd1, both worst at u_tap_bank1/u_macro and
+within that limit. The SRAM clock pins are gated inside the block, so the
+macros' share of the current follows their use.
 
 Clocks
 ======
@@ -176,14 +178,14 @@ Clocks
 core_clk and cfg_clk must reach the block's pins from one generator with their
 rising edges aligned. Paths between them are timed with both clocks ideal at
 the pins, and their worst slacks set how far the chip may skew one pin against
-the other. Timed on the layout of run 017 in the model sessions of the views,
+the other. Timed on the layout of run 020 in the model sessions of the views,
 with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the tightest are
-the hold of core_clk to cfg_clk paths, 0.114 ns at ff_n40C_1v95, and the hold
-of cfg_clk to core_clk paths, 0.235 ns at ff_n40C_1v95. cfg_clk may therefore
-arrive at most 0.11 ns after core_clk and at most 0.23 ns before it. The
-insertion delay inside the block is about 3.01 ns at ss_100C_1v60 and 1.16 ns
-at ff_n40C_1v95 for core_clk, and 3.05 ns and 1.15 ns for cfg_clk (mean of the
-registers at the ports, sign-off report of run 017). The core_clk pin drives
+the hold of core_clk to cfg_clk paths, 0.194 ns at ff_n40C_1v95, and the hold
+of cfg_clk to core_clk paths, 0.247 ns at ff_n40C_1v95. cfg_clk may therefore
+arrive at most 0.19 ns after core_clk and at most 0.24 ns before it. The
+insertion delay inside the block is about 2.72 ns at ss_100C_1v60 and 1.04 ns
+at ff_n40C_1v95 for core_clk, and 2.79 ns and 1.04 ns for cfg_clk (mean of the
+registers at the ports, sign-off report of run 020). The core_clk pin drives
 one clkinv_8, which feeds a clkinv_16 that drives the trunk to a clkbuf_16
 root at the core's center. The cfg_clk pin drives one delay cell, so each pin
 presents the load of one small cell to the chip's clock tree.
@@ -208,10 +210,10 @@ each edge of its clock at the block's pins, so the chip must route a lane's
 clock and four data pins from their pads with matched delays. Each data bit
 passes a delay line beside its pin inside the block, and the lane's clock
 reaches its capture registers through its own small tree with no delay on it.
-On the layout of run 017 the lane clock reaches its capture registers 1.863 to
-1.956 ns after its pin on lane 0 and 1.784 to 1.791 ns on lane 1 at
-ss_100C_1v60, against the specification's 4.0 ns, with 0.093 and 0.007 ns of
-skew against 0.5 ns (project's clock tree check). The crossings from the ADC
+On the layout of run 020 the lane clock reaches its capture registers at most
+1.065 ns after its pin on lane 0 and 1.007 ns on lane 1 at ss_100C_1v60,
+against the specification's 4.0 ns, with 0.046 and 0.023 ns of skew against
+0.5 ns (project's clock tree check). The crossings from the ADC
 clocks into core_clk and cfg_clk pass synchronizers and carry only a bound of
 one core_clk period inside the block, so they add nothing to the chip's
 constraints.
@@ -255,7 +257,7 @@ held high while the chains shift.
 Port budgets
 ============
 
-The sign-off of run 017 met these budgets in func mode at ss_100C_1v60 with 5%
+The sign-off of run 020 met these budgets in func mode at ss_100C_1v60 with 5%
 OCV, and the minimum delays at ff_n40C_1v95 too. The budgets of the step link,
 AXI4-Lite, shot bus and scan ports are delays outside the block counted from
 the mean clock arrival at the block's registers, which is later than the clock
@@ -314,8 +316,8 @@ and frame must lie within 0.5 ns of one another at both corners. The table of
 each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
 (dac_skew.txt). It gives two figures for each lane, the spread among early and
 among late arrivals, and the latest arrival of one pin against the earliest of
-another with the shared clock path credited. On run 017 the widest lane
-(dac0) reads 0.201 and 0.313 ns at ss_100C_1v60 and 0.086 and 0.122 ns at
+another with the shared clock path credited. On run 020 the widest lane
+(dac0) reads 0.176 and 0.288 ns at ss_100C_1v60 and 0.067 and 0.103 ns at
 ff_n40C_1v95.
 
 core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
@@ -329,7 +331,7 @@ Every flop is a scan flop in one of eight chains, each on one clock, so no chain
 crosses between asynchronous clocks. The chains are stitched by location, and
 falling-edge flops stand at the head of their chains.
 
-.. list-table:: Scan chains (run 017)
+.. list-table:: Scan chains (run 020)
    :header-rows: 1
    :widths: 16 20 16 48
 
@@ -339,7 +341,7 @@ falling-edge flops stand at the head of their chains.
      - Ports
    * - 0 to 4
      - core_clk
-     - 865, 866, 865, 866, 866
+     - 868, 869, 869, 869, 869
      - scan_in[0] to scan_in[4], scan_out[0] to scan_out[4]
    * - 5
      - cfg_clk
@@ -451,13 +453,13 @@ the model. Three rules apply when the chip reads a model.
 * A model has no common clock path inside it. Each DAC lane's data and
   forwarded clock share the core_clk tree up to the lane's leaf, and the flat
   layout credits that shared path, so the model's DAC lane slacks are smaller
-  than the flat layout's by 0.28 ns at ss_100C_1v60, 0.16 ns at tt_025C_1v80 and
-  0.11 ns at ff_n40C_1v95 (run 017). The model is pessimistic there and never
+  than the flat layout's by 0.25 ns at ss_100C_1v60, 0.14 ns at tt_025C_1v80 and
+  0.10 ns at ff_n40C_1v95 (run 020). The model is pessimistic there and never
   optimistic.
 * The resets, test_mode and scan_en are bounded inside the block without clock
   latency, which a model cannot hold because the latency lies inside its arcs.
-  Their setup arcs include the block's clock insertion and read between 1.1 and
-  2.8 ns more slack than the flat layout (run 017). At the chip level they are
+  Their setup arcs include the block's clock insertion and read between 1.0 and
+  2.6 ns more slack than the flat layout (run 020). At the chip level they are
   asynchronous inputs of the block and are treated as such.
 
 Netlists and parasitics
@@ -465,9 +467,9 @@ Netlists and parasitics
 
 For flat timing of the chip, syrma_dpd.v is read with syrma_dpd_max.spef at
 ss_100C_1v60 and syrma_dpd_min.spef at ff_n40C_1v95. syrma_dpd.v leaves out the
-fill and tap cells, which have no function. On run 017 six drivers have no
-parasitics because nothing is wired to them. They are three unused carry outputs
-of full adders and three tie outputs. syrma_dpd_physical.v holds every
+fill and tap cells, which have no function. On run 020 ten drivers have no
+parasitics because nothing is wired to them, the same ten in the netlist and
+in the layout. syrma_dpd_physical.v holds every
 instance with its supply connections and serves the chip's LVS and physical
 netlist.
 
@@ -502,7 +504,7 @@ each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
 
    * - Check
      - What it compares
-     - Tolerance and result on run 017
+     - Tolerance and result on run 020
    * - abstract
      - outline, every pin's direction, use, layers and shapes against the
        layout, supplies on met4 alone, obstructions on met1 to met4 and none
@@ -513,7 +515,7 @@ each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
        top of its own, against the flat layout at the same corner, for each
        port group (step\_, s_axi\_, shot\_, dacN\_, adcM\_, scan\_)
      - 20 ps or 1% of the flat slack, whichever is larger, against the flat
-       slack without the common path credit; largest difference 10 ps at
+       slack without the common path credit; largest difference 11 ps at
        ss_100C_1v60 (shot_out), 5 ps at tt_025C_1v80 and 3 ps at
        ff_n40C_1v95
    * - parasitics
@@ -537,7 +539,7 @@ Not checked by the block
   corner, derated by 10% either way. Every slack on an SRAM pin is an estimate.
   The slew at the address and mask pins is held to the macro Liberty's own
   0.04 ns. Each of these pins is driven by a pair of clkinv_16, and the worst
-  reads 0.039 ns at ss_100C_1v60 (run 017).
+  reads 0.039 ns at ss_100C_1v60 (run 020).
 * The inside of the SRAM macros, which sign-off reads as black boxes.
 * Pin access of the abstract from a chip-level router and the models in a
   chip-level timer. The views were checked against the block's own layout and
@@ -546,9 +548,8 @@ Not checked by the block
 Listed misses
 =============
 
-Nothing stands in signoff/pending. The former clock slew miss is closed. On the
-layout of run 017 none of the 7,647 clock pins is over the constraints' 0.2 ns
-clock-path limit at any corner in either mode, and the worst pin reads
-0.189 ns at ss_100C_1v60, 0.120 ns at tt_025C_1v80 and 0.085 ns at
-ff_n40C_1v95. Runs 014 to 016 record the changes to the clock gates and clock
-nets that closed it.
+Nothing stands in signoff/pending, and tb/ holds no pending list. On the layout
+of run 020 none of the 7,569 clock pins is over the constraints' 0.2 ns clock-path limit at any
+corner in either mode, and the worst pin reads 0.193 ns at ss_100C_1v60,
+0.119 ns at tt_025C_1v80 and 0.090 ns at ff_n40C_1v95. Runs 014 to 016 and 019
+record the changes to the clock gates and clock nets that hold it.

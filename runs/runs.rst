@@ -182,3 +182,21 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,939,247 (cells 413,547 and macros)
+   * - 019_sram_clock_gates
+     - 9403e99, 6a639ff (layouts of the working tree)
+     - GDS, whole sign-off (record moved), every project check
+     - +0.264
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - 1,937,628 (cells 411,928 and macros)
+   * - 020_record_signoff
+     - 6a639ff
+     - whole sign-off (SIGNOFF PASS), every project check, record renewed
+     - +0.264
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - 1,937,628 (cells 411,928 and macros)
