@@ -1329,7 +1329,14 @@ syrma_adapt). The register that selects a port for edge E is loaded at E - 1,
 the gate's latch is open while core_clk is low and closes at its rising edge, so
 the gate passes exactly the edges at which the macro samples its select low. It
 passes the whole cycle, so the read that the macro makes after the falling edge
-completes as before. At every other edge the pin stays low.
+completes as before. At every other edge the pin stays low. The gate adds about
+0.3 to 0.37 ns at ss between the tree and the pin, which the tree builder
+balances. On the layout of run 020 the grid read, launched by the falling edge
+after the gate and captured half a cycle later beside the banks, keeps +3.64 ns
+of setup slack at ss with the derates and 0.4 ns of uncertainty, the worst SRAM
+read +2.67 ns, and hold at ff is +0.143 ns at the macro inputs and +0.290 ns at
+the gates' enable pins (the flow's extraction, an estimate on the macro's
+typical view).
 
 The macro samples its inputs at the rising edge of its clock pin and reads or
 writes at the falling edge only if the select that it sampled was low, and its
@@ -1345,6 +1352,14 @@ drive that wire, where an sdlclkp_4 meets the clock-path limit only up to about
 follow its own port. The gates' test enable is scan_en, as for every other gate,
 so the macros are clocked at every shift edge and follow their selects in
 capture.
+
+The gates and their closing registers stand in the RTL wrapper, so the
+synthesized and placed netlists hold the same cells. The equivalence steps (make
+equiv-synth and make equiv) compare every macro input pin, clk0 and clk1
+included, so each gated macro clock is proved equal to the RTL's as a function
+of core_clk, the selects, the closing registers and the reset, with scan_en
+held at 0. Sign-off's rtl check compares the closing registers by name like any
+other register.
 
 Scan and clock gating
 =====================

@@ -200,3 +200,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,937,628 (cells 411,928 and macros)
+   * - 021_release_1_2
+     - 5a6a313
+     - whole sign-off and release bars (both SIGNOFF PASS), every project check, views
+     - +0.264
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - 1,937,628 (cells 411,928 and macros)
