@@ -385,7 +385,7 @@ SIGNOFF_OUT := build/signoff-runs
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci signoff signoff-function
+.PHONY: ci signoff signoff-function check-sram-scale check-sram-scale-case sram-paths
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
@@ -393,15 +393,45 @@ signoff-function:
 # landing checks: the function sign-off, the flow through global placement with equivalence of the placed
 # and synthesized netlists and the floorplan, scan and early sign-off checks on its placed layout
 ci: signoff-function
-	$(MAKE) --no-print-directory bench-taps4 bench-adc-window-case bench-adc-boundary-case bench-sram-row-case bench-seeds \
-	    SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
+	$(MAKE) --no-print-directory check-sram-scale check-sram-scale-case bench-taps4 bench-adc-window-case \
+	    bench-adc-boundary-case bench-sram-row-case bench-seeds SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# the SRAM's derates in the SDC against the scales that the kit's own cells give, and a case that spoils them
+SRAM_SCALE_CASE := tests/cases/sram_scale_typical_derate.sed
+
+check-sram-scale:
+	@mkdir -p build
+	@$(PYTHON) scripts/sram_scale.py --sdc constraints/syrma_dpd.sdc > build/sram_scale.log 2>&1; status=$$?; \
+	    tail -4 build/sram_scale.log; exit $$status
+
+check-sram-scale-case:
+	@mkdir -p build/sram_scale_case
+	@sed -f $(SRAM_SCALE_CASE) constraints/syrma_dpd.sdc > build/sram_scale_case/syrma_dpd.sdc
+	@cmp -s build/sram_scale_case/syrma_dpd.sdc constraints/syrma_dpd.sdc && { echo "$(SRAM_SCALE_CASE) changes nothing"; exit 1; } || true
+	@expected=$$(sed -n '1s/^# expect: //p' $(SRAM_SCALE_CASE)); \
+	if $(PYTHON) scripts/sram_scale.py --sdc build/sram_scale_case/syrma_dpd.sdc > build/sram_scale_case/check.log 2>&1; then \
+	    echo "$(SRAM_SCALE_CASE): check passed"; exit 1; fi; \
+	grep -qE "$$expected" build/sram_scale_case/check.log || { echo "$(SRAM_SCALE_CASE): failed without '$$expected'"; exit 1; }; \
+	echo "$(SRAM_SCALE_CASE): $$(grep -m1 -E "$$expected" build/sram_scale_case/check.log)"
+
+# each class of SRAM path at ss and ff, on the layout and parasitics of a sign-off run
+SRAM_PATHS_RUN ?= $(SIGNOFF_OUT)/full
+
+sram-paths:
+	@test -f $(SRAM_PATHS_RUN)/layout/final.odb || { echo "MISS: no sign-off layout in $(SRAM_PATHS_RUN)"; exit 1; }
+	@status=0; for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    SRAM_PATHS_RUN=$(SRAM_PATHS_RUN) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_SDC=constraints/func.sdc \
+	        openroad -no_init -no_splash -threads 4 -exit scripts/sram_paths.tcl > build/sram_paths_$$corner.log 2>&1 || status=1; \
+	    grep -vE '$(PNR_NOISE)' build/sram_paths_$$corner.log | sed -n '/^sram paths/,/^Startpoint/p' | grep -v '^Startpoint'; \
+	done; exit $$status
 
 # the whole sign-off on the final layout, then the project's own checks
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory -k checks check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift equiv equiv-synth \
+	$(MAKE) --no-print-directory -k checks check-sram-scale check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift equiv \
+	    equiv-synth \
 	    || status=1; \
 	$(MAKE) --no-print-directory bench-seeds SEEDS='$(SIGNOFF_SEEDS)' || status=1; \
 	exit $$status

@@ -43,9 +43,21 @@ set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The SRAM has a typical view only, so its own delays carry 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# sram scaling
+# The macro has a typical view only. Its delays and its setup and hold are scaled at every corner by the
+# kit's own cells: the largest slow-to-typical ratio late, the smallest fast-to-typical ratio early, each
+# with the 5% OCV on top. scripts/sram_scale.py derives the figures and fails unless these lines hold them.
+set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late 2.379 -cell_delay -cell_check $sram_cells
+set_timing_derate -early 0.427 -cell_delay $sram_cells
+# Every hold constraint of the macro is negative (-0.056 ns), so its pessimistic scale is the early one,
+# which moves it 0.032 ns toward zero. Sign-off reads an early check derate under 1 as one that helps,
+# whatever the sign, so the macro's clock pins carry 0.083 ns of hold uncertainty instead of 0.05 ns.
+# An uncertainty on a pin replaces the clock's, so the setup uncertainty is given there again.
+set sram_clock_pins [get_pins */u_macro/clk*]
+set_clock_uncertainty -setup 0.4 $sram_clock_pins
+set_clock_uncertainty -hold 0.083 $sram_clock_pins
 
 # design rules
 set_max_transition 1.0 [current_design]

@@ -909,14 +909,75 @@ Timing
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in both modes. Timing
 is closed at ss_100C_1v60 with 5% OCV derates, and hold is checked at
-ff_n40C_1v95 as well. The SRAM has a typical timing view only, and its delays
-carry a derate of 10% either way, so every slack on an SRAM pin is an estimate.
+ff_n40C_1v95 as well. The SRAM has a typical timing view only, which is scaled
+to the corners as the next section gives, so every slack on an SRAM pin is an
+estimate.
 
 Paths between cfg_clk and core_clk are timed as synchronous, with 12.5 ns
 between a launching edge of one and the next capturing edge of the other. The
 two trees share no buffer, so such paths get no common-path credit. With both
 insertions at 3.5 ns, the 5% derates take about 0.35 ns and the tree mismatch at
 most the 0.6 ns skew target, about 1 ns of the 12.5 ns.
+
+SRAM timing scale
+-----------------
+
+The macro's Liberty holds only tt_025C_1v80 figures: clk to dout 0.339 to
+0.484 ns, setup 0.103 ns and hold -0.056 ns on every input. The macro is built
+from the same devices as the standard cells, so its delays and checks are scaled
+by how far the kit's own cells move between corners. scripts/sram_scale.py
+interpolates the rise and fall delays of six cells in the kit's Liberty at
+tt_025C_1v80, ss_100C_1v60 and ff_n40C_1v95, at input slews of 0.01, 0.03 and
+0.06 ns and loads of 2, 5 and 15 fF, which are the sharp edges and light loads
+of a memory's periphery. Slower input edges were left out because there the
+delay is mostly the input's own ramp, and the ratios stop describing the
+transistors.
+
+.. list-table:: Delay ratios of the kit's cells
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell (arc)
+     - largest ss / tt
+     - smallest ff / tt
+   * - inv_1 (A to Y)
+     - 1.825
+     - 0.580
+   * - inv_4 (A to Y)
+     - 1.805
+     - 0.450
+   * - nand2_1 (A to Y)
+     - 2.266
+     - 0.576
+   * - nor2_1 (A to Y)
+     - 1.860
+     - 0.633
+   * - buf_4 (A to X)
+     - 1.853
+     - 0.653
+   * - dfxtp_1 (CLK to Q)
+     - 2.086
+     - 0.620
+
+The largest slow ratio (2.266, nand2_1 falling at 0.01 ns and 15 fF) is the late
+scale and the smallest fast ratio (0.450, inv_4 falling at 0.06 ns and 2 fF) the
+early scale. With the 5% OCV on top, the SDC derates the macro by 2.379 late and
+0.427 early, and applies the pessimistic scale at every corner and in both
+modes, because the layout flow times both corners in one session and a derate
+cannot follow the corner there. The late derate applies to the macro's delays
+and to its setup checks. The early derate applies to its delays. Every hold
+constraint of the macro is negative, so the early scale would move it 0.032 ns
+toward zero, and this is the pessimistic side. The sign-off command reads an
+early check derate under 1 as one that helps, whatever the sign of the check,
+so the macro's clock pins carry 0.083 ns of hold uncertainty (0.05 ns plus
+0.032 ns, rounded up) in place of that derate. An uncertainty given on a pin
+replaces the clock's there, so these pins carry the 0.4 ns setup uncertainty
+again as well. make check-sram-scale recomputes
+the figures and fails unless the SDC holds them.
+
+At ss the scaled macro reads out 0.45 ns later than with the former 10%
+derate, and its setup time grows from 0.103 to 0.245 ns. The effect on each
+class of SRAM path is given in the section SRAM clock gates.
 
 Slew limits
 -----------
