@@ -257,16 +257,22 @@ proc core_insertion {} {
 
 # core_clk trunk
 # core_clk enters at the north edge and its tree starts from a clkbuf_16 at the core's centre, 800 um
-# away. At the pin a clkinv_8, which loads the port little, feeds a clkinv_16 that drives the trunk. A
-# clkbuf_16 into the whole extracted trunk gave 0.235 ns at ss at the root, and a clkinv_16 alone at the
-# pin gave the port 0.203 ns. Below an inverter root the tree builder used no inverters, and came later.
+# away. The trunk is two legs of 400 um on met4, each driven by a clkinv_16 fed from a clkinv_8 beside it,
+# one pair at the pin and one halfway. A clkinv_16 driving the whole 800 um (152 fF extracted) left
+# the root's input at 0.193 ns at ss (run 020). Each leg loads its clkinv_16 with about 100 fF, and its
+# far end read 0.111 ns at ss (run 022). The clkinv_8 keeps the port's load small: a clkinv_16 alone at the pin gave the port
+# 0.203 ns. Below an inverter root the tree builder used no inverters, and came later.
 set pin_x [expr {[[[$block findBTerm core_clk] getBBox] xCenter] / double($dbu)}]
 set pin_y [expr {[$core yMax] / double($dbu) - 5.0}]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set middle_x [expr {($pin_x + $center_x) / 2.0}]
+set middle_y [expr {($pin_y + $center_y) / 2.0}]
 set trunk_stages [list \
     core_clock_entry $clock_entry_inverter $pin_x $pin_y \
     core_clock_driver $clock_trunk_inverter $pin_x $pin_y \
+    core_clock_repeater_entry $clock_entry_inverter $middle_x $middle_y \
+    core_clock_repeater $clock_trunk_inverter $middle_x $middle_y \
     core_clock_root $clock_root_cell $center_x $center_y]
 set port_net [port_net core_clk]
 set center [odb::dbNet_create $block core_clock_center]
@@ -351,6 +357,69 @@ foreach lane {0 1 2 3} {
 # sram clock leaves
 puts "sram clock leaves: [strengthen_macro_clock_leaves] taken from drive 1 to 2"
 detailed_placement
+estimate_parasitics -placement
+
+# clock cells sized to their load
+# The tree builder sizes its cells for balance as well as for slew, and left 113 of 270 clkbuf_16 and 49
+# of 95 clkinv_16 where the next size down meets the aim (run 020). Each such cell is taken down to drive
+# 8 where every pin of its own net stays under the aim and the latest sink below it stays no later than
+# its clock's latest sink, so that neither the insertion delay nor the skew grows. Taken down on the
+# latest branches as well, the cells added 0.08 ns to core_clk's insertion and skew at the tree (run 022).
+proc latest_sink_below {net} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *__sdlclkp_* $master] || [regexp {__(clk)?(buf|inv)_[0-9]+$|__clkdlybuf} $master]} {
+            set output [output_of $inst]
+            if {[$output getNet] ne "NULL"} { set latest [expr {max($latest, [latest_sink_below [$output getNet]])}] }
+            continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+        set latency [pin_latency $pin $::slow_corner]
+        if {[llength $latency]} { set latest [expr {max($latest, [lindex $latency 1])}] }
+    }
+    return $latest
+}
+proc size_clock_cells_down {} {
+    set aim [expr {$::clock_slew_limit * (1.0 - $::slew_margin / 100.0)}]
+    set smaller {clkbuf_16 clkbuf_8 clkinv_16 clkinv_8}
+    set latest_of {}
+    foreach clock [all_clocks] {
+        set latest 0.0
+        foreach pin [clock_sinks [get_name $clock]] {
+            set latency [pin_latency $pin $::slow_corner]
+            if {[llength $latency]} { set latest [expr {max($latest, [lindex $latency 1])}] }
+        }
+        dict set latest_of [get_name $clock] $latest
+    }
+    set counts {clkbuf_16 0 clkinv_16 0}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst isDoNotTouch] || ![regexp {^(.*__)(clk(buf|inv)_16)$} [$master getName] -> prefix size]} continue
+        set input [sta::find_pin [$inst getName]/A]
+        if {$input eq "NULL" || ![sta::is_clock $input]} continue
+        set net [[output_of $inst] getNet]
+        if {$net eq "NULL"} continue
+        set bound [tcl::mathfunc::min {*}[lmap clock [get_property $input clocks] { dict get $latest_of [get_name $clock] }]]
+        $inst swapMaster [[ord::get_db] findMaster $prefix[dict get $smaller $size]]
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin eq "NULL"} continue
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst > $aim || [latest_sink_below $net] > $bound} {
+            $inst swapMaster $master
+        } else {
+            dict incr counts $size
+        }
+    }
+    dict values $counts
+}
+puts [format "clock cells: %d clkbuf_16 and %d clkinv_16 taken to drive 8" {*}[size_clock_cells_down]]
 estimate_parasitics -placement
 
 # cfg_clk insertion
