@@ -126,6 +126,88 @@ foreach line [split $annotation \n] {
     if {[llength $loads] > 1} { lappend unannotated $name }
 }
 
+# branches of the clock network
+# A pin's branch is the first cell below the clock's first fanout, followed down through cells that drive
+# a single cell, so that the root's copies name the tree cell below them. Pins above every branch form
+# the trunk.
+proc clock_input {inst} {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        if {[sta::is_clock $pin]} { return $pin }
+    }
+    return {}
+}
+proc load_count {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return 0 }
+    llength [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+proc passes_clock {inst} {
+    regexp {__(clk)?(buf|inv)_[0-9]+$|__clkdlybuf|__dlygate|__sdlclkp_} [get_name [$inst liberty_cell]]
+}
+proc output_pin {inst} { get_pins -quiet -of_objects $inst -filter "direction == output" }
+
+# cells above a clock pin, from its source down to the cell that drives it (or the pin's own cell)
+proc cells_above {pin} {
+    set chain {}
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        set chain [list [$pin instance]]
+        set pin [clock_input [$pin instance]]
+    }
+    while {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver] || ![passes_clock [[lindex $driver 0] instance]]} break
+        set inst [[lindex $driver 0] instance]
+        set chain [linsert $chain 0 $inst]
+        set pin [clock_input $inst]
+    }
+    return $chain
+}
+
+proc branch_of {chain} {
+    set fanned 0
+    foreach inst $chain {
+        if {!$fanned} {
+            set input [clock_input $inst]
+            if {[llength $input] && [load_count $input] > 1} { set fanned 1 }
+        }
+        if {$fanned && [load_count [output_pin $inst]] != 1} { return [get_full_name $inst] }
+    }
+    return {}
+}
+
+proc gate_of {chain} {
+    foreach inst [lreverse $chain] {
+        if {[string match *sdlclkp* [get_name [$inst liberty_cell]]]} { return [get_full_name $inst] }
+    }
+    return -
+}
+
+# every pin of the core_clk trunk, from the port down to the inputs of the first branch cells
+proc trunk_pins {port} {
+    set pins [list $port]
+    set nets [list [get_nets -quiet -of_objects $port]]
+    set fanned 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] > 1} { set fanned 1 }
+            foreach load $loads {
+                lappend pins $load
+                set inst [$load instance]
+                set output [output_pin $inst]
+                if {![passes_clock $inst] || ![llength $output] || ($fanned && [load_count $output] != 1)} continue
+                lappend pins {*}$output
+                lappend next [get_nets -quiet -of_objects $output]
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
 # slew at every pin of the clock network, against the tightest limit of the clocks that reach it
 set pins [get_pins -hierarchical *]
 foreach port [get_ports *] { lappend pins [sta::find_pin [get_full_name $port]] }
@@ -184,9 +266,21 @@ puts "clock pins by kind at $corner (count, worst slew in ns):"
 dict for {kind count} $kinds {
     puts [format "  %-9s %5d  %.3f  %s" $kind $count [lindex [dict get $worst_of $kind] 1] [lindex [dict get $worst_of $kind] 0]]
 }
-puts "worst clock pins at $corner (slew, limit in ns):"
+puts "worst clock pins at $corner (slew, limit in ns, branch, nearest gate above):"
 foreach entry [lrange [lsort -real -decreasing -index 1 $checked] 0 9] {
-    puts [format "  %-64s %.3f  %.3f" {*}$entry]
+    set chain [cells_above [sta::find_pin [lindex $entry 0]]]
+    set branch [branch_of $chain]
+    puts [format "  %-52s %.3f  %.3f  %-40s %s" {*}$entry [expr {$branch eq "" ? "trunk" : $branch}] [gate_of $chain]]
+}
+
+# The core_clk trunk has no repair after the tree, so it keeps 10% of the SDC's limit in hand.
+set clock_trunk_slew 0.18
+puts "core_clk trunk at $corner (slew in ns, limit $clock_trunk_slew):"
+foreach pin [trunk_pins [sta::find_pin core_clk]] {
+    set name [get_full_name $pin]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    puts [format "  %-52s %.3f" $name $slew]
+    if {$slew > $clock_trunk_slew} { miss [format "core_clk trunk pin %s at %.3f ns is over %.2f ns at %s" $name $slew $clock_trunk_slew $corner] }
 }
 set worst [lindex [lsort -real -decreasing -index 1 $checked] 0]
 puts "$unclocked pins of the clock network carry no clock in [file tail $sdc_file]"

@@ -1,2 +1,2 @@
-# expect: worst slew [0-9.]+ ns at core_clock_root[0-9]*/A
-s/^\( *- core_clock_entry[0-9]* \)sky130_fd_sc_hd__clkbuf_16 /\1sky130_fd_sc_hd__clkbuf_2 /
+# expect: MISS: core_clk trunk pin core_clock_driver/A at [0-9.]+ ns is over 0\.18 ns
+s/^\( *- core_clock_entry \)sky130_fd_sc_hd__clkinv_8 /\1sky130_fd_sc_hd__clkinv_1 /
