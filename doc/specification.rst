@@ -1299,16 +1299,29 @@ need. The measured drop comes from sign-off at the workload's power.
 Clock trees
 ===========
 
-core_clk enters at the north center. A clkinv_8 at the pin feeds a clkinv_16,
-which drives the 800 um met4 trunk to a clkbuf_16 root at the core's center, so
-that the trunk's edge stays under the clock-path slew limit and the port sees a
-small load. The tree below the root reaches the flops, the clock gates and the
-sixteen SRAM clock pins within 0.6 ns of skew and 3.5 ns of insertion delay at
-ss. The latest sinks are flops and SRAM clock pins behind clock gates, whose
-branches carry the gate's delay. On the layout of run 020 the latest is the clk0
-pin of grid bank G1, at 3.135 ns, 0.365 ns inside the target, and the skew is
-0.436 ns, 0.164 ns inside its target, from 2.700 ns at a register of the memory
-access unit's write data. The tree builder puts its first cell at the middle of
+core_clk enters at the north center, and its trunk runs 800 um on met4 to a
+clkbuf_16 root at the core's center in two legs of 400 um. Each leg is driven
+by a clkinv_16 fed from a clkinv_8 beside it, one pair at the pin and one
+halfway, so that the port sees one small input and each clkinv_16 drives about
+100 fF. A single clkinv_16 driving the whole trunk (152 fF extracted) left the
+root's input at 0.193 ns at ss. The trunk has no repair after the tree, so
+every pin on it, from the port to the inputs of the first branch cells, is held
+to 0.18 ns at ss_100C_1v60 in both modes, 10% under the clock-path limit. The
+second pair adds about 0.2 ns to every core_clk sink. The tree below the root
+reaches the flops, the clock gates and the sixteen SRAM clock pins within 0.6 ns
+of skew and 3.5 ns of insertion delay at ss. The latest sinks are flops and
+SRAM clock pins behind clock gates, whose branches carry the gate's delay. The
+measured insertion, skew and trunk slews are in the run records.
+
+Each buffer and inverter of the trees drives no more than its load needs. The
+tree builder sizes cells for balance as well as for slew, so after the tree is
+built each clkbuf_16 and clkinv_16 is taken to drive 8 wherever every pin of
+its net stays under 0.19 ns at ss and the latest sink below it stays no later
+than its clock's latest sink. The repairs that follow take a cell back up where
+the routed wires need it. Taken down on the latest branches as well, the
+smaller cells added 0.08 ns to core_clk's insertion and skew.
+
+The tree builder puts its first cell at the middle of
 its sinks, or starts two branches right at the root, and either leaves the
 root's net (which no repair may change) long. A single first cell is therefore
 moved beside the root, and two or more branches get a copy of the root beside it
@@ -1630,9 +1643,8 @@ The other kinds were read for savings of their own.
   levels was not tried. The sizes are larger than the slew limit alone needs,
   because the tree builder also sizes for balance: on the layout of run 020, 113 of the 270
   clkbuf_16 cells and 49 of the 95 clkinv_16 cells in all trees would still meet
-  0.19 ns at ss one size down, with no other change. At about 5 uW of internal
-  power a cell, that would save well under 1 mW and move the skew and the hold
-  balance of the routed trees, so the trees are left as built.
+  0.19 ns at ss one size down, with no other change. Such cells are now taken
+  down after the tree is built (section Clock trees).
 * Flops. 3,677 of the 5,441 flops (67.6%) are behind a clock gate, and 3,677
   of 5,457 (67.4%) in release 1.2, whose sixteen closing registers run at every
   edge. Of the 1,764

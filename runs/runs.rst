@@ -209,3 +209,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,937,628 (cells 411,928 and macros)
+   * - 022_clock_trunk_sizes
+     - c36fe6d (layout B)
+     - GDS, sign-off slack and power, every project check
+     - +0.616
+     - 0.000
+     - +0.102
+     - 0
+     - 0
+     - not read
