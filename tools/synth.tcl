@@ -32,6 +32,11 @@ set_keep_registers
 read_rtl -top syrma_dpd -include rtl {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Layout adds the tree's skew between gated and free branches, up to its 0.4 ns bound, and the derate on
+# the unshared part of the tree. The estimate knows neither, so core_clk and cfg_clk paths are built with
+# that much more uncertainty than the constraints give.
+set_clock_uncertainty -setup 0.8 [get_clocks {core_clk cfg_clk}]
+
 # The synthesis estimate keeps one arrival and one required time per pin, so on the ADC data pins it pairs
 # the falling-edge launch with the rising-to-falling capture and misses by half a period, which relaxes the
 # whole netlist. These pins reach only the instantiated data delay lines, which synthesis does not change,
