@@ -305,6 +305,17 @@ proc repair_clock_nets {estimate} {
                 if {[$iterm isInputSignal] && "[$inst getName]/[[$iterm getMTerm] getName]" in $slow_names} { set input_slow 1 }
             }
             if {$input_slow} continue
+            # A copy adds a pin to the net above, which no repair may change where it or its driver is
+            # marked do-not-touch.
+            set input_fixed 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set above [$iterm getNet]
+                if {[$above isDoNotTouch]} { set input_fixed 1 }
+                foreach other [$above getITerms] {
+                    if {[$other isOutputSignal] && [[$other getInst] isDoNotTouch]} { set input_fixed 1 }
+                }
+            }
             set master [[$inst getMaster] getName]
             if {[string match *__sdlclkp_* $master]} {
                 if {$master ne $::clock_gate_cell} {
@@ -324,6 +335,8 @@ proc repair_clock_nets {estimate} {
             if {$next ne ""} {
                 $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
                 incr resized
+            } elseif {$input_fixed} {
+                lappend left [get_full_name $net]
             } else {
                 incr copied [split_clock_driver $inst]
             }

@@ -70,6 +70,19 @@ proc mean_latency {clock} {
 
 # The cfg_clk delay cells between its port and its entry buffer are taken out and chosen again, one at a
 # time, while each brings cfg_clk's mean insertion nearer core_clk's. Returns {cells cfg_mean core_mean}.
+# The delay cells' nets are marked do-not-touch once chosen, so a cell whose output edge is over the
+# marked nets' aim once legalised is never chosen, since no repair could mend it later.
+proc delayed_clock_slew {} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet cfg_clock_delayed*]] {
+        foreach edge {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $edge]
+            if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+        }
+    }
+    return $worst
+}
+
 proc match_cfg_insertion {estimate} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm cfg_clk] getNet]
@@ -108,9 +121,12 @@ proc match_cfg_insertion {estimate} {
             begin_trial
             insert_buffer -net [$port_net getName] -buffer_cell $cell -location [list $x $y] \
                 -buffer_name cfg_clock_delay -net_name cfg_clock_delayed
+            detailed_placement
             estimate_parasitics $estimate
             set trial_gap [expr {$core_mean - [mean_latency cfg_clk]}]
+            set trial_slew [delayed_clock_slew]
             end_trial -undo
+            if {$trial_slew > $::marked_clock_net_aim} continue
             if {abs($trial_gap) < abs($gap) && ($best eq "" || abs($trial_gap) < abs($best_gap))} {
                 set best $cell
                 set best_gap $trial_gap

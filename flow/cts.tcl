@@ -215,9 +215,12 @@ proc split_spread_gates {} {
 }
 
 # The tree builder puts its first cell at the middle of the sinks, up to 300 um from the root, or starts
-# two branches right at the root, and the root's net, which no repair may change, then came over its aim
-# (run 019). A single first cell is moved beside the root, so that the nets below it, which repairs can
-# mend, take the distance. Two or more branches get a copy of the root beside it, which takes half of them.
+# two branches right at the root. The root hangs on the trunk, which no repair may change, so its own net
+# stays short: its first cells are moved beside it, and the nets below them, which repairs can mend, take
+# the distance. A single first cell shares its branches with a copy beside it, since one clkinv_16
+# driving two branches 250 um apart came to 0.28 ns on the routed wires, and the repairs' copies of it then
+# overloaded the root's net (run 024). A copy of the root, which release 1.2 made where the tree started
+# with two branches, loaded the trunk to 0.193 ns at ss (run 022).
 proc build_tree {slew split} {
     if {$split} { split_spread_gates }
     clock_tree_synthesis -max_skew $::clock_max_skew -clone_clock_gates -max_slew $slew -buf_list $::clock_tree_cells
@@ -225,16 +228,13 @@ proc build_tree {slew split} {
     set root [$::block findInst core_clock_root]
     set first [driver_loads [[$root findITerm X] getNet]]
     if {[llength $first] == 1 && ![[lindex $first 0] isDoNotTouch]} {
-        [lindex $first 0] setLocation {*}[$root getLocation]
-    } elseif {[llength $first] > 1} {
-        set trunk [[$root findITerm A] getNet]
-        $trunk setDoNotTouch 0
-        split_clock_driver $root
-        $trunk setDoNotTouch 1
-        foreach inst [$::block getInsts] {
-            if {[string match core_clock_root_split* [$inst getName]]} { $inst setDoNotTouch 1 }
+        set first [lindex $first 0]
+        $first setLocation {*}[$root getLocation]
+        if {[llength [driver_loads [[output_of $first] getNet]]] > 1} { split_clock_driver $first }
+    } else {
+        foreach inst $first {
+            if {![$inst isDoNotTouch]} { $inst setLocation {*}[$root getLocation] }
         }
-        global_connect
     }
     detailed_placement
 }
@@ -257,22 +257,18 @@ proc core_insertion {} {
 
 # core_clk trunk
 # core_clk enters at the north edge and its tree starts from a clkbuf_16 at the core's centre, 800 um
-# away. The trunk is two legs of 400 um on met4, each driven by a clkinv_16 fed from a clkinv_8 beside it,
-# one pair at the pin and one halfway. A clkinv_16 driving the whole 800 um (152 fF extracted) left
-# the root's input at 0.193 ns at ss (run 020). Each leg loads its clkinv_16 with about 100 fF, and its
-# far end read 0.111 ns at ss (run 022). The clkinv_8 keeps the port's load small: a clkinv_16 alone at the pin gave the port
-# 0.203 ns. Below an inverter root the tree builder used no inverters, and came later.
+# away on met4. At the pin a clkinv_8, which loads the port little, feeds a clkinv_16 that drives the
+# whole trunk into the root alone, and the root's input reads about 0.165 ns at ss. A clkinv_16 alone at
+# the pin gave the port 0.203 ns, and below an inverter root the tree builder used no inverters and came
+# later. A second inverter pair halfway took the trunk to 0.142 ns but added 0.11 ns to every sink, and
+# core_clk's insertion then came to 3.526 ns on a later netlist (run 024).
 set pin_x [expr {[[[$block findBTerm core_clk] getBBox] xCenter] / double($dbu)}]
 set pin_y [expr {[$core yMax] / double($dbu) - 5.0}]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set middle_x [expr {($pin_x + $center_x) / 2.0}]
-set middle_y [expr {($pin_y + $center_y) / 2.0}]
 set trunk_stages [list \
     core_clock_entry $clock_entry_inverter $pin_x $pin_y \
     core_clock_driver $clock_trunk_inverter $pin_x $pin_y \
-    core_clock_repeater_entry $clock_entry_inverter $middle_x $middle_y \
-    core_clock_repeater $clock_trunk_inverter $middle_x $middle_y \
     core_clock_root $clock_root_cell $center_x $center_y]
 set port_net [port_net core_clk]
 set center [odb::dbNet_create $block core_clock_center]
