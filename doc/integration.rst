@@ -186,8 +186,8 @@ arrive at most 0.19 ns after core_clk and at most 0.24 ns before it. The
 insertion delay inside the block is about 2.72 ns at ss_100C_1v60 and 1.04 ns
 at ff_n40C_1v95 for core_clk, and 2.79 ns and 1.04 ns for cfg_clk (mean of the
 registers at the ports, sign-off report of run 020). The core_clk pin drives
-one clkinv_8, which feeds a clkinv_16 that drives the first half of the trunk
-toward a clkbuf_16 root at the core's center. The cfg_clk pin drives one delay cell, so each pin
+one clkinv_8, which feeds a clkinv_16 that drives the trunk to a clkbuf_16
+root at the core's center. The cfg_clk pin drives one delay cell, so each pin
 presents the load of one small cell to the chip's clock tree.
 
 Each forwarded DAC clock is a generated clock on its dacN_clk pin, with core_clk

@@ -1300,18 +1300,20 @@ Clock trees
 ===========
 
 core_clk enters at the north center, and its trunk runs 800 um on met4 to a
-clkbuf_16 root at the core's center in two legs of 400 um. Each leg is driven
-by a clkinv_16 fed from a clkinv_8 beside it, one pair at the pin and one
-halfway, so that the port sees one small input and each clkinv_16 drives about
-100 fF. A single clkinv_16 driving the whole trunk (152 fF extracted) left the
-root's input at 0.193 ns at ss. The trunk has no repair after the tree, so
-every pin on it, from the port to the inputs of the first branch cells, is held
-to 0.18 ns at ss_100C_1v60 in both modes, 10% under the clock-path limit. The
-second pair adds about 0.2 ns to every core_clk sink. The tree below the root
-reaches the flops, the clock gates and the sixteen SRAM clock pins within 0.6 ns
-of skew and 3.5 ns of insertion delay at ss. The latest sinks are flops and
-SRAM clock pins behind clock gates, whose branches carry the gate's delay. The
-measured insertion, skew and trunk slews are in the run records.
+clkbuf_16 root at the core's center. At the pin a clkinv_8 loads the port with
+one small input and feeds a clkinv_16, which drives the whole trunk into the
+root alone. The trunk has no repair after the tree, so every pin on it, from
+the port to the inputs of the first branch cells, is held to 0.18 ns at
+ss_100C_1v60 in both modes, 10% under the clock-path limit. The root's input,
+the trunk's slowest pin, reads about 0.165 ns there. Release 1.2 also placed a
+copy of the root on the trunk, which took that pin to 0.193 ns. A second
+inverter pair halfway held the trunk to 0.142 ns but added 0.11 ns to every
+sink, and core_clk's insertion then came to 3.526 ns (run 024), so the trunk is
+one leg. The tree below the root reaches the flops, the clock gates and the
+sixteen SRAM clock pins within 0.6 ns of skew and 3.5 ns of insertion delay at
+ss. The latest sinks are flops and SRAM clock pins behind clock gates, whose
+branches carry the gate's delay. The measured insertion, skew and trunk slews
+are in the run records.
 
 Each buffer and inverter of the trees drives no more than its load needs. The
 tree builder sizes cells for balance as well as for slew, so after the tree is
@@ -1321,11 +1323,15 @@ than its clock's latest sink. The repairs that follow take a cell back up where
 the routed wires need it. Taken down on the latest branches as well, the
 smaller cells added 0.08 ns to core_clk's insertion and skew.
 
-The tree builder puts its first cell at the middle of
-its sinks, or starts two branches right at the root, and either leaves the
-root's net (which no repair may change) long. A single first cell is therefore
-moved beside the root, and two or more branches get a copy of the root beside it
-that takes half of them. cfg_clk's tree is
+The tree builder puts its first cell at the middle of its sinks, or starts two
+branches right at the root, and either leaves the root's net, which no repair
+may change, long. The root's first cells are therefore moved beside it, and
+the nets below them, which repairs can mend, take the distance. A single first
+cell also shares its branches with a copy beside it. Driving two branches
+250 um apart, one clkinv_16 came to 0.28 ns on the routed wires, and the
+ECO's copies of it piled onto the root's net (run 024). No clock driver whose
+input net, or that net's driver, is marked do-not-touch is copied by a repair.
+cfg_clk's tree is
 built to the same mean insertion delay, with delay cells at its pin, and shares
 no buffer with core_clk's.
 

@@ -27,9 +27,11 @@ Sign-off
    drop/vssd1: 0.67172 % (at most 1.5), 12.1 mV at u_tap_bank1/u_macro
    figures: setup_slack_ns=0.26375 hold_slack_ns=0.094138 power_mw=79.524
 
-The worst setup path runs from the core reset synchronizer's last stage to the
-falling-edge divider flop of DAC lane 2, a half-cycle path. Release 1.1's worst
-path had +0.516 ns. The SRAM paths, which the gates' delay moves, keep more: on
+The worst setup path runs from u_grid/product_q[1][0] to u_grid/row_x_q[1][15]
+at +0.264 ns, and release 1.1's worst was the same path at +0.516 ns. This
+record first named the core reset synchronizer's path to DAC lane 2's divider,
+the first path in the setup report, which is a recovery check at +1.003 ns
+(corrected with run 024, which traces the fall). The SRAM paths, which the gates' delay moves, keep more: on
 the flow's own extraction the grid read has +3.64 ns at its capture beside the
 banks, the worst SRAM read +2.67 ns (port 0 data into u_mem), and hold at ff
 +0.143 ns at the macro inputs and +0.290 ns at the gates' enable pins.
