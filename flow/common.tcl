@@ -289,9 +289,14 @@ proc repair_clock_nets {estimate} {
         set done {}
         set slow [slow_clock_pins]
         set slow_names [lmap pin $slow { get_full_name $pin }]
+        set slow_nets [lsort -unique [lmap pin $slow { get_full_name [get_nets -quiet -of_objects $pin] }]]
         foreach pin $slow {
             set net [get_nets -quiet -of_objects $pin]
             if {![llength $net] || [get_full_name $net] in $done} continue
+            # A pin that a copy took over this round is judged in the next, on its new net's own wires.
+            # Judged at once on the old net's slew, a lone clock gate behind a copy was moved halfway
+            # to it and left 115 um from its flops, which a gate cannot drive.
+            if {[get_full_name $net] ni $slow_nets} continue
             lappend done [get_full_name $net]
             set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
             set db_net [$block findNet [get_full_name $net]]
