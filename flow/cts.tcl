@@ -336,6 +336,14 @@ dict for {lane flops} $lane_flops {
     lappend lane_leaves [$leaf getName]
 }
 set_dont_touch [get_nets [lsort -unique $lane_leaves]]
+# The sixteen lane pins lie within 15 um, so one leaf can take the flops of several lanes, and no repair
+# may mend it later. Such a leaf over the aim for marked nets is driven by the strongest clock buffer.
+estimate_parasitics -placement
+foreach item [slow_marked_clock_nets $marked_clock_net_aim] {
+    if {[lindex $item 0] ni $lane_leaves} continue
+    [driver_of [$block findNet [lindex $item 0]]] swapMaster [[ord::get_db] findMaster $clock_root_cell]
+    puts [format "dac lane leaf %s: %.3f ns at %s, driver taken to %s" {*}$item $slow_corner $clock_root_cell]
+}
 # Repairs keep off the lane's cells and wires, so that the four outputs stay alike.
 foreach lane {0 1 2 3} {
     foreach port [list dac${lane}_clk dac${lane}_data\[0\] dac${lane}_data\[1\] dac${lane}_frame] {
