@@ -204,6 +204,11 @@ proc output_of {inst} {
     return NULL
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return NULL
+}
+
 # a copy of a cell beside it, on the same input nets, driving a new net of its own
 proc copy_beside {inst} {
     set block [ord::get_db_block]

@@ -11,10 +11,6 @@ set core [$block getCoreArea]
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 proc port_net {name} { [$::block findBTerm $name] getNet }
-proc driver_of {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-    return NULL
-}
 proc place_near {inst x y} {
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED

@@ -69,6 +69,21 @@ set scan_enable_fanout 64
 # placement
 set placement_density 0.45
 
+# reset distribution
+# No repair mends the trees' nets, so they are sized to half the data limit on estimates from the
+# extraction rules, which the routed root nets came up to 1.7 times over.
+set reset_synchronizers {u_core_reset u_cfg_reset}
+set reset_buffer_cell sky130_fd_sc_hd__buf_8
+set reset_root_cell sky130_fd_sc_hd__buf_16
+set reset_mux_cell sky130_fd_sc_hd__mux2_8
+set reset_leaf_fanout 32
+set reset_leaf_span 250.0
+set reset_leaf_least 4
+set reset_region_fanout 10
+set reset_region_span 400.0
+set reset_root_fanout 4
+set reset_slew_aim 0.5
+
 # corners
 set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
