@@ -87,10 +87,35 @@ proc macro_bottom {top_limit} {
     expr {$top - $::macro_height}
 }
 
+# The side-face pins are met3 rectangles 0.38 um high, reached from the east or west on a met3 track
+# through the pin, or else by a via from the one free met2 or met4 track above them. A row whose pins
+# missed the tracks by 0.19 um lost that track to a passing net, and one pin's net went 140 um round the
+# macro's corner (run 025). A bank therefore moves down by less than a track pitch, so that its side-face
+# pins are centred on met3 tracks. Moved up instead, a tap row bank's top-face pins lost a row and their
+# inverters came 15.2 um away.
+set met3 [[ord::get_db_tech] findLayer met3]
+set met3_pitch [microns [$met3 getPitchY]]
+set met3_offset [microns [$met3 getOffsetY]]
+set side_pin_y {}
+foreach mterm [$sram getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] eq "met3"} { lappend side_pin_y [microns [expr {([$shape yMin] + [$shape yMax]) / 2.0}]] }
+        }
+    }
+}
+if {![llength $side_pin_y]} { fail "$sram_master has no met3 pins" }
+proc on_tracks {y orientation} {
+    set pin [lindex $::side_pin_y 0]
+    set pin_y [expr {$orientation in {MX FS} ? $y + $::macro_height - $pin : $y + $pin}]
+    expr {$y - fmod($pin_y - $::met3_offset, $::met3_pitch)}
+}
+
 proc place_bank {bank x y orientation} {
     set inst [dict get $::macros $bank]
     set x [snap_down $x $::site_width $::core_x0]
-    set y [expr {round($y * $::dbu) / double($::dbu)}]
+    set y [expr {round([on_tracks $y $orientation] * $::dbu) / double($::dbu)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
