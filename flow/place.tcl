@@ -111,11 +111,21 @@ proc plan_reset_tree {synchronizer} {
     set block [ord::get_db_block]
     set prefix [string range $synchronizer 2 end]
     set last [sta::sta_to_db_inst [get_cells $synchronizer/stage3_q*]]
+    # timing-driven placement may have buffered the last stage's output
     set mux NULL
-    foreach iterm [[[$last findITerm Q] getNet] getITerms] {
-        if {[string match *__mux2_* [[[$iterm getInst] getMaster] getName]]} { set mux [$iterm getInst] }
+    set nets [list [[$last findITerm Q] getNet]]
+    while {$mux eq "NULL" && [llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match *__mux2_* $master]} { set mux [$iterm getInst] }
+            if {[regexp {__buf_[0-9]+$} $master]} { lappend nets [[output_of [$iterm getInst]] getNet] }
+        }
     }
-    if {$mux eq "NULL"} { fail "no test mux behind $synchronizer" }
+    if {$mux eq "NULL"} {
+        fail "no test mux behind $synchronizer: [$last getName] drives [lmap iterm [[[$last findITerm Q] getNet] getITerms] { [[$iterm getInst] getMaster] getName }]"
+    }
     set source [[$mux findITerm X] getNet]
 
     # asynchronous pins behind the mux, also through buffers and inverter pairs
@@ -167,6 +177,30 @@ proc plan_reset_tree {synchronizer} {
         $iterm connect [[output_of [$nearest getInst]] getNet]
     }
 
+    # A leaf that stays over the aim at the largest size shares its farther pins with a second leaf.
+    set largest [[ord::get_db] findMaster $::reset_root_cell]
+    set smallest [[ord::get_db] findMaster $::reset_buffer_cell]
+    for {set round 0} {$round < 4} {incr round} {
+        foreach leaf $leaves { [[lindex $leaf 0] getInst] swapMaster $largest }
+        estimate_parasitics -placement
+        set split 0
+        foreach leaf $leaves {
+            set inst [[lindex $leaf 0] getInst]
+            if {[driven_slew $inst] <= $::reset_slew_aim} continue
+            set points {}
+            foreach iterm [[[output_of $inst] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend points [load_point $iterm] }
+            }
+            set halves [split_by_place $points [expr {([llength $points] + 1) / 2}] 1e6]
+            set name [$inst getName]_split$round
+            lappend leaves [reset_buffer $name $::reset_root_cell [lindex $halves end]]
+            lappend cells $name
+            incr split
+        }
+        if {!$split} break
+    }
+    foreach leaf $leaves { [[lindex $leaf 0] getInst] swapMaster $smallest }
+
     # a region buffer for neighbouring leaves, whatever their unit, and roots beside the mux
     set regions {}
     foreach group [split_by_place $leaves $::reset_region_fanout $::reset_region_span] {
@@ -176,14 +210,13 @@ proc plan_reset_tree {synchronizer} {
     }
     $mux swapMaster [[ord::get_db] findMaster $::reset_mux_cell]
     set roots {}
-    foreach group [split_by_place $regions $::reset_root_fanout 1e6] {
+    foreach group [split_by_place $regions $::reset_root_fanout $::reset_root_span] {
         set name ${prefix}_root[llength $roots]
         reset_buffer $name $::reset_root_cell $group
         set root [$block findInst $name]
         [$root findITerm A] connect $source
         $root setLocation {*}[$mux getLocation]
         lappend roots $root
-        lappend cells $name
     }
 
     # buffers that placement had put on the reset now drive logic alone or nothing
@@ -206,14 +239,26 @@ proc plan_reset_tree {synchronizer} {
         if {!$resized} break
     }
     estimate_parasitics -placement
-    set worst [tcl::mathfunc::max {*}[lmap inst [concat $mux $insts] { driven_slew $inst }]]
-    if {$worst > $::reset_slew_aim} { fail [format "%s tree: %.3f ns at ss, over its %.2f ns aim" $synchronizer $worst $::reset_slew_aim] }
+    set worst 0.0
+    foreach inst [concat $mux $insts] {
+        set slew [driven_slew $inst]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_inst $inst
+        }
+    }
+    if {$worst > $::reset_slew_aim} {
+        fail [format "%s tree: %.3f ns at ss below %s (%s), over its %.2f ns aim" $synchronizer $worst [$worst_inst getName] \
+            [[$worst_inst getMaster] getName] $::reset_slew_aim]
+    }
 
     # The mux itself stays free, so that the port buffer can still be put ahead of it.
     set dbu [$block getDbUnitsPerMicron]
-    foreach inst [concat $mux $insts] {
-        if {$inst ne $mux} { $inst setDoNotTouch 1 }
-        [[output_of $inst] getNet] setDoNotTouch 1
+    foreach inst [concat $mux $insts $roots] {
+        if {$inst ni $roots} {
+            if {$inst ne $mux} { $inst setDoNotTouch 1 }
+            [[output_of $inst] getNet] setDoNotTouch 1
+        }
         lassign [$inst getLocation] x y
         lappend ::reset_cells [format "%-34s %-26s %7.1f %7.1f %5d %6.3f" [$inst getName] [[$inst getMaster] getName] \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength [[[output_of $inst] getNet] getITerms]] - 1}] [driven_slew $inst]]

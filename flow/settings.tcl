@@ -82,6 +82,9 @@ set reset_leaf_least 4
 set reset_region_fanout 10
 set reset_region_span 400.0
 set reset_root_fanout 4
+# The roots stand beside the synchronizer and their nets run up to 1.5 mm to their regions, so they are
+# left to electrical repair, which buffers a net of a few loads along its length rather than in a chain.
+set reset_root_span 800.0
 set reset_slew_aim 0.5
 
 # corners
