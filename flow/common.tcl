@@ -209,6 +209,13 @@ proc driver_of {net} {
     return NULL
 }
 
+proc driver_loads_of {net} {
+    set loads {}
+    if {$net eq "NULL"} { return $loads }
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] } }
+    return $loads
+}
+
 # a copy of a cell beside it, on the same input nets, driving a new net of its own
 proc copy_beside {inst} {
     set block [ord::get_db_block]
@@ -248,7 +255,23 @@ proc split_clock_driver {inst} {
         if {[$load isDoNotTouch] || [$load getPlacementStatus] ne "PLACED" || ![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp)_} [[$load getMaster] getName]]} { return 0 }
         lassign [$inst getLocation] driver_x driver_y
         lassign [$load getLocation] load_x load_y
-        $load setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+        # The load moves toward its driver until its own net is as long as the one it leaves, so that the
+        # two share the wire. Moved halfway whatever its own net, a load in a chain of single loads left
+        # its own net 540 um long at 0.34 ns, and the next round moved the next one (run 025).
+        set own_x 0.0
+        set own_y 0.0
+        set own_loads [driver_loads_of [[output_of $load] getNet]]
+        foreach other $own_loads {
+            lassign [$other getLocation] x y
+            set own_x [expr {$own_x + $x / double([llength $own_loads])}]
+            set own_y [expr {$own_y + $y / double([llength $own_loads])}]
+        }
+        if {![llength $own_loads]} { return 0 }
+        set input_length [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+        set own_length [expr {abs($own_x - $load_x) + abs($own_y - $load_y)}]
+        if {$input_length <= $own_length} { return 0 }
+        set share [expr {($input_length - $own_length) / (2.0 * $input_length)}]
+        $load setLocation [expr {round($load_x + ($driver_x - $load_x) * $share)}] [expr {round($load_y + ($driver_y - $load_y) * $share)}]
         return 1
     }
     if {[llength $loads] < 2} { return 0 }
@@ -483,6 +506,20 @@ proc worst_sram_pin_slew {} {
         }
     }
     return $worst
+}
+
+# SRAM pins over the macro's limit on the loaded parasitics
+proc slow_sram_pins {} {
+    set slow {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        foreach iterm [$inst getITerms] {
+            if {![sram_driven_pin $iterm]} continue
+            set pin [sta::find_pin [$iterm getName]]
+            if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::sram_pin_slew} { lappend slow $iterm }
+        }
+    }
+    return $slow
 }
 
 # registers that an input port reaches through buffers, inverters and hold delay cells alone

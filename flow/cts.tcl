@@ -325,12 +325,34 @@ proc move_clock_pin {inst net} {
 # one leaf for each dac lane
 # The tree builder spreads a lane's four flops over neighbouring leaves; all four move onto the leaf of
 # the first data flop, so that the forwarded clock and the data start from one clock edge.
+# Such a leaf also drives other flops, up to 150 um away, and marked do-not-touch with them it came to
+# 0.179 ns at ss (run 025). The lane flops therefore go to a copy of the leaf's driver, on the same input
+# net, placed among them, and only that leaf is marked.
 set lane_leaves {}
 dict for {lane flops} $lane_flops {
     set leaf [clock_net_of [lindex $flops 1]]
     foreach flop $flops { move_clock_pin $flop $leaf }
-    lappend lane_leaves [$leaf getName]
 }
+set shared {}
+dict for {lane flops} $lane_flops {
+    dict lappend shared [[clock_net_of [lindex $flops 1]] getName] {*}$flops
+}
+dict for {name flops} $shared {
+    set copy [copy_beside [driver_of [$block findNet $name]]]
+    set own [[output_of $copy] getNet]
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+        move_clock_pin $flop $own
+        set box [$flop getBBox]
+        set x [expr {$x + [$box xCenter] / double($dbu) / [llength $flops]}]
+        set y [expr {$y + [$box yCenter] / double($dbu) / [llength $flops]}]
+    }
+    place_near $copy $x $y
+    lappend lane_leaves [$own getName]
+}
+global_connect
+detailed_placement
 set_dont_touch [get_nets [lsort -unique $lane_leaves]]
 # The sixteen lane pins lie within 15 um, so one leaf can take the flops of several lanes, and no repair
 # may mend it later. Such a leaf over the aim for marked nets is driven by the strongest clock buffer.
@@ -365,6 +387,9 @@ estimate_parasitics -placement
 # 8 where every pin of its own net stays under the aim and the latest sink below it stays no later than
 # its clock's latest sink, so that neither the insertion delay nor the skew grows. Taken down on the
 # latest branches as well, the cells added 0.08 ns to core_clk's insertion and skew at the tree (run 022).
+# The aim is that of the marked nets, 15% under the limit: taken down to 0.19 ns on the estimate, the
+# extracted nets left 18 clock pins over it for the ECO, whose copies then did not settle in five rounds
+# (run 025).
 proc latest_sink_below {net} {
     set latest 0.0
     foreach iterm [$net getITerms] {
@@ -384,7 +409,7 @@ proc latest_sink_below {net} {
     return $latest
 }
 proc size_clock_cells_down {} {
-    set aim [expr {$::clock_slew_limit * (1.0 - $::slew_margin / 100.0)}]
+    set aim $::marked_clock_net_aim
     set smaller {clkbuf_16 clkbuf_8 clkinv_16 clkinv_8}
     set latest_of {}
     foreach clock [all_clocks] {
@@ -402,7 +427,8 @@ proc size_clock_cells_down {} {
         set input [sta::find_pin [$inst getName]/A]
         if {$input eq "NULL" || ![sta::is_clock $input]} continue
         set net [[output_of $inst] getNet]
-        if {$net eq "NULL"} continue
+        # a net marked do-not-touch keeps what it has, since it is held to a tighter aim and no repair follows
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
         set bound [tcl::mathfunc::min {*}[lmap clock [get_property $input clocks] { dict get $latest_of [get_name $clock] }]]
         $inst swapMaster [[ord::get_db] findMaster $prefix[dict get $smaller $size]]
         set worst 0.0
@@ -522,6 +548,15 @@ check_supplies
 check_macros
 estimate_parasitics -placement
 puts "clock pins over [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}] ns at $slow_corner: [llength [slow_clock_pins]]"
+# The repairs and legalisations since move the shared lane leaves' other flops, so their drivers are
+# judged again here.
+foreach item [slow_marked_clock_nets $marked_clock_net_aim] {
+    if {[lindex $item 0] ni $lane_leaves} continue
+    set driver [driver_of [$block findNet [lindex $item 0]]]
+    puts [format "dac lane leaf %s: %.3f ns at %s, driver %s" {*}$item $slow_corner [[$driver getMaster] getName]]
+    $driver swapMaster [[ord::get_db] findMaster $clock_root_cell]
+}
+estimate_parasitics -placement
 set slow_marked [slow_marked_clock_nets $marked_clock_net_aim]
 if {[llength $slow_marked]} { fail "clock nets marked do-not-touch over $marked_clock_net_aim ns at $slow_corner: $slow_marked" }
 

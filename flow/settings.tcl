@@ -122,7 +122,9 @@ set gate_branch_excluded {sky130_fd_sc_hd__clkinv_16}
 set marked_clock_net_aim 0.17
 set clock_gate_tile 600.0
 set clock_gate_spread 1000.0
-set clock_tree_trials {{0.17 0} {0.17 1} {0.19 0} {0.19 1}}
+# Trees built to 0.19 ns on the estimate left 30 to 64 clock pins over the aim on the extracted wires, and
+# the ECO's copies did not settle in eight rounds (run 025), so every trial aims at 0.17 ns.
+set clock_tree_trials {{0.17 0} {0.17 1}}
 set lane_buffer_cell sky130_fd_sc_hd__clkbuf_4
 set lane_scan_cell sky130_fd_sc_hd__buf_1
 set port_buffer_cell sky130_fd_sc_hd__buf_4
