@@ -32,7 +32,7 @@ proc violations {} {
     set setup [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene $::slow_corner] max] * 1e9)}]
     set hold [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene $::fast_corner] min] * 1e9)}]
     set sram_feeds [llength [slow_sram_pin_feeds]]
-    list $setup $hold $electrical $sram_feeds [llength [slow_clock_pins]]
+    list $setup $hold $electrical $sram_feeds [llength [slow_clock_pins]] [llength [slow_sram_pins]]
 }
 
 # each net's pins and their cells' places, to find the nets that the repairs change
@@ -74,7 +74,7 @@ proc legalise_around_marked {} {
 
 extract_corners
 set before [violations]
-puts [format "eco before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" {*}$before]
+puts [format "eco before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" {*}$before]
 
 # A round repairs on the extracted parasitics, routes what it changed and extracts again. The clock nets
 # are judged on the extracted wires alone, so a net that a round copies or resizes is judged again in the next.
@@ -126,7 +126,7 @@ while {$rounds < $eco_rounds && ([lindex $now 0] < 0 || [lindex $now 1] < 0 || [
     check_supplies
     extract_corners
     set now [violations]
-    puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" $rounds {*}$now]
+    puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" $rounds {*}$now]
 }
 set antennas [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
 set after [violations]
@@ -134,8 +134,8 @@ set after [violations]
 write_stage 7_eco
 
 set summary [open $report_dir/7_eco.rpt w]
-puts $summary [format "before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" {*}$before]
-puts $summary [format "after:  setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins" {*}$after]
+puts $summary [format "before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" {*}$before]
+puts $summary [format "after:  setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" {*}$after]
 puts $summary "rounds $rounds\nnets rerouted $changed\nrouter markers $markers\nantenna violations $antennas"
 set over [slow_clock_pins $clock_slew_limit]
 puts $summary "clock pins over $clock_slew_limit ns at $slow_corner [llength $over]"
@@ -155,3 +155,4 @@ if {$markers > 0} { fail "$markers router markers after the eco, see $report_dir
 if {$antennas > 0} { fail "$antennas antenna violations after the eco" }
 if {[llength $over]} { fail "[llength $over] clock pins over $clock_slew_limit ns at $slow_corner after the eco, see $report_dir/7_eco.rpt" }
 if {[llength $moved]} { fail "cells marked do-not-touch moved or removed by the eco: [lrange $moved 0 9]" }
+if {[lindex $after 5] > 0} { fail "[lindex $after 5] sram pins over $sram_pin_slew ns at $slow_corner after the eco" }
