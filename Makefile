@@ -385,7 +385,7 @@ SIGNOFF_OUT := build/signoff-runs
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci signoff signoff-function check-sram-scale check-sram-scale-case sram-paths
+.PHONY: ci signoff signoff-function check-sram-scale check-sram-scale-case sram-paths reset-arrival
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
@@ -424,6 +424,15 @@ sram-paths:
 	    SRAM_PATHS_RUN=$(SRAM_PATHS_RUN) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_SDC=constraints/func.sdc \
 	        openroad -no_init -no_splash -threads 4 -exit scripts/sram_paths.tcl > build/sram_paths_$$corner.log 2>&1 || status=1; \
 	    grep -vE '$(PNR_NOISE)' build/sram_paths_$$corner.log | sed -n '/^sram paths/,/^Startpoint/p' | grep -v '^Startpoint'; \
+	done; exit $$status
+
+# each reset's latest release at every unit, and its worst recovery and removal, at ss and ff
+reset-arrival:
+	@test -f $(SRAM_PATHS_RUN)/layout/final.odb || { echo "MISS: no sign-off layout in $(SRAM_PATHS_RUN)"; exit 1; }
+	@status=0; for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    RESET_ARRIVAL_RUN=$(SRAM_PATHS_RUN) RESET_ARRIVAL_CORNER=$$corner RESET_ARRIVAL_SDC=constraints/func.sdc \
+	        openroad -no_init -no_splash -threads 4 -exit scripts/reset_arrival.tcl > build/reset_arrival_$$corner.log 2>&1 || status=1; \
+	    grep -vE '$(PNR_NOISE)' build/reset_arrival_$$corner.log | sed -n '/^reset release/,$$p'; \
 	done; exit $$status
 
 # the whole sign-off on the final layout, then the project's own checks
