@@ -656,3 +656,82 @@ pin enabled by that port's select alone. The runs named are those of run 020.
      - sign-off slack at ff
      - passes: +0.143 ns at the macro inputs, +0.290 ns at the gates' enable
        pins, +0.094 ns worst hold of the design
+
+Findings on the release 1.2 layout
+==================================
+
+Release 1.2 (commit 5a6a313) was read again through its constraints, run
+records and layout. These findings come from that reading, and the fixes are
+release 1.3's. The figures in the last column are those of run 026.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - The macros were signed off at ss_100C_1v60 and ff_n40C_1v95 on their
+       typical view with a 10% derate on their delays and none on their checks,
+       while the kit's buf_4 is 1.86 times slower at ss and 0.68 times as fast
+       at ff. A read that the macro gives 0.4 ns after its edge at tt takes
+       about 0.9 ns at ss, and its 0.103 ns setup about 0.24 ns.
+     - serious
+     - The SDC scales the macro by the kit's own cells (specification, section
+       SRAM timing scale): 2.379 late on delays and setup checks, 0.427 early
+       on delays, and 0.083 ns of hold uncertainty at its clock pins, at every
+       corner. make check-sram-scale holds the SDC to the script's figures.
+     - run 023, sign-off slack and sdc, make check-sram-scale and its case
+     - passes: sign-off slack and sdc with the scale; grid read +1.544 ns at ss, macro input hold +0.137 ns at ff
+   * - L2
+     - The record of run 020 named a recovery check (core reset to DAC lane
+       2's divider, +1.003 ns) as the worst setup path. The worst was
+       u_grid/product_q[1][0] to u_grid/row_x_q[1][15] at +0.264 ns.
+     - minor
+     - The record is corrected, and the fall from run 017's +0.516 ns is
+       traced part by part.
+     - run 024
+     - done
+   * - L3
+     - Synthesis timed by ideal clocks and built the grid's 18-bit sums as
+       ripple chains of twelve fa_2 cells that just met the period, so the
+       tree's skew between a launching branch and a gated capturing branch
+       (0.38 ns there) left +0.264 ns.
+     - minor
+     - Synthesis builds core_clk and cfg_clk paths with 0.8 ns of setup
+       uncertainty, the tree's skew bound of 0.4 ns on top of the 0.4 ns of
+       the constraints.
+     - run 024, sign-off slack at ss
+     - passes: +0.605 ns worst (DAC ports), +0.730 ns register to register
+   * - L4
+     - The core reset reached the DAC dividers through the test mux and about
+       twenty buffers in series that electrical repair had strung, arriving at
+       8.06 ns at ss, with +1.003 ns of recovery on a half-cycle path.
+     - minor
+     - Leaves and region buffers are planned from where the pins stand and
+       marked do-not-touch (specification, section Reset distribution). The
+       roots' long nets from the synchronizer are still left to repair.
+     - run 025, sign-off recovery and removal at every corner and mode, the
+       reset testbench runs
+     - open: leaves and regions planned, the roots' nets still repair chains; recovery +1.450 ns at ss, removal +0.590 ns at ff
+   * - L5
+     - The root's input on the core_clk trunk read 0.193 ns at ss against the
+       0.2 ns limit, because a copy of the root also hung on the trunk.
+     - minor
+     - The root stands alone on the trunk and its first cells stand beside
+       it. The project's clock slew check holds every trunk pin to 0.18 ns.
+     - runs 022 and 024, make check-clock-slew
+     - passes: 0.157 ns at most on the trunk at ss in both modes
+   * - L6
+     - 113 of 270 clkbuf_16 cells met the slew limit one size down, so the
+       trees drew more than their loads need.
+     - minor
+     - After the tree is built each clkbuf_16 and clkinv_16 is taken to drive
+       8 wherever its net stays under 0.19 ns and the latest sink below it
+       comes no later than its clock's latest sink.
+     - run 022, sign-off power
+     - done: 189 clkbuf_16 and 80 clkinv_16 against 270 and 95; trees 8.80 against 8.99 mW

@@ -535,11 +535,13 @@ Not checked by the block
 
 * Metal fill and density, which the chip's fill sets. Sign-off's DRC notes the
   density rules and does not judge them.
-* The SRAM timing, which rests on the macro's typical view alone at every
-  corner, derated by 10% either way. Every slack on an SRAM pin is an estimate.
-  The slew at the address and mask pins is held to the macro Liberty's own
-  0.04 ns. Each of these pins is driven by a pair of clkinv_16, and the worst
-  reads 0.039 ns at ss_100C_1v60 (run 020).
+* The SRAM timing, which rests on the macro's typical view alone, scaled to
+  each corner by the kit's own cells: 2.379 late on its delays and setup
+  checks, 0.427 early on its delays, and 0.083 ns of hold uncertainty at its
+  clock pins (Syrma-DPD specification, section SRAM timing scale). Every slack
+  on an SRAM pin is an estimate. The slew at the address and mask pins is
+  held to the macro Liberty's own 0.04 ns. Each of these pins is driven by a pair of clkinv_16, and the
+  worst reads 0.0388 ns at ss_100C_1v60 (run 026).
 * The inside of the SRAM macros, which sign-off reads as black boxes.
 * Pin access of the abstract from a chip-level router and the models in a
   chip-level timer. The views were checked against the block's own layout and

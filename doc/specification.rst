@@ -325,7 +325,7 @@ signed. The main results are main X = sat16(P_x + res_X) and main Y = sat16(P_y
 
 The SRAM returns data half a cycle after the sampling edge, so the data capture at
 E_3 has about half a period. Its slack rests on the macro's typical-only view
-derated by 10% and is an estimate.
+scaled to the corner (section SRAM timing scale) and is an estimate.
 
 Subfield
 --------
@@ -874,6 +874,87 @@ to pass the synchronizer, 2 for the pointer synchronizer and 1 for the read
 pointer to follow, 7 core_clk cycles, taken as 8. The ADC clocks must run during
 the reset, because the lane's synchronizer and its flops clear on them.
 
+Reset distribution
+------------------
+
+Each synchronized reset (core and cfg) reaches its asynchronous set and reset
+pins through a tree that placement builds from where the pins stand after
+global placement. The test mux behind the synchronizer is found by query,
+through any buffer that timing-driven placement put after the last stage. A
+leaf buffer (buf_8) stands among a cluster of at most 32 pins of one unit
+within 250 um, and a cluster of fewer than four pins joins the nearest leaf. A
+leaf that stays over 0.5 ns at ss even as a buf_16 hands its farther pins to a
+second leaf. A region buffer (buf_8) drives up to ten neighbouring leaves
+within 400 um, whatever their unit. Up to four regions within 800 um share a
+root (buf_16) beside the mux. Leaves and regions, their nets and the mux's
+output net are marked do-not-touch and sized to 0.5 ns at ss on estimates from
+the extraction rules, half the data slew limit, since the routed nets read up
+to 1.7 times the estimate. Logic that reads a reset, such as the SRAM select
+terms and the FIFO hold, stays on synthesis' own nets and is repaired as data.
+
+.. list-table:: Reset trees on the release 1.3 layout
+   :header-rows: 1
+
+   * - Reset
+     - Pins
+     - Roots
+     - Region buffers
+     - Leaves
+   * - core_rst_n
+     - 1,404
+     - 4
+     - 15
+     - 81
+   * - cfg_rst_n
+     - 46
+     - 1
+     - 4
+     - 4
+
+The roots' nets are left to electrical repair, because the mux stands in the
+north band, up to 1.5 mm from the regions. That part of the distribution is
+not planned yet. Repair strings each root net out as a chain of up to
+seventeen small buffers and takes the roots down to clkbuf_1, so the core
+reset still reaches the far units late. Repeaters placed along the roots' way
+(one buf_16 every 500 um) planned those nets too, but every layout built with
+them left clock nets over the limit after the ECO's rounds (run 025).
+
+.. list-table:: Latest release of the core reset at each unit, ss_100C_1v60, func mode, from the core_clk edge at the port (make reset-arrival, run 026)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2 (ns)
+     - Release 1.3 (ns)
+   * - u_adapt
+     - 8.08
+     - 9.72
+   * - u_dac0 to u_dac3
+     - 6.93 to 8.06
+     - 7.74 to 7.80
+   * - u_fir
+     - 7.68
+     - 9.21
+   * - u_grid
+     - 6.04
+     - 8.43
+   * - u_mem
+     - 9.68
+     - 10.29
+   * - u_poly
+     - 6.54
+     - 6.97
+   * - u_step_in
+     - 8.10
+     - 7.80
+   * - u_subfield
+     - 5.44
+     - 7.37
+
+The core reset's worst recovery check, at the DAC dividers' falling edge, has
++1.450 ns at ss (release 1.2 +1.003 ns) and +4.291 ns at ff. Its worst removal
+check has +1.788 ns at ss and +0.590 ns at ff. The cfg reset reaches u_regs at
+9.32 ns at ss, with recovery +9.378 ns and removal +0.424 ns at ff.
+
 Timing
 ======
 
@@ -1217,6 +1298,14 @@ addr1[3:1] and csb1 on the east face, and addr0[7:1], csb0 and web0 on the west
 face. Every macro keeps a channel of at least 40 um on each face that carries
 pins, and each macro row is checked against the core width.
 
+Each macro's top edge stands 0.8 um above a line of the router's 6.9 um grid,
+and the macro then moves down by less than one met3 pitch (0.68 um) so that
+the side-face pins, met3 rectangles 0.38 um high, are centered on met3 tracks.
+Such a pin is then reached along its track from the channel. Off its track, it
+can be reached only by a via from the one met2 or met4 track over it, and a
+passing net that took that track sent grid bank G1's addr1[3] net 140 um round
+the macro's corner at 0.067 ns (run 025).
+
 .. list-table:: Macro rows against the 2,540 um core width
    :header-rows: 1
    :widths: 22 48 15 15
@@ -1362,9 +1451,11 @@ placed at the middle of its loads moved the long wire onto the input net, and
 in run 014 it left nine pins at up to 0.42 ns. A cell right below a gate is
 copied together with a copy of the gate, since a second inverter on the gate's
 output would take it to about 43 fF. A driver with one load moves that load
-halfway toward itself, where the load is a buffer, inverter or gate, so that the
-two nets share the wire. Moved right beside its driver, a leaf took the whole
-wire onto its own net and left its flops 200 um away (run 019). An inverter fed
+toward itself, where the load is a buffer, inverter or gate, until the load's
+own net is as long as the one it leaves, so that the two nets share the wire.
+Moved right beside its driver, a leaf took the whole wire onto its own net and
+left its flops 200 um away (run 019), and moved halfway whatever its own net, a
+cell in a chain of single loads left its own net 540 um long (run 025). An inverter fed
 straight from a clock port is never taken to clkinv_16, whose 38 fF at the
 port's buf_4 put adc1_clk at 0.229 ns (run 019). A driver whose own input pin is
 over the aim waits a round for the net above it, because a copy or a larger size
@@ -1411,12 +1502,13 @@ the gate passes exactly the edges at which the macro samples its select low. It
 passes the whole cycle, so the read that the macro makes after the falling edge
 completes as before. At every other edge the pin stays low. The gate adds about
 0.3 to 0.37 ns at ss between the tree and the pin, which the tree builder
-balances. On the layout of run 020 the grid read, launched by the falling edge
-after the gate and captured half a cycle later beside the banks, keeps +3.64 ns
-of setup slack at ss with the derates and 0.4 ns of uncertainty, the worst SRAM
-read +2.67 ns, and hold at ff is +0.143 ns at the macro inputs and +0.290 ns at
-the gates' enable pins (the flow's extraction, an estimate on the macro's
-typical view).
+balances. On the release 1.3 layout (run 026), with the macro scaled as the
+section SRAM timing scale gives, the grid read, launched by the falling edge
+after the gate and captured half a cycle later beside the banks, keeps +1.544 ns
+of setup slack at ss with 0.4 ns of uncertainty, the worst read into u_mem
++1.702 ns, and hold at ff is +0.137 ns at the macro inputs and +0.326 ns at the
+gates' enable pins (make sram-paths on the sign-off's extraction, an estimate
+on the macro's typical view).
 
 The macro samples its inputs at the rising edge of its clock pin and reads or
 writes at the falling edge only if the select that it sampled was low, and its

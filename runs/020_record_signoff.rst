@@ -1,6 +1,6 @@
-===================================
+====================================
 020 Whole sign-off of the SRAM gates
-===================================
+====================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6a639ff
 with an empty HOME, in 24 minutes: synthesis to the GDS, the whole sign-off,

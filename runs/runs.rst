@@ -210,7 +210,7 @@ The record of each run is in the file named in the first column.
      - 0
      - 1,937,628 (cells 411,928 and macros)
    * - 022_clock_trunk_sizes
-     - c36fe6d (layout B)
+     - 4fdcb39 (layout B)
      - GDS, sign-off slack and power, every project check
      - +0.616
      - 0.000
@@ -218,3 +218,39 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - not read
+   * - 023_sram_timing_scale
+     - 987c669 (layout of run 021)
+     - sign-off slack, sdc, constrained and exceptions with the scaled SRAM
+     - +0.264
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - 1,937,628 (cells 411,928 and macros)
+   * - 024_setup_margin_trunk
+     - 0fd0167 (layout 3)
+     - GDS, sign-off slack and power, every project check
+     - +0.634
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - not read
+   * - 025_reset_trees_pin_tracks
+     - def62fc (last layout)
+     - whole sign-off, all but the record check passed
+     - +0.605
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - 1,946,205 (cells 420,505 and macros)
+   * - 026_record_signoff
+     - 3c3ff6b
+     - whole sign-off (SIGNOFF PASS), every project check, record renewed
+     - +0.605
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - 1,946,205 (cells 420,505 and macros)
