@@ -11,11 +11,12 @@ This document gives what the chip team needs to place, supply, time and test
 the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
-Layout figures are from the final layout of run 020, whose record is in runs/.
-Figures of the views and their checks come from ``make views`` on that layout
-with the constraints of that run. The whole sign-off of run 020 ended SIGNOFF
-PASS, in a run without sign-off's release bars, and every check of the project
-passed, so ``make signoff`` exits 0 (section Listed misses).
+Layout figures are from the final layout of release 1.3 (run 026, which run
+027 rebuilt at the release commit), whose records are in runs/. Figures of the
+views come from ``make views`` of run 027. A figure that names run 020 was not
+measured again on the release 1.3 layout. The whole sign-off of runs 026 and
+027 ended SIGNOFF PASS, and every check of the project passed, so ``make
+signoff`` exits 0 (section Listed misses).
 
 Outline and pins
 ================
@@ -111,7 +112,7 @@ every 180 um. The first vccd1 strap lies 45 um and the first vssd1 strap 135 um
 above the block's south edge, and the block is placed on the chip at that
 alignment. Each strap is joined by vias to every met4 supply pin of its own rail
 that it crosses wholly, and these crossings are the block's only feed points.
-The layout of run 020 has 250 of them on vccd1 and 213 on vssd1.
+The layout of run 026 has 250 of them on vccd1 and 215 on vssd1.
 
 .. list-table:: Chip grid over the block
    :header-rows: 1
@@ -138,7 +139,7 @@ tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to tha
 of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
 the crossings to its cells, and the chip grid must keep its own drop to the
 crossings within the other 1.5%. The locked limits hold the block to its
-1.5% on each rail. The whole sign-off of run 020 measured 79.5 mW at the
+1.5% on each rail. The whole sign-off of run 026 measured 80.0 mW at the
 testbench workload, 46.6 mW of it in the SRAMs (40.0 mW of that the limits'
 allowance). Fed at the crossings alone, it gave a static drop of 0.70% (12.6 mV)
 on vccd1 and 0.67% (12.1 mV) on vssd1, both worst at u_tap_bank1/u_macro and
@@ -178,14 +179,14 @@ Clocks
 core_clk and cfg_clk must reach the block's pins from one generator with their
 rising edges aligned. Paths between them are timed with both clocks ideal at
 the pins, and their worst slacks set how far the chip may skew one pin against
-the other. Timed on the layout of run 020 in the model sessions of the views,
+the other. Timed on the layout of run 027 in the model sessions of the views,
 with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the tightest are
-the hold of core_clk to cfg_clk paths, 0.194 ns at ff_n40C_1v95, and the hold
-of cfg_clk to core_clk paths, 0.247 ns at ff_n40C_1v95. cfg_clk may therefore
-arrive at most 0.19 ns after core_clk and at most 0.24 ns before it. The
-insertion delay inside the block is about 2.72 ns at ss_100C_1v60 and 1.04 ns
-at ff_n40C_1v95 for core_clk, and 2.79 ns and 1.04 ns for cfg_clk (mean of the
-registers at the ports, sign-off report of run 020). The core_clk pin drives
+the hold of core_clk to cfg_clk paths, 0.171 ns at ff_n40C_1v95, and the hold
+of cfg_clk to core_clk paths, 0.279 ns at ff_n40C_1v95. cfg_clk may therefore
+arrive at most 0.17 ns after core_clk and at most 0.27 ns before it. The
+insertion delay inside the block is about 3.04 ns at ss_100C_1v60 and 1.16 ns
+at ff_n40C_1v95 for core_clk, and 3.10 ns and 1.15 ns for cfg_clk (mean of the
+registers at the ports, sign-off report of run 026). The core_clk pin drives
 one clkinv_8, which feeds a clkinv_16 that drives the trunk to a clkbuf_16
 root at the core's center. The cfg_clk pin drives one delay cell, so each pin
 presents the load of one small cell to the chip's clock tree.
@@ -210,9 +211,9 @@ each edge of its clock at the block's pins, so the chip must route a lane's
 clock and four data pins from their pads with matched delays. Each data bit
 passes a delay line beside its pin inside the block, and the lane's clock
 reaches its capture registers through its own small tree with no delay on it.
-On the layout of run 020 the lane clock reaches its capture registers at most
-1.065 ns after its pin on lane 0 and 1.007 ns on lane 1 at ss_100C_1v60,
-against the specification's 4.0 ns, with 0.046 and 0.023 ns of skew against
+On the layout of run 026 the lane clock reaches its capture registers at most
+2.368 ns after its pin on lane 0 and 1.770 ns on lane 1 at ss_100C_1v60,
+against the specification's 4.0 ns, with 0.083 and 0.021 ns of skew against
 0.5 ns (project's clock tree check). The crossings from the ADC
 clocks into core_clk and cfg_clk pass synchronizers and carry only a bound of
 one core_clk period inside the block, so they add nothing to the chip's
@@ -257,7 +258,7 @@ held high while the chains shift.
 Port budgets
 ============
 
-The sign-off of run 020 met these budgets in func mode at ss_100C_1v60 with 5%
+The sign-off of run 026 met these budgets in func mode at ss_100C_1v60 with 5%
 OCV, and the minimum delays at ff_n40C_1v95 too. The budgets of the step link,
 AXI4-Lite, shot bus and scan ports are delays outside the block counted from
 the mean clock arrival at the block's registers, which is later than the clock
@@ -316,8 +317,8 @@ and frame must lie within 0.5 ns of one another at both corners. The table of
 each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
 (dac_skew.txt). It gives two figures for each lane, the spread among early and
 among late arrivals, and the latest arrival of one pin against the earliest of
-another with the shared clock path credited. On run 020 the widest lane
-(dac0) reads 0.176 and 0.288 ns at ss_100C_1v60 and 0.067 and 0.103 ns at
+another with the shared clock path credited. On run 026 the widest lane
+reads 0.169 ns (dac1) and 0.284 ns at ss_100C_1v60 and 0.066 and 0.103 ns at
 ff_n40C_1v95.
 
 core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
@@ -331,7 +332,7 @@ Every flop is a scan flop in one of eight chains, each on one clock, so no chain
 crosses between asynchronous clocks. The chains are stitched by location, and
 falling-edge flops stand at the head of their chains.
 
-.. list-table:: Scan chains (run 020)
+.. list-table:: Scan chains (run 026)
    :header-rows: 1
    :widths: 16 20 16 48
 
@@ -551,7 +552,8 @@ Listed misses
 =============
 
 Nothing stands in signoff/pending, and tb/ holds no pending list. On the layout
-of run 020 none of the 7,569 clock pins is over the constraints' 0.2 ns clock-path limit at any
-corner in either mode, and the worst pin reads 0.193 ns at ss_100C_1v60,
-0.119 ns at tt_025C_1v80 and 0.090 ns at ff_n40C_1v95. Runs 014 to 016 and 019
+of run 026 none of the 7,815 clock pins is over the constraints' 0.2 ns
+clock-path limit at any corner in either mode, and the worst pin reads 0.190 ns
+at ss_100C_1v60, 0.120 ns at tt_025C_1v80 and 0.090 ns at ff_n40C_1v95. The
+core_clk trunk is held to 0.18 ns and reads 0.157 ns at most. Runs 014 to 016 and 019
 record the changes to the clock gates and clock nets that hold it.

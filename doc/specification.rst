@@ -1832,6 +1832,59 @@ workload, with the same run, window and power settings.
 The changes other than the SRAM clocks come from the new layout, whose trees,
 repairs and buffering differ in detail.
 
+Release 1.3
+-----------
+
+The release 1.3 layout (run 026) draws 80.0 mW on the same workload. Its
+clock trees, with their cells sized to the load, draw 8.80 mW against 8.99 mW,
+and the larger netlist that synthesis builds with room for the tree's skew
+takes the rest.
+
+.. list-table:: Power by kind, release 1.2 and release 1.3 (mW, make power-table)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - SRAM clocks
+     - 6.57
+     - 6.57
+     - 0.00
+   * - clock trees
+     - 8.99
+     - 8.80
+     - -0.19
+   * - clock gates
+     - 0.90
+     - 0.65
+     - -0.25
+   * - flops
+     - 7.75
+     - 7.52
+     - -0.24
+   * - buffers
+     - 4.02
+     - 4.94
+     - +0.92
+   * - logic
+     - 4.57
+     - 4.78
+     - +0.21
+   * - shot bus
+     - 6.73
+     - 6.75
+     - +0.02
+   * - limits' SRAM allowance
+     - 40.00
+     - 40.00
+     -
+   * - total
+     - 79.52
+     - 80.00
+     - +0.48
+
 Changes that no port shows
 ==========================
 

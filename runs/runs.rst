@@ -254,3 +254,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,946,205 (cells 420,505 and macros)
+   * - 027_release_1_3
+     - b1d04b9
+     - whole sign-off and release bars (both SIGNOFF PASS), every project check, views
+     - +0.605
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - 1,946,205 (cells 420,505 and macros)
