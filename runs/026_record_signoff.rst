@@ -51,6 +51,15 @@ The ten worst clock pins at ss are all on core_clk's clkbuf_2_0_0 and
 clkbuf_2_1_0 branches, from 0.187 to 0.190 ns, three of them below
 u_grid's address gate and two below u_fir's capture gate.
 
+The ten worst setup endpoints at ss in func mode are all DAC lane ports:
+dac1_frame +0.605, dac1_data[0] +0.607, dac2_data[1] +0.617, dac2_frame
++0.620, dac1_data[1] +0.634, dac2_data[0] +0.641, dac3_data[1] +0.654,
+dac3_data[0] +0.663, dac0_frame +0.663 and dac3_frame +0.670 ns. By class,
+the worst are: register to register +0.730 ns (u_grid/product_q[1][0] to
+u_grid/residual_y_q[15]), input ports +1.223 ns (shot_in[133]), falling-edge
+captures +1.224 ns, recovery +1.450 ns, SRAM reads +1.544 ns, gate enables
++2.250 ns and SRAM inputs +7.374 ns.
+
 Before and after
 ----------------
 

@@ -37,4 +37,4 @@ built again from a clean checkout with ``make finish``: it reached the GDS, and
 its final DEF equals release 1.2's.
 
 CI (``.ci/run``) passed on a clean clone of b1d04b9 with an empty HOME in
-5 min 23 s.
+5 min 23 s, and again on the recording commit 3e02c06 in 6 min 7 s.
