@@ -29,6 +29,8 @@ export SRAM_LEF_RUN := $(BUILD)/kit/sram.lef
 export CELL_LEF_RUN := $(BUILD)/kit/cells.lef
 
 export FLOW_BUILD := $(BUILD)
+# placement density of a neighbouring layout, empty for the flow's own
+export FLOW_PLACEMENT_DENSITY ?=
 export FLOW_DESIGN := $(DESIGN)
 
 # stage keys: a stage is redone when the content of its own inputs changes
@@ -38,7 +40,7 @@ KIT_KEY       := $(call hash,$(LIB_SRAM) $(SRAM_LEF) $(SRAM_GDS) $(CELL_LEF) Mak
 FLOORPLAN_KEY := $(call hash,flow/settings.tcl flow/common.tcl flow/floorplan.tcl flow/power.tcl $(SDC_FILES))
 SCAN_KEY      := $(call hash,flow/settings.tcl flow/common.tcl flow/scan.tcl)
 STITCH_KEY    := $(call hash,flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl)
-PLACE_KEY     := $(call hash,flow/settings.tcl flow/common.tcl flow/place.tcl $(SDC_FILES))
+PLACE_KEY     := $(call hash,flow/settings.tcl flow/common.tcl flow/place.tcl $(SDC_FILES))$(FLOW_PLACEMENT_DENSITY)
 EQUIV_KEY     := $(call hash,tools/equiv.yaml)
 
 .PHONY: all synth floorplan place equiv equiv-synth early check-floorplan check-floorplan-cases scan-shift scan-shift-cases \

@@ -67,7 +67,9 @@ set scan_out_buffer_cell sky130_fd_sc_hd__buf_2
 set scan_enable_fanout 64
 
 # placement
+# A neighbouring layout of the robustness test takes its density from the environment.
 set placement_density 0.45
+if {[info exists ::env(FLOW_PLACEMENT_DENSITY)] && $::env(FLOW_PLACEMENT_DENSITY) ne ""} { set placement_density $::env(FLOW_PLACEMENT_DENSITY) }
 
 # reset distribution
 # No repair mends the trees' nets, so they are sized to half the data limit on estimates from the
