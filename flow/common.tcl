@@ -305,8 +305,9 @@ proc split_clock_driver {inst} {
 # gate or an input port that the larger input would overload shares its loads with a copy instead. A
 # clkinv_16 on the adc1_clk port took it to 0.229 ns at ss (run 019). Nets and cells marked
 # do-not-touch stay as they are. With estimate none the parasitics that are loaded serve a single round;
-# otherwise the nets are estimated again after each of a few rounds. Returns {resized copied left}.
-proc repair_clock_nets {estimate} {
+# otherwise the nets are estimated again after each of a few rounds. An aim other than the default slew
+# margin can be given, and copies can be left out where no cell may move. Returns {resized copied left}.
+proc repair_clock_nets {estimate {aim ""} {copies 1}} {
     set sizes {clkbuf {1 2 4 8 16} buf {1 2 4 6 8 12 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16}}
     set block [ord::get_db_block]
     set resized 0
@@ -315,7 +316,7 @@ proc repair_clock_nets {estimate} {
     set rounds [expr {$estimate eq "none" ? 1 : 6}]
     for {set round 0} {$round < $rounds} {incr round} {
         set done {}
-        set slow [slow_clock_pins]
+        set slow [slow_clock_pins $aim]
         set slow_names [lmap pin $slow { get_full_name $pin }]
         set slow_nets [lsort -unique [lmap pin $slow { get_full_name [get_nets -quiet -of_objects $pin] }]]
         foreach pin $slow {
@@ -354,8 +355,10 @@ proc repair_clock_nets {estimate} {
                 if {$master ne $::clock_gate_cell} {
                     $inst swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
                     incr resized
-                } else {
+                } elseif {$copies} {
                     incr copied [split_clock_driver $inst]
+                } else {
+                    lappend left [get_full_name $net]
                 }
                 continue
             }
@@ -368,7 +371,7 @@ proc repair_clock_nets {estimate} {
             if {$next ne ""} {
                 $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
                 incr resized
-            } elseif {$input_fixed} {
+            } elseif {$input_fixed || !$copies} {
                 lappend left [get_full_name $net]
             } else {
                 incr copied [split_clock_driver $inst]
@@ -379,6 +382,38 @@ proc repair_clock_nets {estimate} {
         if {$estimate ne "none"} { estimate_parasitics $estimate }
     }
     return [list $resized $copied [llength [lsort -unique $left]]]
+}
+
+# Clock nets above the leaves carry the tree's spacing rule, those that repairs made included. Without it
+# the router lays signal wires beside them, and their routed edges came up to 1.30 times the global
+# routes' estimate, against 1.10 times with it (run 028). Nets that reach registers, gates' outputs among
+# them, keep the default rule, for pin access. Returns the nets given the rule.
+proc rule_clock_nets {} {
+    set block [ord::get_db_block]
+    set rules [$block getNonDefaultRules]
+    if {![llength $rules]} { fail "no spacing rule for clock nets in the database" }
+    set rule [lindex $rules 0]
+    set ruled {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+        set driver NULL
+        set loads 0
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            incr loads
+            if {![regexp {__(clk)?(buf|inv)_[0-9]+$|__clkdlybuf|__sdlclkp_} $master]} { set leaf 1 }
+        }
+        if {$driver eq "NULL" || !$loads || $leaf} continue
+        set pin [sta::find_pin [$driver getName]]
+        if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+        $net setNonDefaultRule $rule
+        lappend ruled $net
+    }
+    return $ruled
 }
 
 # Clock nets that no repair may change, those of cells or nets marked do-not-touch, are held to a tighter

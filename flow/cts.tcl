@@ -219,7 +219,8 @@ proc split_spread_gates {} {
 # with two branches, loaded the trunk to 0.193 ns at ss (run 022).
 proc build_tree {slew split} {
     if {$split} { split_spread_gates }
-    clock_tree_synthesis -max_skew $::clock_max_skew -clone_clock_gates -max_slew $slew -buf_list $::clock_tree_cells
+    clock_tree_synthesis -max_skew $::clock_max_skew -clone_clock_gates -max_slew $slew -buf_list $::clock_tree_cells \
+        -apply_ndr full
     size_clock_gates
     set root [$::block findInst core_clock_root]
     set first [driver_loads [[$root findITerm X] getNet]]
@@ -559,6 +560,8 @@ foreach item [slow_marked_clock_nets $marked_clock_net_aim] {
 estimate_parasitics -placement
 set slow_marked [slow_marked_clock_nets $marked_clock_net_aim]
 if {[llength $slow_marked]} { fail "clock nets marked do-not-touch over $marked_clock_net_aim ns at $slow_corner: $slow_marked" }
+
+puts "clock nets given the spacing rule after the tree: [llength [rule_clock_nets]]"
 
 write_stage 4_cts
 

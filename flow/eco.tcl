@@ -111,6 +111,10 @@ while {$rounds < $eco_rounds && ([lindex $now 0] < 0 || [lindex $now 1] < 0 || [
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         incr changed
     }
+    foreach net [rule_clock_nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
     global_route -end_incremental
     detailed_route -output_drc $report_dir/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
         -droute_time_limit $route_time_limit -verbose 1

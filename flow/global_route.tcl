@@ -21,6 +21,7 @@ proc overflow_edges {} {
     close $file
     return $count
 }
+puts "clock nets given the spacing rule: [llength [rule_clock_nets]]"
 file delete -force $report_dir/5_global_route_congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/5_global_route_congestion.rpt -verbose
 if {[overflow_edges]} {
@@ -47,12 +48,13 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -global_routing
 puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" {*}[sharpen_sram_pin_feeds -global_routing] $sram_feed_slew]
-puts [format "clock nets: %d drivers resized, %d copied, %d nets left to cells marked do-not-touch" {*}[repair_clock_nets -global_routing]]
+puts [format "clock nets: %d drivers resized, %d copied, %d nets left to cells marked do-not-touch" {*}[repair_clock_nets -global_routing $clock_route_aim]]
 puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
 
 # The repairs move and add cells, so the whole design is routed again on the legal placement; an
 # incremental route of the changed nets left a few gcell edges over capacity.
 detailed_placement
+puts "clock nets given the spacing rule after the repairs: [llength [rule_clock_nets]]"
 file delete -force $report_dir/5_global_route_congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/5_global_route_congestion.rpt
 if {[overflow_edges]} { fail "the second global route ends with overflow on [overflow_edges] gcell edges" }
@@ -68,9 +70,13 @@ estimate_parasitics -global_routing
 
 # sizing only, on the final routes; the few cells that it widens move a little, which the router follows
 repair_timing -setup -setup_margin $setup_margin -sequence size
+estimate_parasitics -global_routing
+puts [format "clock nets on the final routes: %d drivers resized, %d left over the aim" \
+    {*}[lrange [repair_clock_nets -global_routing $clock_route_aim 0] 0 end-1] [llength [slow_clock_pins $clock_route_aim]]]
 detailed_placement
 check_placement
 estimate_parasitics -global_routing
+puts "clock pins over $clock_route_aim ns at $slow_corner: [llength [slow_clock_pins $clock_route_aim]]"
 puts "clock pins over [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}] ns at $slow_corner: [llength [slow_clock_pins]]"
 
 write_stage 5_global_route

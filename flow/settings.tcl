@@ -145,6 +145,9 @@ set setup_margin 0.05
 set hold_margin 0.1
 
 # global route
+# The global routes' estimate of a clock net came within 1.08 times of the routed extraction for nine nets
+# in ten and 1.28 times at most (run 028), so clock nets leave this stage under 0.17 ns on it.
+set clock_route_aim 0.17
 set global_route_adjustments {met1 0 met2 0 met3 0 met4 0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
