@@ -1487,6 +1487,15 @@ through its input buffer and a small local tree, with no delay line, within 0.5
 ns of skew and 4.0 ns of insertion at ss. Hold at ff bounds the insertion
 further (section ADC capture window).
 
+The error FIFO's read side draws the lane's registers toward the adaptation
+logic. On the release 1.3 netlist global placement left them 900 um north of
+their pins, and the lane's tree ran up to them and back down to the capture
+flops, which put adc0_clk's insertion at 2.368 ns at ss and had hold repair put
+delay cells in front of the data lines. Global placement therefore holds every
+register and clock gate that a lane's clock reaches in a box over the ADC pins,
+200 um high and reaching 100 um beyond the outermost pin. The box is taken away
+before legalization, which would keep every other cell out of it.
+
 SRAM clock gates
 ----------------
 

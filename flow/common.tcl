@@ -114,6 +114,52 @@ proc keep_data_lines {} {
     if {$count != 8 * $::data_delay_stages} { fail "$count cells of $::data_delay_cell, only the data lines may use it" }
 }
 
+# adc lane sinks
+# The FIFO's read side draws a lane's registers toward u_adapt, and on the release 1.3 netlist global
+# placement left them 900 um north of their pins, so the lane's tree ran up to them and back down to the
+# capture flops. During global placement every register and clock gate that a lane's clock reaches is
+# therefore held in a box above the lanes' pins. The legaliser keeps every other cell out of such a box,
+# so the caller removes it again once global placement is done.
+proc adc_lane_region {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set region [odb::dbRegion_create $block adc_lanes]
+    set xs {}
+    foreach lane {0 1} {
+        foreach port [$block getBTerms] {
+            if {[regexp "^adc${lane}_(clk|data)" [$port getName]]} { lappend xs [[$port getBBox] xCenter] }
+        }
+        set sinks 0
+        set nets [list [[$block findBTerm adc${lane}_clk] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {__(clk)?(buf|inv)_[0-9]+$} $master]} {
+                    lappend nets [[output_of $inst] getNet]
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] ni {CLK CLK_N}} continue
+                if {[string match *__sdlclkp_* $master]} { lappend nets [[output_of $inst] getNet] }
+                $region addInst $inst
+                incr sinks
+            }
+        }
+        if {!$sinks} { fail "adc${lane}_clk reaches no register" }
+    }
+    set reach [expr {round($::adc_lane_reach * $dbu)}]
+    set x0 [expr {max([$core xMin], [tcl::mathfunc::min {*}$xs] - $reach)}]
+    set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + $reach)}]
+    set y1 [expr {[$core yMin] + round($::adc_lane_height * $dbu)}]
+    odb::dbBox_create $region $x0 [$core yMin] $x1 $y1
+    puts [format "adc lanes: %d clock sinks held within (%.1f %.1f) (%.1f %.1f)" [llength [$region getRegionInsts]] \
+        [expr {$x0 / double($dbu)}] [expr {[$core yMin] / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    return $region
+}
+
 # The tree builder gives each SRAM clock pin a leaf of its own and sizes some down to buf_1 for delay, and
 # tree repair does so again. Behind a buf_1 the pin saw 123 ps at tt_025C_1v80, against about 61 ps behind
 # a buf_2, so leaves of the weakest drive are taken to the next size.

@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 keep_data_lines
 
 # timing-driven global placement
+set adc_lanes [adc_lane_region]
 global_placement -timing_driven -density $placement_density
+odb::dbRegion_destroy $adc_lanes
 
 # adc data lines and capture registers
 # The placer strings a line out toward the lane's far registers, and its wires then add to the delay.

@@ -5,7 +5,9 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # first placement, which only gives the flops the places the chains are ordered by
+set adc_lanes [adc_lane_region]
 global_placement -density $placement_density
+odb::dbRegion_destroy $adc_lanes
 
 proc driver_of {net} {
     foreach bterm [$net getBTerms] {

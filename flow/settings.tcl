@@ -70,6 +70,8 @@ set scan_enable_fanout 64
 # A neighbouring layout of the robustness test takes its density from the environment.
 set placement_density 0.45
 if {[info exists ::env(FLOW_PLACEMENT_DENSITY)] && $::env(FLOW_PLACEMENT_DENSITY) ne ""} { set placement_density $::env(FLOW_PLACEMENT_DENSITY) }
+set adc_lane_reach 100.0
+set adc_lane_height 200.0
 
 # reset distribution
 # No repair mends the trees' nets, so they are sized to half the data limit on estimates from the
