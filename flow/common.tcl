@@ -346,6 +346,34 @@ proc split_clock_driver {inst} {
     return 1
 }
 
+# A driver that no repair may copy, because the net above it is marked do-not-touch, keeps its loads
+# behind a repeater halfway to them, so that each of the two nets carries half of the wire. The root's
+# first cells stand beside it, and one of them with a load 600 um away stayed at 0.255 ns through five
+# rounds of the ECO on a neighbouring layout (run 029). A single load that cannot move toward its driver,
+# since its own net is the longer, gets a repeater too. Returns 1 where a repeater was put in.
+proc repeat_clock_net {inst} {
+    set block [ord::get_db_block]
+    set net [[output_of $inst] getNet]
+    set loads [driver_loads_of $net]
+    if {![llength $loads]} { return 0 }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set box [$load getBBox]
+        set x [expr {$x + [$box xCenter] / double([llength $loads])}]
+        set y [expr {$y + [$box yCenter] / double([llength $loads])}]
+    }
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xCenter] + $x) / 2.0 / $dbu}]
+    set y [expr {([$box yCenter] + $y) / 2.0 / $dbu}]
+    set index 1
+    while {[$block findInst "[$inst getName]_repeater$index"] ne "NULL"} { incr index }
+    insert_buffer -net [$net getName] -buffer_cell $::clock_root_cell -location [list $x $y] \
+        -buffer_name "[$inst getName]_repeater$index" -net_name "[$net getName]_repeater$index"
+    return 1
+}
+
 # Clock nets over the aim at the slow corner are mended at their driver: a buffer or inverter is taken one
 # size up among its kind, and a driver already at its largest size, a clock gate, or an inverter behind a
 # gate or an input port that the larger input would overload shares its loads with a copy instead. A
@@ -417,10 +445,15 @@ proc repair_clock_nets {estimate {aim ""} {copies 1}} {
             if {$next ne ""} {
                 $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
                 incr resized
-            } elseif {$input_fixed || !$copies} {
+            } elseif {!$copies} {
                 lappend left [get_full_name $net]
+            } elseif {$input_fixed} {
+                incr copied [repeat_clock_net $inst]
             } else {
-                incr copied [split_clock_driver $inst]
+                # a single load that cannot move toward its driver gets a repeater instead
+                set split [split_clock_driver $inst]
+                if {!$split && [llength [driver_loads_of $db_net]] == 1} { set split [repeat_clock_net $inst] }
+                incr copied $split
             }
         }
         if {![llength $done]} break

@@ -155,6 +155,78 @@ foreach macro [$block getInsts] {
 global_connect
 detailed_placement
 
+# clock gate copies
+# A gate with registers in several places gets a copy for each group of them, placed among them; the
+# first group stays on the gate itself.
+proc copy_gate_for_groups {gate groups} {
+    set copy_index 0
+    foreach iterms $groups {
+        if {$copy_index == 0} {
+            set copy $gate
+        } else {
+            while {[$::block findInst "[$gate getName]_copy$copy_index"] ne "NULL"} { incr copy_index }
+            set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_copy$copy_index"]
+            foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set clock [odb::dbNet_create $::block "[[[$gate findITerm GCLK] getNet] getName]_copy$copy_index"]
+            [$copy findITerm GCLK] connect $clock
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $clock
+            }
+        }
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + [$box xCenter] / double($::dbu) / [llength $iterms]}]
+            set y [expr {$y + [$box yCenter] / double($::dbu) / [llength $iterms]}]
+        }
+        place_near $copy $x $y
+        incr copy_index
+    }
+}
+
+proc gate_loads {gate} {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# loads split in halves across the longer side of their box until each half holds at most count
+proc split_loads {iterms count} {
+    if {[llength $iterms] <= $count} { return [list $iterms] }
+    set points [lmap iterm $iterms { set box [[$iterm getInst] getBBox]; list $iterm [$box xCenter] [$box yCenter] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $points] / 2}]
+    set iterms [lmap point $points { lindex $point 0 }]
+    concat [split_loads [lrange $iterms 0 $half-1] $count] [split_loads [lrange $iterms $half end] $count]
+}
+
+# clock gates of many registers
+# A gate drives a single inverter, which the tree then fans out to all of the gate's registers. Behind the
+# two history shift gates of u_adapt, with 162 and 169 registers, that took five levels, and those
+# registers set core_clk's insertion at 3.514 ns (run 028). A gate of more registers than the settings
+# allow gets a copy for each group of them, split by place.
+proc split_large_gates {} {
+    set split 0
+    foreach gate [$::block getInsts] {
+        if {![string match *__sdlclkp_* [[$gate getMaster] getName]] || [$gate isDoNotTouch]} continue
+        set loads [gate_loads $gate]
+        if {[llength $loads] <= $::clock_gate_most} continue
+        copy_gate_for_groups $gate [split_loads $loads $::clock_gate_group]
+        incr split
+    }
+    global_connect
+    detailed_placement
+    return $split
+}
+
 # clock gates of spread registers
 # A gate whose registers spread over much of the die, such as the SRAM read capture beside all eight
 # banks, needs a deep branch of its own, which can set the insertion delay of the whole tree. Such a gate
@@ -170,8 +242,7 @@ proc split_spread_gates {} {
         set y0 [$core yMax]
         set x1 [$core xMin]
         set y1 [$core yMin]
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
+        foreach iterm [gate_loads $gate] {
             set box [[$iterm getInst] getBBox]
             set x0 [expr {min($x0, [$box xCenter])}]
             set y0 [expr {min($y0, [$box yCenter])}]
@@ -181,30 +252,7 @@ proc split_spread_gates {} {
                 [expr {([$box yCenter] - [$core yMin]) / $tile}]] $iterm
         }
         if {($x1 - $x0) + ($y1 - $y0) < $::clock_gate_spread * $::dbu} continue
-        set copy_index 0
-        dict for {key iterms} $groups {
-            if {$copy_index == 0} {
-                set copy $gate
-            } else {
-                set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy_index"]
-                foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-                set clock [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_copy$copy_index"]
-                [$copy findITerm GCLK] connect $clock
-                foreach iterm $iterms {
-                    $iterm disconnect
-                    $iterm connect $clock
-                }
-            }
-            set x 0.0
-            set y 0.0
-            foreach iterm $iterms {
-                set box [[$iterm getInst] getBBox]
-                set x [expr {$x + [$box xCenter] / double($::dbu) / [llength $iterms]}]
-                set y [expr {$y + [$box yCenter] / double($::dbu) / [llength $iterms]}]
-            }
-            place_near $copy $x $y
-            incr copy_index
-        }
+        copy_gate_for_groups $gate [dict values $groups]
     }
     global_connect
     detailed_placement
@@ -289,6 +337,8 @@ foreach {name master x y} $trunk_stages {
 global_connect
 detailed_placement
 foreach object $trunk_objects { $object setDoNotTouch 1 }
+
+puts "clock gates split by their register count: [split_large_gates]"
 
 # The tree builder's result moves by 0.2 ns or more with small changes of the placement, so the tree is
 # built for each of a few slew aims, with and without splitting the spread gates, and the one with the

@@ -81,6 +81,7 @@ puts [format "eco before: setup %.3f ns, hold %.3f ns, %d slew or capacitance vi
 set changed 0
 set markers 0
 set rounds 0
+set clock_repairs {0 0}
 set now $before
 while {$rounds < $eco_rounds && ([lindex $now 0] < 0 || [lindex $now 1] < 0 || [lindex $now 2] > 0 || [lindex $now 3] > 0 || [lindex $now 4] > 0)} {
     incr rounds
@@ -96,7 +97,9 @@ while {$rounds < $eco_rounds && ([lindex $now 0] < 0 || [lindex $now 1] < 0 || [
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     puts [format "clock gates: %d taken to the largest size, %d inverters behind them taken down" {*}[size_clock_gates]]
-    puts [format "clock nets: %d drivers resized, %d copied, %d nets left to cells marked do-not-touch" {*}[repair_clock_nets none]]
+    set repaired [repair_clock_nets none]
+    set clock_repairs [list [expr {[lindex $clock_repairs 0] + [lindex $repaired 0]}] [expr {[lindex $clock_repairs 1] + [lindex $repaired 1]}]]
+    puts [format "clock nets: %d drivers resized, %d copied, %d nets left to cells marked do-not-touch" {*}$repaired]
     puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" \
         {*}[sharpen_sram_pin_feeds none] $sram_feed_slew]
     puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
@@ -141,6 +144,7 @@ set summary [open $report_dir/7_eco.rpt w]
 puts $summary [format "before: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" {*}$before]
 puts $summary [format "after:  setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" {*}$after]
 puts $summary "rounds $rounds\nnets rerouted $changed\nrouter markers $markers\nantenna violations $antennas"
+puts $summary [format "clock nets repaired: %d drivers resized, %d copied" {*}$clock_repairs]
 set over [slow_clock_pins $clock_slew_limit]
 puts $summary "clock pins over $clock_slew_limit ns at $slow_corner [llength $over]"
 foreach pin [lrange $over 0 19] {

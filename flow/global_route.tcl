@@ -72,7 +72,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence size
 estimate_parasitics -global_routing
 puts [format "clock nets on the final routes: %d drivers resized, %d left over the aim" \
-    {*}[lrange [repair_clock_nets -global_routing $clock_route_aim 0] 0 end-1] [llength [slow_clock_pins $clock_route_aim]]]
+    [lindex [repair_clock_nets -global_routing $clock_route_aim 0] 0] [llength [slow_clock_pins $clock_route_aim]]]
 detailed_placement
 check_placement
 estimate_parasitics -global_routing

@@ -125,6 +125,8 @@ set gate_branch_excluded {sky130_fd_sc_hd__clkinv_16}
 # to 12% more than the flow's estimate on data nets (run 012).
 set marked_clock_net_aim 0.17
 set clock_gate_tile 600.0
+set clock_gate_most 64
+set clock_gate_group 48
 set clock_gate_spread 1000.0
 # Trees built to 0.19 ns on the estimate left 30 to 64 clock pins over the aim on the extracted wires, and
 # the ECO's copies did not settle in eight rounds (run 025), so every trial aims at 0.17 ns.
