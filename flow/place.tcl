@@ -51,12 +51,12 @@ foreach lane {0 1 2 3} {
 }
 
 # reset distribution
-# Repairs strung each synchronized reset out as a chain of slew buffers, sixteen in series before two dac
-# lanes on the release 1.2 layout. Each reset now reaches its asynchronous pins through a tree planned
-# from where they stand: a leaf buffer among each cluster of one unit's pins, a region buffer for up to
-# ten neighbouring leaves, and roots beside the synchronizer's mux. The tree's cells and nets and the
-# mux's output are marked do-not-touch, so that no later repair rebuilds them, and are sized here with
-# room for the routed wires. Logic that reads a reset stays on synthesis' own nets and is repaired as data.
+# Repairs strung each synchronized reset out as a chain of slew buffers, up to seventeen in series on a
+# root's net in release 1.3. Every net from the synchronizer's last stage to the asynchronous pins is now
+# planned here: leaf buffers among each cluster of one unit's pins, region buffers for neighbouring leaves,
+# roots beside the net's driver and repeaters along each root's way. The planned cells and the tree's
+# nets are marked do-not-touch, so that no later repair rebuilds them, and are sized with room for the
+# routed wires. Logic that reads a reset sits behind a tap buffer and is repaired as data.
 proc load_point {iterm} {
     set box [[$iterm getInst] getBBox]
     list $iterm [$box xCenter] [$box yCenter]
@@ -109,69 +109,141 @@ proc driven_slew {inst} {
     return $worst
 }
 
-proc plan_reset_tree {synchronizer} {
+proc sequential {inst} {
+    if {[[$inst getMaster] isBlock]} { return 1 }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} { return 1 }
+    }
+    return 0
+}
+
+proc asynchronous {iterm} { expr {[[$iterm getMTerm] getName] in {RESET_B SET_B}} }
+
+# the combinational cells from a last stage forward that lead on to an asynchronous pin
+proc reset_cone {last} {
     set block [ord::get_db_block]
-    set prefix [string range $synchronizer 2 end]
-    set last [sta::sta_to_db_inst [get_cells $synchronizer/stage3_q*]]
-    # timing-driven placement may have buffered the last stage's output
-    set mux NULL
-    set nets [list [[$last findITerm Q] getNet]]
-    while {$mux eq "NULL" && [llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match *__mux2_* $master]} { set mux [$iterm getInst] }
-            if {[regexp {__buf_[0-9]+$} $master]} { lappend nets [[output_of [$iterm getInst]] getNet] }
+    set behind {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[asynchronous $iterm] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
         }
     }
-    if {$mux eq "NULL"} {
-        fail "no test mux behind $synchronizer: [$last getName] drives [lmap iterm [[[$last findITerm Q] getNet] getITerms] { [[$iterm getInst] getMaster] getName }]"
-    }
-    set source [[$mux findITerm X] getNet]
-
-    # asynchronous pins behind the mux, also through buffers and inverter pairs
-    set pins {}
-    set nets [list $source 0]
     while {[llength $nets]} {
-        set nets [lassign $nets net inversions]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-                if {$inversions % 2} { fail "[$inst getName] takes $synchronizer inverted at an asynchronous pin" }
-                lappend pins $iterm
-            } elseif {[regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> clock kind]} {
-                lappend nets [[output_of $inst] getNet] [expr {$inversions + ($kind eq "inv")}]
-            }
+        set nets [lassign $nets net]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [dict exists $behind $driver] || [sequential $driver]} continue
+        dict set behind $driver 1
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
         }
     }
+    set cone {}
+    set nets [list [[$last findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach inst [driver_loads_of $net] {
+            if {![dict exists $behind $inst] || $inst in $cone} continue
+            lappend cone $inst
+            lappend nets [[output_of $inst] getNet]
+        }
+    }
+    return $cone
+}
 
-    # a leaf for each cluster of a unit's pins
+# Placed cell centres, where a repeater may stand. Global placement leaves some cells over the macros,
+# where legalization would move a repeater far from its line, so those are left out.
+proc cell_points {} {
+    set macros {}
+    set points {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        set covered 0
+        foreach macro $macros {
+            if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} { set covered 1 }
+        }
+        if {!$covered} { lappend points $x $y }
+    }
+    return $points
+}
+
+proc nearest_cell_point {x y} {
+    set best {}
+    set distance Inf
+    foreach {point_x point_y} $::reset_cell_points {
+        set here [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$here < $distance} {
+            set distance $here
+            set best [list $point_x $point_y]
+        }
+    }
+    return $best
+}
+
+# Repeaters go in on the straight line from a root to the cell that its net drives, no more than the
+# spacing apart; the last one takes over the root's loads.
+proc reset_repeaters {root master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set loads [lmap iterm [[[output_of $root] getNet] getITerms] { if {[$iterm isInputSignal]} { load_point $iterm } else continue }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $loads { lindex $point 1 }]] / double([llength $loads])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $loads { lindex $point 2 }]] / double([llength $loads])}]
+    set root_x [[$root getBBox] xCenter]
+    set root_y [[$root getBBox] yCenter]
+    set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+    set count [expr {int(ceil($distance / $::reset_repeater_spacing)) - 1}]
+    set names {}
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set share [expr {double($index) / ($count + 1)}]
+        lassign [nearest_cell_point [expr {$root_x + $share * ($x - $root_x)}] [expr {$root_y + $share * ($y - $root_y)}]] point_x point_y
+        set name [$root getName]_repeater$index
+        set current [lmap iterm [[[output_of $root] getNet] getITerms] { if {[$iterm isInputSignal]} { load_point $iterm } else continue }]
+        set input [reset_buffer $name $master $current]
+        [lindex $input 0] connect [[output_of $root] getNet]
+        [$block findInst $name] setLocation [expr {round($point_x)}] [expr {round($point_y)}]
+        lappend names $name
+    }
+    return $names
+}
+
+# leaves, regions, roots and repeaters from a tree net to its loads
+proc plan_reset_branch {label source loads stem} {
+    set block [ord::get_db_block]
+    set driver [driver_of $source]
+    set cells {}
+
+    # a leaf for each cluster of a unit's loads; a branch of no more than one leaf's loads gives every
+    # cluster a leaf of its own
     set units {}
-    foreach iterm $pins {
+    foreach iterm $loads {
         set path [split [string map {\\ {}} [[$iterm getInst] getName]] /]
         dict lappend units [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}] [load_point $iterm]
     }
-    set cells {}
+    set least [expr {[llength $loads] > $::reset_leaf_fanout ? $::reset_leaf_least : 1}]
     set leaves {}
     set strays {}
     dict for {unit points} $units {
         set index 0
         foreach cluster [split_by_place $points $::reset_leaf_fanout $::reset_leaf_span] {
-            if {[llength $cluster] < $::reset_leaf_least} {
+            if {[llength $cluster] < $least} {
                 set strays [concat $strays $cluster]
                 continue
             }
-            set name ${prefix}_[regsub {^u_} $unit {}]_leaf$index
-            lappend leaves [reset_buffer $name $::reset_buffer_cell $cluster]
+            set name ${label}[regsub {^u_} $unit {}]_leaf$index
+            lappend leaves [list {*}[reset_buffer $name $::reset_buffer_cell $cluster] $unit]
             lappend cells $name
             incr index
         }
     }
-    if {![llength $leaves]} { fail "$synchronizer has no cluster of $::reset_leaf_least pins" }
+    if {![llength $leaves]} { fail "$label has no cluster of $least loads" }
 
-    # A pin that stands apart from the rest of its unit joins the nearest leaf of any unit.
+    # A load that stands apart from the rest of its unit joins the nearest leaf of any unit.
     foreach point $strays {
         lassign $point iterm x y
         set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves { list [expr {hypot([lindex $leaf 1] - $x, [lindex $leaf 2] - $y)}] [lindex $leaf 0] }]] 0 1]
@@ -179,7 +251,7 @@ proc plan_reset_tree {synchronizer} {
         $iterm connect [[output_of [$nearest getInst]] getNet]
     }
 
-    # A leaf that stays over the aim at the largest size shares its farther pins with a second leaf.
+    # A leaf that stays over the aim at the largest size shares its farther loads with a second leaf.
     set largest [[ord::get_db] findMaster $::reset_root_cell]
     set smallest [[ord::get_db] findMaster $::reset_buffer_cell]
     for {set round 0} {$round < 4} {incr round} {
@@ -195,7 +267,7 @@ proc plan_reset_tree {synchronizer} {
             }
             set halves [split_by_place $points [expr {([llength $points] + 1) / 2}] 1e6]
             set name [$inst getName]_split$round
-            lappend leaves [reset_buffer $name $::reset_root_cell [lindex $halves end]]
+            lappend leaves [list {*}[reset_buffer $name $::reset_root_cell [lindex $halves end]] [lindex $leaf 3]]
             lappend cells $name
             incr split
         }
@@ -203,46 +275,159 @@ proc plan_reset_tree {synchronizer} {
     }
     foreach leaf $leaves { [[lindex $leaf 0] getInst] swapMaster $smallest }
 
-    # a region buffer for neighbouring leaves, whatever their unit, and roots beside the mux
+    # Region buffers for neighbouring leaves, whatever their unit, and roots beside the driver. The units
+    # that capture the reset on the falling edge have regions and roots of their own.
+    set groups [dict create own {} shared {}]
+    foreach leaf $leaves {
+        dict lappend groups [expr {[lindex $leaf 3] in $::reset_own_branch_units ? "own" : "shared"}] [lrange $leaf 0 2]
+    }
     set regions {}
-    foreach group [split_by_place $leaves $::reset_region_fanout $::reset_region_span] {
-        set name ${prefix}_region[llength $regions]
-        lappend regions [reset_buffer $name $::reset_buffer_cell $group]
+    set roots {}
+    set own_roots 0
+    foreach kind {own shared} {
+        set kind_regions {}
+        if {![llength [dict get $groups $kind]]} continue
+        foreach group [split_by_place [dict get $groups $kind] $::reset_region_fanout $::reset_region_span] {
+            set name ${label}region[llength $regions]
+            set region [reset_buffer $name $::reset_buffer_cell $group]
+            lappend regions $region
+            lappend kind_regions $region
+            lappend cells $name
+        }
+        foreach group [split_by_place $kind_regions $::reset_root_fanout $::reset_root_span] {
+            set name ${label}root[llength $roots]
+            reset_buffer $name $::reset_root_cell $group
+            set root [$block findInst $name]
+            [$root findITerm A] connect $source
+            $root setLocation {*}[$driver getLocation]
+            lappend roots $root
+            lappend cells $name
+        }
+        if {$kind eq "own"} { set own_roots [llength $roots] }
+    }
+    foreach root $roots {
+        set cells [concat $cells [reset_repeaters $root $::reset_root_cell]]
+    }
+
+    # A logic cell drives its roots through a stem beside it, since a mux2i_4 read 0.75 ns into four roots.
+    # The mux keeps only the roots of the falling-edge units and hands the others to a stem.
+    set stemmed [expr {$stem ? $roots : [lrange $roots $own_roots end]}]
+    if {[llength $stemmed] > 1 || (!$stem && $own_roots && [llength $stemmed])} {
+        set name ${label}stem
+        reset_buffer $name $::reset_root_cell [lmap root $stemmed { load_point [$root findITerm A] }]
+        [[$block findInst $name] findITerm A] connect $source
+        [$block findInst $name] setLocation {*}[$driver getLocation]
         lappend cells $name
     }
+    list [llength $loads] [llength $roots] [llength $regions] [llength $leaves] [llength $strays] $cells
+}
+
+proc plan_reset_tree {synchronizer} {
+    set block [ord::get_db_block]
+    set prefix [string range $synchronizer 2 end]
+    set last [sta::sta_to_db_inst [get_cells $synchronizer/stage3_q*]]
+
+    # Timing-driven placement buffers the reset's nets. Those buffers go, and the cone is taken again.
+    set removed 0
+    foreach inst [reset_cone $last] {
+        if {![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[output_of $inst] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    set cone [reset_cone $last]
+    set mux NULL
+    foreach inst $cone {
+        if {[string match *__mux2_* [[$inst getMaster] getName]] && [[$inst findITerm A0] getNet] ne "NULL"} {
+            foreach input {A0 A1} {
+                if {[driver_of [[$inst findITerm $input] getNet]] eq $last} { set mux $inst }
+            }
+        }
+    }
+    if {$mux eq "NULL"} {
+        fail "no test mux behind $synchronizer: [$last getName] drives [lmap inst [driver_loads_of [[$last findITerm Q] getNet]] { [$inst getMaster] getName }]"
+    }
     $mux swapMaster [[ord::get_db] findMaster $::reset_mux_cell]
-    set roots {}
-    foreach group [split_by_place $regions $::reset_root_fanout $::reset_root_span] {
-        set name ${prefix}_root[llength $roots]
-        reset_buffer $name $::reset_root_cell $group
-        set root [$block findInst $name]
-        [$root findITerm A] connect $source
-        $root setLocation {*}[$mux getLocation]
-        lappend roots $root
+
+    if {[dict exists $::reset_last_stage_cells $synchronizer]} {
+        $last swapMaster [[ord::get_db] findMaster [dict get $::reset_last_stage_cells $synchronizer]]
+    }
+
+    # Each tree net keeps its loads on the tree. Other readers go behind a tap beside the driver. The mux
+    # drives its pins through a planned tree, and the tree's other logic cells drive theirs directly where
+    # they stand within a leaf's span and through a branch of their own where they stand farther away.
+    set summary {}
+    set cells {}
+    set taps {}
+    set sources [concat $last $cone]
+    foreach driver $sources {
+        set source [[output_of $driver] getNet]
+        set loads {}
+        set others {}
+        foreach iterm [$source getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[asynchronous $iterm] || [$iterm getInst] in $cone} {
+                lappend loads $iterm
+            } else {
+                lappend others [load_point $iterm]
+            }
+        }
+        if {[llength $others]} {
+            set name ${prefix}_tap[llength $taps]
+            reset_buffer $name $::reset_tap_cell $others
+            set tap [$block findInst $name]
+            [$tap findITerm A] connect $source
+            $tap setLocation {*}[$driver getLocation]
+            lappend taps $tap
+        }
+        if {$driver eq $mux} {
+            set branch [plan_reset_branch ${prefix}_ $source $loads 0]
+        } else {
+            set far {}
+            lassign [$driver getLocation] x y
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                if {abs($load_x - $x) + abs($load_y - $y) > $::reset_leaf_span * [$block getDbUnitsPerMicron]} { lappend far $iterm }
+            }
+            if {![llength $far]} continue
+            set branch [plan_reset_branch ${prefix}_branch[llength $summary]_ $source $far 1]
+        }
+        lappend summary [list [$driver getName] {*}[lrange $branch 0 4]]
+        set cells [concat $cells [lindex $branch 5]]
     }
 
     # buffers that placement had put on the reset now drive logic alone or nothing
-    set removed [remove_unloaded_buffers]
+    incr removed [remove_unloaded_buffers]
 
-    # each buffer one size up while the pins that it drives are over the aim
-    set sizes {2 4 6 8 12 16}
+    # each buffer and logic cell one size up while the pins that it drives are over the aim
+    set sizes {1 2 4 6 8 12 16}
     set insts [lmap name $cells { $block findInst $name }]
     for {set round 0} {$round < [llength $sizes]} {incr round} {
         estimate_parasitics -placement
         set resized 0
-        foreach inst $insts {
+        foreach inst [concat $last $cone $insts] {
             if {[driven_slew $inst] <= $::reset_slew_aim} continue
             regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem size
-            set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-            if {$next eq ""} continue
-            $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
-            incr resized
+            foreach next [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+                set master [[ord::get_db] findMaster ${stem}$next]
+                if {$master eq "NULL"} continue
+                $inst swapMaster $master
+                incr resized
+                break
+            }
         }
         if {!$resized} break
     }
     estimate_parasitics -placement
     set worst 0.0
-    foreach inst [concat $mux $insts] {
+    foreach inst [concat $sources $insts] {
         set slew [driven_slew $inst]
         if {$slew > $worst} {
             set worst $slew
@@ -254,19 +439,21 @@ proc plan_reset_tree {synchronizer} {
             [[$worst_inst getMaster] getName] $::reset_slew_aim]
     }
 
-    # The mux itself stays free, so that the port buffer can still be put ahead of it.
+    # The tree's logic cells stay free, so that the port buffer can still be put ahead of the mux.
     set dbu [$block getDbUnitsPerMicron]
-    foreach inst [concat $mux $insts $roots] {
-        if {$inst ni $roots} {
-            if {$inst ne $mux} { $inst setDoNotTouch 1 }
-            [[output_of $inst] getNet] setDoNotTouch 1
-        }
+    foreach inst [concat $sources $insts] {
+        if {$inst in $insts} { $inst setDoNotTouch 1 }
+        [[output_of $inst] getNet] setDoNotTouch 1
         lassign [$inst getLocation] x y
         lappend ::reset_cells [format "%-34s %-26s %7.1f %7.1f %5d %6.3f" [$inst getName] [[$inst getMaster] getName] \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength [[[output_of $inst] getNet] getITerms]] - 1}] [driven_slew $inst]]
     }
-    format "%s: %d pins in %d units, %d roots, %d regions, %d leaves (%d pins taken by a leaf of a nearer unit), worst slew %.3f ns at ss, %d unloaded buffers removed" \
-        $synchronizer [llength $pins] [dict size $units] [llength $roots] [llength $regions] [llength $leaves] [llength $strays] $worst $removed
+    set lines [list [format "%s: %d cells planned, %d logic cells, %d taps, worst slew %.3f ns at ss, %d buffers removed" \
+        $synchronizer [llength $insts] [llength $cone] [llength $taps] $worst $removed]]
+    foreach branch $summary {
+        lappend lines [format "  from %s: %d loads, %d roots, %d regions, %d leaves (%d loads taken by a leaf of a nearer unit)" {*}$branch]
+    }
+    join $lines \n
 }
 
 # The trees are sized on estimates from the extraction rules, which come near the routed wires, and the
@@ -274,6 +461,7 @@ proc plan_reset_tree {synchronizer} {
 # estimate from the stage's own values.
 set_extraction_rules_file $rc_rules_slow
 set reset_cells {}
+set reset_cell_points [cell_points]
 set report [open $report_dir/3_place_resets.rpt w]
 foreach synchronizer $reset_synchronizers {
     puts $report [plan_reset_tree $synchronizer]

@@ -80,15 +80,21 @@ set reset_synchronizers {u_core_reset u_cfg_reset}
 set reset_buffer_cell sky130_fd_sc_hd__buf_8
 set reset_root_cell sky130_fd_sc_hd__buf_16
 set reset_mux_cell sky130_fd_sc_hd__mux2_8
+# The core reset's last stage drives the mux, the early reset's gate and a tap, which took 0.81 ns as an
+# sdfxtp_2. The cfg reset's stays as synthesized, since its removal at step_ready fell to +0.047 ns at ff
+# with an sdfxtp_4.
+set reset_last_stage_cells {u_core_reset sky130_fd_sc_hd__sdfxtp_4}
+set reset_tap_cell sky130_fd_sc_hd__buf_4
 set reset_leaf_fanout 32
 set reset_leaf_span 250.0
 set reset_leaf_least 4
 set reset_region_fanout 10
 set reset_region_span 400.0
 set reset_root_fanout 4
-# The roots stand beside the synchronizer and their nets run up to 1.5 mm to their regions, so they are
-# left to electrical repair, which buffers a net of a few loads along its length rather than in a chain.
-set reset_root_span 800.0
+set reset_root_span 400.0
+set reset_repeater_spacing 500.0
+# The DAC dividers capture on the falling edge, so their recovery check has half a cycle.
+set reset_own_branch_units {u_dac0 u_dac1 u_dac2 u_dac3}
 set reset_slew_aim 0.5
 
 # corners
