@@ -387,7 +387,7 @@ SIGNOFF_OUT := build/signoff-runs
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci signoff signoff-function check-sram-scale check-sram-scale-case sram-paths reset-arrival
+.PHONY: ci signoff signoff-function check-sram-scale check-sram-scale-case sram-paths reset-arrival reset-tree-case
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
@@ -428,14 +428,37 @@ sram-paths:
 	    grep -vE '$(PNR_NOISE)' build/sram_paths_$$corner.log | sed -n '/^sram paths/,/^Startpoint/p' | grep -v '^Startpoint'; \
 	done; exit $$status
 
-# each reset's latest release at every unit, and its worst recovery and removal, at ss and ff
+# each reset tree's cells, which fail where one came from repair, then each reset's latest release at
+# every unit and its worst recovery and removal, at ss and ff in both modes
+RESET_ARRIVAL_DEF ?= $(SRAM_PATHS_RUN)/layout/final.def
+RESET_ARRIVAL_SESSION = openroad -no_init -no_splash -threads 4 -exit scripts/reset_arrival.tcl
+
 reset-arrival:
 	@test -f $(SRAM_PATHS_RUN)/layout/final.odb || { echo "MISS: no sign-off layout in $(SRAM_PATHS_RUN)"; exit 1; }
-	@status=0; for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	    RESET_ARRIVAL_RUN=$(SRAM_PATHS_RUN) RESET_ARRIVAL_CORNER=$$corner RESET_ARRIVAL_SDC=constraints/func.sdc \
-	        openroad -no_init -no_splash -threads 4 -exit scripts/reset_arrival.tcl > build/reset_arrival_$$corner.log 2>&1 || status=1; \
-	    grep -vE '$(PNR_NOISE)' build/reset_arrival_$$corner.log | sed -n '/^reset release/,$$p'; \
-	done; exit $$status
+	@test -f $(RESET_ARRIVAL_DEF) || { echo "MISS: no layout $(RESET_ARRIVAL_DEF)"; exit 1; }
+	@status=0; \
+	RESET_ARRIVAL_DEF=$(RESET_ARRIVAL_DEF) $(RESET_ARRIVAL_SESSION) > build/reset_trees.log 2>&1 || status=1; \
+	grep -vE '$(PNR_NOISE)' build/reset_trees.log | sed -n '/^reset tree/,$$p'; \
+	for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    RESET_ARRIVAL_RUN=$(SRAM_PATHS_RUN) RESET_ARRIVAL_CORNER=$$corner RESET_ARRIVAL_SDC=constraints/$$mode.sdc \
+	        $(RESET_ARRIVAL_SESSION) > build/reset_arrival_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -vE '$(PNR_NOISE)' build/reset_arrival_$${mode}_$$corner.log | sed -n '/^reset release/,$$p'; \
+	done; done; exit $$status
+
+# A planned tree cell that carries a repair buffer's name must fail the tree check.
+RESET_TREE_CASE := tests/cases/reset_tree_repair_name.sed
+
+reset-tree-case:
+	@test -f $(RESET_ARRIVAL_DEF) || { echo "MISS: no layout $(RESET_ARRIVAL_DEF)"; exit 1; }
+	@mkdir -p build/reset_tree_case
+	@sed -f $(RESET_TREE_CASE) $(RESET_ARRIVAL_DEF) > build/reset_tree_case/final.def
+	@cmp -s build/reset_tree_case/final.def $(RESET_ARRIVAL_DEF) && { echo "$(RESET_TREE_CASE) changes nothing"; exit 1; } || true
+	@expected=$$(sed -n '1s/^# expect: //p' $(RESET_TREE_CASE)); \
+	test -n "$$expected" || { echo "$(RESET_TREE_CASE) names no expected miss"; exit 1; }; \
+	if RESET_ARRIVAL_DEF=build/reset_tree_case/final.def $(RESET_ARRIVAL_SESSION) > build/reset_tree_case/check.log 2>&1; then \
+	    echo "$(RESET_TREE_CASE): check passed"; exit 1; fi; \
+	grep -qE "$$expected" build/reset_tree_case/check.log || { echo "$(RESET_TREE_CASE): failed without '$$expected'"; exit 1; }; \
+	echo "$(RESET_TREE_CASE): $$(grep -m1 -E "$$expected" build/reset_tree_case/check.log)"
 
 # the whole sign-off on the final layout, then the project's own checks
 signoff: finish
