@@ -878,21 +878,44 @@ Reset distribution
 ------------------
 
 Each synchronized reset (core and cfg) reaches its asynchronous set and reset
-pins through a tree that placement builds from where the pins stand after
-global placement. The test mux behind the synchronizer is found by query,
-through any buffer that timing-driven placement put after the last stage. A
-leaf buffer (buf_8) stands among a cluster of at most 32 pins of one unit
-within 250 um, and a cluster of fewer than four pins joins the nearest leaf. A
-leaf that stays over 0.5 ns at ss even as a buf_16 hands its farther pins to a
-second leaf. A region buffer (buf_8) drives up to ten neighbouring leaves
-within 400 um, whatever their unit. Up to four regions within 800 um share a
-root (buf_16) beside the mux. Leaves and regions, their nets and the mux's
-output net are marked do-not-touch and sized to 0.5 ns at ss on estimates from
-the extraction rules, half the data slew limit, since the routed nets read up
-to 1.7 times the estimate. Logic that reads a reset, such as the SRAM select
-terms and the FIFO hold, stays on synthesis' own nets and is repaired as data.
+pins through a tree that placement plans in full, from the synchronizer's last
+stage to the pins, from where the pins stand after global placement. The tree
+is every cell from the last stage forward that leads on to an asynchronous pin:
+the test mux, the gate and mux of the early reset, the AND of both early resets
+at step_ready, and the planned buffers. Buffers that timing-driven placement
+put on these nets are removed before the tree is planned.
 
-.. list-table:: Reset trees on the release 1.3 layout
+The test mux drives the reset's own pins. A leaf buffer (buf_8) stands among a
+cluster of at most 32 pins of one unit within 250 um, and a cluster of fewer
+than four pins joins the nearest leaf. A leaf that stays over 0.5 ns at ss even
+as a buf_16 hands its farther pins to a second leaf. A region buffer (buf_8)
+drives up to ten neighbouring leaves within 400 um, whatever their unit, and a
+root (buf_16) beside the mux drives up to four regions within 400 um. A root
+whose regions stand more than 500 um away reaches them through buf_16 repeaters
+on the straight line toward them, no more than 500 um apart. The DAC dividers
+capture on the falling edge of core_clk, so their recovery check has half a
+cycle. The DAC lanes' leaves therefore have regions and a root of their own,
+which the mux drives directly, and the other roots hang on a stem buffer
+(buf_16) beside the mux. The core reset's last stage is an sdfxtp_4.
+
+The other logic cells of the tree drive loads within 250 um directly. Farther
+loads, such as the SRAM select flops on the early reset, are reached through a
+branch planned in the same way, in which every cluster has a leaf of its own
+when the branch holds at most 32 loads, and whose roots hang on a stem. Logic
+that reads a reset (the SRAM select terms and the FIFO hold) stands behind a
+tap buffer (buf_4) beside the cell that drives the tree net, and is repaired
+as data. The planned cells and every net of the tree are marked do-not-touch,
+and are sized to 0.5 ns at ss on estimates from the extraction rules, half the
+data slew limit, since the routed nets read up to 1.7 times the estimate. The
+tree's logic cells are sized too but stay free, so that the port buffer can
+still be put ahead of the mux.
+
+``make reset-arrival`` lists every cell of each tree and fails where one carries
+a name that is neither the tree's own (core_reset_ or cfg_reset_) nor one that
+synthesis gives (a number such as _25023_, or an RTL path). Any other name comes
+from a later stage, such as repair's load_slew and rebuffer cells.
+
+.. list-table:: Reset trees on the planned layout
    :header-rows: 1
 
    * - Reset
@@ -901,59 +924,58 @@ terms and the FIFO hold, stays on synthesis' own nets and is repaired as data.
      - Region buffers
      - Leaves
    * - core_rst_n
-     - 1,404
-     - 4
-     - 15
-     - 81
+     - 1,426
+     - 16
+     - 22
+     - 93
    * - cfg_rst_n
-     - 46
-     - 1
-     - 4
-     - 4
+     - 50
+     - 5
+     - 5
+     - 5
 
-The roots' nets are left to electrical repair, because the mux stands in the
-north band, up to 1.5 mm from the regions. That part of the distribution is
-not planned yet. Repair strings each root net out as a chain of up to
-seventeen small buffers and takes the roots down to clkbuf_1, so the core
-reset still reaches the far units late. Repeaters placed along the roots' way
-(one buf_16 every 500 um) planned those nets too, but every layout built with
-them left clock nets over the limit after the ECO's rounds (run 025).
+The counts take in the early reset's branches. The core tree holds 155 cells
+from the last stage to the pins, 18 of them repeaters, and the cfg
+tree 25. The worst slew on a tree net is 0.485 ns at ss in sign-off's
+extraction.
 
-.. list-table:: Latest release of the core reset at each unit, ss_100C_1v60, func mode, from the core_clk edge at the port (make reset-arrival, run 026)
+.. list-table:: Latest release of the core reset at each unit, ss_100C_1v60, func mode, from the core_clk edge at the port (make reset-arrival)
    :header-rows: 1
 
    * - Unit
-     - Release 1.2 (ns)
      - Release 1.3 (ns)
+     - Planned trees (ns)
    * - u_adapt
-     - 8.08
      - 9.72
+     - 6.63
    * - u_dac0 to u_dac3
-     - 6.93 to 8.06
      - 7.74 to 7.80
+     - 6.13 to 6.18
    * - u_fir
-     - 7.68
      - 9.21
+     - 6.74
    * - u_grid
-     - 6.04
      - 8.43
+     - 6.75
    * - u_mem
-     - 9.68
      - 10.29
+     - 6.75
    * - u_poly
-     - 6.54
      - 6.97
+     - 6.75
    * - u_step_in
-     - 8.10
      - 7.80
+     - 6.79
    * - u_subfield
-     - 5.44
      - 7.37
+     - 6.64
 
 The core reset's worst recovery check, at the DAC dividers' falling edge, has
-+1.450 ns at ss (release 1.2 +1.003 ns) and +4.291 ns at ff. Its worst removal
-check has +1.788 ns at ss and +0.590 ns at ff. The cfg reset reaches u_regs at
-9.32 ns at ss, with recovery +9.378 ns and removal +0.424 ns at ff.
++2.985 ns at ss (release 1.3 +1.450 ns) and +4.830 ns at ff. Its worst
+removal check has +0.794 ns at ss and +0.225 ns at ff, at step_ready, where
+the two early resets meet. The cfg reset reaches u_regs at 6.22 ns at ss, with
+recovery +9.852 ns and removal +0.394 ns at ff. In shift mode both resets come from their ports, whose hold
+paths are false, so no removal check is timed there.
 
 Timing
 ======
