@@ -176,4 +176,9 @@ set eco_hold_margin 0.02
 set eco_padded_cells [concat $padded_cells sky130_fd_sc_hd__and2_0]
 
 # finish
-set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# The filler takes the widest cell that fits and, between cells of one width, the first listed, so the
+# decaps stand ahead of the plain fill of their width.
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3}
+set plain_fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set filler_cells [concat $decap_cells $plain_fill_cells]
