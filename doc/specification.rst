@@ -1407,6 +1407,65 @@ would allow P of more than 3 mm. The drop therefore does not set the strap
 pitch, which follows the macro side columns and the met4 tracks that signals
 need. The measured drop comes from sign-off at the workload's power.
 
+Decoupling fill
+---------------
+
+The rows are filled after the last ECO. Every stretch of free sites of three
+sites or more takes the kit's decap cells (sky130_fd_sc_hd__decap_12, decap_8,
+decap_6, decap_4 and decap_3), and plain fill (fill_8 to fill_1) takes only what
+no decap fits. A stretch of one or two sites therefore takes plain fill, and one
+of five sites takes a decap_4 and a fill_1, because five is no sum of the decap
+widths of 3, 4, 6, 8 and 12 sites. Every longer stretch is filled by decaps
+alone. The lpflow decap cells are never used.
+
+Two kinds of free site keep plain fill. The site on each side of a padded cell
+(conb_1, o21ai_0 and and2_0) takes plain fill, which has no npc, because these
+cells break npc.2 beside some neighbours and the decaps carry npc from edge to
+edge. The channels between neighbouring macros of a row, under the floorplan's soft
+blockages, are kept for the pin buffers of a later placement. The macro halos,
+the 5 um clearance at the macros' pin faces and the core margin hold no rows,
+and the tap cells keep their places.
+
+On the release 1.3 layout the fill places these decaps, as the finish stage's
+fill report gives them.
+
+.. list-table:: Decap cells
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - decap_12
+     - 88,217
+     - 1,324,525
+   * - decap_8
+     - 23,910
+     - 239,330
+   * - decap_6
+     - 10,617
+     - 79,704
+   * - decap_4
+     - 10,172
+     - 50,909
+   * - decap_3
+     - 29,524
+     - 110,821
+   * - total
+     - 162,440
+     - 1,805,289
+
+The decaps cover 1.81 mm2, 44.9% of the 4.02 mm2 core. Plain fill is left on
+134,033 sites, of which 121,363 lie in the channels, 1,652 beside padded cells
+and 11,018 in stretches of one, two and five sites.
+
+The kit's Liberty gives every decap cell a cell_leakage_power of 0.00324 nW at
+tt_025C_1v80 and of 0.00303 to 0.00375 nW at ss_100C_1v60, so the decaps leak
+0.53 uW at tt_025C_1v80 and 0.57 uW at ss_100C_1v60. The figure grows with the
+cell count rather than with the capacitor area. Sign-off's power counts the
+decaps with every other cell, reads the same 0.53 uW for them at the typical
+corner, and stays at 80.0 mW for the block.
+
 Clock trees
 ===========
 
