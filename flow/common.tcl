@@ -349,7 +349,7 @@ proc split_clock_driver {inst} {
 # A driver that no repair may copy, because the net above it is marked do-not-touch, keeps its loads
 # behind a repeater halfway to them, so that each of the two nets carries half of the wire. The root's
 # first cells stand beside it, and one of them with a load 600 um away stayed at 0.255 ns through five
-# rounds of the ECO on a neighbouring layout (run 029). A single load that cannot move toward its driver,
+# rounds of the ECO on a neighbouring layout (run 032). A single load that cannot move toward its driver,
 # since its own net is the longer, gets a repeater too. Returns 1 where a repeater was put in.
 proc repeat_clock_net {inst} {
     set block [ord::get_db_block]
@@ -571,11 +571,21 @@ proc sram_driven_pin {iterm} {
 # and where that is not enough, a buffer of its own beside the pair. estimate names the parasitics to
 # estimate after each step, none keeps those that are loaded.
 proc slow_sram_pin_feeds {} {
+    set block [ord::get_db_block]
     set slow {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match *_pin_feed [$inst getName]]} continue
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.*)_pin_feed$} [$inst getName] -> name]} continue
         set pin [sta::find_pin [[$inst findITerm A] getName]]
-        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::sram_feed_slew} { lappend slow $inst }
+        set pin_slow 0
+        set inverter [$block findInst ${name}_pin_inverter]
+        if {$inverter ne "NULL"} {
+            foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set macro_pin [sta::find_pin [$iterm getName]]
+                if {max([get_property $macro_pin slew_max_rise], [get_property $macro_pin slew_max_fall]) > $::sram_pin_slew} { set pin_slow 1 }
+            }
+        }
+        if {$pin_slow || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::sram_feed_slew} { lappend slow $inst }
     }
     return $slow
 }
@@ -594,6 +604,9 @@ proc sharpen_sram_pin_feeds {estimate} {
     set buffered 0
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach inst [slow_sram_pin_feeds] {
+        # a feed buffered once is left to the ECO's failure rather than buffered again
+        set feeder [driver_of [[$inst findITerm A] getNet]]
+        if {$feeder ne "NULL" && [string match [$inst getName]_buffer* [$feeder getName]]} continue
         lassign [$inst getLocation] x y
         $inst setDoNotTouch 0
         set buffer [insert_buffer -load_pins [sta::find_pin [[$inst findITerm A] getName]] -buffer_cell $::sram_feed_buffer \

@@ -126,7 +126,7 @@ proc match_cfg_insertion {estimate} {
             set trial_gap [expr {$core_mean - [mean_latency cfg_clk]}]
             set trial_slew [delayed_clock_slew]
             end_trial -undo
-            if {$trial_slew > $::marked_clock_net_aim} continue
+            if {$trial_slew > $::cfg_delay_slew_aim} continue
             if {abs($trial_gap) < abs($gap) && ($best eq "" || abs($trial_gap) < abs($best_gap))} {
                 set best $cell
                 set best_gap $trial_gap

@@ -83,6 +83,20 @@ foreach lane {0 1 2 3} {
 buffer_ports -buffer_cell $port_buffer_cell
 detailed_placement
 
+# reset test muxes
+# The roots of each reset tree hang on the test mux behind its synchronizer, which placement sizes for
+# them and leaves free until the port buffer above stands. Repair here then took the core reset's mux down
+# to mux2_2, 0.2 ns slower into the roots (run 030), so it is sized again now and marked.
+foreach inst [$block getInsts] {
+    if {![regexp {^(core|cfg)_reset_(root[0-9]+|stem)$} [$inst getName]]} continue
+    set mux [driver_of [[$inst findITerm A] getNet]]
+    if {$mux eq "NULL" || ![string match *__mux2_* [[$mux getMaster] getName]]} continue
+    $mux setDoNotTouch 0
+    $mux swapMaster [[ord::get_db] findMaster $reset_mux_cell]
+    $mux setDoNotTouch 1
+}
+detailed_placement
+
 # free sites beside the macros
 # Cells that must stand at an SRAM pin are placed in free sites of the rows nearest it, since several pins
 # of one face lie within a few microns and the legaliser would push some cells far out. Taps, macros and

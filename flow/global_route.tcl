@@ -70,10 +70,23 @@ estimate_parasitics -global_routing
 
 # sizing only, on the final routes; the few cells that it widens move a little, which the router follows
 repair_timing -setup -setup_margin $setup_margin -sequence size
-estimate_parasitics -global_routing
-puts [format "clock nets on the final routes: %d drivers resized, %d left over the aim" \
-    [lindex [repair_clock_nets -global_routing $clock_route_aim 0] 0] [llength [slow_clock_pins $clock_route_aim]]]
 detailed_placement
+
+# clock nets on the final routes
+# The second route leaves other clock nets over the aim than the first, so each round mends them on
+# the routes' estimate, legalises and routes again the nets that it changed.
+for {set round 1} {$round <= $clock_route_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set slow [llength [slow_clock_pins $clock_route_aim]]
+    if {!$slow} break
+    global_route -start_incremental
+    set repaired [repair_clock_nets none $clock_route_aim]
+    detailed_placement
+    rule_clock_nets
+    global_route -end_incremental
+    puts [format "clock route round %d: %d pins over the aim, %d drivers resized, %d copied or repeated, %d nets left" \
+        $round $slow {*}$repaired]
+}
 check_placement
 estimate_parasitics -global_routing
 puts "clock pins over $clock_route_aim ns at $slow_corner: [llength [slow_clock_pins $clock_route_aim]]"

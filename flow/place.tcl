@@ -466,6 +466,34 @@ set report [open $report_dir/3_place_resets.rpt w]
 foreach synchronizer $reset_synchronizers {
     puts $report [plan_reset_tree $synchronizer]
 }
+
+# The early resets of both synchronizers meet at an AND gate in front of step_ready, close to both last
+# stages, and its removal check at ff came to +0.047 to +0.394 ns with whichever reset came first (run 030).
+# A delay cell stands between such a meeting point and its asynchronous pins, so that the release there
+# comes later after the clock edge; the recovery check of those full-cycle registers keeps its margin.
+set cones [lmap synchronizer $reset_synchronizers { reset_cone [sta::sta_to_db_inst [get_cells $synchronizer/stage3_q*]] }]
+set meeting_delays 0
+foreach inst [lindex $cones 0] {
+    if {$inst ni [lindex $cones 1]} continue
+    set pins {}
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [asynchronous $iterm]} { lappend pins [sta::find_pin [$iterm getName]] }
+    }
+    if {![llength $pins]} continue
+    set name reset_meeting_delay$meeting_delays
+    [[output_of $inst] getNet] setDoNotTouch 0
+    set delay [$block findInst [get_full_name [insert_buffer -load_pins $pins -buffer_cell $reset_meeting_delay_cell \
+        -buffer_name $name -net_name ${name}_out]]]
+    $delay rename $name
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    [[output_of $delay] getNet] setDoNotTouch 1
+    [[output_of $inst] getNet] setDoNotTouch 1
+    lappend reset_cells [format "%-34s %-26s meets both trees ahead of %d pins" $name $reset_meeting_delay_cell [llength $pins]]
+    incr meeting_delays
+}
+if {!$meeting_delays} { fail "the core and cfg reset trees meet at no asynchronous pin" }
 set_layer_values
 puts $report "\ncell                               master                          x       y  fanout slew (ns, ss)"
 puts $report [join $reset_cells \n]

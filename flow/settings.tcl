@@ -80,10 +80,9 @@ set reset_synchronizers {u_core_reset u_cfg_reset}
 set reset_buffer_cell sky130_fd_sc_hd__buf_8
 set reset_root_cell sky130_fd_sc_hd__buf_16
 set reset_mux_cell sky130_fd_sc_hd__mux2_8
-# The core reset's last stage drives the mux, the early reset's gate and a tap, which took 0.81 ns as an
-# sdfxtp_2. The cfg reset's stays as synthesized, since its removal at step_ready fell to +0.047 ns at ff
-# with an sdfxtp_4.
-set reset_last_stage_cells {u_core_reset sky130_fd_sc_hd__sdfxtp_4}
+# Each last stage drives its mux, its early reset's gate and a tap, which took 0.81 ns as an sdfxtp_2.
+set reset_last_stage_cells {u_core_reset sky130_fd_sc_hd__sdfxtp_4 u_cfg_reset sky130_fd_sc_hd__sdfxtp_4}
+set reset_meeting_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set reset_tap_cell sky130_fd_sc_hd__buf_4
 set reset_leaf_fanout 32
 set reset_leaf_span 250.0
@@ -122,8 +121,9 @@ set slew_margin 5
 set data_slew_limit 1.0
 set data_slew_margin 20
 # Sign-off's extraction read 28.6 fF on an SRAM read data pin whose limit is 27.56 fF, where the flow's
-# own extraction had it within the limit (run 016), so data nets keep 10% of capacitance in hand.
-set data_cap_margin 10
+# own extraction had it within the limit (run 016), and 27.75 fF on one that the ECO had held 10% under
+# it (run 028), so data nets keep 20% of capacitance in hand.
+set data_cap_margin 20
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set gate_branch_inverter sky130_fd_sc_hd__clkinv_8
 set gate_branch_excluded {sky130_fd_sc_hd__clkinv_16}
@@ -141,6 +141,9 @@ set lane_buffer_cell sky130_fd_sc_hd__clkbuf_4
 set lane_scan_cell sky130_fd_sc_hd__buf_1
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set cfg_delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
+# A delay cell chosen at the marked nets' aim came to 0.1713 ns once later legalisations had moved its
+# neighbours (run 028), so the choice keeps 0.01 ns in hand.
+set cfg_delay_slew_aim 0.16
 set sram_driven_pins {{addr0\[*} {addr1\[*} {wmask0\[*} csb0 csb1 web0}
 set sram_pin_inverter sky130_fd_sc_hd__clkinv_16
 # The macro's Liberty measures slew from 10 to 90%, the cells' from 20 to 80%, so its 0.04 ns is 0.030 ns
@@ -150,7 +153,10 @@ set sram_pin_feed_inverter sky130_fd_sc_hd__clkinv_16
 set sram_pin_distance 15.0
 set sram_pin_slew 0.04
 set sram_feed_slew 0.15
-set sram_feed_buffer sky130_fd_sc_hd__buf_8
+# A feed input of 0.148 ns left grid bank 2's wmask0[3] at 0.0401 ns, where feeds near 0.12 ns left
+# their pins near 0.038 ns (run 032). A pin still over the macro's limit therefore has its feed counted
+# slow too, and a buffered feed gets a buf_16: behind a buf_8, 176 feeds stayed over 0.12 ns (run 032).
+set sram_feed_buffer sky130_fd_sc_hd__buf_16
 set setup_margin 0.05
 set hold_margin 0.1
 
@@ -158,6 +164,7 @@ set hold_margin 0.1
 # The global routes' estimate of a clock net came within 1.08 times of the routed extraction for nine nets
 # in ten and 1.28 times at most (run 028), so clock nets leave this stage under 0.17 ns on it.
 set clock_route_aim 0.17
+set clock_route_rounds 3
 set global_route_adjustments {met1 0 met2 0 met3 0 met4 0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30

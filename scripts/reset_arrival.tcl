@@ -41,7 +41,7 @@ if {[info exists ::env(RESET_ARRIVAL_DEF)]} {
     }
 
     # A tree is every cell from the last stage forward that leads on to an asynchronous pin. Planned cells
-    # carry the tree's prefix, and synthesis' own cells are numbered (_123_) or keep their RTL path. Every
+    # carry the tree's prefix, or reset_ where both trees share them, and synthesis' own cells are numbered (_123_) or keep their RTL path. Every
     # other name comes from a later stage: repair (load_slew, rebuffer, split, hold, remap), port and
     # antenna buffers, clock trees.
     set failed 0
@@ -76,7 +76,7 @@ if {[info exists ::env(RESET_ARRIVAL_DEF)]} {
             set inst [dict get $tree $name]
             set fanout 0
             foreach iterm [[output_net $inst] getITerms] { if {[$iterm isInputSignal]} { incr fanout } }
-            if {[string match ${prefix}_* $name]} {
+            if {[string match ${prefix}_* $name] || [string match reset_* $name]} {
                 set origin planned
             } elseif {[regexp {^_[0-9]+_$} $name] || [string first / $name] >= 0} {
                 set origin synthesis
