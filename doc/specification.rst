@@ -1541,7 +1541,29 @@ straight from a clock port is never taken to clkinv_16, whose 38 fF at the
 port's buf_4 put adc1_clk at 0.229 ns (run 019). A driver whose own input pin is
 over the aim waits a round for the net above it, because a copy or a larger size
 would load that net further, and copies below one slow cfg_clk net piled four
-clkinv_16 inputs onto it (run 019). The ECO therefore runs up to five rounds.
+clkinv_16 inputs onto it (run 019). A driver whose input net may take no further
+pin, such as the root's first cells beside it, and a single load that cannot
+move toward its driver because its own net is the longer, get a clkbuf_16
+repeater halfway to their loads instead. The ECO runs up to five rounds.
+
+The routed trees meet the limit before the ECO, whose clock repair stays as a
+guard. Clock nets above the leaves carry the tree builder's non-default rule,
+which doubles the spacing on met3 and met4, and nets that later repairs make
+get it as well. Without the rule the router lays signal wires beside a clock
+net. On the release 1.3 layout such nets came up to 1.30 times the global
+routes' estimate of their slew once routed, and the placement estimate read up
+to 1.76 times low on nets over 400 um, against 1.10 times at most for the nets
+with the rule (run 028). Nets that reach registers, the gates' outputs among
+them, keep the default rule for pin access. After the second global route up
+to three rounds mend every clock net over 0.17 ns on the routes' estimate,
+legalize and route again the nets that they changed.
+
+A clock gate drives a single inverter, which the tree then fans out to all of
+the gate's registers. A gate of more than 64 registers gets a copy for each
+group of at most 48 of them, split across the longer side of their box, before
+the tree is built. The two history shift gates of u_adapt, with 162 and 169
+registers, had five levels below them and set core_clk's insertion at
+3.514 ns (run 028).
 
 Cells and nets marked do-not-touch (the DAC lanes and their leaf, the SRAM pin
 pairs, the core_clk trunk and root, and the ADC data lines) are never resized

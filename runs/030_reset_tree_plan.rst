@@ -1,5 +1,5 @@
 ===========================================
-028 Reset trees planned from the last stage
+030 Reset trees planned from the last stage
 ===========================================
 
 In release 1.3 the leaves and regions of the core and cfg reset trees were
