@@ -735,3 +735,88 @@ release 1.3's. The figures in the last column are those of run 026.
        comes no later than its clock's latest sink.
      - run 022, sign-off power
      - done: 189 clkbuf_16 and 80 clkinv_16 against 270 and 95; trees 8.80 against 8.99 mW
+
+Findings on the release 1.3 layout
+==================================
+
+Release 1.3 (commit b1d04b9) was read again through its flow, run records and
+layout. These findings come from that reading and from the layouts built to
+fix them, and the fixes are release 1.4's. The figures in the last column are
+those of the release layout, the flow's own of run 032.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - The ECO met the clock-path limit on the release layout but on none of
+       eight layouts from the same netlist (run 025). Clock nets below the
+       five upper levels were routed at minimum spacing, so their coupling
+       changed with every placement. They came up to 1.30 times the global
+       routes' estimate once routed, the placement estimate read up to 1.76
+       times low on nets over 400 um, and no step mended them on the final
+       global routes. 61 clock pins were over 0.19 ns before the ECO.
+     - serious
+     - Every clock net above the leaves carries the tree's spacing rule, also
+       nets that repairs make. After the second global route up to three
+       rounds mend every clock net to 0.17 ns and route again what they
+       changed. A driver that no repair may copy, and a single load that
+       cannot move, get a repeater (specification, section Clock trees).
+     - runs 028 and 032
+     - passes: no routed clock net over 0.2 ns before the ECO on three layouts; ECO 1 to 3 rounds
+   * - M2
+     - The two history shift gates of u_adapt drove 162 and 169 registers
+       through five levels below the gate, which set core_clk's insertion at
+       3.514 ns on a placement that differed from release 1.3's only at the
+       ADC lanes.
+     - minor
+     - A gate of more than 64 registers gets a copy for each group of at most
+       48 of them, split by place, before the tree is built.
+     - run 028, make check-clock-trees
+     - passes: 3.137 ns, skew 0.391 ns
+   * - M3
+     - The core reset's roots were chains of up to seventeen buffers that
+       electrical repair had strung, and reached u_mem at 10.29 ns at ss, with
+       +1.450 ns of recovery at the DAC dividers.
+     - minor
+     - Every net from each synchronizer's last stage to the pins is planned,
+       repeaters along the roots' way included, with a delay cell where both
+       early resets meet at step_ready and the test mux sized and marked once
+       the port buffers stand (specification, section Reset distribution).
+       make reset-arrival fails where a tree cell came from repair.
+     - run 030, make reset-arrival and make reset-tree-case
+     - passes: recovery +3.191 ns at ss, removal +0.570 and +0.323 ns at ff, no repair cell
+   * - M4
+     - The fill held no decoupling capacitance: more than half of the core
+       carried plain fill cells.
+     - minor
+     - The rows take the kit's decap cells wherever they fit, and plain fill
+       only in stretches of one, two and five sites, beside padded cells and
+       in the macro channels (specification, section Decoupling fill).
+     - run 031, sign-off drc, lvs and power
+     - done: 161,744 decaps, 44.8% of the core
+   * - M5
+     - adc0_clk's insertion rose from 1.074 to 2.368 ns because global
+       placement drew the lane's deserializer and FIFO write side 900 um north
+       of its pins, and hold repair put 20 cells in front of the data lines.
+     - minor
+     - Every register and clock gate of a lane's clock is held in a box over
+       the ADC pins during global placement.
+     - run 029, make check-clock-trees
+     - passes: 1.335 and 1.774 ns, skew 0.043 and 0.028 ns
+   * - M6
+     - Sign-off read an SRAM read data pin at 27.75 fF against its 27.56 fF
+       where the ECO held it 10% under the limit on its own extraction, and a
+       mask pin at 0.0401 ns behind a feed at 0.148 ns. Sharpening every feed
+       to 0.12 ns instead buffered 176 feeds in every ECO round.
+     - minor
+     - Data nets keep 20% of capacitance in hand. The feed of any SRAM pin
+       over its limit is buffered once with a buf_16.
+     - runs 028 and 032, sign-off electrical
+     - passes

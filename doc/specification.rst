@@ -896,7 +896,17 @@ on the straight line toward them, no more than 500 um apart. The DAC dividers
 capture on the falling edge of core_clk, so their recovery check has half a
 cycle. The DAC lanes' leaves therefore have regions and a root of their own,
 which the mux drives directly, and the other roots hang on a stem buffer
-(buf_16) beside the mux. The core reset's last stage is an sdfxtp_4.
+(buf_16) beside the mux. Both last stages are sdfxtp_4 cells. Repair in the
+tree stage took the core reset's mux down to mux2_2, 0.2 ns slower into the
+roots, so once the port buffers stand the mux is sized to mux2_8 again and
+marked do-not-touch.
+
+The two early resets meet at an AND gate in front of step_ready, close to both
+last stages, and the removal check there at ff_n40C_1v95 came to +0.047 to
++0.394 ns with whichever reset came first. A delay cell (dlygate4sd3_1,
+reset_meeting_delay0) stands between that gate and step_ready's reset pin, so
+that the release comes later after the clock edge. step_ready's recovery check
+has a whole cycle and keeps about +7.9 ns at ss.
 
 The other logic cells of the tree drive loads within 250 um directly. Farther
 loads, such as the SRAM select flops on the early reset, are reached through a
@@ -907,15 +917,15 @@ tap buffer (buf_4) beside the cell that drives the tree net, and is repaired
 as data. The planned cells and every net of the tree are marked do-not-touch,
 and are sized to 0.5 ns at ss on estimates from the extraction rules, half the
 data slew limit, since the routed nets read up to 1.7 times the estimate. The
-tree's logic cells are sized too but stay free, so that the port buffer can
-still be put ahead of the mux.
+tree's logic cells are sized too but stay free until the port buffer stands
+ahead of the mux.
 
 ``make reset-arrival`` lists every cell of each tree and fails where one carries
-a name that is neither the tree's own (core_reset_ or cfg_reset_) nor one that
-synthesis gives (a number such as _25023_, or an RTL path). Any other name comes
+a name that is neither the tree's own (``core_reset_`` or ``cfg_reset_``, and
+``reset_`` for a cell that both trees share) nor one that synthesis gives (a number such as _25023_, or an RTL path). Any other name comes
 from a later stage, such as repair's load_slew and rebuffer cells.
 
-.. list-table:: Reset trees on the planned layout
+.. list-table:: Reset trees on the release 1.4 layout
    :header-rows: 1
 
    * - Reset
@@ -925,57 +935,57 @@ from a later stage, such as repair's load_slew and rebuffer cells.
      - Leaves
    * - core_rst_n
      - 1,426
-     - 16
-     - 22
-     - 93
+     - 18
+     - 26
+     - 95
    * - cfg_rst_n
      - 50
-     - 5
-     - 5
+     - 2
+     - 2
      - 5
 
-The counts take in the early reset's branches. The core tree holds 155 cells
-from the last stage to the pins, 18 of them repeaters, and the cfg
-tree 25. The worst slew on a tree net is 0.485 ns at ss in sign-off's
-extraction.
+The counts take in the early reset's branches. The core tree holds 170 cells
+from the last stage to the pins and the cfg tree 16, the shared delay cell
+counted in both. The worst slew on a tree net is 0.471 ns at ss on the
+placement's estimate, and every tree net passes sign-off's electrical check.
 
 .. list-table:: Latest release of the core reset at each unit, ss_100C_1v60, func mode, from the core_clk edge at the port (make reset-arrival)
    :header-rows: 1
 
    * - Unit
      - Release 1.3 (ns)
-     - Planned trees (ns)
+     - Release 1.4 (ns)
    * - u_adapt
      - 9.72
-     - 6.63
+     - 6.78
    * - u_dac0 to u_dac3
      - 7.74 to 7.80
-     - 6.13 to 6.18
+     - 5.96 to 5.97
    * - u_fir
      - 9.21
-     - 6.74
+     - 6.76
    * - u_grid
      - 8.43
-     - 6.75
+     - 6.47
    * - u_mem
      - 10.29
-     - 6.75
+     - 6.63
    * - u_poly
      - 6.97
-     - 6.75
+     - 6.47
    * - u_step_in
      - 7.80
-     - 6.79
+     - 7.33
    * - u_subfield
      - 7.37
-     - 6.64
+     - 6.47
 
-The core reset's worst recovery check, at the DAC dividers' falling edge, has
-+2.985 ns at ss (release 1.3 +1.450 ns) and +4.830 ns at ff. Its worst
-removal check has +0.794 ns at ss and +0.225 ns at ff, at step_ready, where
-the two early resets meet. The cfg reset reaches u_regs at 6.22 ns at ss, with
-recovery +9.852 ns and removal +0.394 ns at ff. In shift mode both resets come from their ports, whose hold
-paths are false, so no removal check is timed there.
+u_step_in's latest release is step_ready's, behind the delay cell. The core
+reset's worst recovery check, at the DAC dividers' falling edge, has +3.191 ns
+at ss (release 1.3 +1.450 ns) and +4.905 ns at ff. Its worst removal check has
++1.512 ns at ss and +0.570 ns at ff. The cfg reset reaches u_regs at 5.89 ns at
+ss, with its worst removal +0.323 ns at ff. In shift mode both resets come from
+their ports, whose hold paths are false, so no removal check is timed there.
 
 Timing
 ======
@@ -1426,7 +1436,7 @@ blockages, are kept for the pin buffers of a later placement. The macro halos,
 the 5 um clearance at the macros' pin faces and the core margin hold no rows,
 and the tap cells keep their places.
 
-On the release 1.3 layout the fill places these decaps, as the finish stage's
+On the release 1.4 layout the fill places these decaps, as the finish stage's
 fill report gives them.
 
 .. list-table:: Decap cells
@@ -1437,34 +1447,34 @@ fill report gives them.
      - Count
      - Area (um2)
    * - decap_12
-     - 88,217
-     - 1,324,525
+     - 88,182
+     - 1,324,000
    * - decap_8
-     - 23,910
-     - 239,330
+     - 23,881
+     - 239,039
    * - decap_6
-     - 10,617
-     - 79,704
+     - 10,517
+     - 78,953
    * - decap_4
-     - 10,172
-     - 50,909
+     - 9,752
+     - 48,807
    * - decap_3
-     - 29,524
-     - 110,821
+     - 29,412
+     - 110,401
    * - total
-     - 162,440
-     - 1,805,289
+     - 161,744
+     - 1,801,200
 
-The decaps cover 1.81 mm2, 44.9% of the 4.02 mm2 core. Plain fill is left on
-134,033 sites, of which 121,363 lie in the channels, 1,652 beside padded cells
-and 11,018 in stretches of one, two and five sites.
+The decaps cover 1.80 mm2, 44.8% of the 4.02 mm2 core. Plain fill is left on
+132,306 sites, of which 120,910 lie in the channels, 1,563 beside padded cells
+and 9,833 in stretches of one, two and five sites.
 
 The kit's Liberty gives every decap cell a cell_leakage_power of 0.00324 nW at
 tt_025C_1v80 and of 0.00303 to 0.00375 nW at ss_100C_1v60, so the decaps leak
-0.53 uW at tt_025C_1v80 and 0.57 uW at ss_100C_1v60. The figure grows with the
+0.52 uW at tt_025C_1v80 and 0.57 uW at ss_100C_1v60. The figure grows with the
 cell count rather than with the capacitor area. Sign-off's power counts the
-decaps with every other cell, reads the same 0.53 uW for them at the typical
-corner, and stays at 80.0 mW for the block.
+decaps with every other cell at the typical corner, and reads 80.38 mW for the
+block on the release 1.4 layout (run 033).
 
 Clock trees
 ===========
@@ -1996,6 +2006,61 @@ takes the rest.
      - 79.52
      - 80.00
      - +0.48
+
+Release 1.4
+-----------
+
+The release 1.4 layout (run 033) draws 80.38 mW on the same workload. The clock
+trees draw 9.45 mW, 0.65 mW more, because the copies of the large clock gates
+and the repeaters of the clock repair add cells, and the gates draw 1.04 mW
+against 0.65 mW for the same reason. Fewer repair buffers on the planned reset
+trees and on the ADC lanes take the buffers down by 0.49 mW. The decap cells
+add 0.5 uW of leakage (section Decoupling fill).
+
+.. list-table:: Power by kind, release 1.3 and release 1.4 (mW, make power-table)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Release 1.3
+     - Release 1.4
+     - Change
+   * - SRAM clocks
+     - 6.57
+     - 6.57
+     - 0.00
+   * - clock trees
+     - 8.80
+     - 9.45
+     - +0.65
+   * - clock gates
+     - 0.65
+     - 1.04
+     - +0.39
+   * - flops
+     - 7.52
+     - 7.69
+     - +0.17
+   * - buffers
+     - 4.94
+     - 4.45
+     - -0.49
+   * - logic
+     - 4.78
+     - 4.88
+     - +0.10
+   * - shot bus
+     - 6.75
+     - 6.31
+     - -0.44
+   * - limits' SRAM allowance
+     - 40.00
+     - 40.00
+     -
+   * - total
+     - 80.00
+     - 80.38
+     - +0.38
 
 Changes that no port shows
 ==========================

@@ -1,6 +1,6 @@
-=================================
+==================================
 028 Clock trees that close by rule
-=================================
+==================================
 
 Release 1.3's ECO met the 0.2 ns clock-path limit in three rounds on the
 flow's own layout, and on none of eight nearby layouts built in run 025. This
@@ -25,14 +25,14 @@ were found in the nets' figures.
    capacitance of the longest net, depends on whatever the router lays next to
    them. The ratio of the routed slew to the global routes' estimate:
 
-   =========================  ======  ===========  ==========
-   Nets                       Count   Mean ratio   Worst
-   =========================  ======  ===========  ==========
-   with the rule, any length  38      1.00 to 1.02 1.10
-   without, under 200 um      920     1.00         1.29
-   without, 200 to 400 um     180     1.01         1.30
-   without, over 400 um       37      1.08         1.23
-   =========================  ======  ===========  ==========
+   =========================  =====  ============  =====
+   Nets                       Count  Mean ratio    Worst
+   =========================  =====  ============  =====
+   with the rule, any length  38     1.00 to 1.02  1.10
+   without, under 200 um      920    1.00          1.29
+   without, 200 to 400 um     180    1.01          1.30
+   without, over 400 um       37     1.08          1.23
+   =========================  =====  ============  =====
 
    Against the placement estimate, which the tree stage and its size-down
    use, nets over 400 um read 1.15 times high on average and up to 1.76 times
@@ -57,15 +57,15 @@ net before the ECO.
 Fixes
 -----
 
-==  =======================================================================  ==========================================
-    Change (cumulative)                                                      Result on the release netlist
-==  =======================================================================  ==========================================
-a   a tree cell at least every 300 um (the tree builder's distance option)   insertion 3.59 to 3.80 ns at the tree, dropped
-b   clock nets mended to 0.17 ns on the global routes                        25 pins over 0.19 ns routed, ECO failed
-c   b, the non-default rule on every clock net above the leaves              17 pins, ECO failed (adc0 net 0.241 ns)
-d   c, the ADC lanes' sinks held at their pins (run 029)                     2 pins, ECO 3 rounds, insertion 3.514 ns
-e   d, a copy of each gate with over 64 registers per 48 of them             0 pins, ECO 2 rounds, insertion 3.224 ns
-==  =======================================================================  ==========================================
+=  ======================================================================  ==============================================
+   Change (cumulative)                                                     Result on the release netlist
+=  ======================================================================  ==============================================
+a  a tree cell at least every 300 um (the tree builder's distance option)  insertion 3.59 to 3.80 ns at the tree, dropped
+b  clock nets mended to 0.17 ns on the global routes                       25 pins over 0.19 ns routed, ECO failed
+c  b, and the non-default rule on every clock net above the leaves         17 pins, ECO failed (adc0 net 0.241 ns)
+d  c, and the ADC lanes' sinks held at their pins (run 029)                2 pins, ECO 3 rounds, insertion 3.514 ns
+e  d, and a copy of each gate of over 64 registers per 48 of them          0 pins, ECO 2 rounds, insertion 3.224 ns
+=  ======================================================================  ==============================================
 
 Step d moved the tree: the history shift gates of u_adapt, with 162 and 169
 registers, had five levels below them, and their registers set the insertion
@@ -107,14 +107,18 @@ the reset plan and the decap fill.
 ===========================================  =============  =============
 Figure                                       Release 1.3    Release 1.4
 ===========================================  =============  =============
-Clock nets                                   1,159          see run 032
-Pins over 0.19 ns before the ECO             61             see run 032
-ECO rounds                                   3              see run 032
-Nets over 400 um                             50             see run 032
-core_clk insertion, skew (routed)            3.386, 0.496   see run 032
-adc0_clk / adc1_clk insertion                2.368, 1.770   see run 032
+Clock nets                                   1,159          1,256
+Nets over 0.19 ns before the ECO (routed)    17             1
+Nets over 0.2 ns before the ECO (routed)     9              0
+Worst clock net before the ECO (ns)          0.248          0.194
+Pins over 0.19 ns before the ECO (ECO's)     61             4
+ECO rounds, clock drivers resized, copied    3, 14, 13      1, 1, 0
+Nets over 400 um                             50             37
+core_clk insertion, skew (routed)            3.386, 0.496   3.137, 0.391
+adc0_clk, adc1_clk insertion                 2.368, 1.770   1.335, 1.774
 ===========================================  =============  =============
 
-Not checked here: the whole sign-off (runs 033 and 034 cover it). The ratios
+Not checked here: the whole sign-off, which runs 033 and 034 cover, and the
+neighbouring layouts, which run 032 covers. The ratios
 come from the flow's own extraction with the kit's maximum rules, not from
 sign-off's.

@@ -65,8 +65,24 @@ fix     adc1   1.116 / 1.102    0.026     +5.666     +2.799   +8.874     +0.281
 ======  =====  ===============  ========  =========  =======  =========  =======
 
 Run 026's better hold at ff came only from the delay cells in front of the
-lines; none stands there on the fixed layout. The release 1.4 figures are in
-run 034.
+lines; none stands there on the fixed layout.
+
+On the release 1.4 layout (run 033), with the planned reset trees and the clock
+rules of run 028 as well, every register of both lanes stands in the box, and
+adc1_clk's capture flops come later only because the tree builder balances
+them against the gated branches of the error FIFO (run 032).
+
+======  ========================  ========================  =========  =======  =========  =======
+Lane    Insertion, ss (max/mean)  Insertion, ff (max/mean)  Setup ss   Hold ss  Setup ff   Hold ff
+======  ========================  ========================  =========  =======  =========  =======
+adc0    1.335 / 1.251             0.502 / 0.472             +5.431     +3.078   +8.800     +0.334
+adc1    1.774 / 1.676             0.660 / 0.625             +5.105     +3.253   +8.679     +0.383
+======  ========================  ========================  =========  =======  =========  =======
+
+Skew at ss is 0.043 and 0.028 ns. Release 1.3's insertion at ff was 0.895 and
+0.655 ns at most. Insertion at ff comes from the flow's final stage report,
+the slacks from the flow's final extraction as above, and the ss insertion and
+skew from ``make check-clock-trees``.
 
 Not run: run 022's own layout, since a clean build of 4fdcb39 stops at the tree
 stage on a marked net over its aim, so the bisection used placed layouts and

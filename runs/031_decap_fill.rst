@@ -30,17 +30,17 @@ Results
 First measured on the release 1.3 layout, whose ECO database was unchanged
 (sign-off run in the decap build, 16 min 50 s):
 
-==========  ===========  =========  =================================
-Check       Release 1.3  Decap      Note
-==========  ===========  =========  =================================
-placement   pass         pass
-routing     pass         pass       0 violations, 0 shorts
-antenna     pass         pass
-drc         pass, 874 s  pass, 1,009 s
-lvs         pass         pass       260,826 instances compared
-power       79.9993 mW   79.9999 mW leakage +0.53 uW, the decaps'
-ir          0.697%       0.697%     static, so decap shows no effect
-==========  ===========  =========  =================================
+=========  ===========  =============  ================================
+Check      Release 1.3  Decap          Note
+=========  ===========  =============  ================================
+placement  pass         pass
+routing    pass         pass           0 violations, 0 shorts
+antenna    pass         pass
+drc        pass, 874 s  pass, 1,009 s
+lvs        pass         pass           260,826 instances compared
+power      79.9993 mW   79.9999 mW     leakage +0.53 uW, the decaps'
+ir         0.697%       0.697%         static, so decap shows no effect
+=========  ===========  =============  ================================
 
 No sign-off check failed to read the decap cells. LVS extracts each decap's
 two transistors on vccd1 and vssd1, and the power check lists every decap in

@@ -263,3 +263,57 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,946,205 (cells 420,505 and macros)
+   * - 028_clock_trees_by_rule
+     - c3849ac (steps a to e), e447aa1
+     - GDS, sign-off slack, clocks and electrical, clock tree and clock slew checks
+     - +0.642
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - not read
+   * - 029_adc_lane_insertion
+     - f8c4b90
+     - GDS, clock tree check, capture slacks from the flow's extraction
+     - 0.000 (flow)
+     - 0.000
+     - 0.000 (flow)
+     - 0
+     - 0
+     - not read
+   * - 030_reset_tree_plan
+     - 315b1fd (attempt 4)
+     - GDS, sign-off slack, reset arrival and tree check
+     - +0.642
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - not read
+   * - 031_decap_fill
+     - ce911c6 (on the release 1.3 layout)
+     - GDS, sign-off placement, routing, antenna, drc, lvs, power and ir, views
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - not read
+   * - 032_neighbouring_layouts
+     - e447aa1 (densities 0.45, 0.44, 0.46)
+     - GDS, sign-off slack, clocks and electrical, clock tree, clock slew and reset checks
+     - +0.642, +0.674, +0.642
+     - 0.000
+     - +0.076, +0.123, +0.076
+     - 0
+     - 0
+     - not read
+   * - 033_record_signoff
+     - e447aa1
+     - whole sign-off (SIGNOFF PASS), every project check, record renewed
+     - +0.642
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 1,945,849 (cells 420,149 and macros)
