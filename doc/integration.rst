@@ -11,17 +11,16 @@ This document gives what the chip team needs to place, supply, time and test
 the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
-Layout figures are from the final layout of release 1.3 (run 026, which run
-027 rebuilt at the release commit), whose records are in runs/. Figures of the
-views come from ``make views`` of run 027. A figure that names run 020 was not
-measured again on the release 1.3 layout. The whole sign-off of runs 026 and
-027 ended SIGNOFF PASS, and every check of the project passed, so ``make
+Layout figures are from the final layout of release 1.4 (run 033, which run
+034 rebuilt at the release commit), whose records are in runs/. Figures of the
+views come from ``make views`` of run 034. The whole sign-off of runs 033 and
+034 ended SIGNOFF PASS, and every check of the project passed, so ``make
 signoff`` exits 0 (section Listed misses).
 
 Outline and pins
 ================
 
-The outline is 2,499.64 x 1,640.16 um with its origin at the lower left corner,
+The outline is 2,499.64 x 1,642.88 um with its origin at the lower left corner,
 and the core is inset by about 10 um on every side. Every signal pin is one
 shape on the outline, 0.14 x 0.485 um on met2 on the north and south edges and
 0.8 x 0.3 um on met3 on the west and east edges. Positions are the pin's center
@@ -112,7 +111,7 @@ every 180 um. The first vccd1 strap lies 45 um and the first vssd1 strap 135 um
 above the block's south edge, and the block is placed on the chip at that
 alignment. Each strap is joined by vias to every met4 supply pin of its own rail
 that it crosses wholly, and these crossings are the block's only feed points.
-The layout of run 026 has 250 of them on vccd1 and 215 on vssd1.
+The layout of run 033 has 250 of them on vccd1 and 215 on vssd1.
 
 .. list-table:: Chip grid over the block
    :header-rows: 1
@@ -139,10 +138,10 @@ tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to tha
 of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
 the crossings to its cells, and the chip grid must keep its own drop to the
 crossings within the other 1.5%. The locked limits hold the block to its
-1.5% on each rail. The whole sign-off of run 026 measured 80.0 mW at the
+1.5% on each rail. The whole sign-off of run 033 measured 80.38 mW at the
 testbench workload, 46.6 mW of it in the SRAMs (40.0 mW of that the limits'
-allowance). Fed at the crossings alone, it gave a static drop of 0.70% (12.6 mV)
-on vccd1 and 0.67% (12.1 mV) on vssd1, both worst at u_tap_bank1/u_macro and
+allowance). Fed at the crossings alone, it gave a static drop of 0.70% (12.5 mV)
+on vccd1 and 0.67% (12.0 mV) on vssd1, both worst at u_tap_bank1/u_macro and
 within that limit. The SRAM clock pins are gated inside the block, so the
 macros' share of the current follows their use.
 
@@ -179,14 +178,14 @@ Clocks
 core_clk and cfg_clk must reach the block's pins from one generator with their
 rising edges aligned. Paths between them are timed with both clocks ideal at
 the pins, and their worst slacks set how far the chip may skew one pin against
-the other. Timed on the layout of run 027 in the model sessions of the views,
+the other. Timed on the layout of run 034 in the model sessions of the views,
 with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the tightest are
-the hold of core_clk to cfg_clk paths, 0.171 ns at ff_n40C_1v95, and the hold
-of cfg_clk to core_clk paths, 0.279 ns at ff_n40C_1v95. cfg_clk may therefore
-arrive at most 0.17 ns after core_clk and at most 0.27 ns before it. The
-insertion delay inside the block is about 3.04 ns at ss_100C_1v60 and 1.16 ns
-at ff_n40C_1v95 for core_clk, and 3.10 ns and 1.15 ns for cfg_clk (mean of the
-registers at the ports, sign-off report of run 026). The core_clk pin drives
+the hold of core_clk to cfg_clk paths, 0.142 ns at ff_n40C_1v95, and the hold
+of cfg_clk to core_clk paths, 0.244 ns at ff_n40C_1v95. cfg_clk may therefore
+arrive at most 0.14 ns after core_clk and at most 0.24 ns before it. The
+insertion delay inside the block is about 2.87 ns at ss_100C_1v60 and 1.11 ns
+at ff_n40C_1v95 for core_clk, and 2.89 ns and 1.08 ns for cfg_clk (mean of the
+registers at the ports, sign-off report of run 033). The core_clk pin drives
 one clkinv_8, which feeds a clkinv_16 that drives the trunk to a clkbuf_16
 root at the core's center. The cfg_clk pin drives one delay cell, so each pin
 presents the load of one small cell to the chip's clock tree.
@@ -211,9 +210,9 @@ each edge of its clock at the block's pins, so the chip must route a lane's
 clock and four data pins from their pads with matched delays. Each data bit
 passes a delay line beside its pin inside the block, and the lane's clock
 reaches its capture registers through its own small tree with no delay on it.
-On the layout of run 026 the lane clock reaches its capture registers at most
-2.368 ns after its pin on lane 0 and 1.770 ns on lane 1 at ss_100C_1v60,
-against the specification's 4.0 ns, with 0.083 and 0.021 ns of skew against
+On the layout of run 033 the lane clock reaches its capture registers at most
+1.335 ns after its pin on lane 0 and 1.774 ns on lane 1 at ss_100C_1v60,
+against the specification's 4.0 ns, with 0.043 and 0.028 ns of skew against
 0.5 ns (project's clock tree check). The crossings from the ADC
 clocks into core_clk and cfg_clk pass synchronizers and carry only a bound of
 one core_clk period inside the block, so they add nothing to the chip's
@@ -258,7 +257,7 @@ held high while the chains shift.
 Port budgets
 ============
 
-The sign-off of run 026 met these budgets in func mode at ss_100C_1v60 with 5%
+The sign-off of run 033 met these budgets in func mode at ss_100C_1v60 with 5%
 OCV, and the minimum delays at ff_n40C_1v95 too. The budgets of the step link,
 AXI4-Lite, shot bus and scan ports are delays outside the block counted from
 the mean clock arrival at the block's registers, which is later than the clock
@@ -317,8 +316,8 @@ and frame must lie within 0.5 ns of one another at both corners. The table of
 each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
 (dac_skew.txt). It gives two figures for each lane, the spread among early and
 among late arrivals, and the latest arrival of one pin against the earliest of
-another with the shared clock path credited. On run 026 the widest lane
-reads 0.169 ns (dac1) and 0.284 ns at ss_100C_1v60 and 0.066 and 0.103 ns at
+another with the shared clock path credited. On run 033 the widest lane
+reads 0.214 ns (dac2) and 0.328 ns at ss_100C_1v60 and 0.075 and 0.111 ns at
 ff_n40C_1v95.
 
 core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
@@ -332,7 +331,7 @@ Every flop is a scan flop in one of eight chains, each on one clock, so no chain
 crosses between asynchronous clocks. The chains are stitched by location, and
 falling-edge flops stand at the head of their chains.
 
-.. list-table:: Scan chains (run 026)
+.. list-table:: Scan chains (run 033)
    :header-rows: 1
    :widths: 16 20 16 48
 
@@ -454,13 +453,13 @@ the model. Three rules apply when the chip reads a model.
 * A model has no common clock path inside it. Each DAC lane's data and
   forwarded clock share the core_clk tree up to the lane's leaf, and the flat
   layout credits that shared path, so the model's DAC lane slacks are smaller
-  than the flat layout's by 0.25 ns at ss_100C_1v60, 0.14 ns at tt_025C_1v80 and
-  0.10 ns at ff_n40C_1v95 (run 020). The model is pessimistic there and never
+  than the flat layout's by 0.27 ns at ss_100C_1v60, 0.15 ns at tt_025C_1v80 and
+  0.10 ns at ff_n40C_1v95 (run 034). The model is pessimistic there and never
   optimistic.
 * The resets, test_mode and scan_en are bounded inside the block without clock
   latency, which a model cannot hold because the latency lies inside its arcs.
   Their setup arcs include the block's clock insertion and read between 1.0 and
-  2.6 ns more slack than the flat layout (run 020). At the chip level they are
+  2.7 ns more slack than the flat layout (run 034). At the chip level they are
   asynchronous inputs of the block and are treated as such.
 
 Netlists and parasitics
@@ -468,9 +467,9 @@ Netlists and parasitics
 
 For flat timing of the chip, syrma_dpd.v is read with syrma_dpd_max.spef at
 ss_100C_1v60 and syrma_dpd_min.spef at ff_n40C_1v95. syrma_dpd.v leaves out the
-fill and tap cells, which have no function. On run 020 ten drivers have no
-parasitics because nothing is wired to them, the same ten in the netlist and
-in the layout. syrma_dpd_physical.v holds every
+fill, decap and tap cells, which have no function. On run 034 seven drivers
+have no parasitics because nothing is wired to them, the same seven in the
+netlist and in the layout. syrma_dpd_physical.v holds every
 instance with its supply connections and serves the chip's LVS and physical
 netlist.
 
@@ -505,7 +504,7 @@ each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
 
    * - Check
      - What it compares
-     - Tolerance and result on run 020
+     - Tolerance and result on run 034
    * - abstract
      - outline, every pin's direction, use, layers and shapes against the
        layout, supplies on met4 alone, obstructions on met1 to met4 and none
@@ -516,8 +515,8 @@ each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
        top of its own, against the flat layout at the same corner, for each
        port group (step\_, s_axi\_, shot\_, dacN\_, adcM\_, scan\_)
      - 20 ps or 1% of the flat slack, whichever is larger, against the flat
-       slack without the common path credit; largest difference 11 ps at
-       ss_100C_1v60 (shot_out), 5 ps at tt_025C_1v80 and 3 ps at
+       slack without the common path credit; largest difference 8 ps at
+       ss_100C_1v60 (shot_out), 3 ps at tt_025C_1v80 and 3 ps at
        ff_n40C_1v95
    * - parasitics
      - worst slack, total negative slack and each port group's worst slack of
@@ -542,7 +541,7 @@ Not checked by the block
   clock pins (Syrma-DPD specification, section SRAM timing scale). Every slack
   on an SRAM pin is an estimate. The slew at the address and mask pins is
   held to the macro Liberty's own 0.04 ns. Each of these pins is driven by a pair of clkinv_16, and the
-  worst reads 0.0388 ns at ss_100C_1v60 (run 026).
+  worst reads 0.0379 ns at ss_100C_1v60 (run 033).
 * The inside of the SRAM macros, which sign-off reads as black boxes.
 * Pin access of the abstract from a chip-level router and the models in a
   chip-level timer. The views were checked against the block's own layout and
@@ -552,8 +551,9 @@ Listed misses
 =============
 
 Nothing stands in signoff/pending, and tb/ holds no pending list. On the layout
-of run 026 none of the 7,815 clock pins is over the constraints' 0.2 ns
-clock-path limit at any corner in either mode, and the worst pin reads 0.190 ns
-at ss_100C_1v60, 0.120 ns at tt_025C_1v80 and 0.090 ns at ff_n40C_1v95. The
-core_clk trunk is held to 0.18 ns and reads 0.157 ns at most. Runs 014 to 016 and 019
-record the changes to the clock gates and clock nets that hold it.
+of run 033 none of the 7,997 clock pins is over the constraints' 0.2 ns
+clock-path limit at any corner in either mode, and the worst pin reads 0.184 ns
+at ss_100C_1v60, 0.112 ns at tt_025C_1v80 and 0.081 ns at ff_n40C_1v95. The
+core_clk trunk is held to 0.18 ns and reads 0.147 ns at most. Runs 014 to 016,
+019 and 028 record the changes to the clock gates and clock nets that hold it,
+and run 032 shows the flow holding it on two neighbouring placements as well.

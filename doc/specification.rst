@@ -787,8 +787,11 @@ which is about 0.030 ns in the cells' 20 to 80% terms. A buffer cannot meet it a
 ss, because its weak first stage sets its output edge (buf_8 and clkbuf_16 give
 0.049 to 0.054 ns into 8.9 fF at ss_100C_1v60), while a clkinv_16 fed by a sharp
 edge gives about 0.037 ns. A clkinv_8 in front leaves the pin at about 0.041
-ns, so the first stage is a clkinv_16 as well. Sign-off holds the pins to the
-Liberty's own limit. SRAM address and data registers carry no reset. Memory contents survive
+ns, so the first stage is a clkinv_16 as well. The pair's first inverter needs
+an input edge under about 0.15 ns at ss, which repair gives its driver. A pin
+still over the limit, such as a mask pin at 0.0401 ns behind a feed at
+0.148 ns (run 032), has its feed driven by a buf_16 of its own beside the pair.
+Sign-off holds the pins to the Liberty's own limit. SRAM address and data registers carry no reset. Memory contents survive
 every reset.
 
 Resets
@@ -1147,15 +1150,18 @@ itself. On the layout of run 007 that check read 0.227 ns at ss_100C_1v60 and
 0.140 ns at tt_025C_1v80 at the slowest register clock pin. The limit also covers the pins that
 sign-off's 150 ps does not reach, which are the tree's own buffers and inverters,
 the clock gates, delay cells, the SRAM clock pins and the forwarded clock ports.
-The tree builder's trials aim at 0.17 and 0.19 ns, and the clock net repairs
-after the tree, after global routing and in the ECO at 0.19 ns, 5% under the
-limit, because on the layout of run 008 sign-off's extraction gave nine in ten
-clock pins above 0.17 ns at most 5% more slew than the flow's own. The limit is
+The tree builder's trials aim at 0.17 ns, the clock net repair after the tree
+and in the ECO at 0.19 ns, 5% under the limit, because on the layout of run 008
+sign-off's extraction gave nine in ten clock pins above 0.17 ns at most 5% more
+slew than the flow's own, and the repairs on the global routes at 0.17 ns
+(section Clock trees). The limit is
 judged on the extracted layout, and the ECO stage fails while a clock pin is
 over 0.2 ns at ss_100C_1v60 on its own extraction, which the clock slew check
 reads too. Data nets are repaired 20% under their 1.0 ns limit, because
 sign-off's extraction read up to 1.036 ns on a select net that the flow had
-repaired 5% under it, and 1.007 ns at 10% (run 012).
+repaired 5% under it, and 1.007 ns at 10% (run 012). Data nets also keep 20%
+of capacitance in hand, because sign-off read an SRAM read data pin at 27.75 fF
+against its 27.56 fF where the ECO had held it 10% under (run 028).
 
 ADC capture window
 ------------------

@@ -317,3 +317,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,945,849 (cells 420,149 and macros)
+   * - 034_release_1_4
+     - 24247ed
+     - whole sign-off and release bars (both SIGNOFF PASS), every project check, views
+     - +0.642
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 1,945,849 (cells 420,149 and macros)
