@@ -387,7 +387,7 @@ SIGNOFF_OUT := build/signoff-runs
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci signoff signoff-function check-sram-scale check-sram-scale-case sram-paths reset-arrival reset-tree-case
+.PHONY: ci signoff signoff-function check-sram-scale check-sram-scale-case sram-corner-views sram-corner-views-case sram-paths reset-arrival reset-tree-case
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
@@ -395,7 +395,7 @@ signoff-function:
 # landing checks: the function sign-off, the flow through global placement with equivalence of the placed
 # and synthesized netlists and the floorplan, scan and early sign-off checks on its placed layout
 ci: signoff-function
-	$(MAKE) --no-print-directory check-sram-scale check-sram-scale-case bench-taps4 bench-adc-window-case \
+	$(MAKE) --no-print-directory check-sram-scale check-sram-scale-case sram-corner-views sram-corner-views-case bench-taps4 bench-adc-window-case \
 	    bench-adc-boundary-case bench-sram-row-case bench-seeds SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
 
@@ -416,6 +416,29 @@ check-sram-scale-case:
 	    echo "$(SRAM_SCALE_CASE): check passed"; exit 1; fi; \
 	grep -qE "$$expected" build/sram_scale_case/check.log || { echo "$(SRAM_SCALE_CASE): failed without '$$expected'"; exit 1; }; \
 	echo "$(SRAM_SCALE_CASE): $$(grep -m1 -E "$$expected" build/sram_scale_case/check.log)"
+
+# the kit's older 32 x 256 macro: its corner views against its own typical view, and a case that spoils one
+SRAM_VIEWS_DIR ?= $(KIT)/sky130_sram_macros/lib
+SRAM_VIEWS_CASE := tests/cases/sram_corner_views_no_dout_delay.sed
+SRAM_VIEWS_CASE_VIEW := sram_1rw1r_32_256_8_sky130_SS_1p8V_25C.lib
+
+sram-corner-views:
+	@mkdir -p build
+	@$(PYTHON) scripts/sram_corner_views.py --view-dir $(SRAM_VIEWS_DIR) > build/sram_corner_views.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ]; then cat build/sram_corner_views.log; else sed -n '/^ratio ranges/,/^TT_1p8V_100C/p' build/sram_corner_views.log; fi; \
+	    exit $$status
+
+sram-corner-views-case:
+	@rm -rf build/sram_corner_views_case && mkdir -p build/sram_corner_views_case
+	@cp $(SRAM_VIEWS_DIR)/sram_1rw1r_32_256_8_sky130_*.lib build/sram_corner_views_case/
+	@sed -f $(SRAM_VIEWS_CASE) $(SRAM_VIEWS_DIR)/$(SRAM_VIEWS_CASE_VIEW) > build/sram_corner_views_case/$(SRAM_VIEWS_CASE_VIEW)
+	@cmp -s build/sram_corner_views_case/$(SRAM_VIEWS_CASE_VIEW) $(SRAM_VIEWS_DIR)/$(SRAM_VIEWS_CASE_VIEW) && \
+	    { echo "$(SRAM_VIEWS_CASE) changes nothing"; exit 1; } || true
+	@expected=$$(sed -n '1s/^# expect: //p' $(SRAM_VIEWS_CASE)); \
+	if $(PYTHON) scripts/sram_corner_views.py --view-dir build/sram_corner_views_case > build/sram_corner_views_case/check.log 2>&1; then \
+	    echo "$(SRAM_VIEWS_CASE): check passed"; exit 1; fi; \
+	grep -qE "$$expected" build/sram_corner_views_case/check.log || { echo "$(SRAM_VIEWS_CASE): failed without '$$expected'"; exit 1; }; \
+	echo "$(SRAM_VIEWS_CASE): $$(grep -m1 -E "$$expected" build/sram_corner_views_case/check.log)"
 
 # each class of SRAM path at ss and ff, on the layout and parasitics of a sign-off run
 SRAM_PATHS_RUN ?= $(SIGNOFF_OUT)/full
