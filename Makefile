@@ -288,10 +288,10 @@ CHECK_DB        ?= $(DB)/7_final.def
 CHECK_MODES     ?= constraints/func.sdc constraints/shift.sdc
 RESET_X_OPTIONS ?=
 
-.PHONY: checks check-clock-trees check-dac-skew check-clock-slew check-reset-x checks-cases
+.PHONY: checks check-pin-plan check-clock-trees check-dac-skew check-clock-slew check-reset-x checks-cases
 
 checks:
-	@status=0; for target in check-clock-trees check-dac-skew check-clock-slew check-reset-x; do \
+	@status=0; for target in check-pin-plan check-clock-trees check-dac-skew check-clock-slew check-reset-x; do \
 	    $(MAKE) --no-print-directory $$target CHECK_DB=$(CHECK_DB) || status=1; \
 	done; exit $$status
 
@@ -300,6 +300,11 @@ define clock_session
 	CHECK_DB=$(CHECK_DB) $(3) $(PNR_RUN) scripts/$(1).tcl > $(2) 2>&1; result=$$?; \
 	    grep -vE '$(PNR_NOISE)' $(2); [ $$result -eq 0 ] && grep -qE '^[a-z_]+: pass$$' $(2)
 endef
+
+# the order of the ports along the outline
+check-pin-plan:
+	@mkdir -p $(CHECKS)
+	@$(call clock_session,check_pin_plan,$(CHECKS)/pin_plan.log,)
 
 check-clock-trees:
 	@mkdir -p $(CHECKS)
@@ -342,7 +347,7 @@ check-reset-x:
 # its first line the miss that the check must then report. Cases spoil the layout before routing, where
 # a moved or resized cell is timed without wires that no longer reach it.
 CASES_DB ?= $(DB)/4_cts.def
-CHECK_CASES := $(wildcard tests/cases/clock_trees_*.sed tests/cases/dac_skew_*.sed tests/cases/clock_slew_*.sdc \
+CHECK_CASES := $(wildcard tests/cases/pin_plan_*.sed tests/cases/clock_trees_*.sed tests/cases/dac_skew_*.sed tests/cases/clock_slew_*.sdc \
     tests/cases/clock_slew_*.sed \
     tests/cases/reset_x_*.f)
 
@@ -359,6 +364,7 @@ checks-cases:
 	        *.f) options=$$file ;; \
 	    esac; \
 	    case $$name in \
+	        pin_plan_*) target=check-pin-plan ;; \
 	        clock_trees_*) target=check-clock-trees ;; \
 	        dac_skew_*) target=check-dac-skew ;; \
 	        clock_slew_*) target=check-clock-slew ;; \
@@ -397,6 +403,7 @@ signoff-function:
 ci: signoff-function
 	$(MAKE) --no-print-directory check-sram-scale check-sram-scale-case sram-corner-views sram-corner-views-case bench-taps4 bench-adc-window-case \
 	    bench-adc-boundary-case bench-sram-row-case bench-seeds SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
+	$(MAKE) --no-print-directory check-pin-plan CHECK_DB=$(DB)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # the SRAM's derates in the SDC against the scales that the kit's own cells give, and a case that spoils them

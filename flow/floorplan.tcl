@@ -192,39 +192,123 @@ foreach row [list $grid_banks $tap_row_west $tap_row_east] {
 }
 
 # pins
-# The step link, AXI, clocks and core resets face north, the shot bus crosses the middle band from west to
-# east, and the converter lanes sit at the south centre against the I/O ring.
+# Every port is placed here by rule, in the order that the chip's neighbours and pads keep. The step link
+# and AXI face north, the shot bus crosses the middle band from west to east, and the converter lanes sit
+# at the south centre against the I/O ring. Positions are counted in tracks of the pin's layer.
 set middle_y0 [expr {$tap_y + $macro_height + $macro_channel}]
 set middle_y1 [expr {$grid_y - $macro_channel}]
-set lanes_x0 [expr {$center_x - $center_lanes_width / 2.0}]
-set lanes_x1 [expr {$center_x + $center_lanes_width / 2.0}]
 set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]
 
-place_pin -pin_name core_clk -layer met2 -location [list $center_x $die_y1] -force_to_die_boundary
-lassign [lrange $grid_gaps 4 5] gap_x0 gap_x1
-set_io_pin_constraint -pin_names [get_ports {cfg_clk core_rst_n cfg_rst_n}] \
-    -region top:[expr {$gap_x0 + $north_pin_inset}]-[expr {$gap_x1 - $north_pin_inset}]
+foreach layer_name {met2 met3} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$layer_name eq "met2"} {
+        set track_origin($layer_name) [microns [lindex [$grid getGridX] 0]]
+        set track_pitch($layer_name) [microns [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]]
+    } else {
+        set track_origin($layer_name) [microns [lindex [$grid getGridY] 0]]
+        set track_pitch($layer_name) [microns [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]]
+    }
+}
+proc track_of {layer position} {
+    expr {int(floor(($position - $::track_origin($layer)) / $::track_pitch($layer) + 0.5 + 1e-6))}
+}
+proc track_position {layer track} {
+    expr {$::track_origin($layer) + $track * $::track_pitch($layer)}
+}
 
-# The step link and AXI ports are dealt out in order over the grid row's five gaps, so that their nets
-# come down through every gap rather than through the centre channel alone.
-set north_ports {}
-foreach pattern {step_valid step_ready step_data* s_axi_*} {
-    foreach port [get_ports $pattern] { lappend north_ports [get_full_name $port] }
+# a bus's bits from bit 0 up, or a single port
+proc bus {name} {
+    set bits {}
+    foreach port [get_ports -quiet ${name}*] {
+        set full [get_full_name $port]
+        if {[string first "${name}\[" $full] == 0 && [regexp {\[([0-9]+)\]$} $full -> bit]} { lappend bits $bit }
+    }
+    if {![llength $bits]} {
+        if {![llength [get_ports -quiet $name]]} { fail "no port $name" }
+        return [list $name]
+    }
+    lmap bit [lsort -integer $bits] { format {%s[%d]} $name $bit }
 }
-set share [expr {int(ceil([llength $north_ports] / 5.0))}]
-foreach {gap_x0 gap_x1} $grid_gaps {
-    set group [lrange $north_ports 0 [expr {$share - 1}]]
-    set north_ports [lrange $north_ports $share end]
-    set_io_pin_constraint -pin_names $group \
-        -region top:[expr {$gap_x0 + $north_pin_inset}]-[expr {$gap_x1 - $north_pin_inset}]
+
+proc place_port {port edge track} {
+    switch $edge {
+        north { place_pin -pin_name $port -layer met2 -location [list [track_position met2 $track] $::die_y1] -force_to_die_boundary }
+        south { place_pin -pin_name $port -layer met2 -location [list [track_position met2 $track] 0] -force_to_die_boundary }
+        west  { place_pin -pin_name $port -layer met3 -location [list 0 [track_position met3 $track]] -force_to_die_boundary }
+        east  { place_pin -pin_name $port -layer met3 -location [list $::die_x1 [track_position met3 $track]] -force_to_die_boundary }
+    }
 }
-set_io_pin_constraint -pin_names [get_ports shot_in*] -region left:$middle_y0-$middle_y1
-set_io_pin_constraint -pin_names [get_ports shot_out*] -region right:$middle_y0-$middle_y1
-set_io_pin_constraint -pin_names [get_ports {dac* adc0_* adc1_*}] -region bottom:$lanes_x0-$lanes_x1
-set_io_pin_constraint -pin_names [get_ports {adc_rst_n test_mode scan_en scan_in* scan_out*}] \
-    -region bottom:[expr {$lanes_x1 + 20}]-[expr {$lanes_x1 + 400}]
-place_pins -hor_layers met3 -ver_layers met2
+
+# ports in order from a first track at a pitch in tracks, west to east or south to north
+proc place_row {ports edge first pitch} {
+    set track $first
+    foreach port $ports {
+        place_port $port $edge $track
+        incr track $pitch
+    }
+    return $track
+}
+
+set center_track [track_of met2 $center_x]
+
+# north: the clocks and core resets keep release 1.4's places at the centre
+foreach {port offset} $north_center_pins {
+    place_port $port north [expr {$center_track + $offset}]
+}
+
+# north: the step link and the AXI channels in the grid row's five gaps, so that their nets come down
+# through every gap rather than through the centre channel alone
+set north_gap_ports [list \
+    [concat step_valid step_ready [lrange [bus step_data] 0 31]] \
+    [concat [lrange [bus step_data] 32 71] s_axi_awvalid s_axi_awready [bus s_axi_awaddr]] \
+    [concat s_axi_wvalid s_axi_wready [bus s_axi_wdata] [bus s_axi_wstrb]] \
+    [concat s_axi_bvalid s_axi_bready [bus s_axi_bresp] s_axi_arvalid s_axi_arready [bus s_axi_araddr]] \
+    [concat s_axi_rvalid s_axi_rready [bus s_axi_rdata] [bus s_axi_rresp]]]
+foreach {gap_x0 gap_x1} $grid_gaps ports $north_gap_ports {
+    set first [expr {[track_of met2 [expr {$gap_x0 + $north_pin_inset}]] + 1}]
+    set last [place_row $ports north $first $north_pin_pitch]
+    if {[track_position met2 [expr {$last - $north_pin_pitch}]] > $gap_x1 - $north_pin_inset} {
+        fail "[llength $ports] north pins overrun the gap at $gap_x0 to $gap_x1 um"
+    }
+}
+
+# west and east: shot_in[n] and shot_out[n] at one height, bit 0 lowest, centred in the middle band
+set shot_bits [llength [bus shot_in]]
+if {$shot_bits != [llength [bus shot_out]]} { fail "shot_in and shot_out differ in width" }
+set shot_first [expr {[track_of met3 [expr {($middle_y0 + $middle_y1) / 2.0}]] - ($shot_bits - 1) * $shot_pin_pitch / 2}]
+place_row [bus shot_in] west $shot_first $shot_pin_pitch
+place_row [bus shot_out] east $shot_first $shot_pin_pitch
+
+# south: the DAC lanes centred on the core, lane 0 west, each lane's clock between its data bits
+set dac_ports {}
+foreach lane {0 1 2 3} {
+    lappend dac_ports dac${lane}_data\[0\] dac${lane}_clk dac${lane}_data\[1\] dac${lane}_frame
+}
+set dac_first [expr {$center_track - ([llength $dac_ports] - 1) * $dac_pin_pitch / 2}]
+place_row $dac_ports south $dac_first $dac_pin_pitch
+
+# south: the ADC lanes east of the DAC lanes, lane 0 west, each lane's clock at the middle of its data
+set adc_ports {}
+foreach lane {0 1} {
+    lappend adc_ports adc${lane}_data\[0\] adc${lane}_data\[1\] adc${lane}_clk adc${lane}_data\[2\] adc${lane}_data\[3\]
+}
+place_row $adc_ports south [expr {$center_track + $adc_pin_offset}] $adc_pin_pitch
+
+# south: the ADC reset, test controls and scan ports keep release 1.4's places
+foreach {ports offset} [list [concat adc_rst_n test_mode [bus scan_out]] $south_test_pin_offset \
+    scan_en $scan_enable_pin_offset [bus scan_in] $scan_in_pin_offset] {
+    place_row $ports south [expr {$center_track + $offset}] $test_pin_pitch
+}
+
+# no signal port is left to the pin placer
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {[$port getFirstPinPlacementStatus] ne "FIRM" && [$port getFirstPinPlacementStatus] ne "LOCKED"} {
+        fail "port [$port getName] has no place in the pin plan"
+    }
+}
 
 # power grid
 source flow/power.tcl

@@ -47,7 +47,20 @@ set gcell_pitch 6.9
 set macro_top_offset 0.8
 set macro_row_halo 1.0
 set center_lanes_width 400.0
+
+# pin plan, in tracks of the pin's layer (met2 0.46 um north and south, met3 0.68 um west and east)
 set north_pin_inset 8.0
+set north_pin_pitch 2
+set shot_pin_pitch 2
+set dac_pin_pitch 10
+set adc_pin_pitch 20
+set test_pin_pitch 2
+# release 1.4's places of the clocks, resets, test and scan ports, in met2 tracks east of the core's centre
+set north_center_pins {core_clk 0 cfg_clk 3 core_rst_n 101 cfg_rst_n 103}
+set adc_pin_offset 244
+set south_test_pin_offset 479
+set scan_enable_pin_offset 519
+set scan_in_pin_offset 1285
 
 # power grid
 set power_net vccd1
