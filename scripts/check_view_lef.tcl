@@ -87,6 +87,30 @@ foreach layer $obstructed {
     if {$layer in {met5 via4}} { miss "an obstruction on $layer, which the chip grid owns" }
 }
 
+# no obstruction within its layer's spacing of a signal pin, so that a chip route can end anywhere on it
+set crowded 0
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+            set layer [$pin_box getTechLayer]
+            set spacing [$layer getSpacing]
+            foreach box [$master getObstructions] {
+                if {[$box getTechLayer] ne $layer} continue
+                if {[$box xMax] <= [$pin_box xMin] - $spacing || [$box xMin] >= [$pin_box xMax] + $spacing} continue
+                if {[$box yMax] <= [$pin_box yMin] - $spacing || [$box yMin] >= [$pin_box yMax] + $spacing} continue
+                incr crowded
+                if {$crowded <= 10} {
+                    miss [format "an obstruction on %s at (%.3f %.3f) (%.3f %.3f) stands within spacing of pin %s" \
+                        [$layer getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$mterm getName]]
+                }
+            }
+        }
+    }
+}
+if {$crowded > 10} { miss "[expr {$crowded - 10}] more obstructions within spacing of a pin" }
+
 # antenna areas: a gate area on every input that reaches a gate, a diffusion area on every output
 set antenna {}
 set file [open $view_lef]
