@@ -646,6 +646,7 @@ VIEW_FILES  := $(VIEWS)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEW_MODES:%=$(VIEWS)/$(D
 
 views: views-build
 	@$(MAKE) --no-print-directory check-views
+	@$(MAKE) --no-print-directory chip-trial
 
 views-build: $(VIEW_FILES)
 
@@ -756,6 +757,116 @@ views-cases: views-build
 	    test -n "$$expected" || { echo "$$file names no expected miss"; exit 1; }; \
 	    if $(MAKE) --no-print-directory $$target $$settings VIEW_CHECKS=$$folder > $$folder/check.log 2>&1; then \
 	        echo "$$file: check passed"; exit 1; fi; \
+	    grep -qE "$$expected" $$folder/check.log || { echo "$$file: failed without '$$expected'"; exit 1; }; \
+	    echo "$$file: $$(grep -m1 -E "$$expected" $$folder/check.log)"; \
+	done
+
+# Chip-level trial of the views: a top that holds the block alone, each port wired to a top pin on the die
+# edge in the block's pin plan, the chip grid's met5 straps over it, routed and then streamed with the
+# block's GDS in place of its abstract. TRIAL_SOURCES lists the layout's own feed points.
+TRIAL_DIR     ?= $(VIEWS)/trial
+TRIAL_LEF     ?= $(VIEWS)/$(DESIGN).lef
+TRIAL_GDS     ?= $(VIEWS)/$(DESIGN).gds
+TRIAL_SOURCES ?= $(POWER_SOURCES)
+TRIAL_TOP     := tests/cases/chip_trial/syrma_chip_trial.v
+TRIAL_OUTPUTS := chip_trial.def chip_trial.odb chip_trial.gds chip_trial.rpt route_drc.rpt congestion.rpt \
+    layout.log stream.log
+
+.PHONY: chip-trial chip-trial-route chip-trial-cases chip-trial-route-cases
+
+# the whole trial: the top's layout and stream, then its timing
+chip-trial:
+	@status=0; $(MAKE) --no-print-directory chip-trial-route || status=1; \
+	$(MAKE) --no-print-directory chip-trial-timing || status=1; exit $$status
+
+chip-trial-route:
+	@start=$$(date +%s); mkdir -p $(TRIAL_DIR); cd $(TRIAL_DIR) && rm -f $(TRIAL_OUTPUTS); cd $(CURDIR); \
+	$(PYTHON) scripts/chip_trial_top.py rtl/$(DESIGN).sv | cmp -s - $(TRIAL_TOP) || \
+	    { echo "chip trial: FAIL $(TRIAL_TOP) is not what scripts/chip_trial_top.py writes"; exit 1; }; \
+	for file in $(TRIAL_LEF) $(TRIAL_GDS) $(TRIAL_SOURCES); do \
+	    test -f $$file || { echo "chip trial: FAIL no $$file"; exit 1; }; \
+	done; \
+	TRIAL_LEF=$(TRIAL_LEF) TRIAL_DIR=$(TRIAL_DIR) TRIAL_SOURCES=$(TRIAL_SOURCES) \
+	    $(PNR_RUN) scripts/chip_trial.tcl > $(TRIAL_DIR)/layout.log 2>&1; layout=$$?; \
+	stream=1; \
+	if [ -f $(TRIAL_DIR)/chip_trial.def ] && [ -f $(TRIAL_DIR)/chip_trial.rpt ]; then \
+	    $(PYTHON) scripts/chip_trial_stream.py --def $(TRIAL_DIR)/chip_trial.def --top syrma_chip_trial \
+	        --block $(DESIGN) --map $(LAYER_MAP) --tech-lef $(abspath $(TECH_LEF)) --abstract $(abspath $(TRIAL_LEF)) \
+	        --block-gds $(TRIAL_GDS) --out $(TRIAL_DIR)/chip_trial.gds --report $(TRIAL_DIR)/chip_trial.rpt \
+	        > $(TRIAL_DIR)/stream.log 2>&1; stream=$$?; \
+	    echo "trial run time                     $$(( $$(date +%s) - start )) s" >> $(TRIAL_DIR)/chip_trial.rpt; \
+	    cat $(TRIAL_DIR)/chip_trial.rpt; \
+	else \
+	    tail -20 $(TRIAL_DIR)/layout.log; \
+	fi; \
+	grep -h '^chip trial: FAIL' $(TRIAL_DIR)/layout.log $(TRIAL_DIR)/stream.log 2>/dev/null; \
+	if [ $$layout -ne 0 ] && ! grep -q '^chip trial: FAIL' $(TRIAL_DIR)/layout.log; then \
+	    echo "chip trial: FAIL the layout session ended with status $$layout, see $(TRIAL_DIR)/layout.log"; fi; \
+	if [ $$stream -ne 0 ] && [ -f $(TRIAL_DIR)/stream.log ] && ! grep -q '^chip trial: FAIL' $(TRIAL_DIR)/stream.log; then \
+	    tail -5 $(TRIAL_DIR)/stream.log; \
+	    echo "chip trial: FAIL the stream ended with status $$stream, see $(TRIAL_DIR)/stream.log"; fi; \
+	if [ $$layout -ne 0 ] || [ $$stream -ne 0 ]; then exit 1; fi; \
+	echo "chip trial: pass"
+
+# Each case spoils a copy of the abstract, names in its first line the failure that the trial must then
+# report, and passes only when the trial fails with it.
+TRIAL_CASES := $(wildcard tests/cases/chip_trial_*.sed)
+
+chip-trial-cases:
+	@status=0; $(MAKE) --no-print-directory chip-trial-route-cases || status=1; \
+	$(MAKE) --no-print-directory chip-trial-timing-cases || status=1; exit $$status
+
+chip-trial-route-cases:
+	@test -n "$(TRIAL_CASES)" || { echo "no chip trial cases in tests/cases"; exit 1; }; \
+	test -f $(TRIAL_LEF) || { echo "no abstract $(TRIAL_LEF)"; exit 1; }; \
+	for file in $(TRIAL_CASES); do \
+	    name=$$(basename $$file .sed); folder=$(TRIAL_DIR)/cases/$$name; \
+	    mkdir -p $$folder; \
+	    sed -f $$file $(TRIAL_LEF) > $$folder/abstract.lef; \
+	    cmp -s $$folder/abstract.lef $(TRIAL_LEF) && { echo "$$file changes nothing"; exit 1; }; \
+	    expected=$$(sed -n '1s/^# expect: //p' $$file); \
+	    test -n "$$expected" || { echo "$$file names no expected failure"; exit 1; }; \
+	    if $(MAKE) --no-print-directory chip-trial-route TRIAL_LEF=$$folder/abstract.lef TRIAL_DIR=$$folder \
+	        > $$folder/trial.log 2>&1; then echo "$$file: trial passed"; exit 1; fi; \
+	    grep -qE "$$expected" $$folder/trial.log || { echo "$$file: failed without '$$expected'"; exit 1; }; \
+	    echo "$$file: $$(grep -m1 -E "$$expected" $$folder/trial.log)"; \
+	done
+
+# chip-level timing of the views in the trial's routed top, one session for each corner
+TRIAL_ROUTED       ?= $(TRIAL_DIR)/chip_trial.def
+TRIAL_TIMING       ?= $(TRIAL_DIR)/timing
+TRIAL_SDC          ?= tests/cases/chip_trial/chip_func.sdc
+TRIAL_CORNERS      ?= ss_100C_1v60 ff_n40C_1v95
+TRIAL_MODEL_TABLE  ?= $(VIEW_CHECKS)/liberty_CORNER.csv
+TRIAL_TIMING_CASES := $(wildcard tests/cases/chip_trial/timing_*.sed)
+
+.PHONY: chip-trial-timing chip-trial-timing-cases
+
+chip-trial-timing:
+	@mkdir -p $(TRIAL_TIMING)
+	@status=0; for corner in $(TRIAL_CORNERS); do \
+	    log=$(TRIAL_TIMING)/chip_trial_$$corner.log; \
+	    TRIAL_VIEWS=$(VIEWS) TRIAL_CORNER=$$corner TRIAL_ROUTED=$(TRIAL_ROUTED) TRIAL_SDC=$(TRIAL_SDC) \
+	        TRIAL_MODEL_TABLE=$(subst CORNER,$$corner,$(TRIAL_MODEL_TABLE)) TRIAL_TIMING=$(TRIAL_TIMING) \
+	        $(PNR_RUN) scripts/chip_trial_timing.tcl > $$log 2>&1; result=$$?; \
+	    grep -vE '$(PNR_NOISE)|^read ' $$log; \
+	    if grep -E '$(PNR_SDC_MISSES)' $$log; then echo "chip trial timing at $$corner: a constraint names nothing"; result=1; fi; \
+	    [ $$result -eq 0 ] && grep -q '^chip_trial_timing: pass$$' $$log || status=1; \
+	done; exit $$status
+
+# Each case spoils the chip constraints, names in its first line the miss that the step must then report,
+# and passes only when the step fails with it.
+chip-trial-timing-cases:
+	@for file in $(TRIAL_TIMING_CASES); do \
+	    name=$$(basename $$file .sed); folder=$(TRIAL_TIMING)/cases/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    sed -f $$file $(TRIAL_SDC) > $$folder/chip.sdc; \
+	    cmp -s $$folder/chip.sdc $(TRIAL_SDC) && { echo "$$file changes nothing"; exit 1; }; \
+	    expected=$$(sed -n '1s/^# expect: //p' $$file); \
+	    test -n "$$expected" || { echo "$$file names no expected miss"; exit 1; }; \
+	    if $(MAKE) --no-print-directory chip-trial-timing TRIAL_SDC=$$folder/chip.sdc TRIAL_TIMING=$$folder \
+	            TRIAL_CORNERS=$(firstword $(TRIAL_CORNERS)) > $$folder/check.log 2>&1; then \
+	        echo "$$file: step passed"; exit 1; fi; \
 	    grep -qE "$$expected" $$folder/check.log || { echo "$$file: failed without '$$expected'"; exit 1; }; \
 	    echo "$$file: $$(grep -m1 -E "$$expected" $$folder/check.log)"; \
 	done

@@ -1,0 +1,2 @@
+# expect: MISS: constraints: chip_shot_out\[
+/chip_shot_out\[\*\]/d
