@@ -22,76 +22,140 @@ Outline and pins
 
 The outline is 2,499.64 x 1,642.88 um with its origin at the lower left corner,
 and the core is inset by about 10 um on every side. Every signal pin is one
-shape on the outline, 0.14 x 0.485 um on met2 on the north and south edges and
+shape on the outline, 0.14 x 0.49 um on met2 on the north and south edges and
 0.8 x 0.3 um on met3 on the west and east edges. Positions are the pin's center
-along its edge, in um from the lower left corner.
+along its edge, in um from the lower left corner, x on the north and south
+edges and y on the west and east edges.
 
-.. list-table:: Pins by edge and layer
+Every bus stands in bit order, bit 0 to the west or south, and every interface
+in the order that the chip's neighbours and pads keep, so the chip can route to
+each group without crossings. The pins stand on the tracks of their layer,
+0.46 um apart on met2 and 0.68 um apart on met3, and each row below runs from
+its first to its last position at one pitch.
+
+.. list-table:: Pin order by edge
    :header-rows: 1
-   :widths: 10 8 46 12 24
+   :widths: 16 8 7 37 20 12
 
-   * - Edge
+   * - Interface
+     - Edge
      - Layer
-     - Ports
-     - Count
-     - Position (um)
-   * - north
+     - Order, west to east or south to north
+     - First to last (um)
+     - Pitch (um)
+   * - step link
+     - north
      - met2
-     - step_valid, step_ready, step_data[71:0]
-     - 74
-     - x 79.3 to 704.0
-   * - north
+     - step_valid, step_ready, step_data[0] to step_data[31]
+     - 18.63 to 48.99
+     - 0.92
+   * - step link
+     - north
      - met2
-     - s_axi_* (AXI4-Lite)
-     - 114
-     - x 705.0 to 2,418.0
-   * - north
+     - step_data[32] to step_data[71]
+     - 610.19 to 646.07
+     - 0.92
+   * - AXI4-Lite AW
+     - north
      - met2
-     - core_clk, cfg_clk, core_rst_n, cfg_rst_n
-     - 4
-     - x 1,250.0 to 1,297.4
-   * - west
+     - s_axi_awvalid, s_axi_awready, s_axi_awaddr[0] to [15]
+     - 646.99 to 662.63
+     - 0.92
+   * - AXI4-Lite W
+     - north
+     - met2
+     - s_axi_wvalid, s_axi_wready, s_axi_wdata[0] to [31],
+       s_axi_wstrb[0] to [3]
+     - 1,202.21 to 1,236.25
+     - 0.92
+   * - core_clk, cfg_clk
+     - north
+     - met2
+     - core_clk, cfg_clk
+     - 1,250.05 to 1,251.43
+     - 1.38
+   * - core and configuration resets
+     - north
+     - met2
+     - core_rst_n, cfg_rst_n
+     - 1,296.51 to 1,297.43
+     - 0.92
+   * - AXI4-Lite B
+     - north
+     - met2
+     - s_axi_bvalid, s_axi_bready, s_axi_bresp[0] and [1]
+     - 1,794.23 to 1,796.99
+     - 0.92
+   * - AXI4-Lite AR
+     - north
+     - met2
+     - s_axi_arvalid, s_axi_arready, s_axi_araddr[0] to [15]
+     - 1,797.91 to 1,813.55
+     - 0.92
+   * - AXI4-Lite R
+     - north
+     - met2
+     - s_axi_rvalid, s_axi_rready, s_axi_rdata[0] to [31],
+       s_axi_rresp[0] and [1]
+     - 2,385.79 to 2,417.99
+     - 0.92
+   * - shot bus in
+     - west
      - met3
-     - shot_in[143:0]
-     - 144
-     - y 768.7 to 963.2
-   * - east
+     - shot_in[0] to shot_in[143]
+     - 784.38 to 978.86
+     - 1.36
+   * - shot bus out
+     - east
      - met3
-     - shot_out[143:0]
-     - 144
-     - y 767.4 to 961.9
-   * - south
+     - shot_out[0] to shot_out[143]
+     - 784.38 to 978.86
+     - 1.36
+   * - DAC lanes 0 to 3
+     - south
      - met2
-     - dac0 to dac3 (clk, data[1:0], frame)
-     - 16
-     - x 1,050.0 to 1,063.8
-   * - south
+     - for each lane in turn: dacN_data[0], dacN_clk, dacN_data[1], dacN_frame
+     - 1,215.55 to 1,284.55
+     - 4.60
+   * - ADC lanes 0 and 1
+     - south
      - met2
-     - adc0 and adc1 (clk, data[3:0])
-     - 10
-     - x 1,352.6 to 1,418.0
-   * - south
+     - for each lane in turn: adcM_data[0], adcM_data[1], adcM_clk,
+       adcM_data[2], adcM_data[3]
+     - 1,362.29 to 1,445.09
+     - 9.20
+   * - ADC reset, test, scan outputs
+     - south
      - met2
-     - adc_rst_n, test_mode, scan_en, scan_out[7:0]
-     - 11
-     - x 1,470.4 to 1,488.8
-   * - south
+     - adc_rst_n, test_mode, scan_out[0] to [7]
+     - 1,470.39 to 1,478.67
+     - 0.92
+   * - scan enable
+     - south
      - met2
-     - scan_in[7:0]
-     - 8
-     - x 1,841.2 to 1,849.4
-   * - whole area
+     - scan_en
+     - 1,488.79
+     -
+   * - scan inputs
+     - south
+     - met2
+     - scan_in[0] to scan_in[7]
+     - 1,841.15 to 1,847.59
+     - 0.92
+   * - supplies
+     - whole area
      - met4
      - vccd1, vssd1
-     - 2
      - north-south straps (section Supplies)
+     -
 
-Both shot buses lie in the same band of the west and east edges, but the pin
-placer ordered their bits by the registers behind them, so the bits are not in
-index order and shot_in[n] and shot_out[n] stand at different heights. The
-abstract gives the place of every bit. The sixteen DAC lane pins lie within
-14 um of each other, and the lane pins of both converters sit at the south
-center, where the I/O ring is nearest.
+shot_out[n] stands at the same height as shot_in[n], so each bit crosses the
+block at one height. Each lane's clock stands among its own data pins, so the
+chip's routes from a lane's pads can be matched in length. A DAC lane's clock
+lies between its two data bits, one pitch from each and two from the frame,
+and an ADC lane's clock at the middle of its four data bits. The abstract gives
+the shape of every pin, and make check-pin-plan holds the final layout to this
+order (Syrma-DPD specification, section Pins).
 
 Supplies
 ========
@@ -261,8 +325,10 @@ The sign-off of run 033 met these budgets in func mode at ss_100C_1v60 with 5%
 OCV, and the minimum delays at ff_n40C_1v95 too. The budgets of the step link,
 AXI4-Lite, shot bus and scan ports are delays outside the block counted from
 the mean clock arrival at the block's registers, which is later than the clock
-edge at the block's pin by the insertion delay of section Clocks. Lane budgets
-count from the lane clock at its pin, on both edges.
+edge at the block's pin by the insertion delay of section Clocks. The chip's
+clock tree must therefore bring core_clk and cfg_clk to the block's pins that
+much earlier than to the neighbours' registers, or the budgets lose the
+difference. Lane budgets count from the lane clock at its pin, on both edges.
 
 .. list-table:: Port budgets (ns)
    :header-rows: 1
@@ -431,12 +497,15 @@ Abstract and layout
 The abstract places the block for the chip's router. Within 10 um of the
 outline the obstructions keep the layout's detail, so that the router reaches
 each pin from outside, and further in every layer that the block uses (nwell,
-pwell, li1 and met1 to met4) is closed. Every input that reaches a gate carries
-ANTENNAGATEAREA and every output
-ANTENNADIFFAREA, so the chip's antenna repair counts the block's side of each
-net. Four byte-address inputs (s_axi_awaddr[1:0], s_axi_araddr[1:0]) drive
-nothing and carry no gate area. The chip stream takes syrma_dpd.gds in place of
-the abstract. Metal fill is the chip's.
+pwell, li1 and met1 to met4) is closed. No obstruction stands within its
+layer's spacing of a signal pin, so a chip route can end anywhere on a pin's
+shape. The wire by which the block reaches a pin lies under that clearance,
+and only the pin's own net stands there. Every input that reaches a gate
+carries ANTENNAGATEAREA and every output ANTENNADIFFAREA, so the chip's antenna
+repair counts the block's side of each net. Four byte-address inputs
+(s_axi_awaddr[1:0], s_axi_araddr[1:0]) drive nothing and carry no gate area.
+The chip stream takes syrma_dpd.gds in place of the abstract. Metal fill is the
+chip's.
 
 Timing models
 -------------
@@ -453,22 +522,23 @@ the model. Three rules apply when the chip reads a model.
 * A model has no common clock path inside it. Each DAC lane's data and
   forwarded clock share the core_clk tree up to the lane's leaf, and the flat
   layout credits that shared path, so the model's DAC lane slacks are smaller
-  than the flat layout's by 0.27 ns at ss_100C_1v60, 0.15 ns at tt_025C_1v80 and
-  0.10 ns at ff_n40C_1v95 (run 034). The model is pessimistic there and never
+  than the flat layout's by 0.25 ns at ss_100C_1v60, 0.14 ns at tt_025C_1v80 and
+  0.10 ns at ff_n40C_1v95 (run 037). The model is pessimistic there and never
   optimistic.
 * The resets, test_mode and scan_en are bounded inside the block without clock
   latency, which a model cannot hold because the latency lies inside its arcs.
-  Their setup arcs include the block's clock insertion and read between 1.0 and
-  2.7 ns more slack than the flat layout (run 034). At the chip level they are
-  asynchronous inputs of the block and are treated as such.
+  Their setup arcs include the block's clock insertion, and the resets read
+  between 0.4 and 2.5 ns more slack than the flat layout (runs 036 and 037).
+  The func models have no arc on test_mode and scan_en. At the chip level these
+  five are asynchronous inputs of the block and are treated as such.
 
 Netlists and parasitics
 -----------------------
 
 For flat timing of the chip, syrma_dpd.v is read with syrma_dpd_max.spef at
 ss_100C_1v60 and syrma_dpd_min.spef at ff_n40C_1v95. syrma_dpd.v leaves out the
-fill, decap and tap cells, which have no function. On run 034 seven drivers
-have no parasitics because nothing is wired to them, the same seven in the
+fill, decap and tap cells, which have no function. On run 037 four drivers
+have no parasitics because nothing is wired to them, the same four in the
 netlist and in the layout. syrma_dpd_physical.v holds every
 instance with its supply connections and serves the chip's LVS and physical
 netlist.
@@ -477,26 +547,57 @@ Constraints
 -----------
 
 The SDC files are written by the timer from the project's constraints of each
-mode, and name only the block's ports and library cells. Each forwarded clock is
-stated on its own pin, and the divided clock inside the block that the project's
-constraints name is left out, with the same timing at the lanes. The port
-budgets in these files count from the clock edge at the block's pin, which is
-how the project's constraints read before the clock tree is built. Timed alone
-against these files, the block therefore shows its clock insertion as a hold
-shortfall on inputs and a setup shortfall on outputs, which the mean-arrival
-budgets of section Port budgets do not have.
+mode. They name the block's ports and library cells, and also the sixteen SRAM
+clock pins inside the block, which carry the SRAM's own uncertainty (Syrma-DPD
+specification, section SRAM timing scale), and the SRAM's library cell, which
+carries its derates. Those lines act inside the models' arcs and are not
+restated at the chip. Each forwarded clock is stated on its own pin, and the
+divided clock inside the block that the project's constraints name is left
+out, with the same timing at the lanes. The port budgets in these files count
+from the clock edge at the block's pin, which is how the project's constraints
+read before the clock tree is built. Timed alone against these files, the
+block therefore shows its clock insertion as a hold shortfall on inputs and a
+setup shortfall on outputs, which the mean-arrival budgets of section Port
+budgets do not have.
 
 At the chip level the chip's own clocks replace the create_clock lines, and the
 chip's paths to and from the block replace the input and output delays. The
-generated DAC clocks, the case analysis of test_mode and scan_en, the clock
-uncertainty and every exception carry over, restated on the instance's pins
-where they name the block's ports.
+following carry over, restated on the instance's pins:
+
+* the generated DAC clocks, each on the instance's dacN_clk pin with the
+  instance's core_clk pin as its source and edges 2, 4 and 6;
+* the case analysis of test_mode and scan_en, on the instance's pins;
+* the clock uncertainty of 0.4 ns for setup and 0.05 ns for hold, and the 5%
+  OCV derates;
+* the bound of one core_clk period, without clock latency, on paths between
+  the ADC clocks and core_clk or cfg_clk, with their hold checks cut;
+* the bound of one core_clk period on the three resets, with their hold checks
+  cut. An instance pin is no start point at the chip, so these end at the
+  instance's core_rst_n, cfg_rst_n and adc_rst_n pins (-to) instead. The
+  func models have no arc on test_mode and scan_en, which case analysis holds.
+
+The models are of func mode alone. Shift mode is timed at the chip with the
+netlist and the parasitics, against syrma_dpd_shift.sdc.
+
+Each output budget holds at 10 fF of load on the block's pin, the load of the
+views' constraints. At ss_100C_1v60 each further femtofarad costs about 14 ps
+on the step link, AXI4-Lite and scan outputs and 5 ps on shot_out, by the
+models' output arcs (run 036). Counted from the clock at the block's pin, as
+the views' constraints count the budgets, the least margins at 10 fF are
+0.205 ns on shot_out and 0.569 ns on scan_out, and the step link and AXI4-Lite
+outputs keep more than 1.3 ns. A chip wire of up to about 35 fF on any output
+therefore needs no buffer, and a chip tree that leads the block's pins by the
+insertion delay adds that delay to every margin.
+
+The chip trial (section Checks of the views) restates the constraints this
+way in tests/cases/chip_trial/chip_func.sdc and times the instance with them.
 
 Checks of the views
 -------------------
 
-``make views`` runs three checks on the views, and ``make views-cases`` shows
-each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
+``make views`` runs three checks on the views and then the chip trial below,
+and ``make views-cases`` shows each check failing on a spoiled copy of its view
+(tests/cases/view_*.sed).
 
 .. list-table:: View checks
    :header-rows: 1
@@ -504,11 +605,11 @@ each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
 
    * - Check
      - What it compares
-     - Tolerance and result on run 034
+     - Tolerance and result on run 037
    * - abstract
      - outline, every pin's direction, use, layers and shapes against the
        layout, supplies on met4 alone, obstructions on met1 to met4 and none
-       above, antenna areas
+       above, no obstruction within spacing of a signal pin, antenna areas
      - exact; 527 pins with 738 shapes agree
    * - timing models
      - setup and hold slack of every data port in the model, read back in a
@@ -516,7 +617,7 @@ each check failing on a spoiled copy of its view (tests/cases/view_*.sed).
        port group (step\_, s_axi\_, shot\_, dacN\_, adcM\_, scan\_)
      - 20 ps or 1% of the flat slack, whichever is larger, against the flat
        slack without the common path credit; largest difference 8 ps at
-       ss_100C_1v60 (shot_out), 3 ps at tt_025C_1v80 and 3 ps at
+       ss_100C_1v60 (step_ready), 3 ps at tt_025C_1v80 and 3 ps at
        ff_n40C_1v95
    * - parasitics
      - worst slack, total negative slack and each port group's worst slack of
@@ -529,6 +630,90 @@ The model check times every data port, and the port groups are held to the
 tolerance. Resets and test controls are reported and not held, for the reason
 given in section Timing models. The SPEF check reads the project's functional
 constraints as sign-off does, with the clock tree built.
+
+Chip trial
+----------
+
+``make chip-trial`` places the views in a chip-level top that holds one
+syrma_dpd instance and nothing else, one top net and one top pin for each of
+the 525 signal ports. It reads the kit's technology and cell LEF, syrma_dpd.lef
+and, for timing, the Liberty models. Its inputs are in tests/cases/chip_trial/.
+
+* The die leaves a margin of 46.92 um around the block. Against release 1.4's
+  interleaved pins, the busiest cut across a side margin is crossed by 79
+  nets, which need about 24 um of met2 and met4 tracks, and the margin gives
+  twice that. It is a multiple of the met2 and met3 pitches, so the block's pin
+  tracks fall on the top's. The block is placed so that the chip grid of
+  section Supplies falls at its stated heights.
+* The top pins stand on the die edge where the neighbours and pads would be, in
+  the order of section Outline and pins, each facing its block pin.
+* The chip grid's met5 straps are drawn over the block and joined to its met4
+  supply pins by the grid tool. The top nets are routed globally and in detail
+  on met1 to met4 within the margin, with the straps in place.
+* The top is streamed with syrma_dpd.gds in place of the abstract. The stream
+  is checked for cells that share a name with the top's own cells, which must
+  be identical, for the block's outline, and for every pin label, which must
+  lie within its pin's shape in the abstract on the same layer. The merged
+  stream was not checked for DRC, LVS, antennas or density, which are
+  sign-off's on the block, and no pads or top-level supply pins were modelled.
+* The instance is timed with the models at ss_100C_1v60 and ff_n40C_1v95 and
+  the top nets' parasitics extracted from the trial's routing, against the
+  constraints of section Constraints restated on the instance's pins
+  (tests/cases/chip_trial/chip_func.sdc), in func mode.
+
+The trial fails on a block pin that the router did not reach on a part that no
+obstruction covers, on a router violation, on fewer met5 to met4 vias than the
+layout's own feed points, on a shared cell name with different contents, on a
+pin label out of place, and on a constraint that names nothing or an
+unconstrained endpoint. ``make chip-trial-cases`` shows it failing on an
+abstract whose step_valid pin is covered by an obstruction and on two spoiled
+constraint files.
+
+.. list-table:: Chip trial (run 036)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 views
+     - These views
+   * - block pins reached by the router
+     - 525 of 525
+     - 525 of 525
+   * - global route overflow, router violations
+     - 0, 1 (met2 spacing at adc1_data[2])
+     - 0, 0
+   * - top wire length
+     - 176,359 um
+     - 24,536 um
+   * - longest top net
+     - 1,279.5 um
+     - 48.2 um
+   * - worst routed length over pin distance
+     - 1.06
+     - 1.03
+   * - met5 to met4 vias, vccd1 and vssd1
+     - 250 and 215, on every feed point
+     - 250 and 215, on every feed point
+   * - worst output setup slack at ss_100C_1v60, chip against model check
+     - shot_out -0.097 against +0.201 ns
+     - shot_out +0.171 against +0.205 ns
+   * - run time
+     - 8 s and two timing sessions
+     - 6 s and two timing sessions
+
+The violation on release 1.4's views came from its abstract, whose obstructions
+covered every pin but its outer 0.1 to 0.3 um. The router came into
+adc1_data[2] by a jog that ended 0.03 um from one. The abstract now keeps the
+obstructions a spacing away from every pin (section Abstract and layout). The
+top wire length falls by 86% with the pin order of section Outline and pins,
+and every top net now runs straight across the margin.
+
+With the new views the top wires change each port group's worst slack by at
+most 80 ps at ss_100C_1v60 and 34 ps at ff_n40C_1v95, all of it the models'
+output arcs driving the top wires' 4 to 7 fF, and the DAC lanes' forwarded
+clocks arrive 6 to 20 ps later at the chip pins than the model alone gives.
+Each lane's clock, data and frame wires are equal, 46.0 um, so the lane skew
+table holds at the chip pins as at the block's.
 
 Not checked by the block
 ========================
@@ -543,9 +728,9 @@ Not checked by the block
   held to the macro Liberty's own 0.04 ns. Each of these pins is driven by a pair of clkinv_16, and the
   worst reads 0.0379 ns at ss_100C_1v60 (run 033).
 * The inside of the SRAM macros, which sign-off reads as black boxes.
-* Pin access of the abstract from a chip-level router and the models in a
-  chip-level timer. The views were checked against the block's own layout and
-  timing only.
+* The merged chip stream's DRC and LVS, top-level antennas, pads and the
+  chip's clock tree, which the chip trial did not model, and shift mode at the
+  chip level, for which the models have no view.
 
 Listed misses
 =============

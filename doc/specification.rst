@@ -1095,6 +1095,82 @@ At ss the scaled macro reads out 0.45 ns later than with the former 10%
 derate, and its setup time grows from 0.103 to 0.245 ns. The effect on each
 class of SRAM path is given in the section SRAM clock gates.
 
+The kit also holds an older 32 x 256 macro, sram_1rw1r_32_256_8_sky130, with
+Liberty views at SS and FF (1.8 V, 25 C) and at TT for 1.7, 1.8 and 1.9 V and
+0, 25 and 100 C. make sram-corner-views reads all seven against their own
+TT_1p8V_25C view. They are not a characterisation. Every table of a view is the
+typical table times one factor, as the memory compiler's analytical corner
+model gives it: 1.1 for SS and 0.9 for FF whatever the cell, the supply ratio
+for voltage, and a temperature factor of the wrong sign, which makes the 100 C
+view 13 times slower than the typical one. Setup, hold and leakage are the same
+in every view, and the clock pin's internal power is one figure for every
+operation that falls at the slow corner.
+
+.. list-table:: The older macro's views against its TT_1p8V_25C view
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - View
+     - clk to dout (5 fF)
+     - setup, hold
+     - clock internal power
+     - kit cells, nearest corner change
+   * - TT_1p8V_25C
+     - 0.467 ns
+     - 0.165, -0.052 ns
+     - 19.03 (view's unit)
+     -
+   * - SS_1p8V_25C
+     - x 1.100
+     - x 1.000
+     - x 0.909
+     - 1.14 to 1.70 (ss_n40C_1v76)
+   * - FF_1p8V_25C
+     - x 0.900
+     - x 1.000
+     - x 1.111
+     - 0.63 to 0.94 (ff_n40C_1v76)
+   * - TT_1p7V_25C
+     - x 1.059
+     - x 1.000
+     - x 0.892
+     - 1.13 to 1.39 (ss, 1.76 to 1.60 V)
+   * - TT_1p9V_25C
+     - x 0.948
+     - x 1.000
+     - x 1.114
+     - 0.72 to 0.93 (ff, 1.76 to 1.95 V)
+   * - TT_1p8V_0C
+     - x 0.765
+     - x 1.000
+     - x 1.308
+     - no tt corner at 0 C
+   * - TT_1p8V_100C
+     - x 13.18
+     - x 1.000
+     - x 0.076
+     - 0.89 to 1.16 (tt_100C_1v80)
+
+The cell ratios are those of the six arcs above, at the same slews and loads.
+The views do not bear on the scale, which stays at 2.379 late and 0.427 early.
+The SS view's 1.1 would give a late derate of 1.155 with OCV, while the kit's
+cells move 1.33 to 2.27 at ss_100C_1v60, so it would be optimistic, and being a
+fixed factor it is no evidence that 2.266 overstates the macro either. SS at
+1.8 V and 25 C also leaves out the slow corner's lower supply and higher
+temperature. A product of the SS, 1.7 V and 100 C factors (15.4) rests on the
+wrong-signed temperature factor and is no sounder. On the fast side the product
+of FF, 1.9 V and 0 C is 0.652, above the early scale of 0.450, so the early
+scale stays the pessimistic one for hold. The views' hold is constant, so the
+0.083 ns of hold uncertainty at the macro's clock pins stands.
+
+The older macro cannot stand for the used one in any case. Its outline is
+376.48 x 446.24 um against 479.78 x 397.5 um, its supplies are vdd and gnd, and
+its typical clk to dout is 0.449 to 0.595 ns against 0.339 to 0.484 ns, with a
+setup of 0.165 against 0.103 ns. The used macro's typical view bears the same
+model's marks: its setup and hold are the compiler's constants at every slew
+and its dout table is flat along the input slew. The typical figures that the
+scale multiplies are therefore estimates as well.
+
 Slew limits
 -----------
 
@@ -1377,6 +1453,114 @@ each port budget sees one register and one buffer and the long wire between the
 stages has a full period. Each DAC lane's divider flop, data and frame flops and
 output buffers stand within 20 um of each other and of their pins. Each ADC
 lane's capture flops stand beside their pins.
+
+Every port is placed by the floorplan script at a position given by rule, in
+tracks of its layer, and none is left to the pin placer. North and south pins
+are on met2, whose tracks are 0.46 um apart, and west and east pins on met3,
+0.68 um apart. Each bus stands in bit order with bit 0 to the west or south,
+and each group in the order that the chip's neighbours and pads keep, so that
+no route to them crosses another.
+
+.. list-table:: Pin groups (positions along the edge from the lower left corner)
+   :header-rows: 1
+   :widths: 16 8 40 12 24
+
+   * - Group
+     - Edge
+     - Order, west to east or south to north
+     - Pitch (um)
+     - Span (um)
+   * - step link
+     - north
+     - step_valid, step_ready, step_data[0] to step_data[71]
+     - 0.92
+     - 18.63 to 48.99 (to step_data[31]) and 610.19 to 646.07
+   * - AXI write address
+     - north
+     - s_axi_awvalid, s_axi_awready, s_axi_awaddr[0] to [15]
+     - 0.92
+     - 646.99 to 662.63
+   * - AXI write data
+     - north
+     - s_axi_wvalid, s_axi_wready, s_axi_wdata[0] to [31], s_axi_wstrb[0] to [3]
+     - 0.92
+     - 1,202.21 to 1,236.25
+   * - AXI write response
+     - north
+     - s_axi_bvalid, s_axi_bready, s_axi_bresp[0] and [1]
+     - 0.92
+     - 1,794.23 to 1,796.99
+   * - AXI read address
+     - north
+     - s_axi_arvalid, s_axi_arready, s_axi_araddr[0] to [15]
+     - 0.92
+     - 1,797.91 to 1,813.55
+   * - AXI read data
+     - north
+     - s_axi_rvalid, s_axi_rready, s_axi_rdata[0] to [31], s_axi_rresp[0] and [1]
+     - 0.92
+     - 2,385.79 to 2,417.99
+   * - clocks and core resets
+     - north
+     - core_clk, cfg_clk, then core_rst_n, cfg_rst_n
+     - 1.38, 0.92
+     - 1,250.05 to 1,251.43 and 1,296.51 to 1,297.43
+   * - shot bus in
+     - west
+     - shot_in[0] to shot_in[143]
+     - 1.36
+     - 784.38 to 978.86
+   * - shot bus out
+     - east
+     - shot_out[0] to shot_out[143], each at the height of its shot_in bit
+     - 1.36
+     - 784.38 to 978.86
+   * - DAC lanes
+     - south
+     - lanes 0 to 3, each dacN_data[0], dacN_clk, dacN_data[1], dacN_frame
+     - 4.60
+     - 1,215.55 to 1,284.55
+   * - ADC lanes
+     - south
+     - lanes 0 and 1, each adcM_data[0], adcM_data[1], adcM_clk, adcM_data[2],
+       adcM_data[3]
+     - 9.20
+     - 1,362.29 to 1,445.09
+   * - ADC reset, test and scan
+     - south
+     - adc_rst_n, test_mode, scan_out[0] to [7], then scan_en, then scan_in[0]
+       to [7]
+     - 0.92
+     - 1,470.39 to 1,478.67, 1,488.79 and 1,841.15 to 1,847.59
+
+The north ports are shared among the grid row's five gaps, a side region at
+each end and three channels, so that their nets come down to the middle band
+through every gap rather than through the center channel alone (run 004). Each
+gap holds whole channels of the AXI4-Lite, with the write channels west and the
+read channels east, and the step link fills the west side region and the first
+channel, split between step_data[31] and step_data[32], where main Y ends. A
+gap's pins start 8 um inside it. The clocks and resets keep their places of
+release 1.4 at the center, beside the core_clk pin that drives the trunk, and
+the ADC reset, test and scan ports keep theirs east of the lanes.
+
+The 144 shot pins are centered on the middle band at two met3 tracks, so that
+each bit's wire between the two stages runs straight across at one height.
+
+Each lane's clock stands among its own data pins, so that its route to the pads
+runs beside theirs and differs in length from each by no more than the lane's
+own width. A DAC lane's clock stands between its two data bits, with the frame
+east of them, and the ADC lane's clock at the middle of its four data bits. The
+DAC pitch of 4.6 um gives each lane 18.4 um for its four output flops, which
+stand at the lane's pins. At the ADC pitch of 9.2 um each data pin has a column
+of its own above it for the seven delay cells and the capture registers, one
+cell a row.
+
+make check-pin-plan reads the pins of the final layout and fails on any signal
+port that stands outside its group, out of order, off its edge or layer, at
+another pitch than its row's, or, for shot_out, at another height than its
+shot_in bit, and on a clock, reset, test or scan port that moved. The case
+tests/cases/pin_plan_lane_pins_swapped.sed swaps dac1_clk and dac1_data[0], and
+the check must fail on it.
 
 Power grid and IR drop
 ----------------------
