@@ -193,7 +193,7 @@ proc scan_loads {net {inverted 0} {depth 0}} {
         set master [[$inst getMaster] getName]
         if {$pin eq "SCD"} {
             lappend loads [list $inst $inverted]
-        } elseif {[regexp {__(clk)?(buf|inv)_} $master -> - kind]} {
+        } elseif {[regexp {__(clk|buf)?(buf|inv)_} $master -> - kind]} {
             set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
             if {[$out getNet] ne "NULL"} {
                 lappend loads {*}[scan_loads [$out getNet] [expr {$inverted ^ ($kind eq "inv")}] [expr {$depth + 1}]]
@@ -209,7 +209,7 @@ proc port_loads {net {inverted 0} {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {__(clk)?(buf|inv)_} $master -> - kind]} {
+        if {[regexp {__(clk|buf)?(buf|inv)_} $master -> - kind]} {
             set out [[$iterm getInst] findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
             if {[$out getNet] ne "NULL"} {
                 lappend ports {*}[port_loads [$out getNet] [expr {$inverted ^ ($kind eq "inv")}] [expr {$depth + 1}]]
@@ -289,7 +289,7 @@ proc enable_tree {net level inverted} {
         if {$pin eq "SCE"} {
             lappend enable_sinks [$inst getName]
             if {$inverted} { miss "scan_en reaches [$inst getName]/SCE inverted" }
-        } elseif {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName] -> - kind]} {
+        } elseif {[regexp {__(clk|buf)?(buf|inv)_} [[$inst getMaster] getName] -> - kind]} {
             incr enable_buffers
             set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
             enable_tree [$out getNet] [expr {$level + 1}] [expr {$inverted ^ ($kind eq "inv")}]
