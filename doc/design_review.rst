@@ -820,3 +820,88 @@ those of the release layout, the flow's own of run 032.
        over its limit is buffered once with a buf_16.
      - runs 028 and 032, sign-off electrical
      - passes
+
+Findings on the release 1.4 views
+=================================
+
+Release 1.4 (commit 24247ed) was read again as the chip team will use it: its
+pin order on the final DEF, and its views placed, routed and timed in a
+chip-level top of their own (run 036). The fixes are release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - N1
+     - The pin placer had chosen the port order. The sixteen DAC pins
+       interleaved the four lanes and the ten ADC pins the two lanes, 5,223
+       of the 10,296 pairs of shot_in bits and 2,165 of the 2,556 pairs of
+       step_data bits stood inverted, and the AXI address bits of both
+       channels were mixed. Each interleave is a crossing in the chip's routes
+       to the pads and neighbours, and a length mismatch between a
+       source-synchronous lane's clock and data. Routed in the chip trial,
+       the top nets took 176,359 um, the longest 1,279.5 um.
+     - serious
+     - Every port is placed by rule in the floorplan script: each lane's pins
+       together in lane order with the clock among its data, shot_in[n] and
+       shot_out[n] at one height, and every bus and AXI channel in bit order
+       (specification, section Pins). make check-pin-plan holds the final
+       layout to the order, and fails on 351 ports of release 1.4's layout.
+     - runs 035 and 036, make check-pin-plan and its case
+     - passes: 24,536 um of top wire, longest 48.2 um
+   * - N2
+     - The abstract's obstructions took in the wire by which the block reaches
+       each pin, merged over a row of pins, and left only the outer 0.1 to
+       0.3 um of a pin free. A chip route into adc1_data[2] came in by a jog
+       that ended 0.03 um from one, a met2 spacing violation inside the
+       block's outline.
+     - serious
+     - The obstructions on a pin's layer are cut back from every signal pin by
+       that layer's spacing. The abstract check fails on an obstruction within
+       spacing of a pin.
+     - run 036, make check-view-lef and its case, make chip-trial
+     - passes: no router violation
+   * - N3
+     - The integration notes gave the DAC lane pins at x 1,050.0 to 1,063.8 um
+       and the ADC lane pins at 1,352.6 to 1,418.0 um, where release 1.4's
+       layout has them at 1,234.9 to 1,268.0 and 1,361.8 to 1,449.2 um, and
+       said that shot_in[n] and shot_out[n] stood at different heights, where
+       they stood within 2.7 um of each other. The notes also gave the longest
+       scan chain as 866 flops where it has 869, and the README and run 033's
+       record gave 161,744 decap cells, run 031's count, where run 033's layout
+       holds 162,558.
+     - minor
+     - The notes give each group's order, first and last position and pitch,
+       as make check-pin-plan reads them on the final layout. The chain length
+       and the decap count are taken from run 035's reports.
+     - run 037, make check-pin-plan
+     - fixed
+   * - N4
+     - No output load stood behind the port budgets. With release 1.4's views
+       in the chip trial, shot_out[92]'s top wire of 21.6 fF took its setup
+       slack from +0.201 to -0.097 ns at ss.
+     - minor
+     - The notes state that the budgets hold at the views' 10 fF and what each
+       further femtofarad costs, so that the chip buffers a longer wire.
+     - run 036
+     - fixed: shot_out +0.171 ns with the new pins' 7 fF
+   * - N5
+     - Three steps of the notes' section Constraints could not be followed as
+       written: the view SDC also names the SRAM clock pins inside the block,
+       the reset exceptions start at the block's ports, which are no start
+       points at the chip, and the port budgets count from the mean register
+       arrival, which lies inside the model. The notes did not say that the
+       models are of func mode alone.
+     - minor
+     - The notes leave the SRAM pin lines to the models' arcs, restate the
+       reset exceptions to the instance's pins, ask the chip tree to lead the
+       block's clock pins by the insertion delay, and time shift mode with
+       the netlist and parasitics.
+     - run 036, make chip-trial (timing)
+     - fixed

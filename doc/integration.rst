@@ -11,11 +11,12 @@ This document gives what the chip team needs to place, supply, time and test
 the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
-Layout figures are from the final layout of release 1.4 (run 033, which run
-034 rebuilt at the release commit), whose records are in runs/. Figures of the
-views come from ``make views`` of run 034. The whole sign-off of runs 033 and
-034 ended SIGNOFF PASS, and every check of the project passed, so ``make
-signoff`` exits 0 (section Listed misses).
+Layout figures are from the final layout of release 1.5 (run 035, which run
+037 rebuilt at the release commit), whose records are in runs/. Figures of the
+views come from ``make views`` of run 037, and those of the chip trial from run
+036. The whole sign-off of runs 035 and 037 ended SIGNOFF PASS, and every check
+of the project passed in run 037, so ``make signoff`` exits 0 (section Listed
+misses).
 
 Outline and pins
 ================
@@ -175,7 +176,8 @@ every 180 um. The first vccd1 strap lies 45 um and the first vssd1 strap 135 um
 above the block's south edge, and the block is placed on the chip at that
 alignment. Each strap is joined by vias to every met4 supply pin of its own rail
 that it crosses wholly, and these crossings are the block's only feed points.
-The layout of run 033 has 250 of them on vccd1 and 215 on vssd1.
+The layout of run 035 has 250 of them on vccd1 and 215 on vssd1, and the chip
+trial's grid lands a via on each of them (run 036).
 
 .. list-table:: Chip grid over the block
    :header-rows: 1
@@ -202,10 +204,10 @@ tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to tha
 of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
 the crossings to its cells, and the chip grid must keep its own drop to the
 crossings within the other 1.5%. The locked limits hold the block to its
-1.5% on each rail. The whole sign-off of run 033 measured 80.38 mW at the
+1.5% on each rail. The whole sign-off of run 035 measured 79.22 mW at the
 testbench workload, 46.6 mW of it in the SRAMs (40.0 mW of that the limits'
 allowance). Fed at the crossings alone, it gave a static drop of 0.70% (12.5 mV)
-on vccd1 and 0.67% (12.0 mV) on vssd1, both worst at u_tap_bank1/u_macro and
+on vccd1 and 0.67% (12.1 mV) on vssd1, both worst at u_tap_bank1/u_macro and
 within that limit. The SRAM clock pins are gated inside the block, so the
 macros' share of the current follows their use.
 
@@ -242,14 +244,14 @@ Clocks
 core_clk and cfg_clk must reach the block's pins from one generator with their
 rising edges aligned. Paths between them are timed with both clocks ideal at
 the pins, and their worst slacks set how far the chip may skew one pin against
-the other. Timed on the layout of run 034 in the model sessions of the views,
-with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the tightest are
-the hold of core_clk to cfg_clk paths, 0.142 ns at ff_n40C_1v95, and the hold
-of cfg_clk to core_clk paths, 0.244 ns at ff_n40C_1v95. cfg_clk may therefore
-arrive at most 0.14 ns after core_clk and at most 0.24 ns before it. The
-insertion delay inside the block is about 2.87 ns at ss_100C_1v60 and 1.11 ns
-at ff_n40C_1v95 for core_clk, and 2.89 ns and 1.08 ns for cfg_clk (mean of the
-registers at the ports, sign-off report of run 033). The core_clk pin drives
+the other. Timed on the layout of run 035 in the model sessions of the views
+(run 037), with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the
+tightest are the hold of core_clk to cfg_clk paths, 0.171 ns at ff_n40C_1v95,
+and the hold of cfg_clk to core_clk paths, 0.257 ns at ff_n40C_1v95. cfg_clk
+may therefore arrive at most 0.17 ns after core_clk and at most 0.25 ns before
+it. The insertion delay inside the block is about 2.76 ns at ss_100C_1v60 and
+1.07 ns at ff_n40C_1v95 for core_clk, and 2.75 ns and 1.02 ns for cfg_clk (mean
+of the registers at the ports, sign-off report of run 035). The core_clk pin drives
 one clkinv_8, which feeds a clkinv_16 that drives the trunk to a clkbuf_16
 root at the core's center. The cfg_clk pin drives one delay cell, so each pin
 presents the load of one small cell to the chip's clock tree.
@@ -274,9 +276,9 @@ each edge of its clock at the block's pins, so the chip must route a lane's
 clock and four data pins from their pads with matched delays. Each data bit
 passes a delay line beside its pin inside the block, and the lane's clock
 reaches its capture registers through its own small tree with no delay on it.
-On the layout of run 033 the lane clock reaches its capture registers at most
-1.335 ns after its pin on lane 0 and 1.774 ns on lane 1 at ss_100C_1v60,
-against the specification's 4.0 ns, with 0.043 and 0.028 ns of skew against
+On the layout of run 035 the lane clock reaches its capture registers at most
+0.994 ns after its pin on lane 0 and 1.267 ns on lane 1 at ss_100C_1v60,
+against the specification's 4.0 ns, with 0.013 and 0.007 ns of skew against
 0.5 ns (project's clock tree check). The crossings from the ADC
 clocks into core_clk and cfg_clk pass synchronizers and carry only a bound of
 one core_clk period inside the block, so they add nothing to the chip's
@@ -321,7 +323,7 @@ held high while the chains shift.
 Port budgets
 ============
 
-The sign-off of run 033 met these budgets in func mode at ss_100C_1v60 with 5%
+The sign-off of run 035 met these budgets in func mode at ss_100C_1v60 with 5%
 OCV, and the minimum delays at ff_n40C_1v95 too. The budgets of the step link,
 AXI4-Lite, shot bus and scan ports are delays outside the block counted from
 the mean clock arrival at the block's registers, which is later than the clock
@@ -382,9 +384,9 @@ and frame must lie within 0.5 ns of one another at both corners. The table of
 each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
 (dac_skew.txt). It gives two figures for each lane, the spread among early and
 among late arrivals, and the latest arrival of one pin against the earliest of
-another with the shared clock path credited. On run 033 the widest lane
-reads 0.214 ns (dac2) and 0.328 ns at ss_100C_1v60 and 0.075 and 0.111 ns at
-ff_n40C_1v95.
+another with the shared clock path credited. On run 035 the widest lane
+reads 0.224 ns (dac2) and 0.333 ns at ss_100C_1v60 and 0.078 and 0.113 ns
+(dac0) at ff_n40C_1v95.
 
 core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
 core_clk period from the pin and have no hold check. test_mode and scan_en
@@ -397,7 +399,7 @@ Every flop is a scan flop in one of eight chains, each on one clock, so no chain
 crosses between asynchronous clocks. The chains are stitched by location, and
 falling-edge flops stand at the head of their chains.
 
-.. list-table:: Scan chains (run 033)
+.. list-table:: Scan chains (run 035)
    :header-rows: 1
    :widths: 16 20 16 48
 
@@ -444,8 +446,8 @@ at 40 ns. In shift every clock gate is open and the reset synchronizers are
 bypassed. scan_in must change a quarter period (10 ns) after the chain clock's
 rising edge, because a chain that starts on a falling-edge flop takes its first
 bit half a period after that edge. scan_out settles within half a period
-(20 ns) of the rising edge. The longest chain has 866 flops, so a full load
-takes 866 shift cycles (34.64 us). Capture with test_mode at 1 and scan_en at 0
+(20 ns) of the rising edge. The longest chain has 869 flops, so a full load
+takes 869 shift cycles (34.76 us). Capture with test_mode at 1 and scan_en at 0
 is not a timed mode of the block.
 
 Views
@@ -726,7 +728,7 @@ Not checked by the block
   clock pins (Syrma-DPD specification, section SRAM timing scale). Every slack
   on an SRAM pin is an estimate. The slew at the address and mask pins is
   held to the macro Liberty's own 0.04 ns. Each of these pins is driven by a pair of clkinv_16, and the
-  worst reads 0.0379 ns at ss_100C_1v60 (run 033).
+  worst reads 0.0385 ns at ss_100C_1v60 (run 035).
 * The inside of the SRAM macros, which sign-off reads as black boxes.
 * The merged chip stream's DRC and LVS, top-level antennas, pads and the
   chip's clock tree, which the chip trial did not model, and shift mode at the
@@ -736,9 +738,9 @@ Listed misses
 =============
 
 Nothing stands in signoff/pending, and tb/ holds no pending list. On the layout
-of run 033 none of the 7,997 clock pins is over the constraints' 0.2 ns
-clock-path limit at any corner in either mode, and the worst pin reads 0.184 ns
-at ss_100C_1v60, 0.112 ns at tt_025C_1v80 and 0.081 ns at ff_n40C_1v95. The
-core_clk trunk is held to 0.18 ns and reads 0.147 ns at most. Runs 014 to 016,
+of run 035 none of the 7,727 clock pins is over the constraints' 0.2 ns
+clock-path limit at any corner in either mode, and the worst pin reads 0.189 ns
+at ss_100C_1v60, 0.116 ns at tt_025C_1v80 and 0.081 ns at ff_n40C_1v95. The
+core_clk trunk is held to 0.18 ns and reads 0.153 ns at most. Runs 014 to 016,
 019 and 028 record the changes to the clock gates and clock nets that hold it,
 and run 032 shows the flow holding it on two neighbouring placements as well.

@@ -2252,6 +2252,60 @@ add 0.5 uW of leakage (section Decoupling fill).
      - 80.38
      - +0.38
 
+Release 1.5
+-----------
+
+The release 1.5 layout (run 035) differs from release 1.4's only in its pin
+plan, and draws 79.22 mW on the same workload. On the new placement the tree
+builder left 162 clkbuf_16 cells in the clock network against 221, and the
+clock trees draw 0.93 mW less. That change was not traced further. The shot
+bus's stages now face each other at one height, and it draws 0.12 mW less.
+
+.. list-table:: Power by kind, release 1.4 and release 1.5 (mW, make power-table)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Release 1.4
+     - Release 1.5
+     - Change
+   * - SRAM clocks
+     - 6.57
+     - 6.57
+     - 0.00
+   * - clock trees
+     - 9.45
+     - 8.52
+     - -0.93
+   * - clock gates
+     - 1.04
+     - 0.98
+     - -0.06
+   * - flops
+     - 7.69
+     - 7.89
+     - +0.20
+   * - buffers
+     - 4.45
+     - 4.08
+     - -0.37
+   * - logic
+     - 4.88
+     - 4.99
+     - +0.11
+   * - shot bus
+     - 6.31
+     - 6.19
+     - -0.12
+   * - limits' SRAM allowance
+     - 40.00
+     - 40.00
+     -
+   * - total
+     - 80.38
+     - 79.22
+     - -1.16
+
 Changes that no port shows
 ==========================
 

@@ -326,3 +326,21 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,945,849 (cells 420,149 and macros)
+   * - 035_pin_plan
+     - efb2460
+     - whole sign-off (SIGNOFF PASS), record renewed; floorplan check stopped at a bufinv, fixed in 0d51046
+     - +0.620
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 1,946,028 (cells 420,328 and macros)
+   * - 036_chip_trial
+     - 4c18df9 (views of run 035's layout), and release 1.4's views
+     - chip-level top routed, streamed and timed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (release 1.4's views: 1)
+     - n/a
