@@ -1626,8 +1626,8 @@ blockages, are kept for the pin buffers of a later placement. The macro halos,
 the 5 um clearance at the macros' pin faces and the core margin hold no rows,
 and the tap cells keep their places.
 
-On the release 1.4 layout the fill places these decaps, as the finish stage's
-fill report gives them.
+On the release 1.5 layout (run 035) the fill places these decaps, as the
+finish stage's fill report gives them.
 
 .. list-table:: Decap cells
    :header-rows: 1
@@ -1637,34 +1637,34 @@ fill report gives them.
      - Count
      - Area (um2)
    * - decap_12
-     - 88,182
-     - 1,324,000
+     - 88,334
+     - 1,326,282
    * - decap_8
-     - 23,881
-     - 239,039
+     - 23,851
+     - 238,739
    * - decap_6
-     - 10,517
-     - 78,953
+     - 10,574
+     - 79,381
    * - decap_4
-     - 9,752
-     - 48,807
+     - 10,146
+     - 50,779
    * - decap_3
-     - 29,412
-     - 110,401
+     - 29,612
+     - 111,152
    * - total
-     - 161,744
-     - 1,801,200
+     - 162,517
+     - 1,806,332
 
-The decaps cover 1.80 mm2, 44.8% of the 4.02 mm2 core. Plain fill is left on
-132,306 sites, of which 120,910 lie in the channels, 1,563 beside padded cells
-and 9,833 in stretches of one, two and five sites.
+The decaps cover 1.81 mm2, 44.9% of the 4.02 mm2 core. Plain fill is left on
+133,340 sites, of which 121,411 lie in the channels, 1,675 beside padded cells
+and 10,254 in stretches of one, two and five sites.
 
 The kit's Liberty gives every decap cell a cell_leakage_power of 0.00324 nW at
 tt_025C_1v80 and of 0.00303 to 0.00375 nW at ss_100C_1v60, so the decaps leak
-0.52 uW at tt_025C_1v80 and 0.57 uW at ss_100C_1v60. The figure grows with the
+0.53 uW at tt_025C_1v80 and about 0.57 uW at ss_100C_1v60. The figure grows with the
 cell count rather than with the capacitor area. Sign-off's power counts the
-decaps with every other cell at the typical corner, and reads 80.38 mW for the
-block on the release 1.4 layout (run 033).
+decaps with every other cell at the typical corner, and reads 79.22 mW for the
+block on the release 1.5 layout (run 035).
 
 Clock trees
 ===========
