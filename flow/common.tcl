@@ -430,7 +430,11 @@ proc repair_clock_nets {estimate {aim ""} {copies 1}} {
                     $inst swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
                     incr resized
                 } elseif {$copies} {
-                    incr copied [split_clock_driver $inst]
+                    # A gate copy left 0.22 ns from its single load, the root of its branch, on a
+                    # neighbouring layout, and a single load cannot be shared, so it gets a repeater.
+                    set split [split_clock_driver $inst]
+                    if {!$split && [llength [driver_loads_of $db_net]] == 1} { set split [repeat_clock_net $inst] }
+                    incr copied $split
                 } else {
                     lappend left [get_full_name $net]
                 }
