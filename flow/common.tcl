@@ -374,6 +374,18 @@ proc repeat_clock_net {inst} {
     return 1
 }
 
+# a clock gate halfway to its single load, where the two stand more than a few rows apart
+proc move_gate_to_load {inst} {
+    set loads [driver_loads_of [[output_of $inst] getNet]]
+    if {[llength $loads] != 1 || [$inst getPlacementStatus] ne "PLACED"} { return 0 }
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [[lindex $loads 0] getLocation] load_x load_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {abs($load_x - $gate_x) + abs($load_y - $gate_y) < 10 * $dbu} { return 0 }
+    $inst setLocation [expr {round(($gate_x + $load_x) / 2.0)}] [expr {round(($gate_y + $load_y) / 2.0)}]
+    return 1
+}
+
 # Clock nets over the aim at the slow corner are mended at their driver: a buffer or inverter is taken one
 # size up among its kind, and a driver already at its largest size, a clock gate, or an inverter behind a
 # gate or an input port that the larger input would overload shares its loads with a copy instead. A
@@ -430,10 +442,12 @@ proc repair_clock_nets {estimate {aim ""} {copies 1}} {
                     $inst swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
                     incr resized
                 } elseif {$copies} {
-                    # A gate copy left 0.22 ns from its single load, the root of its branch, on a
-                    # neighbouring layout, and a single load cannot be shared, so it gets a repeater.
+                    # A gate copy stood 0.22 ns from its single load, the root of its branch, on a
+                    # neighbouring layout, whose own net was longer still. The gate then moves halfway
+                    # to that load, since the tree cell ahead of it drives the longer input wire better.
+                    # A repeater there put 0.25 ns on the branch and 0.77 ns of skew on the tree.
                     set split [split_clock_driver $inst]
-                    if {!$split && [llength [driver_loads_of $db_net]] == 1} { set split [repeat_clock_net $inst] }
+                    if {!$split && [llength [driver_loads_of $db_net]] == 1} { set split [move_gate_to_load $inst] }
                     incr copied $split
                 } else {
                     lappend left [get_full_name $net]
