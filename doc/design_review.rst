@@ -880,7 +880,7 @@ chip-level top of their own (run 036). The fixes are release 1.5's.
      - The notes give each group's order, first and last position and pitch,
        as make check-pin-plan reads them on the final layout. The chain length
        and the decap count are taken from run 035's reports.
-     - run 037, make check-pin-plan
+     - run 038, make check-pin-plan
      - fixed
    * - N4
      - No output load stood behind the port budgets. With release 1.4's views
@@ -905,3 +905,14 @@ chip-level top of their own (run 036). The fixes are release 1.5's.
        the netlist and parasitics.
      - run 036, make chip-trial (timing)
      - fixed
+   * - N6
+     - Built with the pin plan at placement density 0.44, the layout failed
+       the ECO: a clock gate copy at its largest size stood 0.220 ns from its
+       single load, the root of its branch, whose own net was longer, and the
+       clock repair had no remedy for a gate there. A repeater in its place
+       passed the ECO but left core_clk's skew at 0.767 ns.
+     - minor
+     - Such a gate moves halfway to its load, since the tree cell ahead of it
+       drives the longer input wire (specification, section Clock trees).
+     - run 037
+     - passes: skew 0.525 ns at 0.44, 0.362 ns at 0.46; the flow's own layout unchanged

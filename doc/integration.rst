@@ -12,10 +12,10 @@ the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
 Layout figures are from the final layout of release 1.5 (run 035, which run
-037 rebuilt at the release commit), whose records are in runs/. Figures of the
-views come from ``make views`` of run 037, and those of the chip trial from run
-036. The whole sign-off of runs 035 and 037 ended SIGNOFF PASS, and every check
-of the project passed in run 037, so ``make signoff`` exits 0 (section Listed
+038 rebuilt at the release commit), whose records are in runs/. Figures of the
+views come from ``make views`` of run 038, and those of the chip trial from run
+036. The whole sign-off of runs 035 and 038 ended SIGNOFF PASS, and every check
+of the project passed in run 038, so ``make signoff`` exits 0 (section Listed
 misses).
 
 Outline and pins
@@ -245,7 +245,7 @@ core_clk and cfg_clk must reach the block's pins from one generator with their
 rising edges aligned. Paths between them are timed with both clocks ideal at
 the pins, and their worst slacks set how far the chip may skew one pin against
 the other. Timed on the layout of run 035 in the model sessions of the views
-(run 037), with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the
+(run 038), with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the
 tightest are the hold of core_clk to cfg_clk paths, 0.171 ns at ff_n40C_1v95,
 and the hold of cfg_clk to core_clk paths, 0.257 ns at ff_n40C_1v95. cfg_clk
 may therefore arrive at most 0.17 ns after core_clk and at most 0.25 ns before
@@ -525,12 +525,12 @@ the model. Three rules apply when the chip reads a model.
   forwarded clock share the core_clk tree up to the lane's leaf, and the flat
   layout credits that shared path, so the model's DAC lane slacks are smaller
   than the flat layout's by 0.25 ns at ss_100C_1v60, 0.14 ns at tt_025C_1v80 and
-  0.10 ns at ff_n40C_1v95 (run 037). The model is pessimistic there and never
+  0.10 ns at ff_n40C_1v95 (run 038). The model is pessimistic there and never
   optimistic.
 * The resets, test_mode and scan_en are bounded inside the block without clock
   latency, which a model cannot hold because the latency lies inside its arcs.
   Their setup arcs include the block's clock insertion, and the resets read
-  between 0.4 and 2.5 ns more slack than the flat layout (runs 036 and 037).
+  between 0.4 and 2.5 ns more slack than the flat layout (runs 036 and 038).
   The func models have no arc on test_mode and scan_en. At the chip level these
   five are asynchronous inputs of the block and are treated as such.
 
@@ -539,7 +539,7 @@ Netlists and parasitics
 
 For flat timing of the chip, syrma_dpd.v is read with syrma_dpd_max.spef at
 ss_100C_1v60 and syrma_dpd_min.spef at ff_n40C_1v95. syrma_dpd.v leaves out the
-fill, decap and tap cells, which have no function. On run 037 four drivers
+fill, decap and tap cells, which have no function. On run 038 four drivers
 have no parasitics because nothing is wired to them, the same four in the
 netlist and in the layout. syrma_dpd_physical.v holds every
 instance with its supply connections and serves the chip's LVS and physical
@@ -607,7 +607,7 @@ and ``make views-cases`` shows each check failing on a spoiled copy of its view
 
    * - Check
      - What it compares
-     - Tolerance and result on run 037
+     - Tolerance and result on run 038
    * - abstract
      - outline, every pin's direction, use, layers and shapes against the
        layout, supplies on met4 alone, obstructions on met1 to met4 and none

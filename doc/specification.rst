@@ -1744,7 +1744,12 @@ would load that net further, and copies below one slow cfg_clk net piled four
 clkinv_16 inputs onto it (run 019). A driver whose input net may take no further
 pin, such as the root's first cells beside it, and a single load that cannot
 move toward its driver because its own net is the longer, get a clkbuf_16
-repeater halfway to their loads instead. The ECO runs up to five rounds.
+repeater halfway to their loads instead. A clock gate at its largest size whose
+single load cannot move so moves itself halfway to that load, because the tree
+cell ahead of the gate drives the longer input wire far better than the gate
+drives its output. A repeater there put 0.25 ns on the gate's branch and 0.77 ns
+of skew on core_clk's tree at placement density 0.44 (run 037). The ECO runs up
+to five rounds.
 
 The routed trees meet the limit before the ECO, whose clock repair stays as a
 guard. Clock nets above the leaves carry the tree builder's non-default rule,

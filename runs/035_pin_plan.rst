@@ -130,6 +130,6 @@ ADC capture registers stand in one column above each pin, and both lanes'
 insertion fell, adc1's by 0.51 ns. The clock trees draw 0.93 mW less with 162
 clkbuf_16 cells against 221 on the new placement. That change was not traced.
 
-Not run here: ``make views`` and the release bars, which run 037 runs on the
+Not run here: ``make views`` and the release bars, which run 038 runs on the
 release commit. The views of this layout were tried in the chip trial of run
 036.

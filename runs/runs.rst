@@ -344,3 +344,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0 (release 1.4's views: 1)
      - n/a
+   * - 037_neighbouring_layouts
+     - 7ba759d and 67cf443 (densities 0.44, 0.46)
+     - GDS, sign-off slack, clocks and electrical, clock tree, clock slew and reset checks; 0.44 failed the ECO, then the skew, before 67cf443
+     - +0.609, +0.709
+     - 0.000
+     - +0.086, +0.070
+     - 0
+     - 0
+     - not read
