@@ -353,3 +353,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - not read
+   * - 038_release_1_5
+     - b4de68e
+     - whole sign-off and release bars (both SIGNOFF PASS), every project check, views and chip trial
+     - +0.620
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 1,946,028 (cells 420,328 and macros)
