@@ -13,13 +13,15 @@ Release 1.4's abstract
 ----------------------
 
 Every one of the 525 block pins was reached, but one router violation was
-left inside the block's outline::
+left inside the block's outline (the trial of release 1.4's views ran in a folder
+of its own, and the report's path is given here as the default trial folder
+relative to the checkout)::
 
    router violations                  1
      Metal Spacing on met2 at (1371.880, 0.240) to (1372.020, 0.270) within the block's outline: net:chip_adc1_data[2] inst:u_dpd
    top wire length                    176358.8 um
    longest top net                    1279.5 um on chip_s_axi_awaddr[0]
-   chip trial: FAIL router violations left (1), see /var/cache/syrma/trial14/route_drc.rpt
+   chip trial: FAIL router violations left (1), see build/views/trial/route_drc.rpt
 
 The block's router reaches a pin about 0.34 um from the edge, and the
 abstract writer grows and merges the shapes within 10 um of the outline, so the
