@@ -402,7 +402,7 @@ signoff-function:
 # and synthesized netlists and the floorplan, scan and early sign-off checks on its placed layout
 ci: signoff-function
 	$(MAKE) --no-print-directory check-sram-scale check-sram-scale-case sram-corner-views sram-corner-views-case bench-taps4 bench-adc-window-case \
-	    bench-adc-boundary-case bench-sram-row-case bench-seeds SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
+	    bench-adc-boundary-case bench-sram-row-case bench-gates bench-gates-cases bench-seeds SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
 	$(MAKE) --no-print-directory check-pin-plan CHECK_DB=$(DB)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
 
@@ -495,7 +495,7 @@ signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k checks check-sram-scale check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift equiv \
-	    equiv-synth reset-arrival reset-tree-case \
+	    equiv-synth reset-arrival reset-tree-case bench-gates-netlist \
 	    || status=1; \
 	$(MAKE) --no-print-directory bench-seeds SEEDS='$(SIGNOFF_SEEDS)' || status=1; \
 	exit $$status
@@ -628,6 +628,74 @@ bench-seeds: $(BENCH_MAIN) $(BENCH_DIRECTED)
 	done; done; \
 	echo "bench seeds $(SEEDS): $$runs runs, $$failed failed, $$listed failed as listed in signoff/pending," \
 	    "$$stale listed that pass"; exit $$status
+
+# The clock gate testbench counts the edges that each clock gate passes against the frame schedule, and
+# the idle edges of every SRAM port against the access rule. Its runs pass on the RTL and on a netlist,
+# and fail on each case patch with the miss that the patch names in its first line.
+GATES        ?= build/bench_gates
+GATES_TB     := tb/syrma_gate_monitor.sv tb/syrma_dpd_gates_tb.sv
+BENCH_GATES  := $(BENCH)/syrma_dpd_gates_tb/Vsyrma_dpd_gates_tb
+GATES_RUNS   := steps adapt
+GATES_CASES  := $(wildcard tests/cases/gates_*.patch)
+GATES_SIGNOFF ?= $(SIGNOFF_OUT)/full
+GATES_NETLIST ?= $(GATES_SIGNOFF)/layout/final.v
+
+# a bench binary ($(1)) runs every test into a folder ($(3)); each run must end in BENCH PASS
+define gates_pass
+	@mkdir -p $(3); status=0; for test in $(GATES_RUNS); do \
+	    log=$(3)/$$test.log; \
+	    if timeout 120 $(1) +test=$$test +period_ns=12.5 > $$log 2>&1 && ! grep -q '^BENCH FAIL' $$log && \
+	        [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "$(2) $$test: pass"; \
+	    else grep -m3 FAIL $$log; echo "$(2) $$test: FAIL"; status=1; fi; \
+	done; exit $$status
+endef
+
+.PHONY: bench-gates bench-gates-cases bench-gates-netlist
+
+$(BENCH_GATES): $(BENCH_SOURCES) $(GATES_TB) tools/tools.mk
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(BENCH_COMPILE) -Irtl --top-module syrma_dpd_gates_tb -Mdir $(@D) $(BENCH_SOURCES) $(GATES_TB) \
+	    > $(BENCH)/build_gates.log 2>&1 || { tail -20 $(BENCH)/build_gates.log; exit 1; }
+
+# bench-seeds runs every extra bench of the sign-off configuration from its build here
+bench-seeds: $(BENCH_GATES)
+
+bench-gates: $(BENCH_GATES)
+	$(call gates_pass,$(BENCH_GATES),RTL,$(GATES)/rtl)
+
+# Each case patches a copy of the RTL, and every run of the testbench must then fail with the named miss.
+bench-gates-cases:
+	@test -n "$(GATES_CASES)" || { echo "no clock gate cases in tests/cases"; exit 1; }
+	@status=0; for case in $(GATES_CASES); do \
+	    name=$$(basename $$case .patch); folder=$(GATES)/cases/$$name; \
+	    expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	    test -n "$$expected" || { echo "$$case names no expected miss"; status=1; continue; }; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl; \
+	    patch -s -d $$folder -p1 < $$case || { echo "$$case does not apply"; status=1; continue; }; \
+	    diff -rq rtl $$folder/rtl > /dev/null && { echo "$$case changes nothing"; status=1; continue; }; \
+	    $(BENCH_COMPILE) -I$$folder/rtl --top-module syrma_dpd_gates_tb -Mdir $$folder/obj $(SIM_MODELS) $(KIT_MODELS) \
+	        models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(patsubst rtl/%,$$folder/rtl/%,$(DESIGN_FILES)) $(GATES_TB) \
+	        > $$folder/build.log 2>&1 || { tail -20 $$folder/build.log; echo "$$case: the testbench does not build"; status=1; continue; }; \
+	    for test in $(GATES_RUNS); do \
+	        log=$$folder/$$test.log; \
+	        timeout 120 $$folder/obj/Vsyrma_dpd_gates_tb +test=$$test +period_ns=12.5 > $$log 2>&1; \
+	        if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] || ! grep -q '^BENCH FAIL' $$log; then \
+	            echo "$$case $$test: the testbench did not fail"; status=1; \
+	        elif ! grep -qE "$$expected" $$log; then \
+	            echo "$$case $$test: failed without '$$expected'"; status=1; \
+	        else echo "$$case $$test: $$(grep -m1 -E "$$expected" $$log)"; fi; \
+	    done; \
+	done; exit $$status
+
+# the same runs on a netlist with the kit's cell models, by default the last sign-off's final netlist
+bench-gates-netlist:
+	@test -f $(GATES_NETLIST) || { echo "no netlist $(GATES_NETLIST)"; exit 1; }
+	@rm -rf $(GATES)/netlist && mkdir -p $(GATES)/netlist
+	$(BENCH_COMPILE) --top-module syrma_dpd_gates_tb -Mdir $(GATES)/netlist $(SIM_MODELS) $(KIT_MODELS) \
+	    models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(GATES_NETLIST) $(GATES_TB) \
+	    > $(GATES)/build_netlist.log 2>&1 || { tail -20 $(GATES)/build_netlist.log; exit 1; }
+	$(call gates_pass,$(GATES)/netlist/Vsyrma_dpd_gates_tb,netlist,$(GATES)/netlist)
 
 # hand-off views of the final layout, each checked once it is built
 # FINAL_DB names the database that the last layout stage writes, without its extension.

@@ -1814,10 +1814,24 @@ u_port0_gate drives clk0 and is enabled by !csb0, and u_port1_gate drives clk1
 and is enabled by !csb1. Every csb0 and csb1 is a register output with no logic
 after it (csb0 in syrma_mem_access, csb1 in syrma_field_grid, syrma_fir and
 syrma_adapt). The register that selects a port for edge E is loaded at E - 1,
-the gate's latch is open while core_clk is low and closes at its rising edge, so
-the gate passes exactly the edges at which the macro samples its select low. It
-passes the whole cycle, so the read that the macro makes after the falling edge
-completes as before. At every other edge the pin stays low. The gate adds about
+and the gate's latch is open while core_clk is low and closes at its rising
+edge. The gate passes three kinds of edge: every edge at which the macro samples
+its select low, the edge after each of them, and every edge that ends a cycle in
+which the core domain is in reset. The macro ends an access only when a rising
+edge samples its select high, and until then it keeps the row's word line on,
+so the edge after an access must pass. The edges in reset close an access that
+the macro holds from power-up. Each passed edge carries the whole cycle, so the
+read that the macro makes after the falling edge completes as before. At every
+other edge the pin stays low.
+
+An idle edge of a clock pin is one at which the macro samples its select high
+and had sampled it high at the pin's edge before. A pin has no idle edge out of
+core reset. Within a core reset it has at most one idle edge for each edge that
+ends a cycle in reset. These are the edges from the one after the reset edge to
+the release edge, as many as the core_clk cycles for which core_rst_n was low
+when the port changes between edges (section Resets).
+
+The gate adds about
 0.3 to 0.37 ns at ss between the tree and the pin, which the tree builder
 balances. On the release 1.3 layout (run 026), with the macro scaled as the
 section SRAM timing scale gives, the grid read, launched by the falling edge
@@ -1879,6 +1893,208 @@ and every SRAM clock pin, is clocked through syrma_clock_gate
 (sky130_fd_sc_hd__sdlclkp_4), whose test enable is scan_en, so every gate is open
 in shift. test_mode bypasses the reset
 synchronizers in shift.
+
+Clock gate activity
+-------------------
+
+The gates of the step units open only for a step in correction, at the relative
+edges at which the schedule loads their registers (sections Frame schedule,
+Polynomial, Grid and Subfield). Each accepted step makes every gate of the table
+below pass exactly its number of edges, and none of them passes an edge in core
+reset.
+
+.. list-table:: Clock gates of the step units
+   :header-rows: 1
+   :widths: 30 36 20 14
+
+   * - Gate
+     - Registers
+     - Relative edges
+     - Edges per step
+   * - u_step_in.u_step_gate
+     - step register
+     - acceptance
+     - 1
+   * - u_poly.u_quadratic_gate
+     - x2, xy, y2
+     - E_0
+     - 1
+   * - u_poly.u_cubic_gate
+     - x3, x2y, xy2, y3
+     - E_1
+     - 1
+   * - u_poly.u_operand_gate
+     - multiplier operands of cycles 1 to 6
+     - E_0 to E_5
+     - 6
+   * - u_poly.u_sum_gate
+     - partial sums of S_x and S_y, and the held product
+     - E_1, E_3 to E_6
+     - 5
+   * - u_poly.u_result_gate
+     - P_x, P_y
+     - E_7
+     - 1
+   * - u_grid.u_index_gate
+     - t, i, j, fx, fy
+     - E_0
+     - 1
+   * - u_grid.u_address_gate
+     - bank address registers
+     - E_1
+     - 1
+   * - u_grid.u_data_gate
+     - data registers beside the banks
+     - E_3
+     - 1
+   * - u_grid.u_difference_gate
+     - dX0, dX1, dY0, dY1
+     - E_4
+     - 1
+   * - u_grid.u_row_x_gate
+     - q0 and q1 of X
+     - E_6
+     - 1
+   * - u_grid.u_row_y_gate
+     - q0 and q1 of Y, the differences q1 - q0
+     - E_7
+     - 1
+   * - u_grid.u_residual_gate
+     - res_X, res_Y
+     - E_9
+     - 1
+   * - u_grid.u_result_gate
+     - main X, main Y
+     - E_10
+     - 1
+   * - u_subfield.u_sum_x_gate
+     - g00*sx + g01*sy
+     - E_2
+     - 1
+   * - u_subfield.u_sum_y_gate
+     - g10*sx + g11*sy
+     - E_4
+     - 1
+   * - u_subfield.u_result_gate
+     - sx', sy'
+     - E_10
+     - 1
+
+Cycle 0 of the polynomial takes the coordinates from the step register, and the
+operands of cycles 1 to 6 are loaded at the edge before their cycle. The
+products of cycles 0 and 2 to 5 are added to the sums at the edge after the one
+that registers them, which gives E_1 and E_3 to E_6. Cycle 1 forms only
+monomials, and b9*y3 of cycle 6 is added on its way into P_y at E_7. The
+subfield adds its two products of each output at the edge after the second one
+is registered.
+
+Four more gates drive registers that load once in each step or frame and that
+core reset clears. Out of core reset they pass exactly the edges below, and in
+core reset they may pass any edge.
+
+.. list-table:: Clock gates of registers that core reset clears
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Gate
+     - Registers
+     - Edges out of reset
+   * - u_fir.u_corrected_gate
+     - corrected coordinates x_c and set s
+     - relative E_15 of each step
+   * - u_fir.u_delay_gate
+     - FIR sample delay lines
+     - E_7 of every frame
+   * - u_adapt.u_low_shift_gate
+     - references of channels 0 and 1
+     - E_4 of every frame
+   * - u_adapt.u_high_shift_gate
+     - references of channels 2 and 3
+     - E_0 of every frame after frame 0
+
+The high shift gate has no edge in frame 0, because channels 2 and 3 shift at
+E_0 of the frame after the one whose sample they take (section Secondary-path
+model and history).
+
+Clock gate testbench
+--------------------
+
+A clock gate held enabled changes only the power, so neither the ports nor the
+models of the other testbenches see it. The clock gate testbench
+(syrma_dpd_gates_tb) counts the edges that each gate passes and compares them
+with the tables of section Clock gate activity and with the access rule of
+section SRAM clock gates. A monitor is bound into every
+sky130_fd_sc_hd__sdlclkp_4 cell and every SRAM macro, so it finds them in the
+RTL, in a flattened netlist and in the placed netlist, where the layout's copies
+of a gate are named after it. Each copy must pass the same edges as the gate.
+
+The testbench drives the block through its ports alone. It releases every reset
+and sets RUN, offers a step in every cycle, and reaches port 0 of every bank
+through the memory windows (a grid point in each of G0 to G3, tap pairs 0 and 1
+of T0 and T1, and a word of HIST0 and HIST1). It then stops the steps, holds
+core_rst_n low, and repeats the steps and accesses after the release. Counting
+starts while the core domain is in reset and ends two frames after the last
+step. From the port's level three edges earlier it knows at each edge whether
+the preceding cycle was in core reset, and out of reset it numbers the frames
+from the release.
+
+A gate of the step units fails when its count differs from the table's edges
+times the accepted steps. A gate of a cleared register fails when its count lies
+outside its edges out of reset plus at most every edge in reset. An SRAM port
+fails when its idle edges outnumber the edges in reset, or when its select was
+never low. A gate or macro port that the testbench cannot find fails the run.
+A netlist simulation that writes every cell as logic holds no gate cell. The
+testbench then checks the SRAM ports alone and prints a note, and it fails if
+the design holds syrma_clock_gate instances without their cell.
+
+.. list-table:: Runs of the clock gate testbench
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Sequence
+     - Counted
+   * - test=steps
+     - steps and window accesses, a core reset of 16 cycles, steps and
+       accesses again
+     - 776 edges, 69 in reset, 77 steps
+   * - test=adapt
+     - taps written, then ADAPT set, so port 0 of T0 and T1 is busy at
+       every edge, and a core reset of 40 cycles
+     - 912 edges, 93 in reset, 70 steps
+
+The counts above are those of the RTL at release 1.5. On run 038's final netlist
+both runs count the same edges, and the layout's copies are counted with their
+gates (119 of the netlist's 332 gate cells against 21 of the RTL's 108). On run
+038's mutated netlist, mutants 100 (the polynomial's sum gate held enabled) and
+91 (grid bank 0's port-0 gate held enabled) fail both runs with the misses of the
+cases below, and the netlist without a mutant passes.
+
+Sign-off runs the testbench as an extra bench in its coverage and mutants
+checks. Its bench and netlist simulation checks run the main testbench alone.
+
+.. list-table:: Cases of the clock gate testbench (make bench-gates-cases)
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Change, and the miss reported in both runs
+   * - gates_poly_sum_held
+     - the polynomial's sum gate held enabled. u_poly.u_sum_gate passes
+       776 edges where the schedule gives 385 for 77 steps
+   * - gates_grid_bank0_port0_held
+     - the closing term of grid bank 0's port-0 gate held at 1. Port 0 of
+       u_grid_bank0 has 768 idle edges where the rule allows 69
+   * - gates_cell_renamed
+     - the gate wrapper built on sdlclkp_2. 108 wrappers and no gate cell
+
+The SRAM port gates are checked at the macro pins through the access rule,
+which also bounds their edges in reset. The 71 other gates are not checked:
+those of the register file (u_regs, 45), the memory access unit (u_mem, 9), the
+error FIFO entries (u_fifo0 and u_fifo1, 8), the adaptation's error and operand
+gates (u_adapt, 5), the FIR's tap capture gates (u_fir, 2) and the ADC lanes'
+ALIGN gates (u_adc0 and u_adc1, 2). Their enables follow AXI traffic, error
+words or the ADC lanes, which this testbench does not model.
 
 Power
 =====
@@ -2314,8 +2530,10 @@ bus's stages now face each other at one height, and it draws 0.12 mW less.
 Changes that no port shows
 ==========================
 
-Three changes of the RTL, each a mutant that the testbenches do not catch, leave
-every port and every register read unchanged.
+Three changes of the RTL, each a mutant of sign-off's draw, leave every port
+and every register read unchanged. The first is equivalent in every mode of the
+block. The other two change only the power, and the clock gate testbench
+catches them by counting the gates' edges (section Clock gate testbench).
 
 * u_step_in's set error register without its reset. Its only input is a step
   accepted with an index above 31, and step_ready falls at the early edge of
@@ -2326,13 +2544,14 @@ every port and every register read unchanged.
 * The polynomial's sum clock gate held enabled. The extra edges load the sums
   with no addend, so they keep their values, and the held operand register is
   loaded again at the end of frame cycles 5 and 6 before it is used in cycles 6
-  and 7. Only the power changes.
+  and 7. Only the power changes, and the clock gate testbench counts the
+  sum gate's extra edges.
 * An SRAM clock gate held enabled (in the mutant drawn, the closing-edge
   register of grid bank 0's port 0 stuck at 1 in the gate's enable). The macro
   then sees every edge, as it did with no gate, and an edge with its select high
   changes nothing that the model or a port shows. Only the power changes, by
   about 1.5 mW for each pin that runs free, which sign-off's power figure shows
-  but no bar catches.
+  but no bar catches. The clock gate testbench counts the idle edges.
 
 Measured figures
 ================

@@ -126,3 +126,9 @@ top = "syrma_dpd_directed_tb"
 files = ["tb/syrma_dpd_directed_tb.sv"]
 plusargs = ["+test=decode", "+test=windows", "+test=grid_memory", "+test=set_error", "+test=cfg_drain", "+test=grid_write_edge", "+test=poly",
     "+test=backpressure", "+test=strobes", "+test=cfg_release"]
+
+# clock gate activity against the frame schedule and the SRAM access rule, which no port shows
+[[extra_bench]]
+top = "syrma_dpd_gates_tb"
+files = ["tb/syrma_gate_monitor.sv", "tb/syrma_dpd_gates_tb.sv"]
+plusargs = ["+test=steps", "+test=adapt"]
