@@ -490,12 +490,125 @@ reset-tree-case:
 	grep -qE "$$expected" build/reset_tree_case/check.log || { echo "$(RESET_TREE_CASE): failed without '$$expected'"; exit 1; }; \
 	echo "$(RESET_TREE_CASE): $$(grep -m1 -E "$$expected" build/reset_tree_case/check.log)"
 
+# electromigration of the supply grid and of every routed net, on the layout of a sign-off run
+EM_RUN    ?= $(SIGNOFF_OUT)/full
+EM_DEF    ?= $(EM_RUN)/layout/final.def
+EM_WORK   ?= build/em
+EM_REPORT ?= signoff/reports/em.txt
+EM_CASE   := tests/cases/em_sram_feed_single_cut.sed
+
+.PHONY: em em-case
+
+# layout, work folder, report; the last line says pass or FAIL
+define em_check
+	for file in $(1) $(EM_RUN)/parasitics/ss_100C_1v60.spef $(EM_RUN)/activity/activity.tcl $(POWER_SOURCES); do \
+	    test -f $$file || { echo "MISS: no $$file"; echo "em: FAIL missing input"; exit 1; }; done; \
+	rm -rf $(2) && mkdir -p $(2); \
+	EM_DEF=$(1) EM_SPEF=$(EM_RUN)/parasitics/ss_100C_1v60.spef EM_SDC=constraints/func.sdc \
+	    EM_ACTIVITY=$(EM_RUN)/activity/activity.tcl EM_OUT=$(2) \
+	    timeout 600 $(PNR_RUN) scripts/em_nets.tcl > $(2)/nets.log 2>&1 && grep -q '^em nets: done' $(2)/nets.log || \
+	    { grep -vE '$(PNR_NOISE)' $(2)/nets.log | tail -5; echo "em: FAIL net session"; exit 1; }; \
+	for net in vccd1 vssd1; do \
+	    EM_DEF=$(1) EM_NET=$$net EM_POWER=$(2)/instances.tsv EM_SOURCES=$(POWER_SOURCES) \
+	        EM_LIMITS=signoff/$(DESIGN).limits.toml EM_OUT=$(2) \
+	        timeout 600 $(PNR_RUN) scripts/em_grid.tcl > $(2)/grid_$$net.log 2>&1 && \
+	        grep -q "^em grid $$net: done" $(2)/grid_$$net.log || \
+	        { grep -vE '$(PNR_NOISE)' $(2)/grid_$$net.log | tail -5; echo "em: FAIL grid session $$net"; exit 1; }; \
+	done; \
+	$(PYTHON) scripts/em_report.py --tech-lef $(TECH_LEF) --lib $(LIB_FAST) --limits signoff/$(DESIGN).limits.toml \
+	    --sources $(POWER_SOURCES) --work $(2) --report $(3) --layout "$(1)$(if $(LAYOUT_RUN), of run $(LAYOUT_RUN))"
+endef
+
+em:
+	@$(call em_check,$(EM_DEF),$(EM_WORK),$(EM_REPORT))
+
+# the case spoils a copy of the sign-off layout, and the check must fail on it with the case's miss
+em-case:
+	@test -f $(EM_DEF) || { echo "MISS: no layout $(EM_DEF)"; exit 1; }
+	@rm -rf $(EM_WORK)_case && mkdir -p $(EM_WORK)_case
+	@sed -f $(EM_CASE) $(EM_DEF) > $(EM_WORK)_case/layout.def
+	@cmp -s $(EM_WORK)_case/layout.def $(EM_DEF) && { echo "$(EM_CASE) changes nothing"; exit 1; } || true
+	@expected=$$(sed -n '1s/^# expect: //p' $(EM_CASE)); \
+	test -n "$$expected" || { echo "$(EM_CASE) names no expected miss"; exit 1; }; \
+	if ( $(call em_check,$(EM_WORK)_case/layout.def,$(EM_WORK)_case/work,$(EM_WORK)_case/em.txt) ) \
+	    > $(EM_WORK)_case/check.log 2>&1; then echo "$(EM_CASE): check passed"; exit 1; fi; \
+	grep -qE "$$expected" $(EM_WORK)_case/check.log || { echo "$(EM_CASE): failed without '$$expected'"; exit 1; }; \
+	echo "$(EM_CASE): $$(grep -m1 -E "$$expected" $(EM_WORK)_case/check.log)"
+
+# synchronizer MTBF of a sign-off run's layout: a timing session at each corner finds the synchronizers and
+# times their first-to-second stage paths, ngspice measures each first-stage cell's window, and the report
+# fails where a synchronizer or the block is under the MTBF bar or a synchronizer's stages stand too far apart
+MTBF_RUN     ?= $(SIGNOFF_OUT)/full
+MTBF_DEF     ?= $(MTBF_RUN)/layout/final.def
+MTBF_DIR     ?= build/mtbf
+MTBF_REPORT  ?= signoff/reports/mtbf.txt
+MTBF_CORNERS := ss_100C_1v60 tt_025C_1v80
+MTBF_SDC     ?= constraints/func.sdc
+MTBF_CASES   := $(wildcard tests/cases/mtbf_*.sed tests/cases/mtbf_*.sdc)
+MTBF_SESSION ?= $(PNR_RUN)
+
+.PHONY: mtbf mtbf-stages mtbf-case
+
+# the timing session at each corner on a layout ($(2)) and mode SDC ($(3)), into a folder ($(1)); shell
+# text for a recipe
+define mtbf_stages
+	status=0; for corner in $(MTBF_CORNERS); do \
+	    MTBF_RUN=$(MTBF_RUN) MTBF_DEF=$(2) MTBF_SDC=$(3) MTBF_CORNER=$$corner MTBF_TABLE=$(1)/stages_$$corner.tsv \
+	        $(MTBF_SESSION) scripts/synchronizer_stages.tcl > $(1)/stages_$$corner.log 2>&1 || status=1; \
+	    grep -vE '$(PNR_NOISE)' $(1)/stages_$$corner.log | grep -E '^(MISS|synchronizer_stages|[0-9]+ )'; \
+	done; [ $$status -eq 0 ]
+endef
+
+mtbf-stages:
+	@test -f $(MTBF_DEF) || { echo "MISS: no layout $(MTBF_DEF)"; exit 1; }
+	@mkdir -p $(MTBF_DIR)
+	@$(call mtbf_stages,$(MTBF_DIR),$(MTBF_DEF),$(MTBF_SDC))
+
+# The windows take about two minutes in three ngspice processes.
+mtbf: mtbf-stages
+	@mkdir -p $(dir $(MTBF_REPORT))
+	@status=0; rm -f $(MTBF_DIR)/window/windows.json; \
+	$(PYTHON) scripts/mtbf_window.py --deck scripts/mtbf_stage.sp --out $(MTBF_DIR)/window --jobs 3 \
+	    $(foreach corner,$(MTBF_CORNERS),--stages $(corner)=$(MTBF_DIR)/stages_$(corner).tsv) \
+	    > $(MTBF_DIR)/window.log 2>&1 || status=1; \
+	grep -E '^(MISS|mtbf_window|[0-9]+ measurements)' $(MTBF_DIR)/window.log; \
+	test -f $(MTBF_DIR)/window/windows.json || exit 1; \
+	$(PYTHON) scripts/mtbf.py --windows $(MTBF_DIR)/window/windows.json --activity $(MTBF_RUN)/activity/activity.tcl \
+	    $(foreach corner,$(MTBF_CORNERS),--stages $(corner)=$(MTBF_DIR)/stages_$(corner).tsv) \
+	    --layout "$(MTBF_DEF)$(if $(LAYOUT_RUN), of run $(LAYOUT_RUN))" --report $(MTBF_REPORT) || status=1; \
+	exit $$status
+
+# Each case spoils a copy of the layout (.sed) or replaces the mode SDC (.sdc), and must fail with the miss
+# that its first line names. It reads the windows that make mtbf measured.
+mtbf-case:
+	@test -n "$(MTBF_CASES)" || { echo "no mtbf cases in tests/cases"; exit 1; }
+	@test -f $(MTBF_DIR)/window/windows.json || { echo "MISS: no windows in $(MTBF_DIR)/window, run make mtbf first"; exit 1; }
+	@for case in $(MTBF_CASES); do \
+	    name=$$(basename $$case); name=$${name%.*}; folder=$(MTBF_DIR)/cases/$$name; \
+	    rm -rf $$folder && mkdir -p $$folder; \
+	    expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	    test -n "$$expected" || { echo "$$case names no expected miss"; exit 1; }; \
+	    layout=$(MTBF_DEF); sdc=$(MTBF_SDC); \
+	    case $$case in \
+	        *.sed) layout=$$folder/final.def; sed -f $$case $(MTBF_DEF) > $$layout; \
+	            cmp -s $$layout $(MTBF_DEF) && { echo "$$case changes nothing"; exit 1; } ;; \
+	        *.sdc) sdc=$$case ;; \
+	    esac; \
+	    if { $(call mtbf_stages,$$folder,$$layout,$$sdc); } > $$folder/check.log 2>&1 && \
+	        $(PYTHON) scripts/mtbf.py --windows $(MTBF_DIR)/window/windows.json \
+	        --activity $(MTBF_RUN)/activity/activity.tcl $(foreach corner,$(MTBF_CORNERS),--stages $(corner)=$$folder/stages_$(corner).tsv) \
+	        --layout "$$layout with $$sdc" --report $$folder/mtbf.txt --generator "make mtbf-case" >> $$folder/check.log 2>&1; \
+	    then echo "$$case: check passed"; exit 1; fi; \
+	    grep -qE "$$expected" $$folder/check.log || { echo "$$case: failed without '$$expected'"; exit 1; }; \
+	    echo "$$case: $$(grep -m1 -E "$$expected" $$folder/check.log)"; \
+	done
+
 # the whole sign-off on the final layout, then the project's own checks
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k checks check-sram-scale check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift equiv \
-	    equiv-synth reset-arrival reset-tree-case bench-gates-netlist \
+	    equiv-synth reset-arrival reset-tree-case bench-gates-netlist em em-case mtbf mtbf-case \
 	    || status=1; \
 	$(MAKE) --no-print-directory bench-seeds SEEDS='$(SIGNOFF_SEEDS)' || status=1; \
 	exit $$status

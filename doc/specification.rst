@@ -1570,7 +1570,11 @@ The grid has met1 rails and met4 straps, which are the block's supply pins. The
 met4 straps run north-south, 1.6 um wide, every 60 um for each rail, with each
 vssd1 strap 30 um east of a vccd1 strap. Each SRAM's vccd1 and vssd1 rings (met3
 and met4) are joined by met4 straps over the macro's side columns, which its LEF
-leaves free of met4. Across the two macro rows only the straps beside and between
+leaves free of met4. Each strap runs 24 um past the macro's edge into the rows,
+so that it crosses four or five rails of its net and the macro's current spreads
+over as many via stacks. Straps that ran 12 um past the edge crossed one or two
+rails, and the met1-to-met2 vias under them carried up to 1.06 times their
+electromigration limit (section Electromigration). Across the two macro rows only the straps beside and between
 the macros continue.
 
 The chip grid crosses the block on met5 in straps that run east-west, 3.2 um

@@ -69,7 +69,7 @@ set rail_width 0.48
 set strap_width 1.6
 set strap_pitch 60.0
 set strap_offset 15.0
-set macro_strap_reach 12.0
+set macro_strap_reach 24.0
 set macro_face_clearance 5.0
 
 # scan: chain k is clocked from element k, and a chain never ends on a synchronizer's first stage
