@@ -495,7 +495,7 @@ EM_RUN    ?= $(SIGNOFF_OUT)/full
 EM_DEF    ?= $(EM_RUN)/layout/final.def
 EM_WORK   ?= build/em
 EM_REPORT ?= signoff/reports/em.txt
-EM_CASE   := tests/cases/em_sram_feed_single_cut.sed
+EM_CASE   := tests/cases/em_sram_feed_single_cuts.sed
 
 .PHONY: em em-case
 

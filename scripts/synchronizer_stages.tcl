@@ -48,7 +48,7 @@ puts "layout $def_file, $corner, [file tail $sdc_file], parasitics $spef_file"
 # netlist walks
 proc cell_of {pin} { get_name [[$pin instance] liberty_cell] }
 proc passes_data {pin} {
-    expr {![$pin is_top_level_port] && [regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [cell_of $pin]]}
+    expr {![$pin is_top_level_port] && [regexp {__(buf|clkbuf|inv|clkinv|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [cell_of $pin]]}
 }
 proc output_of {inst} { get_pins -quiet -of_objects $inst -filter "direction == output" }
 proc input_of {inst} { get_pins -quiet -of_objects $inst -filter "direction == input" }
