@@ -2531,6 +2531,530 @@ bus's stages now face each other at one height, and it draws 0.12 mW less.
      - 79.22
      - -1.16
 
+Reliability and signal integrity
+================================
+
+Sign-off makes no electromigration, crosstalk or synchronizer analysis, so the
+project makes its own on the sign-off layout. make signoff runs each after the
+sign-off command, on that run's layout, parasitics and workload activity, and
+fails where a figure is over its bar. Each writes its report to
+signoff/reports/, and a case in tests/cases/ shows each failing.
+
+Electromigration
+----------------
+
+The supply grid and every routed signal and clock net are held to the kit's
+current limits (make em, which writes signoff/reports/em.txt). The limits are
+read from the kit's technology LEF: a DC average limit per um of width and an
+AC RMS limit per um for met1 to met5, and a DC average limit per cut for mcon,
+via, via2, via3 and via4. The check fails if any of them is missing. The kit
+gives no limit for li1, which the block uses only inside cells, and the check
+fails on a routed wire on a layer without a limit.
+
+Temperature
+~~~~~~~~~~~
+
+The kit gives its limits at Tj = 90 C, and the block's slow corner runs at
+100 C. The limits are taken to 100 C at equal life by Black's equation, MTTF =
+A J^-n exp(Ea / kT) (J. R. Black, "Electromigration - A brief survey and some
+recent results", IEEE Transactions on Electron Devices, vol. ED-16, no. 4,
+1969). The current density at equal life then scales by exp((Ea / nk)(1/T1 -
+1/T0)). The current exponent is Black's own, n = 2. The activation energy is
+0.9 eV, at the top of the range usually taken for aluminium lines, because a
+higher Ea cuts the limit further. The factor is 0.680, and it is applied to
+every limit, the RMS limits included. The RMS limits bound self-heating, whose
+effect on life at a hotter junction follows the same law, so the same factor
+is the cautious choice. With n = 1 the factor would be 0.463, and every ratio
+in the report would grow by 1.47.
+
+.. list-table:: Limits at 100 C
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - DC average
+     - AC RMS
+   * - met1, met2
+     - 1.905 mA/um
+     - 4.149 mA/um
+   * - met3, met4
+     - 4.625 mA/um
+     - 10.135 mA/um
+   * - met5
+     - 6.918 mA/um
+     - 15.196 mA/um
+   * - mcon
+     - 0.245 mA/cut
+     -
+   * - via
+     - 0.197 mA/cut
+     -
+   * - via2, via3
+     - 0.326 mA/cut
+     -
+   * - via4
+     - 1.694 mA/cut
+     -
+
+Corner
+~~~~~~
+
+The charge that a cell switches in a cycle scales with the supply, so the fast
+corner at 1.95 V draws the most current for the same workload. Its cells also
+switch fastest, which raises the peak and RMS current of every net. Current is
+therefore taken at ff_n40C_1v95, with the parasitics of the largest
+capacitance (the ss_100C_1v60 extraction, with the kit's maximum RC rules; its
+wire capacitance is 630 pF against 514 pF in the fast extraction), and held
+against the 100 C limits. No real die is at once at -40 C and 100 C, so the
+pairing bounds both.
+
+Supply grid
+~~~~~~~~~~~
+
+The power of every instance is computed at the fast corner with the sign-off
+run's workload activity. Each SRAM has a typical view only, so its own figure
+and the 5 mW that the power limits add for it are scaled by (1.95 / 1.80)^2,
+which makes its current grow with the supply like that of the cells. The IR
+solver then takes each rail with these powers, fed only at the met5 crossings
+of section "Power grid and IR drop", each a square as wide as the met5 strap,
+and gives the current in every wire piece and via array. The check fails
+unless the feed points carry the current that the instances draw to within 2%.
+
+Each wire piece is held against the DC limit for the width of the shape that
+it lies on. The solver joins the cells of a rail at the rail's via stacks, so
+that a met1 piece between two stacks carries only the current passing through.
+Each met1 piece is therefore charged with the current of every cell along it
+as well, which bounds the current at its ends.
+
+The solver takes each via array of the grid as one resistor at the array's
+centre. Every such resistor is matched with exactly one via of the layout at
+the same place and cut layer, and held against the cuts of that via. The
+grid's arrays are 1 x 5 via cuts and 1 x 4 via2 and via3 cuts under both the
+1.6 um straps and the 1.74 um SRAM feed straps, as the layout's via
+definitions give them. Where a macro's met3 and met4 pin shapes overlap, the
+solver joins them with a resistor of its own. These joins lie inside the macro,
+have no cuts in the layout, and are left out. The current through each feed
+crossing is held against the via4 cuts that the crossing can hold under the
+kit's via4 width, spacing and enclosure rules (2 cuts on a 1.6 um strap under
+the 3.2 um met5 strap). The chip places these vias, and they need at least
+that many.
+
+Signal and clock nets
+~~~~~~~~~~~~~~~~~~~~~
+
+Each transition of a net moves the charge C V, which is taken as a
+rectangular pulse as long as the driver's 10-90% slew t. At r transitions a
+second this gives
+
+* peak current C V / t,
+* average current C V r,
+* RMS current C V sqrt(r / t).
+
+C is the net's capacitance with its pins, V = 1.95 V, and t is the faster of
+the driver's rise and fall slews at the fast corner. A clock net switches
+twice in each period of the fastest clock that reaches it, 160 million times
+a second on core_clk and 80 million on cfg_clk, the ADC clocks and the DAC
+clocks. Clock gates are passed, so a gated branch counts at the ungated rate.
+A data net switches at its driver's rate in the workload. Nets that the mode
+holds constant are left out.
+
+The whole net's RMS current is held against the AC RMS limit of its narrowest
+routed wire, and its average current against the DC limit of its fewest cuts,
+wherever they lie on the net. The kit gives no peak limit, so the peak current
+is reported only.
+
+Results
+~~~~~~~
+
+On the release 1.5 layout (run 038) three met1-to-met2 via arrays were over
+their limit, all under or next to an SRAM feed strap. Each SRAM's supply
+reaches it through short 1.74 um met4 straps over the macro's side columns,
+and with straps that ran 12 um past the macro these met the grid through one
+or two rails, often through a single via stack. South of u_tap_bank0 the vssd1
+strap drew 0.99 mA through one stack, and the arrays at both ends of the 7.4 um
+of rail to the next core strap carried 1.06 and 1.01 times their limit. North
+of u_tap_bank1 the single stack under the vccd1 strap was at 1.02. The straps
+now run 24 um past the macros (section Power grid and IR drop), and on the
+layout of run 039 the worst SRAM feed via is at 0.48.
+
+.. list-table:: Worst ratio of current to limit (make em on run 039; run 038 before the fix)
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Class
+     - Run 038
+     - Run 039
+     - Item on run 039
+   * - met1 rails
+     - 0.81
+     - 0.39
+     - vssd1 rail at y = 304.64 um west of u_tap_bank0, 0.356 mA
+   * - met4 straps
+     - 0.17
+     - 0.19
+     - vssd1 strap at x = 535.12 um, 1.413 mA
+   * - via arrays
+     - 1.06
+     - 0.41
+     - vssd1 via (5 cuts) at 535.12, 304.64 um, 0.409 mA
+   * - via2, via3 arrays
+     - 0.80
+     - 0.31
+     - the same stack, 4 cuts each
+   * - feed crossings
+     - 0.38
+     - 0.42
+     - vssd1 at 535.12, 315.00 um, 1.421 mA on 2 via4 cuts
+   * - via stacks at feed points
+     - 0.41
+     - 0.18
+     - vssd1 at 655.12, 1039.04 um
+   * - SRAM pins
+     - 0.16
+     - 0.14
+     - u_tap_bank0/u_macro vssd1, 1.149 mA
+   * - SRAM feed straps
+     - 0.17
+     - 0.15
+     - vssd1 strap to u_tap_bank0/u_macro, 1.201 mA
+   * - SRAM feed vias
+     - 1.02
+     - 0.48
+     - vssd1 via (5 cuts) under the strap to u_tap_bank0/u_macro at 52.37, 304.64 um, 0.472 mA
+   * - clock nets
+     - 0.82
+     - 0.76
+     - clknet_5_3__f_core_clock_center, 0.444 mA RMS on met2 0.14 um
+   * - data nets
+     - 0.53
+     - 0.67
+     - net5349 (buf_12, 0.258 pF, 40.1 million transitions a second), 0.388 mA RMS on met2 0.14 um
+
+The core_clk trunk, the DAC forwarded clocks, the SRAM clock pins and the SRAM
+address pins are listed by name in the report, at most 0.69, 0.08, 0.08 and
+0.07 of their limits on run 038. Each SRAM carries about 1.1 mA on each rail at
+the fast corner, which its straps, pins and vias hold at 0.15 or less of the
+limit, and the via stacks under its straps at 0.48 or less.
+
+Every figure rests on the check's cautious choices (fast-corner current with
+the largest capacitance, the 100 C factor, the SRAM allowance scaled with the
+supply). At the typical corner and sign-off's power the check's IR solver gave
+the largest vccd1 via current 2% below the figure of sign-off's own IR check on
+the same layout (0.925 mA against 0.942 mA). Data nets are taken at their rates
+in the workload. At one transition in every core_clk cycle, 43 high-fanout data
+nets of run 038 would be over, so a workload that toggles data far faster than
+the sustained one is not covered. Each net's whole current is held against its
+narrowest wire and fewest cuts anywhere on it, which overstates the current in
+the branches.
+
+A case (tests/cases/em_sram_feed_single_cuts.sed) gives every met1-to-met2
+stack under the SRAM feed straps a single cut, and the check must then report
+such a via over its limit (make em-case). A first case that spoiled one via
+array under u_tap_bank0's strap passed on run 039's layout, where that array
+carries 0.41 of its limit, so it was replaced.
+
+Synchronizer MTBF
+-----------------
+
+Every asynchronous crossing of the block is taken by a synchronizer whose first
+stage samples the crossing signal with no logic in front of it. The error FIFOs'
+Gray pointers, ALIGN0 and ALIGN1 and the lanes' LOCK bits pass syrma_sync, two
+flops on the capture clock, and each reset port passes syrma_reset_sync in every
+domain that it reaches. cfg_clk is edge-aligned with core_clk, so paths between
+the two are not crossings. Every stage is a scan flop as placed, with its scan
+multiplexer held on D in func mode.
+
+The check finds the synchronizers in the final layout. A first stage is a register
+that samples a path which the SDC bounds by set_max_delay, with buffers or inverters
+at most in front of it, and that reaches exactly one register on its own clock
+through buffers or inverters alone, its second stage. Its output may also feed scan pins, and nothing
+else. Every register that the flow names as a first stage must be found so.
+Crossings captured behind logic, the FIFO words read under the synchronized
+pointers and the training pattern, are not synchronizers and are not counted.
+
+.. list-table:: Synchronizers on the layout of run 039
+   :header-rows: 1
+   :widths: 30 22 16 8 24
+
+   * - Synchronizer
+     - Source
+     - Capture clock
+     - Bits
+     - Stages
+   * - u_fifo0/u_write_pointer_sync, u_fifo1/u_write_pointer_sync
+     - write_gray_q (adcM_clk)
+     - core_clk
+     - 3
+     - sdfxtp_1, sdfxtp_1
+   * - u_fifo0/u_read_pointer_sync, u_fifo1/u_read_pointer_sync
+     - read_gray_q (core_clk)
+     - adcM_clk
+     - 3
+     - sdfxtp_1, sdfxtp_1
+   * - u_adc0/u_align_sync, u_adc1/u_align_sync
+     - ALIGNm (cfg_clk)
+     - adcM_clk
+     - 1
+     - sdfrtp_1, sdfrtp_1
+   * - u_regs/u_lock_sync
+     - each lane's lock (adcM_clk)
+     - cfg_clk
+     - 2
+     - sdfrtp_1, sdfrtp_2 or sdfrtp_1
+   * - u_core_reset, u_adc_reset
+     - core_rst_n, adc_rst_n
+     - core_clk
+     - 1
+     - sdfxtp_1, then sdfxtp_1 or sdfxtp_2, then sdfxtp_1 or sdfxtp_4
+   * - u_cfg_reset
+     - cfg_rst_n
+     - cfg_clk
+     - 1
+     - sdfxtp_1, sdfxtp_1, sdfxtp_1
+   * - u_adc0/u_reset_sync, u_adc1/u_reset_sync
+     - adc_rst_n
+     - adcM_clk
+     - 1
+     - sdfxtp_1, sdfxtp_1, sdfxtp_1
+
+The mean time between failures of a synchronizer bit is
+
+    MTBF = exp(t_r / tau) / (T_w f_clk f_data)
+
+after W. J. Dally and J. W. Poulton, Digital Systems Engineering, Cambridge
+University Press, 1998, chapter Synchronization. tau is the first stage's
+metastability time constant and T_w its window, f_clk the capture clock's
+frequency and f_data the rate at which the first stage's input changes. t_r is
+the resolution time, the time by which the first stage's output may settle later
+than its own clock-to-output and still meet the second stage's setup. A bit fails
+at the rate 1/MTBF, and a synchronizer's or the block's rate is the sum over its
+bits. A reset synchronizer's second stage already feeds early_n, so its third
+stage is not counted.
+
+Resolution time
+~~~~~~~~~~~~~~~
+
+t_r is the setup slack of the path from the first stage's clock pin to the second
+stage's D pin at ss_100C_1v60, on the sign-off layout and parasitics, with the
+SDC's 5% derates and setup uncertainty. It is the capture clock's period less the
+first stage's clock-to-output, the wire and any buffers to the second stage, the
+second stage's setup, and the skew and uncertainty between the two stages. 1% of
+the period is taken off for the ADC clocks' tolerance (section ADC clock
+tolerance), and every clock is taken at that fast end. The synchronizers are
+bypassed in shift mode, so only func mode is timed.
+
+Window and time constant
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+tau and T_w are measured in ngspice for each first-stage cell as placed, with the
+kit's models and cell netlist, at ss_100C_1v60 and tt_025C_1v80. SCD and SCE are
+held low and RESET_B high. The output carries the largest placed first-stage load
+of that cell (the second stage's D pin, the wire and any scan pin on the net), and
+the clock and data ramps take the largest placed slews. For each data edge the
+data-to-clock offset dt0 at which the cell just fails to take the new value is
+found by bisection to 0.01 fs. The clock-to-output delay is then measured at
+offsets dt0 - dt from 1 fs to 0.1 ps and fitted to
+
+    t_cq = t0 - tau ln(dt0 - dt)
+
+T_w = 2 exp((t0 - t_cq,nom) / tau), where t_cq,nom is the delay at 0.5 ns of
+setup. The factor 2 counts both sides of dt0, which the latch's linear response
+makes even. A bit takes the data edge that gives the higher failure rate. A fit
+whose worst residual exceeds 5% of tau is undecided and fails.
+
+.. list-table:: First-stage windows (make mtbf on run 039)
+   :header-rows: 1
+   :widths: 16 18 10 12 12 14 18
+
+   * - Cell
+     - Corner
+     - Data
+     - tau (ps)
+     - T_w (ps)
+     - t_cq,nom (ps)
+     - Worst residual (ps)
+   * - sdfxtp_1
+     - ss_100C_1v60
+     - rise
+     - 101.2
+     - 15.5
+     - 448.2
+     - 0.64
+   * - sdfxtp_1
+     - ss_100C_1v60
+     - fall
+     - 99.0
+     - 34.3
+     - 366.9
+     - 0.77
+   * - sdfrtp_1
+     - ss_100C_1v60
+     - rise
+     - 103.9
+     - 26.5
+     - 468.9
+     - 0.22
+   * - sdfrtp_1
+     - ss_100C_1v60
+     - fall
+     - 102.9
+     - 48.6
+     - 432.7
+     - 0.07
+   * - sdfxtp_1
+     - tt_025C_1v80
+     - rise
+     - 44.6
+     - 10.7
+     - 271.8
+     - 0.36
+   * - sdfxtp_1
+     - tt_025C_1v80
+     - fall
+     - 41.7
+     - 16.6
+     - 218.7
+     - 0.88
+   * - sdfrtp_1
+     - tt_025C_1v80
+     - rise
+     - 44.6
+     - 16.4
+     - 286.7
+     - 0.33
+   * - sdfrtp_1
+     - tt_025C_1v80
+     - fall
+     - 43.7
+     - 21.2
+     - 258.9
+     - 0.49
+
+The ss measurements used 11.1 fF on sdfxtp_1 and 14.1 fF on sdfrtp_1, a clock
+slew of 0.14 ns and data slews of 0.54 and 0.67 ns, the worst placed of each
+cell.
+
+Input rates
+~~~~~~~~~~~
+
+f_data is the larger of the workload's toggle rate at the first stage's D pin and
+a bound. A register's output changes at most once in each cycle of its own clock,
+so a bit from a register is bounded by its source clock's frequency at the fast
+end (40.4 MHz from adcM_clk and cfg_clk, 80.8 MHz from core_clk). This is loose
+for the pointers, whose Gray code changes one bit for each word written or read,
+at most 20.2 MHz for a whole pointer. A reset port is taken to change at most
+twice a second, one reset a second asserted and released. Resets are given at
+power-up and on a fault, so this is far above any use. The workload's 3,377
+changes a second at the reset ports come from the short workload simulation,
+which opens with a reset, and these higher rates are the ones used.
+
+Bars
+~~~~
+
+Every synchronizer, and the block as a whole, must have an MTBF of at least
+10^7 years at ss_100C_1v60 and at tt_025C_1v80. The bar assumes a fleet of 1,000
+writers in use without a break for a 10-year service life, 10^4 writer-years, and
+lets the block add at most 0.001 expected synchronizer failures to it. At the
+window and rates above the bar holds while t_r stays above about 4.6 ns at
+core_clk and 4.6 to 4.7 ns at the 40 MHz clocks.
+
+A synchronizer's second stage must stand within 100 um of its first, from the
+first stage's Q pin to the second stage's D pin (Manhattan distance between pin
+centres), and the nets between them must hold at most 100 um of routed wire. At
+ss_100C_1v60 a micron of signal wire adds about 0.2 fF, and the sdfxtp_1's
+clock-to-output grows by about 10.5 ps per fF in the kit's Liberty. 100 um
+therefore costs about 0.21 ns of t_r, about two tau at ss. The flow places the
+stages by timing alone, with no constraint of its own to keep them together, so
+the bar stops placement from pulling a second stage away where the MTBF still
+passes with wide margin and would not show it.
+
+Results
+~~~~~~~
+
+``make mtbf`` runs the timing session at both corners, the ngspice measurements
+(about two minutes in three processes) and the check. It writes its report
+among the sign-off reports and fails where a bar is missed or a figure cannot be
+read. ``make mtbf-case`` runs the check on a copy of the layout whose bit 1 of
+u_fifo0's write pointer synchronizer has its second stage moved 500 um away, and
+with a copy of the func SDC that gives core_clk 7.5 ns of setup uncertainty. Both
+must fail, the first on the distance bar and the second on the MTBF bar.
+
+.. list-table:: MTBF on the layout of run 039 (make mtbf), log10 years
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - Synchronizer
+     - Least t_r at ss (ns)
+     - Farthest stages (um)
+     - ss_100C_1v60
+     - tt_025C_1v80
+   * - u_fifo0/u_write_pointer_sync
+     - 10.72
+     - 21.5
+     - 33.7
+     - 98.4
+   * - u_fifo1/u_write_pointer_sync
+     - 10.86
+     - 25.0
+     - 34.0
+     - 98.9
+   * - u_fifo0/u_read_pointer_sync
+     - 23.18
+     - 17.0
+     - 87.0
+     - 219.3
+   * - u_fifo1/u_read_pointer_sync
+     - 23.14
+     - 12.8
+     - 86.9
+     - 219.0
+   * - u_adc0/u_align_sync
+     - 22.86
+     - 10.7
+     - 83.4
+     - 218.3
+   * - u_adc1/u_align_sync
+     - 22.87
+     - 36.6
+     - 83.5
+     - 218.4
+   * - u_regs/u_lock_sync
+     - 22.84
+     - 50.4
+     - 83.1
+     - 217.9
+   * - u_core_reset
+     - 10.27
+     - 10.6
+     - 36.0
+     - 99.9
+   * - u_adc_reset
+     - 10.88
+     - 13.5
+     - 38.6
+     - 103.4
+   * - u_cfg_reset
+     - 23.24
+     - 7.9
+     - 92.0
+     - 224.2
+   * - u_adc0/u_reset_sync, u_adc1/u_reset_sync
+     - 23.10
+     - 8.0
+     - 91.4
+     - 223.5
+   * - block
+     -
+     -
+     - 33.5
+     - 98.3
+
+The block meets the bar by 26 orders of magnitude at ss. The core_clk write
+pointer synchronizers set it, with about 6 ns of t_r to spare. The farthest
+stages, those of u_regs/u_lock_sync bit 1, stand 50.4 um apart on 51.0 um of
+wire. On run 039's layout, repair put an inverter pair in front of u_adc0's
+ALIGN synchronizer, so the search follows inverters as it follows buffers.
+
 Changes that no port shows
 ==========================
 
