@@ -495,6 +495,7 @@ EM_RUN    ?= $(SIGNOFF_OUT)/full
 EM_DEF    ?= $(EM_RUN)/layout/final.def
 EM_WORK   ?= build/em
 EM_REPORT ?= signoff/reports/em.txt
+EM_FEEDS  ?= signoff/reports/em_feeds.tsv
 EM_CASE   := tests/cases/em_sram_feed_single_cuts.sed
 
 .PHONY: em em-case
@@ -516,11 +517,12 @@ define em_check
 	        { grep -vE '$(PNR_NOISE)' $(2)/grid_$$net.log | tail -5; echo "em: FAIL grid session $$net"; exit 1; }; \
 	done; \
 	$(PYTHON) scripts/em_report.py --tech-lef $(TECH_LEF) --lib $(LIB_FAST) --limits signoff/$(DESIGN).limits.toml \
-	    --sources $(POWER_SOURCES) --work $(2) --report $(3) --layout "$(1)$(if $(LAYOUT_RUN), of run $(LAYOUT_RUN))"
+	    --sources $(POWER_SOURCES) --work $(2) --report $(3) --layout "$(1)$(if $(LAYOUT_RUN), of run $(LAYOUT_RUN))" \
+	    $(if $(4),--feeds $(4))
 endef
 
 em:
-	@$(call em_check,$(EM_DEF),$(EM_WORK),$(EM_REPORT))
+	@$(call em_check,$(EM_DEF),$(EM_WORK),$(EM_REPORT),$(EM_FEEDS))
 
 # the case spoils a copy of the sign-off layout, and the check must fail on it with the case's miss
 em-case:
