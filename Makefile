@@ -605,12 +605,107 @@ mtbf-case:
 	    echo "$$case: $$(grep -m1 -E "$$expected" $$folder/check.log)"; \
 	done
 
+# crosstalk on the layout and parasitics of a sign-off run: delay with couplings doubled late and removed
+# early, and coupled glitches on clock, reset and scan_en nets against measured noise thresholds
+XTALK_RUN ?= $(SIGNOFF_OUT)/full
+XTALK_OUT ?= build/crosstalk
+XTALK_SPEF_DIR ?= $(XTALK_RUN)/parasitics
+XTALK_REPORT ?= signoff/reports/crosstalk.txt
+XTALK_TARGET ?= crosstalk
+# the folder whose threshold and holding-resistance results are read; the decks run only when it is XTALK_OUT
+XTALK_DECKS ?= $(XTALK_OUT)
+XTALK_WINDOW_TABLE = $(XTALK_OUT)/windows.tsv
+XTALK_SESSIONS = $(foreach mode,func shift,$(foreach entry,$(XTALK_CORNERS),$(mode):$(firstword $(subst :, ,$(entry)))))
+XTALK_CORNERS := ss_100C_1v60:ss:100:1.60 tt_025C_1v80:tt:25:1.80 ff_n40C_1v95:ff:-40:1.95
+XTALK_MODELS := $(PDK_ROOT)/sky130A/libs.tech/combined/sky130.lib.spice
+XTALK_CELLS := $(KIT)/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice
+NGSPICE ?= ngspice
+
+.PHONY: crosstalk crosstalk-case
+
+# A deck runs again only where its text has changed or its last run did not finish, four at a time.
+crosstalk:
+	@test -f $(XTALK_RUN)/layout/final.def || { echo "MISS: no sign-off layout in $(XTALK_RUN)"; exit 1; }
+	@mkdir -p $(XTALK_OUT) $(dir $(XTALK_REPORT))
+	@test "$(XTALK_DECKS)" = "$(XTALK_OUT)" || test -f $(XTALK_DECKS)/hold_resistance_ff_n40C_1v95.log || \
+	    { echo "MISS: no threshold results in $(XTALK_DECKS), run make crosstalk first"; exit 1; }
+	@test "$(XTALK_DECKS)" != "$(XTALK_OUT)" || { \
+	    $(PYTHON) scripts/crosstalk.py decks --template scripts/noise_threshold.spice --out $(XTALK_OUT) \
+	        --models $(XTALK_MODELS) --cells $(XTALK_CELLS) $(foreach entry,$(XTALK_CORNERS),--corner $(entry)) && \
+	    for entry in $(XTALK_CORNERS); do set -- $$(echo $$entry | tr : ' '); \
+	        sed -e 's|@MODELS@|$(XTALK_MODELS)|; s|@CORNER@|'$$2'|; s|@CELLS@|$(XTALK_CELLS)|; s|@TEMP@|'$$3'|; s|@VDD@|'$$4'|' \
+	            scripts/hold_resistance.spice > $(XTALK_OUT)/hold_resistance_$$1.new; \
+	        cmp -s $(XTALK_OUT)/hold_resistance_$$1.new $(XTALK_OUT)/hold_resistance_$$1.spice || \
+	            mv $(XTALK_OUT)/hold_resistance_$$1.new $(XTALK_OUT)/hold_resistance_$$1.spice; \
+	        rm -f $(XTALK_OUT)/hold_resistance_$$1.new; \
+	    done && cd $(XTALK_OUT) && for deck in hold_resistance_*.spice noise_threshold_*.spice; do \
+	        test $${deck%.spice}.log -nt $$deck || { rm -f $${deck%.spice}.log; echo $$deck; }; \
+	    done | xargs -r -P 4 -I{} sh -c 'name=$$(basename {} .spice); timeout 900 $(NGSPICE) -b {} > $$name.part 2>&1; \
+	        grep -q "Total elapsed time" $$name.part && mv $$name.part $$name.log || echo "MISS: {} did not finish"'; }
+	@status=0; for mode in func shift; do for entry in $(XTALK_CORNERS); do corner=$${entry%%:*}; \
+	    XTALK_RUN=$(XTALK_RUN) XTALK_ROOT=$(CURDIR) XTALK_CORNER=$$corner XTALK_MODE=$$mode \
+	        XTALK_SWITCHING_WINDOWS=1 XTALK_PYTHON="$(PYTHON)" \
+	        XTALK_SPEF=$(XTALK_SPEF_DIR)/$$corner.spef XTALK_TABLE=$(XTALK_OUT)/$${mode}_$$corner.tsv \
+	        $(PNR_RUN) scripts/crosstalk_timing.tcl > $(XTALK_OUT)/$${mode}_$$corner.log 2>&1 || \
+	        { tail -5 $(XTALK_OUT)/$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
+	@$(PYTHON) scripts/crosstalk_windows.py report --tables $(XTALK_OUT) --windows $(XTALK_OUT) \
+	    $(foreach session,$(XTALK_SESSIONS),--session $(session)) --out $(XTALK_WINDOW_TABLE) > $(XTALK_OUT)/windows.log 2>&1; \
+	    grep -E '^(MISS|crosstalk-windows)' $(XTALK_OUT)/windows.log | tail -3; test -s $(XTALK_WINDOW_TABLE)
+	@$(PYTHON) scripts/crosstalk.py --run $(XTALK_RUN) --layout $(XTALK_RUN)/layout/final.def --tables $(XTALK_OUT) \
+	    --decks $(XTALK_DECKS) $(foreach entry,$(XTALK_CORNERS),--spef $(firstword $(subst :, ,$(entry)))=$(XTALK_SPEF_DIR)/$(firstword $(subst :, ,$(entry))).spef \
+	        --liberty $(firstword $(subst :, ,$(entry)))=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(firstword $(subst :, ,$(entry))).lib) \
+	    $(if $(XTALK_AGREEMENT),--agreement $(XTALK_AGREEMENT)) --window-table $(XTALK_WINDOW_TABLE) \
+	    --target $(XTALK_TARGET) --report $(XTALK_REPORT) --detail $(XTALK_OUT)/crosstalk_detail.txt \
+	    > $(XTALK_OUT)/verdict.log 2>&1; status=$$?; cat $(XTALK_OUT)/verdict.log; \
+	counts=$$(sed -n 's/^crosstalk: FAIL \([0-9]*\) delay checks, \([0-9]*\) glitch cases on [0-9]* nets, \([0-9]*\) other misses$$/\1 \2 \3/p' \
+	    $(XTALK_OUT)/verdict.log); \
+	if [ $$status -eq 0 ]; then set -- 0 0 0; elif [ -n "$$counts" ]; then set -- $$counts; else exit 1; fi; \
+	listed=1; for part in delay:$$1 glitch:$$2; do name=crosstalk_$${part%%:*}; \
+	    if grep -q "^$$name " signoff/pending 2>/dev/null; then \
+	        [ $${part#*:} -gt 0 ] || { echo "crosstalk: $$name is listed in signoff/pending but nothing fails"; exit 1; }; \
+	    elif [ $${part#*:} -gt 0 ]; then listed=0; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then exit 0; fi; \
+	if [ "$(XTALK_TARGET)" = crosstalk ] && [ $$3 -eq 0 ] && [ $$listed -eq 1 ]; then \
+	    echo "crosstalk: FAIL, listed in signoff/pending"; exit 0; fi; \
+	exit 1
+
+# sign-off's own slacks must come back in the grounded view of its own parasitics
+crosstalk: XTALK_AGREEMENT ?= $(XTALK_RUN)/timing
+
+# Each case adds a coupling to the ss parasitics of the run, written with names in place of the name map's
+# indices, and must fail with the miss in its first line. The cases read the thresholds of the last make crosstalk.
+XTALK_CASES := $(wildcard tests/cases/crosstalk_*.sed)
+
+crosstalk-case:
+	@test -f $(XTALK_RUN)/parasitics/ss_100C_1v60.spef || { echo "MISS: no parasitics in $(XTALK_RUN)"; exit 1; }
+	@test -n "$(XTALK_CASES)" || { echo "MISS: no crosstalk case in tests/cases"; exit 1; }
+	@for file in $(XTALK_CASES); do \
+	    name=$$(basename $$file .sed); folder=$(XTALK_OUT)_cases/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder/parasitics; \
+	    for corner in tt_025C_1v80 ff_n40C_1v95; do ln -s $(realpath $(XTALK_RUN))/parasitics/$$corner.spef $$folder/parasitics/; done; \
+	    $(PYTHON) scripts/crosstalk.py names $(XTALK_RUN)/parasitics/ss_100C_1v60.spef $$folder/named.spef || exit 1; \
+	    sed -f $$file $$folder/named.spef > $$folder/parasitics/ss_100C_1v60.spef; \
+	    cmp -s $$folder/parasitics/ss_100C_1v60.spef $$folder/named.spef && { echo "$$file changes nothing"; exit 1; }; \
+	    rm -f $$folder/named.spef; \
+	    expected=$$(sed -n '1s/^# expect: //p' $$file); \
+	    test -n "$$expected" || { echo "$$file names no expected miss"; exit 1; }; \
+	    if $(MAKE) --no-print-directory crosstalk \
+	        XTALK_SPEF_DIR=$$folder/parasitics XTALK_OUT=$$folder XTALK_AGREEMENT= XTALK_DECKS=$(realpath $(XTALK_OUT)) \
+	        XTALK_REPORT=$$folder/crosstalk.txt XTALK_TARGET=crosstalk-case > $$folder/check.log 2>&1; then \
+	        echo "$$file: check passed"; exit 1; fi; \
+	    grep -qE "$$expected" $$folder/check.log || { echo "$$file: failed without '$$expected'"; exit 1; }; \
+	    echo "$$file: $$(grep -m1 -E "$$expected" $$folder/check.log)"; \
+	done
+
 # the whole sign-off on the final layout, then the project's own checks
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k checks check-sram-scale check-floorplan CHECK_DEF=$(DB)/3_place.def scan-shift equiv \
 	    equiv-synth reset-arrival reset-tree-case bench-gates-netlist em em-case mtbf mtbf-case \
+	    crosstalk crosstalk-case \
 	    || status=1; \
 	$(MAKE) --no-print-directory bench-seeds SEEDS='$(SIGNOFF_SEEDS)' || status=1; \
 	exit $$status
