@@ -916,3 +916,101 @@ chip-level top of their own (run 036). The fixes are release 1.5's.
        drives the longer input wire (specification, section Clock trees).
      - run 037
      - passes: skew 0.525 ns at 0.44, 0.362 ns at 0.46; the flow's own layout unchanged
+
+Findings of the reliability and signal integrity analyses
+=========================================================
+
+Release 1.5 (commit b4de68e) was held to electromigration, crosstalk and
+synchronizer MTBF bars that sign-off does not set (Syrma-DPD specification,
+section Reliability and signal integrity), and its two surviving clock gate
+mutants were given a test. The fixes are release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - O1
+     - The SRAM feed straps ran 12 um past each macro and met the grid
+       through one or two met1 rails. At 1.95 V with the largest extraction,
+       the met1-to-met2 arrays at both ends of the rail under u_tap_bank0's
+       vssd1 strap carried 1.06 and 1.01 times their 100 C limit, and the one
+       under u_tap_bank1's vccd1 strap 1.02.
+     - serious
+     - The straps run 24 um past the macros and cross four or five rails of
+       their net (specification, section Power grid and IR drop).
+     - runs 039 and 040, make em and its case
+     - passes: worst SRAM feed via 0.48, worst grid via 0.41
+   * - O2
+     - The longer straps end below the grid row's bottom face, and pdngen
+       keeps the core straps at x = 595 and 715 um clear of them, so the
+       chip grid's met5 strap at y = 1035 um no longer crosses those vssd1
+       straps wholly. Sign-off's power sources, written for the old layout,
+       then named two feed points on no wire, and its IR check stopped.
+     - minor
+     - make power-sources rewrote the sources from the new layout, with 213
+       feed points on vssd1 in place of 215. The drop fell from 0.67% to
+       0.50%.
+     - run 039
+     - fixed
+   * - O3
+     - The polynomial's sum clock gate held enabled and grid bank 0's port-0
+       gate held enabled survived every test, because only the power
+       changes. The specification gave no count of any gate's edges.
+     - minor
+     - The specification gives each step unit's gate its edges per step and
+       every SRAM port its access rule, and the clock gate testbench counts
+       every gate cell's and macro port's edges against them.
+     - runs 039 and 040, make bench-gates-cases, sign-off mutants
+     - passes: 20 of 20 control mutants caught
+   * - O4
+     - 52 timing checks keep negative slack under switching windows with the
+       couplings doubled late and removed early: one path into u_regs' read
+       data at -0.701 ns of setup at ss, four more setup paths, and hold on
+       the registers behind the AXI write data and step link inputs down to
+       -0.076 ns at ff. The inputs' buffers drive long nets that run side by
+       side and couple to each other by 10 to 37 fF.
+     - serious
+     - Not fixed. Spacing on the named victims and a hold margin in repair
+       behind those inputs are the fixes at the cause. A trial that added
+       margins to the global route stage's repair stopped in the ECO stage,
+       where legalization moved a reset tree cell that is marked
+       do-not-touch.
+     - run 039, make crosstalk
+     - open, listed in signoff/pending
+   * - O5
+     - Twelve scan_en nets, long branches of the tree behind weak drivers,
+       take glitches above the noise threshold of their receivers in func
+       mode, worst net9014 at 0.650 of the supply against 0.450 at an
+       sdlclkp_4 SCE pin. A glitch there can open a clock gate for a cycle.
+       The scan_en fanout limit of the placement stage does not shape the
+       tree: with 16 in place of 64 the layout was byte-identical.
+     - serious
+     - Not fixed. A buffer near the far end of the long branches and a
+       stronger driver on three of them clear every case in the model.
+     - run 039, make crosstalk
+     - open, listed in signoff/pending
+   * - O6
+     - On run 039's layout repair put an inverter pair in front of u_adc0's
+       ALIGN synchronizer, and the MTBF check's search, which followed
+       buffers alone, failed to find three first stages.
+     - minor
+     - The search follows inverters and delay cells as it follows buffers.
+     - run 039, make mtbf and its cases
+     - fixed
+   * - O7
+     - The electromigration case spoiled one via array under u_tap_bank0's
+       strap, which carries 0.41 of its limit with the longer straps, so the
+       check passed on the case. The crosstalk decks covered only the cell
+       sizes of run 038, and the glitch check failed on run 039 for three
+       receivers and drivers without a curve.
+     - minor
+     - The case gives every SRAM feed stack a single cut. The decks measure
+       every size of each cell family that the analysis meets.
+     - run 039, make em-case, make crosstalk
+     - fixed

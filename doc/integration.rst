@@ -11,12 +11,12 @@ This document gives what the chip team needs to place, supply, time and test
 the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
-Layout figures are from the final layout of release 1.5 (run 035, which run
-038 rebuilt at the release commit), whose records are in runs/. Figures of the
-views come from ``make views`` of run 038, and those of the chip trial from run
-036. The whole sign-off of runs 035 and 038 ended SIGNOFF PASS, and every check
-of the project passed in run 038, so ``make signoff`` exits 0 (section Listed
-misses).
+Layout figures are from the final layout of release 1.6 (run 039, which run
+040 rebuilt at the release commit), whose records are in runs/. Figures of the
+views and the chip trial come from ``make views`` on that layout (run 040), and
+the comparison with release 1.4's views from run 036. The whole sign-off of
+run 040 ended SIGNOFF PASS, and every check of the project passed but the
+crosstalk analysis, whose misses are listed (section Listed misses).
 
 Outline and pins
 ================
@@ -176,8 +176,11 @@ every 180 um. The first vccd1 strap lies 45 um and the first vssd1 strap 135 um
 above the block's south edge, and the block is placed on the chip at that
 alignment. Each strap is joined by vias to every met4 supply pin of its own rail
 that it crosses wholly, and these crossings are the block's only feed points.
-The layout of run 035 has 250 of them on vccd1 and 215 on vssd1, and the chip
-trial's grid lands a via on each of them (run 036).
+The layout of run 039 has 250 of them on vccd1 and 213 on vssd1, and the chip
+trial's grid lands a via on each of them (run 040). Release 1.5 had 215 on
+vssd1. The SRAM feed straps now reach further below the grid row, the core
+straps at x = 595 and 715 um stop clear of them, and the met5 strap at y =
+1035 um no longer crosses those two wholly.
 
 .. list-table:: Chip grid over the block
    :header-rows: 1
@@ -204,11 +207,21 @@ tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to tha
 of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
 the crossings to its cells, and the chip grid must keep its own drop to the
 crossings within the other 1.5%. The locked limits hold the block to its
-1.5% on each rail. The whole sign-off of run 035 measured 79.22 mW at the
+1.5% on each rail. The whole sign-off of run 039 measured 79.28 mW at the
 testbench workload, 46.6 mW of it in the SRAMs (40.0 mW of that the limits'
-allowance). Fed at the crossings alone, it gave a static drop of 0.70% (12.5 mV)
-on vccd1 and 0.67% (12.1 mV) on vssd1, both worst at u_tap_bank1/u_macro and
-within that limit. The SRAM clock pins are gated inside the block, so the
+allowance). Fed at the crossings alone, it gave a static drop of 0.49% (8.9 mV)
+on vccd1, worst at u_tap_bank1/u_macro, and 0.50% (8.9 mV) on vssd1, worst at
+u_tap_bank0/u_macro, both within that limit.
+
+The chip's straps and vias must also carry each crossing's current within the
+kit's electromigration limits. At 1.95 V, the fast corner's supply, with the
+same workload and the largest extraction, the block draws 48.0 mA on each rail.
+The largest crossing carries 0.84 mA on vccd1 and 1.42 mA on vssd1 (vssd1 at
+535.12, 315.00 um), and the median crossing 0.17 and 0.18 mA.
+signoff/reports/em_feeds.tsv, written by ``make em``, gives the current of
+every crossing. Each crossing needs at least two via4 cuts, which carry 3.39 mA
+at the kit's 100 C limit (Syrma-DPD specification, section Electromigration),
+and two fit under the 3.2 um strap on each 1.6 um met4 strap. The SRAM clock pins are gated inside the block, so the
 macros' share of the current follows their use.
 
 Clocks
@@ -244,14 +257,14 @@ Clocks
 core_clk and cfg_clk must reach the block's pins from one generator with their
 rising edges aligned. Paths between them are timed with both clocks ideal at
 the pins, and their worst slacks set how far the chip may skew one pin against
-the other. Timed on the layout of run 035 in the model sessions of the views
-(run 038), with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the
-tightest are the hold of core_clk to cfg_clk paths, 0.171 ns at ff_n40C_1v95,
-and the hold of cfg_clk to core_clk paths, 0.257 ns at ff_n40C_1v95. cfg_clk
-may therefore arrive at most 0.17 ns after core_clk and at most 0.25 ns before
-it. The insertion delay inside the block is about 2.76 ns at ss_100C_1v60 and
-1.07 ns at ff_n40C_1v95 for core_clk, and 2.75 ns and 1.02 ns for cfg_clk (mean
-of the registers at the ports, sign-off report of run 035). The core_clk pin drives
+the other. Timed on the layout of run 039 in the model sessions of the views
+(run 040), with 0.4 ns setup and 0.05 ns hold uncertainty already counted, the
+tightest are the hold of core_clk to cfg_clk paths, 0.184 ns at ff_n40C_1v95,
+and the hold of cfg_clk to core_clk paths, 0.200 ns at ff_n40C_1v95. cfg_clk
+may therefore arrive at most 0.18 ns after core_clk and at most 0.20 ns before
+it. The insertion delay inside the block is about 2.66 ns at ss_100C_1v60 and
+1.03 ns at ff_n40C_1v95 for core_clk, and 2.64 ns and 0.99 ns for cfg_clk (mean
+of the registers at the ports, sign-off report of run 039). The core_clk pin drives
 one clkinv_8, which feeds a clkinv_16 that drives the trunk to a clkbuf_16
 root at the core's center. The cfg_clk pin drives one delay cell, so each pin
 presents the load of one small cell to the chip's clock tree.
@@ -276,9 +289,9 @@ each edge of its clock at the block's pins, so the chip must route a lane's
 clock and four data pins from their pads with matched delays. Each data bit
 passes a delay line beside its pin inside the block, and the lane's clock
 reaches its capture registers through its own small tree with no delay on it.
-On the layout of run 035 the lane clock reaches its capture registers at most
-0.994 ns after its pin on lane 0 and 1.267 ns on lane 1 at ss_100C_1v60,
-against the specification's 4.0 ns, with 0.013 and 0.007 ns of skew against
+On the layout of run 039 the lane clock reaches its capture registers at most
+0.912 ns after its pin on lane 0 and 1.383 ns on lane 1 at ss_100C_1v60,
+against the specification's 4.0 ns, with 0.010 and 0.038 ns of skew against
 0.5 ns (project's clock tree check). The crossings from the ADC
 clocks into core_clk and cfg_clk pass synchronizers and carry only a bound of
 one core_clk period inside the block, so they add nothing to the chip's
@@ -323,7 +336,7 @@ held high while the chains shift.
 Port budgets
 ============
 
-The sign-off of run 035 met these budgets in func mode at ss_100C_1v60 with 5%
+The sign-off of run 039 met these budgets in func mode at ss_100C_1v60 with 5%
 OCV, and the minimum delays at ff_n40C_1v95 too. The budgets of the step link,
 AXI4-Lite, shot bus and scan ports are delays outside the block counted from
 the mean clock arrival at the block's registers, which is later than the clock
@@ -384,9 +397,9 @@ and frame must lie within 0.5 ns of one another at both corners. The table of
 each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
 (dac_skew.txt). It gives two figures for each lane, the spread among early and
 among late arrivals, and the latest arrival of one pin against the earliest of
-another with the shared clock path credited. On run 035 the widest lane
-reads 0.224 ns (dac2) and 0.333 ns at ss_100C_1v60 and 0.078 and 0.113 ns
-(dac0) at ff_n40C_1v95.
+another with the shared clock path credited. On run 039 the widest lane
+reads 0.239 ns (dac2) and 0.347 ns at ss_100C_1v60 and 0.087 and 0.122 ns
+(dac2) at ff_n40C_1v95.
 
 core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
 core_clk period from the pin and have no hold check. test_mode and scan_en
@@ -399,7 +412,7 @@ Every flop is a scan flop in one of eight chains, each on one clock, so no chain
 crosses between asynchronous clocks. The chains are stitched by location, and
 falling-edge flops stand at the head of their chains.
 
-.. list-table:: Scan chains (run 035)
+.. list-table:: Scan chains (run 039)
    :header-rows: 1
    :widths: 16 20 16 48
 
@@ -525,12 +538,12 @@ the model. Three rules apply when the chip reads a model.
   forwarded clock share the core_clk tree up to the lane's leaf, and the flat
   layout credits that shared path, so the model's DAC lane slacks are smaller
   than the flat layout's by 0.25 ns at ss_100C_1v60, 0.14 ns at tt_025C_1v80 and
-  0.10 ns at ff_n40C_1v95 (run 038). The model is pessimistic there and never
+  0.10 ns at ff_n40C_1v95 (run 040). The model is pessimistic there and never
   optimistic.
 * The resets, test_mode and scan_en are bounded inside the block without clock
   latency, which a model cannot hold because the latency lies inside its arcs.
   Their setup arcs include the block's clock insertion, and the resets read
-  between 0.4 and 2.5 ns more slack than the flat layout (runs 036 and 038).
+  up to 3.2 ns more slack than the flat layout (run 040).
   The func models have no arc on test_mode and scan_en. At the chip level these
   five are asynchronous inputs of the block and are treated as such.
 
@@ -539,7 +552,7 @@ Netlists and parasitics
 
 For flat timing of the chip, syrma_dpd.v is read with syrma_dpd_max.spef at
 ss_100C_1v60 and syrma_dpd_min.spef at ff_n40C_1v95. syrma_dpd.v leaves out the
-fill, decap and tap cells, which have no function. On run 038 four drivers
+fill, decap and tap cells, which have no function. On run 040 four drivers
 have no parasitics because nothing is wired to them, the same four in the
 netlist and in the layout. syrma_dpd_physical.v holds every
 instance with its supply connections and serves the chip's LVS and physical
@@ -607,7 +620,7 @@ and ``make views-cases`` shows each check failing on a spoiled copy of its view
 
    * - Check
      - What it compares
-     - Tolerance and result on run 038
+     - Tolerance and result on run 040
    * - abstract
      - outline, every pin's direction, use, layers and shapes against the
        layout, supplies on met4 alone, obstructions on met1 to met4 and none
@@ -618,9 +631,9 @@ and ``make views-cases`` shows each check failing on a spoiled copy of its view
        top of its own, against the flat layout at the same corner, for each
        port group (step\_, s_axi\_, shot\_, dacN\_, adcM\_, scan\_)
      - 20 ps or 1% of the flat slack, whichever is larger, against the flat
-       slack without the common path credit; largest difference 8 ps at
-       ss_100C_1v60 (step_ready), 3 ps at tt_025C_1v80 and 3 ps at
-       ff_n40C_1v95
+       slack without the common path credit; largest difference 6 ps at
+       ss_100C_1v60 (s_axi\_ outputs and dac3\_), 3 ps at tt_025C_1v80 and
+       3 ps at ff_n40C_1v95
    * - parasitics
      - worst slack, total negative slack and each port group's worst slack of
        the netlist with each SPEF, against the flat layout extracted in the
@@ -708,7 +721,10 @@ covered every pin but its outer 0.1 to 0.3 um. The router came into
 adc1_data[2] by a jog that ended 0.03 um from one. The abstract now keeps the
 obstructions a spacing away from every pin (section Abstract and layout). The
 top wire length falls by 86% with the pin order of section Outline and pins,
-and every top net now runs straight across the margin.
+and every top net now runs straight across the margin. On release 1.6's views
+(run 040) the trial reaches all 525 pins with no overflow and no router
+violation, on 24,536 um of top wire, and lands a via on each of the 250 and 213
+feed points.
 
 With the new views the top wires change each port group's worst slack by at
 most 80 ps at ss_100C_1v60 and 34 ps at ff_n40C_1v95, all of it the models'
@@ -716,6 +732,26 @@ output arcs driving the top wires' 4 to 7 fF, and the DAC lanes' forwarded
 clocks arrive 6 to 20 ps later at the chip pins than the model alone gives.
 Each lane's clock, data and frame wires are equal, 46.0 um, so the lane skew
 table holds at the chip pins as at the block's.
+
+Signal integrity at the pins
+============================
+
+The block's crosstalk analysis (Syrma-DPD specification, section Crosstalk)
+covers its own wires. It takes each input as driven by the constraints'
+buf_4 through a wire with no coupling, and each output as loaded by the
+constraints' 10 fF. The analyses add no spacing or shielding rule at the
+block's pins, and the abstract's pins may be reached on any track. The chip's
+own crosstalk analysis covers the top wires. The block's clock, reset and
+scan_en pins feed inverters and buffers whose noise threshold is 0.40 of the
+supply for glitches of 0.05 to 0.5 ns (the lowest of their families in the
+specification's table), and a glitch on
+scan_en or a reset pin reaches register and clock gate pins inside the block,
+so the chip must keep its wires to these pins below that with its own margin.
+
+The synchronizers' MTBF (Syrma-DPD specification, section Synchronizer MTBF)
+assumes each reset pin changes at most twice a second and each ADC lane's
+clock is within 1% of 40 MHz. The block's figure is above 10^33 years at
+ss_100C_1v60 and leaves the chip its whole MTBF budget.
 
 Not checked by the block
 ========================
@@ -728,7 +764,7 @@ Not checked by the block
   clock pins (Syrma-DPD specification, section SRAM timing scale). Every slack
   on an SRAM pin is an estimate. The slew at the address and mask pins is
   held to the macro Liberty's own 0.04 ns. Each of these pins is driven by a pair of clkinv_16, and the
-  worst reads 0.0385 ns at ss_100C_1v60 (run 035).
+  worst reads 0.0385 ns at ss_100C_1v60 (run 039).
 * The inside of the SRAM macros, which sign-off reads as black boxes.
 * The merged chip stream's DRC and LVS, top-level antennas, pads and the
   chip's clock tree, which the chip trial did not model, and shift mode at the
@@ -737,10 +773,20 @@ Not checked by the block
 Listed misses
 =============
 
-Nothing stands in signoff/pending, and tb/ holds no pending list. On the layout
-of run 035 none of the 7,727 clock pins is over the constraints' 0.2 ns
-clock-path limit at any corner in either mode, and the worst pin reads 0.189 ns
-at ss_100C_1v60, 0.116 ns at tt_025C_1v80 and 0.081 ns at ff_n40C_1v95. The
-core_clk trunk is held to 0.18 ns and reads 0.153 ns at most. Runs 014 to 016,
+signoff/pending lists the two misses of the project's crosstalk analysis, and tb/
+holds no pending list. Under switching windows 52 timing checks keep negative
+slack with the couplings doubled late and removed early: five setup checks at
+ss_100C_1v60, worst -0.701 ns into u_regs' read data, and hold on the registers
+behind the AXI write data and step link inputs, worst -0.076 ns at
+ff_n40C_1v95. Twelve scan_en nets take glitches above their receivers'
+thresholds, worst 0.650 of the supply against 0.450 at ff_n40C_1v95. Both stay
+inside the block, and neither sets a rule at its pins (section Signal
+integrity at the pins).
+
+On the layout of run 039 none of the 7,710 clock pins is over the constraints'
+0.2 ns clock-path limit at any corner in either mode, and the worst pin reads
+0.179 ns at ss_100C_1v60, 0.106 ns at tt_025C_1v80 and 0.079 ns at
+ff_n40C_1v95. The core_clk trunk is held to 0.18 ns and reads 0.147 ns at
+most. Runs 014 to 016,
 019 and 028 record the changes to the clock gates and clock nets that hold it,
 and run 032 shows the flow holding it on two neighbouring placements as well.

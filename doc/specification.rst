@@ -2531,6 +2531,58 @@ bus's stages now face each other at one height, and it draws 0.12 mW less.
      - 79.22
      - -1.16
 
+Release 1.6
+-----------
+
+The release 1.6 layout (run 039) differs from release 1.5's in its SRAM feed
+straps, which run 24 um past the macros (section Electromigration), and in the
+placement that follows from them. It draws 79.28 mW on the same workload.
+
+.. list-table:: Power by kind, release 1.5 and release 1.6 (mW, make power-table)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Release 1.5
+     - Release 1.6
+     - Change
+   * - SRAM clocks
+     - 6.57
+     - 6.57
+     - 0.00
+   * - clock trees
+     - 8.52
+     - 8.56
+     - +0.04
+   * - clock gates
+     - 0.98
+     - 1.06
+     - +0.08
+   * - flops
+     - 7.89
+     - 7.86
+     - -0.03
+   * - buffers
+     - 4.08
+     - 4.20
+     - +0.12
+   * - logic
+     - 4.99
+     - 4.99
+     - 0.00
+   * - shot bus
+     - 6.19
+     - 6.05
+     - -0.14
+   * - limits' SRAM allowance
+     - 40.00
+     - 40.00
+     -
+   * - total
+     - 79.22
+     - 79.28
+     - +0.06
+
 Reliability and signal integrity
 ================================
 
@@ -3054,6 +3106,644 @@ pointer synchronizers set it, with about 6 ns of t_r to spare. The farthest
 stages, those of u_regs/u_lock_sync bit 1, stand 50.4 um apart on 51.0 um of
 wire. On run 039's layout, repair put an inverter pair in front of u_adc0's
 ALIGN synchronizer, so the search follows inverters as it follows buffers.
+
+Crosstalk
+---------
+
+The extracted parasitics hold the coupling capacitance between neighbouring
+nets, and sign-off's timer counts every coupling as a capacitance to ground.
+Two analyses cover what that leaves out: the delay that a switching neighbour
+can add or take away, and the glitch that neighbours can put on a net that
+holds its level. ``make crosstalk`` runs both on the layout and parasitics of a
+sign-off run, and writes signoff/reports/crosstalk.txt and the window table
+build/crosstalk/windows.tsv.
+
+Delay bound
+~~~~~~~~~~~
+
+Each mode (func, shift) is timed at each corner (ss_100C_1v60, tt_025C_1v80,
+ff_n40C_1v95) in a session of its own, set up as sign-off sets up its own: the
+corner's Liberty with the macro's typical view, the mode's SDC read from the
+project's root, propagated clocks, on-chip variation with the SDC's derates,
+and recovery, removal and clock gating checks. The corner's parasitics are read
+three ways. With a coupling factor of 1 on both sides the session repeats
+sign-off's view. Then the late side is read with a factor of 2 and the early
+side with a factor of 0, so that every coupling is doubled on late paths and
+removed on early ones. Both annotations are confirmed on one core_clk leaf net
+in every session, whose total capacitance at ss_100C_1v60 is 106 to 111 fF with
+the couplings grounded and 92 to 125 fF under the bound.
+
+The bound takes no timing windows, so every neighbour is taken to switch
+against the path at the worst moment, on the clock branches as well as on the
+data path. Where a launch and a capture path share clock nets, the timer's
+common-path credit takes the shared part out. An input whose delay counts from
+a register's clock pin (the port budgets) gets no such credit, so both sides of
+the shared trunk are counted there.
+
+A check that keeps positive slack under the bound passes. A check with negative
+slack under the bound is timed again under switching windows (below), and it
+fails where its slack stays negative there. A check that the window table does
+not list fails. Both slacks are reported. A failing check must be removed at
+its cause (spacing, shielding or sizing of the victim net, or a hold buffer on
+it).
+
+The grounded view must repeat sign-off's own slack, so that the sessions are
+known to time what sign-off times. The two timers differ by a few ps per path
+in delay calculation. An endpoint therefore fails only where the grounded view
+reads more than 5 ps more slack than sign-off and the bound's slack there is
+smaller than that difference, so that the difference could hide a failure of
+the bound. A grounded view that reads less slack than sign-off errs on the
+safe side. On run 038 it reads up to 0.21 ns less at the shot_out ports and
+never more. The layout tool also times the forwarded clock ports (dacN_clk
+against dacN_fclk) as output endpoints, which sign-off's timer does not list.
+
+The layout tool also times each forwarded clock port (dacN_clk) as an output
+endpoint against its source pin, a check that sign-off's timer does not list.
+The core_clk tree and the divider ahead of that pin are one path for both ends
+of the check, so a neighbour moves both alike, and only the port's own net
+(0.2 to 0.3 fF of coupling) can move one end against the other. The bound's
+-0.16 to -0.27 ns there come from counting the shared path early on one side
+and late on the other, and the windows give these checks +0.10 ns or more.
+
+Switching windows
+~~~~~~~~~~~~~~~~~
+
+The delay bound lets every neighbour switch against every path at the worst
+moment. A narrower bound counts a coupling doubled late and removed early only
+where the two nets can switch at the same time, and counts it once, as a
+capacitance to ground as sign-off does, everywhere else. This is the
+timing-window treatment of crosstalk in static timing analysis (P. Chen,
+D. A. Kirkpatrick and K. Keutzer, "Switching window computation for static
+timing analysis in presence of crosstalk noise", ICCAD 2000; J. Bhasker and
+R. Chadha, Static Timing Analysis for Nanometer Designs, Springer 2009, the
+chapter on crosstalk and noise). The factors 2 and 0 are the bounds of the
+Miller factor for a neighbour that switches in the opposite and in the same
+direction (P. Chen, D. A. Kirkpatrick and K. Keutzer, "Miller factor for
+gate-level coupling delay calculation", ICCAD 2000).
+
+The sessions of the delay bound time each pass, and the window table holds
+every check that fails the bound, with its slack grounded, under the bound and
+under the windows.
+
+**Quiet nets.**
+
+A net that cannot switch while the victim is timed keeps its coupling
+grounded. Two kinds of net are quiet.
+
+* Every net that the timer holds at a constant in the mode: the scan_en and
+  test_mode trees (by case analysis, in both modes) and the tie cells' nets.
+  The session takes them from the timer's own constant propagation.
+* The reset trees. The session finds them by tracing back from every
+  asynchronous set and reset pin through the logic ahead of it to the first
+  register or port. On run 038 that gives 283 nets from the three reset ports,
+  test_mode, the second and last stages of the core and cfg synchronizers, the
+  ADC lanes' last stages and u_regs' registers_reset_q.
+
+A reset net switches only as its domain enters reset and as it leaves. On entry
+every register that it reaches is cleared just after the edge, so whatever
+those registers capture at that edge is lost, and every SRAM select was made
+inactive one edge earlier (section Resets). On release the registers that it
+reaches held their reset values through the edge, so none of them launches a
+transition that the next edge times. The argument covers the registers on the
+tree. It does not cover a victim whose capture lies in another domain that keeps
+running, such as the core domain during a cfg reset's drain. Timed on their own
+windows instead, the reset nets move the worst setup slack at ss_100C_1v60 from
+-0.586 to -0.639 ns and the worst hold slack at ff_n40C_1v95 by 1 ps, and add
+two failing setup and two failing hold checks on run 038, all in groups that
+fail without them.
+
+**Windows.**
+
+Every other net has a switching window at each corner, taken from the timer.
+For each launching clock and edge, the window runs from the earliest arrival
+at any pin of the net, less that pin's slew, to the latest arrival, plus that
+pin's slew. A window is folded into the base period, the least common
+multiple of the periods of the clocks that time hold against each other:
+25 ns in func mode (core_clk at 12.5 ns, cfg_clk and the DAC clocks at 25 ns)
+and 80 ns in shift mode (the DAC clocks at 80 ns). A window as long as its
+clock's period covers the whole base period. Clock nets have a window round
+each of their clock's edges, in the same way.
+
+A net switches at any time in three cases: it carries an arrival from the ADC
+clocks, which are asynchronous to the base period; it carries an arrival from
+no clock; or it has no arrival at all (six nets on run 038, four unused AXI
+address inputs and the two supply nets). The input ports keep the windows that
+their input delays give them.
+
+The windows depend on the delays, which depend on the couplings. The first
+pass takes the windows from the delay bound, whose earliest and latest
+arrivals contain every arrival that any alignment of the neighbours can give,
+so the first pass is conservative. The second pass takes them from the first
+pass, which also contains every real arrival, so it is conservative too and
+narrower. Two passes are timed. A third moved the worst setup slack at
+ss_100C_1v60 by 5 ps on run 038.
+
+**Annotation.**
+
+Each pass writes two copies of the corner's parasitics into the build folder.
+In the late copy each coupling whose two nets' windows overlap is doubled, and
+in the early copy it is set to zero. Every other coupling is left as
+extracted. The late copy is read for the late side and the early copy for the
+early side, both with a coupling factor of 1. The session reads back the total
+capacitance of the most coupled net of each kind, and the check fails unless
+it moved by exactly that net's overlapping coupling, within 0.02 fF and 0.1%.
+
+.. list-table:: Couplings by the windows of their two nets, func ss_100C_1v60, run 038 (release 1.5 layout)
+   :header-rows: 1
+
+   * - Kind
+     - Couplings
+     - Capacitance (pF)
+   * - overlapping
+     - 887,746
+     - 250.7
+   * - apart
+     - 79,438
+     - 27.7
+   * - on a quiet net
+     - 149,314
+     - 31.0
+
+
+Results
+~~~~~~~
+
+On run 039, 811 checks fail the bound: 43 setup checks at ss_100C_1v60 and
+768 hold checks at every corner, in both modes. Under the windows 52 of them
+keep negative slack, in the groups below. Every other group, the four dacN_clk
+output holds included, passes under the windows, and recovery and removal keep
+positive slack under the bound in every mode and at every corner.
+
+.. list-table:: Groups that keep negative slack under the windows, run 039 (make crosstalk)
+   :header-rows: 1
+   :widths: 18 10 18 10 10 10 12 12
+
+   * - Mode and corner
+     - Check
+     - Launch to capture
+     - Grounded (ns)
+     - Bound (ns)
+     - Windows (ns)
+     - Under the bound
+     - Under the windows
+   * - func ss_100C_1v60
+     - setup
+     - cfg_clk to core_clk
+     - +1.564
+     - -0.565
+     - -0.031
+     - 23
+     - 3
+   * - func ss_100C_1v60
+     - setup
+     - core_clk to cfg_clk
+     - +1.733
+     - -1.179
+     - -0.701
+     - 4
+     - 1
+   * - func ss_100C_1v60
+     - setup
+     - core_clk to core_clk
+     - +0.965
+     - -0.619
+     - -0.104
+     - 16
+     - 1
+   * - func ss_100C_1v60
+     - hold
+     - core_clk to core_clk
+     - +0.433
+     - -0.255
+     - -0.046
+     - 16
+     - 2
+   * - func tt_025C_1v80
+     - hold
+     - cfg_clk to cfg_clk
+     - +0.205
+     - -0.228
+     - -0.065
+     - 81
+     - 14
+   * - func tt_025C_1v80
+     - hold
+     - core_clk to core_clk
+     - +0.212
+     - -0.204
+     - -0.062
+     - 50
+     - 3
+   * - func ff_n40C_1v95
+     - hold
+     - cfg_clk to cfg_clk
+     - +0.108
+     - -0.162
+     - -0.048
+     - 100
+     - 17
+   * - func ff_n40C_1v95
+     - hold
+     - core_clk to core_clk
+     - +0.103
+     - -0.184
+     - -0.076
+     - 79
+     - 7
+   * - shift ff_n40C_1v95
+     - hold
+     - cfg_clk to cfg_clk
+     - +0.108
+     - -0.162
+     - -0.014
+     - 100
+     - 2
+   * - shift ff_n40C_1v95
+     - hold
+     - core_clk to core_clk
+     - +0.103
+     - -0.184
+     - -0.030
+     - 79
+     - 2
+
+The setup failures are one path into u_regs' read data (victim net8362, 110 fF
+coupled), three paths from the AXI write side into u_mem's bank load gates
+(victim net4431, 85 fF coupled) and one shot bus path. The hold failures
+start at the AXI write data and step link inputs, whose input buffers drive
+long nets that run side by side and couple to each other by 10 to 37 fF. Their
+windows overlap, since every such input may change at any time within its
+budget, so no window separates them. These 52 checks are listed in
+signoff/pending. The fixes at their cause, spacing on the named victims and
+a hold margin in repair behind the AXI and step link inputs, are not in
+release 1.6.
+
+On the release 1.5 layout (run 038) the same analysis left 126 checks under the
+windows, 68 of them setup checks down to -0.586 ns (cfg_clk to core_clk, 38
+checks), which the placement of run 039 does not repeat.
+
+Glitch analysis
+~~~~~~~~~~~~~~~
+
+The analysis covers every net of each clock tree, from the port or the
+generated clock's source through buffers, inverters, gates and muxes to the
+register and macro clock pins (every net that the timer finds on a clock
+network in either mode, and the nets that feed each generated clock's source
+cell), every net of the two reset trees and the test muxes ahead of them (every
+net behind an asynchronous set or reset pin, back to the first register), and
+scan_en's buffer and inverter tree.
+
+Each net is taken as one node of total capacitance C_t, the sum of its
+grounded wire capacitance, the Liberty capacitance of its receiving pins and
+all its couplings. The node is held at its quiet level through R_hold, the
+holding resistance of its driver plus the wire resistance from the driver to
+its farthest receiver. An aggressor that switches as a ramp of length t_r
+through a coupling C_c puts a glitch on the node whose peak, at the end of the
+ramp, is
+
+    V = R_hold C_c (Vdd / t_r) (1 - exp(-t_r / (R_hold C_t)))
+
+and which then decays with the time constant R_hold C_t. This is the lumped
+coupled-RC model of A. Vittal and M. Marek-Sadowska, "Crosstalk reduction for
+VLSI", IEEE Transactions on Computer-Aided Design, 1997. For t_r much longer
+than R_hold C_t it becomes the bound of A. Devgan, "Efficient coupled noise
+estimation for on-chip interconnects", ICCAD 1997, and for a step it becomes
+charge sharing, C_c / C_t. The model is linear, so the glitches of several
+aggressors add.
+
+Every aggressor is taken to switch away from the victim's quiet level, with
+the peaks of all aggressors at one moment, so the peaks add. t_r is the
+shortest 20 to 80% transition that the timer gives at the aggressor's driver,
+with couplings removed, in either mode. The whole edge is longer, which makes
+the peak higher. An aggressor that the timer holds constant in both modes (the
+scan_en and test_mode trees) takes the fastest transition that its driving
+cell shows anywhere in the design, an aggressor with no known transition is
+taken as a step, and tie cells never switch. The driver's transition at the
+coupling, rather than the slower one at the far end of the aggressor, and the
+farthest receiver's wire resistance for every coupling both raise the peak.
+
+The glitch's width is its area divided by its peak. Each aggressor adds the
+area R_hold C_c Vdd whatever its ramp, so the width is R_hold (sum of C_c) Vdd
+/ V. For the decaying tail the width is R_hold C_t, longer than the time above
+half the peak (0.69 R_hold C_t), and a longer width meets a lower threshold.
+With their peaks aligned the aggressors give the highest and narrowest glitch
+that their charge can make. Aggressors that switch apart spread the same area
+over a wider, lower glitch, which the verdict below also covers.
+
+R_hold is measured in ngspice with the kit's models and cell netlists at each
+corner (the hold_resistance deck). The driver's output is held off its rail in
+steps of 0.1 of the supply up to 0.8, and the holding resistance at each step
+is the offset divided by the current. The current grows more slowly than the
+offset, so the resistance at a step is the largest that the driver shows for
+any glitch up to that step. Each glitch takes the resistance at the first step
+at or above its peak. A port's driver is the constraints' buf_4.
+
+Each receiving pin has a noise immunity curve, measured in ngspice at each
+corner and quiet level (the noise_threshold deck). The pin is given pulses of
+0.02, 0.05, 0.1, 0.2 and 0.5 ns width at half height, with 0.02 ns edges (0.01
+ns for the narrowest), and heights from 0.25 to 1.00 of the supply in steps of
+0.05, one ns apart. The threshold at a width is the highest pulse after which
+a gate's output has not passed half the supply, and a register or clock gate's
+output has stayed within 0.1 of the supply of its rail. A flop's clock pin is
+pulsed with its data input opposite to its state, a reset or set pin with the
+register holding the opposite value, and a clock gate's clock pin with the
+gate enabled. The outputs carry no load. The measured threshold lies up to one
+step (0.05) below the pin's own.
+
+A scan enable or clock gate enable (SCE, GATE) is read only at a clock edge,
+and a glitch can come at any moment against that edge. These pins are pulsed
+with their data inputs apart and a clock edge inside each 0.5 ns pulse, and
+take that threshold at every width. Data pins on the reset trees (the
+synchronizers' D and SCD pins), asynchronous pins at their asserted level, and
+the delay cell dlygate4sd3_1, whose hvt device the kit's ss models stop on,
+take the lowest 0.5 ns threshold of the corner (and the delay cell the highest
+holding resistance). The macro's clk0 and clk1 pins take half of that
+threshold, because no netlist of the macro's input stage is available.
+
+Each curve is made to fall with the width, every point capped by the
+narrower ones. A glitch takes its receiver's threshold at the glitch's width,
+interpolated linearly between the measured widths, with the 0.02 ns value
+below 0.02 ns and the 0.5 ns value above 0.5 ns. A net passes where, at every
+corner and quiet level and for each of its receivers, its peak is at most the
+threshold at its width, and the same area spread over each wider measured
+width stays at most the threshold there. Between two measured widths the
+excess of the spread glitch over the interpolated threshold is convex, so the
+measured widths are the only places to look. No further margin is added. The aligned aggressors at their
+drivers' fastest edges, the farthest receiver's wire resistance and the
+holding resistance at the peak for the whole glitch already make the peak an
+upper bound.
+
+.. list-table:: Noise thresholds, lowest over the sizes of a family and the corners (fraction of the supply, quiet low / quiet high)
+   :header-rows: 1
+
+   * - Pin
+     - 0.02 ns
+     - 0.05 ns
+     - 0.1 ns
+     - 0.2 ns
+     - 0.5 ns
+   * - and2/A
+     - 1.00 / 1.00
+     - 0.65 / 0.95
+     - 0.50 / 0.70
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+   * - and2/B
+     - 1.00 / 1.00
+     - 0.65 / 1.00
+     - 0.50 / 0.75
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+   * - buf/A
+     - 0.75 / 1.00
+     - 0.55 / 0.70
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+     - 0.40 / 0.55
+   * - bufbuf/A
+     - 1.00 / 1.00
+     - 1.00 / 1.00
+     - 0.60 / 0.95
+     - 0.50 / 0.70
+     - 0.45 / 0.55
+   * - clkbuf/A
+     - 0.75 / 1.00
+     - 0.55 / 0.70
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+     - 0.40 / 0.55
+   * - clkinv/A
+     - 0.50 / 0.60
+     - 0.45 / 0.55
+     - 0.40 / 0.50
+     - 0.40 / 0.50
+     - 0.40 / 0.50
+   * - inv/A
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+     - 0.40 / 0.55
+     - 0.40 / 0.55
+     - 0.40 / 0.50
+   * - mux2/A0
+     - 1.00 / 1.00
+     - 0.70 / 1.00
+     - 0.50 / 0.90
+     - 0.45 / 0.65
+     - 0.40 / 0.60
+   * - mux2/A1
+     - 1.00 / 1.00
+     - 0.70 / 1.00
+     - 0.50 / 0.90
+     - 0.45 / 0.65
+     - 0.40 / 0.60
+   * - mux2/S
+     - 1.00 / 1.00
+     - 1.00 / 1.00
+     - 0.70 / 0.70
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+   * - mux2i/A0
+     - 0.60 / 1.00
+     - 0.45 / 0.65
+     - 0.40 / 0.60
+     - 0.40 / 0.55
+     - 0.40 / 0.55
+   * - mux2i/A1
+     - 0.60 / 1.00
+     - 0.45 / 0.65
+     - 0.40 / 0.60
+     - 0.40 / 0.55
+     - 0.40 / 0.55
+   * - mux2i/S
+     - 1.00 / 1.00
+     - 0.75 / 1.00
+     - 0.55 / 0.70
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+   * - nand2/A
+     - 0.55 / 0.65
+     - 0.45 / 0.55
+     - 0.40 / 0.55
+     - 0.40 / 0.55
+     - 0.40 / 0.50
+   * - nand2/B
+     - 0.55 / 0.95
+     - 0.45 / 0.65
+     - 0.40 / 0.60
+     - 0.40 / 0.55
+     - 0.40 / 0.55
+   * - o21ai/B1
+     - 0.70 / 0.70
+     - 0.50 / 0.60
+     - 0.45 / 0.55
+     - 0.40 / 0.55
+     - 0.40 / 0.50
+   * - o221a/B1
+     - 1.00 / 1.00
+     - 1.00 / 1.00
+     - 0.65 / 1.00
+     - 0.50 / 0.70
+     - 0.45 / 0.60
+   * - sdfrtn/CLK_N
+     - 1.00 / 1.00
+     - 0.70 / 1.00
+     - 0.50 / 0.80
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+   * - sdfrtn/RESET_B
+     - - / 1.00
+     - - / 1.00
+     - - / 0.75
+     - - / 0.65
+     - - / 0.55
+   * - sdfrtn/SCE
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+     - 0.50 / 0.55
+   * - sdfrtp/CLK
+     - 1.00 / 1.00
+     - 0.90 / 1.00
+     - 0.55 / 0.75
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+   * - sdfrtp/RESET_B
+     - - / 1.00
+     - - / 1.00
+     - - / 0.75
+     - - / 0.65
+     - - / 0.55
+   * - sdfrtp/SCE
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+     - 0.50 / 0.55
+   * - sdfstp/CLK
+     - 1.00 / 1.00
+     - 1.00 / 1.00
+     - 0.60 / 0.90
+     - 0.50 / 0.65
+     - 0.45 / 0.55
+   * - sdfstp/SCE
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+     - 0.45 / 0.55
+   * - sdfstp/SET_B
+     - - / 1.00
+     - - / 1.00
+     - - / 0.85
+     - - / 0.70
+     - - / 0.60
+   * - sdfxtp/CLK
+     - 1.00 / 1.00
+     - 1.00 / 1.00
+     - 0.60 / 0.80
+     - 0.45 / 0.60
+     - 0.40 / 0.55
+   * - sdfxtp/SCE
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+     - 0.45 / 0.55
+   * - sdlclkp/CLK
+     - 1.00 / 1.00
+     - 0.80 / 1.00
+     - 0.60 / 0.80
+     - 0.50 / 0.65
+     - 0.45 / 0.55
+   * - sdlclkp/SCE
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+     - 0.45 / 0.55
+
+A value of 1.00 means that no pulse upset the pin, and a dash marks a level or
+width that the deck does not pulse.
+
+
+.. list-table:: Glitch analysis on run 039
+   :header-rows: 1
+   :widths: 12 10 12 20 46
+
+   * - Nets
+     - Count
+     - Failing nets
+     - Failing cases of corner and quiet level
+     - Least margin
+   * - clock
+     - 1,120
+     - 0
+     - 0 of 6,696
+     -
+   * - reset
+     - 282
+     - 0
+     - 0 of 1,692
+     -
+   * - scan_en
+     - 443
+     - 12
+     - 44 of 2,658
+     - net9014, 0.650 of the supply at 0.129 ns against 0.450 (sdlclkp_4/SCE, ff_n40C_1v95)
+
+On the clock nets the glitches are short (0.03 to 0.12 ns), and the clock pins
+need close to the full supply at that width. Every failing scan_en net holds
+low (functional mode) and feeds scan enables of clock gates and registers,
+whose width-independent threshold is 0.45 of the supply at ff_n40C_1v95, or
+the inputs of the tree's own buffers. On most of them the wire resistance to
+the farthest receiver (330 to 955 ohm) is larger than the driver's holding
+resistance, and 45 to 156 fF of coupling is spread over many neighbours. The
+report gives, for each net, its cause and the change that the model shows to
+clear it: a buffer near the far end of the long branches, and a driver of
+twice the strength on three. The scan_en tree is built by repair for slew,
+capacitance and fanout alone, and a fanout limit of 16 in place of 64 left the
+placement unchanged, so the split needs a rule of its own. The 12 nets are
+listed in signoff/pending, and the fix is not in release 1.6.
+
+Clock net coupling
+~~~~~~~~~~~~~~~~~~
+
+Clock nets above the leaves carry the tree builder's non-default rule, with
+double spacing on met3 and met4 (section Clock trees). The share of coupling
+in each level's total capacitance shows what the rule saves.
+
+.. list-table:: Coupling share of clock nets on run 039
+   :header-rows: 1
+
+   * - Level
+     - Nets
+     - With the rule
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - root and trunk
+     - 17
+     - 16
+     - 0.298
+     - 0.330
+     - 0.343
+   * - upper levels
+     - 381
+     - 377
+     - 0.316
+     - 0.353
+     - 0.366
+   * - leaves
+     - 722
+     - 116
+     - 0.371
+     - 0.411
+     - 0.422
+
+The root and trunk are the nets from each clock's source down to the first net
+that branches, the leaves are the nets that reach a register, latch or macro
+clock pin, and the upper levels lie between.
 
 Changes that no port shows
 ==========================

@@ -362,3 +362,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,946,028 (cells 420,328 and macros)
+   * - 039_reliability_analyses
+     - 8ec9490 (power sources 3d7fc11)
+     - whole sign-off (SIGNOFF FAIL on stale power sources and the exceptions' record, both renewed), electromigration, MTBF and crosstalk analyses
+     - +0.666
+     - 0.000
+     - +0.103
+     - 0
+     - 0
+     - 1,948,094 (cells 422,394 and macros)
