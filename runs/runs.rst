@@ -371,3 +371,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,948,094 (cells 422,394 and macros)
+   * - 040_release_1_6
+     - 453acc1
+     - whole sign-off and release bars (both SIGNOFF PASS), every project check but the listed crosstalk misses, views and chip trial
+     - +0.666
+     - 0.000
+     - +0.103
+     - 0
+     - 0
+     - 1,948,094 (cells 422,394 and macros)
