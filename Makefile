@@ -839,9 +839,9 @@ bench-seeds: $(BENCH_MAIN) $(BENCH_DIRECTED)
 	echo "bench seeds $(SEEDS): $$runs runs, $$failed failed, $$listed failed as listed in signoff/pending," \
 	    "$$stale listed that pass"; exit $$status
 
-# The clock gate testbench counts the edges that each clock gate passes against the frame schedule, and
-# the idle edges of every SRAM port against the access rule. Its runs pass on the RTL and on a netlist,
-# and fail on each case patch with the miss that the patch names in its first line.
+# The clock gate testbench counts the edges that each clock gate passes against the frame schedule and its
+# own AXI accesses, and the idle edges of every SRAM port against the access rule. Its runs pass on the RTL
+# and on a netlist, and fail on each case patch with the miss that the patch names in its first line.
 GATES        ?= build/bench_gates
 GATES_TB     := tb/syrma_gate_monitor.sv tb/syrma_dpd_gates_tb.sv
 BENCH_GATES  := $(BENCH)/syrma_dpd_gates_tb/Vsyrma_dpd_gates_tb

@@ -2020,6 +2020,109 @@ The high shift gate has no edge in frame 0, because channels 2 and 3 shift at
 E_0 of the frame after the one whose sample they take (section Secondary-path
 model and history).
 
+The remaining gates load the registers of the memory windows, the register file
+and the error path, at edges that the frame schedule, the memory windows
+(Syrma-DPD interface, section Memory windows) and the register writes fix. Out
+of reset each passes exactly the edges of the table below. In the column In
+reset, "any" marks registers that the reset clears, whose gate may then pass any
+edge of its clock, and "none" marks a gate that passes no edge while the reset
+is on. The edges out of reset include the early edge and the reset edge, at
+which the units still load before they clear, because the early reset forces
+only the selects and the ready outputs.
+
+.. list-table:: Clock gates of the memory, register and error paths
+   :header-rows: 1
+   :widths: 28 10 24 26 12
+
+   * - Gate
+     - Clock
+     - Registers
+     - Edges out of reset
+     - In reset
+   * - u_fir.g_read[b].u_capture_gate (b = 0, 1)
+     - core_clk
+     - tap register of bank Tb
+     - the edge after every port-1 read of Tb, which at TAPS = 8 is every
+       edge from E_2 of frame 0
+     - none
+   * - u_adapt.u_operand_gate
+     - core_clk
+     - LMS error operand
+     - every sample edge, E_0, E_2, E_4 and E_6 of every frame
+     - any
+   * - u_adapt.g_error[c].u_error_gate (c = 0 to 3)
+     - core_clk
+     - error register of channel c
+     - every pop of a word of channel c at an edge other than S_c
+     - any
+   * - u_mem.g_bank[b].u_load_gate (b = 0 to 5)
+     - core_clk
+     - port-0 address, data and mask of G0 to G3, T0 and T1
+     - the edge before every port-0 access of the bank (AXI accesses, and
+       the LMS write-backs of T0 and T1)
+     - none
+   * - u_mem.g_bank[6].u_load_gate
+     - core_clk
+     - the same of H0
+     - E_4 of every frame, and the edge before every AXI read of H0
+     - none
+   * - u_mem.g_bank[7].u_load_gate
+     - core_clk
+     - the same of H1
+     - E_0 of every frame after frame 0, and the edge before every AXI read
+       of H1
+     - none
+   * - u_mem.u_capture_gate
+     - core_clk
+     - AXI read data
+     - the edge after the access edge of every memory-window read
+     - none
+   * - u_regs.u_request_gate
+     - cfg_clk
+     - the request handed to the core
+     - the handshake edge X of every memory-window access handed to the core
+     - none
+   * - u_regs.u_control_gate, u_regs.u_delay_gate, u_regs.u_mu_shift_gate
+     - cfg_clk
+     - CTRL, DELAY, MU_SHIFT
+     - the edge X of every write to the register with byte 0
+     - any, to C4
+   * - u_regs.u_train_gate
+     - cfg_clk
+     - TRAIN
+     - the edge X of every write that is made to TRAIN
+     - any, to C4
+   * - u_regs.g_coef[k].u_gate (k = 0 to 39)
+     - cfg_clk
+     - POLY_A, POLY_B, SUB_G and SEC_M, k in address order
+     - the edge X of every write to the register with byte 0 or 1
+     - any, to C4
+   * - u_adcM.u_align_gate (M = 0, 1)
+     - adcM_clk
+     - the lane's boundary, match and LOCK registers
+     - every rising edge at which the lane sees ALIGNm set
+     - none
+   * - u_fifoM.g_entry[i].u_gate (M = 0, 1, i = 0 to 3)
+     - adcM_clk
+     - error FIFO entry i
+     - every edge at which the lane writes a word into entry i (words fill
+       entries 0 to 3 in turn)
+     - none
+
+The select of port 1 for E_0 of frame 0 would be loaded at the release edge,
+which is still in reset, so the first tap read after core reset is made at E_1
+of frame 0 and the first capture at E_2. Frame 0's output uses no tap, since
+every sample of frame 0 is 0. The operand register takes a word or none at each
+sample edge, so its gate opens at every one. A port-0 access that is held or
+moved (Syrma-DPD interface, section Requests that meet) still loads its
+registers once, at the edge before the access that it makes.
+
+The register file is cleared 16 cfg_clk cycles after the early edge of a
+configuration reset, and the specification fixes no edge at which that clear
+ends. Its gates may therefore pass any cfg_clk edge while the configuration
+domain is in reset and at C4, the edge after the release (Syrma-DPD interface,
+section Resets), since no write can complete before C5.
+
 Clock gate testbench
 --------------------
 
@@ -2037,16 +2140,22 @@ and sets RUN, offers a step in every cycle, and reaches port 0 of every bank
 through the memory windows (a grid point in each of G0 to G3, tap pairs 0 and 1
 of T0 and T1, and a word of HIST0 and HIST1). It then stops the steps, holds
 core_rst_n low, and repeats the steps and accesses after the release. Counting
-starts while the core domain is in reset and ends two frames after the last
-step. From the port's level three edges earlier it knows at each edge whether
-the preceding cycle was in core reset, and out of reset it numbers the frames
-from the release.
+starts while the core and configuration domains are in reset and ends two frames
+after the last step. From the port's level three edges earlier it knows at each
+edge of core_clk and cfg_clk whether the preceding cycle was in that domain's
+reset, and out of core reset it numbers the frames from the release. It counts
+its own memory-window accesses by bank and its register writes by offset, each
+answered with OKAY. No ADC lane is aligned, so no error word reaches the core,
+no LMS write-back is made, and the gates of the error path have no edge.
 
 A gate of the step units fails when its count differs from the table's edges
-times the accepted steps. A gate of a cleared register fails when its count lies
-outside its edges out of reset plus at most every edge in reset. An SRAM port
-fails when its idle edges outnumber the edges in reset, or when its select was
-never low. A gate or macro port that the testbench cannot find fails the run.
+times the accepted steps. Every other gate fails when its count lies outside its
+edges out of reset plus at most every edge of its clock in reset where its table
+allows any. Each gate cell must also see every edge of its own clock. An SRAM
+port fails when its idle edges outnumber the edges in reset, or when its select
+was never low. A gate or macro port that the testbench cannot find fails the
+run, and so does a gate cell that no table names, so every cell is checked (the
+SRAM port gates at the macro pins).
 A netlist simulation that writes every cell as logic holds no gate cell. The
 testbench then checks the SRAM ports alone and prints a note, and it fails if
 the design holds syrma_clock_gate instances without their cell.
@@ -2061,18 +2170,23 @@ the design holds syrma_clock_gate instances without their cell.
    * - test=steps
      - steps and window accesses, a core reset of 16 cycles, steps and
        accesses again
-     - 776 edges, 69 in reset, 77 steps
+     - 776 core_clk edges, 69 in reset, 77 steps. 388 cfg_clk edges, 29
+       in reset or at C4. 28 window accesses
    * - test=adapt
-     - taps written, then ADAPT set, so port 0 of T0 and T1 is busy at
-       every edge, and a core reset of 40 cycles
-     - 912 edges, 93 in reset, 70 steps
+     - taps written, then ADAPT set, and a core reset of 40 cycles. With no
+       error word, no write-back is made and port 0 of T0 and T1 serves
+       the AXI accesses alone
+     - 912 core_clk edges, 93 in reset, 70 steps. 456 cfg_clk edges, 29
+       in reset or at C4. 38 window accesses
 
-The counts above are those of the RTL at release 1.5. On run 038's final netlist
-both runs count the same edges, and the layout's copies are counted with their
-gates (119 of the netlist's 332 gate cells against 21 of the RTL's 108). On run
-038's mutated netlist, mutants 100 (the polynomial's sum gate held enabled) and
-91 (grid bank 0's port-0 gate held enabled) fail both runs with the misses of the
-cases below, and the netlist without a mutant passes.
+The counts are those of the RTL, which passes 92 of its 108 gate cells against
+the tables and the other 16, the SRAM port gates, against the access rule. On
+release 1.6's final netlist both runs count the same edges and all 360 gate
+cells, 344 against the tables (the layout's copies with their gates) and 16 SRAM
+port gates. On run 038's mutated
+netlist, mutants 100 (the polynomial's sum gate held enabled) and 91 (grid bank
+0's port-0 gate held enabled) fail both runs with the misses of the cases below,
+and the netlist without a mutant passes.
 
 Sign-off runs the testbench as an extra bench in its coverage and mutants
 checks. Its bench and netlist simulation checks run the main testbench alone.
@@ -2089,16 +2203,27 @@ checks. Its bench and netlist simulation checks run the main testbench alone.
    * - gates_grid_bank0_port0_held
      - the closing term of grid bank 0's port-0 gate held at 1. Port 0 of
        u_grid_bank0 has 768 idle edges where the rule allows 69
+   * - gates_hist_load_held
+     - history bank 0's port-0 load gate held enabled.
+       u_mem.g_bank[6].u_load_gate passes 776 edges where the frame schedule
+       and the window accesses give 90
    * - gates_cell_renamed
      - the gate wrapper built on sdlclkp_2. 108 wrappers and no gate cell
 
 The SRAM port gates are checked at the macro pins through the access rule,
-which also bounds their edges in reset. The 71 other gates are not checked:
-those of the register file (u_regs, 45), the memory access unit (u_mem, 9), the
-error FIFO entries (u_fifo0 and u_fifo1, 8), the adaptation's error and operand
-gates (u_adapt, 5), the FIR's tap capture gates (u_fir, 2) and the ADC lanes'
-ALIGN gates (u_adc0 and u_adc1, 2). Their enables follow AXI traffic, error
-words or the ADC lanes, which this testbench does not model.
+which also bounds their edges in reset. The counts leave these edges open:
+
+* The active edges of the error path. The ALIGN gates, the error FIFO entry
+  gates and the error register gates are checked at zero edges only, and the
+  write-backs behind the load gates of T0 and T1 are not made. With a lane
+  aligned, the words that it writes follow its pair boundary, and the side of
+  its sample edge on which each word pops follows the ADC phase across the
+  crossing (section ADC-to-error latency), so the specification fixes no count.
+* Edges of registers that a reset clears, while the reset is on. The
+  specification fixes only that such registers are cleared, so a gate held
+  enabled in reset alone is not found.
+* Counts at TAPS = 4 or 6, where the words that hold no tap are not read and
+  the tap capture gates pass fewer edges. The testbench is built at TAPS = 8.
 
 Power
 =====

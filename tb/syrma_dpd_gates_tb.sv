@@ -176,6 +176,36 @@ module syrma_dpd_gates_tb;
     core_port_history = {core_port_history[1:0], core_rst_n};
   end
 
+  // cfg_clk edges in configuration reset, counted the same way, and the edge after each release (C4), at
+  // which the register file may still be held in reset
+  logic [2:0] cfg_port_history = 3'b111;
+  longint cfg_edges = 0;
+  longint cfg_reset_edges = 0;
+  longint cfg_since_release = 0;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_port_history[2] == 1'b0)
+      cfg_since_release = 0;
+    else
+      cfg_since_release++;
+    if (counting) begin
+      cfg_edges++;
+      if (cfg_since_release <= 1)
+        cfg_reset_edges++;
+    end
+    cfg_port_history = {cfg_port_history[1:0], cfg_rst_n};
+  end
+
+  longint adc_edges[2] = '{0, 0};
+
+  always @(posedge adc0_clk)
+    if (counting)
+      adc_edges[0]++;
+
+  always @(posedge adc1_clk)
+    if (counting)
+      adc_edges[1]++;
+
   // step link
   bit offering = 0;
   longint accepted = 0;
@@ -205,6 +235,44 @@ module syrma_dpd_gates_tb;
     while (core_edge < last_accept_edge + 24)
       wait_cycles(1);
   endtask
+
+  // accesses answered OKAY while counting, by memory bank and by register offset
+  longint window_accesses[8] = '{default: 0};
+  longint window_reads = 0;
+  longint register_writes[int];
+
+  // bank of a memory-window address (G0 to G3, T0, T1, H0, H1 as 0 to 7), or -1 for a register
+  function automatic int window_bank(int address);
+    if (address >= GRID && address < TAP)
+      return 2 * ((address >> 7) & 1) + ((address >> 2) & 1);
+    if (address >= TAP && address < TAP + 'h800)
+      return 4 + ((address >> 2) & 1);
+    if (address >= HIST0 && address < HIST1)
+      return 6;
+    if (address >= HIST1 && address < HIST1 + 'h400)
+      return 7;
+    return -1;
+  endfunction
+
+  function automatic void note_access(int address, bit write, logic [1:0] resp);
+    int bank;
+    if (!counting || resp !== OKAY)
+      return;
+    bank = window_bank(address);
+    if (bank >= 0) begin
+      window_accesses[bank]++;
+      if (!write)
+        window_reads++;
+    end else if (write) begin
+      if (!register_writes.exists(address & 'h1FC))
+        register_writes[address & 'h1FC] = 0;
+      register_writes[address & 'h1FC]++;
+    end
+  endfunction
+
+  function automatic longint writes_to(int offset);
+    return register_writes.exists(offset) ? register_writes[offset] : 0;
+  endfunction
 
   // AXI4-Lite, one transaction at a time
   task automatic axi_write(int address, logic [31:0] data, output logic [1:0] resp);
@@ -238,6 +306,7 @@ module syrma_dpd_gates_tb;
       return;
     end
     resp = s_axi_bresp;
+    note_access(address, 1'b1, resp);
     #1;
   endtask
 
@@ -271,6 +340,7 @@ module syrma_dpd_gates_tb;
     end
     resp = s_axi_rresp;
     data = s_axi_rdata;
+    note_access(address, 1'b0, resp);
     #1;
   endtask
 
@@ -354,11 +424,124 @@ module syrma_dpd_gates_tb;
     '{"u_adapt.u_high_shift_gate", 0, 0, 0, 1}
   };
 
+  // every gate's edge range with the clock that it gates
+  localparam int CORE_CLOCK = 0;
+  localparam int CFG_CLOCK = 1;
+  localparam int ADC0_CLOCK = 2;
+  localparam int ADC1_CLOCK = 3;
+
+  typedef struct {
+    string name;
+    int clock;
+    longint fewest;
+    longint most;
+    string basis;
+    string note;
+  } gate_count_t;
+
+  gate_count_t gate_counts[$];
+
+  function automatic void expect_edges(string name, int clock, longint fewest, longint most, string basis,
+                                       string note = "");
+    gate_counts.push_back('{name, clock, fewest, most, basis, note});
+  endfunction
+
+  function automatic longint schedule_edges(int frame_cycle, bit in_frame_0);
+    return frame_edges[frame_cycle] + (in_frame_0 ? first_frame_edges[frame_cycle] : 0);
+  endfunction
+
+  function automatic longint clock_edges(int clock);
+    case (clock)
+      CFG_CLOCK: return cfg_edges;
+      ADC0_CLOCK: return adc_edges[0];
+      ADC1_CLOCK: return adc_edges[1];
+      default: return core_edges;
+    endcase
+  endfunction
+
+  function automatic void build_gate_counts();
+    longint edges;
+    string steps;
+    int offset;
+    gate_counts.delete();
+
+    // step units and cleared registers
+    steps = $sformatf(" for %0d steps", accepted);
+    foreach (gate_rules[entry]) begin
+      edges = longint'(gate_rules[entry].step_edges) * accepted;
+      if (gate_rules[entry].frame_cycle >= 0)
+        edges += schedule_edges(gate_rules[entry].frame_cycle, gate_rules[entry].in_frame_0);
+      expect_edges(gate_rules[entry].name, CORE_CLOCK, edges, edges + (gate_rules[entry].in_reset ? reset_edges : 0),
+                   "the frame schedule gives", steps);
+    end
+
+    // tap registers, at the edge after every port-1 read, which begins at E_1 of frame 0 at TAPS = 8
+    edges = core_edges - reset_edges - first_frame_edges[0] - first_frame_edges[1];
+    for (int bank = 0; bank < 2; bank++)
+      expect_edges($sformatf("u_fir.g_read[%0d].u_capture_gate", bank), CORE_CLOCK, edges, edges,
+                   "the frame schedule gives");
+
+    // LMS operand, at every sample edge
+    edges = schedule_edges(0, 1) + schedule_edges(2, 1) + schedule_edges(4, 1) + schedule_edges(6, 1);
+    expect_edges("u_adapt.u_operand_gate", CORE_CLOCK, edges, edges + reset_edges, "the frame schedule gives");
+
+    // No lane is aligned, so no error word reaches the core and no LMS write-back is made.
+    for (int channel = 0; channel < 4; channel++)
+      expect_edges($sformatf("u_adapt.g_error[%0d].u_error_gate", channel), CORE_CLOCK, 0, reset_edges,
+                   "the error path gives");
+    for (int lane = 0; lane < 2; lane++) begin
+      expect_edges($sformatf("u_adc%0d.u_align_gate", lane), ADC0_CLOCK + lane, 0, 0, "the error path gives");
+      for (int entry = 0; entry < 4; entry++)
+        expect_edges($sformatf("u_fifo%0d.g_entry[%0d].u_gate", lane, entry), ADC0_CLOCK + lane, 0, 0,
+                     "the error path gives");
+    end
+
+    // port-0 address and data registers, at the edge before every access of their bank
+    for (int bank = 0; bank < 8; bank++) begin
+      edges = window_accesses[bank];
+      if (bank == 6)
+        edges += schedule_edges(4, 1);
+      if (bank == 7)
+        edges += schedule_edges(0, 0);
+      expect_edges($sformatf("u_mem.g_bank[%0d].u_load_gate", bank), CORE_CLOCK, edges, edges,
+                   bank >= 6 ? "the frame schedule and the window accesses give" : "the window accesses give");
+    end
+    expect_edges("u_mem.u_capture_gate", CORE_CLOCK, window_reads, window_reads, "the window reads give");
+
+    // register file, at each write, and at any edge while the configuration reset holds it
+    expect_edges("u_regs.u_request_gate", CFG_CLOCK, window_accesses.sum(), window_accesses.sum(),
+                 "the window accesses give");
+    expect_edges("u_regs.u_control_gate", CFG_CLOCK, writes_to(CTRL), writes_to(CTRL) + cfg_reset_edges,
+                 "the register writes give");
+    expect_edges("u_regs.u_delay_gate", CFG_CLOCK, writes_to('h08), writes_to('h08) + cfg_reset_edges,
+                 "the register writes give");
+    expect_edges("u_regs.u_mu_shift_gate", CFG_CLOCK, writes_to('h0C), writes_to('h0C) + cfg_reset_edges,
+                 "the register writes give");
+    expect_edges("u_regs.u_train_gate", CFG_CLOCK, writes_to('h10), writes_to('h10) + cfg_reset_edges,
+                 "the register writes give");
+    for (int index = 0; index < 40; index++) begin
+      if (index < 10)
+        offset = 'h40 + 4 * index;
+      else if (index < 20)
+        offset = 'h80 + 4 * (index - 10);
+      else if (index < 24)
+        offset = 'hC0 + 4 * (index - 20);
+      else
+        offset = 'h100 + 4 * (index - 24);
+      expect_edges($sformatf("u_regs.g_coef[%0d].u_gate", index), CFG_CLOCK, writes_to(offset),
+                   writes_to(offset) + cfg_reset_edges, "the register writes give");
+    end
+  endfunction
+
   string banks[] = '{"u_grid_bank0", "u_grid_bank1", "u_grid_bank2", "u_grid_bank3",
                      "u_tap_bank0", "u_tap_bank1", "u_hist_bank0", "u_hist_bank1"};
 
   task automatic check_gates();
-    int matched = 0;
+    int matched;
+    int port_gates;
+    int unnamed;
+    string first_unnamed;
+    bit named[];
     // A netlist simulation that writes every cell as logic leaves no gate cell to watch, but the RTL holds
     // its wrapper, so a wrapper without its cell means that the cell was renamed.
     if (gate_path.size() == 0 && wrappers > 0) begin
@@ -369,44 +552,62 @@ module syrma_dpd_gates_tb;
       $display("NOTE no clock gate cell stands as an instance, so the gate counts are not checked");
       return;
     end
-    foreach (gate_rules[entry]) begin
+    build_gate_counts();
+    named = new[gate_path.size()];
+    matched = 0;
+    foreach (gate_counts[entry]) begin
       longint fewest;
       longint most;
       longint low_seen;
       longint high_seen;
       int found;
-      fewest = longint'(gate_rules[entry].step_edges) * accepted;
-      if (gate_rules[entry].frame_cycle >= 0) begin
-        fewest += frame_edges[gate_rules[entry].frame_cycle];
-        if (gate_rules[entry].in_frame_0)
-          fewest += first_frame_edges[gate_rules[entry].frame_cycle];
-      end
-      most = fewest + (gate_rules[entry].in_reset ? reset_edges : 0);
+      fewest = gate_counts[entry].fewest;
+      most = gate_counts[entry].most;
       found = 0;
       foreach (gate_path[index]) begin
-        if (!names(gate_path[index], gate_rules[entry].name))
+        if (!names(gate_path[index], gate_counts[entry].name))
           continue;
         if (found == 0 || gate_edges[index] < low_seen)
           low_seen = gate_edges[index];
         if (found == 0 || gate_edges[index] > high_seen)
           high_seen = gate_edges[index];
         found++;
+        if (!named[index])
+          matched++;
+        named[index] = 1'b1;
         if (gate_edges[index] < fewest || gate_edges[index] > most)
-          fail($sformatf("%s: %s passed %0d edges, the frame schedule gives %0d%s for %0d steps",
-                         gate_rules[entry].name, gate_path[index], gate_edges[index], fewest,
-                         most > fewest ? $sformatf(" to %0d", most) : "", accepted));
-        else if (gate_clock_edges[index] != core_edges)
-          fail($sformatf("%s: %s saw %0d clock edges, the core clock made %0d",
-                         gate_rules[entry].name, gate_path[index], gate_clock_edges[index], core_edges));
+          fail($sformatf("%s: %s passed %0d edges, %s %0d%s%s", gate_counts[entry].name, gate_path[index],
+                         gate_edges[index], gate_counts[entry].basis, fewest,
+                         most > fewest ? $sformatf(" to %0d", most) : "", gate_counts[entry].note));
+        else if (gate_clock_edges[index] != clock_edges(gate_counts[entry].clock))
+          fail($sformatf("%s: %s saw %0d clock edges, its clock made %0d", gate_counts[entry].name,
+                         gate_path[index], gate_clock_edges[index], clock_edges(gate_counts[entry].clock)));
       end
       if (found == 0)
-        fail($sformatf("%s: no clock gate cell found", gate_rules[entry].name));
+        fail($sformatf("%s: no clock gate cell found", gate_counts[entry].name));
       else
-        $display("gate %-26s %2d cells, %0d to %0d edges, the schedule gives %0d to %0d", gate_rules[entry].name,
+        $display("gate %-32s %2d cells, %0d to %0d edges, expected %0d to %0d", gate_counts[entry].name,
                  found, low_seen, high_seen, fewest, most);
-      matched += found;
     end
-    $display("gates counted %0d of %0d cells, the others not checked", matched, gate_path.size());
+
+    // The SRAM port gates are checked at the macro pins, and every other cell must be counted.
+    port_gates = 0;
+    unnamed = 0;
+    foreach (gate_path[index]) begin
+      if (named[index])
+        continue;
+      if (names(gate_path[index], "u_port0_gate") || names(gate_path[index], "u_port1_gate")) begin
+        port_gates++;
+        continue;
+      end
+      if (unnamed == 0)
+        first_unnamed = gate_path[index];
+      unnamed++;
+    end
+    if (unnamed > 0)
+      fail($sformatf("%0d clock gate cells have no count, the first %s", unnamed, first_unnamed));
+    $display("gates counted %0d of %0d cells, %0d SRAM port gates checked at the macro pins", matched,
+             gate_path.size(), port_gates);
   endtask
 
   task automatic check_sram_ports();
@@ -476,6 +677,8 @@ module syrma_dpd_gates_tb;
     if (accepted == 0)
       fail("no step accepted");
     $display("%0d core edges counted, %0d in core reset, %0d steps accepted", core_edges, reset_edges, accepted);
+    $display("%0d cfg edges counted, %0d in cfg reset or at its release, %0d window accesses, %0d of them reads",
+             cfg_edges, cfg_reset_edges, window_accesses.sum(), window_reads);
     check_gates();
     check_sram_ports();
     if (failures == 0)
