@@ -17,6 +17,79 @@ proc write_stage {name} {
     write_def $::db_dir/$name.def
 }
 
+# Cells that the flow places by rule (the reset and scan enable trees, the adc lanes, the port registers,
+# the clock trunk and every cell that the clock repair makes or moves) are marked where they are placed,
+# and the legalisation that follows fixes them, with every cell marked do-not-touch, so that no later
+# legalisation or repair can move them. A reset tree root that a later legalisation had moved stopped the
+# eco stage (run 039).
+proc mark_rule_placed {inst} {
+    if {[odb::dbIntProperty_find $inst rule_placed] eq "NULL"} { odb::dbIntProperty_create $inst rule_placed 1 }
+}
+proc fix_rule_placed {} {
+    set fixed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[$inst isDoNotTouch] || [odb::dbIntProperty_find $inst rule_placed] ne "NULL"} {
+            $inst setPlacementStatus FIRM
+            incr fixed
+        }
+    }
+    return $fixed
+}
+# A fixed cell that a rule resizes is legalised again, since its new size can overlap a neighbour. On
+# the routed layout (hold_fixed) no fixed cell may move, so such a cell keeps its size, and the rule
+# copies or repeats instead where it can. Returns 1 where the cell was resized.
+set hold_fixed 0
+proc swap_master {inst master} {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        if {$::hold_fixed} { return 0 }
+        $inst setPlacementStatus PLACED
+    }
+    $inst swapMaster $master
+    return 1
+}
+
+proc legalise {} {
+    # A fixed cell that repair has resized since can overlap its fixed neighbours, and is legalised again.
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box yMin] [$box xMin] [$box xMax] $inst]
+    }
+    set boxes [lsort -integer -index 0 [lsort -integer -index 1 $boxes]]
+    set freed 0
+    for {set index 0} {$index < [llength $boxes] - 1} {incr index} {
+        lassign [lindex $boxes $index] y0 x0 x1 inst
+        lassign [lindex $boxes $index+1] other_y0 other_x0 other_x1 other
+        if {$other_y0 != $y0 || $other_x0 >= $x1} continue
+        foreach cell [list $inst $other] {
+            if {[odb::dbIntProperty_find $cell rule_placed] ne "NULL" && [$cell getPlacementStatus] eq "FIRM"} {
+                $cell setPlacementStatus PLACED
+                incr freed
+            }
+        }
+    }
+    if {$freed} { puts "fixed cells resized since and legalised again: $freed" }
+    if {[catch detailed_placement message]} {
+        set boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend boxes [list [$box yMin] [$box xMin] [$box xMax] [$box yMax] [$inst getName]]
+        }
+        set overlaps {}
+        set boxes [lsort -integer -index 0 [lsort -integer -index 1 $boxes]]
+        for {set index 0} {$index < [llength $boxes] - 1} {incr index} {
+            lassign [lindex $boxes $index] y0 x0 x1 y1 name
+            lassign [lindex $boxes $index+1] other_y0 other_x0 other_x1 other_y1 other
+            if {$other_y0 == $y0 && $other_x0 < $x1} { lappend overlaps "$name $other" }
+        }
+        fail "legalisation failed ($message), fixed cells overlapping: [lrange $overlaps 0 9]"
+    }
+    fix_rule_placed
+}
+
 proc fail {message} {
     puts stderr "FLOW FAIL: $message"
     exit 1
@@ -173,7 +246,7 @@ proc strengthen_macro_clock_leaves {} {
                 if {![$driver isOutputSignal]} continue
                 set leaf [$driver getInst]
                 if {![regexp {^(.*__(clk)?buf_)1$} [[$leaf getMaster] getName] -> stem]} continue
-                $leaf swapMaster [[ord::get_db] findMaster ${stem}2]
+                swap_master $leaf [[ord::get_db] findMaster ${stem}2]
                 incr count
             }
         }
@@ -208,10 +281,7 @@ proc size_clock_gates {} {
     set inverters 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match *__sdlclkp_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-        if {[$inst getMaster] ne $gate_master} {
-            $inst swapMaster $gate_master
-            incr gates
-        }
+        if {[$inst getMaster] ne $gate_master} { incr gates [swap_master $inst $gate_master] }
         set net [[$inst findITerm GCLK] getNet]
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
@@ -262,6 +332,77 @@ proc driver_loads_of {net} {
     return $loads
 }
 
+# joins a pin to a net that may be marked do-not-touch, such as a planned scan_en leaf
+proc connect_open {iterm net} {
+    set marked [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $marked
+}
+
+# The clock repair moves the cells that it placed before, as well as free ones, until the routed layout,
+# where no fixed cell moves. Legalisation never moves them.
+proc repair_may_move {inst} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { return 1 }
+    expr {[$inst getPlacementStatus] eq "FIRM" && !$::hold_fixed && ![$inst isDoNotTouch] &&
+        [odb::dbIntProperty_find $inst rule_placed] ne "NULL"}
+}
+
+# Copies of a clock gate join the gate's own scan_en leaf, which can stand far from them, so each gate
+# whose leaf is farther than a leaf's span takes its scan enable from the nearest leaf of the planned
+# tree instead. Left open, the leaves took repair buffers where copies had stretched them (run 043).
+# Returns the count.
+proc reattach_scan_enables {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match scan_enable_* [$inst getName]]} continue
+        set net [[output_of $inst] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCE"} {
+                set box [$inst getBBox]
+                lappend leaves [list [$box xCenter] [$box yCenter] $net]
+                break
+            }
+        }
+    }
+    set moved 0
+    set span [expr {$::scan_enable_leaf_span * $dbu}]
+    foreach gate [$block getInsts] {
+        if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} continue
+        set sce [$gate findITerm SCE]
+        set driver [driver_of [$sce getNet]]
+        if {$driver eq "NULL"} continue
+        set box [$gate getBBox]
+        # The tree builder's gate clones take their enables through a buffer of its own, which then drives
+        # the scan enables of a gate and all its clones over their whole spread (run 044).
+        if {![string match scan_enable_* [$driver getName]]} {
+            set input [$driver findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+            set above [driver_of [$input getNet]]
+            if {$above eq "NULL" || ![string match scan_enable_* [$above getName]]} continue
+        } else {
+            set distance [expr {abs([[$driver getBBox] xCenter] - [$box xCenter]) + abs([[$driver getBBox] yCenter] - [$box yCenter])}]
+            if {$distance <= $span} continue
+        }
+        set best [lindex [lsort -real -index 0 [lmap leaf $leaves {
+            list [expr {abs([lindex $leaf 0] - [$box xCenter]) + abs([lindex $leaf 1] - [$box yCenter])}] [lindex $leaf 2]
+        }]] 0 1]
+        set old [$sce getNet]
+        $old setDoNotTouch 0
+        $sce disconnect
+        connect_open $sce $best
+        incr moved
+    }
+    # The tree's nets are marked from here on, so that no repair buffers them.
+    foreach inst [$block getInsts] {
+        if {[string match scan_enable_* [$inst getName]]} { [[output_of $inst] getNet] setDoNotTouch 1 }
+    }
+    [[$block findBTerm scan_en] getNet] setDoNotTouch 1
+    return $moved
+}
+
 # a copy of a cell beside it, on the same input nets, driving a new net of its own
 proc copy_beside {inst} {
     set block [ord::get_db_block]
@@ -270,7 +411,7 @@ proc copy_beside {inst} {
     while {[$block findInst "[$inst getName]_split$index"] ne "NULL"} { incr index }
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet] }
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { connect_open [$copy findITerm [[$iterm getMTerm] getName]] [$iterm getNet] }
     }
     set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
     $copy_net setSigType [$net getSigType]
@@ -278,6 +419,7 @@ proc copy_beside {inst} {
     $copy setOrient [$inst getOrient]
     $copy setLocation {*}[$inst getLocation]
     $copy setPlacementStatus PLACED
+    mark_rule_placed $copy
     return $copy
 }
 
@@ -298,7 +440,7 @@ proc split_clock_driver {inst} {
     }
     if {[llength $loads] == 1} {
         set load [[lindex $loads 0 0] getInst]
-        if {[$load isDoNotTouch] || [$load getPlacementStatus] ne "PLACED" || ![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp)_} [[$load getMaster] getName]]} { return 0 }
+        if {[$load isDoNotTouch] || ![repair_may_move $load] || ![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp)_} [[$load getMaster] getName]]} { return 0 }
         lassign [$inst getLocation] driver_x driver_y
         lassign [$load getLocation] load_x load_y
         # The load moves toward its driver until its own net is as long as the one it leaves, so that the
@@ -317,7 +459,9 @@ proc split_clock_driver {inst} {
         set own_length [expr {abs($own_x - $load_x) + abs($own_y - $load_y)}]
         if {$input_length <= $own_length} { return 0 }
         set share [expr {($input_length - $own_length) / (2.0 * $input_length)}]
+        $load setPlacementStatus PLACED
         $load setLocation [expr {round($load_x + ($driver_x - $load_x) * $share)}] [expr {round($load_y + ($driver_y - $load_y) * $share)}]
+        mark_rule_placed $load
         return 1
     }
     if {[llength $loads] < 2} { return 0 }
@@ -369,20 +513,23 @@ proc repeat_clock_net {inst} {
     set y [expr {([$box yCenter] + $y) / 2.0 / $dbu}]
     set index 1
     while {[$block findInst "[$inst getName]_repeater$index"] ne "NULL"} { incr index }
-    insert_buffer -net [$net getName] -buffer_cell $::clock_root_cell -location [list $x $y] \
-        -buffer_name "[$inst getName]_repeater$index" -net_name "[$net getName]_repeater$index"
+    set repeater [insert_buffer -net [$net getName] -buffer_cell $::clock_root_cell -location [list $x $y] \
+        -buffer_name "[$inst getName]_repeater$index" -net_name "[$net getName]_repeater$index"]
+    mark_rule_placed [[ord::get_db_block] findInst [get_full_name $repeater]]
     return 1
 }
 
 # a clock gate halfway to its single load, where the two stand more than a few rows apart
 proc move_gate_to_load {inst} {
     set loads [driver_loads_of [[output_of $inst] getNet]]
-    if {[llength $loads] != 1 || [$inst getPlacementStatus] ne "PLACED"} { return 0 }
+    if {[llength $loads] != 1 || ![repair_may_move $inst]} { return 0 }
     lassign [$inst getLocation] gate_x gate_y
     lassign [[lindex $loads 0] getLocation] load_x load_y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     if {abs($load_x - $gate_x) + abs($load_y - $gate_y) < 10 * $dbu} { return 0 }
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {round(($gate_x + $load_x) / 2.0)}] [expr {round(($gate_y + $load_y) / 2.0)}]
+    mark_rule_placed $inst
     return 1
 }
 
@@ -439,8 +586,7 @@ proc repair_clock_nets {estimate {aim ""} {copies 1}} {
             set master [[$inst getMaster] getName]
             if {[string match *__sdlclkp_* $master]} {
                 if {$master ne $::clock_gate_cell} {
-                    $inst swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
-                    incr resized
+                    incr resized [swap_master $inst [[ord::get_db] findMaster $::clock_gate_cell]]
                 } elseif {$copies} {
                     # A gate copy stood 0.22 ns from its single load, the root of its branch, on a
                     # neighbouring layout, whose own net was longer still. The gate then moves halfway
@@ -460,9 +606,9 @@ proc repair_clock_nets {estimate {aim ""} {copies 1}} {
             if {$next ne "" && ([gate_ahead_of $inst] ne "NULL" || [port_ahead_of $inst]) && "${stem}$next" in $::gate_branch_excluded} {
                 set next ""
             }
+            if {$next ne "" && $::hold_fixed && [$inst getPlacementStatus] eq "FIRM"} { set next "" }
             if {$next ne ""} {
-                $inst swapMaster [[ord::get_db] findMaster ${stem}$next]
-                incr resized
+                incr resized [swap_master $inst [[ord::get_db] findMaster ${stem}$next]]
             } elseif {!$copies} {
                 lappend left [get_full_name $net]
             } elseif {$input_fixed} {
@@ -493,6 +639,12 @@ proc rule_clock_nets {} {
     set ruled {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+        # scan_en nets that the tree's glitch model leaves over its bound
+        if {[odb::dbIntProperty_find $net spacing_rule] ne "NULL"} {
+            $net setNonDefaultRule $rule
+            lappend ruled $net
+            continue
+        }
         set driver NULL
         set loads 0
         set leaf 0
@@ -568,8 +720,19 @@ proc remove_unloaded_buffers {} {
                 foreach iterm [$net getITerms] {
                     if {[$iterm getInst] ne $inst} { odb::dbInst_destroy [$iterm getInst] }
                 }
+                $net setDoNotTouch 0
+            }
+            # a planned buffer whose loads all went to other leaves drives nothing either
+            $inst setDoNotTouch 0
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+                    lappend inputs [$iterm getNet]
+                    [$iterm getNet] setDoNotTouch 0
+                }
             }
             odb::dbInst_destroy $inst
+            foreach input $inputs { $input setDoNotTouch 1 }
             if {$net ne "NULL"} { odb::dbNet_destroy $net }
             incr removed
         }
@@ -614,8 +777,7 @@ proc sharpen_sram_pin_feeds {estimate} {
             if {![$iterm isOutputSignal]} continue
             set driver [$iterm getInst]
             if {[$driver isDoNotTouch] || ![regexp {^(.*__(clk)?(buf|inv)_)[124]$} [[$driver getMaster] getName] -> stem]} continue
-            $driver swapMaster [[ord::get_db] findMaster ${stem}8]
-            incr resized
+            incr resized [swap_master $driver [[ord::get_db] findMaster ${stem}8]]
         }
     }
     if {$estimate ne "none"} { estimate_parasitics $estimate }
@@ -666,6 +828,62 @@ proc slow_sram_pins {} {
     }
     return $slow
 }
+
+# Free sites in the rows, clear of taps, macros, cells fixed in such sites and the cells placed in them since.
+proc init_free_sites {} {
+    set block [ord::get_db_block]
+    set ::rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+    }
+    set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set ::taken {}
+    foreach inst [$block getInsts] {
+        # Cells that a tree plan placed give way: the next legalisation moves any that a cell placed here covers.
+        if {[[$inst getMaster] getName] ne $::tap_cell && ![[$inst getMaster] isBlock] &&
+            ([$inst getPlacementStatus] ne "FIRM" || [odb::dbIntProperty_find $inst rule_placed] ne "NULL")} continue
+        set box [$inst getBBox]
+        lappend ::taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc free_site {master x y reach} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set near {}
+    foreach box $::taken {
+        lassign $box x0 y0 x1 y1
+        if {$x1 > $x - $reach && $x0 < $x + $reach && $y1 > $y - $reach && $y0 < $y + $reach} { lappend near $box }
+    }
+    set best {}
+    foreach row $::rows {
+        lassign $row rx0 ry0 rx1 ry1 orient
+        if {$ry1 < $y - $reach || $ry0 > $y + $reach} continue
+        set first [expr {max($rx0, $rx0 + (($x - $reach - $rx0) / $::site_width) * $::site_width)}]
+        for {set cx $first} {$cx + $width <= min($rx1, $x + $reach)} {incr cx $::site_width} {
+            set distance [expr {hypot($cx + $width / 2 - $x, $ry0 + $height / 2 - $y)}]
+            if {[llength $best] && $distance >= [lindex $best 2]} continue
+            set clear 1
+            foreach box $near {
+                lassign $box x0 y0 x1 y1
+                if {$cx < $x1 && $x0 < $cx + $width && $ry0 < $y1 && $y0 < $ry0 + $height} { set clear 0; break }
+            }
+            if {$clear} { set best [list $cx $ry0 $distance $orient] }
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {![llength $best]} { fail "no free site for [$master getName] near ([expr {$x / $dbu}], [expr {$y / $dbu}])" }
+    lassign $best cx cy distance orient
+    lappend ::taken [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
+    return [list $cx $cy $orient]
+}
+proc place_fixed {inst site} {
+    lassign $site x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
 
 # registers that an input port reaches through buffers, inverters and hold delay cells alone
 proc port_registers {port} {

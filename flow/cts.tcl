@@ -12,8 +12,9 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 
 proc port_net {name} { [$::block findBTerm $name] getNet }
 proc place_near {inst x y} {
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    mark_rule_placed $inst
 }
 
 # dac lanes
@@ -81,7 +82,7 @@ foreach lane {0 1 2 3} {
 # port buffers
 # Sign-off wants a buffer at every port that switches; clock inputs are left to the trees.
 buffer_ports -buffer_cell $port_buffer_cell
-detailed_placement
+legalise
 
 # reset test muxes
 # The roots of each reset tree hang on the test mux behind its synchronizer, which placement sizes for
@@ -92,62 +93,16 @@ foreach inst [$block getInsts] {
     set mux [driver_of [[$inst findITerm A] getNet]]
     if {$mux eq "NULL" || ![string match *__mux2_* [[$mux getMaster] getName]]} continue
     $mux setDoNotTouch 0
-    $mux swapMaster [[ord::get_db] findMaster $reset_mux_cell]
+    swap_master $mux [[ord::get_db] findMaster $reset_mux_cell]
     $mux setDoNotTouch 1
 }
-detailed_placement
+legalise
 
 # free sites beside the macros
 # Cells that must stand at an SRAM pin are placed in free sites of the rows nearest it, since several pins
-# of one face lie within a few microns and the legaliser would push some cells far out. Taps, macros and
-# cells placed so are kept clear.
-set rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set taken {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_cell && ![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc free_site {master x y reach} {
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set near {}
-    foreach box $::taken {
-        lassign $box x0 y0 x1 y1
-        if {$x1 > $x - $reach && $x0 < $x + $reach && $y1 > $y - $reach && $y0 < $y + $reach} { lappend near $box }
-    }
-    set best {}
-    foreach row $::rows {
-        lassign $row rx0 ry0 rx1 ry1 orient
-        if {$ry1 < $y - $reach || $ry0 > $y + $reach} continue
-        set first [expr {max($rx0, $rx0 + (($x - $reach - $rx0) / $::site_width) * $::site_width)}]
-        for {set cx $first} {$cx + $width <= min($rx1, $x + $reach)} {incr cx $::site_width} {
-            set distance [expr {hypot($cx + $width / 2 - $x, $ry0 + $height / 2 - $y)}]
-            if {[llength $best] && $distance >= [lindex $best 2]} continue
-            set clear 1
-            foreach box $near {
-                lassign $box x0 y0 x1 y1
-                if {$cx < $x1 && $x0 < $cx + $width && $ry0 < $y1 && $y0 < $ry0 + $height} { set clear 0; break }
-            }
-            if {$clear} { set best [list $cx $ry0 $distance $orient] }
-        }
-    }
-    if {![llength $best]} { fail "no free site for [$master getName] near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])" }
-    lassign $best cx cy distance orient
-    lappend ::taken [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
-    return [list $cx $cy $orient]
-}
-proc place_fixed {inst site} {
-    lassign $site x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-}
+# of one face lie within a few microns and the legaliser would push some cells far out. Taps, macros, fixed
+# cells and cells placed so are kept clear.
+init_free_sites
 
 # sram clock gates
 # Each macro clock pin has its own gate in the SRAM wrapper, which stands right outside the macro at the
@@ -167,7 +122,7 @@ foreach macro [$block getInsts] {
     }
 }
 global_connect
-detailed_placement
+legalise
 
 # clock gate copies
 # A gate with registers in several places gets a copy for each group of them, placed among them; the
@@ -180,7 +135,7 @@ proc copy_gate_for_groups {gate groups} {
         } else {
             while {[$::block findInst "[$gate getName]_copy$copy_index"] ne "NULL"} { incr copy_index }
             set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_copy$copy_index"]
-            foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            foreach pin {CLK GATE SCE} { connect_open [$copy findITerm $pin] [[$gate findITerm $pin] getNet] }
             set clock [odb::dbNet_create $::block "[[[$gate findITerm GCLK] getNet] getName]_copy$copy_index"]
             [$copy findITerm GCLK] connect $clock
             foreach iterm $iterms {
@@ -200,6 +155,16 @@ proc copy_gate_for_groups {gate groups} {
     }
 }
 
+# 1 where a macro overlaps the box
+proc macro_within {x0 y0 x1 y1} {
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { return 1 }
+    }
+    return 0
+}
+
 proc gate_loads {gate} {
     set loads {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -208,14 +173,18 @@ proc gate_loads {gate} {
     return $loads
 }
 
-# loads split in halves across the longer side of their box until each half holds at most count
+# Loads split in halves across the longer side of their box until each half holds at most count and its
+# box holds no macro. A copy among registers on both sides of a history bank stood at the bank's face, and
+# its branch ran round the bank to the farther ones, core_clk's latest sinks at 3.542 ns (run 044).
 proc split_loads {iterms count} {
-    if {[llength $iterms] <= $count} { return [list $iterms] }
     set points [lmap iterm $iterms { set box [[$iterm getInst] getBBox]; list $iterm [$box xCenter] [$box yCenter] }]
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] < 2} { return [list $iterms] }
+    if {[llength $iterms] <= $count && ![macro_within [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]} { return [list $iterms] }
     set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
     set half [expr {[llength $points] / 2}]
     set iterms [lmap point $points { lindex $point 0 }]
@@ -237,7 +206,7 @@ proc split_large_gates {} {
         incr split
     }
     global_connect
-    detailed_placement
+    legalise
     return $split
 }
 
@@ -269,7 +238,7 @@ proc split_spread_gates {} {
         copy_gate_for_groups $gate [dict values $groups]
     }
     global_connect
-    detailed_placement
+    legalise
 }
 
 # The tree builder puts its first cell at the middle of the sinks, up to 300 um from the root, or starts
@@ -289,13 +258,17 @@ proc build_tree {slew split} {
     if {[llength $first] == 1 && ![[lindex $first 0] isDoNotTouch]} {
         set first [lindex $first 0]
         $first setLocation {*}[$root getLocation]
+        mark_rule_placed $first
         if {[llength [driver_loads [[output_of $first] getNet]]] > 1} { split_clock_driver $first }
     } else {
         foreach inst $first {
-            if {![$inst isDoNotTouch]} { $inst setLocation {*}[$root getLocation] }
+            if {![$inst isDoNotTouch]} {
+                $inst setLocation {*}[$root getLocation]
+                mark_rule_placed $inst
+            }
         }
     }
-    detailed_placement
+    legalise
 }
 proc driver_loads {net} {
     set loads {}
@@ -349,7 +322,7 @@ foreach {name master x y} $trunk_stages {
     set input $output
 }
 global_connect
-detailed_placement
+legalise
 foreach object $trunk_objects { $object setDoNotTouch 1 }
 
 puts "clock gates split by their register count: [split_large_gates]"
@@ -417,14 +390,15 @@ dict for {name flops} $shared {
     lappend lane_leaves [$own getName]
 }
 global_connect
-detailed_placement
+legalise
 set_dont_touch [get_nets [lsort -unique $lane_leaves]]
 # The sixteen lane pins lie within 15 um, so one leaf can take the flops of several lanes, and no repair
 # may mend it later. Such a leaf over the aim for marked nets is driven by the strongest clock buffer.
 estimate_parasitics -placement
 foreach item [slow_marked_clock_nets $marked_clock_net_aim] {
     if {[lindex $item 0] ni $lane_leaves} continue
-    [driver_of [$block findNet [lindex $item 0]]] swapMaster [[ord::get_db] findMaster $clock_root_cell]
+    set driver [driver_of [$block findNet [lindex $item 0]]]
+    swap_master $driver [[ord::get_db] findMaster $clock_root_cell]
     puts [format "dac lane leaf %s: %.3f ns at %s, driver taken to %s" {*}$item $slow_corner $clock_root_cell]
 }
 # Repairs keep off the lane's cells and wires, so that the four outputs stay alike.
@@ -443,7 +417,7 @@ foreach lane {0 1 2 3} {
 
 # sram clock leaves
 puts "sram clock leaves: [strengthen_macro_clock_leaves] taken from drive 1 to 2"
-detailed_placement
+legalise
 estimate_parasitics -placement
 
 # clock cells sized to their load
@@ -526,7 +500,7 @@ estimate_parasitics -placement
 lassign [match_cfg_insertion -placement] count cfg_mean core_mean
 puts [format "cfg_clk: %d delay cells, mean insertion %.3f ns against core_clk's %.3f ns at %s" \
     $count $cfg_mean $core_mean $slow_corner]
-detailed_placement
+legalise
 
 # sram address, mask and control pins
 # Each pin is driven by a clkinv_16 right outside the macro face that holds it, fed by a clkinv_8 beside
@@ -568,7 +542,7 @@ foreach {iterm inverter feed} $sram_pairs {
     place_fixed $feed [free_site $feed_inverter [$box xCenter] [$box yCenter] $search]
 }
 global_connect
-detailed_placement
+legalise
 
 # every pair stands at its pin
 set farthest 0.0
@@ -591,6 +565,8 @@ foreach {iterm gate} $sram_gates {
 }
 puts [format "sram clock pins: %d gates, farthest %.1f um from its pin" [expr {[llength $sram_gates] / 2}] $farthest]
 
+puts "clock gates given a nearer scan_en leaf: [reattach_scan_enables]"
+
 # constraints again, now with the port budgets against the built trees
 set ::clock_tree_built 1
 read_constraints
@@ -598,7 +574,7 @@ estimate_parasitics -placement
 
 # setup at the slow corner and hold at the fast one
 # scan_en is held by case analysis in func mode, and its tree would otherwise be left over the slew limit
-repair_design -case_ports -slew_margin $data_slew_margin -cap_margin $data_cap_margin
+repair_design -case_ports -slew_margin $data_slew_margin -cap_margin $data_cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
@@ -606,7 +582,7 @@ puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still
 puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
 puts [format "clock gates: %d taken to the largest size, %d inverters behind them taken down" {*}[size_clock_gates]]
 puts [format "clock nets: %d drivers resized, %d copied, %d nets left to cells marked do-not-touch" {*}[repair_clock_nets -placement]]
-detailed_placement
+legalise
 check_placement
 global_connect
 check_supplies
@@ -619,8 +595,9 @@ foreach item [slow_marked_clock_nets $marked_clock_net_aim] {
     if {[lindex $item 0] ni $lane_leaves} continue
     set driver [driver_of [$block findNet [lindex $item 0]]]
     puts [format "dac lane leaf %s: %.3f ns at %s, driver %s" {*}$item $slow_corner [[$driver getMaster] getName]]
-    $driver swapMaster [[ord::get_db] findMaster $clock_root_cell]
+    swap_master $driver [[ord::get_db] findMaster $clock_root_cell]
 }
+legalise
 estimate_parasitics -placement
 set slow_marked [slow_marked_clock_nets $marked_clock_net_aim]
 if {[llength $slow_marked]} { fail "clock nets marked do-not-touch over $marked_clock_net_aim ns at $slow_corner: $slow_marked" }

@@ -42,18 +42,22 @@ estimate_parasitics -global_routing
 # the tree repair tunes each clock alone, so cfg_clk is matched to core_clk again
 puts [format "cfg_clk: %d delay cells, mean insertion %.3f ns against core_clk's %.3f ns at %s" \
     {*}[match_cfg_insertion -global_routing] $slow_corner]
+# hold margin on the step link and AXI input paths alone, for the repairs of this stage
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$input_hold_margin}] [get_ports {step_valid step_data[*]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min [expr {-$input_hold_margin}] $axi_inputs
 # scan_en is held by case analysis in func mode, and its tree would otherwise be left over the slew limit
-repair_design -case_ports -slew_margin $data_slew_margin -cap_margin $data_cap_margin
+repair_design -case_ports -slew_margin $data_slew_margin -cap_margin $data_cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -global_routing
 puts [format "sram pin feeds: %d drivers taken to drive 8, %d buffered, %d still over %.2f ns" {*}[sharpen_sram_pin_feeds -global_routing] $sram_feed_slew]
 puts [format "clock nets: %d drivers resized, %d copied, %d nets left to cells marked do-not-touch" {*}[repair_clock_nets -global_routing $clock_route_aim]]
 puts "unloaded buffers and inverters: [remove_unloaded_buffers] removed"
+puts "clock gates given a nearer scan_en leaf: [reattach_scan_enables]"
 
 # The repairs move and add cells, so the whole design is routed again on the legal placement; an
 # incremental route of the changed nets left a few gcell edges over capacity.
-detailed_placement
+legalise
 puts "clock nets given the spacing rule after the repairs: [llength [rule_clock_nets]]"
 file delete -force $report_dir/5_global_route_congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/5_global_route_congestion.rpt
@@ -62,7 +66,7 @@ if {[overflow_edges]} { fail "the second global route ends with overflow on [ove
 # The first repair's diodes stand on routes that are gone now, so the new routes are repaired again.
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 puts "unloaded buffers and inverters after antenna repair: [remove_unloaded_buffers] removed"
-detailed_placement
+legalise
 check_placement
 global_connect
 check_supplies
@@ -70,7 +74,7 @@ estimate_parasitics -global_routing
 
 # sizing only, on the final routes; the few cells that it widens move a little, which the router follows
 repair_timing -setup -setup_margin $setup_margin -sequence size
-detailed_placement
+legalise
 
 # clock nets on the final routes
 # The second route leaves other clock nets over the aim than the first, so each round mends them on
@@ -81,7 +85,7 @@ for {set round 1} {$round <= $clock_route_rounds} {incr round} {
     if {!$slow} break
     global_route -start_incremental
     set repaired [repair_clock_nets none $clock_route_aim]
-    detailed_placement
+    legalise
     rule_clock_nets
     global_route -end_incremental
     puts [format "clock route round %d: %d pins over the aim, %d drivers resized, %d copied or repeated, %d nets left" \

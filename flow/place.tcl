@@ -24,11 +24,13 @@ foreach lane {0 1} {
         foreach stage [data_line_stages $port] {
             $stage setLocation $x $y
             $stage setPlacementStatus PLACED
+            mark_rule_placed $stage
             set y [expr {$y + $row_height}]
         }
         foreach register [port_registers $port] {
             $register setLocation $x $y
             $register setPlacementStatus PLACED
+            mark_rule_placed $register
             set y [expr {$y + $row_height}]
         }
     }
@@ -47,6 +49,7 @@ foreach lane {0 1 2 3} {
         set flop [driver_of [[$block findBTerm $port] getNet]]
         while {[$flop findITerm Q] eq "NULL"} { set flop [driver_of [[$flop findITerm A] getNet]] }
         $flop setLocation $x [$core yMin]
+        mark_rule_placed $flop
     }
 }
 
@@ -95,6 +98,7 @@ proc reset_buffer {name master points} {
     set nearest [lindex [lsort -real -index 0 [lmap point $points { list [expr {hypot([lindex $point 1] - $x, [lindex $point 2] - $y)}] {*}[lrange $point 1 2] }]] 0]
     $inst setLocation [expr {round([lindex $nearest 1])}] [expr {round([lindex $nearest 2])}]
     $inst setPlacementStatus PLACED
+    mark_rule_placed $inst
     list [$inst findITerm A] [lindex $nearest 1] [lindex $nearest 2]
 }
 
@@ -107,6 +111,67 @@ proc driven_slew {inst} {
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
     return $worst
+}
+
+# length of the rectilinear spanning tree of points {x y}, in database units
+proc spanning_length {points} {
+    set total 0
+    set reached [list [lindex $points 0]]
+    set rest [lrange $points 1 end]
+    set distance [lmap point $rest { expr {abs([lindex $point 0] - [lindex $points 0 0]) + abs([lindex $point 1] - [lindex $points 0 1])} }]
+    while {[llength $rest]} {
+        set best [lindex [lsort -integer -indices $distance] 0]
+        set next [lindex $rest $best]
+        incr total [lindex $distance $best]
+        set rest [lreplace $rest $best $best]
+        set distance [lreplace $distance $best $best]
+        set index 0
+        foreach point $rest {
+            set here [expr {abs([lindex $point 0] - [lindex $next 0]) + abs([lindex $point 1] - [lindex $next 1])}]
+            if {$here < [lindex $distance $index]} { lset distance $index $here }
+            incr index
+        }
+    }
+    return $total
+}
+
+proc input_capacitance {iterm} {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![info exists ::input_capacitances($key)]} {
+        set pins [get_lib_pins -quiet */$key]
+        set ::input_capacitances($key) [expr {[llength $pins] ? [get_property [lindex $pins 0] capacitance] * 1000.0 : 0.0}]
+    }
+    return $::input_capacitances($key)
+}
+
+# Glitch on a net that its driver holds quiet, by the lumped model of section Glitch analysis with every
+# aggressor switching at once at the fastest edge, on the pins' spanning tree with a detour as the routed
+# length. Returns the largest excess of the peak over its bound, at either held level.
+proc glitch_excess {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set net [[output_of $inst] getNet]
+    set box [[output_of $inst] getBBox]
+    set points [list [list [$box xCenter] [$box yCenter]]]
+    set far 0
+    set pins 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getBBox]
+        lappend points [list [$load xCenter] [$load yCenter]]
+        set far [expr {max($far, abs([$load xCenter] - [$box xCenter]) + abs([$load yCenter] - [$box yCenter]))}]
+        set pins [expr {$pins + [input_capacitance $iterm]}]
+    }
+    set length [expr {$::glitch_detour * [spanning_length $points] / double($dbu)}]
+    set coupled [expr {$::glitch_coupling * $length * 1e-15}]
+    set total [expr {$coupled + ($::glitch_ground * $length + $pins) * 1e-15}]
+    set edge [expr {$::glitch_edge * 1e-9}]
+    set excess -1.0
+    foreach level {low high} holding [dict get $::glitch_holding [[$inst getMaster] getName]] {
+        set ohms [expr {$holding + $::glitch_wire_resistance * $::glitch_detour * $far / double($dbu)}]
+        set peak [expr {$total > 0 ? $ohms * $coupled / $edge * (1 - exp(-$edge / ($ohms * $total))) : 0.0}]
+        set excess [expr {max($excess, $peak - [dict get $::glitch_bounds $level])}]
+    }
+    return $excess
 }
 
 proc sequential {inst} {
@@ -196,12 +261,16 @@ proc reset_repeaters {root master} {
     set y [expr {[tcl::mathop::+ {*}[lmap point $loads { lindex $point 2 }]] / double([llength $loads])}]
     set root_x [[$root getBBox] xCenter]
     set root_y [[$root getBBox] yCenter]
-    set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
-    set count [expr {int(ceil($distance / $::reset_repeater_spacing)) - 1}]
+    set path [expr {$::tree(lanes) ? [lane_path $root_x $root_y $x $y] : [list $root_x $root_y $x $y]}]
+    set distance 0.0
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] { set distance [expr {$distance + abs($x1 - $x0) + abs($y1 - $y0)}] }
+    # On a lane the last repeater stands among the loads, so that its own net spans only them.
+    set count [expr {int(ceil($distance / $dbu / $::tree(repeater_spacing))) - ($::tree(lanes) ? 0 : 1)}]
+    set parts [expr {$::tree(lanes) ? $count : $count + 1}]
     set names {}
     for {set index $count} {$index >= 1} {incr index -1} {
-        set share [expr {double($index) / ($count + 1)}]
-        lassign [nearest_cell_point [expr {$root_x + $share * ($x - $root_x)}] [expr {$root_y + $share * ($y - $root_y)}]] point_x point_y
+        lassign [point_along $path [expr {double($index) / $parts * $distance}]] point_x point_y
+        if {!$::tree(lanes) || [over_macro $point_x $point_y]} { lassign [nearest_cell_point $point_x $point_y] point_x point_y }
         set name [$root getName]_repeater$index
         set current [lmap iterm [[[output_of $root] getNet] getITerms] { if {[$iterm isInputSignal]} { load_point $iterm } else continue }]
         set input [reset_buffer $name $master $current]
@@ -212,10 +281,77 @@ proc reset_repeaters {root master} {
     return $names
 }
 
+proc over_macro {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+# A way from one point to another that leaves the macros aside: straight where the box between them holds
+# no macro, and otherwise across to the nearest vertical lane clear of every macro, along it, and across
+# again. Returns its corners {x y ...}.
+proc lane_path {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set clearance [expr {round(10 * $dbu)}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $clearance}] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]
+    }
+    set low [expr {min($y0, $y1)}]
+    set high [expr {max($y0, $y1)}]
+    set crossed 0
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 > min($x0, $x1) && $bx0 < max($x0, $x1) && $by1 > $low && $by0 < $high} { set crossed 1 }
+    }
+    if {!$crossed} { return [list $x0 $y0 $x1 $y1] }
+    set best {}
+    set step [expr {round(5 * $dbu)}]
+    for {set lane [expr {[$core xMin] + $clearance}]} {$lane < [$core xMax] - $clearance} {incr lane $step} {
+        set clear 1
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$lane > $bx0 && $lane < $bx1 && $by1 > $low && $by0 < $high} { set clear 0; break }
+        }
+        if {!$clear} continue
+        set length [expr {abs($lane - $x0) + abs($lane - $x1)}]
+        if {![llength $best] || $length < [lindex $best 0]} { set best [list $length $lane] }
+    }
+    if {![llength $best]} { return [list $x0 $y0 $x1 $y1] }
+    set lane [lindex $best 1]
+    list $x0 $y0 $lane $y0 $lane $y1 $x1 $y1
+}
+
+# the point at a distance along a way of corners {x y ...}
+proc point_along {path distance} {
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $leg && $leg > 0} {
+            set share [expr {$distance / double($leg)}]
+            return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        }
+        set distance [expr {$distance - $leg}]
+    }
+    lrange $path end-1 end
+}
+
 # leaves, regions, roots and repeaters from a tree net to its loads
 proc plan_reset_branch {label source loads stem} {
     set block [ord::get_db_block]
     set driver [driver_of $source]
+    if {$driver ne "NULL"} {
+        set origin [$driver getLocation]
+    } else {
+        set pin [[lindex [$source getBTerms] 0] getBBox]
+        set origin [lmap value [nearest_cell_point [$pin xCenter] [$pin yCenter]] { expr {round($value)} }]
+    }
     set cells {}
 
     # a leaf for each cluster of a unit's loads; a branch of no more than one leaf's loads gives every
@@ -225,18 +361,18 @@ proc plan_reset_branch {label source loads stem} {
         set path [split [string map {\\ {}} [[$iterm getInst] getName]] /]
         dict lappend units [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}] [load_point $iterm]
     }
-    set least [expr {[llength $loads] > $::reset_leaf_fanout ? $::reset_leaf_least : 1}]
+    set least [expr {[llength $loads] > $::tree(leaf_fanout) ? $::tree(leaf_least) : 1}]
     set leaves {}
     set strays {}
     dict for {unit points} $units {
         set index 0
-        foreach cluster [split_by_place $points $::reset_leaf_fanout $::reset_leaf_span] {
+        foreach cluster [split_by_place $points $::tree(leaf_fanout) $::tree(leaf_span)] {
             if {[llength $cluster] < $least} {
                 set strays [concat $strays $cluster]
                 continue
             }
             set name ${label}[regsub {^u_} $unit {}]_leaf$index
-            lappend leaves [list {*}[reset_buffer $name $::reset_buffer_cell $cluster] $unit]
+            lappend leaves [list {*}[reset_buffer $name $::tree(buffer) $cluster] $unit]
             lappend cells $name
             incr index
         }
@@ -252,22 +388,22 @@ proc plan_reset_branch {label source loads stem} {
     }
 
     # A leaf that stays over the aim at the largest size shares its farther loads with a second leaf.
-    set largest [[ord::get_db] findMaster $::reset_root_cell]
-    set smallest [[ord::get_db] findMaster $::reset_buffer_cell]
+    set largest [[ord::get_db] findMaster $::tree(root)]
+    set smallest [[ord::get_db] findMaster $::tree(buffer)]
     for {set round 0} {$round < 4} {incr round} {
         foreach leaf $leaves { [[lindex $leaf 0] getInst] swapMaster $largest }
         estimate_parasitics -placement
         set split 0
         foreach leaf $leaves {
             set inst [[lindex $leaf 0] getInst]
-            if {[driven_slew $inst] <= $::reset_slew_aim} continue
+            if {[driven_slew $inst] <= $::tree(slew_aim) && (!$::tree(glitch) || [glitch_excess $inst] <= 0)} continue
             set points {}
             foreach iterm [[[output_of $inst] getNet] getITerms] {
                 if {[$iterm isInputSignal]} { lappend points [load_point $iterm] }
             }
             set halves [split_by_place $points [expr {([llength $points] + 1) / 2}] 1e6]
             set name [$inst getName]_split$round
-            lappend leaves [list {*}[reset_buffer $name $::reset_root_cell [lindex $halves end]] [lindex $leaf 3]]
+            lappend leaves [list {*}[reset_buffer $name $::tree(root) [lindex $halves end]] [lindex $leaf 3]]
             lappend cells $name
             incr split
         }
@@ -279,7 +415,7 @@ proc plan_reset_branch {label source loads stem} {
     # that capture the reset on the falling edge have regions and roots of their own.
     set groups [dict create own {} shared {}]
     foreach leaf $leaves {
-        dict lappend groups [expr {[lindex $leaf 3] in $::reset_own_branch_units ? "own" : "shared"}] [lrange $leaf 0 2]
+        dict lappend groups [expr {[lindex $leaf 3] in $::tree(own_units) ? "own" : "shared"}] [lrange $leaf 0 2]
     }
     set regions {}
     set roots {}
@@ -287,26 +423,26 @@ proc plan_reset_branch {label source loads stem} {
     foreach kind {own shared} {
         set kind_regions {}
         if {![llength [dict get $groups $kind]]} continue
-        foreach group [split_by_place [dict get $groups $kind] $::reset_region_fanout $::reset_region_span] {
+        foreach group [split_by_place [dict get $groups $kind] $::tree(region_fanout) $::tree(region_span)] {
             set name ${label}region[llength $regions]
-            set region [reset_buffer $name $::reset_buffer_cell $group]
+            set region [reset_buffer $name $::tree(buffer) $group]
             lappend regions $region
             lappend kind_regions $region
             lappend cells $name
         }
-        foreach group [split_by_place $kind_regions $::reset_root_fanout $::reset_root_span] {
+        foreach group [split_by_place $kind_regions $::tree(root_fanout) $::tree(root_span)] {
             set name ${label}root[llength $roots]
-            reset_buffer $name $::reset_root_cell $group
+            reset_buffer $name $::tree(root) $group
             set root [$block findInst $name]
             [$root findITerm A] connect $source
-            $root setLocation {*}[$driver getLocation]
+            $root setLocation {*}$origin
             lappend roots $root
             lappend cells $name
         }
         if {$kind eq "own"} { set own_roots [llength $roots] }
     }
     foreach root $roots {
-        set cells [concat $cells [reset_repeaters $root $::reset_root_cell]]
+        set cells [concat $cells [reset_repeaters $root $::tree(root)]]
     }
 
     # A logic cell drives its roots through a stem beside it, since a mux2i_4 read 0.75 ns into four roots.
@@ -314,12 +450,55 @@ proc plan_reset_branch {label source loads stem} {
     set stemmed [expr {$stem ? $roots : [lrange $roots $own_roots end]}]
     if {[llength $stemmed] > 1 || (!$stem && $own_roots && [llength $stemmed])} {
         set name ${label}stem
-        reset_buffer $name $::reset_root_cell [lmap root $stemmed { load_point [$root findITerm A] }]
+        reset_buffer $name $::tree(root) [lmap root $stemmed { load_point [$root findITerm A] }]
         [[$block findInst $name] findITerm A] connect $source
-        [$block findInst $name] setLocation {*}[$driver getLocation]
+        [$block findInst $name] setLocation {*}$origin
         lappend cells $name
     }
     list [llength $loads] [llength $roots] [llength $regions] [llength $leaves] [llength $strays] $cells
+}
+
+# A single load still over the glitch bound, where the repeaters' way went round a macro, gets a repeater
+# on the way to it, where that shortens the longer of the two nets, and a net over the slew aim shares its
+# loads in halves by place, each behind a buffer among its own. A net that is still over the bound, since
+# its way round a macro leaves no cell site between, takes the clock nets' double spacing at global
+# route. Returns the cells added.
+proc split_over_bound {insts cell aim} {
+    set block [ord::get_db_block]
+    set all {}
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set added {}
+        foreach inst $insts {
+            set net [[output_of $inst] getNet]
+            set points [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { load_point $iterm } else continue }]
+            if {[llength $points] == 1 && [glitch_excess $inst] > 0} {
+                lassign [lindex $points 0] iterm x y
+                set box [$inst getBBox]
+                lassign [nearest_cell_point [expr {([$box xCenter] + $x) / 2.0}] [expr {([$box yCenter] + $y) / 2.0}]] point_x point_y
+                set whole [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+                set first [expr {abs($point_x - [$box xCenter]) + abs($point_y - [$box yCenter])}]
+                set second [expr {abs($x - $point_x) + abs($y - $point_y)}]
+                if {max($first, $second) >= 0.9 * $whole} continue
+                set name [$inst getName]_half$round
+                [lindex [reset_buffer $name $cell $points] 0] connect $net
+                [$block findInst $name] setLocation [expr {round($point_x)}] [expr {round($point_y)}]
+                lappend added [$block findInst $name]
+            } elseif {[llength $points] > 1 && [driven_slew $inst] > $aim} {
+                set index 0
+                foreach half [split_by_place $points [expr {([llength $points] + 1) / 2}] 1e6] {
+                    set name [$inst getName]_part${round}_$index
+                    [lindex [reset_buffer $name $cell $half] 0] connect $net
+                    lappend added [$block findInst $name]
+                    incr index
+                }
+            }
+        }
+        if {![llength $added]} break
+        set insts [concat $insts $added]
+        set all [concat $all $added]
+    }
+    return $all
 }
 
 proc plan_reset_tree {synchronizer} {
@@ -425,6 +604,17 @@ proc plan_reset_tree {synchronizer} {
         }
         if {!$resized} break
     }
+    # A buffer whose net the glitch model leaves over its bound holds it as a buf_16, and a repeater's net
+    # that stays over it is split.
+    set held 0
+    foreach inst $insts {
+        if {![dict exists $::glitch_holding [[$inst getMaster] getName]] || [glitch_excess $inst] <= 0} continue
+        $inst swapMaster [[ord::get_db] findMaster $::reset_root_cell]
+        incr held
+    }
+    set split [split_over_bound [lmap inst $insts { if {[[$inst getMaster] getName] eq $::reset_root_cell} { set inst } else continue }] \
+        $::reset_root_cell $::reset_slew_aim]
+    set insts [concat $insts $split]
     estimate_parasitics -placement
     set worst 0.0
     foreach inst [concat $sources $insts] {
@@ -448,8 +638,8 @@ proc plan_reset_tree {synchronizer} {
         lappend ::reset_cells [format "%-34s %-26s %7.1f %7.1f %5d %6.3f" [$inst getName] [[$inst getMaster] getName] \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength [[[output_of $inst] getNet] getITerms]] - 1}] [driven_slew $inst]]
     }
-    set lines [list [format "%s: %d cells planned, %d logic cells, %d taps, worst slew %.3f ns at ss, %d buffers removed" \
-        $synchronizer [llength $insts] [llength $cone] [llength $taps] $worst $removed]]
+    set lines [list [format "%s: %d cells planned, %d logic cells, %d taps, worst slew %.3f ns at ss, %d buffers removed, %d taken to buf_16 and %d added for the glitch bound" \
+        $synchronizer [llength $insts] [llength $cone] [llength $taps] $worst $removed $held [llength $split]]]
     foreach branch $summary {
         lappend lines [format "  from %s: %d loads, %d roots, %d regions, %d leaves (%d loads taken by a leaf of a nearer unit)" {*}$branch]
     }
@@ -462,6 +652,9 @@ proc plan_reset_tree {synchronizer} {
 set_extraction_rules_file $rc_rules_slow
 set reset_cells {}
 set reset_cell_points [cell_points]
+array set tree [list buffer $reset_buffer_cell root $reset_root_cell leaf_fanout $reset_leaf_fanout leaf_span $reset_leaf_span \
+    leaf_least $reset_leaf_least region_fanout $reset_region_fanout region_span $reset_region_span root_fanout $reset_root_fanout \
+    root_span $reset_root_span repeater_spacing $reset_repeater_spacing slew_aim $reset_slew_aim own_units $reset_own_branch_units glitch 0 lanes 0]
 set report [open $report_dir/3_place_resets.rpt w]
 foreach synchronizer $reset_synchronizers {
     puts $report [plan_reset_tree $synchronizer]
@@ -487,6 +680,7 @@ foreach inst [lindex $cones 0] {
     $delay rename $name
     $delay setLocation {*}[$inst getLocation]
     $delay setPlacementStatus PLACED
+    mark_rule_placed $delay
     $delay setDoNotTouch 1
     [[output_of $delay] getNet] setDoNotTouch 1
     [[output_of $inst] getNet] setDoNotTouch 1
@@ -500,11 +694,112 @@ puts $report [join $reset_cells \n]
 close $report
 global_connect
 
+# scan enable distribution
+# Repair had left scan_en as a tree of slew buffers, with branches up to 1.3 mm long behind buf_4 and inv_2
+# drivers whose glitches crossed their receivers' thresholds (run 039). The tree is planned as the reset
+# trees are, from the port to every pin, with buf_16 cells throughout, since their holding resistance
+# sets the glitch. A leaf is split until the glitch model clears its bound, and the spans and the repeater
+# spacing are chosen so that the other nets clear it (section Scan enable distribution).
+set source [[$block findBTerm scan_en] getNet]
+# Timing-driven placement leaves buffers and inverter pairs on scan_en. Every sink is found through them
+# with its number of inversions, and the buffers and inverters go.
+set removed 0
+set sinks {}
+set inverted 0
+set nets [list [list $source 0]]
+while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net parity
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> clock kind]} {
+            lappend nets [list [[output_of $inst] getNet] [expr {$kind eq "inv" ? !$parity : $parity}]]
+            continue
+        }
+        if {$parity} {
+            incr inverted
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$net ne $source} {
+        set driver [driver_of $net]
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm disconnect } }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+if {$inverted} { fail "$inverted pins read scan_en inverted" }
+foreach iterm $sinks { if {[$iterm getNet] eq "NULL"} { $iterm connect $source } }
+set loads [lmap iterm [$source getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+array set tree [list buffer $scan_enable_cell root $scan_enable_cell leaf_fanout $scan_enable_leaf_fanout \
+    leaf_span $scan_enable_leaf_span leaf_least 1 region_fanout $scan_enable_region_fanout region_span $scan_enable_region_span \
+    root_fanout $scan_enable_root_fanout root_span $scan_enable_root_span repeater_spacing $scan_enable_repeater_spacing \
+    slew_aim $scan_enable_slew_aim own_units {} glitch 1 lanes 1]
+# scan_en is held by case analysis in func mode, which would leave its nets no slew to measure
+unset_case_analysis [get_ports scan_en]
+set branch [plan_reset_branch scan_enable_ $source $loads 0]
+set insts [lmap name [lindex $branch 5] { $block findInst $name }]
+
+set split [split_over_bound $insts $scan_enable_cell $scan_enable_slew_aim]
+set insts [concat $insts $split]
+set repeats [llength $split]
+
+# Every cell that the model and the slew aim allow is taken down to a buf_8, which holds at twice the
+# resistance in two thirds of the area.
+set smaller [[ord::get_db] findMaster $scan_enable_small_cell]
+set larger [[ord::get_db] findMaster $scan_enable_cell]
+set reduced {}
+foreach inst $insts {
+    $inst swapMaster $smaller
+    if {[glitch_excess $inst] > 0} { $inst swapMaster $larger } else { lappend reduced $inst }
+}
+estimate_parasitics -placement
+foreach inst $reduced {
+    if {[driven_slew $inst] > $scan_enable_slew_aim} { $inst swapMaster $larger }
+}
+# The cells are marked, so that no repair sizes or removes them. The nets are marked once the clock gates'
+# copies have joined their nearest leaves, in the tree stage.
+foreach inst $insts { $inst setDoNotTouch 1 }
+estimate_parasitics -placement
+set report [open $report_dir/3_place_scan_enable.rpt w]
+puts $report [format "scan_en: %d loads, %d roots, %d regions, %d leaves, %d cells added for the glitch bound and the slew aim, %d buffers and inverters removed" \
+    {*}[lrange $branch 0 3] $repeats $removed]
+puts $report "\ncell                               master                          x       y  fanout slew (ns, ss) glitch excess"
+set worst_slew 0.0
+set worst_excess -1.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $insts {
+    set slew [driven_slew $inst]
+    set excess [glitch_excess $inst]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$excess > $worst_excess} {
+        set worst_excess $excess
+        set worst_net [[[output_of $inst] getNet] getName]
+    }
+    lassign [$inst getLocation] x y
+    puts $report [format "%-34s %-26s %7.1f %7.1f %5d %6.3f %7.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength [[[output_of $inst] getNet] getITerms]] - 1}] $slew $excess]
+}
+close $report
+puts [format "scan_en tree: %d cells, worst slew %.3f ns at ss, worst glitch %.3f of the supply over its bound on %s" \
+    [llength $insts] $worst_slew $worst_excess $worst_net]
+set_case_analysis 0 [get_ports scan_en]
+if {$worst_slew > $scan_enable_slew_aim} { fail [format "scan_en tree: %.3f ns at ss, over its %.2f ns aim" $worst_slew $scan_enable_slew_aim] }
+set spaced 0
+foreach inst $insts {
+    if {[glitch_excess $inst] <= 0} continue
+    odb::dbIntProperty_create [[output_of $inst] getNet] spacing_rule 1
+    incr spaced
+}
+puts "scan_en tree: $spaced nets over the glitch bound take double spacing"
+global_connect
+
 # ties and electrical repair
 repair_tie_fanout $tie_cell/LO
 estimate_parasitics -placement
-# scan_en is held by case analysis here, and repair leaves such ports alone unless told to
-set_max_fanout $scan_enable_fanout [get_ports scan_en]
 repair_design -case_ports
 check_supplies
 check_macros

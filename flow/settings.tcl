@@ -77,7 +77,6 @@ set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk cfg_clk adc0
 set sync_first_stage_pattern {(_sync|_reset)\\?/stage1_q}
 set scan_band_height 20.0
 set scan_out_buffer_cell sky130_fd_sc_hd__buf_2
-set scan_enable_fanout 64
 
 # placement
 # A neighbouring layout of the robustness test takes its density from the environment.
@@ -108,6 +107,28 @@ set reset_repeater_spacing 500.0
 # The DAC dividers capture on the falling edge, so their recovery check has half a cycle.
 set reset_own_branch_units {u_dac0 u_dac1 u_dac2 u_dac3}
 set reset_slew_aim 0.5
+
+# scan enable distribution
+set scan_enable_cell sky130_fd_sc_hd__buf_16
+set scan_enable_small_cell sky130_fd_sc_hd__buf_8
+set scan_enable_leaf_fanout 24
+set scan_enable_leaf_span 150.0
+set scan_enable_region_fanout 12
+set scan_enable_region_span 300.0
+set scan_enable_root_fanout 2
+set scan_enable_root_span 200.0
+set scan_enable_repeater_spacing 180.0
+set scan_enable_slew_aim 0.5
+# glitch model of the planned trees: routed scan_en wire of run 039 (coupling at the 90th percentile,
+# fF and ohm per um), the fastest aggressor edge at ff_n40C_1v95, the receivers' lowest thresholds less
+# a margin of 0.10 of the supply, and the holding resistances of the crosstalk decks at half the supply
+set glitch_coupling 0.10
+set glitch_ground 0.05
+set glitch_wire_resistance 0.8
+set glitch_detour 1.2
+set glitch_edge 0.020
+set glitch_bounds {low 0.35 high 0.45}
+set glitch_holding {sky130_fd_sc_hd__buf_16 {153 482} sky130_fd_sc_hd__buf_8 {305 964}}
 
 # corners
 set slow_corner ss_100C_1v60
@@ -172,12 +193,20 @@ set sram_feed_slew 0.15
 set sram_feed_buffer sky130_fd_sc_hd__buf_16
 set setup_margin 0.05
 set hold_margin 0.1
+# Coupling doubled on a net adds about (R_driver + r L / 2) k L to its delay. With k = 0.10 fF/um, r = 0.8
+# ohm/um and a buf_4's 1.5 kohm at ss, 500 um keeps that under 0.1 ns; the setup victims of run 039 ran
+# 817 and 1180 um behind single inverters (section Crosstalk).
+set max_wire_length 500.0
+# The step link and AXI inputs' long wires run side by side and switch together, and with their couplings
+# removed the hold checks behind them lost up to 0.19 ns at ff_n40C_1v95 under switching windows (run 039).
+# Hold repair on the global routes takes their minimum input delay this much earlier, on those paths alone.
+set input_hold_margin 0.3
 
 # global route
 # The global routes' estimate of a clock net came within 1.08 times of the routed extraction for nine nets
 # in ten and 1.28 times at most (run 028), so clock nets leave this stage under 0.17 ns on it.
 set clock_route_aim 0.17
-set clock_route_rounds 3
+set clock_route_rounds 6
 set global_route_adjustments {met1 0 met2 0 met3 0 met4 0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
@@ -189,7 +218,10 @@ set antenna_rounds 3
 
 # eco: only what still fails on the extracted wires is repaired; a clock net below a slow one waits a round
 # for it, so a chain of slow nets takes a round for each
-set eco_setup_margin 0.0
+# Setup at ss on the routed layouts of one flow came out anywhere from +0.04 to +0.65 ns (run 044), so
+# the eco repairs setup up to the +0.5 ns that the releases keep, with sign-off's extraction within 50 ps
+# of this stage's own (run 012).
+set eco_setup_margin 0.55
 set eco_rounds 5
 set eco_hold_margin 0.02
 # and2_0 beside a buf_1 that the eco's repair put there broke npc.2 in run 008
