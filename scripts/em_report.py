@@ -366,6 +366,7 @@ for row in nets:
     fewest = min(net_cuts, key=lambda entry: cut_limit(*entry)) if net_cuts else None
     via = cut_limit(*fewest) if fewest else math.inf
     ratio = max(rms / wire, average / via)
+    row["limits"] = (cap, slew, wire, via)
     kind = "clock" if row["kind"] == "clock" else "data"
     text = (f"{row['net']} ({row['cell']}, {cap * 1e12:.3f} pF, {slew * 1e9:.3f} ns, {rate / 1e6:.1f} M/s): "
             f"RMS {ma(rms)} on {narrowest[0]} {narrowest[1]:.2f} um (limit {ma(wire)}), "
@@ -444,6 +445,17 @@ if len(left_out) != 1:
     fail(f"unread {args.work}/nets_left_out.tsv")
 out(f"rates: {counts['clock']} clock nets at their clocks, {counts['workload']} data nets at the workload's activity; "
     f"{left_out[0]['constant']} nets held constant by the mode and {left_out[0]['unrouted']} single-pin nets left out")
+
+# not judged: the data nets that one transition in every core_clk cycle would take over their limit
+CORE_RATE = 80e6
+faster = 0
+for ratio, row, item, peak in net_items:
+    if row["kind"] == "clock" or float(row["rate_per_s"]) >= CORE_RATE:
+        continue
+    cap, slew, wire, via = row["limits"]
+    if max(cap * volts * math.sqrt(CORE_RATE / slew) / wire, cap * volts * CORE_RATE / via) > 1.0:
+        faster += 1
+out(f"at one transition in every core_clk cycle, {faster} data nets would be over their limit (not judged)")
 out("")
 if over:
     out(f"{len(over)} items over their limit:")

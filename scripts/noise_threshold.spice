@@ -223,6 +223,24 @@ xr198_sdlclkp_2_sce_high_quiet clock_rise low high 0 0 vdd vdd o_r198_sdlclkp_2_
 br198_sdlclkp_2_sce_high d_r198_sdlclkp_2_sce_high 0 v=v(o_r198_sdlclkp_2_sce_high)-v(o_r198_sdlclkp_2_sce_high_quiet)
 
 * an output that passes half the supply, or a register output that leaves its rail by 0.1 vdd, is an upset
+xr199_o221a_1_a1_low noise_low low high low high 0 0 vdd vdd o_r199_o221a_1_a1_low sky130_fd_sc_hd__o221a_1
+xr200_o221a_1_a1_high noise_high low high low high 0 0 vdd vdd o_r200_o221a_1_a1_high sky130_fd_sc_hd__o221a_1
+xr201_o221a_2_a1_low noise_low low high low high 0 0 vdd vdd o_r201_o221a_2_a1_low sky130_fd_sc_hd__o221a_2
+xr202_o221a_2_a1_high noise_high low high low high 0 0 vdd vdd o_r202_o221a_2_a1_high sky130_fd_sc_hd__o221a_2
+xr203_o221a_4_a1_low noise_low low high low high 0 0 vdd vdd o_r203_o221a_4_a1_low sky130_fd_sc_hd__o221a_4
+xr204_o221a_4_a1_high noise_high low high low high 0 0 vdd vdd o_r204_o221a_4_a1_high sky130_fd_sc_hd__o221a_4
+xr205_dlygate4sd1_1_a_low noise_low 0 0 vdd vdd o_r205_dlygate4sd1_1_a_low sky130_fd_sc_hd__dlygate4sd1_1
+xr206_dlygate4sd1_1_a_high noise_high 0 0 vdd vdd o_r206_dlygate4sd1_1_a_high sky130_fd_sc_hd__dlygate4sd1_1
+xr207_dlygate4sd2_1_a_low noise_low 0 0 vdd vdd o_r207_dlygate4sd2_1_a_low sky130_fd_sc_hd__dlygate4sd2_1
+xr208_dlygate4sd2_1_a_high noise_high 0 0 vdd vdd o_r208_dlygate4sd2_1_a_high sky130_fd_sc_hd__dlygate4sd2_1
+xr209_clkdlybuf4s25_1_a_low noise_low 0 0 vdd vdd o_r209_clkdlybuf4s25_1_a_low sky130_fd_sc_hd__clkdlybuf4s25_1
+xr210_clkdlybuf4s25_1_a_high noise_high 0 0 vdd vdd o_r210_clkdlybuf4s25_1_a_high sky130_fd_sc_hd__clkdlybuf4s25_1
+xr211_clkdlybuf4s25_2_a_low noise_low 0 0 vdd vdd o_r211_clkdlybuf4s25_2_a_low sky130_fd_sc_hd__clkdlybuf4s25_2
+xr212_clkdlybuf4s25_2_a_high noise_high 0 0 vdd vdd o_r212_clkdlybuf4s25_2_a_high sky130_fd_sc_hd__clkdlybuf4s25_2
+xr213_clkdlybuf4s50_1_a_low noise_low 0 0 vdd vdd o_r213_clkdlybuf4s50_1_a_low sky130_fd_sc_hd__clkdlybuf4s50_1
+xr214_clkdlybuf4s50_1_a_high noise_high 0 0 vdd vdd o_r214_clkdlybuf4s50_1_a_high sky130_fd_sc_hd__clkdlybuf4s50_1
+xr215_clkdlybuf4s50_2_a_low noise_low 0 0 vdd vdd o_r215_clkdlybuf4s50_2_a_low sky130_fd_sc_hd__clkdlybuf4s50_2
+xr216_clkdlybuf4s50_2_a_high noise_high 0 0 vdd vdd o_r216_clkdlybuf4s50_2_a_high sky130_fd_sc_hd__clkdlybuf4s50_2
 @TRAN@
 .meas tran r0_buf_1_a_low when v(o_r0_buf_1_a_low)={vdd*0.5} rise=1 from=1.5n
 .meas tran r1_buf_1_a_high when v(o_r1_buf_1_a_high)={vdd*0.5} fall=1 from=1.5n
@@ -423,4 +441,22 @@ br198_sdlclkp_2_sce_high d_r198_sdlclkp_2_sce_high 0 v=v(o_r198_sdlclkp_2_sce_hi
 .meas tran r196_sdlclkp_2_clk_high when v(o_r196_sdlclkp_2_clk_high)={vdd*0.9} fall=1 from=1.5n
 .meas tran r197_sdlclkp_2_sce_low when v(o_r197_sdlclkp_2_sce_low)={vdd*0.1} rise=1 from=1.5n
 .meas tran r198_sdlclkp_2_sce_high when v(d_r198_sdlclkp_2_sce_high)={-vdd*0.1} cross=1 from=1.5n
+.meas tran r199_o221a_1_a1_low when v(o_r199_o221a_1_a1_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r200_o221a_1_a1_high when v(o_r200_o221a_1_a1_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r201_o221a_2_a1_low when v(o_r201_o221a_2_a1_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r202_o221a_2_a1_high when v(o_r202_o221a_2_a1_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r203_o221a_4_a1_low when v(o_r203_o221a_4_a1_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r204_o221a_4_a1_high when v(o_r204_o221a_4_a1_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r205_dlygate4sd1_1_a_low when v(o_r205_dlygate4sd1_1_a_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r206_dlygate4sd1_1_a_high when v(o_r206_dlygate4sd1_1_a_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r207_dlygate4sd2_1_a_low when v(o_r207_dlygate4sd2_1_a_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r208_dlygate4sd2_1_a_high when v(o_r208_dlygate4sd2_1_a_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r209_clkdlybuf4s25_1_a_low when v(o_r209_clkdlybuf4s25_1_a_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r210_clkdlybuf4s25_1_a_high when v(o_r210_clkdlybuf4s25_1_a_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r211_clkdlybuf4s25_2_a_low when v(o_r211_clkdlybuf4s25_2_a_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r212_clkdlybuf4s25_2_a_high when v(o_r212_clkdlybuf4s25_2_a_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r213_clkdlybuf4s50_1_a_low when v(o_r213_clkdlybuf4s50_1_a_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r214_clkdlybuf4s50_1_a_high when v(o_r214_clkdlybuf4s50_1_a_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r215_clkdlybuf4s50_2_a_low when v(o_r215_clkdlybuf4s50_2_a_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r216_clkdlybuf4s50_2_a_high when v(o_r216_clkdlybuf4s50_2_a_high)={vdd*0.5} fall=1 from=1.5n
 .end
