@@ -113,67 +113,6 @@ proc driven_slew {inst} {
     return $worst
 }
 
-# length of the rectilinear spanning tree of points {x y}, in database units
-proc spanning_length {points} {
-    set total 0
-    set reached [list [lindex $points 0]]
-    set rest [lrange $points 1 end]
-    set distance [lmap point $rest { expr {abs([lindex $point 0] - [lindex $points 0 0]) + abs([lindex $point 1] - [lindex $points 0 1])} }]
-    while {[llength $rest]} {
-        set best [lindex [lsort -integer -indices $distance] 0]
-        set next [lindex $rest $best]
-        incr total [lindex $distance $best]
-        set rest [lreplace $rest $best $best]
-        set distance [lreplace $distance $best $best]
-        set index 0
-        foreach point $rest {
-            set here [expr {abs([lindex $point 0] - [lindex $next 0]) + abs([lindex $point 1] - [lindex $next 1])}]
-            if {$here < [lindex $distance $index]} { lset distance $index $here }
-            incr index
-        }
-    }
-    return $total
-}
-
-proc input_capacitance {iterm} {
-    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-    if {![info exists ::input_capacitances($key)]} {
-        set pins [get_lib_pins -quiet */$key]
-        set ::input_capacitances($key) [expr {[llength $pins] ? [get_property [lindex $pins 0] capacitance] * 1000.0 : 0.0}]
-    }
-    return $::input_capacitances($key)
-}
-
-# Glitch on a net that its driver holds quiet, by the lumped model of section Glitch analysis with every
-# aggressor switching at once at the fastest edge, on the pins' spanning tree with a detour as the routed
-# length. Returns the largest excess of the peak over its bound, at either held level.
-proc glitch_excess {inst} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set net [[output_of $inst] getNet]
-    set box [[output_of $inst] getBBox]
-    set points [list [list [$box xCenter] [$box yCenter]]]
-    set far 0
-    set pins 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getBBox]
-        lappend points [list [$load xCenter] [$load yCenter]]
-        set far [expr {max($far, abs([$load xCenter] - [$box xCenter]) + abs([$load yCenter] - [$box yCenter]))}]
-        set pins [expr {$pins + [input_capacitance $iterm]}]
-    }
-    set length [expr {$::glitch_detour * [spanning_length $points] / double($dbu)}]
-    set coupled [expr {$::glitch_coupling * $length * 1e-15}]
-    set total [expr {$coupled + ($::glitch_ground * $length + $pins) * 1e-15}]
-    set edge [expr {$::glitch_edge * 1e-9}]
-    set excess -1.0
-    foreach level {low high} holding [dict get $::glitch_holding [[$inst getMaster] getName]] {
-        set ohms [expr {$holding + $::glitch_wire_resistance * $::glitch_detour * $far / double($dbu)}]
-        set peak [expr {$total > 0 ? $ohms * $coupled / $edge * (1 - exp(-$edge / ($ohms * $total))) : 0.0}]
-        set excess [expr {max($excess, $peak - [dict get $::glitch_bounds $level])}]
-    }
-    return $excess
-}
-
 proc sequential {inst} {
     if {[[$inst getMaster] isBlock]} { return 1 }
     foreach iterm [$inst getITerms] {

@@ -241,6 +241,24 @@ xr213_clkdlybuf4s50_1_a_low noise_low 0 0 vdd vdd o_r213_clkdlybuf4s50_1_a_low s
 xr214_clkdlybuf4s50_1_a_high noise_high 0 0 vdd vdd o_r214_clkdlybuf4s50_1_a_high sky130_fd_sc_hd__clkdlybuf4s50_1
 xr215_clkdlybuf4s50_2_a_low noise_low 0 0 vdd vdd o_r215_clkdlybuf4s50_2_a_low sky130_fd_sc_hd__clkdlybuf4s50_2
 xr216_clkdlybuf4s50_2_a_high noise_high 0 0 vdd vdd o_r216_clkdlybuf4s50_2_a_high sky130_fd_sc_hd__clkdlybuf4s50_2
+xr217_o221a_1_a2_low low noise_low high low high 0 0 vdd vdd o_r217_o221a_1_a2_low sky130_fd_sc_hd__o221a_1
+xr218_o221a_1_a2_high low noise_high high low high 0 0 vdd vdd o_r218_o221a_1_a2_high sky130_fd_sc_hd__o221a_1
+xr219_o221a_1_b2_low high low low noise_low high 0 0 vdd vdd o_r219_o221a_1_b2_low sky130_fd_sc_hd__o221a_1
+xr220_o221a_1_b2_high high low low noise_high high 0 0 vdd vdd o_r220_o221a_1_b2_high sky130_fd_sc_hd__o221a_1
+xr221_o221a_1_c1_low high low high low noise_low 0 0 vdd vdd o_r221_o221a_1_c1_low sky130_fd_sc_hd__o221a_1
+xr222_o221a_1_c1_high high low high low noise_high 0 0 vdd vdd o_r222_o221a_1_c1_high sky130_fd_sc_hd__o221a_1
+xr223_o221a_2_a2_low low noise_low high low high 0 0 vdd vdd o_r223_o221a_2_a2_low sky130_fd_sc_hd__o221a_2
+xr224_o221a_2_a2_high low noise_high high low high 0 0 vdd vdd o_r224_o221a_2_a2_high sky130_fd_sc_hd__o221a_2
+xr225_o221a_2_b2_low high low low noise_low high 0 0 vdd vdd o_r225_o221a_2_b2_low sky130_fd_sc_hd__o221a_2
+xr226_o221a_2_b2_high high low low noise_high high 0 0 vdd vdd o_r226_o221a_2_b2_high sky130_fd_sc_hd__o221a_2
+xr227_o221a_2_c1_low high low high low noise_low 0 0 vdd vdd o_r227_o221a_2_c1_low sky130_fd_sc_hd__o221a_2
+xr228_o221a_2_c1_high high low high low noise_high 0 0 vdd vdd o_r228_o221a_2_c1_high sky130_fd_sc_hd__o221a_2
+xr229_o221a_4_a2_low low noise_low high low high 0 0 vdd vdd o_r229_o221a_4_a2_low sky130_fd_sc_hd__o221a_4
+xr230_o221a_4_a2_high low noise_high high low high 0 0 vdd vdd o_r230_o221a_4_a2_high sky130_fd_sc_hd__o221a_4
+xr231_o221a_4_b2_low high low low noise_low high 0 0 vdd vdd o_r231_o221a_4_b2_low sky130_fd_sc_hd__o221a_4
+xr232_o221a_4_b2_high high low low noise_high high 0 0 vdd vdd o_r232_o221a_4_b2_high sky130_fd_sc_hd__o221a_4
+xr233_o221a_4_c1_low high low high low noise_low 0 0 vdd vdd o_r233_o221a_4_c1_low sky130_fd_sc_hd__o221a_4
+xr234_o221a_4_c1_high high low high low noise_high 0 0 vdd vdd o_r234_o221a_4_c1_high sky130_fd_sc_hd__o221a_4
 @TRAN@
 .meas tran r0_buf_1_a_low when v(o_r0_buf_1_a_low)={vdd*0.5} rise=1 from=1.5n
 .meas tran r1_buf_1_a_high when v(o_r1_buf_1_a_high)={vdd*0.5} fall=1 from=1.5n
@@ -459,4 +477,22 @@ xr216_clkdlybuf4s50_2_a_high noise_high 0 0 vdd vdd o_r216_clkdlybuf4s50_2_a_hig
 .meas tran r214_clkdlybuf4s50_1_a_high when v(o_r214_clkdlybuf4s50_1_a_high)={vdd*0.5} fall=1 from=1.5n
 .meas tran r215_clkdlybuf4s50_2_a_low when v(o_r215_clkdlybuf4s50_2_a_low)={vdd*0.5} rise=1 from=1.5n
 .meas tran r216_clkdlybuf4s50_2_a_high when v(o_r216_clkdlybuf4s50_2_a_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r217_o221a_1_a2_low when v(o_r217_o221a_1_a2_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r218_o221a_1_a2_high when v(o_r218_o221a_1_a2_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r219_o221a_1_b2_low when v(o_r219_o221a_1_b2_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r220_o221a_1_b2_high when v(o_r220_o221a_1_b2_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r221_o221a_1_c1_low when v(o_r221_o221a_1_c1_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r222_o221a_1_c1_high when v(o_r222_o221a_1_c1_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r223_o221a_2_a2_low when v(o_r223_o221a_2_a2_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r224_o221a_2_a2_high when v(o_r224_o221a_2_a2_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r225_o221a_2_b2_low when v(o_r225_o221a_2_b2_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r226_o221a_2_b2_high when v(o_r226_o221a_2_b2_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r227_o221a_2_c1_low when v(o_r227_o221a_2_c1_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r228_o221a_2_c1_high when v(o_r228_o221a_2_c1_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r229_o221a_4_a2_low when v(o_r229_o221a_4_a2_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r230_o221a_4_a2_high when v(o_r230_o221a_4_a2_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r231_o221a_4_b2_low when v(o_r231_o221a_4_b2_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r232_o221a_4_b2_high when v(o_r232_o221a_4_b2_high)={vdd*0.5} fall=1 from=1.5n
+.meas tran r233_o221a_4_c1_low when v(o_r233_o221a_4_c1_low)={vdd*0.5} rise=1 from=1.5n
+.meas tran r234_o221a_4_c1_high when v(o_r234_o221a_4_c1_high)={vdd*0.5} fall=1 from=1.5n
 .end
