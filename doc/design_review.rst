@@ -982,7 +982,7 @@ mutants were given a test. The fixes are release 1.6's.
        where legalization moved a reset tree cell that is marked
        do-not-touch.
      - run 039, make crosstalk
-     - open, listed in signoff/pending
+     - hold fixed in release 1.7 (row Q5), setup open (row Q10)
    * - O5
      - Twelve scan_en nets, long branches of the tree behind weak drivers,
        take glitches above the noise threshold of their receivers in func
@@ -994,7 +994,7 @@ mutants were given a test. The fixes are release 1.6's.
      - Not fixed. A buffer near the far end of the long branches and a
        stronger driver on three of them clear every case in the model.
      - run 039, make crosstalk
-     - open, listed in signoff/pending
+     - fixed in release 1.7 by a planned tree (rows Q2 to Q4)
    * - O6
      - On run 039's layout repair put an inverter pair in front of u_adc0's
        ALIGN synchronizer, and the MTBF check's search, which followed
@@ -1014,3 +1014,126 @@ mutants were given a test. The fixes are release 1.6's.
        every size of each cell family that the analysis meets.
      - run 039, make em-case, make crosstalk
      - fixed
+
+Findings of the crosstalk closure
+=================================
+
+Release 1.6 (commit 453acc1) left two crosstalk misses open (rows O4 and O5).
+The flow was changed at their causes, and each layout was judged with the
+analyses of the specification's section Reliability and signal integrity. The
+fixes are release 1.7's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - Q1
+     - The cells that the flow places by rule were only marked, so every
+       later legalisation could move them. In run 039's margin trial a
+       legalisation moved core_reset_root6, and the ECO stage stopped.
+     - serious
+     - Each such cell is fixed by the legalisation that follows its placement,
+       and the ECO stage fails where a fixed cell has moved (specification,
+       section Cells placed by rule).
+     - run 041, make finish
+     - fixed: the trial completes with no fixed cell moved
+   * - Q2
+     - The scan_en fanout limit left the layout byte-identical at 16 and 64,
+       because timing-driven placement had already buffered the port's net and
+       slew then bounded every net of the repaired tree.
+     - minor
+     - The setting is gone, and the placement stage plans the tree by rule
+       (specification, section Scan enable distribution).
+     - run 042
+     - fixed
+   * - Q3
+     - Clock gate copies placed among their registers, and the tree builder's
+       clones behind an enable buffer of their own, kept their gate's scan_en
+       leaf, up to 1.3 mm away. Repair then buffered those nets with buf_6 and
+       clkbuf_16 cells, and seven to four such nets per layout took glitches
+       over 0.45 of the supply at sdlclkp_4/SCE.
+     - serious
+     - Every gate whose leaf stands farther than 150 um takes the scan enable
+       of its nearest leaf, a leaf that the gates take over its bound is a
+       buf_16, and the tree's nets are then marked.
+     - runs 041, 043 and 044, make crosstalk
+     - fixed
+   * - Q4
+     - Planned repeaters on the straight way from the scan_en pin crossed the
+       grid and history banks. Snapped to the nearest placed cell they stood
+       at a bank's face, and their nets ran round it, up to 0.138 of the
+       supply over the model's bound.
+     - minor
+     - The repeaters follow a vertical lane clear of every macro, and the last
+       stands among its loads.
+     - run 044
+     - fixed: no planned net over the bound
+   * - Q5
+     - The first registers of the step link and AXI inputs, placed at their
+       pins on the north-west corner, took core_clk's latest sink from 3.16
+       to 3.42 ns at the tree stage and 4.3 to 4.7 ns at global route.
+     - serious
+     - Not used. The hold checks behind those inputs get a margin of 0.3 ns in
+       the repair at global route, on the input paths alone.
+     - runs 042, 043 and 045, make crosstalk
+     - fixed: no hold check fails under the windows
+   * - Q6
+     - A copy of u_adapt's low history shift gate stood at history bank 0's
+       face among registers on both sides of the bank, and its branch ran
+       round the bank: core_clk's insertion 3.542 ns and skew 0.695 ns.
+     - serious
+     - A gate's registers are split until no group's box holds a macro.
+     - run 044, make check-clock-trees
+     - fixed
+   * - Q7
+     - Setup at ss on routed layouts of one flow ranged from +0.04 to +0.65 ns,
+       so a layout could miss the +0.5 ns that releases keep.
+     - minor
+     - The ECO stage repairs setup to 0.55 ns on its own extraction
+       (specification, section Timing).
+     - runs 044 and 045
+     - fixed
+   * - Q8
+     - With buf_16 throughout, the planned scan_en tree took the placed
+       utilization to 47.18%, over the floorplan check's 46% plus 1.
+     - minor
+     - Each cell is a buf_8 wherever the glitch model and the slew aim allow.
+     - run 044, make check-floorplan
+     - fixed: 46.87%
+   * - Q9
+     - The crosstalk decks lacked dlygate4sd1_1, o221a's A1, A2, B2 and C1
+       pins, and the clkdlybuf4s cells that new layouts put on reset and clock
+       nets, and the glitch check failed on them.
+     - minor
+     - The decks measure those cells and pins.
+     - runs 041 and 044, make crosstalk
+     - fixed
+   * - Q10
+     - Setup checks at ss keep negative slack under the switching windows:
+       the AXI write data and mask paths into u_mem's banks, the read data
+       paths into u_regs and a few core_clk paths. Their paths run 20 or more
+       stages across the block, and their neighbours switch in the same
+       windows. Three fixes were tried: margins in repair between cfg_clk and
+       core_clk, a 500 um wire limit in every repair, and a 0.5 ns setup margin
+       before routing.
+     - serious
+     - Not fixed. The wire limit, the input hold margin and the ECO's setup
+       margin stay in the flow; the remaining checks need a crosstalk repair
+       on the routed layout that reads the window table.
+     - runs 041, 043 and 045, make crosstalk
+     - open, listed in signoff/pending
+   * - Q11
+     - The register file's clear ends one cfg_clk edge after the release (C4),
+       and the specification fixed no such edge, so the clock gate testbench
+       allowed the gates any edge until C4 only after the RTL was seen.
+     - minor
+     - The specification states that the register file's gates may pass C4,
+       since no write can complete before C5.
+     - make bench-gates
+     - fixed in the specification

@@ -990,6 +990,64 @@ at ss (release 1.3 +1.450 ns) and +4.905 ns at ff. Its worst removal check has
 ss, with its worst removal +0.323 ns at ff. In shift mode both resets come from
 their ports, whose hold paths are false, so no removal check is timed there.
 
+Scan enable distribution
+------------------------
+
+scan_en reaches the test enable of every scan flop and clock gate, about 5,570
+pins, through a tree that placement plans in the same way as the reset trees.
+The buffers and inverter pairs that timing-driven placement put on it are
+removed first, and the port then drives the planned tree alone. The tree is
+planned with buf_16 cells. A leaf stands among at most 24 pins of one unit within
+150 um, a region buffer drives up to 12 leaves within 300 um, and a root drives
+one or two regions within 200 um. The roots stand beside the pin on the south
+edge and reach their regions through repeaters no more than 180 um apart, the
+last of them among the regions that it drives. Where the box between a root
+and its regions holds a macro, the repeaters follow a vertical lane clear of
+every macro by 10 um, the nearest to the straight way, since a repeater's net
+that runs round a macro is far longer than the distance between its pins. A
+stem buffer beside the pin drives the roots. The cells are marked
+do-not-touch, so that no repair sizes or removes them. The tree stage gives
+every clock gate whose leaf stands farther than 150 um away, the copies that
+placement made among their registers and the clones of the tree builder with
+their enable buffer among them, the scan enable of the nearest leaf, and then
+marks the tree's nets as well.
+
+In functional mode scan_en is held at 0 and in shift mode at 1, so every net of
+the tree is quiet and its driver holds it against the glitches that its
+neighbours couple in. The lengths and the driver follow from the model of
+section Glitch analysis, in which every aggressor switches at once. Each
+planned net is judged with
+
+* the routed length taken as 1.2 times the rectilinear spanning tree of its
+  pins,
+* a coupling of 0.10 fF per um (the 90th percentile on the routed scan_en wire
+  of run 039) and a grounded wire capacitance of 0.05 fF per um,
+* a wire resistance of 0.8 ohm per um to the farthest pin,
+* every aggressor edge at 0.020 ns, the fastest seen at ff_n40C_1v95 on run 039,
+* the holding resistance of buf_16 at ff_n40C_1v95 at half the supply, 153 ohm
+  held low and 482 ohm held high, from the holding decks.
+
+A net passes when the peak stays 0.10 of the supply under the lowest threshold
+of its receivers, so at 0.35 of the supply held low and 0.45 held high (the
+scan enables of sdlclkp_4 and the scan flops, 0.45 and 0.55). Solved for a
+buf_16 driving one buf_16, the model allows about 280 um of routed wire, which
+sets the repeater spacing with room for the detour and for the nearest free
+site. A leaf of 16 scan enables allows about 470 um and a region of eight
+buffers about 680 um, since their pins' capacitance lowers the coupling share.
+buf_16 is the strongest holder of the buffers: a buf_8 holds at twice its
+resistance. A leaf over the bound is split in halves by place. A single load
+over it gets a repeater on the way, where that shortens the longer of the two
+nets, and a net over the slew aim of 0.5 ns at ss shares its loads between two
+buffers among them. A net that stays over the bound takes the clock nets'
+double spacing at global route. Every cell is then taken down to a buf_8
+where the model, with the buf_8's holding resistance (305 ohm held low and 964
+ohm held high), and the slew aim still hold, which on the release 1.7 netlist
+left 5 of the 999 cells at buf_16 and kept the placed utilization at 46.87%.
+The planned tree and the model's figure for each net are in
+reports/3_place_scan_enable.rpt. The reset trees take the same model: a leaf
+or region buffer whose net it leaves over the bound is a buf_16, and a single
+load over it gets a repeater on the way.
+
 Timing
 ======
 
@@ -1034,6 +1092,13 @@ between a launching edge of one and the next capturing edge of the other. The
 two trees share no buffer, so such paths get no common-path credit. With both
 insertions at 3.5 ns, the 5% derates take about 0.35 ns and the tree mismatch at
 most the 0.6 ns skew target, about 1 ns of the 12.5 ns.
+
+The repairs before routing hold setup 0.05 ns and hold 0.1 ns beyond the
+constraints. The routed layouts of one flow then kept anywhere from +0.04 to
++0.65 ns of setup at ss (run 044), since routing moves the multiplier paths by
+tenths of a nanosecond, so the ECO stage repairs setup up to 0.55 ns on its own
+extraction, and a release keeps at least +0.5 ns, the margin that the crosstalk
+analysis spends first.
 
 SRAM timing scale
 -----------------
@@ -1670,6 +1735,20 @@ cell count rather than with the capacitor area. Sign-off's power counts the
 decaps with every other cell at the typical corner, and reads 79.22 mW for the
 block on the release 1.5 layout (run 035).
 
+Cells placed by rule
+--------------------
+
+The flow places some cells by rule: the reset and scan enable trees, the ADC
+data lines and capture registers, the DAC lane flops and their buffers, the
+core_clk trunk, the SRAM pin pairs and clock gates, the copies of clock gates,
+and every cell that the clock repair makes or moves. Each is marked where it is
+placed, and the legalisation that follows fixes it, so that no later
+legalisation or repair moves it. A fixed cell that a rule resizes before
+detailed routing is legalised again, since its new size can overlap a fixed
+neighbour, and the clock repair may still move the cells that it placed itself
+until then. On the routed layout a fixed cell keeps its size and place, and the
+ECO stage fails where one has moved.
+
 Clock trees
 ===========
 
@@ -1763,9 +1842,18 @@ net. On the release 1.3 layout such nets came up to 1.30 times the global
 routes' estimate of their slew once routed, and the placement estimate read up
 to 1.76 times low on nets over 400 um, against 1.10 times at most for the nets
 with the rule (run 028). Nets that reach registers, the gates' outputs among
-them, keep the default rule for pin access. After the second global route up
-to three rounds mend every clock net over 0.17 ns on the routes' estimate,
-legalize and route again the nets that they changed.
+them, keep the default rule for pin access. A trial gave the rule to every leaf
+whose pins span more than 150 um (half the perimeter of their box), 237 of 718
+leaves in place of 114. The leaves' coupling share at ss fell from 0.370 to
+0.332, and the checks under the switching windows whose chief victim is a leaf
+from 87 to 6. But core_clk's insertion rose from 3.184 to 3.328 ns and its skew
+from 0.312 to 0.495 ns, with no overflow either way, and the checks under the
+windows went from 203 to 259, since those with data victims (64 against 154)
+vary more from layout to layout than the rule removes (run 043). The rule
+spends 0.18 ns of a skew margin that another layout of the same flow left at
+0.06 ns, so leaves keep the default rule. After the second global route up to six
+rounds mend every clock net over 0.17 ns on the routes' estimate, legalize and
+route again the nets that they changed.
 
 A clock gate drives a single inverter, which the tree then fans out to all of
 the gate's registers. A gate of more than 64 registers gets a copy for each
@@ -3506,6 +3594,34 @@ release 1.6.
 On the release 1.5 layout (run 038) the same analysis left 126 checks under the
 windows, 68 of them setup checks down to -0.586 ns (cfg_clk to core_clk, 38
 checks), which the placement of run 039 does not repeat.
+
+Repair rules
+~~~~~~~~~~~~
+
+Coupling doubled on a net adds about (R_d + r L / 2) k L to its delay, where
+R_d is its driver's output resistance, r and k the wire's resistance and
+coupling per um, and L its length. With k = 0.10 fF per um (the 90th
+percentile on run 039's routed scan_en wire, which runs through the same
+channels as the data), r = 0.8 ohm per um and 1.5 kohm for a buf_4 at
+ss_100C_1v60, a net of 500 um gains about 0.09 ns. Every repair (the tree
+stage, global route and the ECO) therefore buffers a net whose wire is longer
+than 500 um. The setup victims of run 039 were longer nets behind small
+drivers. net8362 ran 817 um (477 um on met4, 226 um on met2) from an inv_6 in
+the centre gap of the tap and history row to a single clkbuf_2 700 um north.
+net4431 ran 1,180 um (710 um on met3, 424 um on met4) from an inv_8 along the
+south face of that row to four loads 700 um apart. The shot bus victim net6647
+ran 272 um behind a clkinv_2 that an earlier repair had put in the path.
+
+The step link and AXI inputs may change at any moment within their budgets, so
+no window separates their neighbouring wires, and their couplings removed took
+up to 0.19 ns from the hold checks behind them at ff_n40C_1v95 on run 039
+(u_step_in/step_x[3], +0.116 ns grounded and -0.076 ns under the windows).
+Hold repair at global route therefore takes those inputs' minimum delay 0.3 ns
+earlier, on the input paths alone, and the ECO repairs hold to the constraints
+as they stand. Placing the inputs' first registers at their pins would shorten
+the wires instead, but those pins stand at the block's north-west corner, and
+the clock tree that reached the registers there came 0.3 to 1.4 ns later
+(run 042).
 
 Glitch analysis
 ~~~~~~~~~~~~~~~
