@@ -1046,7 +1046,9 @@ left 5 of the 999 cells at buf_16 and kept the placed utilization at 46.87%.
 The planned tree and the model's figure for each net are in
 reports/3_place_scan_enable.rpt. The reset trees take the same model: a leaf
 or region buffer whose net it leaves over the bound is a buf_16, and a single
-load over it gets a repeater on the way.
+load over it gets a repeater on the way. The DAC dividers' branch keeps its
+cells, since its recovery check has half a cycle: with a repeater for the bound
+on its root it fell from +3.397 to +2.711 ns at ss (run 044).
 
 Timing
 ======

@@ -368,6 +368,7 @@ proc plan_reset_branch {label source loads stem} {
             lappend regions $region
             lappend kind_regions $region
             lappend cells $name
+            if {$kind eq "own"} { lappend ::own_branch_cells $name }
         }
         foreach group [split_by_place $kind_regions $::tree(root_fanout) $::tree(root_span)] {
             set name ${label}root[llength $roots]
@@ -377,11 +378,14 @@ proc plan_reset_branch {label source loads stem} {
             $root setLocation {*}$origin
             lappend roots $root
             lappend cells $name
+            if {$kind eq "own"} { lappend ::own_branch_cells $name }
         }
         if {$kind eq "own"} { set own_roots [llength $roots] }
     }
     foreach root $roots {
-        set cells [concat $cells [reset_repeaters $root $::tree(root)]]
+        set repeaters [reset_repeaters $root $::tree(root)]
+        set cells [concat $cells $repeaters]
+        if {[$root getName] in $::own_branch_cells} { set ::own_branch_cells [concat $::own_branch_cells $repeaters] }
     }
 
     # A logic cell drives its roots through a stem beside it, since a mux2i_4 read 0.75 ns into four roots.
@@ -544,15 +548,18 @@ proc plan_reset_tree {synchronizer} {
         if {!$resized} break
     }
     # A buffer whose net the glitch model leaves over its bound holds it as a buf_16, and a repeater's net
-    # that stays over it is split.
+    # that stays over it is split. The falling-edge units' branch has half a cycle of recovery and keeps
+    # its cells (run 044).
     set held 0
     foreach inst $insts {
+        if {[$inst getName] in $::own_branch_cells || [string match *_dac?_leaf* [$inst getName]]} continue
         if {![dict exists $::glitch_holding [[$inst getMaster] getName]] || [glitch_excess $inst] <= 0} continue
         $inst swapMaster [[ord::get_db] findMaster $::reset_root_cell]
         incr held
     }
-    set split [split_over_bound [lmap inst $insts { if {[[$inst getMaster] getName] eq $::reset_root_cell} { set inst } else continue }] \
-        $::reset_root_cell $::reset_slew_aim]
+    set split [split_over_bound [lmap inst $insts {
+        if {[[$inst getMaster] getName] eq $::reset_root_cell && [$inst getName] ni $::own_branch_cells} { set inst } else continue
+    }] $::reset_root_cell $::reset_slew_aim]
     set insts [concat $insts $split]
     estimate_parasitics -placement
     set worst 0.0
@@ -590,6 +597,7 @@ proc plan_reset_tree {synchronizer} {
 # estimate from the stage's own values.
 set_extraction_rules_file $rc_rules_slow
 set reset_cells {}
+set own_branch_cells {}
 set reset_cell_points [cell_points]
 array set tree [list buffer $reset_buffer_cell root $reset_root_cell leaf_fanout $reset_leaf_fanout leaf_span $reset_leaf_span \
     leaf_least $reset_leaf_least region_fanout $reset_region_fanout region_span $reset_region_span root_fanout $reset_root_fanout \
