@@ -12,7 +12,7 @@ syrma_dpd,bench_step_interval_cycles,8
 syrma_dpd,cell_area_um2,436948
 syrma_dpd,core_area_um2,4.0194e+06
 syrma_dpd,die_area_um2,4.10661e+06
-syrma_dpd,excepted_endpoints,5992
+syrma_dpd,excepted_endpoints,5952
 syrma_dpd,exceptions,11
 syrma_dpd,hold_slack_ns,0.094324
 syrma_dpd,max_delays_ns,52.5
