@@ -1082,7 +1082,7 @@ fixes are release 1.7's.
      - Not used. The hold checks behind those inputs get a margin of 0.3 ns in
        the repair at global route, on the input paths alone.
      - runs 042, 043 and 045, make crosstalk
-     - fixed: no hold check fails under the windows
+     - fixed: every hold check behind the inputs passes under the windows
    * - Q6
      - A copy of u_adapt's low history shift gate stood at history bank 0's
        face among registers on both sides of the bank, and its branch ran
@@ -1115,13 +1115,14 @@ fixes are release 1.7's.
      - runs 041 and 044, make crosstalk
      - fixed
    * - Q10
-     - Setup checks at ss keep negative slack under the switching windows:
-       the AXI write data and mask paths into u_mem's banks, the read data
-       paths into u_regs and a few core_clk paths. Their paths run 20 or more
-       stages across the block, and their neighbours switch in the same
-       windows. Three fixes were tried: margins in repair between cfg_clk and
-       core_clk, a 500 um wire limit in every repair, and a 0.5 ns setup margin
-       before routing.
+     - 105 setup checks at ss keep negative slack under the switching
+       windows on the release layout, worst -1.642 ns: the multiplier and
+       monomial paths of u_poly, the AXI write data paths into u_mem's banks
+       and the read data paths into u_regs. Their paths run many stages, and
+       their neighbours switch in the same windows. Two hold checks on scan
+       data paths of u_mem's read capture keep -0.020 ns at ff. Three fixes
+       were tried: margins in repair between cfg_clk and core_clk, a 500 um
+       wire limit in every repair, and a 0.5 ns setup margin before routing.
      - serious
      - Not fixed. The wire limit, the input hold margin and the ECO's setup
        margin stay in the flow; the remaining checks need a crosstalk repair

@@ -11,12 +11,15 @@ This document gives what the chip team needs to place, supply, time and test
 the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
-Layout figures are from the final layout of release 1.6 (run 039, which run
-040 rebuilt at the release commit), whose records are in runs/. Figures of the
-views and the chip trial come from ``make views`` on that layout (run 040), and
-the comparison with release 1.4's views from run 036. The whole sign-off of
-run 040 ended SIGNOFF PASS, and every check of the project passed but the
-crosstalk analysis, whose misses are listed (section Listed misses).
+Layout figures are from the final layout of release 1.7 (run 045, a clean
+checkout whose build inputs are the release's) where they name run 045, and
+from release 1.6's layout (run 039) where they name that run and were not
+measured again. Figures of the views and the chip trial come from ``make
+views`` on run 045's layout, and the comparison with release 1.4's views from
+run 036. The whole sign-off of run 045 passed every check but its record of
+the exceptions' reach, which was renewed on that layout, and every check of the
+project passed but the crosstalk analysis, whose misses are listed (section
+Listed misses).
 
 Outline and pins
 ================
@@ -207,7 +210,7 @@ tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to tha
 of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
 the crossings to its cells, and the chip grid must keep its own drop to the
 crossings within the other 1.5%. The locked limits hold the block to its
-1.5% on each rail. The whole sign-off of run 039 measured 79.28 mW at the
+1.5% on each rail. The whole sign-off of run 045 measured 78.85 mW at the
 testbench workload, 46.6 mW of it in the SRAMs (40.0 mW of that the limits'
 allowance). Fed at the crossings alone, it gave a static drop of 0.49% (8.9 mV)
 on vccd1, worst at u_tap_bank1/u_macro, and 0.50% (8.9 mV) on vssd1, worst at
@@ -397,9 +400,9 @@ and frame must lie within 0.5 ns of one another at both corners. The table of
 each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
 (dac_skew.txt). It gives two figures for each lane, the spread among early and
 among late arrivals, and the latest arrival of one pin against the earliest of
-another with the shared clock path credited. On run 039 the widest lane
-reads 0.239 ns (dac2) and 0.347 ns at ss_100C_1v60 and 0.087 and 0.122 ns
-(dac2) at ff_n40C_1v95.
+another with the shared clock path credited. On run 045 the widest lane
+reads 0.197 ns and 0.306 ns (dac2) at ss_100C_1v60 and 0.078 and 0.113 ns
+(dac3) at ff_n40C_1v95.
 
 core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
 core_clk period from the pin and have no hold check. test_mode and scan_en
@@ -747,6 +750,13 @@ supply for glitches of 0.05 to 0.5 ns (the lowest of their families in the
 specification's table), and a glitch on
 scan_en or a reset pin reaches register and clock gate pins inside the block,
 so the chip must keep its wires to these pins below that with its own margin.
+Inside the block scan_en enters a stem buffer beside its pin and reaches its
+pins through a planned tree whose nets keep 0.10 of the supply under their
+receivers' thresholds in the block's model (Syrma-DPD specification, section
+Scan enable distribution), so the pin's own wire is the chip's share. The hold
+repair of the step link and AXI inputs keeps 0.3 ns beyond their minimum input
+delay of 0 ns against the coupling of their own long wires inside the block,
+and asks nothing more of the chip.
 
 The synchronizers' MTBF (Syrma-DPD specification, section Synchronizer MTBF)
 assumes each reset pin changes at most twice a second and each ADC lane's
@@ -773,20 +783,19 @@ Not checked by the block
 Listed misses
 =============
 
-signoff/pending lists the two misses of the project's crosstalk analysis, and tb/
-holds no pending list. Under switching windows 52 timing checks keep negative
-slack with the couplings doubled late and removed early: five setup checks at
-ss_100C_1v60, worst -0.701 ns into u_regs' read data, and hold on the registers
-behind the AXI write data and step link inputs, worst -0.076 ns at
-ff_n40C_1v95. Twelve scan_en nets take glitches above their receivers'
-thresholds, worst 0.650 of the supply against 0.450 at ff_n40C_1v95. Both stay
-inside the block, and neither sets a rule at its pins (section Signal
-integrity at the pins).
+signoff/pending lists the one miss of the project's crosstalk analysis, and tb/
+holds no pending list. Under switching windows 107 timing checks keep negative
+slack with the couplings doubled late and removed early (run 045): 105 setup
+checks at ss_100C_1v60, worst -1.642 ns into u_regs' read data, on long
+multiplier, AXI write and read data paths, and two hold checks on scan data
+paths of u_mem's read capture, worst -0.020 ns at ff_n40C_1v95. Every clock,
+reset and scan_en net clears its receivers' thresholds. The miss stays inside
+the block and sets no rule at its pins (section Signal integrity at the pins).
 
-On the layout of run 039 none of the 7,710 clock pins is over the constraints'
+On the layout of run 045 none of the 7,651 clock pins is over the constraints'
 0.2 ns clock-path limit at any corner in either mode, and the worst pin reads
-0.179 ns at ss_100C_1v60, 0.106 ns at tt_025C_1v80 and 0.079 ns at
-ff_n40C_1v95. The core_clk trunk is held to 0.18 ns and reads 0.147 ns at
+0.176 ns at ss_100C_1v60, 0.108 ns at tt_025C_1v80 and 0.082 ns at
+ff_n40C_1v95. The core_clk trunk is held to 0.18 ns and reads 0.144 ns at
 most. Runs 014 to 016,
 019 and 028 record the changes to the clock gates and clock nets that hold it,
 and run 032 shows the flow holding it on two neighbouring placements as well.

@@ -1043,6 +1043,8 @@ double spacing at global route. Every cell is then taken down to a buf_8
 where the model, with the buf_8's holding resistance (305 ohm held low and 964
 ohm held high), and the slew aim still hold, which on the release 1.7 netlist
 left 5 of the 999 cells at buf_16 and kept the placed utilization at 46.87%.
+The leaves that the tree stage gives further clock gates are judged again, and
+on the release layout 19 of the 998 cells that remain after it are buf_16.
 The planned tree and the model's figure for each net are in
 reports/3_place_scan_enable.rpt. The reset trees take the same model: a leaf
 or region buffer whose net it leaves over the bound is a buf_16, and a single
@@ -2798,6 +2800,59 @@ placement that follows from them. It draws 79.28 mW on the same workload.
      - 79.28
      - +0.06
 
+Release 1.7
+-----------
+
+The release 1.7 layout (run 045) differs from release 1.6's in its planned
+scan_en tree, the wire limit, hold and setup repairs of section Crosstalk,
+Repair rules, and the placement that follows from them. It draws 78.85 mW on
+the same workload.
+
+.. list-table:: Power by kind, release 1.6 and release 1.7 (mW, make power-table)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Release 1.6
+     - Release 1.7
+     - Change
+   * - SRAM clocks
+     - 6.57
+     - 6.57
+     - 0.00
+   * - clock trees
+     - 8.56
+     - 8.30
+     - -0.26
+   * - clock gates
+     - 1.06
+     - 0.97
+     - -0.09
+   * - flops
+     - 7.86
+     - 7.86
+     - 0.00
+   * - buffers
+     - 4.20
+     - 4.17
+     - -0.03
+   * - logic
+     - 4.99
+     - 4.71
+     - -0.28
+   * - shot bus
+     - 6.05
+     - 6.28
+     - +0.23
+   * - limits' SRAM allowance
+     - 40.00
+     - 40.00
+     -
+   * - total
+     - 79.28
+     - 78.85
+     - -0.43
+
 Reliability and signal integrity
 ================================
 
@@ -3008,9 +3063,12 @@ the largest capacitance, the 100 C factor, the SRAM allowance scaled with the
 supply). At the typical corner and sign-off's power the check's IR solver gave
 the largest vccd1 via current 2% below the figure of sign-off's own IR check on
 the same layout (0.925 mA against 0.942 mA). Data nets are taken at their rates
-in the workload. At one transition in every core_clk cycle, 43 high-fanout data
-nets of run 038 would be over, so a workload that toggles data far faster than
-the sustained one is not covered. Each net's whole current is held against its
+in the workload. The report also counts, without judging, the data nets that
+one transition in every core_clk cycle (80 million a second, the most that a
+data net can make) would take over their limit: none on run 045's layout,
+whose worst data net reaches 0.62 of its limit at that rate. Release 1.6's
+documents gave 43 nets of run 038 by a count that no script kept, so the two
+figures are not from one method. Each net's whole current is held against its
 narrowest wire and fewest cuts anywhere on it, which overstates the current in
 the branches.
 
@@ -3483,13 +3541,13 @@ it moved by exactly that net's overlapping coupling, within 0.02 fF and 0.1%.
 Results
 ~~~~~~~
 
-On run 039, 811 checks fail the bound: 43 setup checks at ss_100C_1v60 and
-768 hold checks at every corner, in both modes. Under the windows 52 of them
-keep negative slack, in the groups below. Every other group, the four dacN_clk
+On run 045, the release 1.7 layout, 466 checks fail the bound: 296 on the
+late side and 170 on the early side. Under the windows 107 of them keep
+negative slack, in the groups below. Every other group, the four dacN_clk
 output holds included, passes under the windows, and recovery and removal keep
 positive slack under the bound in every mode and at every corner.
 
-.. list-table:: Groups that keep negative slack under the windows, run 039 (make crosstalk)
+.. list-table:: Groups that keep negative slack under the windows, run 045 (make crosstalk)
    :header-rows: 1
    :widths: 18 10 18 10 10 10 12 12
 
@@ -3503,99 +3561,47 @@ positive slack under the bound in every mode and at every corner.
      - Under the windows
    * - func ss_100C_1v60
      - setup
-     - cfg_clk to core_clk
-     - +1.564
-     - -0.565
-     - -0.031
-     - 23
-     - 3
-   * - func ss_100C_1v60
-     - setup
-     - core_clk to cfg_clk
-     - +1.733
-     - -1.179
-     - -0.701
-     - 4
-     - 1
+     - cfg_clk to cfg_clk
+     - +1.150
+     - -2.098
+     - -1.642
+     - 19
+     - 16
    * - func ss_100C_1v60
      - setup
      - core_clk to core_clk
-     - +0.965
-     - -0.619
-     - -0.104
-     - 16
-     - 1
-   * - func ss_100C_1v60
-     - hold
-     - core_clk to core_clk
-     - +0.433
-     - -0.255
-     - -0.046
-     - 16
-     - 2
-   * - func tt_025C_1v80
-     - hold
-     - cfg_clk to cfg_clk
-     - +0.205
-     - -0.228
-     - -0.065
-     - 81
-     - 14
-   * - func tt_025C_1v80
-     - hold
-     - core_clk to core_clk
-     - +0.212
-     - -0.204
-     - -0.062
-     - 50
-     - 3
-   * - func ff_n40C_1v95
-     - hold
-     - cfg_clk to cfg_clk
-     - +0.108
-     - -0.162
-     - -0.048
-     - 100
-     - 17
+     - +0.724
+     - -1.359
+     - -0.788
+     - 276
+     - 89
    * - func ff_n40C_1v95
      - hold
      - core_clk to core_clk
-     - +0.103
-     - -0.184
-     - -0.076
-     - 79
-     - 7
-   * - shift ff_n40C_1v95
-     - hold
-     - cfg_clk to cfg_clk
-     - +0.108
-     - -0.162
-     - -0.014
-     - 100
-     - 2
-   * - shift ff_n40C_1v95
-     - hold
-     - core_clk to core_clk
-     - +0.103
-     - -0.184
-     - -0.030
-     - 79
+     - +0.098
+     - -0.126
+     - -0.020
+     - 54
      - 2
 
-The setup failures are one path into u_regs' read data (victim net8362, 110 fF
-coupled), three paths from the AXI write side into u_mem's bank load gates
-(victim net4431, 85 fF coupled) and one shot bus path. The hold failures
-start at the AXI write data and step link inputs, whose input buffers drive
-long nets that run side by side and couple to each other by 10 to 37 fF. Their
-windows overlap, since every such input may change at any time within its
-budget, so no window separates them. These 52 checks are listed in
-signoff/pending. The fixes at their cause, spacing on the named victims and
-a hold margin in repair behind the AXI and step link inputs, are not in
-release 1.6.
+The setup failures end at the multiplier and monomial registers of u_poly
+(62), the SRAM write data of u_mem's banks (18), u_regs' read data (16), whose
+paths run from the ARVALID input and the memory windows' read mux across the
+block, the shot bus's first stage (5), and u_step_in and u_adapt (2 each). Every
+one runs many stages, and the neighbours of its nets switch in the same
+windows. The two hold failures
+are the scan data inputs of u_mem's read capture registers, whose scan paths
+from the neighbouring flop have 0.10 ns at ff. The checks behind the step link
+and AXI inputs, 47 of run 039's 52, pass under the windows with the hold
+margin of the repair rules below. The remaining checks are listed in
+signoff/pending. The wire limit and the repair margins of the rules below did
+not close them, and their count moved from 85 to 277 between layouts of one
+flow (runs 043 and 044), so the remaining fix is a crosstalk repair on the
+routed layout that reads the window table.
 
-On the release 1.5 layout (run 038) the same analysis left 126 checks under the
-windows, 68 of them setup checks down to -0.586 ns (cfg_clk to core_clk, 38
-checks), which the placement of run 039 does not repeat.
+On release 1.6's layout (run 039) the same analysis left 52 checks under the
+windows: five setup checks down to -0.701 ns and 47 hold checks behind the
+AXI write data and step link inputs down to -0.076 ns at ff_n40C_1v95.
 
 Repair rules
 ~~~~~~~~~~~~
@@ -3910,7 +3916,7 @@ A value of 1.00 means that no pulse upset the pin, and a dash marks a level or
 width that the deck does not pulse.
 
 
-.. list-table:: Glitch analysis on run 039
+.. list-table:: Glitch analysis on run 045 (release 1.7) and run 039 (release 1.6)
    :header-rows: 1
    :widths: 12 10 12 20 46
 
@@ -3920,34 +3926,38 @@ width that the deck does not pulse.
      - Failing cases of corner and quiet level
      - Least margin
    * - clock
-     - 1,120
+     - 1,091
      - 0
-     - 0 of 6,696
-     -
+     - 0 of 6,522
+     - 0.169 of the supply (clknet_5_4_0_core_clock_center, 0.257 against 0.426 at clkinv_8/A, ff_n40C_1v95)
    * - reset
-     - 282
+     - 318
      - 0
-     - 0 of 1,692
-     -
+     - 0 of 1,908
+     - 0.072 (core_reset_poly_leaf0_out, 0.328 against 0.400 at sdfrtp_1/RESET_B, ff_n40C_1v95)
    * - scan_en
+     - 999
+     - 0
+     - 0 of 5,994
+     - 0.062 (scan_enable_fir_leaf23_out, 0.388 against 0.450 at sdfxtp_2/SCE, ff_n40C_1v95)
+   * - scan_en, run 039
      - 443
      - 12
      - 44 of 2,658
      - net9014, 0.650 of the supply at 0.129 ns against 0.450 (sdlclkp_4/SCE, ff_n40C_1v95)
 
 On the clock nets the glitches are short (0.03 to 0.12 ns), and the clock pins
-need close to the full supply at that width. Every failing scan_en net holds
-low (functional mode) and feeds scan enables of clock gates and registers,
-whose width-independent threshold is 0.45 of the supply at ff_n40C_1v95, or
-the inputs of the tree's own buffers. On most of them the wire resistance to
-the farthest receiver (330 to 955 ohm) is larger than the driver's holding
-resistance, and 45 to 156 fF of coupling is spread over many neighbours. The
-report gives, for each net, its cause and the change that the model shows to
-clear it: a buffer near the far end of the long branches, and a driver of
-twice the strength on three. The scan_en tree is built by repair for slew,
-capacitance and fanout alone, and a fanout limit of 16 in place of 64 left the
-placement unchanged, so the split needs a rule of its own. The 12 nets are
-listed in signoff/pending, and the fix is not in release 1.6.
+need close to the full supply at that width. On run 039 every failing scan_en
+net held low and fed scan enables of clock gates and registers, whose
+width-independent threshold is 0.45 of the supply at ff_n40C_1v95. They were
+long branches of a tree that repair had built for slew, capacitance and fanout,
+with 330 to 955 ohm of wire to the farthest receiver and 45 to 156 fF of
+coupling. The planned tree of release 1.7 (section Scan enable distribution)
+clears every receiver. Its least margin in the analysis, 0.062 of the supply,
+is under the 0.10 that the tree's model keeps, since scan_enable_fir_leaf23
+took clock gates from far away after the model had sized it and its routed wire
+came to 525 ohm against the model's estimate. The tree stage then held that
+leaf as a buf_16. The analysis, not the model, is the check.
 
 Clock net coupling
 ~~~~~~~~~~~~~~~~~~
@@ -3956,7 +3966,7 @@ Clock nets above the leaves carry the tree builder's non-default rule, with
 double spacing on met3 and met4 (section Clock trees). The share of coupling
 in each level's total capacitance shows what the rule saves.
 
-.. list-table:: Coupling share of clock nets on run 039
+.. list-table:: Coupling share of clock nets on run 045 (release 1.7)
    :header-rows: 1
 
    * - Level
@@ -3966,23 +3976,23 @@ in each level's total capacitance shows what the rule saves.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - root and trunk
-     - 17
      - 16
-     - 0.298
-     - 0.330
-     - 0.343
+     - 15
+     - 0.266
+     - 0.297
+     - 0.309
    * - upper levels
-     - 381
-     - 377
-     - 0.316
-     - 0.353
-     - 0.366
+     - 400
+     - 396
+     - 0.309
+     - 0.345
+     - 0.355
    * - leaves
-     - 722
-     - 116
-     - 0.371
-     - 0.411
-     - 0.422
+     - 675
+     - 106
+     - 0.368
+     - 0.407
+     - 0.420
 
 The root and trunk are the nets from each clock's source down to the first net
 that branches, the leaves are the nets that reach a register, latch or macro

@@ -380,3 +380,48 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,948,094 (cells 422,394 and macros)
+   * - 041_fixed_placement_margin_trial
+     - 6c0f8f6 with the fixed placement and the trial's margins, uncommitted
+     - final layout, sign-off slack, electrical and clocks, crosstalk
+     - +0.477
+     - 0.000
+     - +0.096
+     - 0
+     - 0
+     - not measured
+   * - 042_scan_enable_tree_port_registers
+     - 6c0f8f6 with the planned scan_en tree and port registers, uncommitted
+     - global route (four layouts), core_clk's latest sink 4.32 to 4.70 ns
+     - 0.000 (flow estimate)
+     - 0.000
+     - -0.186 to -0.314 (flow estimate)
+     - 0
+     - not run
+     - not measured
+   * - 043_crosstalk_repair_rules
+     - 6c0f8f6 with the repair rules, uncommitted (layouts A to D)
+     - final layouts, sign-off slack, electrical and clocks, crosstalk
+     - +0.111 to +0.569
+     - 0.000
+     - +0.086 to +0.105
+     - 0
+     - 0
+     - not measured
+   * - 044_release_candidate
+     - 38eb2dc with the candidate flows, uncommitted; the last is 3017fee
+     - final layouts (seven), sign-off slack, electrical and clocks, crosstalk, the record's figures
+     - +0.038 to +0.685
+     - 0.000
+     - +0.078 to +0.141
+     - 0
+     - 0
+     - 1,959,753 (cells 434,053 and macros), the last layout
+   * - 045_release_1_7
+     - f706ce4 (record renewed in 1ddf18f, decks and signoff/pending in 6cc2065)
+     - whole sign-off (SIGNOFF FAIL on the exceptions' record, renewed), every project check but the listed crosstalk miss, views and chip trial, release bars
+     - +0.656
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 1,956,762 (cells 431,062 and macros)
