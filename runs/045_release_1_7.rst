@@ -4,8 +4,8 @@
 
 A clean clone of f706ce4 ran ``make signoff``, ``make views`` and ``signoff run
 signoff/syrma_dpd.toml --release``. The commits after f706ce4 up to the
-release commit change documents, the tool notes, the sign-off record, the
-crosstalk decks and signoff/pending, none of which the flow reads.
+release commit, 9de2aed, change documents, the tool notes, the sign-off
+record, the crosstalk decks and signoff/pending, none of which the flow reads.
 
 Sign-off
 --------
