@@ -974,3 +974,56 @@ proc port_registers {port} {
     }
     return $found
 }
+
+# shot pipe stages
+# Placement had put both stages of every bit beside the east pins (release 1.7), so that each shot_in
+# bit crossed the block through a chain of repair inverters into its first stage, at the end of its
+# port budget. The first stage of bit n stands beside shot_in[n] and the second beside shot_out[n], in
+# two columns at the core's edge, and the wire between them has the whole period.
+proc shot_stage_flops {} {
+    set block [ord::get_db_block]
+    set stages {}
+    set inputs 0
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        if {![regexp {^shot_(in|out)\[(\d+)\]$} $port -> side bit]} continue
+        if {$side eq "in"} { incr inputs }
+        if {$side eq "in"} {
+            set flops [port_registers $port]
+        } else {
+            set flops {}
+            set net [$bterm getNet]
+            while {$net ne "NULL"} {
+                set inst NULL
+                foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set inst [$iterm getInst] } }
+                if {$inst eq "NULL"} break
+                if {[$inst findITerm Q] ne "NULL"} { set flops [list $inst]; break }
+                if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} break
+                set net [[$inst findITerm A] getNet]
+            }
+        }
+        if {[llength $flops] != 1} { fail "$port reaches [llength $flops] shot pipe flops" }
+        lappend stages [list [lindex $flops 0] $bterm $side $bit]
+    }
+    if {!$inputs || [llength $stages] != 2 * $inputs} { fail "shot pipe flops found for [llength $stages] pins" }
+    return $stages
+}
+proc place_shot_stages {{mark 0}} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach entry [shot_stage_flops] {
+        lassign $entry flop bterm side bit
+        set width [[$flop getMaster] getWidth]
+        set column [expr {$bit % 2}]
+        set y [expr {[[$bterm getBBox] yCenter] - $row_height / 2}]
+        if {$side eq "in"} {
+            set x [expr {[$core xMin] + $column * $width}]
+        } else {
+            set x [expr {[$core xMax] - (1 + $column) * $width}]
+        }
+        $flop setPlacementStatus PLACED
+        $flop setLocation $x $y
+        if {$mark} { mark_rule_placed $flop }
+    }
+}

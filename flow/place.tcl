@@ -36,6 +36,8 @@ foreach lane {0 1} {
     }
 }
 
+place_shot_stages 1
+
 # dac lane flops
 # The clock tree stage places each lane's divider, data and frame flops together at the lane's pins.
 # They are moved there now, so that the reset trees and the repairs below see them where they will stand.

@@ -8,6 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set adc_lanes [adc_lane_region]
 global_placement -density $placement_density
 odb::dbRegion_destroy $adc_lanes
+place_shot_stages
 
 proc driver_of {net} {
     foreach bterm [$net getBTerms] {
