@@ -191,6 +191,22 @@ proc remove_unloaded {net} {
     }
 }
 
+# Registers that capture SRAM read data sit on the latest clock branches, and scan data from a flop on an
+# earlier branch reached them with 0.10 ns of hold at ff_n40C_1v95 and lost it under switching windows
+# (run 045). A delay cell stands on each scan link that enters such a register from any other flop, on the
+# scan path alone.
+proc sram_capture {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+set scan_hold_master [$db findMaster $scan_hold_cell]
+if {$scan_hold_master eq "NULL"} { fail "no cell $scan_hold_cell" }
+set scan_holds 0
+
 # stitching
 set scan_out_master [$db findMaster $scan_out_buffer_cell]
 set report [open $report_dir/2_stitch.rpt w]
@@ -206,11 +222,23 @@ foreach chain $ordered {
         set net [odb::dbNet_create $block "scan_in\[$index\]"]
         $port connect $net
     }
+    set previous ""
     foreach inst $order {
         set scan_data [$inst findITerm SCD]
         $scan_data disconnect
+        if {$previous ne "" && [sram_capture $inst] && ![sram_capture $previous]} {
+            set delay [odb::dbInst_create $block $scan_hold_master "scan_hold_$scan_holds"]
+            lassign [$inst getLocation] x y
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            [$delay findITerm A] connect $net
+            set net [odb::dbNet_create $block "scan_hold_$scan_holds"]
+            [$delay findITerm X] connect $net
+            incr scan_holds
+        }
         $scan_data connect $net
         set net [output_net $inst]
+        set previous $inst
     }
 
     set port [$block findBTerm "scan_out\[$index\]"]
@@ -229,6 +257,7 @@ foreach chain $ordered {
         [[lindex $order 0] getName] [[lindex $order end] getName]]
     incr index
 }
+puts $report "scan links into SRAM capture registers from other flops, behind a delay cell: $scan_holds"
 close $report
 
 # the tie that held scan data until now

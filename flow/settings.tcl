@@ -77,6 +77,7 @@ set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk cfg_clk adc0
 set sync_first_stage_pattern {(_sync|_reset)\\?/stage1_q}
 set scan_band_height 20.0
 set scan_out_buffer_cell sky130_fd_sc_hd__buf_2
+set scan_hold_cell sky130_fd_sc_hd__dlygate4sd1_1
 
 # placement
 # A neighbouring layout of the robustness test takes its density from the environment.
