@@ -220,6 +220,8 @@ CTS_KEY          := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.t
 GLOBAL_ROUTE_KEY := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/global_route.tcl $(SDC_FILES))
 ROUTE_KEY        := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/route.tcl $(SDC_FILES))
 ECO_KEY          := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/eco.tcl $(SDC_FILES))
+CROSSTALK_REPAIR_KEY := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/crosstalk_repair.tcl \
+    scripts/crosstalk_timing.tcl scripts/crosstalk_windows.py $(SDC_FILES))
 FINISH_KEY       := $(call hash,flow/settings.tcl flow/common.tcl flow/corners.tcl flow/finish.tcl $(SDC_FILES))
 GDS_KEY          := $(call hash,flow/stream_gds.py)
 
@@ -229,7 +231,7 @@ LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 GDS       := $(DB)/$(DESIGN).gds
 IMAGE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
 
-.PHONY: cts global_route route eco finish gds images
+.PHONY: cts global_route route eco crosstalk-repair finish gds images
 
 cts: $(DB)/4_cts.odb
 
@@ -256,9 +258,19 @@ $(DB)/7_eco.odb: $(KEYS)/eco.key $(DB)/6_route.odb
 	$(call run_stage,eco,7_eco)
 	@cat $(REPORT)/7_eco.rpt
 
+# repairs of the setup and hold checks that fail under switching windows, on the routed layout, in
+# rounds with the window analysis of the project's crosstalk check in the loop
+crosstalk-repair: $(DB)/7_crosstalk.odb
+
+$(DB)/7_crosstalk.odb: export XTALK_PNR_RUN = $(PNR_RUN)
+$(DB)/7_crosstalk.odb: export XTALK_PYTHON = $(PYTHON)
+$(DB)/7_crosstalk.odb: $(KEYS)/crosstalk_repair.key $(DB)/7_eco.odb
+	$(call run_stage,crosstalk_repair,7_crosstalk)
+	@cat $(REPORT)/7_crosstalk.rpt
+
 finish: $(DB)/7_final.odb gds images
 
-$(DB)/7_final.odb: $(KEYS)/finish.key $(DB)/7_eco.odb
+$(DB)/7_final.odb: $(KEYS)/finish.key $(DB)/7_crosstalk.odb
 	$(call run_stage,finish,7_final)
 	@cat $(REPORT)/7_final_summary.rpt
 

@@ -7,80 +7,9 @@ set block [ord::get_db_block]
 set hold_fixed 1
 set_placement_padding -masters $eco_padded_cells -left 1 -right 1
 
-# parasitics extracted from the routed wires, max rules at the slow corner and min rules at the fast one
-proc extract_corners {} {
-    foreach {corner rules} [list $::slow_corner $::rc_rules_slow $::fast_corner $::rc_rules_fast] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $::db_dir/7_eco_$corner.spef
-    }
-    foreach corner [list $::slow_corner $::fast_corner] {
-        read_spef -corner $corner $::db_dir/7_eco_$corner.spef
-    }
-}
-
-# violations left by routing: setup at ss (short of the margin), hold at ff, slew and capacitance at every corner
-# Data slew is counted against the repair's aim, 20% under the SDC's limit, since sign-off's extraction
-# read up to 1.02 ns on nets that this stage's own had under 1.0 ns (run 016).
-proc violations {} {
-    # scan_en and test_mode are free here, since sign-off measures the slew of the nets they hold in func
-    # mode too: an inverter of test_mode read 1.02 ns in sign-off and a constant's 0.007 ns here (run 016)
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set_max_transition [expr {$::data_slew_limit * (1.0 - $::data_slew_margin / 100.0)}] [current_design]
-    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
-    set_max_transition $::data_slew_limit [current_design]
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    set electrical [regexp -all -line {\(VIOLATED\)} $text]
-    set setup [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene $::slow_corner] max] * 1e9 - $::eco_setup_margin)}]
-    set hold [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene $::fast_corner] min] * 1e9)}]
-    set sram_feeds [llength [slow_sram_pin_feeds]]
-    list $setup $hold $electrical $sram_feeds [llength [slow_clock_pins]] [llength [slow_sram_pins]]
-}
-
-# each net's pins and their cells' places, to find the nets that the repairs change
-proc net_signatures {} {
-    set signatures {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [list [$iterm getName] {*}[[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-# Cells marked do-not-touch (the dac lanes, the sram pin pairs, the clock trunks and the data delay
-# lines) and the cells placed by rule are held in place while the others are legalised, and none may
-# have moved at the end.
-proc marked_cells {} {
-    set cells {}
-    foreach inst [$::block getInsts] {
-        if {[$inst isDoNotTouch] || [odb::dbIntProperty_find $inst rule_placed] ne "NULL"} {
-            dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
-        }
-    }
-    return $cells
-}
 set marked [marked_cells]
 
-# A fixed cell that repair resized stays fixed where it overlaps nothing fixed, and is legalised again
-# otherwise (legalise), which the summary counts apart from the cells that moved.
-proc legalise_around_marked {} {
-    set locked {}
-    dict for {name place} $::marked {
-        set inst [$::block findInst $name]
-        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    legalise
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    fix_rule_placed
-}
-
-extract_corners
+extract_corners 7_eco
 set before [violations]
 puts [format "eco before: setup short of the margin %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" {*}$before]
 
@@ -114,32 +43,9 @@ while {$rounds < $eco_rounds && ([lindex $now 0] < 0 || [lindex $now 1] < 0 || [
     legalise_around_marked
     check_placement
 
-    # new, removed and moved pins lose their wires, and the router joins them again
-    set new [net_signatures]
-    dict for {name pins} $new {
-        if {[dict exists $old $name] && [dict get $old $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
-    foreach net [rule_clock_nets] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $report_dir/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-        -droute_time_limit $route_time_limit -verbose 1
-    set antennas [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
-    for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
-        repair_antennas $antenna_diode -ratio_margin $antenna_margin
-        detailed_route -output_drc $report_dir/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-            -droute_time_limit $route_time_limit -verbose 1
-        set antennas [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
-    }
-    set markers [drt::detailed_route_num_drvs]
-    global_connect
-    check_supplies
-    extract_corners
+    lassign [route_changes $old 7_eco] count markers antennas
+    incr changed $count
+    extract_corners 7_eco
     set now [violations]
     puts [format "eco round %d: setup short of the margin %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" $rounds {*}$now]
 }

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_corners 7_eco
+read_corners 7_crosstalk
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

@@ -228,6 +228,17 @@ set eco_hold_margin 0.02
 # and2_0 beside a buf_1 that the eco's repair put there broke npc.2 in run 008
 set eco_padded_cells [concat $padded_cells sky130_fd_sc_hd__and2_0]
 
+# crosstalk repair
+# Repairs time the paths on the switching windows' parasitics of the routed layout. The stage's own timer
+# found no setup miss on a layout where the window analysis still had eight, down to -0.057 ns, so it
+# repairs with a margin. A victim that the repairs leave unchanged takes double spacing when its windows add
+# this much delay to it (ns); 0.1 ns is the largest delay that the wire rule's derivation allows a net
+# (section Crosstalk).
+set crosstalk_rounds 3
+set crosstalk_setup_margin 0.3
+set crosstalk_setup_moves size,buffer
+set crosstalk_spacing_delay 0.1
+
 # finish
 # The filler takes the widest cell that fits and, between cells of one width, the first listed, so the
 # decaps stand ahead of the plain fill of their width.
