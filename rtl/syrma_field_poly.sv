@@ -20,13 +20,13 @@ module syrma_field_poly (
   end
 
   // step cycle, bit r is high in cycle r
-  logic [7:1] cycle_q;
+  logic [8:1] cycle_q;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       cycle_q <= '0;
     end else begin
-      cycle_q <= {cycle_q[6:1], start};
+      cycle_q <= {cycle_q[7:1], start};
     end
   end
 
@@ -39,35 +39,35 @@ module syrma_field_poly (
 
   syrma_clock_gate u_operand_gate (
     .clock       (clock),
-    .enable      (start | (|cycle_q[5:1])),
+    .enable      (start | (|cycle_q[6:1])),
     .scan_enable (scan_enable),
     .gated_clock (operand_clock)
   );
 
   syrma_clock_gate u_quadratic_gate (
     .clock       (clock),
-    .enable      (start),
+    .enable      (cycle_q[1]),
     .scan_enable (scan_enable),
     .gated_clock (quadratic_clock)
   );
 
   syrma_clock_gate u_cubic_gate (
     .clock       (clock),
-    .enable      (cycle_q[1]),
+    .enable      (cycle_q[2]),
     .scan_enable (scan_enable),
     .gated_clock (cubic_clock)
   );
 
   syrma_clock_gate u_sum_gate (
     .clock       (clock),
-    .enable      (cycle_q[1] | (|cycle_q[6:3])),
+    .enable      (cycle_q[2] | (|cycle_q[7:4])),
     .scan_enable (scan_enable),
     .gated_clock (sum_clock)
   );
 
   syrma_clock_gate u_result_gate (
     .clock       (clock),
-    .enable      (cycle_q[7]),
+    .enable      (cycle_q[8]),
     .scan_enable (scan_enable),
     .gated_clock (result_clock)
   );
@@ -81,7 +81,9 @@ module syrma_field_poly (
   logic signed [16:0] xy2_q;
   logic signed [16:0] y3_q;
 
-  // operand registers for cycles 1 to 6
+  // operand registers for cycles 1 to 7
+  // The coordinates load at the end of cycle 0, a cycle ahead of their first products, so that the
+  // step register's wire across the row ends at a register and not in a multiplier.
   logic signed [15:0] operand_a_q [4];
   logic signed [16:0] operand_b_q [4];
   logic signed [15:0] operand_a_next [4];
@@ -104,10 +106,19 @@ module syrma_field_poly (
     operand_b_next[3] = xy2_q;
     if (start) begin
       operand_a_next[0] = x;
+      operand_a_next[1] = x;
+      operand_a_next[2] = y;
+      operand_a_next[3] = a[1];
+      operand_b_next[0] = x_wide;
+      operand_b_next[1] = y_wide;
+      operand_b_next[2] = y_wide;
+      operand_b_next[3] = x_wide;
+    end else if (cycle_q[1]) begin
+      operand_a_next[0] = x;
       operand_a_next[1] = y;
       operand_a_next[2] = x;
       operand_a_next[3] = y;
-    end else if (cycle_q[1]) begin
+    end else if (cycle_q[2]) begin
       operand_a_next[0] = a[2];
       operand_a_next[1] = b[1];
       operand_a_next[2] = b[2];
@@ -116,7 +127,7 @@ module syrma_field_poly (
       operand_b_next[1] = x_wide;
       operand_b_next[2] = y_wide;
       operand_b_next[3] = x2_q;
-    end else if (cycle_q[2]) begin
+    end else if (cycle_q[3]) begin
       operand_a_next[0] = a[4];
       operand_a_next[1] = a[5];
       operand_a_next[2] = b[3];
@@ -125,13 +136,13 @@ module syrma_field_poly (
       operand_b_next[1] = y2_q;
       operand_b_next[2] = x2_q;
       operand_b_next[3] = xy_q;
-    end else if (cycle_q[3]) begin
+    end else if (cycle_q[4]) begin
       operand_a_next[0] = b[5];
       operand_a_next[1] = a[6];
       operand_a_next[2] = a[7];
       operand_a_next[3] = a[8];
       operand_b_next[0] = y2_q;
-    end else if (cycle_q[4]) begin
+    end else if (cycle_q[5]) begin
       operand_a_next[0] = a[9];
     end
   end
@@ -142,8 +153,8 @@ module syrma_field_poly (
   end
 
   // multipliers
-  // Cycle 0 takes the coordinates straight from the step register and cycle 1 the new second-order
-  // monomials, because neither can be loaded into an operand register one edge ahead.
+  // Cycle 2 takes the new second-order monomials straight from their registers, because they can't
+  // be loaded into an operand register one edge ahead.
   logic signed [15:0] factor_a [4];
   logic signed [16:0] factor_b [4];
   logic signed [32:0] product [4];
@@ -152,16 +163,7 @@ module syrma_field_poly (
   always_comb begin
     factor_a = operand_a_q;
     factor_b = operand_b_q;
-    if (start) begin
-      factor_a[0] = x;
-      factor_a[1] = x;
-      factor_a[2] = y;
-      factor_a[3] = a[1];
-      factor_b[0] = x_wide;
-      factor_b[1] = y_wide;
-      factor_b[2] = y_wide;
-      factor_b[3] = x_wide;
-    end else if (cycle_q[1]) begin
+    if (cycle_q[2]) begin
       factor_b[0] = x2_q;
       factor_b[1] = x2_q;
       factor_b[2] = y2_q;
@@ -191,7 +193,7 @@ module syrma_field_poly (
   end
 
   // sums
-  // held_q delays the fourth product of cycles 4 and 5 by one cycle to keep every add at three terms.
+  // held_q delays the fourth product of cycles 5 and 6 by one cycle to keep every add at three terms.
   logic signed [35:0] term [4];
   logic signed [35:0] held;
   logic signed [35:0] offset_x;
@@ -216,23 +218,23 @@ module syrma_field_poly (
   assign offset_y = {{6{b[0][15]}}, b[0], 14'd0};
 
   always_comb begin
-    base_x = cycle_q[1] ? offset_x : sum_x_q;
-    addend_x[0] = ({36{cycle_q[1]}} & term[3])
-                | ({36{cycle_q[3] | cycle_q[4] | cycle_q[6]}} & term[0])
-                | ({36{cycle_q[5]}} & term[1]);
-    addend_x[1] = ({36{cycle_q[3]}} & term[3])
-                | ({36{cycle_q[4]}} & term[1])
-                | ({36{cycle_q[5]}} & term[2])
-                | ({36{cycle_q[6]}} & held);
+    base_x = cycle_q[2] ? offset_x : sum_x_q;
+    addend_x[0] = ({36{cycle_q[2]}} & term[3])
+                | ({36{cycle_q[4] | cycle_q[5] | cycle_q[7]}} & term[0])
+                | ({36{cycle_q[6]}} & term[1]);
+    addend_x[1] = ({36{cycle_q[4]}} & term[3])
+                | ({36{cycle_q[5]}} & term[1])
+                | ({36{cycle_q[6]}} & term[2])
+                | ({36{cycle_q[7]}} & held);
   end
 
   always_comb begin
-    base_y = cycle_q[3] ? offset_y : sum_y_q;
-    addend_y[0] = ({36{cycle_q[3] | cycle_q[6]}} & term[1])
-                | ({36{cycle_q[4]}} & term[2])
-                | ({36{cycle_q[5]}} & term[0]);
-    addend_y[1] = ({36{cycle_q[3] | cycle_q[6]}} & term[2])
-                | ({36{cycle_q[4]}} & term[3]);
+    base_y = cycle_q[4] ? offset_y : sum_y_q;
+    addend_y[0] = ({36{cycle_q[4] | cycle_q[7]}} & term[1])
+                | ({36{cycle_q[5]}} & term[2])
+                | ({36{cycle_q[6]}} & term[0]);
+    addend_y[1] = ({36{cycle_q[4] | cycle_q[7]}} & term[2])
+                | ({36{cycle_q[5]}} & term[3]);
   end
 
   always_ff @(posedge sum_clock) begin
