@@ -402,7 +402,7 @@ module syrma_dpd_gates_tb;
 
   gate_rule_t gate_rules[] = '{
     '{"u_step_in.u_step_gate", 1, -1, 0, 0},
-    '{"u_poly.u_operand_gate", 6, -1, 0, 0},
+    '{"u_poly.u_operand_gate", 7, -1, 0, 0},
     '{"u_poly.u_quadratic_gate", 1, -1, 0, 0},
     '{"u_poly.u_cubic_gate", 1, -1, 0, 0},
     '{"u_poly.u_sum_gate", 5, -1, 0, 0},
