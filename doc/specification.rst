@@ -101,56 +101,56 @@ that ends its cycle.
      - Model MM0, MM1
      - LMS LM0 to LM3
    * - 0
-     - x*x, x*y, y*y, a1*x
+     -
      - fy*eX, fy*eY (previous step)
      - g00*sx
      - channel 0, taps 0 to 3
      - channel 0, j = 0, 1
      - channel 0, taps 4 to 7
    * - 1
-     - x2*x, x2*y, x*y2, y2*y
+     - x*x, x*y, y*y, a1*x
      -
      - g01*sy
      - channel 0, taps 4 to 7
      - channel 0, j = 2, 3
      - channel 1, taps 0 to 3
    * - 2
-     - a2*y, b1*x, b2*y, a3*x2
+     - x2*x, x2*y, x*y2, y2*y
      -
      - g10*sx
      - channel 1, taps 0 to 3
      - channel 1, j = 0, 1
      - channel 1, taps 4 to 7
    * - 3
-     - a4*xy, a5*y2, b3*x2, b4*xy
+     - a2*y, b1*x, b2*y, a3*x2
      -
      - g11*sy
      - channel 1, taps 4 to 7
      - channel 1, j = 2, 3
      - channel 2, taps 0 to 3
    * - 4
-     - b5*y2, a6*x3, a7*x2y, a8*xy2
+     - a4*xy, a5*y2, b3*x2, b4*xy
      -
      -
      - channel 2, taps 0 to 3
      - channel 2, j = 0, 1
      - channel 2, taps 4 to 7
    * - 5
-     - a9*y3, b6*x3, b7*x2y, b8*xy2
+     - b5*y2, a6*x3, a7*x2y, a8*xy2
      - fx*dX0, fx*dX1
      -
      - channel 2, taps 4 to 7
      - channel 2, j = 2, 3
      - channel 3, taps 0 to 3
    * - 6
-     - b9*y3
+     - a9*y3, b6*x3, b7*x2y, b8*xy2
      - fx*dY0, fx*dY1
      -
      - channel 3, taps 0 to 3
      - channel 3, j = 0, 1
      - channel 3, taps 4 to 7
    * - 7
-     -
+     - b9*y3
      -
      -
      - channel 3, taps 4 to 7
@@ -262,9 +262,64 @@ main-field coordinates::
    P_x = S_x >>> 14                                        (22 bits)
 
 P_y is formed alike with b0 to b9. The monomials are 17 bits wide because
-x = -32768 gives x2 = +32768. P_x and P_y are registered at relative edge E_7 and
-held until the next step's E_7. Each of the nine products is at most 2 x 32768
-in magnitude after scaling, so P fits 22 bits with room to spare.
+x = -32768 gives x2 = +32768. P_x and P_y are registered at relative edge E_8
+(E_0 of frame A + 1) and held until the next step's E_8. Each of the nine
+products is at most 2 x 32768 in magnitude after scaling, so P fits 22 bits with
+room to spare.
+
+Every multiplier input comes from a register of the unit. The operands of cycle
+r are loaded at E_(r-1), except x2 and y2 of cycle 2, which the multipliers take
+from the monomial registers loaded at E_1. Every sum adds three terms, so the
+fourth product of cycles 5 and 6 is held for one edge and added with the next
+pair.
+
+.. list-table:: Polynomial schedule (relative edges)
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Edge
+     - PM0, PM1, PM2, PM3 registered
+     - Other loads
+   * - E_0
+     -
+     - operands x, x, y, a1 and x, y, y, x of cycle 1
+   * - E_1
+     - x*x, x*y, y*y, a1*x
+     - x2, xy, y2, and operands x, y, x, y of cycle 2
+   * - E_2
+     - x2*x, x2*y, x*y2, y2*y
+     - x3, x2y, xy2, y3, and S_x = a0*2^14 + a1*x
+   * - E_3
+     - a2*y, b1*x, b2*y, a3*x2
+     -
+   * - E_4
+     - a4*xy, a5*y2, b3*x2, b4*xy
+     - S_x += a2*y + a3*x2, S_y = b0*2^14 + b1*x + b2*y
+   * - E_5
+     - b5*y2, a6*x3, a7*x2y, a8*xy2
+     - S_x += a4*xy + a5*y2, S_y += b3*x2 + b4*xy
+   * - E_6
+     - a9*y3, b6*x3, b7*x2y, b8*xy2
+     - S_x += a6*x3 + a7*x2y, S_y += b5*y2, a8*xy2 held
+   * - E_7
+     - b9*y3
+     - S_x += a9*y3 + a8*xy2, S_y += b6*x3 + b7*x2y, b8*xy2 held
+   * - E_8
+     -
+     - P_x = S_x >>> 14, P_y = (S_y + b9*y3 + b8*xy2) >>> 14
+
+The operand registers load the coordinates at E_0, a cycle ahead of their first
+products, so that no multiplier takes its input straight from the step register.
+That register is placed with the step input on the north edge, and its wire
+across the grid row to the unit (about 0.9 ns) now ends at a register. In
+release 1.7 the wire ran into the multipliers within cycle 0, and 62 setup
+checks into the product and monomial registers failed under the switching
+windows (section Switching windows). The operands of cycles 2 and 3 also take x
+and y from the step register, which holds them for 8 cycles (section Step
+input). The grid adds P_x and P_y into main X and main Y at E_10 (section Grid),
+so the unit keeps a cycle to spare and no latency changes. When a step follows
+at the next E_7, its E_0 is the previous step's E_8, at which only the operand
+registers load for the new step and only P_x and P_y for the previous one.
 
 Grid
 ----
@@ -2013,23 +2068,23 @@ reset.
      - 1
    * - u_poly.u_quadratic_gate
      - x2, xy, y2
-     - E_0
+     - E_1
      - 1
    * - u_poly.u_cubic_gate
      - x3, x2y, xy2, y3
-     - E_1
+     - E_2
      - 1
    * - u_poly.u_operand_gate
-     - multiplier operands of cycles 1 to 6
-     - E_0 to E_5
-     - 6
+     - multiplier operands of cycles 1 to 7
+     - E_0 to E_6
+     - 7
    * - u_poly.u_sum_gate
      - partial sums of S_x and S_y, and the held product
-     - E_1, E_3 to E_6
+     - E_2, E_4 to E_7
      - 5
    * - u_poly.u_result_gate
      - P_x, P_y
-     - E_7
+     - E_8
      - 1
    * - u_grid.u_index_gate
      - t, i, j, fx, fy
@@ -2076,13 +2131,12 @@ reset.
      - E_10
      - 1
 
-Cycle 0 of the polynomial takes the coordinates from the step register, and the
-operands of cycles 1 to 6 are loaded at the edge before their cycle. The
-products of cycles 0 and 2 to 5 are added to the sums at the edge after the one
-that registers them, which gives E_1 and E_3 to E_6. Cycle 1 forms only
-monomials, and b9*y3 of cycle 6 is added on its way into P_y at E_7. The
-subfield adds its two products of each output at the edge after the second one
-is registered.
+The polynomial loads the operands of cycles 1 to 7 at the edge before their
+cycle, those of cycle 1 being the coordinates at E_0. The products of cycles 1
+and 3 to 6 are added to the sums at the edge after the one that registers them,
+which gives E_2 and E_4 to E_7. Cycle 2 forms only monomials, and b9*y3 of cycle
+7 is added on its way into P_y at E_8. The subfield adds its two products of
+each output at the edge after the second one is registered.
 
 Four more gates drive registers that load once in each step or frame and that
 core reset clears. Out of core reset they pass exactly the edges below, and in
@@ -4014,9 +4068,9 @@ catches them by counting the gates' edges (section Clock gate testbench).
   not a mode of the block.
 * The polynomial's sum clock gate held enabled. The extra edges load the sums
   with no addend, so they keep their values, and the held operand register is
-  loaded again at the end of frame cycles 5 and 6 before it is used in cycles 6
-  and 7. Only the power changes, and the clock gate testbench counts the
-  sum gate's extra edges.
+  loaded again at relative E_6 and E_7 before it is used in cycles 7 and 8.
+  Only the power changes, and the clock gate testbench counts the sum gate's
+  extra edges.
 * An SRAM clock gate held enabled (in the mutant drawn, the closing-edge
   register of grid bank 0's port 0 stuck at 1 in the gate's enable). The macro
   then sees every edge, as it did with no gate, and an edge with its select high
