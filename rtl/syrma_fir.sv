@@ -86,13 +86,28 @@ module syrma_fir #(
   assign sample_next = coords_load ? main_x : corrected[0];
 
   // tap reads on port 1, word j of channel c sampled at E_{2c+j-2}
-  logic [1:0] read_channel;
-  logic       read_word;
-  logic [4:0] read_set;
+  function automatic logic [2:0] read_slot(input logic [2:0] cycle);
+    return {cycle[2:1] + 2'(cycle[0]) + 2'd1, !cycle[0]};
+  endfunction
 
-  assign read_channel = frame_cycle[2:1] + 2'(frame_cycle[0]) + 2'd1;
-  assign read_word = !frame_cycle[0];
-  assign read_set = frame_cycle >= 3'd5 ? set_next : set_current;
+  // The address of the coming edge is registered one cycle ahead, so that the long wires from the set
+  // registers end here and not in the tap-window hold of syrma_mem_access. A frame cycle of 4 to 7 is
+  // followed by one that reads set_next, or by cycle 0, in which set_current already holds it.
+  logic [4:0] ahead_set;
+  logic [7:0] read_address_q;
+  logic       read_word;
+
+  assign ahead_set = frame_cycle[2] ? set_next : set_current;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_address_q <= {5'd0, read_slot(3'd0)};
+    end else begin
+      read_address_q <= {ahead_set, read_slot(frame_cycle + 3'd1)};
+    end
+  end
+
+  assign read_word = read_address_q[0];
 
   for (genvar b = 0; b < 2; b++) begin : g_read
     localparam bit SECOND_WORD = b + 2 < HALF;
@@ -102,7 +117,7 @@ module syrma_fir #(
     logic [31:0] word_q;
 
     assign tap_read_next[b] = !read_word || SECOND_WORD;
-    assign tap_addr_next[8*b +: 8] = {read_set, read_channel, read_word};
+    assign tap_addr_next[8*b +: 8] = read_address_q;
 
     always_ff @(posedge clock) begin
       tap_addr1[8*b +: 8] <= tap_addr_next[8*b +: 8];
