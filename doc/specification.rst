@@ -429,6 +429,29 @@ channel 0 the reads are made at E_6 and E_7 of frame n - 1. The products of taps
 hold no tap of the chosen TAPS are not read (csb1 stays high), and the tap
 register keeps word 0 in their cycle.
 
+The word that port 1 samples at an edge is held in the FIR's read address
+register, which loads it at the edge before. A cycle that follows frame cycle 4,
+5 or 6 reads s(n + 1), which set_next holds from E_7 of frame n - 1 on, and the
+cycle that follows cycle 7 reads the value that set_current takes at that E_7.
+The register therefore takes its set from set_next in frame cycles 4 to 7 and
+from set_current in cycles 0 to 3. Core reset sets it to the word of cycle 0
+of set 0, which is the word that the set registers and the frame counter give
+in reset. The port-1 address registers and csb1 follow it one edge later, as
+before.
+
+The memory access unit compares an AXI tap write with this register to decide
+the hold of Syrma-DPD interface, section Requests that meet. The set registers
+are placed in the north band beside the step input, and the hold steers the
+select of the tap banks' port-0 registers in the south row. On the release 1.7
+layout the wire from the set registers through the hold into the write-data
+select took about 11.7 ns with four repeaters and failed under switching
+windows (section Switching windows, Results). With the register that wire ends
+one edge earlier in a register of its own, and the hold, the skipped LMS
+write-backs and every response edge are the same in every cycle. The word bit
+of the register is the complement of the frame counter's bit 0 at every edge.
+Synthesis keeps equal and complementary registers, and the synthesized netlist
+holds all eight bits with the core reset of the set registers.
+
 y_c(n) loads DAC lane c's output register at E_(2c+5) of frame n, which is E_1
 and E_3 of frame n + 1 for channels 2 and 3.
 
@@ -3641,7 +3664,10 @@ positive slack under the bound in every mode and at every corner.
 The setup failures end at the multiplier and monomial registers of u_poly
 (62), the SRAM write data of u_mem's banks (18), u_regs' read data (16), whose
 paths run from the ARVALID input and the memory windows' read mux across the
-block, the shot bus's first stage (5), and u_step_in and u_adapt (2 each). Every
+block, the shot bus's first stage (5), and u_step_in and u_adapt (2 each). The
+18 in u_mem start at u_step_in's set_next and pass the tap-window hold. The
+FIR's read address register (section FIR) takes that path out of the RTL after
+run 045. Every
 one runs many stages, and the neighbours of its nets switch in the same
 windows. The two hold failures
 are the scan data inputs of u_mem's read capture registers, whose scan paths
