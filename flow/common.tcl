@@ -965,7 +965,7 @@ proc port_registers {port} {
             set inst [$iterm getInst]
             if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm CLK_N] ne "NULL"} {
                 lappend found $inst
-            } elseif {[regexp {__(clk)?(buf|inv)_|__bufbuf_|__dlygate4sd|__dlymetal6s|__clkdlybuf4s} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {__(clk)?(buf|inv)_|__bufbuf_|__bufinv_|__dlygate4sd|__dlymetal6s|__clkdlybuf4s} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
@@ -998,7 +998,7 @@ proc shot_stage_flops {} {
                 foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set inst [$iterm getInst] } }
                 if {$inst eq "NULL"} break
                 if {[$inst findITerm Q] ne "NULL"} { set flops [list $inst]; break }
-                if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} break
+                if {![regexp {__(clk)?(bufinv|bufbuf|buf|inv)_} [[$inst getMaster] getName]]} break
                 set net [[$inst findITerm A] getNet]
             }
         }
