@@ -130,7 +130,8 @@ module syrma_axi_regs (
 
   logic    read_handshake;
   logic    write_handshake;
-  target_t read_target;
+  logic    read_accept;
+  target_t read_target_q;
   target_t write_target;
   logic    core_ready;
   logic    register_write;
@@ -138,7 +139,6 @@ module syrma_axi_regs (
 
   assign read_handshake = s_axi_arvalid && s_axi_arready;
   assign write_handshake = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
-  assign read_target = decode(s_axi_araddr[15:2]);
   assign write_target = decode(s_axi_awaddr[15:2]);
   assign core_ready = core_early_n;
   assign register_write = write_handshake && write_target.register_hit;
@@ -336,7 +336,7 @@ module syrma_axi_regs (
 
   always_comb begin
     register_value = '0;
-    case (read_target.offset)
+    case (read_target_q.offset)
       7'h00: register_value = {28'd0, control_q};
       7'h01: register_value = {28'd0, lms_idle, set_error_q, lock_sync};
       7'h02: register_value = {24'd0, delay_q};
@@ -344,7 +344,7 @@ module syrma_axi_regs (
       7'h04: register_value = train_q;
       7'h05: register_value = {16'd0, overrun_q};
       7'h06: register_value = {16'd0, skipped_q};
-      default: register_value = {16'd0, coef_table[coef_index(read_target.offset)]};
+      default: register_value = {16'd0, coef_table[coef_index(read_target_q.offset)]};
     endcase
   end
 
@@ -353,7 +353,7 @@ module syrma_axi_regs (
   logic write_to_core;
   logic write_refused;
 
-  assign read_to_core = read_target.memory_hit && core_ready;
+  assign read_to_core = read_target_q.memory_hit && core_ready;
   assign write_refused = !core_ready || write_target.bank[2:1] == 2'b11
                       || (write_target.bank[2:1] == 2'b10 && (adapt_enable || !lms_idle));
   assign write_to_core = write_target.memory_hit && !write_refused;
@@ -371,8 +371,8 @@ module syrma_axi_regs (
   always_ff @(posedge request_clock) begin
     if (read_handshake) begin
       request_write <= 1'b0;
-      request_bank <= read_target.bank;
-      request_word <= read_target.word;
+      request_bank <= read_target_q.bank;
+      request_word <= read_target_q.word;
     end else begin
       request_write <= 1'b1;
       request_bank <= write_target.bank;
@@ -386,8 +386,11 @@ module syrma_axi_regs (
   logic busy_q;
   logic waiting_q;
   logic idle;
+  logic core_answer;
 
   assign idle = !busy_q && !s_axi_arready && !s_axi_awready;
+  assign read_accept = idle && s_axi_arvalid;
+  assign core_answer = waiting_q && (done || !core_ready);
 
   always_ff @(posedge clock or negedge reset_early_n) begin
     if (!reset_early_n) begin
@@ -395,9 +398,18 @@ module syrma_axi_regs (
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
     end else begin
-      s_axi_arready <= idle && s_axi_arvalid;
+      s_axi_arready <= read_accept;
       s_axi_awready <= idle && !s_axi_arvalid && s_axi_awvalid && s_axi_wvalid;
       s_axi_wready <= idle && !s_axi_arvalid && s_axi_awvalid && s_axi_wvalid;
+    end
+  end
+
+  // read target, decoded at the edge where s_axi_arready rises
+  // The master holds s_axi_araddr from that edge to the handshake, so the response taken at the handshake
+  // comes from this register and no address input reaches the read data.
+  always_ff @(posedge clock) begin
+    if (read_accept) begin
+      read_target_q <= decode(s_axi_araddr[15:2]);
     end
   end
 
@@ -409,9 +421,6 @@ module syrma_axi_regs (
       restart <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
-      s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= OKAY;
-      s_axi_rdata <= '0;
     end else begin
       request <= 1'b0;
       restart <= 1'b0;
@@ -421,10 +430,6 @@ module syrma_axi_regs (
         if (read_to_core) begin
           request <= 1'b1;
           waiting_q <= 1'b1;
-        end else begin
-          s_axi_rvalid <= 1'b1;
-          s_axi_rdata <= read_target.register_hit ? register_value : 32'd0;
-          s_axi_rresp <= read_target.register_hit ? OKAY : (read_target.memory_hit ? SLVERR : DECERR);
         end
       end else if (write_handshake) begin
         busy_q <= 1'b1;
@@ -437,23 +442,46 @@ module syrma_axi_regs (
           s_axi_bvalid <= 1'b1;
           s_axi_bresp <= write_target.register_hit ? OKAY : (write_target.memory_hit ? SLVERR : DECERR);
         end
-      end else if (waiting_q && (done || !core_ready)) begin
+      end else if (core_answer) begin
         waiting_q <= 1'b0;
         if (request_write) begin
           s_axi_bvalid <= 1'b1;
           s_axi_bresp <= core_ready ? OKAY : SLVERR;
-        end else begin
-          s_axi_rvalid <= 1'b1;
-          s_axi_rresp <= core_ready ? OKAY : SLVERR;
-          s_axi_rdata <= core_ready ? read_data : 32'd0;
         end
       end else if (s_axi_bvalid && s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
         busy_q <= 1'b0;
       end else if (s_axi_rvalid && s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
         busy_q <= 1'b0;
       end
+    end
+  end
+
+  // read response
+  // Both ready outputs are loaded only while idle and never together, so a read handshake meets neither a
+  // write handshake nor an access in flight, and the write inputs stay off the response. The data and
+  // response load at every edge with s_axi_arready high, which AXI makes a handshake, so that no input
+  // reaches the 32 data flops. s_axi_rvalid alone waits for s_axi_arvalid.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      s_axi_rvalid <= 1'b0;
+    end else if ((read_handshake && !read_to_core) || (core_answer && !request_write)) begin
+      s_axi_rvalid <= 1'b1;
+    end else if (s_axi_rvalid && s_axi_rready) begin
+      s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      s_axi_rresp <= OKAY;
+      s_axi_rdata <= '0;
+    end else if (s_axi_arready && !read_to_core) begin
+      s_axi_rdata <= read_target_q.register_hit ? register_value : 32'd0;
+      s_axi_rresp <= read_target_q.register_hit ? OKAY : (read_target_q.memory_hit ? SLVERR : DECERR);
+    end else if (core_answer && !request_write) begin
+      s_axi_rresp <= core_ready ? OKAY : SLVERR;
+      s_axi_rdata <= core_ready ? read_data : 32'd0;
     end
   end
 
