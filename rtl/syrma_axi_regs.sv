@@ -131,17 +131,17 @@ module syrma_axi_regs (
   logic    read_handshake;
   logic    write_handshake;
   logic    read_accept;
+  logic    write_accept;
   target_t read_target_q;
-  target_t write_target;
+  target_t write_target_q;
   logic    core_ready;
   logic    register_write;
   logic [31:0] byte_mask;
 
   assign read_handshake = s_axi_arvalid && s_axi_arready;
   assign write_handshake = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
-  assign write_target = decode(s_axi_awaddr[15:2]);
   assign core_ready = core_early_n;
-  assign register_write = write_handshake && write_target.register_hit;
+  assign register_write = write_handshake && write_target_q.register_hit;
   assign byte_mask = {{8{s_axi_wstrb[3]}}, {8{s_axi_wstrb[2]}}, {8{s_axi_wstrb[1]}}, {8{s_axi_wstrb[0]}}};
 
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] new_value,
@@ -161,28 +161,28 @@ module syrma_axi_regs (
 
   syrma_clock_gate u_control_gate (
     .clock       (clock),
-    .enable      ((register_write && write_target.offset == 7'h00 && s_axi_wstrb[0]) || !registers_reset_n),
+    .enable      ((register_write && write_target_q.offset == 7'h00 && s_axi_wstrb[0]) || !registers_reset_n),
     .scan_enable (scan_enable),
     .gated_clock (control_clock)
   );
 
   syrma_clock_gate u_delay_gate (
     .clock       (clock),
-    .enable      ((register_write && write_target.offset == 7'h02 && s_axi_wstrb[0]) || !registers_reset_n),
+    .enable      ((register_write && write_target_q.offset == 7'h02 && s_axi_wstrb[0]) || !registers_reset_n),
     .scan_enable (scan_enable),
     .gated_clock (delay_clock)
   );
 
   syrma_clock_gate u_mu_shift_gate (
     .clock       (clock),
-    .enable      ((register_write && write_target.offset == 7'h03 && s_axi_wstrb[0]) || !registers_reset_n),
+    .enable      ((register_write && write_target_q.offset == 7'h03 && s_axi_wstrb[0]) || !registers_reset_n),
     .scan_enable (scan_enable),
     .gated_clock (mu_shift_clock)
   );
 
   syrma_clock_gate u_train_gate (
     .clock       (clock),
-    .enable      ((register_write && write_target.offset == 7'h04 && !control_q[2] && !control_q[3]) || !registers_reset_n),
+    .enable      ((register_write && write_target_q.offset == 7'h04 && !control_q[2] && !control_q[3]) || !registers_reset_n),
     .scan_enable (scan_enable),
     .gated_clock (train_clock)
   );
@@ -240,7 +240,7 @@ module syrma_axi_regs (
 
     syrma_clock_gate u_gate (
       .clock       (clock),
-      .enable      ((register_write && write_target.offset >= 7'h10 && coef_index(write_target.offset) == 6'(index)
+      .enable      ((register_write && write_target_q.offset >= 7'h10 && coef_index(write_target_q.offset) == 6'(index)
                     && |s_axi_wstrb[1:0]) || !registers_reset_n),
       .scan_enable (scan_enable),
       .gated_clock (coef_clock)
@@ -304,17 +304,17 @@ module syrma_axi_regs (
     end else begin
       if (set_error) begin
         set_error_q <= 1'b1;
-      end else if (register_write && write_target.offset == 7'h01 && s_axi_wstrb[0] && s_axi_wdata[2]) begin
+      end else if (register_write && write_target_q.offset == 7'h01 && s_axi_wstrb[0] && s_axi_wdata[2]) begin
         set_error_q <= 1'b0;
       end
-      if (register_write && write_target.offset == 7'h05) begin
+      if (register_write && write_target_q.offset == 7'h05) begin
         overrun_q <= '0;
       end else if (overrun_sum[16]) begin
         overrun_q <= 16'hffff;
       end else begin
         overrun_q <= overrun_sum[15:0];
       end
-      if (register_write && write_target.offset == 7'h06) begin
+      if (register_write && write_target_q.offset == 7'h06) begin
         skipped_q <= '0;
       end else if (skipped && skipped_q != 16'hffff) begin
         skipped_q <= skipped_q + 16'd1;
@@ -354,9 +354,9 @@ module syrma_axi_regs (
   logic write_refused;
 
   assign read_to_core = read_target_q.memory_hit && core_ready;
-  assign write_refused = !core_ready || write_target.bank[2:1] == 2'b11
-                      || (write_target.bank[2:1] == 2'b10 && (adapt_enable || !lms_idle));
-  assign write_to_core = write_target.memory_hit && !write_refused;
+  assign write_refused = !core_ready || write_target_q.bank[2:1] == 2'b11
+                      || (write_target_q.bank[2:1] == 2'b10 && (adapt_enable || !lms_idle));
+  assign write_to_core = write_target_q.memory_hit && !write_refused;
 
   // request fields, kept through a configuration reset so that a held access completes as handed over
   logic request_clock;
@@ -375,8 +375,8 @@ module syrma_axi_regs (
       request_word <= read_target_q.word;
     end else begin
       request_write <= 1'b1;
-      request_bank <= write_target.bank;
-      request_word <= write_target.word;
+      request_bank <= write_target_q.bank;
+      request_word <= write_target_q.word;
     end
     request_data <= s_axi_wdata;
     request_strobe <= s_axi_wstrb;
@@ -390,6 +390,7 @@ module syrma_axi_regs (
 
   assign idle = !busy_q && !s_axi_arready && !s_axi_awready;
   assign read_accept = idle && s_axi_arvalid;
+  assign write_accept = idle && !s_axi_arvalid && s_axi_awvalid && s_axi_wvalid;
   assign core_answer = waiting_q && (done || !core_ready);
 
   always_ff @(posedge clock or negedge reset_early_n) begin
@@ -399,17 +400,20 @@ module syrma_axi_regs (
       s_axi_wready <= 1'b0;
     end else begin
       s_axi_arready <= read_accept;
-      s_axi_awready <= idle && !s_axi_arvalid && s_axi_awvalid && s_axi_wvalid;
-      s_axi_wready <= idle && !s_axi_arvalid && s_axi_awvalid && s_axi_wvalid;
+      s_axi_awready <= write_accept;
+      s_axi_wready <= write_accept;
     end
   end
 
-  // read target, decoded at the edge where s_axi_arready rises
-  // The master holds s_axi_araddr from that edge to the handshake, so the response taken at the handshake
-  // comes from this register and no address input reaches the read data.
+  // targets, decoded at the edge where the ready outputs rise
+  // The master holds the address from that edge to the handshake, so every decision at the handshake
+  // comes from these registers and no address input reaches the responses or the register writes.
   always_ff @(posedge clock) begin
     if (read_accept) begin
       read_target_q <= decode(s_axi_araddr[15:2]);
+    end
+    if (write_accept) begin
+      write_target_q <= decode(s_axi_awaddr[15:2]);
     end
   end
 
@@ -433,14 +437,14 @@ module syrma_axi_regs (
         end
       end else if (write_handshake) begin
         busy_q <= 1'b1;
-        restart <= register_write && (write_target.offset == 7'h02 || write_target.offset >= 7'h40);
+        restart <= register_write && (write_target_q.offset == 7'h02 || write_target_q.offset >= 7'h40);
         if (write_to_core) begin
           request <= 1'b1;
           waiting_q <= 1'b1;
-          restart <= write_target.bank[2:1] == 2'b10;
+          restart <= write_target_q.bank[2:1] == 2'b10;
         end else begin
           s_axi_bvalid <= 1'b1;
-          s_axi_bresp <= write_target.register_hit ? OKAY : (write_target.memory_hit ? SLVERR : DECERR);
+          s_axi_bresp <= write_target_q.register_hit ? OKAY : (write_target_q.memory_hit ? SLVERR : DECERR);
         end
       end else if (core_answer) begin
         waiting_q <= 1'b0;
