@@ -872,6 +872,58 @@ still over the limit, such as a mask pin at 0.0401 ns behind a feed at
 Sign-off holds the pins to the Liberty's own limit. SRAM address and data registers carry no reset. Memory contents survive
 every reset.
 
+Register file
+=============
+
+The register file (syrma_axi_regs) runs on cfg_clk and is the AXI4-Lite slave
+of Syrma-DPD interface, section AXI4-Lite. The AXI inputs arrive 11 ns into the
+25 ns cycle, which leaves 14 ns for logic and wire from a pin to a register, and
+the 32 read data registers are spread over the north band. Each address is
+therefore decoded one edge before its handshake, and the handshake edge takes
+the decision from a register.
+
+s_axi_arready rises at the edge after the slave is idle with s_axi_arvalid high,
+and s_axi_awready and s_axi_wready at the edge after it is idle with
+s_axi_awvalid and s_axi_wvalid high and no read waiting. At that edge the
+address is decoded into a target register. Each ready output is high for one
+cycle, so the handshake, if any, follows at the next edge, and AXI requires the
+master to hold the address until then. At the handshake edge X the read mux,
+the response codes, the register write enables and the request handed to the
+core take their target from these registers. Registers and status are still
+sampled at X, so every response keeps its edge and its value.
+
+.. list-table:: Decode registers of u_regs
+   :header-rows: 1
+   :widths: 18 10 30 42
+
+   * - Register
+     - Bits
+     - Loaded at
+     - Used at the handshake edge by
+   * - read_target_q
+     - 20
+     - the edge at which s_axi_arready rises
+     - read mux, s_axi_rresp, request bank and word
+   * - write_target_q
+     - 20
+     - the edge at which s_axi_awready rises
+     - register write enables, restart, s_axi_bresp, request bank and word
+
+A target holds the register and memory hits, the register offset (address bits
+[8:2]) and the bank and word of a memory window. The decode registers carry no
+reset, because each is loaded at the edge before every handshake that uses it.
+
+s_axi_rdata and s_axi_rresp load at every edge at which s_axi_arready is high
+and the read stays in the register file. With a master that keeps to AXI that
+edge is the read handshake, and no input port reaches the read data registers.
+s_axi_rvalid still waits for s_axi_arvalid, so a master that lowers
+s_axi_arvalid while s_axi_arready is high gets no response, and only the data
+and response code change while s_axi_rvalid is low. The read response registers
+do not look at the write handshake. Both ready outputs are loaded only while the
+slave holds no response and no access in flight, and never together, so a read
+handshake never meets a write handshake or the end of an access handed to the
+core.
+
 Resets
 ======
 
