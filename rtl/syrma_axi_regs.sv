@@ -406,8 +406,8 @@ module syrma_axi_regs (
   end
 
   // targets, decoded at the edge where the ready outputs rise
-  // The master holds the address from that edge to the handshake, so every decision at the handshake
-  // comes from these registers and no address input reaches the responses or the register writes.
+  // The master holds the address until the handshake at the next edge, which then takes its decisions from
+  // these registers and not from the address inputs.
   always_ff @(posedge clock) begin
     if (read_accept) begin
       read_target_q <= decode(s_axi_araddr[15:2]);
@@ -462,10 +462,9 @@ module syrma_axi_regs (
   end
 
   // read response
-  // Both ready outputs are loaded only while idle and never together, so a read handshake meets neither a
-  // write handshake nor an access in flight, and the write inputs stay off the response. The data and
-  // response load at every edge with s_axi_arready high, which AXI makes a handshake, so that no input
-  // reaches the 32 data flops. s_axi_rvalid alone waits for s_axi_arvalid.
+  // A read handshake never meets a write handshake or an access in flight, because both readies load only
+  // while idle. Data and code load whenever s_axi_arready is high, which AXI makes a handshake, to keep
+  // every input off the 32 data flops.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       s_axi_rvalid <= 1'b0;
