@@ -36,7 +36,7 @@ foreach lane {0 1} {
     }
 }
 
-place_shot_stages 1
+puts "shot pipe: [place_shot_stages 1 1] stages joined to their pins again, [remove_unloaded_buffers] buffers and inverters removed"
 
 # dac lane flops
 # The clock tree stage places each lane's divider, data and frame flops together at the lane's pins.
@@ -549,6 +549,30 @@ proc plan_reset_tree {synchronizer} {
         }
         if {!$resized} break
     }
+    # A logic cell still over the aim at its largest size hands its other loads to its branch's stem
+    # beside it. The reset bypass mux of u_core_reset's early reset stayed at 0.598 ns as a mux2i_4 with a
+    # set pin, a tap and an and2 beside the stem, and came to 0.276 ns with them behind it.
+    set handed 0
+    foreach inst $cone {
+        if {[driven_slew $inst] <= $::reset_slew_aim} continue
+        set net [[output_of $inst] getNet]
+        set stem NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] in $insts && [string match *_stem [[$iterm getInst] getName]]} {
+                set stem [$iterm getInst]
+            }
+        }
+        if {$stem eq "NULL"} continue
+        set stem_net [[output_of $stem] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getInst] eq $stem} continue
+            $iterm disconnect
+            $iterm connect $stem_net
+            incr handed
+        }
+    }
+    if {$handed} { estimate_parasitics -placement }
+
     # A buffer whose net the glitch model leaves over its bound holds it as a buf_16, and a repeater's net
     # that stays over it is split. The falling-edge units' branch has half a cycle of recovery and keeps
     # its cells (run 044).
