@@ -1008,12 +1008,56 @@ proc shot_stage_flops {} {
     if {!$inputs || [llength $stages] != 2 * $inputs} { fail "shot pipe flops found for [llength $stages] pins" }
     return $stages
 }
-proc place_shot_stages {{mark 0}} {
+# the net that a chain of buffers and inverters leads back to from a net, with its parity, or NULL where
+# another cell stands on the way
+proc buffered_source {net} {
+    set inverted 0
+    while {![llength [$net getBTerms]]} {
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL" || ![regexp {__(clk)?(bufinv|bufbuf|buf|inv)_} [[$driver getMaster] getName] -> clock kind]} {
+            return [list NULL 0]
+        }
+        if {$kind in {inv bufinv}} { set inverted [expr {!$inverted}] }
+        set net [[$driver findITerm A] getNet]
+    }
+    list $net $inverted
+}
+
+# With bypass set, the buffers that timing-driven placement put between a stage and its pin, on the way
+# to where the stage stood before, are taken out where the chain keeps the polarity.
+proc place_shot_stages {{mark 0} {bypass 0}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set bypassed 0
     foreach entry [shot_stage_flops] {
         lassign $entry flop bterm side bit
+        if {$bypass && $side eq "in"} {
+            set data [$flop findITerm D]
+            lassign [buffered_source [$data getNet]] source inverted
+            if {$source eq [$bterm getNet] && !$inverted && $source ne [$data getNet]} {
+                $data disconnect
+                $data connect $source
+                incr bypassed
+            }
+        } elseif {$bypass} {
+            set output [[$flop findITerm Q] getNet]
+            set net [$bterm getNet]
+            set inverted 0
+            while {$net ne $output} {
+                set driver NULL
+                foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+                if {$driver eq "NULL" || ![regexp {__(clk)?(bufinv|bufbuf|buf|inv)_} [[$driver getMaster] getName] -> clock kind]} break
+                if {$kind in {inv bufinv}} { set inverted [expr {!$inverted}] }
+                set net [[$driver findITerm A] getNet]
+            }
+            if {$net eq $output && !$inverted && [$bterm getNet] ne $output} {
+                $bterm disconnect
+                $bterm connect $output
+                incr bypassed
+            }
+        }
         set width [[$flop getMaster] getWidth]
         set column [expr {$bit % 2}]
         set y [expr {[[$bterm getBBox] yCenter] - $row_height / 2}]
@@ -1026,4 +1070,5 @@ proc place_shot_stages {{mark 0}} {
         $flop setLocation $x $y
         if {$mark} { mark_rule_placed $flop }
     }
+    return $bypassed
 }
