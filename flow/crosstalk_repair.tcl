@@ -80,8 +80,33 @@ proc summary_line {label failing} {
         [dict get $failing hold] $::fast_corner [dict get $failing hold_worst]
 }
 
+# A round can leave more checks failing than the one before, since its reroutes move other nets. The
+# layout of every round is kept, and the stage ends on the best: fewest failing checks, then the better
+# worst slack.
+proc keep_round {round failing markers antennas} {
+    write_db $::work/round$round.odb
+    set moved {}
+    set resized 0
+    dict for {name place} $::marked {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $place 3]} {
+            incr resized
+        } elseif {$inst eq "NULL" || [$inst getLocation] ne [lrange $place 0 1]} {
+            lappend moved $name
+        }
+    }
+    dict set ::states $round [list $markers $antennas [violations] $moved $resized]
+    set score [list [expr {[dict get $failing setup] + [dict get $failing hold]}] \
+        [expr {-min([dict get $failing setup_worst], [dict get $failing hold_worst])}]]
+    if {![info exists ::best] || [lindex $score 0] < [lindex $::best 1 0] ||
+        ([lindex $score 0] == [lindex $::best 1 0] && [lindex $score 1] < [lindex $::best 1 1])} {
+        set ::best [list $round $score]
+    }
+}
+
 extract_corners 7_crosstalk
 lassign [analyse 0] failing victims
+keep_round 0 $failing 0 0
 set history [list [summary_line "before" $failing]]
 puts [lindex $history end]
 
@@ -98,13 +123,14 @@ set antennas 0
 while {$rounds < $crosstalk_rounds && [dict get $failing setup] + [dict get $failing hold] > 0} {
     incr rounds
     set old [net_signatures]
-    read_spef -corner $slow_corner $work/round[expr {$rounds - 1}]/late_func_$slow_corner.spef
-    read_spef -corner $fast_corner $work/round[expr {$rounds - 1}]/early_func_$fast_corner.spef
 
+    # slew on the extracted parasitics as they are, then timing on the windows' parasitics
     global_route -start_incremental
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $data_slew_margin -cap_margin $data_cap_margin -max_wire_length $max_wire_length
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+    read_spef -corner $slow_corner $work/round[expr {$rounds - 1}]/late_func_$slow_corner.spef
+    read_spef -corner $fast_corner $work/round[expr {$rounds - 1}]/early_func_$fast_corner.spef
     repair_timing -setup -setup_margin $crosstalk_setup_margin -sequence $crosstalk_setup_moves
     repair_timing -hold -hold_margin $eco_hold_margin
     set touched [net_signatures]
@@ -127,30 +153,26 @@ while {$rounds < $crosstalk_rounds && [dict get $failing setup] + [dict get $fai
     extract_corners 7_crosstalk
     set previous $failing
     lassign [analyse $rounds] failing victims
+    keep_round $rounds $failing $markers $antennas
     lappend history [summary_line "round $rounds" $failing]
     puts [lindex $history end]
-    puts [format "grounded after round %d: setup short of the eco margin %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" $rounds {*}[violations]]
+    puts [format "grounded after round %d: setup short of the eco margin %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" $rounds {*}[lindex [dict get $states $rounds] 2]]
     set gain [expr {[dict get $previous setup] + [dict get $previous hold] - [dict get $failing setup] - [dict get $failing hold]}]
     if {$gain <= 0 && [dict get $failing setup_worst] <= [dict get $previous setup_worst] && [dict get $failing hold_worst] <= [dict get $previous hold_worst]} break
 }
-set after [violations]
+lappend history "kept: [expr {[lindex $best 0] ? "round [lindex $best 0]" : "the layout before the repair"}]"
 
-write_stage 7_crosstalk
+# The kept round's database and DEF become the stage's own, and its figures are the stage's.
+set kept [lindex $best 0]
+file copy -force $work/round$kept.odb $db_dir/7_crosstalk.odb
+file copy -force $work/round$kept/layout/final.def $db_dir/7_crosstalk.def
+lassign [dict get $states $kept] markers antennas after moved resized
 
 set summary [open $report_dir/7_crosstalk.rpt w]
 puts $summary [join $history \n]
-puts $summary "rounds $rounds\nnets rerouted $changed\nnets given the spacing rule $spaced\nrouter markers $markers\nantenna violations $antennas"
-puts $summary [format "grounded after: setup short of the eco margin %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" {*}$after]
-set moved {}
-set resized 0
-dict for {name place} $marked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $place 3]} {
-        incr resized
-    } elseif {$inst eq "NULL" || [$inst getLocation] ne [lrange $place 0 1]} {
-        lappend moved $name
-    }
-}
+puts $summary "rounds $rounds\nnets rerouted $changed\nnets given the spacing rule $spaced"
+puts $summary "kept layout: router markers $markers, antenna violations $antennas"
+puts $summary [format "kept layout, grounded: setup short of the eco margin %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" {*}$after]
 puts $summary "cells marked do-not-touch or placed by rule moved or removed [llength $moved], resized by repair $resized"
 close $summary
 if {$markers > 0} { fail "$markers router markers after the crosstalk repair, see $report_dir/7_crosstalk_drc.rpt" }
