@@ -41,6 +41,9 @@ module syrma_axi_regs (
   output logic [7:0]   request_word,
   output logic [31:0]  request_data,
   output logic [3:0]   request_strobe,
+  output logic         select_write,
+  output logic [2:0]   select_bank,
+  output logic [7:0]   select_word,
   input  logic         done,
   input  logic [31:0]  read_data,
   input  logic         skipped,
@@ -380,6 +383,21 @@ module syrma_axi_regs (
     end
     request_data <= s_axi_wdata;
     request_strobe <= s_axi_wstrb;
+  end
+
+  // select copies of write, bank and word
+  // They load as the request fields do and drive only the core's port-0 select, so that they can be
+  // placed beside the banks while the originals stay here. Synthesis must keep them as separate registers.
+  always_ff @(posedge request_clock) begin
+    if (read_handshake) begin
+      select_write <= 1'b0;
+      select_bank <= read_target_q.bank;
+      select_word <= read_target_q.word;
+    end else begin
+      select_write <= 1'b1;
+      select_bank <= write_target_q.bank;
+      select_word <= write_target_q.word;
+    end
   end
 
   // handshakes, one transaction at a time with reads first

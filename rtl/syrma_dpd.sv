@@ -117,6 +117,9 @@ module syrma_dpd #(
   logic [7:0]   request_word;
   logic [31:0]  request_data;
   logic [3:0]   request_strobe;
+  logic         select_write;
+  logic [2:0]   select_bank;
+  logic [7:0]   select_word;
   logic         request_done;
   logic [31:0]  request_read_data;
   logic         skipped;
@@ -169,6 +172,9 @@ module syrma_dpd #(
     .request_word   (request_word),
     .request_data   (request_data),
     .request_strobe (request_strobe),
+    .select_write   (select_write),
+    .select_bank    (select_bank),
+    .select_word    (select_word),
     .done           (request_done),
     .read_data      (request_read_data),
     .skipped        (skipped),
@@ -476,6 +482,9 @@ module syrma_dpd #(
     .request_word   (request_word),
     .request_data   (request_data),
     .request_strobe (request_strobe),
+    .select_write   (select_write),
+    .select_bank    (select_bank),
+    .select_word    (select_word),
     .done           (request_done),
     .read_data      (request_read_data),
     .skipped        (skipped),

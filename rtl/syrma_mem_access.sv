@@ -9,6 +9,9 @@ module syrma_mem_access (
   input  logic [7:0]   request_word,
   input  logic [31:0]  request_data,
   input  logic [3:0]   request_strobe,
+  input  logic         select_write,
+  input  logic [2:0]   select_bank,
+  input  logic [7:0]   select_word,
   output logic         done,
   output logic [31:0]  read_data,
   output logic         skipped,
@@ -45,22 +48,24 @@ module syrma_mem_access (
   logic hold;
   logic issue;
 
+  // The hold and the bank selects read the register file's select copies of write, bank and word, which
+  // are placed beside this unit. The originals go on to the port-0 registers and the response.
   assign new_request = request && !request_seen_q;
-  assign is_grid = !request_bank[2];
-  assign is_tap = request_bank[2:1] == 2'b10;
-  assign which_bank = request_bank[0];
+  assign is_grid = !select_bank[2];
+  assign is_tap = select_bank[2:1] == 2'b10;
+  assign which_bank = select_bank[0];
 
   // A grid write is held whenever the grid's own read falls on its edge, which gives the same memory
   // contents and response times as a hold on an equal word only, since the grid reads once per step.
   always_comb begin
     hold = 1'b0;
     if (is_grid) begin
-      hold = request_write && grid_read_next;
+      hold = select_write && grid_read_next;
     end else if (is_tap) begin
-      hold = request_write && tap_read_next[which_bank]
-          && tap_addr_next[8*which_bank +: 8] == request_word;
+      hold = select_write && tap_read_next[which_bank]
+          && tap_addr_next[8*which_bank +: 8] == select_word;
     end else begin
-      hold = !request_write && hist_write[which_bank];
+      hold = !select_write && hist_write[which_bank];
     end
   end
 
@@ -104,7 +109,7 @@ module syrma_mem_access (
       assign unit_data = '0;
     end
 
-    assign axi_select[bank] = issue && request_bank == 3'(bank);
+    assign axi_select[bank] = issue && select_bank == 3'(bank);
     assign unit_select[bank] = unit_write && !axi_select[bank];
 
     syrma_clock_gate u_load_gate (
@@ -136,7 +141,7 @@ module syrma_mem_access (
         web0[bank] <= 1'b1;
       end else begin
         csb0[bank] <= !(axi_select[bank] || unit_select[bank]);
-        web0[bank] <= !(unit_select[bank] || (axi_select[bank] && request_write));
+        web0[bank] <= !(unit_select[bank] || (axi_select[bank] && select_write));
       end
     end
   end
