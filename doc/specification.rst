@@ -913,6 +913,46 @@ A target holds the register and memory hits, the register offset (address bits
 [8:2]) and the bank and word of a memory window. The decode registers carry no
 reset, because each is loaded at the edge before every handshake that uses it.
 
+A memory-window access is handed to the core (syrma_mem_access) in request
+registers that load at the handshake edge X through u_regs.u_request_gate. They
+carry no reset, so that an access held through a configuration reset completes
+as it was handed over. Write, bank and word are held twice, once for the
+port-0 registers and the response and once for the select of port 0.
+
+.. list-table:: Request registers of u_regs
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Register
+     - Bits
+     - Read by
+   * - request_write, request_bank, request_word
+     - 1, 3, 8
+     - port-0 address registers, read data select, done, responses
+   * - request_data, request_strobe
+     - 32, 4
+     - port-0 data and mask registers
+   * - select_write, select_bank, select_word
+     - 1, 3, 8
+     - the hold of Syrma-DPD interface, section Requests that meet, the bank
+       selects of the port-0 registers and their load gates, csb0, web0
+
+The register file lies in the north band and the banks' port-0 registers in the
+south row. With one set of request registers the path from request_word through
+the tap hold compare and the bank select into the port-0 data, mask and load
+gate enables crossed the die within the 12.5 ns from a cfg_clk edge to the next
+core_clk edge, and on a release 1.8 trial layout 61 such cfg_clk to core_clk
+setup checks failed under switching windows, worst -0.72 ns. The select copies
+are read only by the memory access unit, so placement puts them beside it. The
+long wire then ends at the copies, which have a whole cfg_clk cycle from the
+decode registers.
+
+The copies load at the same edges and from the same targets as the request
+fields, so from the first access after power-up on they hold the same values
+at every edge, and every access keeps its edges and outcome. Before that
+access no request has reached the core, and the selects are inactive whatever
+the copies hold. Synthesis keeps equal registers apart.
+
 s_axi_rdata and s_axi_rresp load at every edge at which s_axi_arready is high
 and the read stays in the register file. With a master that keeps to AXI that
 edge is the read handshake, and no input port reaches the read data registers.
