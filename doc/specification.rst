@@ -951,7 +951,8 @@ The copies load at the same edges and from the same targets as the request
 fields, so from the first access after power-up on they hold the same values
 at every edge, and every access keeps its edges and outcome. Before that
 access no request has reached the core, and the selects are inactive whatever
-the copies hold. Synthesis keeps equal registers apart.
+the copies hold. Synthesis keeps equal registers apart, and the synthesized
+netlist holds all twelve copies on the request gate's clock.
 
 s_axi_rdata and s_axi_rresp load at every edge at which s_axi_arready is high
 and the read stays in the register file. With a master that keeps to AXI that
