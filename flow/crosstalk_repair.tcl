@@ -2,6 +2,10 @@ source flow/corners.tcl
 read_corners 7_eco
 set ::clock_tree_built 1
 read_constraints
+# The window analysis times on-chip variation as sign-off does, early derates on the capture clock included,
+# and the stage's repairs must see the same slacks: without it an endpoint read +0.108 ns here and -0.061 ns
+# in the analysis.
+set_operating_conditions -analysis_type on_chip_variation
 set_thread_count $route_threads
 set block [ord::get_db_block]
 set hold_fixed 1

@@ -230,8 +230,9 @@ set eco_padded_cells [concat $padded_cells sky130_fd_sc_hd__and2_0]
 
 # crosstalk repair
 # Repairs time the paths on the switching windows' parasitics of the routed layout. With a margin of 0.3 ns
-# the setup repair put 2,035 buffers into the routed layout in one round, whose reroutes took the grounded
-# setup down by 0.28 ns, so it repairs to a small margin and leaves the rest to the spacing rule. A victim
+# and without on-chip variation the setup repair put 2,035 buffers into the routed layout in one round, whose
+# reroutes took the grounded setup down by 0.28 ns, so it repairs to a small margin with on-chip variation
+# timed as the analysis times it, and leaves the rest to the spacing rule. A victim
 # that the repairs leave unchanged takes double spacing when its windows add this much delay to it (ns);
 # 0.1 ns is the largest delay that the wire rule's derivation allows a net (section Crosstalk).
 set crosstalk_rounds 3
