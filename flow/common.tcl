@@ -382,7 +382,8 @@ proc input_capacitance {iterm} {
 # Glitch on a net that its driver holds quiet, by the lumped model of section Glitch analysis with every
 # aggressor switching at once at the fastest edge, on the pins' spanning tree with a detour as the routed
 # length. Returns the largest excess of the peak over its bound, at either held level.
-proc glitch_excess {inst} {
+# With routed set, the coupling is the routed extraction's, in fF, and not the estimate per um.
+proc glitch_excess {inst {routed ""}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set net [[output_of $inst] getNet]
     set box [[output_of $inst] getBBox]
@@ -397,7 +398,7 @@ proc glitch_excess {inst} {
         set pins [expr {$pins + [input_capacitance $iterm]}]
     }
     set length [expr {$::glitch_detour * [spanning_length $points] / double($dbu)}]
-    set coupled [expr {$::glitch_coupling * $length * 1e-15}]
+    set coupled [expr {($routed eq "" ? $::glitch_coupling * $length : $routed) * 1e-15}]
     set total [expr {$coupled + ($::glitch_ground * $length + $pins) * 1e-15}]
     set edge [expr {$::glitch_edge * 1e-9}]
     set excess -1.0

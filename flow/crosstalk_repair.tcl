@@ -2,10 +2,6 @@ source flow/corners.tcl
 read_corners 7_eco
 set ::clock_tree_built 1
 read_constraints
-# The window analysis times on-chip variation as sign-off does, early derates on the capture clock included,
-# and the stage's repairs must see the same slacks: without it an endpoint read +0.108 ns here and -0.061 ns
-# in the analysis.
-set_operating_conditions -analysis_type on_chip_variation
 set_thread_count $route_threads
 set block [ord::get_db_block]
 set hold_fixed 1
@@ -75,13 +71,31 @@ proc analyse {round} {
             }
         }
     }
+    # Reset and scan_en nets behind a planned buffer, with their routed couplings in the glitch model of the
+    # tree plans. Every coupling counts, since a glitch needs no window to line up with the aggressor.
+    dict set failing glitch {}
+    set file [open $folder/couplings_func_$::fast_corner.tsv]
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] ne "net" || [lindex $fields 2] ni {reset constant}} continue
+        set net [[ord::get_db_block] findNet [lindex $fields 1]]
+        if {$net eq "NULL"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![dict exists $::glitch_holding [[$driver getMaster] getName]]} continue
+        set coupled [expr {[lindex $fields 4] + [lindex $fields 5] + [lindex $fields 6]}]
+        if {[glitch_excess $driver $coupled] > 0} { dict lappend failing glitch [lindex $fields 1] }
+    }
+    close $file
     list $failing $victims
 }
 
 proc summary_line {label failing} {
-    format "%s: %d setup checks at %s under the windows (worst %.3f ns), %d hold checks at %s (worst %.3f ns)" $label \
+    format "%s: %d setup checks at %s under the windows (worst %.3f ns), %d hold checks at %s (worst %.3f ns), %d reset or scan_en nets over the glitch model's bound" $label \
         [dict get $failing setup] $::slow_corner [dict get $failing setup_worst] \
-        [dict get $failing hold] $::fast_corner [dict get $failing hold_worst]
+        [dict get $failing hold] $::fast_corner [dict get $failing hold_worst] [llength [dict get $failing glitch]]
+}
+proc failing_count {failing} {
+    expr {[dict get $failing setup] + [dict get $failing hold] + [llength [dict get $failing glitch]]}
 }
 
 # A round can leave more checks failing than the one before, since its reroutes move other nets. The
@@ -100,7 +114,7 @@ proc keep_round {round failing markers antennas} {
         }
     }
     dict set ::states $round [list $markers $antennas [violations] $moved $resized]
-    set score [list [expr {[dict get $failing setup] + [dict get $failing hold]}] \
+    set score [list [failing_count $failing] \
         [expr {-min([dict get $failing setup_worst], [dict get $failing hold_worst])}]]
     if {![info exists ::best] || [lindex $score 0] < [lindex $::best 1 0] ||
         ([lindex $score 0] == [lindex $::best 1 0] && [lindex $score 1] < [lindex $::best 1 1])} {
@@ -124,7 +138,7 @@ set changed 0
 set spaced 0
 set markers 0
 set antennas 0
-while {$rounds < $crosstalk_rounds && [dict get $failing setup] + [dict get $failing hold] > 0} {
+while {$rounds < $crosstalk_rounds && [failing_count $failing] > 0} {
     incr rounds
     set old [net_signatures]
 
@@ -133,8 +147,14 @@ while {$rounds < $crosstalk_rounds && [dict get $failing setup] + [dict get $fai
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $data_slew_margin -cap_margin $data_cap_margin -max_wire_length $max_wire_length
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    read_spef -corner $slow_corner $work/round[expr {$rounds - 1}]/late_func_$slow_corner.spef
-    read_spef -corner $fast_corner $work/round[expr {$rounds - 1}]/early_func_$fast_corner.spef
+    # Both sides of each corner as the analysis reads them: a setup check's capture clock takes the early
+    # side, whose clock nets lose their couplings, and with the late side alone an endpoint read +0.159 ns
+    # here and -0.079 ns in the analysis.
+    set folder $work/round[expr {$rounds - 1}]
+    foreach corner [list $slow_corner $fast_corner] {
+        read_spef -corner $corner -max $folder/late_func_$corner.spef
+        read_spef -corner $corner -min $folder/early_func_$corner.spef
+    }
     repair_timing -setup -setup_margin $crosstalk_setup_margin -sequence $crosstalk_setup_moves
     repair_timing -hold -hold_margin $eco_hold_margin
     set touched [net_signatures]
@@ -149,6 +169,12 @@ while {$rounds < $crosstalk_rounds && [dict get $failing setup] + [dict get $fai
             incr spaced
         }
     }
+    foreach name [dict get $failing glitch] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [odb::dbIntProperty_find $net spacing_rule] ne "NULL"} continue
+        odb::dbIntProperty_create $net spacing_rule 1
+        incr spaced
+    }
     legalise_around_marked
     check_placement
 
@@ -161,7 +187,7 @@ while {$rounds < $crosstalk_rounds && [dict get $failing setup] + [dict get $fai
     lappend history [summary_line "round $rounds" $failing]
     puts [lindex $history end]
     puts [format "grounded after round %d: setup short of the eco margin %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d slow sram pin feeds, %d slow clock pins, %d slow sram pins" $rounds {*}[lindex [dict get $states $rounds] 2]]
-    set gain [expr {[dict get $previous setup] + [dict get $previous hold] - [dict get $failing setup] - [dict get $failing hold]}]
+    set gain [expr {[failing_count $previous] - [failing_count $failing]}]
     if {$gain <= 0 && [dict get $failing setup_worst] <= [dict get $previous setup_worst] && [dict get $failing hold_worst] <= [dict get $previous hold_worst]} break
 }
 lappend history "kept: [expr {[lindex $best 0] ? "round [lindex $best 0]" : "the layout before the repair"}]"

@@ -230,14 +230,16 @@ set eco_padded_cells [concat $padded_cells sky130_fd_sc_hd__and2_0]
 
 # crosstalk repair
 # Repairs time the paths on the switching windows' parasitics of the routed layout. With a margin of 0.3 ns
-# and without on-chip variation the setup repair put 2,035 buffers into the routed layout in one round, whose
-# reroutes took the grounded setup down by 0.28 ns, so it repairs to a small margin with on-chip variation
-# timed as the analysis times it, and leaves the rest to the spacing rule. A victim
+# the setup repair put 2,035 buffers into the routed layout in one round, whose reroutes took the grounded
+# setup down by 0.28 ns, so it repairs to a small margin and leaves the rest to the spacing rule. A victim
 # that the repairs leave unchanged takes double spacing when its windows add this much delay to it (ns);
 # 0.1 ns is the largest delay that the wire rule's derivation allows a net (section Crosstalk).
 set crosstalk_rounds 3
 set crosstalk_setup_margin 0.05
-set crosstalk_setup_moves size,buffer
+# One round's setup repair put in 1,489 buffers, 2.5% of the cells, to take its last endpoint from +0.040
+# to +0.050 ns, and their reroutes cost 0.14 ns of grounded setup, with a limit of 0.2% on buffers given. The
+# setup repair therefore sizes alone, and the spacing rule takes what it leaves.
+set crosstalk_setup_moves size
 set crosstalk_spacing_delay 0.1
 
 # finish
