@@ -1025,8 +1025,32 @@ proc buffered_source {net} {
     list $net $inverted
 }
 
+# the pins that a flop's output reaches through buffers and inverters alone, with an even count of inverters
+proc buffered_loads {flop} {
+    set found {}
+    set queue [list [list [[$flop findITerm Q] getNet] 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clk)?(bufinv|bufbuf|buf|inv)_} [[$inst getMaster] getName] -> clock kind]} {
+                set odd [expr {$kind in {inv bufinv} ? !$inverted : $inverted}]
+                set output [[output_of $inst] getNet]
+                if {$output ne "NULL"} { lappend queue [list $output $odd] }
+            } elseif {!$inverted} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
 # With bypass set, the buffers that timing-driven placement put between a stage and its pin, on the way
-# to where the stage stood before, are taken out where the chain keeps the polarity.
+# to where the stage stood before, are taken out where the chain keeps the polarity, and so are those on
+# the stages' other loads. A scan link from one second stage to its neighbour still ran west and back
+# through twelve buffers.
 proc place_shot_stages {{mark 0} {bypass 0}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -1070,6 +1094,15 @@ proc place_shot_stages {{mark 0} {bypass 0}} {
         $flop setPlacementStatus PLACED
         $flop setLocation $x $y
         if {$mark} { mark_rule_placed $flop }
+        if {$bypass} {
+            set output [[$flop findITerm Q] getNet]
+            foreach iterm [buffered_loads $flop] {
+                if {[$iterm getNet] eq $output} continue
+                $iterm disconnect
+                $iterm connect $output
+                incr bypassed
+            }
+        }
     }
     return $bypassed
 }
