@@ -47,7 +47,7 @@ proc analyse {round} {
             set fields [split $line \t]
             if {[lindex $fields 0] eq "endpoint" && [lindex $fields 2] eq $side} {
                 set slack [lindex $fields 6]
-                if {$slack < 0} {
+                if {$slack < ($side eq "max" ? $::crosstalk_setup_margin : 0.0)} {
                     dict incr failing $kind
                     dict set failing ${kind}_worst [expr {min([dict get $failing ${kind}_worst], $slack)}]
                 }
@@ -90,8 +90,8 @@ proc analyse {round} {
 }
 
 proc summary_line {label failing} {
-    format "%s: %d setup checks at %s under the windows (worst %.3f ns), %d hold checks at %s (worst %.3f ns), %d reset or scan_en nets over the glitch model's bound" $label \
-        [dict get $failing setup] $::slow_corner [dict get $failing setup_worst] \
+    format "%s: %d setup checks at %s under %.2f ns under the windows (worst %.3f ns), %d hold checks at %s (worst %.3f ns), %d reset or scan_en nets over the glitch model's bound" $label \
+        [dict get $failing setup] $::slow_corner $::crosstalk_setup_margin [dict get $failing setup_worst] \
         [dict get $failing hold] $::fast_corner [dict get $failing hold_worst] [llength [dict get $failing glitch]]
 }
 proc failing_count {failing} {

@@ -235,7 +235,9 @@ set eco_padded_cells [concat $padded_cells sky130_fd_sc_hd__and2_0]
 # that the repairs leave unchanged takes double spacing when its windows add this much delay to it (ns);
 # 0.1 ns is the largest delay that the wire rule's derivation allows a net (section Crosstalk).
 set crosstalk_rounds 3
-set crosstalk_setup_margin 0.05
+# The stage's extraction read up to 0.07 ns less under the windows than sign-off's on the same layout, so a
+# setup check counts as failing, and is repaired, below this margin.
+set crosstalk_setup_margin 0.15
 # One round's setup repair put in 1,489 buffers, 2.5% of the cells, to take its last endpoint from +0.040
 # to +0.050 ns, and their reroutes cost 0.14 ns of grounded setup, with a limit of 0.2% on buffers given. The
 # setup repair therefore sizes alone, and the spacing rule takes what it leaves.
