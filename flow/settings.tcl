@@ -229,18 +229,15 @@ set eco_hold_margin 0.02
 set eco_padded_cells [concat $padded_cells sky130_fd_sc_hd__and2_0]
 
 # crosstalk repair
-# Repairs time the paths on the switching windows' parasitics of the routed layout. With a margin of 0.3 ns
-# the setup repair put 2,035 buffers into the routed layout in one round, whose reroutes took the grounded
-# setup down by 0.28 ns, so it repairs to a small margin and leaves the rest to the spacing rule. A victim
-# that the repairs leave unchanged takes double spacing when its windows add this much delay to it (ns);
-# 0.1 ns is the largest delay that the wire rule's derivation allows a net (section Crosstalk).
-set crosstalk_rounds 3
-# The stage's extraction read up to 0.07 ns less under the windows than sign-off's on the same layout, so a
-# setup check counts as failing, and is repaired, below this margin.
-set crosstalk_setup_margin 0.15
-# One round's setup repair put in 1,489 buffers, 2.5% of the cells, to take its last endpoint from +0.040
-# to +0.050 ns, and their reroutes cost 0.14 ns of grounded setup, with a limit of 0.2% on buffers given. The
-# setup repair therefore sizes alone, and the spacing rule takes what it leaves.
+# Repairs time the paths on the switching windows' parasitics of the routed layout, sizing alone: with
+# buffers allowed one round put in 1,489 to 2,035 buffers, with a limit of 0.2% on them or without, and
+# their reroutes took up to 0.28 ns from the grounded setup. The stage's extraction read up to 0.22 ns less
+# under the windows than sign-off's on the same layout, so a setup check counts as failing, and is sized,
+# below the margin. A victim that the repairs leave unchanged takes double spacing when its windows add
+# this much delay to it (ns); 0.1 ns is the largest delay that the wire rule's derivation allows a net
+# (section Crosstalk).
+set crosstalk_rounds 4
+set crosstalk_setup_margin 0.25
 set crosstalk_setup_moves size
 set crosstalk_spacing_delay 0.1
 
