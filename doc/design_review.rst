@@ -1138,3 +1138,127 @@ fixes are release 1.7's.
        since no write can complete before C5.
      - make bench-gates
      - fixed in the specification
+
+Findings of the crosstalk causes
+================================
+
+Release 1.7 (commit 9de2aed) kept 107 checks under switching windows (row
+Q10). Its window table (run 045) put each class on one cause, and release 1.8
+changes the RTL and the flow at those causes. The RTL changes keep every
+latency that the testbenches check, and both locked testbenches pass
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - 62 setup checks into u_poly under the windows (worst -0.268 ns). Each
+       started at u_step_in's step register, whose wire across the grid row
+       ran into a 16 x 17 multiplier in the cycle of start.
+     - serious
+     - The polynomial loads the coordinates into its operand registers at E_0
+       and runs one cycle later, with its results at E_8. The grid reads them
+       at E_10, so no latency moves (specification, section Polynomial).
+     - both testbenches at seeds 2 to 21, runs 047 and 048
+     - fixed
+   * - S2
+     - 18 setup checks into u_mem's tap bank write data (worst -0.383 ns),
+       from u_step_in's set registers through the FIR's read set and the
+       tap-window hold compare into the write-data select.
+     - serious
+     - The FIR registers its tap read address a cycle ahead, and the hold
+       compares against the register. A formal check of the old and new FIR
+       found the address and enables equal in every cycle.
+     - both testbenches, runs 047 and 048
+     - fixed
+   * - S3
+     - 16 setup checks into u_regs' read data (worst -1.642 ns), from
+       s_axi_awvalid (15) and s_axi_araddr (1) through the handshake, the
+       decode and the read mux. Registering the accepted request and answering
+       a cycle later is ruled out, since both testbenches check that a
+       register read answers one cfg_clk cycle after its handshake ("answered
+       %0d cfg cycles after its handshake" in the main testbench, "response
+       cycles of read" in the directed one).
+     - serious
+     - The register file decodes the address at the edge where its ready
+       output rises, which AXI makes the edge before the handshake, and loads
+       the read data and response from registers alone. No latency moves
+       (specification, section Register file).
+     - both testbenches, runs 047 and 048
+     - fixed
+   * - S4
+     - On the first trial layout 61 setup checks into u_mem's port-0
+       registers and load gates (worst -0.720 ns) started at u_regs'
+       request_word, the other input of the tap-window hold compare.
+     - serious
+     - u_regs loads copies of the request's write, bank and word, which alone
+       feed u_mem's select, so that placement puts them beside the banks. A
+       formal check of u_regs found copies and originals equal once loaded.
+     - both testbenches, runs 047 and 048
+     - fixed
+   * - S5
+     - Placement put both shot pipe stages beside the east pins, and each
+       shot_in bit reached its first stage through a chain of repair inverters
+       across the block (5 setup checks). With the stages placed by rule, the
+       buffers that placement had strung toward their old places still ran
+       west and back (-0.934 ns into a first stage, -0.550 ns on a scan link).
+     - serious
+     - The stages stand beside their pins by rule, fixed, and the buffers on
+       their pins and loads are taken out before repair (specification,
+       section Cells placed by rule).
+     - runs 047 and 048
+     - fixed
+   * - S6
+     - Two scan links from grid address registers into u_mem's read capture
+       registers, on the latest clock branches, kept 0.10 ns of hold at ff
+       and lost it under the windows (-0.020 ns).
+     - minor
+     - A delay cell stands on every scan link into an SRAM read capture
+       register from another flop (120 links), on the scan path alone.
+     - runs 047 and 048, make scan-shift
+     - fixed
+   * - S7
+     - Between layouts of one flow the checks under the windows moved from 85
+       to 277 (run 044), so fixes at the causes leave a spread of small misses.
+     - serious
+     - A crosstalk repair stage on the routed layout runs the window analysis
+       in its loop and sizes, delays and spaces the victims (specification,
+       section Crosstalk repair).
+     - runs 046 to 048
+     - fixed on the release layout
+   * - S8
+     - The repair stage's own timing passed a check that the window analysis
+       failed by 0.079 ns, since it took the late side of the window
+       parasitics for the capture clock as well. With buffers allowed, its
+       setup repair put 1,489 to 2,035 buffers into the routed layout in one
+       round and cost up to 0.28 ns of grounded setup.
+     - minor
+     - The stage reads both sides, repairs by sizing alone, and counts setup
+       checks under 0.15 ns as failing.
+     - run 047
+     - fixed
+   * - S9
+     - The crosstalk decks had no curve for bufinv, o41ai, o41a, o21a, nor2 and
+       a21o inputs, which trial layouts put on register file reset nets, and
+       the glitch check failed on them.
+     - minor
+     - The decks measure those cells and the common two- and three-input
+       gates besides.
+     - run 047, make crosstalk
+     - fixed
+   * - S10
+     - On the new placement u_core_reset's early reset mux, a mux2i_4, stayed
+       at 0.598 ns, over the reset trees' 0.50 ns aim, with a set pin, a tap
+       and an and2 beside its branch stem.
+     - minor
+     - A reset cone cell over the aim at its largest size hands its other
+       loads to its branch stem (0.276 ns).
+     - run 047, make place
+     - fixed

@@ -1924,6 +1924,16 @@ neighbour, and the clock repair may still move the cells that it placed itself
 until then. On the routed layout a fixed cell keeps its size and place, and the
 ECO stage fails where one has moved.
 
+The shot pipe's first stage of bit n stands beside shot_in[n] at the west edge
+of the core, and its second stage beside shot_out[n] at the east edge, in two
+columns of alternate bits. Each port budget then sees one flop and its wire,
+and the wire between the stages has the whole period. Timing-driven placement
+had put both stages of every bit beside the east pins (release 1.7), so that
+each input bit crossed the block through a chain of repair inverters to its
+first stage, and five of those chains failed setup under switching windows. The
+stages are placed by the same rule before the scan chains are ordered, so that
+each chain links them where they stand.
+
 Clock trees
 ===========
 
@@ -2160,6 +2170,14 @@ and every SRAM clock pin, is clocked through syrma_clock_gate
 (sky130_fd_sc_hd__sdlclkp_4), whose test enable is scan_en, so every gate is open
 in shift. test_mode bypasses the reset
 synchronizers in shift.
+
+The registers that capture SRAM read data (u_mem's captured bank and the grid's
+capture registers) sit on the latest clock branches of core_clk. A chain link
+that enters one of them from any other flop therefore has a dlygate4sd1_1 on the
+scan path. On the release 1.7 layout two such links, from grid address registers
+into u_mem's capture registers, had 0.10 ns of hold at ff_n40C_1v95 with the
+couplings grounded and lost it under switching windows. The cell sits on the
+scan data input alone, so no functional path sees it.
 
 Clock gate activity
 -------------------
@@ -3803,6 +3821,50 @@ as they stand. Placing the inputs' first registers at their pins would shorten
 the wires instead, but those pins stand at the block's north-west corner, and
 the clock tree that reached the registers there came 0.3 to 1.4 ns later
 (run 042).
+
+Crosstalk repair
+~~~~~~~~~~~~~~~~
+
+A stage between the ECO and the finish repairs the checks that fail under
+switching windows on the routed layout (flow stage crosstalk_repair, database
+7_crosstalk). Each round extracts the layout with the stage's own rules and
+runs the window analysis of section Switching windows in func mode, at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold, in sessions of its own. The
+analysis writes each corner's parasitics twice: with every coupling doubled on
+the late side and removed on the early side where the neighbours' windows
+overlap. The round reads both sides, as the analysis does, so that a setup
+check's capture clock is timed on the early side. It then makes these repairs:
+
+* slew and capacitance repair on the extracted parasitics as they are,
+* setup repair on the windows' parasitics to a margin of 0.25 ns, by sizing
+  drivers up and by no other move,
+* hold repair on the windows' parasitics, which puts delay cells in front of
+  the endpoints that fail,
+* double spacing (the clock nets' rule) for every victim net that none of these
+  changed and to which the windows add 0.1 ns or more on a failing path,
+* double spacing for every reset and scan_en net behind a planned buffer whose
+  routed coupling, all of it aligned, puts it over the bound of the glitch
+  model of section Scan enable distribution.
+
+Victims are ranked by the delay that the windows add to them along the failing
+paths, largest first. Changed nets and newly spaced ones are routed again, and
+the next round analyses the result. A setup check counts as failing below the
+margin. The rounds end when nothing fails, when a round gains nothing (neither
+fewer failures nor a better worst slack), or after four rounds. Every round's layout is kept, and the stage ends on the one with
+the fewest failures, then the better worst slack, since a round's reroutes can
+leave more failing than the round before. Cells placed by rule keep their
+places, and the stage fails where one has moved, as the ECO does.
+
+Four settings come from trial layouts of release 1.8 (runs 046 and 047).
+With the late side alone for both clocks, an endpoint read +0.159 ns in the
+stage and -0.079 ns in the analysis, and the rounds stopped with checks still
+failing. With buffers allowed and a margin of 0.3 ns, one round put 2,035
+buffers into the routed layout, and their reroutes took 0.28 ns from the
+grounded setup. With a margin of 0.05 ns and a limit of 0.2% on buffers, one
+round still put in 1,489. The stage's extraction read one check 0.22 ns less
+under the windows than sign-off's on the same layout (+0.186 against -0.037
+ns), which sets the margin. The 0.1 ns for spacing is the largest delay that the
+wire rule of section Repair rules allows a net.
 
 Glitch analysis
 ~~~~~~~~~~~~~~~
