@@ -1166,7 +1166,7 @@ unchanged.
      - The polynomial loads the coordinates into its operand registers at E_0
        and runs one cycle later, with its results at E_8. The grid reads them
        at E_10, so no latency moves (specification, section Polynomial).
-     - both testbenches at seeds 2 to 21, runs 047 and 048
+     - both testbenches at seeds 2 to 21, runs 047 and 049
      - fixed
    * - S2
      - 18 setup checks into u_mem's tap bank write data (worst -0.383 ns),
@@ -1176,7 +1176,7 @@ unchanged.
      - The FIR registers its tap read address a cycle ahead, and the hold
        compares against the register. A formal check of the old and new FIR
        found the address and enables equal in every cycle.
-     - both testbenches, runs 047 and 048
+     - both testbenches, runs 047 and 049
      - fixed
    * - S3
      - 16 setup checks into u_regs' read data (worst -1.642 ns), from
@@ -1191,7 +1191,7 @@ unchanged.
        output rises, which AXI makes the edge before the handshake, and loads
        the read data and response from registers alone. No latency moves
        (specification, section Register file).
-     - both testbenches, runs 047 and 048
+     - both testbenches, runs 047 and 049
      - fixed
    * - S4
      - On the first trial layout 61 setup checks into u_mem's port-0
@@ -1201,7 +1201,7 @@ unchanged.
      - u_regs loads copies of the request's write, bank and word, which alone
        feed u_mem's select, so that placement puts them beside the banks. A
        formal check of u_regs found copies and originals equal once loaded.
-     - both testbenches, runs 047 and 048
+     - both testbenches, runs 047 and 049
      - fixed
    * - S5
      - Placement put both shot pipe stages beside the east pins, and each
@@ -1213,7 +1213,7 @@ unchanged.
      - The stages stand beside their pins by rule, fixed, and the buffers on
        their pins and loads are taken out before repair (specification,
        section Cells placed by rule).
-     - runs 047 and 048
+     - runs 047 and 049
      - fixed
    * - S6
      - Two scan links from grid address registers into u_mem's read capture
@@ -1222,7 +1222,7 @@ unchanged.
      - minor
      - A delay cell stands on every scan link into an SRAM read capture
        register from another flop (120 links), on the scan path alone.
-     - runs 047 and 048, make scan-shift
+     - runs 047 and 049, make scan-shift
      - fixed
    * - S7
      - Between layouts of one flow the checks under the windows moved from 85
@@ -1231,7 +1231,7 @@ unchanged.
      - A crosstalk repair stage on the routed layout runs the window analysis
        in its loop and sizes, delays and spaces the victims (specification,
        section Crosstalk repair).
-     - runs 046 to 048
+     - runs 046 to 049
      - fixed on the release layout
    * - S8
      - The repair stage's own timing passed a check that the window analysis

@@ -11,15 +11,13 @@ This document gives what the chip team needs to place, supply, time and test
 the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
-Layout figures are from the final layout of release 1.7 (run 045, a clean
-checkout whose build inputs are the release's) where they name run 045, and
-from release 1.6's layout (run 039) where they name that run and were not
-measured again. Figures of the views and the chip trial come from ``make
-views`` on run 045's layout, and the comparison with release 1.4's views from
-run 036. The whole sign-off of run 045 passed every check but its record of
-the exceptions' reach, which was renewed on that layout, and every check of the
-project passed but the crosstalk analysis, whose misses are listed (section
-Listed misses).
+Layout figures are from the final layout of release 1.8 (run 049, a clean
+checkout of the release commit) where they name run 049, from release 1.7's
+(run 045) or release 1.6's layout (run 039) where they name those runs and were
+not measured again. Figures of the views and the chip trial come from ``make
+views`` on run 049's layout, and the comparison with release 1.4's views from
+run 036. The whole sign-off of run 049 passed with its record, and every check
+of the project passed, the crosstalk analysis included.
 
 Outline and pins
 ================
@@ -210,17 +208,17 @@ tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to tha
 of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
 the crossings to its cells, and the chip grid must keep its own drop to the
 crossings within the other 1.5%. The locked limits hold the block to its
-1.5% on each rail. The whole sign-off of run 045 measured 78.85 mW at the
-testbench workload, 46.6 mW of it in the SRAMs (40.0 mW of that the limits'
-allowance). Fed at the crossings alone, it gave a static drop of 0.49% (8.9 mV)
-on vccd1, worst at u_tap_bank1/u_macro, and 0.50% (8.9 mV) on vssd1, worst at
+1.5% on each rail. The whole sign-off of run 049 measured 79.55 mW at the
+testbench workload, 40.0 mW of it the limits' allowance for the SRAMs. Fed at
+the crossings alone, it gave a static drop of 0.49% (8.9 mV) on vccd1, worst at
+u_tap_bank1/u_macro, and 0.50% (9.0 mV) on vssd1, worst at
 u_tap_bank0/u_macro, both within that limit.
 
 The chip's straps and vias must also carry each crossing's current within the
 kit's electromigration limits. At 1.95 V, the fast corner's supply, with the
-same workload and the largest extraction, the block draws 48.0 mA on each rail.
-The largest crossing carries 0.84 mA on vccd1 and 1.42 mA on vssd1 (vssd1 at
-535.12, 315.00 um), and the median crossing 0.17 and 0.18 mA.
+same workload and the largest extraction, the block draws 48.2 mA on each rail
+(run 049). The largest crossing carries 0.96 mA on vccd1 and 1.39 mA on vssd1
+(vssd1 at 535.12, 315.00 um), and the median crossing 0.16 and 0.17 mA.
 signoff/reports/em_feeds.tsv, written by ``make em``, gives the current of
 every crossing. Each crossing needs at least two via4 cuts, which carry 3.39 mA
 at the kit's 100 C limit (Syrma-DPD specification, section Electromigration),
@@ -400,9 +398,9 @@ and frame must lie within 0.5 ns of one another at both corners. The table of
 each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
 (dac_skew.txt). It gives two figures for each lane, the spread among early and
 among late arrivals, and the latest arrival of one pin against the earliest of
-another with the shared clock path credited. On run 045 the widest lane
-reads 0.197 ns and 0.306 ns (dac2) at ss_100C_1v60 and 0.078 and 0.113 ns
-(dac3) at ff_n40C_1v95.
+another with the shared clock path credited. On run 049 the widest lane
+reads 0.152 ns and 0.265 ns (dac1) at ss_100C_1v60 and 0.052 and 0.088 ns
+(dac0) at ff_n40C_1v95.
 
 core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
 core_clk period from the pin and have no hold check. test_mode and scan_en
@@ -783,19 +781,16 @@ Not checked by the block
 Listed misses
 =============
 
-signoff/pending lists the one miss of the project's crosstalk analysis, and tb/
-holds no pending list. Under switching windows 107 timing checks keep negative
-slack with the couplings doubled late and removed early (run 045): 105 setup
-checks at ss_100C_1v60, worst -1.642 ns into u_regs' read data, on long
-multiplier, AXI write and read data paths, and two hold checks on scan data
-paths of u_mem's read capture, worst -0.020 ns at ff_n40C_1v95. Every clock,
-reset and scan_en net clears its receivers' thresholds. The miss stays inside
-the block and sets no rule at its pins (section Signal integrity at the pins).
+signoff/pending lists no miss, and tb/ holds no pending list. Under switching
+windows no timing check of run 049's layout keeps negative slack with the
+couplings doubled late and removed early, and every clock, reset and scan_en
+net clears its receivers' thresholds (Syrma-DPD specification, section
+Crosstalk).
 
-On the layout of run 045 none of the 7,651 clock pins is over the constraints'
+On the layout of run 049 none of the 7,877 clock pins is over the constraints'
 0.2 ns clock-path limit at any corner in either mode, and the worst pin reads
-0.176 ns at ss_100C_1v60, 0.108 ns at tt_025C_1v80 and 0.082 ns at
-ff_n40C_1v95. The core_clk trunk is held to 0.18 ns and reads 0.144 ns at
+0.186 ns at ss_100C_1v60, 0.113 ns at tt_025C_1v80 and 0.081 ns at
+ff_n40C_1v95. The core_clk trunk is held to 0.18 ns and reads 0.159 ns at
 most. Runs 014 to 016,
 019 and 028 record the changes to the clock gates and clock nets that hold it,
 and run 032 shows the flow holding it on two neighbouring placements as well.

@@ -3729,70 +3729,25 @@ it moved by exactly that net's overlapping coupling, within 0.02 fF and 0.1%.
 Results
 ~~~~~~~
 
-On run 045, the release 1.7 layout, 466 checks fail the bound: 296 on the
-late side and 170 on the early side. Under the windows 107 of them keep
-negative slack, in the groups below. Every other group, the four dacN_clk
-output holds included, passes under the windows, and recovery and removal keep
-positive slack under the bound in every mode and at every corner.
+On run 049, the release 1.8 layout, 737 checks fail the bound: 39 on the late
+side and 698 on the early side. Under the windows none of them keeps negative
+slack, and every check that the window table lists passes the bound or the
+windows. The late failures of the bound lie on u_grid's bank data and u_mem's
+read capture (core_clk to core_clk, worst -0.516 ns), u_regs' read data
+(core_clk to cfg_clk, worst -0.452 ns) and the cfg_clk to core_clk paths into
+the core (worst -0.128 ns). The early failures are hold checks at every corner
+and the four forwarded DAC clocks' output holds at ss_100C_1v60 (worst -0.276
+ns under the bound), all of which pass under the windows.
 
-.. list-table:: Groups that keep negative slack under the windows, run 045 (make crosstalk)
-   :header-rows: 1
-   :widths: 18 10 18 10 10 10 12 12
-
-   * - Mode and corner
-     - Check
-     - Launch to capture
-     - Grounded (ns)
-     - Bound (ns)
-     - Windows (ns)
-     - Under the bound
-     - Under the windows
-   * - func ss_100C_1v60
-     - setup
-     - cfg_clk to cfg_clk
-     - +1.150
-     - -2.098
-     - -1.642
-     - 19
-     - 16
-   * - func ss_100C_1v60
-     - setup
-     - core_clk to core_clk
-     - +0.724
-     - -1.359
-     - -0.788
-     - 276
-     - 89
-   * - func ff_n40C_1v95
-     - hold
-     - core_clk to core_clk
-     - +0.098
-     - -0.126
-     - -0.020
-     - 54
-     - 2
-
-The setup failures end at the multiplier and monomial registers of u_poly
-(62), the SRAM write data of u_mem's banks (18), u_regs' read data (16), whose
-paths run from the ARVALID input and the memory windows' read mux across the
-block, the shot bus's first stage (5), and u_step_in and u_adapt (2 each). The
-18 in u_mem start at u_step_in's set_next and pass the tap-window hold. The
-FIR's read address register (section FIR) takes that path out of the RTL after
-run 045. Every
-one runs many stages, and the neighbours of its nets switch in the same
-windows. The two hold failures
-are the scan data inputs of u_mem's read capture registers, whose scan paths
-from the neighbouring flop have 0.10 ns at ff. The checks behind the step link
-and AXI inputs, 47 of run 039's 52, pass under the windows with the hold
-margin of the repair rules below. The remaining checks are listed in
-signoff/pending. The wire limit and the repair margins of the rules below did
-not close them, and their count moved from 85 to 277 between layouts of one
-flow (runs 043 and 044), so the remaining fix is a crosstalk repair on the
-routed layout that reads the window table.
-
-On release 1.6's layout (run 039) the same analysis left 52 checks under the
-windows: five setup checks down to -0.701 ns and 47 hold checks behind the
-AXI write data and step link inputs down to -0.076 ns at ff_n40C_1v95.
+Release 1.7's layout (run 045) kept 107 checks under the windows: 105 setup
+checks at ss, worst -1.642 ns into u_regs' read data, on the paths of u_poly
+(62), u_mem's write data (18), u_regs' read data (16), the shot bus's first
+stage (5), u_step_in and u_adapt (2 each), and two hold checks at ff on scan
+links into u_mem's read capture registers (-0.020 ns). Each class had one
+cause, which release 1.8 removed (sections Polynomial, FIR, Register file and
+Cells placed by rule), and the crosstalk repair stage takes what the rest of
+the flow leaves. On release 1.6's layout (run 039) the analysis left 52 checks
+under the windows.
 
 Repair rules
 ~~~~~~~~~~~~
@@ -4151,7 +4106,7 @@ A value of 1.00 means that no pulse upset the pin, and a dash marks a level or
 width that the deck does not pulse.
 
 
-.. list-table:: Glitch analysis on run 045 (release 1.7) and run 039 (release 1.6)
+.. list-table:: Glitch analysis on run 049 (release 1.8) and run 039 (release 1.6)
    :header-rows: 1
    :widths: 12 10 12 20 46
 
@@ -4161,20 +4116,20 @@ width that the deck does not pulse.
      - Failing cases of corner and quiet level
      - Least margin
    * - clock
-     - 1,091
+     - 1,173
      - 0
-     - 0 of 6,522
-     - 0.169 of the supply (clknet_5_4_0_core_clock_center, 0.257 against 0.426 at clkinv_8/A, ff_n40C_1v95)
+     - 0 of 7,014
+     - 0.192 of the supply (_00564_, 0.008 against 0.200 at the SRAM's clk0, tt_025C_1v80)
    * - reset
-     - 318
+     - 299
      - 0
-     - 0 of 1,908
-     - 0.072 (core_reset_poly_leaf0_out, 0.328 against 0.400 at sdfrtp_1/RESET_B, ff_n40C_1v95)
+     - 0 of 1,794
+     - 0.079 (_00778_, 0.321 against 0.400 at sdfrtp_1/RESET_B, tt_025C_1v80)
    * - scan_en
-     - 999
+     - 1,266
      - 0
-     - 0 of 5,994
-     - 0.062 (scan_enable_fir_leaf23_out, 0.388 against 0.450 at sdfxtp_2/SCE, ff_n40C_1v95)
+     - 0 of 7,596
+     - 0.181 (scan_enable_region61_out, 0.347 against 0.528 at buf_8/A, ff_n40C_1v95)
    * - scan_en, run 039
      - 443
      - 12
@@ -4187,12 +4142,13 @@ net held low and fed scan enables of clock gates and registers, whose
 width-independent threshold is 0.45 of the supply at ff_n40C_1v95. They were
 long branches of a tree that repair had built for slew, capacitance and fanout,
 with 330 to 955 ohm of wire to the farthest receiver and 45 to 156 fF of
-coupling. The planned tree of release 1.7 (section Scan enable distribution)
-clears every receiver. Its least margin in the analysis, 0.062 of the supply,
-is under the 0.10 that the tree's model keeps, since scan_enable_fir_leaf23
-took clock gates from far away after the model had sized it and its routed wire
-came to 525 ohm against the model's estimate. The tree stage then held that
-leaf as a buf_16. The analysis, not the model, is the check.
+coupling. The planned tree (section Scan enable distribution) clears every
+receiver. On release 1.7's layout its least margin in the analysis was 0.062 of
+the supply, under the 0.10 that the tree's model keeps, because a leaf took
+clock gates from far away after the model had sized it. The crosstalk repair
+stage now spaces every scan_en and reset net that the model, with its routed
+coupling, puts over its bound, and on release 1.8's layout the least margin is
+0.181. The analysis, not the model, is the check.
 
 Clock net coupling
 ~~~~~~~~~~~~~~~~~~
@@ -4201,7 +4157,7 @@ Clock nets above the leaves carry the tree builder's non-default rule, with
 double spacing on met3 and met4 (section Clock trees). The share of coupling
 in each level's total capacitance shows what the rule saves.
 
-.. list-table:: Coupling share of clock nets on run 045 (release 1.7)
+.. list-table:: Coupling share of clock nets on run 049 (release 1.8)
    :header-rows: 1
 
    * - Level
@@ -4211,23 +4167,23 @@ in each level's total capacitance shows what the rule saves.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - root and trunk
-     - 16
      - 15
-     - 0.266
-     - 0.297
-     - 0.309
+     - 14
+     - 0.317
+     - 0.348
+     - 0.363
    * - upper levels
-     - 400
-     - 396
-     - 0.309
-     - 0.345
-     - 0.355
+     - 453
+     - 449
+     - 0.301
+     - 0.336
+     - 0.349
    * - leaves
-     - 675
-     - 106
-     - 0.368
-     - 0.407
-     - 0.420
+     - 705
+     - 124
+     - 0.369
+     - 0.408
+     - 0.421
 
 The root and trunk are the nets from each clock's source down to the first net
 that branches, the leaves are the nets that reach a register, latch or macro

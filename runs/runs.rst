@@ -425,3 +425,39 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,956,762 (cells 431,062 and macros)
+   * - 046_crosstalk_repair_stage
+     - the repair stage of 39f1598 before its last edits, uncommitted, on run 045's routed database
+     - crosstalk repair stage alone (three rounds)
+     - n/a (stage's own analysis: 117 setup checks under the windows to 0)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - 047_crosstalk_causes_trials
+     - 39f1598 to 8b6211d (trials t20 to t28, in build folders of their own)
+     - final layouts, sign-off slack, electrical and clocks, crosstalk
+     - +0.603 to +0.706 (t21, t27, t28)
+     - 0.000
+     - +0.104 to +0.121
+     - 0
+     - 0
+     - n/a
+   * - 048_neighbouring_layouts
+     - 487e25f at densities 0.44 and 0.46
+     - final layouts, sign-off slack, crosstalk
+     - +0.623 (0.44), +0.605 (0.46)
+     - 0.000
+     - +0.104, +0.096
+     - 0
+     - 0
+     - n/a
+   * - 049_release_1_8
+     - 487e25f
+     - whole sign-off (SIGNOFF PASS with its record), every project check with crosstalk, views and chip trial, release bars
+     - +0.603
+     - 0.000
+     - +0.121
+     - 0
+     - 0
+     - 1,960,762 (cells 435,062 and macros)
