@@ -22,6 +22,16 @@ multiplier and monomial registers to its random runs. Coverage reached 99.6%
 of lines and 98.0% of branches, and the main testbench caught 29 of 30 and 19
 of 20 mutants.
 
+``make views`` passed every view check and the chip trial (525 of 525 pins
+routed, no overflow, no router violation, 24,540 um of top wire), and the
+release run that followed ended::
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS syrma_dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The three steps took 89 minutes. ``.ci/run`` with an empty HOME passed on a
+clean clone of bb4d8da in 355 s.
+
 Crosstalk repair
 ----------------
 
