@@ -282,11 +282,14 @@ module syrma_axi_regs (
   logic [2:0]  overrun_new;
   logic [16:0] overrun_sum;
 
+  // lane lock synchronizer, without reset
+  // It carries only the lanes' state, which a configuration reset leaves alone, so the first read after
+  // release must already see it.
   syrma_sync #(
     .WIDTH (2)
   ) u_lock_sync (
     .clock    (clock),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  ({lock1, lock0}),
     .data_out (lock_sync)
   );
