@@ -414,7 +414,8 @@ signoff-function:
 # and synthesized netlists and the floorplan, scan and early sign-off checks on its placed layout
 ci: signoff-function
 	$(MAKE) --no-print-directory check-sram-scale check-sram-scale-case sram-corner-views sram-corner-views-case bench-taps4 bench-adc-window-case \
-	    bench-adc-boundary-case bench-sram-row-case bench-gates bench-gates-cases bench-seeds SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
+	    bench-adc-boundary-case bench-sram-row-case bench-gates bench-gates-cases bench-reset \
+	    bench-reset-case bench-seeds SEEDS='$(CI_SEEDS)' place equiv equiv-synth check-floorplan check-floorplan-cases scan-shift
 	$(MAKE) --no-print-directory check-pin-plan CHECK_DB=$(DB)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(DB)/3_place.def --out $(SIGNOFF_OUT)/early
 
@@ -918,6 +919,52 @@ bench-gates-netlist:
 	    models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(GATES_NETLIST) $(GATES_TB) \
 	    > $(GATES)/build_netlist.log 2>&1 || { tail -20 $(GATES)/build_netlist.log; exit 1; }
 	$(call gates_pass,$(GATES)/netlist/Vsyrma_dpd_gates_tb,netlist,$(GATES)/netlist)
+
+# The reset testbench locks both ADC lanes, then reads STATUS at the first handshake after each
+# configuration reset and back to back through each core reset. Its runs pass on the RTL, and
+# status_after_cfg_reset fails on the case patch with the miss that the patch names in its first line.
+RESET_BENCH ?= build/bench_reset
+RESET_TB    := tb/syrma_dpd_reset_tb.sv
+BENCH_RESET := $(BENCH)/syrma_dpd_reset_tb/Vsyrma_dpd_reset_tb
+RESET_RUNS  := status_after_cfg_reset status_after_core_reset
+RESET_CASE  ?= tests/cases/reset_lock_sync_cleared.patch
+
+.PHONY: bench-reset bench-reset-case
+
+$(BENCH_RESET): $(BENCH_SOURCES) $(RESET_TB) tools/tools.mk
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(BENCH_COMPILE) -Irtl --top-module syrma_dpd_reset_tb -Mdir $(@D) $(BENCH_SOURCES) $(RESET_TB) \
+	    > $(BENCH)/build_reset.log 2>&1 || { tail -20 $(BENCH)/build_reset.log; exit 1; }
+
+bench-seeds: $(BENCH_RESET)
+
+bench-reset: $(BENCH_RESET)
+	@mkdir -p $(RESET_BENCH)/rtl; status=0; for test in $(RESET_RUNS); do \
+	    log=$(RESET_BENCH)/rtl/$$test.log; \
+	    if timeout 120 $(BENCH_RESET) +test=$$test +period_ns=12.5 > $$log 2>&1 && ! grep -q '^BENCH FAIL' $$log && \
+	        [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "RTL $$test: pass"; \
+	    else grep -m3 '^BENCH FAIL' $$log; echo "RTL $$test: FAIL"; status=1; fi; \
+	done; exit $$status
+
+# The case patches a copy of the RTL, and the first STATUS read after cfg_rst_n must then fail with the
+# named miss. patch -N refuses a case that the RTL already holds, which would otherwise be applied reversed.
+bench-reset-case:
+	@expected=$$(sed -n '1s/^# expect: //p' $(RESET_CASE)); \
+	test -n "$$expected" || { echo "$(RESET_CASE) names no expected miss"; exit 1; }; \
+	folder=$(RESET_BENCH)/case; \
+	rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl; \
+	patch -s -N -d $$folder -p1 < $(RESET_CASE) || { echo "$(RESET_CASE) does not apply"; exit 1; }; \
+	diff -rq rtl $$folder/rtl > /dev/null && { echo "$(RESET_CASE) changes nothing"; exit 1; }; \
+	$(BENCH_COMPILE) -I$$folder/rtl --top-module syrma_dpd_reset_tb -Mdir $$folder/obj $(SIM_MODELS) $(KIT_MODELS) \
+	    models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(patsubst rtl/%,$$folder/rtl/%,$(DESIGN_FILES)) $(RESET_TB) \
+	    > $$folder/build.log 2>&1 || { tail -20 $$folder/build.log; echo "$(RESET_CASE): the testbench does not build"; exit 1; }; \
+	log=$$folder/status_after_cfg_reset.log; \
+	timeout 120 $$folder/obj/Vsyrma_dpd_reset_tb +test=status_after_cfg_reset +period_ns=12.5 > $$log 2>&1; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] || ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$(RESET_CASE): the testbench did not fail"; exit 1; fi; \
+	grep -qE "$$expected" $$log || { echo "$(RESET_CASE): failed without '$$expected'"; exit 1; }; \
+	echo "$(RESET_CASE): $$(grep -m1 -E "$$expected" $$log)"
 
 # hand-off views of the final layout, each checked once it is built
 # FINAL_DB names the database that the last layout stage writes, without its extension.

@@ -132,3 +132,9 @@ plusargs = ["+test=decode", "+test=windows", "+test=grid_memory", "+test=set_err
 top = "syrma_dpd_gates_tb"
 files = ["tb/syrma_gate_monitor.sv", "tb/syrma_dpd_gates_tb.sv"]
 plusargs = ["+test=steps", "+test=adapt"]
+
+# the first status read after each configuration and core reset, which must show both lanes still locked
+[[extra_bench]]
+top = "syrma_dpd_reset_tb"
+files = ["tb/syrma_dpd_reset_tb.sv"]
+plusargs = ["+test=status_after_cfg_reset", "+test=status_after_core_reset"]
