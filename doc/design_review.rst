@@ -371,7 +371,7 @@ reviewed in the same way as the plan.
      - minor
      - The error path is recounted stage by stage (section Error path budget).
      - adc_phase (worst 16.64 cycles in simulation), goal bench_error_to_tap_max_cycles
-     - passes: 17.25 cycles at ss by count, 16.64 in simulation, against 18
+     - passes: 17.28 cycles at ss by count, 16.64 in simulation, against 18
    * - A5
      - R4 and R5 described the first implementation, and R5's exceptions would
        cut the only setup check that binds.
@@ -399,13 +399,13 @@ the requirements, the amended plan and a statement of each departure.
      - Status
    * - D1
      - The error path recounted for the capture at the next, opposite edge is
-       17.25 cycles at ss, beyond the plan's 17-cycle budget. Counted with a
+       17.28 cycles at ss, beyond the plan's 17-cycle budget. Counted with a
        wait of up to 8 cycles for the channel's sample edge, a word popped at
-       that edge itself, it is 18.25 cycles, beyond the requirement's 18.
+       that edge itself, it is 18.28 cycles, beyond the requirement's 18.
      - serious
      - No change. A word popped at its channel's sample edge is taken at that
        edge (bypass, section Error sample and products), so the wait is at most
-       7 cycles and the worst case is 17.25 cycles at ss and 17.09 at ff. A
+       7 cycles and the worst case is 17.28 cycles at ss and 17.12 at ff. A
        metastable pointer flop adds nothing beyond the worst phase, so no cycle
        is kept in reserve (section Error path budget).
      - adc_phase (sweep over frame phases and both launch edges, bound 17.0 in

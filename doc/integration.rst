@@ -301,13 +301,14 @@ constraints.
 Resets
 ======
 
-The three resets are active low and asynchronous at the pins. Each is taken
-into every domain that it reaches through its own synchronizer, so it takes
-effect and is released at edges of that domain's clock, and its clocks must run
-while it is asserted. A reset of one domain alone clears that domain's logic
-only, so the resets can be asserted and released in any order. At power-up the
-three are held low together, with the clocks running, for at least their
-minimum lengths.
+The three resets are active low and asynchronous at the pins. core_rst_n and
+cfg_rst_n each pass through one synchronizer, on core_clk and cfg_clk, and the
+other of these two domains takes the reset from that synchronizer. adc_rst_n
+passes through one on each ADC clock and one on core_clk. Each reset therefore
+takes effect and is released at clock edges, and its clocks must run while it is
+asserted. A reset of one domain alone clears that domain's logic only, so the
+resets can be asserted and released in any order. At power-up the three are held
+low together, with the clocks running, for at least their minimum lengths.
 
 .. list-table:: Resets
    :header-rows: 1

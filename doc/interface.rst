@@ -224,11 +224,12 @@ training pair held in TRAIN.
 
 While ALIGNm is set, the lane compares every window of 8 nibbles with TRAIN (the
 first word's top nibble first). At a match it takes the matched window as a pair
-boundary. LOCKm sets after two consecutive matches at that boundary, 8 nibbles
-apart, and clears on a mismatch at the locked boundary while ALIGNm is set. While
-ALIGNm is clear the boundary is frozen and no comparison is made. The lane writes
-error words into its FIFO only while LOCKm is set and ALIGNm is clear. adc_rst_n
-clears the boundary and LOCKm.
+boundary. No rotation of TRAIN by 1 to 7 nibbles may equal TRAIN itself, so its
+two words must differ. LOCKm sets after two consecutive matches at that
+boundary, 8 nibbles apart, and clears on a mismatch at the locked boundary while
+ALIGNm is set. While ALIGNm is clear the boundary is frozen and no comparison is
+made. The lane writes error words into its FIFO only while LOCKm is set and
+ALIGNm is clear. adc_rst_n clears the boundary and LOCKm.
 
 ALIGN procedure
 ---------------
@@ -242,7 +243,8 @@ stopped during the procedure.
    clear.
 3. Make the detector board send the training pair continuously on lane m.
 4. Set ALIGNm.
-5. Poll STATUS until LOCKm reads 1.
+5. Wait 12 cfg_clk cycles, so that a lock kept from an old boundary has
+   cleared, then poll STATUS until LOCKm reads 1.
 6. Clear ALIGNm. The lane is now locked and writes the words it receives.
 7. Make the board return to error data, keeping its word and pair framing.
 8. After at least one frame, set ADAPT again if adaptation was on.
@@ -280,8 +282,8 @@ uses the new value from the cycle after X, so the write takes effect in the core
 at the core_clk edge X + 1. ALIGN0 and ALIGN1 reach the lanes through a
 synchronizer on their ADC clock. The synchronized value changes at the lane's
 second adcM_clk rising edge after X, or its third if the first flop resolves
-late, and the lane compares and writes by the new value from the next rising
-edge.
+late. From the window complete at that edge the lane compares by the new value,
+and from the next rising edge it writes by it.
 
 Byte 0 alone writes CTRL, STATUS, DELAY and MU_SHIFT, bytes 0 and 1 write the
 coefficient registers, and TRAIN takes every byte. A write whose strobes miss
@@ -360,10 +362,11 @@ Registers
 
 The reset values make the polynomial, the subfield gains and the secondary-path
 model identities. LOCK0 and LOCK1 are the lanes' lock states passed through a
-synchronizer, so they follow the lane by a few cfg_clk cycles. Neither cfg_rst_n
-nor core_rst_n changes a lane's lock, so after those resets LOCK0 and LOCK1 read
-the lanes' state. LMS_IDLE reads 1 when ADAPT is clear and no LMS write-back can
-follow.
+synchronizer, so a read completing at X shows each lane's lock as it stood two
+cfg_clk cycles before X, or three if the first flop resolves late. Neither
+cfg_rst_n nor core_rst_n changes a lane's lock, so after those resets LOCK0 and
+LOCK1 read the lanes' state. LMS_IDLE reads 1 when ADAPT is clear and no LMS
+write-back can follow.
 
 Memory windows
 ==============
@@ -457,8 +460,8 @@ with its reason in the file.
 * Transitions are limited to 1.0 ns on every data net and 0.2 ns on every clock
   path. The SRAM's pins keep the macro Liberty's own limits (0.04 ns on the
   address and mask pins).
-* The SRAM's own delays carry a derate of 10% either way, because it has a
-  typical view only.
+* The SRAM's delays and checks are scaled to each corner as Syrma-DPD
+  specification, section SRAM timing scale, gives.
 
 Paths between core_clk and cfg_clk carry no exception.
 
@@ -488,15 +491,17 @@ it is in reset.
        SRAM access is made if its access edge is no later than the early edge,
        so such a write may or may not have been made. Shots pass.
    * - cfg_rst_n
-     - AXI ready outputs low from the early edge until release. A handshake
-       can still complete at the early edge. A transaction in progress gets no
-       response, and a response being offered is withdrawn at the reset edge. A
+     - cfg_rst_n is the ARESETn of the AXI4-Lite link, so the master is reset
+       with it. AXI ready outputs low from the early edge until release. A
+       handshake can still complete at the early edge. A transaction in progress
+       gets no response. s_axi_rvalid and s_axi_bvalid are low from the reset
+       edge, the third cfg_clk edge after cfg_rst_n falls, until release. A
        memory access already handed to the core completes in the SRAM, and a
-       register write at the early edge is made. step_ready low and LMS
-       write-back stopped from the early edge. Registers take their reset
-       values 16 cfg_clk cycles after the early edge, so after release
-       step_ready stays low until RUN is set. DAC lanes keep sending the filter
-       output of the last coordinates.
+       register write at the early edge is made. step_ready low from the early
+       edge, and the last LMS write-back is made at the core_clk edge after it.
+       Registers take their reset values 16 cfg_clk cycles after the early edge,
+       so after release step_ready stays low until RUN is set. DAC lanes keep
+       sending the filter output of the last coordinates.
    * - adc_rst_n
      - The lanes lose their boundary, LOCK0 and LOCK1 read 0, and no error word
        reaches the core until each lane is aligned again. AXI is served as
@@ -509,9 +514,12 @@ outputs can rise at C4, and the first AXI handshake completes at C5 at the
 earliest. A request held valid from the release is accepted at C5, two cfg_clk
 edges (four core_clk edges) after the release and at most 125 ns after the port
 rises.
-The cfg domain sees the end of core reset at the second or third cfg_clk edge
-after core_rst_n rises, and memory-window accesses complete with SLVERR until
-then.
+
+The cfg domain takes core reset from the early output of core_rst_n's
+synchronizer on core_clk. It sees core reset at every cfg_clk edge from the
+second after core_rst_n falls (the third if the first flop resolves late), and
+sees its end at the second or third after it rises, so an access whose SRAM
+access is not made always completes with SLVERR.
 
 Software after each reset
 -------------------------
@@ -635,8 +643,11 @@ frame cycle k). X is the cfg_clk edge that completes an AXI handshake.
    * - Error word arriving at a full FIFO
      - The word is dropped and not counted. While core_clk runs the FIFO cannot
        fill, because the core pops a word in every cycle.
-   * - SET_ERR cleared at the edge at which a new set error occurs
-     - The bit stays set.
+   * - SET_ERR read or cleared after a set error
+     - A step accepted at edge A with an index above 31 sets SET_ERR at the
+       first cfg_clk edge after A. A read completing at X shows it, and a clear
+       at X removes it, where X is at least A + 3. A clear at A + 1 or A + 2
+       leaves it set.
    * - OVERRUN read or cleared while words are replaced
      - A word replaced at core_clk edge e (the edge at which the newer word
        pops while the older one is unused) is counted at the first cfg_clk
@@ -645,6 +656,12 @@ frame cycle k). X is the cfg_clk edge that completes an AXI handshake.
        replaced at X - 2 and X - 1, and keeps those replaced from X on.
    * - OVERRUN or SKIPPED cleared at the edge at which an event is counted
      - The clear wins, and the event is not counted.
+   * - OVERRUN or SKIPPED event at core reset
+     - A word replaced at the early or the reset edge goes uncounted, as does
+       one replaced at the edge before the early edge where that is a cfg_clk
+       edge. A tap read whose access edge is the reset edge may count a
+       skipped write-back in SKIPPED, though the early reset stops both the
+       read's SRAM access and the write-back.
    * - A step with an index above 31 accepted at the early edge of core reset
      - Core reset discards the step, and its set error may go unreported.
    * - A reset and a transfer in progress on any interface

@@ -616,11 +616,11 @@ the first E_5 after X + 2, which gives run = 1. A change of set restarts the cou
 1). Restarting on coefficient and tap writes keeps errors caused by the old
 values from updating the new ones.
 
-A word is written back only if en(n) holds, a word was taken at S_c, ADAPT is
-still set and the configuration-reset drain is not active at the write edge, and
-no AXI tap read takes that port at that edge. Clearing ADAPT therefore stops
-write-back within 2 cycles, and LMS_IDLE reads 1 once ADAPT is clear and no
-write-back can follow.
+A word is written back only if en(n) holds, a word was taken at S_c, ADAPT was
+still set and the configuration-reset drain not active at the edge before the
+write edge, and no AXI tap read takes that port at the write edge. Clearing
+ADAPT therefore stops write-back within 2 cycles, and LMS_IDLE reads 1 once
+ADAPT is clear and no write-back can follow.
 
 Error path
 ==========
@@ -701,17 +701,19 @@ setup, from the kit's Liberty).
    * - Case
      - Latency
      - Figure
-   * - least: last nibble launched on a rising edge, pointer sampled at once, ff
-     - 25 + I + t_p + 25 ns
-     - 50.8 ns, 4.1 cycles
-   * - most: last nibble launched on a falling edge, pointer just missed, ss
-     - 37.5 + I + t_p + 12.5 + 25 ns
-     - 78.1 ns, 6.2 cycles
+   * - least: last nibble launched on a rising edge, pointer sampled at once,
+       ff, adcM_clk at 24.75 ns
+     - 24.75 + I + t_p + 25 ns
+     - 50.65 ns, 4.05 cycles
+   * - most: last nibble launched on a falling edge, pointer just missed, ss,
+       adcM_clk at 25.25 ns
+     - 37.875 + I + t_p + 12.5 + 25 ns
+     - 78.475 ns, 6.28 cycles
 
-In RTL simulation I and t_p are 0, and the range is 50 to 75 ns, 4.0 to 6.0
-cycles. A first synchronizer flop that goes metastable resolves to the old or
-the new pointer, and the old one is taken at the next core edge, which the most
-already counts. For one board framing the latency varies by one cycle across the
+In RTL simulation I and t_p are 0, and the range is 49.75 to 75.375 ns, 3.98 to
+6.03 cycles. A first synchronizer flop that goes metastable resolves to the old
+or the new pointer, and the old one is taken at the next core edge, which the
+most already counts. For one board framing the latency varies by one cycle across the
 crossing. The whole range is less than a frame, so software sets D to the
 detector's delay in frames within one sample. The error word then waits for its
 channel's sample edge S_c, at most 7 cycles.
@@ -721,8 +723,9 @@ Error path budget
 
 An error word must reach the tap memory within 18 core cycles of its last bit at
 the port, counted from the port edge that launches its last nibble. The table gives
-the worst case: a pair that starts on a rising edge, the write pointer just
-missing a core edge and the word just missing its channel's sample edge.
+the worst case: adcM_clk at the slow end of its range (25.25 ns), a pair that
+starts on a rising edge, the write pointer just missing a core edge and the word
+just missing its channel's sample edge.
 
 .. list-table::
    :header-rows: 1
@@ -735,35 +738,35 @@ missing a core edge and the word just missing its channel's sample edge.
      -
      - 0
    * - captured by rise_q at the next, opposite edge
-     - 12.5 + I
-     - 12.5 + I
+     - 12.625 + I
+     - 12.625 + I
    * - FIFO write at the next rising edge
-     - 25.0
-     - 37.5 + I
+     - 25.25
+     - 37.875 + I
    * - write pointer taken by the first synchronizer flop (t_p, then the next
        core edge)
      - 12.5 + t_p
-     - 50.0 + I + t_p
+     - 50.375 + I + t_p
    * - second synchronizer flop
      - 12.5
-     - 62.5 + I + t_p
+     - 62.875 + I + t_p
    * - pop into the error register
      - 12.5
-     - 75.0 + I + t_p
+     - 75.375 + I + t_p
    * - wait for the channel's sample edge S_c (bypass, at most 7 cycles)
      - 87.5
-     - 162.5 + I + t_p
+     - 162.875 + I + t_p
    * - first-half and second-half products
      - 25.0
-     - 187.5 + I + t_p
+     - 187.875 + I + t_p
    * - add, saturate, write-back register
      - 12.5
-     - 200.0 + I + t_p
+     - 200.375 + I + t_p
    * - port 0 samples the write
      - 12.5
-     - 212.5 + I + t_p
+     - 212.875 + I + t_p
 
-The clock edges alone take 212.5 ns, 17.0 cycles, and I + t_p comes on top.
+The clock edges alone take 212.875 ns, 17.03 cycles, and I + t_p comes on top.
 
 .. list-table:: Worst case of the error path
    :header-rows: 1
@@ -775,23 +778,25 @@ The clock edges alone take 212.5 ns, 17.0 cycles, and I + t_p comes on top.
      - Left of 18 cycles
    * - ss_100C_1v60
      - 3.1
-     - 215.6 ns, 17.25 cycles
-     - 9.4 ns
+     - 215.975 ns, 17.28 cycles
+     - 9.025 ns
    * - ff_n40C_1v95
      - 1.1
-     - 213.6 ns, 17.09 cycles
-     - 11.4 ns
+     - 213.975 ns, 17.12 cycles
+     - 11.025 ns
    * - RTL simulation
      - 0
-     - 212.5 ns, 17.0 cycles
-     - 12.5 ns
+     - 212.875 ns, 17.03 cycles
+     - 12.125 ns
 
-The capture at the next, opposite edge costs the extra half-bit, so the worst
-case exceeds 17 cycles by I + t_p, at most 0.25 cycles, and stays within the
+The capture at the next, opposite edge costs the extra half-bit, and the slow
+ADC clock adds 0.375 ns over its three half periods, so the worst case exceeds
+17 cycles by 0.375 ns + I + t_p, at most 0.28 cycles, and stays within the
 requirement's 18 cycles at both corners. A metastable first synchronizer flop
 adds nothing beyond the table, which already takes the latest core edge that can
 sample the pointer, so no cycle is kept in reserve for it. A pair that starts on
-a falling edge is written 12.5 ns earlier and takes at most 16.25 cycles at ss.
+a falling edge is written half an ADC period (12.625 ns) earlier and takes at
+most 16.27 cycles at ss.
 
 ADC clock tolerance
 -------------------
@@ -968,9 +973,11 @@ core.
 Resets
 ======
 
-Each reset port passes through its own syrma_reset_sync in every domain that it
-reaches. The synchronizer is three flops s1, s2 and s3 on the domain clock,
-sampling the port, with no asynchronous action of their own. early_n is the AND
+core_rst_n passes through a syrma_reset_sync on core_clk and cfg_rst_n through
+one on cfg_clk, and each of these two domains takes the other's reset from that
+synchronizer's early output. adc_rst_n passes through one on each adcM_clk and
+one on core_clk. The synchronizer is three flops s1, s2 and s3 on the domain
+clock, sampling the port, with no asynchronous action of their own. early_n is the AND
 of s2 and s3, and the domain reset is s3. A reset therefore takes effect at the third edge
 after the port falls, the ready outputs and every SRAM csb0, csb1 and web0 are
 forced inactive one edge earlier, and the reset is released at the third edge
@@ -987,7 +994,7 @@ synchronizers, and early_n and the domain reset then follow the port.
      - Effect
      - Minimum assertion
    * - core_rst_n
-     - core_clk, cfg_clk (memory-window responses)
+     - core_clk, cfg_clk through the early output (memory-window responses)
      - step_ready low. Frame counter, history pointer, every core pipeline, FIR
        delay lines, corrected and set registers, error, operand and reference
        registers, LFSR and run count cleared. DAC lanes stopped with clock, data
@@ -996,13 +1003,14 @@ synchronizers, and early_n and the domain reset then follow the port.
        Shot pipe and memory contents unaffected.
      - 16 core_clk cycles
    * - cfg_rst_n
-     - cfg_clk, core_clk (drain)
+     - cfg_clk, core_clk through the early output (drain)
      - AXI ready outputs fall at the early edge, and from the same edge
-       step_ready is held low and LMS write-back stops (the drain). A
-       transaction in progress gets no response. A memory access already handed
-       to the core completes in the SRAM. 16 cfg_clk cycles after the early edge
-       the registers take their reset values, with RUN and ADAPT clear. Steps
-       accepted before step_ready fell finish with the old coefficients.
+       step_ready is held low (the drain), which also ends LMS write-back as
+       section Set-run rule gives. A transaction in progress gets no response.
+       A memory access already handed to the core completes in the SRAM. 16
+       cfg_clk cycles after the early edge the registers take their reset
+       values, with RUN and ADAPT clear. Steps accepted before step_ready fell
+       finish with the old coefficients.
      - 24 cfg_clk cycles
    * - adc_rst_n
      - each lane's capture clock, core_clk (FIFO read hold)
@@ -1023,10 +1031,13 @@ Minimum lengths
 Each minimum counts from the port's fall, which can come just after a sampling
 edge and so costs up to one cycle before s1 sees it.
 
-core_rst_n must be seen by the cfg domain, which samples it on cfg_clk, and must
-outlast any memory-window access handed to the core before the cfg domain sees
-it. That is 1 cfg_clk cycle to sample, 3 to pass the synchronizer and 4 for the
-longest memory-window access, 8 cfg_clk cycles or 16 core_clk cycles. The core
+core_rst_n must be seen by the cfg domain, which takes it from the early output
+of the core_clk synchronizer, and must outlast any memory-window access handed
+to the core before the cfg domain sees it. That is 1 core_clk cycle to sample, 1
+to the early output, up to 2 to the next cfg_clk edge and 4 cfg_clk cycles (8
+core_clk cycles) for the longest memory-window access, 12 core_clk cycles in
+all. The minimum is 16 core_clk cycles (8 cfg_clk cycles), which leaves 4 cycles
+of margin. The core
 domain itself needs only 4 of them (sample, early edge, reset edge, one cycle in
 reset), because its flops clear asynchronously.
 
@@ -3272,8 +3283,8 @@ Synchronizer MTBF
 Every asynchronous crossing of the block is taken by a synchronizer whose first
 stage samples the crossing signal with no logic in front of it. The error FIFOs'
 Gray pointers, ALIGN0 and ALIGN1 and the lanes' LOCK bits pass syrma_sync, two
-flops on the capture clock, and each reset port passes syrma_reset_sync in every
-domain that it reaches. cfg_clk is edge-aligned with core_clk, so paths between
+flops on the capture clock, and each reset port passes syrma_reset_sync on every
+clock that samples it. cfg_clk is edge-aligned with core_clk, so paths between
 the two are not crossings. Every stage is a scan flop as placed, with its scan
 multiplexer held on D in func mode.
 
