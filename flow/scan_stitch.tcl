@@ -115,6 +115,36 @@ proc unfit_tail {inst} {
     return 0
 }
 
+# A synchronizer's first stage is followed in its chain by its own second stage, so that its scan link
+# joins the net that already runs to that stage and adds no wire or load to the output that must resolve.
+proc second_stage {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [clock_pin [$iterm getInst]] ne "NULL"} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set stages_together 0
+set stages_apart {}
+proc keep_stages_together {order} {
+    foreach inst $order {
+        if {![first_stage $inst]} continue
+        set second [second_stage $inst]
+        if {$second eq ""} { fail "[$inst getName] drives no second stage" }
+        set at [lsearch -exact $order $second]
+        if {$at < 0} {
+            lappend ::stages_apart [$inst getName]
+            continue
+        }
+        incr ::stages_together
+        set order [lreplace $order $at $at]
+        set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
+    }
+    return $order
+}
+
 # chains by clock: core_clk split into vertical strips of equal count, one chain per strip
 set chains {}
 set clocks {}
@@ -140,7 +170,7 @@ set ordered {}
 foreach {clock entries} $chains {
     set falling [order_by_location [lsearch -all -inline -index 1 $entries 1]]
     set rising [order_by_location [lsearch -all -inline -index 1 $entries 0]]
-    set order [lmap entry [concat $falling $rising] { lindex $entry 0 }]
+    set order [keep_stages_together [lmap entry [concat $falling $rising] { lindex $entry 0 }]]
     set tail [expr {[llength $order] - 1}]
     if {[unfit_tail [lindex $order $tail]]} {
         for {set index [expr {$tail - 1}]} {$index >= [llength $falling]} {incr index -1} {
@@ -258,6 +288,7 @@ foreach chain $ordered {
     incr index
 }
 puts $report "scan links into SRAM capture registers from other flops, behind a delay cell: $scan_holds"
+puts $report "synchronizer first stages followed by their second stage: $stages_together, in another chain: [llength $stages_apart] $stages_apart"
 close $report
 
 # the tie that held scan data until now
