@@ -158,21 +158,27 @@ early: $(DB)/3_place.odb
 
 # floorplan and scan targets held on the placed layout
 CHECK_DEF ?= $(DB)/3_place.def
+CHECK_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 
 check-floorplan: $(DB)/3_place.odb
-	CHECK_DEF=$(CHECK_DEF) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOG)/check_floorplan.log 2>&1; \
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOG)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(MISS|utilization|scan chains|scan enable|FLOORPLAN)' $(LOG)/check_floorplan.log; exit $$status
 
-# each case spoils a copy of the placed DEF, and the check must fail on it
+# each case spoils a copy of the placed DEF, or of the synthesized netlist where its name says so, and the
+# check must fail on it
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.sed)
 
 check-floorplan-cases: $(DB)/3_place.odb
 	@mkdir -p $(BUILD)/cases
 	@for case in $(FLOORPLAN_CASES); do \
-	    spoiled=$(BUILD)/cases/$$(basename $$case .sed).def; \
-	    sed -f $$case $(DB)/3_place.def > $$spoiled; \
-	    cmp -s $$spoiled $(DB)/3_place.def && { echo "$$case changes nothing"; exit 1; }; \
-	    if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$$spoiled; then echo "$$case: check passed"; exit 1; fi; \
+	    case $$case in \
+	        */floorplan_netlist_*) original=$(CHECK_NETLIST); spoiled=$(BUILD)/cases/$$(basename $$case .sed).v; \
+	            spoil="CHECK_NETLIST=$$spoiled" ;; \
+	        *) original=$(DB)/3_place.def; spoiled=$(BUILD)/cases/$$(basename $$case .sed).def; spoil="CHECK_DEF=$$spoiled" ;; \
+	    esac; \
+	    sed -f $$case $$original > $$spoiled; \
+	    cmp -s $$spoiled $$original && { echo "$$case changes nothing"; exit 1; }; \
+	    if $(MAKE) --no-print-directory check-floorplan $$spoil; then echo "$$case: check passed"; exit 1; fi; \
 	    echo "$$case: check failed as it must"; \
 	done
 

@@ -17,7 +17,28 @@ set core_x0 [microns [$core xMin]]; set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]; set core_y1 [microns [$core yMax]]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
-# utilization: cells and macros over the core, without well taps and the ties that stand in for unstitched scan data
+# starting utilization: the synthesized netlist's cells, each flop as the scan twin that replaces it, and
+# the macros over the placed core, which the floorplan sizes to the setting
+set netlist_file $::env(CHECK_NETLIST)
+set netlist [open $netlist_file]
+set netlist_area 0.0
+set netlist_cells 0
+while {[gets $netlist line] >= 0} {
+    if {![regexp {^\s*(sky130_\w+)\s+\S+\s*\(} $line -> name]} continue
+    set master [[ord::get_db] findMaster [regsub {__df} $name {__sdf}]]
+    if {$master eq "NULL"} { miss "netlist cell $name has no LEF view"; continue }
+    set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr netlist_cells
+}
+close $netlist
+if {$netlist_cells == 0} { miss "no cell read from $netlist_file" }
+set starting [expr {100.0 * $netlist_area / $core_area}]
+puts [format "utilization %.2f%% at the start, %d cells of the netlist (target %.0f%% +-0.5)" $starting $netlist_cells \
+    [expr {100 * $utilization}]]
+if {abs($starting - 100 * $utilization) > 0.5} { miss [format "starting utilization %.2f%% is off the target" $starting] }
+
+# placed utilization, with the trees, repair and hold cells that the flow adds, reported and not judged
+# Well taps and the ties that stand in for unstitched scan data are left out.
 set cell_area 0.0
 set macro_area 0.0
 set plain_flops 0
@@ -34,8 +55,7 @@ foreach inst [$block getInsts] {
     if {[regexp {^sky130_fd_sc_hd__(df|edf)} $name]} { incr plain_flops }
 }
 set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilization %.2f%% (target %.0f%% +-1)" $used [expr {100 * $utilization}]]
-if {abs($used - 100 * $utilization) > 1.0} { miss [format "utilization %.2f%% is off the target" $used] }
+puts [format "utilization %.2f%% placed" $used]
 
 # macros: orientation per band and channels at every face that carries pins
 set macros {}
