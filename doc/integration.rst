@@ -11,12 +11,12 @@ This document gives what the chip team needs to place, supply, time and test
 the block. Its ports and registers are given in Syrma-DPD interface and its
 function, resets and clocking in Syrma-DPD specification.
 
-Layout figures are from the final layout of release 1.8 (run 049, a clean
-checkout of the release commit) where they name run 049, from release 1.7's
+Layout figures are from the final layout of release 1.9 (run 050, a clean
+checkout of the release commit) where they name run 050, from release 1.7's
 (run 045) or release 1.6's layout (run 039) where they name those runs and were
 not measured again. Figures of the views and the chip trial come from ``make
-views`` on run 049's layout, and the comparison with release 1.4's views from
-run 036. The whole sign-off of run 049 passed with its record, and every check
+views`` on run 050's layout, and the comparison with release 1.4's views from
+run 036. The whole sign-off of run 050 passed with its record, and every check
 of the project passed, the crosstalk analysis included.
 
 Outline and pins
@@ -208,7 +208,7 @@ tt_025C_1v80, counting 5 mW for each SRAM. The drop inside the block adds to tha
 of the chip's met5 straps and pads, so the block takes half, 1.5% (27 mV), from
 the crossings to its cells, and the chip grid must keep its own drop to the
 crossings within the other 1.5%. The locked limits hold the block to its
-1.5% on each rail. The whole sign-off of run 049 measured 79.55 mW at the
+1.5% on each rail. The whole sign-off of run 050 measured 80.11 mW at the
 testbench workload, 40.0 mW of it the limits' allowance for the SRAMs. Fed at
 the crossings alone, it gave a static drop of 0.49% (8.9 mV) on vccd1, worst at
 u_tap_bank1/u_macro, and 0.50% (9.0 mV) on vssd1, worst at
@@ -216,9 +216,9 @@ u_tap_bank0/u_macro, both within that limit.
 
 The chip's straps and vias must also carry each crossing's current within the
 kit's electromigration limits. At 1.95 V, the fast corner's supply, with the
-same workload and the largest extraction, the block draws 48.2 mA on each rail
-(run 049). The largest crossing carries 0.96 mA on vccd1 and 1.39 mA on vssd1
-(vssd1 at 535.12, 315.00 um), and the median crossing 0.16 and 0.17 mA.
+same workload and the largest extraction, the block draws 48.6 mA on each rail
+(run 050). The largest crossing carries 0.98 mA on vccd1 and 1.39 mA on vssd1
+(vssd1 at 535.12, 315.00 um), and the median crossing 0.16 mA on each.
 signoff/reports/em_feeds.tsv, written by ``make em``, gives the current of
 every crossing. Each crossing needs at least two via4 cuts, which carry 3.39 mA
 at the kit's 100 C limit (Syrma-DPD specification, section Electromigration),
@@ -399,8 +399,8 @@ and frame must lie within 0.5 ns of one another at both corners. The table of
 each lane's delays at ss_100C_1v60 and ff_n40C_1v95 is a view of its own
 (dac_skew.txt). It gives two figures for each lane, the spread among early and
 among late arrivals, and the latest arrival of one pin against the earliest of
-another with the shared clock path credited. On run 049 the widest lane
-reads 0.152 ns and 0.265 ns (dac1) at ss_100C_1v60 and 0.052 and 0.088 ns
+another with the shared clock path credited. On run 050 the widest lane
+reads 0.191 ns and 0.303 ns (dac0) at ss_100C_1v60 and 0.064 and 0.099 ns
 (dac0) at ff_n40C_1v95.
 
 core_rst_n, cfg_rst_n, adc_rst_n, test_mode and scan_en are bounded by one
@@ -783,15 +783,15 @@ Listed misses
 =============
 
 signoff/pending lists no miss, and tb/ holds no pending list. Under switching
-windows no timing check of run 049's layout keeps negative slack with the
+windows no timing check of run 050's layout keeps negative slack with the
 couplings doubled late and removed early, and every clock, reset and scan_en
 net clears its receivers' thresholds (Syrma-DPD specification, section
 Crosstalk).
 
-On the layout of run 049 none of the 7,877 clock pins is over the constraints'
+On the layout of run 050 none of the 7,744 clock pins is over the constraints'
 0.2 ns clock-path limit at any corner in either mode, and the worst pin reads
-0.186 ns at ss_100C_1v60, 0.113 ns at tt_025C_1v80 and 0.081 ns at
-ff_n40C_1v95. The core_clk trunk is held to 0.18 ns and reads 0.159 ns at
+0.185 ns at ss_100C_1v60, 0.114 ns at tt_025C_1v80 and 0.081 ns at
+ff_n40C_1v95. The core_clk trunk is held to 0.18 ns and reads 0.153 ns at
 most. Runs 014 to 016,
 019 and 028 record the changes to the clock gates and clock nets that hold it,
 and run 032 shows the flow holding it on two neighbouring placements as well.

@@ -1059,6 +1059,37 @@ to pass the synchronizer, 2 for the pointer synchronizer and 1 for the read
 pointer to follow, 7 core_clk cycles, taken as 8. The ADC clocks must run during
 the reset, because the lane's synchronizer and its flops clear on them.
 
+Reset testbench
+---------------
+
+The reset testbench (syrma_dpd_reset_tb) checks that a reset of the
+configuration or core domain leaves STATUS showing the lanes' lock. Both ADC
+lanes are locked by the ALIGN procedure on TRAIN's reset value, ALIGN is
+cleared and the board model sends error words, so STATUS reads 0x0000_000B.
+Each run then asserts one reset four times for exactly its minimum length,
+once in each quarter of a cfg_clk cycle, in an order drawn from the seed.
+
+.. list-table:: Runs of the reset testbench
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Sequence and check
+   * - test=status_after_cfg_reset
+     - cfg_rst_n low for 24 cfg_clk cycles, with a STATUS read held valid from
+       the release. The read must complete at C5, at most 125 ns after the
+       port rises, and answer 0x0000_000B at that edge. MU_SHIFT, written
+       before the reset, must then read its reset value.
+   * - test=status_after_core_reset
+     - core_rst_n low for 16 core_clk cycles while STATUS is read back to back.
+       Every answer must be OKAY and 0x0000_000B at its handshake edge, the
+       reads must keep their spacing, and dac0_clk must stop in the reset.
+
+The case reset_lock_sync_cleared gives the lock synchronizer the configuration
+reset, and status_after_cfg_reset then reads 0x0000_0008 at C5 (make
+bench-reset-case). Sign-off runs the testbench as an extra bench in its coverage
+and mutants checks, and make bench-seeds runs it at every seed.
+
 Reset distribution
 ------------------
 
@@ -1226,7 +1257,7 @@ where the model, with the buf_8's holding resistance (305 ohm held low and 964
 ohm held high), and the slew aim still hold, which on the release 1.7 netlist
 left 5 of the 999 cells at buf_16 and kept the placed utilization at 46.87%.
 The leaves that the tree stage gives further clock gates are judged again, and
-on the release layout 19 of the 998 cells that remain after it are buf_16.
+on the release layout 18 of the tree's 1,304 cells are buf_16.
 The planned tree and the model's figure for each net are in
 reports/3_place_scan_enable.rpt. The reset trees take the same model: a leaf
 or region buffer whose net it leaves over the bound is a buf_16, and a single
@@ -2175,8 +2206,10 @@ crosses between asynchronous clocks.
 
 Falling-edge flops stand at the head of their chain, so that every shift moves
 each bit by exactly one place. No chain ends on the first stage of a
-synchronizer. Flops are swapped to scan flops after the floorplan and stitched by
-location after the first global placement. Every register group with an enable,
+synchronizer, and each first stage is followed in its chain by its own second
+stage, so that its scan link shares the short net to that stage and adds no wire
+or load to the output that must resolve. Flops are swapped to scan flops after
+the floorplan and stitched by location after the first global placement. Every register group with an enable,
 and every SRAM clock pin, is clocked through syrma_clock_gate
 (sky130_fd_sc_hd__sdlclkp_4), whose test enable is scan_en, so every gate is open
 in shift. test_mode bypasses the reset
@@ -3296,7 +3329,7 @@ else. Every register that the flow names as a first stage must be found so.
 Crossings captured behind logic, the FIFO words read under the synchronized
 pointers and the training pattern, are not synchronizers and are not counted.
 
-.. list-table:: Synchronizers on the layout of run 039
+.. list-table:: Synchronizers on the layout of run 050
    :header-rows: 1
    :widths: 30 22 16 8 24
 
@@ -3319,12 +3352,12 @@ pointers and the training pattern, are not synchronizers and are not counted.
      - ALIGNm (cfg_clk)
      - adcM_clk
      - 1
-     - sdfrtp_1, sdfrtp_1
+     - sdfrtp_1, sdfrtp_1 or sdfrtp_2
    * - u_regs/u_lock_sync
      - each lane's lock (adcM_clk)
      - cfg_clk
      - 2
-     - sdfrtp_1, sdfrtp_2 or sdfrtp_1
+     - sdfxtp_1, sdfxtp_1 or sdfxtp_2
    * - u_core_reset, u_adc_reset
      - core_rst_n, adc_rst_n
      - core_clk
@@ -3334,12 +3367,12 @@ pointers and the training pattern, are not synchronizers and are not counted.
      - cfg_rst_n
      - cfg_clk
      - 1
-     - sdfxtp_1, sdfxtp_1, sdfxtp_1
+     - sdfxtp_1, sdfxtp_1, sdfxtp_2
    * - u_adc0/u_reset_sync, u_adc1/u_reset_sync
      - adc_rst_n
      - adcM_clk
      - 1
-     - sdfxtp_1, sdfxtp_1, sdfxtp_1
+     - sdfxtp_1, sdfxtp_1 or sdfxtp_2, sdfxtp_1
 
 The mean time between failures of a synchronizer bit is
 
@@ -3503,7 +3536,7 @@ u_fifo0's write pointer synchronizer has its second stage moved 500 um away, and
 with a copy of the func SDC that gives core_clk 7.5 ns of setup uncertainty. Both
 must fail, the first on the distance bar and the second on the MTBF bar.
 
-.. list-table:: MTBF on the layout of run 039 (make mtbf), log10 years
+.. list-table:: MTBF on the layout of run 050 (make mtbf), log10 years
    :header-rows: 1
    :widths: 34 14 14 19 19
 
@@ -3513,70 +3546,70 @@ must fail, the first on the distance bar and the second on the MTBF bar.
      - ss_100C_1v60
      - tt_025C_1v80
    * - u_fifo0/u_write_pointer_sync
-     - 10.72
-     - 21.5
-     - 33.7
-     - 98.4
+     - 10.89
+     - 11.6
+     - 34.1
+     - 99.0
    * - u_fifo1/u_write_pointer_sync
-     - 10.86
-     - 25.0
-     - 34.0
-     - 98.9
+     - 10.76
+     - 90.8
+     - 33.7
+     - 98.6
    * - u_fifo0/u_read_pointer_sync
-     - 23.18
-     - 17.0
-     - 87.0
-     - 219.3
+     - 23.24
+     - 10.3
+     - 87.1
+     - 219.4
    * - u_fifo1/u_read_pointer_sync
-     - 23.14
-     - 12.8
-     - 86.9
-     - 219.0
+     - 23.27
+     - 10.4
+     - 87.2
+     - 219.5
    * - u_adc0/u_align_sync
-     - 22.86
-     - 10.7
-     - 83.4
-     - 218.3
+     - 22.95
+     - 10.9
+     - 83.9
+     - 220.1
    * - u_adc1/u_align_sync
-     - 22.87
-     - 36.6
-     - 83.5
-     - 218.4
+     - 22.93
+     - 23.5
+     - 83.8
+     - 220.0
    * - u_regs/u_lock_sync
-     - 22.84
-     - 50.4
-     - 83.1
-     - 217.9
+     - 23.25
+     - 19.2
+     - 87.6
+     - 219.9
    * - u_core_reset
-     - 10.27
-     - 10.6
-     - 36.0
-     - 99.9
-   * - u_adc_reset
      - 10.88
-     - 13.5
+     - 16.9
      - 38.6
      - 103.4
+   * - u_adc_reset
+     - 10.90
+     - 4.3
+     - 38.7
+     - 103.6
    * - u_cfg_reset
-     - 23.24
-     - 7.9
+     - 23.26
+     - 14.7
      - 92.0
-     - 224.2
+     - 224.3
    * - u_adc0/u_reset_sync, u_adc1/u_reset_sync
-     - 23.10
-     - 8.0
-     - 91.4
-     - 223.5
+     - 23.27
+     - 11.1
+     - 92.1
+     - 224.3
    * - block
      -
      -
-     - 33.5
-     - 98.3
+     - 33.6
+     - 98.4
 
 The block meets the bar by 26 orders of magnitude at ss. The core_clk write
 pointer synchronizers set it, with about 6 ns of t_r to spare. The farthest
-stages, those of u_regs/u_lock_sync bit 1, stand 50.4 um apart on 51.0 um of
-wire. On run 039's layout, repair put an inverter pair in front of u_adc0's
+stages, those of u_fifo1/u_write_pointer_sync bit 2, stand 90.8 um apart on
+90.0 um of wire. On run 039's layout, repair put an inverter pair in front of u_adc0's
 ALIGN synchronizer, so the search follows inverters as it follows buffers.
 
 Crosstalk
@@ -3740,15 +3773,15 @@ it moved by exactly that net's overlapping coupling, within 0.02 fF and 0.1%.
 Results
 ~~~~~~~
 
-On run 049, the release 1.8 layout, 737 checks fail the bound: 39 on the late
-side and 698 on the early side. Under the windows none of them keeps negative
+On run 050, the release 1.9 layout, 494 checks fail the bound: 24 on the late
+side and 470 on the early side. Under the windows none of them keeps negative
 slack, and every check that the window table lists passes the bound or the
-windows. The late failures of the bound lie on u_grid's bank data and u_mem's
-read capture (core_clk to core_clk, worst -0.516 ns), u_regs' read data
-(core_clk to cfg_clk, worst -0.452 ns) and the cfg_clk to core_clk paths into
-the core (worst -0.128 ns). The early failures are hold checks at every corner
-and the four forwarded DAC clocks' output holds at ss_100C_1v60 (worst -0.276
-ns under the bound), all of which pass under the windows.
+windows. The worst late failures of the bound lie on u_mem's read capture
+(core_clk to core_clk, worst -0.564 ns), u_fir's operand registers (-0.440 ns)
+and u_regs' read data (core_clk to cfg_clk, -0.269 ns). The early failures are
+hold checks at every corner and the forwarded DAC clocks' output holds at
+ss_100C_1v60 (worst -0.176 ns under the bound), all of which pass under the
+windows.
 
 Release 1.7's layout (run 045) kept 107 checks under the windows: 105 setup
 checks at ss, worst -1.642 ns into u_regs' read data, on the paths of u_poly
@@ -4117,7 +4150,7 @@ A value of 1.00 means that no pulse upset the pin, and a dash marks a level or
 width that the deck does not pulse.
 
 
-.. list-table:: Glitch analysis on run 049 (release 1.8) and run 039 (release 1.6)
+.. list-table:: Glitch analysis on run 050 (release 1.9) and run 039 (release 1.6)
    :header-rows: 1
    :widths: 12 10 12 20 46
 
@@ -4127,20 +4160,20 @@ width that the deck does not pulse.
      - Failing cases of corner and quiet level
      - Least margin
    * - clock
-     - 1,173
+     - 1,107
      - 0
-     - 0 of 7,014
-     - 0.192 of the supply (_00564_, 0.008 against 0.200 at the SRAM's clk0, tt_025C_1v80)
+     - 0 of 6,618
+     - 0.193 of the supply (_00587_, 0.007 against 0.200 at the SRAM's clk0, tt_025C_1v80)
    * - reset
-     - 299
+     - 313
      - 0
-     - 0 of 1,794
-     - 0.079 (_00778_, 0.321 against 0.400 at sdfrtp_1/RESET_B, tt_025C_1v80)
+     - 0 of 1,878
+     - 0.045 (net11400, 0.455 against 0.500 at sdfxtp_1/D, ff_n40C_1v95)
    * - scan_en
-     - 1,266
+     - 1,305
      - 0
-     - 0 of 7,596
-     - 0.181 (scan_enable_region61_out, 0.347 against 0.528 at buf_8/A, ff_n40C_1v95)
+     - 0 of 7,830
+     - 0.136 (scan_enable_mem_leaf6_out, 0.314 against 0.450 at sdfstp_1/SCE, ff_n40C_1v95)
    * - scan_en, run 039
      - 443
      - 12
@@ -4158,8 +4191,8 @@ receiver. On release 1.7's layout its least margin in the analysis was 0.062 of
 the supply, under the 0.10 that the tree's model keeps, because a leaf took
 clock gates from far away after the model had sized it. The crosstalk repair
 stage now spaces every scan_en and reset net that the model, with its routed
-coupling, puts over its bound, and on release 1.8's layout the least margin is
-0.181. The analysis, not the model, is the check.
+coupling, puts over its bound, and on release 1.9's layout the least margin is
+0.136. The analysis, not the model, is the check.
 
 Clock net coupling
 ~~~~~~~~~~~~~~~~~~
@@ -4168,7 +4201,7 @@ Clock nets above the leaves carry the tree builder's non-default rule, with
 double spacing on met3 and met4 (section Clock trees). The share of coupling
 in each level's total capacitance shows what the rule saves.
 
-.. list-table:: Coupling share of clock nets on run 049 (release 1.8)
+.. list-table:: Coupling share of clock nets on run 050 (release 1.9)
    :header-rows: 1
 
    * - Level
@@ -4180,21 +4213,21 @@ in each level's total capacitance shows what the rule saves.
    * - root and trunk
      - 15
      - 14
-     - 0.317
-     - 0.348
-     - 0.363
+     - 0.376
+     - 0.411
+     - 0.428
    * - upper levels
-     - 453
-     - 449
-     - 0.301
-     - 0.336
-     - 0.349
+     - 394
+     - 390
+     - 0.322
+     - 0.358
+     - 0.370
    * - leaves
-     - 705
-     - 124
-     - 0.369
-     - 0.408
-     - 0.421
+     - 698
+     - 115
+     - 0.379
+     - 0.419
+     - 0.431
 
 The root and trunk are the nets from each clock's source down to the first net
 that branches, the leaves are the nets that reach a register, latch or macro
