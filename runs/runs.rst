@@ -461,3 +461,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 1,960,762 (cells 435,062 and macros)
+   * - 050_release_1_9
+     - 4528648
+     - whole sign-off (SIGNOFF PASS with its record), every project check with crosstalk, views and chip trial, release bars
+     - +0.618
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 1,972,581 (cells 446,881 and macros)
